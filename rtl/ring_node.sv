@@ -23,11 +23,12 @@ module ring_node (
     input  logic        crossing_error
 );
 
-    typedef enum logic [1:0] {
+    typedef enum logic [2:0] {
         OWN_IDLE,
         OWN_START,
         OWN_WAIT,
-        OWN_RESPOND
+        OWN_RESPOND,
+        OWN_SENT
     } own_state_t;
 
     // STRAP REGISTER
@@ -37,52 +38,37 @@ module ring_node (
         node_id <= ring_node_id;
     end
 
-    // INPUT QUEUE
-    logic [63:0] queue_flit [2];
-    logic [1:0]  queue_valid;
-    logic        write_index;
-    logic        read_index;
+    // INPUT REGISTER
+    logic        input_valid;
+    logic        input_valid_next;
+    logic [63:0] input_flit;
     logic        push;
     logic        pop;
-    logic        head_valid;
-    logic [63:0] head_flit;
-    logic        head_own;
-    logic [1:0]  queue_valid_next;
+    logic        own_request;
 
     assign push = ring_in_valid & ring_in_ready;
-    assign head_valid = queue_valid[read_index];
-    assign head_flit = queue_flit[read_index];
-    assign head_own = head_valid & ~head_flit[63] & (head_flit[59:54] == node_id);
+    assign own_request = input_valid & ~input_flit[63] & (input_flit[59:54] == node_id);
 
     always_ff @(posedge clk) begin
         if (ring_in_ready) begin
-            queue_flit[write_index] <= ring_in_data;
+            input_flit <= ring_in_data;
         end
     end
 
     always_comb begin
-        queue_valid_next = queue_valid;
-        if (pop) begin
-            queue_valid_next[read_index] = 1'b0;
-        end
+        input_valid_next = input_valid;
         if (push) begin
-            queue_valid_next[write_index] = 1'b1;
+            input_valid_next = 1'b1;
+        end else if (pop) begin
+            input_valid_next = 1'b0;
         end
     end
 
     always_ff @(posedge clk) begin
         if (!reset_n) begin
-            queue_valid <= 2'b00;
-            write_index <= 1'b0;
-            read_index <= 1'b0;
+            input_valid <= 1'b0;
         end else begin
-            queue_valid <= queue_valid_next;
-            if (push) begin
-                write_index <= ~write_index;
-            end
-            if (pop) begin
-                read_index <= ~read_index;
-            end
+            input_valid <= input_valid_next;
         end
     end
 
@@ -109,9 +95,9 @@ module ring_node (
 
     assign crossing_idle = ~crossing_request & ~acknowledge_synchronized;
     assign output_load = ~ring_out_valid | ring_out_ready;
-    assign take_own = head_own & (own_state == OWN_IDLE);
+    assign take_own = own_request & (own_state == OWN_IDLE);
     assign take_response = (own_state == OWN_RESPOND) & output_load;
-    assign forward = head_valid & ~head_own & (own_state == OWN_IDLE) & output_load;
+    assign forward = input_valid & ~own_request & (own_state == OWN_IDLE) & output_load;
     assign pop = take_own | forward;
 
     always_comb begin
@@ -134,8 +120,13 @@ module ring_node (
                     own_state_next = OWN_RESPOND;
                 end
             end
-            default: begin
+            OWN_RESPOND: begin
                 if (take_response) begin
+                    own_state_next = OWN_SENT;
+                end
+            end
+            default: begin
+                if (ring_out_ready) begin
                     own_state_next = OWN_IDLE;
                 end
             end
@@ -155,11 +146,11 @@ module ring_node (
     // to zero, so the core side may capture them at any time it sees the request.
     always_ff @(posedge clk) begin
         if (take_own) begin
-            own_node <= head_flit[59:54];
-            crossing_write <= head_flit[62];
-            crossing_address <= head_flit[47:32];
-            crossing_write_data <= head_flit[23:0];
-            write_data_high <= head_flit[31:24];
+            own_node <= input_flit[59:54];
+            crossing_write <= input_flit[62];
+            crossing_address <= input_flit[47:32];
+            crossing_write_data <= input_flit[23:0];
+            write_data_high <= input_flit[31:24];
         end
     end
 
@@ -225,19 +216,19 @@ module ring_node (
         if (take_response) begin
             ring_out_data <= response_flit;
         end else if (forward) begin
-            ring_out_data <= head_flit;
+            ring_out_data <= input_flit;
         end
     end
 
     // INPUT READY
-    // The ready register cannot see the flit arriving with it, so one more
-    // flit may enter behind an own request. It waits in the queue until the
-    // response has left.
+    // Ready is a register and cannot see whether the flit arriving with it
+    // is an own request, so it drops after every accepted flit. Forwarding
+    // therefore runs at one flit every two ring cycles at most.
     always_ff @(posedge clk) begin
         if (!reset_n) begin
             ring_in_ready <= 1'b0;
         end else begin
-            ring_in_ready <= (queue_valid_next != 2'b11) & (own_state_next == OWN_IDLE);
+            ring_in_ready <= ~input_valid_next & (own_state_next == OWN_IDLE);
         end
     end
 
