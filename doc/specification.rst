@@ -105,6 +105,71 @@ An exchange occupies one staging bank, lines 0 to 63 holding page A and lines
 * Errors. RRESP and BRESP errors and ECC events are counted and recorded in
   the exchange's scoreboard entry. They do not change the data flow.
 
+Scoreboard
+----------
+
+The scoreboard has 256 entries of 64 bits, entry i matching descriptor entry
+i, split across the two register files by one address bit. An entry counts its
+exchange's completed read bursts, issued write bursts, write responses and
+acknowledgments, and holds its read, write and data error flags.
+
+* Each event updates its entry by read-modify-write. A forwarding register
+  covers an update to an entry whose write is still in the pipeline. The
+  macros' behaviour when one address is read and written in the same cycle is
+  never relied on.
+* An exchange brings 28 updates (eight each for read bursts, write bursts and
+  write responses, two acknowledgments, the clear and the commit read) in 128
+  cycles. The two macros can take one update per cycle each, so arbitration
+  costs little. Acknowledgments can be held off with ``inval_ack_ready``, and
+  the copy engine holds back ``m_axi_rready``, ``m_axi_bready``, AW issue or
+  the drain rather than lose an event.
+* The eighth write response of an exchange signals its write completion,
+  which clears it from the copy engine's hazard check and decrements the
+  batch's count.
+
+Shootdown and commit
+--------------------
+
+* The shootdown unit reads each exchange of a closed batch from the store
+  (one read holds both frames) and sends its two requests. The tag is the
+  store entry, so an acknowledgment finds its exchange directly.
+* An acknowledgment whose entry has no request outstanding is counted in
+  STALE_ACKS and otherwise ignored. This guards against a miscount, but it
+  cannot catch an old acknowledgment whose tag is waiting again, which is why
+  the peers must not deliver acknowledgments from before a core reset.
+* The copy engine takes an exchange only after its second acknowledgment, in
+  copy order. A later exchange whose acknowledgments return first waits.
+* The commit unit keeps one outstanding count per slot. The oldest batch
+  commits when its count is zero and a status record is free. It reads each
+  descriptor from the store, sends its remap update, pushes the status record
+  after the last update is accepted, and frees the slot and entries. Batches
+  commit strictly in order.
+* The status queue holds ``BATCH_SLOTS`` records. Because commit waits for a
+  free record, a full queue stops commit and, in time, the descriptor port.
+  Software must therefore read and pop the status.
+
+Register ring and crossing
+--------------------------
+
+* The ring node takes requests for ``ring_node_id``, puts the response in
+  their place and forwards every other flit one ring cycle later.
+* An access crosses into the core domain by a four-phase request and
+  acknowledge handshake, each direction through a two-stage synchronizer.
+  Address, write data and read data are held stable across the handshake, so
+  only the request and acknowledge bits are synchronized. The held buses are
+  constrained to one core period of delay so that they settle before the
+  synchronized bit that qualifies them.
+* The core-side acknowledge and read data keep their values until the ring
+  side has taken them or has been reset. A core reset never clears the
+  handshake halfway. A request that the core side sees during a core reset is
+  answered with an error and not performed.
+* The ring side marks an access as failed if it sees a core reset at any time
+  while the access is outstanding, even when the core side has already
+  answered. An access that overlaps a reset of either domain thus returns its
+  correct result or an error, never wrong data as good.
+* Counter increments and status pushes are made in the core domain, so they
+  never wait for the ring.
+
 Rate
 ----
 
@@ -292,3 +357,270 @@ reset ends. The other needs are shorter.
 
 The block alone would pass most of these steps with a shorter pulse, but we
 specify and test 80 ns for each reset, alone and together.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The outline is a rectangle of 2.5:1 with its long edge to the north, facing
+the mesh stop. Its core area gives 52% utilization, counting standard cells and
+macros, at the cell area of the first synthesis, and it is fixed at RTL
+freeze. With A the standard-cell area,
+
+    core area = (A + 8,467 um2) / 0.52,   height = sqrt(core area / 2.5),   width = 2.5 x height
+
+======================== ===== ================== ===========
+macro                    count size (um)          area (um2)
+======================== ===== ================== ===========
+fakeram7_128x64          18    16.72 x 21.60      6,500.7
+fakeram_256x128          1     16.72 x 84.00      1,404.5
+fakeregfile_128x64       2     8.36 x 33.60       561.8
+total                    21                       8,467.0
+======================== ===== ================== ===========
+
+=========================== ========================= =========================
+basis                       standard-cell area (um2)  core outline (um)
+=========================== ========================= =========================
+planning estimate           4,500                     250 x 100
+first synthesis             open, to be measured      open, from the formula
+=========================== ========================= =========================
+
+The staging band needs nine macro widths (150.5 um) and five channels of at
+least 10 um, one for each lane pair and one beside lane 8, which is 200.5 um
+before keep-outs. The descriptor store adds 16.7 um. At the planned width this
+leaves about 30 um for keep-outs. If the measured outline is narrower, the
+descriptor store moves into the south band.
+
+Pins
+~~~~
+
+====== ===================================== ======
+edge   interfaces                            pins
+====== ===================================== ======
+north  AXI 1,274, descriptor 130, remap 98   1,502
+east   shootdown                             60
+west   register ring, ``clk_ring``,          140
+       ``rst_ring_n``, ``ring_node_id``
+south  ``clk_core``, ``rst_core_n``, scan    37
+total                                        1,739
+====== ===================================== ======
+
+The north pins follow the mesh stop's pin order, which we keep as a list in
+the repository and which the pin script reads. The order groups each lane's
+R and W data bits above its staging column. At 250 um the north edge gives
+0.17 um per pin, about 3.5 tracks at the M5 pitch of 0.048 um. ``clk_core``
+enters at the centre of the south edge.
+
+Macro placement
+~~~~~~~~~~~~~~~
+
+* The staging SRAMs stand in nine lane columns, bank a over bank b, under
+  their lanes' north pins. All SRAM pins are on the left edge on M4, so lanes
+  pair up mirrored around a shared channel that holds both lanes' fill and
+  drain logic. Lane 8 sits in the middle, because every lane sends it a check
+  byte.
+* The staging band holds only the staging SRAMs and their channels. Copy
+  control sends the SRAM address and enables to registers in each channel,
+  not straight to all eighteen macros.
+* The descriptor store is flush with the west edge beside the band, mirrored
+  so that its pins face the batcher. The ring pins are on the west edge below
+  it. The scoreboard register files stand in the south band between copy
+  control and commit, pins facing the control logic.
+* Every macro has a keep-out ring and a channel on its pin side wide enough
+  for its hold buffers. The placement script finds the macros by name and
+  computes their positions from the outline.
+
+What the drain bound caps
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The drain path from a staging read to W uses four of the five cycles that the
+bound allows. One cycle takes the SRAM data to the lane register in the channel
+beside the macro, one is the correction, and one carries the corrected line
+from the channel to the W output register at the north edge. The fifth cycle
+is taken by the line that may wait in the skid buffer, so no register can be
+added for distance. Each staging macro must therefore sit within one cycle's
+reach, after the correction logic, of its lane's W pins. We hold that to about
+60 um by placing every column directly under its pins, which also keeps the R
+path from the pins to both banks short.
+
+Clocks, timing and scan
+-----------------------
+
+========== ========================== ============== ==============
+clock      source                     mode func      mode shift
+========== ========================== ============== ==============
+clk_core   port, south edge centre    1.0 ns         10 ns
+clk_ring   port, west edge            10 ns          10 ns
+========== ========================== ============== ==============
+
+The two clocks are asynchronous. In mode shift ``scan_en`` is high and both
+clocks run at 100 MHz. Setup is met at the slow corner (SS, 0.63 V, 100 C)
+and hold at the slow and fast corners, with 5% OCV at every corner, a setup
+uncertainty of 30 ps and a hold uncertainty of 10 ps.
+
+=============== =================================== =========================
+ports           peer                                input and output delay
+=============== =================================== =========================
+``m_axi_*``     mesh stop, abutting                 380 ps
+``remap_*``     mesh stop, abutting                 380 ps
+``desc_*``      mesh stop                           450 ps
+``inval_*``     distributor, across the quadrant    550 ps
+``ring_*``      neighbouring ring nodes             4 ns
+``scan_*``      scan controller, in mode shift      4 ns
+=============== =================================== =========================
+
+* Every port lands in or leaves from a register, since the 380 ps budgets
+  leave no room for logic. The constant AXI outputs (lengths, sizes, burst
+  types, lock and strobes) are listed as constants with that reason.
+* The crossing's held buses are constrained to one core period, 1.0 ns, as
+  is every path into a synchronizer's first stage. These are the only timing
+  exceptions.
+* The clock tree reaches 23 SRAM clock pins, one on each single-port SRAM and
+  ``rclk`` and ``wclk`` on each register file. The tree script finds them by
+  their Liberty clock attribute. We schedule them about 50 ps ahead of the
+  registers, which covers hold at the SRAM inputs at the fast corner (about
+  43 ps short with balanced clocks) and gives the read paths time. The exact
+  offset is set at the first tree and recorded in the run records. ``rclk``
+  and ``wclk`` of one register file arrive together.
+* Wide data registers are clock-gated through ``clock_gate`` wrappers, whose
+  test enable is ``scan_en``.
+* Scan is full. There are 16 chains on ``clk_core`` and one on ``clk_ring``,
+  each of at most about 1,000 flip-flops, stitched by location after global
+  placement. No chain mixes clocks or ends on a synchronizer's first stage,
+  and ``scan_en`` gets a buffer tree. ``scan_out`` is tied low in the RTL
+  until the chains are stitched.
+
+Power and threshold voltage
+---------------------------
+
+=============================== ===== ======== ======
+macro                           count mW each  mW
+=============================== ===== ======== ======
+staging, fakeram7_128x64        18    2.0      36
+descriptor, fakeram_256x128     1     4.0      4
+scoreboard, fakeregfile_128x64  2     3.0      6
+total                           21             46
+=============================== ===== ======== ======
+
+These are estimates. The SRAMs draw 46 mW in 8,467 um2, and the staging array
+alone 36 mW in 6,501 um2, so the grid is densest over the staging band. The
+standard cells' power comes from the activity of the workload run.
+
+* Static IR drop stays within 2% per rail, 12.6 mV at 0.63 V.
+* The grid has M1 and M2 rails, M5 and M6 straps, a macro grid over every
+  SRAM, and an M8 and M9 mesh whose M9 straps are the block's supply pins.
+  The analysis feeds the grid at points on the M9 straps 30 um apart, the
+  assumed contact pitch of the chip grid above, not along whole straps.
+* Signals route on M1 to M7. M8 and M9 carry only power.
+* LVT and RVT cells are free. SLVT cells are at most 25% of all cells.
+
+Late change readiness
+---------------------
+
+After the first sign-off pass the block takes one change as an ECO. A read
+error response marks its exchange failed, the exchange's writes and remap
+update are suppressed, and the batch status reports it. The outline, every
+pin and every macro position stay as they are, and ECO instances stay under
+1.5% of all instances. We prepare for it as follows.
+
+* Spare cells, about 1% of instances (gates and scan flops), are spread over
+  the die after global placement.
+* The read error is already recorded in the scoreboard entry and in the read
+  mask of the batch record, so the change needs no new status storage.
+* A failed exchange gives its write completion at once, so its batch count
+  still reaches zero, and its bank is released at once. Because the next
+  reads are timed on the bank's release, a skipped drain does not stop the
+  copy.
+* A later exchange that shares a frame with a failed one is released from the
+  hazard check by that completion and reads the unchanged frame.
+* The tiering agent releases a failed exchange's frames when the batch status
+  reports it, since no remap update will come.
+
+Size
+----
+
+================================================ ===================
+unit                                             estimated cells
+================================================ ===================
+fill path, nine lanes                            4,000
+drain path with correction and skid buffer        9,000
+copy control and AXI request logic               3,000
+batcher and descriptor store                     2,500
+scoreboard                                       1,500
+shootdown                                        1,200
+commit, about 600 per slot                       1,500 + 600 S
+registers, ring node and crossing                2,500
+total at S = 4                                   about 28,000
+first synthesis                                  open, to be measured
+================================================ ===================
+
+That is about 28,000 cells and 4,500 um2 before the clock tree, hold and
+repair buffers, well below the 50,000 cells of the requirements. The planned
+size is corrected to the first synthesis count, and no logic is added to reach
+a size.
+
+``BATCH_SLOTS`` stays at 4, the most slots that the 256-entry store can fill
+with full batches. Five or six slots would help only batches of at most 51 or
+42 exchanges, at about 600 cells per slot, and would not relax the round-trip
+condition for full batches.
+
+Verification
+------------
+
+The top-level testbench is self-checking and written from this document and
+the interface document. Its memory model, policy engine, distributor and ring
+master are models of the peers, and a reference model predicts memory
+contents, remap updates, status records and counters. Each run below checks
+the rules listed beside it.
+
+============= =====================================================================
+run           rules checked
+============= =====================================================================
+workload      full batches at steady latencies that differ per target, one target
+              answering first, rate of at most 128 cycles per exchange (printed as
+              ``FIGURE cycles_per_exchange``), memory contents, remap order, and the
+              activity for power
+random        random descriptors, tags, batch sizes, last bits and timeouts, random
+              back-pressure on every port, random latencies, every output against
+              the reference model
+hazards       exchanges sharing frames within and across batches, frame A equal to
+              frame B, results as if performed one at a time in copy order
+errors        read and write error responses, single and double ECC injection,
+              counters, error flags and masks, uncorrected data written
+rates         latency above 128 cycles, jitter, a lead above the latency with
+              correct data, single-exchange and two-exchange batches, full batches
+              with a round trip just under the bound, each printing its rate
+core_reset    core reset alone at 80 ns in mid-traffic with the peers' models reset,
+              ports quiet in reset, ring errors, stale acknowledgments discarded, a
+              transfer and a register access in the first cycle after the reset
+ring_reset    ring reset alone at 80 ns in each cycle of a register read and write
+              across the crossing, no wrong data as good, no status record lost, a
+              flit in the first cycle after the reset
+both_resets   both resets together at 80 ns, from a random start state and in each
+              cycle of a register access across the crossing
+stop          stop bit with batches in flight, idle reached, no transfer lost,
+              restart after clearing the bit
+registers     reset values, access rights, error responses, forwarding of other
+              nodes' flits, status queue full, pop with old and new sequence
+              numbers, status reads racing pushes, AXI_ATTR, READ_LEAD and
+              BATCH_TIMEOUT in effect
+============= =====================================================================
+
+Some rules are checked outside these runs.
+
+* The drain bound (a line on W within five cycles of its staging read while W
+  is ready) and the one-cycle decrement and zero test of a batch count are
+  assertions in the RTL, active in every run.
+* A scan shift simulation passes a pattern through every chain of the
+  stitched netlist.
+* A short four-state simulation checks that no control output is unknown
+  after reset, with the register files starting unknown.
+* Sign-off runs the bench on the synthesized and final netlists from random
+  and all-ones starts, which covers the scoreboard's lack of reset.
+* The floorplan script in CI checks utilization, channel widths, keep-outs,
+  pin edges, macro orientation, scan chains and routing layers. The clock
+  tree report lists all 23 SRAM clock pins with their arrivals.
+* Timing, IR drop, the SLVT share and the port budgets are judged by
+  sign-off at the frozen limits.
