@@ -1,0 +1,162 @@
+Design review
+=============
+
+The plan behind the specification was reviewed before design work by working
+concrete cases through it: area and pin counts against the floorplan, timing
+budgets across boundaries and corners, the clock and power plans, and the
+design's own hazards. Every fault below was shown with a failing case, and the
+plan was fixed before the RTL was written. Rows DR-1 to DR-11 come from the
+first review and rows R2-1 to R2-5 from a second one on resets, status and
+ordering. Rows PM come from the protocol models (doc/protocol_models.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - DR-1
+     - The reads of a bank's next exchange went out when that bank's drain
+       started. With one target answering first, a beat for the draining bank
+       stalled ``m_axi_rready`` and the filling bank's beats waited behind it,
+       about 215 cycles per exchange at latencies of 40 and 100 cycles.
+     - serious
+     - A read lead per page times the reads against the bank's release, so no
+       beat arrives for a busy bank. ``m_axi_rready`` is registered, and
+       correctness does not depend on the lead.
+     - workload (different steady latencies, rate), rates (lead above the
+       latency, correct data)
+   * - DR-2
+     - With two single-ported banks that drain only when full, a bank's period
+       is max(128, L) + 128, so the rate falls once the read latency passes
+       about 128 cycles (164 cycles per exchange at 200). The requirements
+       state the rate with the shootdown condition only.
+     - serious
+     - None to the staging structure, which the requirements fix. The
+       specification states the latency and jitter conditions of the rate.
+     - rates (latency above the bound, jitter)
+   * - DR-3
+     - The 256-entry store holds four full batches, so five or six slots add
+       nothing for them, and at six slots a round trip above 24,576 cycles
+       still fails the rate. Sizing to 50,000 cells would have picked six
+       slots for about 1,200 cells that serve nothing.
+     - serious
+     - ``BATCH_SLOTS`` stays at 4, and the planned size is corrected to the
+       first synthesis count.
+     - first synthesis cell count in the run records, rates (full batches with
+       a round trip just under the bound)
+   * - DR-4
+     - A bank turnaround that waited for all lines written, together with the
+       registered ``m_axi_rready``, lost about 4 cycles per exchange.
+     - minor
+     - The drain starts as the last beat is accepted at the port, and the bank
+       is released as its last drain read is issued.
+     - workload (at most 128 cycles per exchange)
+   * - DR-5
+     - The ring side sampled an acknowledge, a core reset then cleared the read
+       data, and the ring returned zero or metastable data as a good read. A
+       ring reset after the core side had removed a status record lost it.
+     - serious
+     - The crossing is cleared only through its handshake. Acknowledge and read
+       data hold until the ring side has taken them or been reset, and an
+       overlapping access returns its result or an error. Records are removed
+       only by BSTAT_POP (R2-4).
+     - core_reset, ring_reset, both_resets (each cycle of a ring read and
+       write)
+   * - DR-6
+     - A core reset alone in mid-traffic left bursts, beats, responses and
+       acknowledgments owed. Stale W beats completed an old burst, stale R
+       beats were staged as new data, and a stale acknowledgment with tag 0
+       committed a batch early.
+     - serious
+     - ``rst_core_n`` also resets the core-clock peers, as AXI requires, while
+       the ring keeps running. A stop bit and an idle status give a controlled
+       stop without a reset.
+     - core_reset (peer models reset with the block), stop
+   * - DR-7
+     - The scoreboard register files have no reset. A power-up write count of 5
+       reported completion after 3 responses and committed a batch with writes
+       open, and a count of 9 to 15 never completed.
+     - serious
+     - Writing a descriptor clears its scoreboard entry, and no entry is read
+       before that.
+     - gate-level runs from random and all-ones starts, four-state simulation
+       with the register files unknown
+   * - DR-8
+     - A slot is held for the copy latency of about 450 cycles, so a stream of
+       single-exchange batches cannot reach 128 cycles per exchange (about 148
+       with three slots holding closed batches).
+     - serious
+     - Kept at four slots (DR-3). The specification derives the period of short
+       batches as (R + T) / S and states that batches of two exchanges keep the
+       rate up to a round trip of about 440 cycles.
+     - rates (single-exchange and two-exchange batches)
+   * - DR-9
+     - For the late change, a failed exchange's frames stayed blocked because
+       no remap update comes, the status could not say which exchange failed,
+       and a bank whose drain was skipped never started the next reads.
+     - serious
+     - Each status record carries a read-error mask, next reads are timed on
+       the bank's release, and a skipped drain releases the bank at once.
+       Frames of a failed exchange are released on the batch status.
+     - errors (mask and counters), and on the ECO a read error mid-batch with
+       writes and remap suppressed and the rate kept
+   * - DR-10
+     - The plan's cell area was twice the kit's figure, giving 290 x 116 um at
+       38% utilization. At the corrected area (about 247 x 99 um) the staging
+       band could not also hold the store and the scoreboard, leaving lane
+       channels of about 4 um.
+     - serious
+     - The outline follows from the first synthesis area at 52%. The staging
+       band holds only the staging SRAMs with channels of at least 10 um, and
+       the scoreboard moves to the south band, the store too if needed.
+     - floorplan check in CI (utilization, outline, channel widths), global
+       placement without overflow
+   * - DR-11
+     - The register files have ``rclk`` and ``wclk``, so the tree has 23 SRAM
+       clock pins and a search for ``*/clk`` misses four. The ring has 140
+       pins, not 142.
+     - minor
+     - SRAM clock pins are found by their Liberty clock attribute, ``rclk`` and
+       ``wclk`` are balanced, and the pin table is corrected.
+     - clock tree report listing all 23 SRAM clock pins
+   * - R2-1
+     - Copying did not wait for the acknowledgments, so a core store through a
+       cached translation could land in frame A after its line had been read
+       and be lost.
+     - serious
+     - Reads of an exchange start after both its acknowledgments. The round-trip
+       condition of the rate becomes the copy time of ``BATCH_SLOTS`` - 1
+       batches.
+     - random (no read before both acknowledgments), rates (round trip just
+       under the bound)
+   * - R2-2
+     - Acknowledgments and write responses from before a core reset could be
+       counted for new exchanges.
+     - serious
+     - The peers hold their ready outputs low after a core reset until earlier
+       transactions finish, and discard their responses. The block also
+       discards and counts stale acknowledgments.
+     - core_reset
+   * - R2-3
+     - The batch status queue could fill, with no outcome specified.
+     - serious
+     - Commit waits for a free record before it sends a batch's remap updates,
+       and the specification requires status to be read. A record without
+       errors is one word.
+     - registers (queue full, commit resumes after a pop)
+   * - R2-4
+     - A ring reset could lose a status record that a read had removed.
+     - serious
+     - Reads have no side effect. BSTAT_POP with the record's sequence number
+       removes it, and a repeated pop does nothing.
+     - ring_reset, registers (pop with old and new numbers)
+   * - R2-5
+     - An uncorrectable staging error was written to memory and not reported.
+     - serious
+     - It is recorded in the exchange's scoreboard entry, reported in the batch
+       status by a flag and a data mask, and counted.
+     - errors (double-bit injection)
