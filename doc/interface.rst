@@ -189,8 +189,10 @@ sequence. The exchange's data is still written (the read data as delivered, or
 the staging data uncorrected) and its remap update is still sent, and the
 batch status reports it.
 
-``desc_ready`` is low while no slot or store entry is free for the next
-descriptor, while CONTROL.stop is set, and while the core domain is in reset.
+``desc_ready`` is low while CONTROL.stop is set, while the core domain is in
+reset, and while no store entry or slot is free for the next descriptor. It
+may also fall for a few cycles while earlier descriptors are written to the
+store.
 
 Where requests meet
 -------------------
@@ -329,10 +331,9 @@ bits      field
 
 A request whose node number equals ``ring_node_id`` is taken by the node,
 performed, and replaced on the ring by its response. The response keeps the
-node number, write bit and address, sets bit 63, and sets the error bit
-when the access failed. Its
-data is the read data of a read, the write data of a write, and 0 in an error
-response. Every other flit (requests to other nodes and all responses) is
+node number, write bit and address, sets bit 63, and sets the error bit when
+the access failed. Its data is the read data of a read, the write data of a
+write, and 0 in an error response. Every other flit (requests to other nodes and all responses) is
 forwarded unchanged one ring cycle after it is accepted, or later when
 ``ring_out_ready`` is low. While the node performs its own request it accepts
 no other flit, and ``ring_in_ready`` stays low until the response has been
