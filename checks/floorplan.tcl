@@ -1,0 +1,198 @@
+source $::env(CHECK_SETTINGS)
+read_db $::env(CHECK_DATABASE)
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$block getDbUnitsPerMicron]
+set failures 0
+
+proc judge {passed text} {
+    if {$passed} {
+        puts "ok    $text"
+    } else {
+        puts "FAIL  $text"
+        incr ::failures
+    }
+}
+
+proc microns {value} {
+    expr {$value / double($::dbu)}
+}
+
+# OUTLINE
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set die_width [microns [$die dx]]
+set die_height [microns [$die dy]]
+set aspect [expr {$die_width / $die_height}]
+judge [expr {abs($aspect - 2.5) <= 0.05}] \
+    [format "outline %.2f x %.2f um, aspect %.3f, wanted 2.5 with the long edge north" $die_width $die_height $aspect]
+
+# UTILIZATION
+# The outline is sized for the synthesized netlist. The placed design,
+# with scan, taps and buffers, is reported beside it.
+set master_area [dict create]
+foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+        dict set master_area [$master getName] [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    }
+}
+set synthesized_area 0.0
+set file [open $::env(CHECK_NETLIST)]
+while {[gets $file line] >= 0} {
+    if {[regexp {^\s*(\w+)\s+(\\\S+|\w+)\s*\(} $line match master] && [dict exists $master_area $master]} {
+        set synthesized_area [expr {$synthesized_area + [dict get $master_area $master]}]
+    }
+}
+close $file
+set placed_area 0.0
+foreach inst [$block getInsts] {
+    set placed_area [expr {$placed_area + [dict get $master_area [[$inst getMaster] getName]]}]
+}
+set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
+set utilization [expr {100.0 * $synthesized_area / $core_area}]
+judge [expr {abs($utilization - 100.0 * $core_utilization) <= 2.0}] \
+    [format "utilization of the synthesized netlist %.1f%%, wanted %.0f%%" $utilization [expr {100.0 * $core_utilization}]]
+puts [format "info  utilization of the placed design %.1f%%" [expr {100.0 * $placed_area / $core_area}]]
+
+# MACRO KEEP-OUTS
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros $inst
+    }
+}
+set blockages [$block getBlockages]
+foreach macro $macros {
+    set box [$macro getBBox]
+    set halo [$macro getHalo]
+    set kept 0
+    if {$halo ne "NULL"} {
+        set kept [expr {min([$halo xMin], [$halo yMin], [$halo xMax], [$halo yMax]) >= $macro_halo * $dbu - 1}]
+    } else {
+        # Without a halo, hard blockages must cover a ring around the macro
+        set covered 0
+        foreach blockage $blockages {
+            set area [$blockage getBBox]
+            if {![$blockage isSoft]
+                && [$area xMin] <= [$box xMin] - $macro_halo * $dbu && [$area xMax] >= [$box xMax] + $macro_halo * $dbu
+                && [$area yMin] <= [$box yMin] - $macro_halo * $dbu && [$area yMax] >= [$box yMax] + $macro_halo * $dbu} {
+                set covered 1
+            }
+        }
+        set kept $covered
+    }
+    judge $kept [format "keep-out of %.1f um around %s" $macro_halo [$macro getName]]
+}
+
+# MACRO PINS AND CHANNELS
+# The signal pins' centre gives the side that a macro's pins face, and the
+# free space in front of that side, up to the next macro or the core edge,
+# is its channel.
+foreach macro $macros {
+    set box [$macro getBBox]
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach iterm [$macro getITerms] {
+        if {[$iterm getSigType] ni {SIGNAL CLOCK}} continue
+        set pin [$iterm getBBox]
+        set sum_x [expr {$sum_x + ([$pin xMin] + [$pin xMax]) / 2.0}]
+        set sum_y [expr {$sum_y + ([$pin yMin] + [$pin yMax]) / 2.0}]
+        incr count
+    }
+    set pin_x [expr {$sum_x / $count}]
+    set pin_y [expr {$sum_y / $count}]
+    set distances [dict create \
+        west [expr {$pin_x - [$box xMin]}] east [expr {[$box xMax] - $pin_x}] \
+        south [expr {$pin_y - [$box yMin]}] north [expr {[$box yMax] - $pin_y}]]
+    set side [lindex [lsort -real -stride 2 -index 1 $distances] 0]
+
+    switch $side {
+        west  { set free [expr {[$box xMin] - [$core xMin]}] }
+        east  { set free [expr {[$core xMax] - [$box xMax]}] }
+        south { set free [expr {[$box yMin] - [$core yMin]}] }
+        north { set free [expr {[$core yMax] - [$box yMax]}] }
+    }
+    foreach other $macros {
+        if {$other eq $macro} continue
+        set facing [$other getBBox]
+        set beside [expr {[$facing yMin] < [$box yMax] && [$facing yMax] > [$box yMin]}]
+        set above [expr {[$facing xMin] < [$box xMax] && [$facing xMax] > [$box xMin]}]
+        if {$side eq "west" && $beside && [$facing xMax] <= [$box xMin]} {
+            set free [expr {min($free, [$box xMin] - [$facing xMax])}]
+        } elseif {$side eq "east" && $beside && [$facing xMin] >= [$box xMax]} {
+            set free [expr {min($free, [$facing xMin] - [$box xMax])}]
+        } elseif {$side eq "south" && $above && [$facing yMax] <= [$box yMin]} {
+            set free [expr {min($free, [$box yMin] - [$facing yMax])}]
+        } elseif {$side eq "north" && $above && [$facing yMin] >= [$box yMax]} {
+            set free [expr {min($free, [$facing yMin] - [$box yMax])}]
+        }
+    }
+    judge [expr {[microns $free] >= 10.0}] \
+        [format "%s (%s) has its pins to the %s facing %.1f um of channel" \
+            [$macro getName] [$macro getOrient] $side [microns $free]]
+}
+
+# PIN SIDES
+set sides {
+    m_axi_* north desc_* north remap_* north
+    inval_* east
+    ring_* west clk_ring west rst_ring_n west
+    clk_core south rst_core_n south scan_* south
+}
+set misplaced {}
+set counts [dict create]
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set wanted ""
+    foreach {pattern side} $sides {
+        if {[string match $pattern $name]} {
+            set wanted $side
+            break
+        }
+    }
+    set pin [$bterm getBBox]
+    set edges [dict create \
+        west [expr {[$pin xMin] - [$die xMin]}] east [expr {[$die xMax] - [$pin xMax]}] \
+        south [expr {[$pin yMin] - [$die yMin]}] north [expr {[$die yMax] - [$pin yMax]}]]
+    set side [lindex [lsort -real -stride 2 -index 1 $edges] 0]
+    if {[$bterm getFirstPinPlacementStatus] eq "NONE" || $side ne $wanted} {
+        lappend misplaced "$name ($side, wanted $wanted)"
+    }
+    dict incr counts $side
+}
+judge [expr {[llength $misplaced] == 0}] \
+    "pins on their edges ([join [lmap {side count} $counts {list $side $count}] {, }]), [llength $misplaced] misplaced"
+foreach text [lrange $misplaced 0 9] {
+    puts "      $text"
+}
+
+set clock_pin [[$block findBTerm clk_core] getBBox]
+set clock_x [microns [expr {([$clock_pin xMin] + [$clock_pin xMax]) / 2 - [$die xMin]}]]
+judge [expr {abs($clock_x - $die_width / 2) <= 0.05 * $die_width}] \
+    [format "clk_core at %.1f um of the %.1f um south edge, wanted the centre" $clock_x $die_width]
+
+# ROUTING LAYERS
+# Signals and clocks stay on M1 to M7, leaving M8 and M9 to the grid.
+set allowed {M1 M2 M3 M4 M5 M6 M7}
+foreach {name value} [list signal_layers $signal_layers clock_layers $clock_layers \
+        north_pin_layers $north_pin_layers side_pin_layers $side_pin_layers south_pin_layers $south_pin_layers] {
+    set layers {}
+    foreach part $value {
+        if {[regexp {^M(\d)-M(\d)$} $part match low high]} {
+            for {set level $low} {$level <= $high} {incr level} {
+                lappend layers M$level
+            }
+        } else {
+            lappend layers $part
+        }
+    }
+    set outside [lmap layer $layers {expr {$layer in $allowed ? [continue] : $layer}}]
+    judge [expr {[llength $outside] == 0}] "$name $value within M1 to M7"
+}
+
+# VERDICT
+puts "floorplan: $failures failed"
+if {$failures > 0} {
+    exit 1
+}
