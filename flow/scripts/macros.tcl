@@ -1,0 +1,114 @@
+set core [$block getCoreArea]
+set core_x0 [expr {[$core xMin] / double($dbu)}]
+set core_y0 [expr {[$core yMin] / double($dbu)}]
+set core_x1 [expr {[$core xMax] / double($dbu)}]
+set core_y1 [expr {[$core yMax] / double($dbu)}]
+
+# FIND MACROS
+# Staging macros are keyed by lane and bank from their instance paths, and
+# the scoreboard files by their index.
+set staging {}
+set scoreboard {}
+set store {}
+foreach inst [$block getInsts] {
+    set name [string map {\\ ""} [$inst getName]]
+    switch [[$inst getMaster] getName] {
+        fakeram7_128x64 {
+            if {![regexp $staging_pattern $name match lane bank]} {
+                error "staging macro $name does not match $staging_pattern"
+            }
+            dict set staging $lane $bank $inst
+        }
+        fakeregfile_128x64 {
+            if {![regexp $scoreboard_pattern $name match index]} {
+                error "scoreboard macro $name does not match $scoreboard_pattern"
+            }
+            dict set scoreboard $index $inst
+        }
+        fakeram_256x128 {
+            lappend store $inst
+        }
+    }
+}
+if {[dict size $staging] != 9 || [dict size $scoreboard] != 2 || [llength $store] != 1} {
+    error "expected 9 staging lanes, 2 scoreboard files and 1 descriptor store"
+}
+
+proc macro_size {inst} {
+    set master [$inst getMaster]
+    set dbu [[[$inst getBlock] getTech] getDbUnitsPerMicron]
+    list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]
+}
+
+proc place_at {inst x y orientation} {
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+}
+
+# DESCRIPTOR STORE
+# Flush with the west edge and the north-west corner, mirrored so that its
+# pins face the batcher to its east. The ring node takes the rows below it.
+lassign [macro_size $store] store_width store_height
+set store_y [expr {$core_y0 + floor(($core_y1 - $core_y0 - $store_height) / $row_height) * $row_height}]
+place_at $store $core_x0 $store_y MY
+
+# STAGING BAND
+# Nine lane columns, bank a over bank b, in the order of the north pins.
+# Mirrored lanes have their pins on the east side, facing the channel that
+# they share with the next lane. Backs of lanes abut.
+set bank_a [lindex [lsort [dict keys [dict get $staging 0]]] 0]
+set bank_b [lindex [lsort [dict keys [dict get $staging 0]]] 1]
+lassign [macro_size [dict get $staging 0 $bank_a]] lane_width lane_height
+set columns {0 MY channel - 1 R0 2 MY channel - 3 R0 8 MY channel - 4 MY channel - 5 R0 6 MY channel - 7 R0}
+
+set band_width 0.0
+foreach {lane orientation} $columns {
+    if {$lane eq "channel"} {
+        set band_width [expr {$band_width + $lane_channel}]
+    } else {
+        set band_width [expr {$band_width + $lane_width}]
+    }
+}
+set west_edge [expr {$core_x0 + $store_width + $macro_halo}]
+set spare [expr {$core_x1 - $west_edge - $band_width}]
+if {$spare < $lane_channel} {
+    error [format "staging band of %.1f um leaves %.1f um beside the descriptor store" $band_width $spare]
+}
+
+# The band is centred in the width left beside the store, snapped to the
+# placement sites so that channel rows line up.
+set x [expr {$west_edge + round($spare / 2 / $site_width) * $site_width}]
+set band_top [expr {$core_y0 + floor(($core_y1 - $core_y0 - $north_strip) / $row_height) * $row_height}]
+set lane_span {}
+foreach {lane orientation} $columns {
+    if {$lane eq "channel"} {
+        set x [expr {$x + $lane_channel}]
+        continue
+    }
+    place_at [dict get $staging $lane $bank_a] $x [expr {$band_top - $lane_height}] $orientation
+    place_at [dict get $staging $lane $bank_b] $x [expr {$band_top - 2 * $lane_height}] $orientation
+    dict set lane_span $lane [list $x [expr {$x + $lane_width}] $orientation]
+    set x [expr {$x + $lane_width}]
+}
+set band_bottom [expr {$band_top - 2 * $lane_height}]
+
+# SCOREBOARD
+# Flush with the south edge under lanes 6 and 7, a mirrored pair around a
+# shared channel like the lanes.
+lassign [macro_size [dict get $scoreboard 0]] file_width file_height
+lassign [dict get $lane_span 6] lane6_west
+set channel_centre [expr {$lane6_west + $lane_width + $lane_channel / 2}]
+set x [expr {round(($channel_centre - $lane_channel / 2 - $file_width) / $site_width) * $site_width}]
+place_at [dict get $scoreboard 0] $x $core_y0 MY
+place_at [dict get $scoreboard 1] [expr {$x + $file_width + $lane_channel}] $core_y0 R0
+
+puts [format "macros: store at x %.2f, staging band %.2f to %.2f um wide %.1f, channels %.1f um" \
+    $core_x0 [lindex [dict get $lane_span 0] 0] [lindex [dict get $lane_span 7] 1] $band_width $lane_channel]
+
+# CHECK
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+        error "macro [$inst getName] lies outside the core"
+    }
+}
