@@ -1,0 +1,44 @@
+source flow/settings.tcl
+source flow/scripts/platform.tcl
+set_thread_count $::env(THREADS)
+read_db $::env(RESULTS)/grid.odb
+read_sdc flow/constraints/func.sdc
+source $platform/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* ICG*}
+
+# PORT BUFFERS
+buffer_ports
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -density $place_density
+
+# SCAN CHAINS
+source flow/scripts/scan_stitch.tcl
+set_dont_touch [get_cells {scan_in_buffer_* scan_out_buffer_*}]
+
+# REPAIR
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+
+# DETAILED PLACEMENT
+detailed_placement
+optimize_mirroring
+check_placement
+
+# REPORTS
+set reports $::env(REPORTS)
+estimate_parasitics -placement
+report_worst_slack -max -digits 1 > $reports/place_slack.rpt
+report_tns -digits 1 >> $reports/place_slack.rpt
+report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/place_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_electrical.rpt
+report_design_area > $reports/place_area.rpt
+report_cell_usage > $reports/place_cells.rpt
+
+# CONGESTION
+global_route -allow_congestion -verbose -congestion_report_file $reports/place_congestion.rpt
+
+write_db $::env(RESULTS)/place.odb
+write_def $::env(RESULTS)/place.def
