@@ -382,7 +382,7 @@ Bits above the batch's exchange count are 0.
 ======== ==========================================================================
 STATUS   field
 ======== ==========================================================================
-[0]      idle: no open batch, no slot in use, no exchange in the copy engine and no burst outstanding
+[0]      idle, with no open batch, no slot in use, no exchange in the copy engine and no burst outstanding
 [1]      status queue not empty
 [2]      status queue full
 [6:4]    batch slots in use

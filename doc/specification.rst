@@ -247,8 +247,7 @@ trip of 150 cycles. If a batch stays open waiting for the descriptor that
 closes it, only S - 1 slots hold closed batches, and the period is
 (R + T) / (S - 1), about 150 cycles even with no shootdown delay. Batches of
 two exchanges keep the rate up to a round trip of about 440 cycles. The rates
-run measures single-exchange batches, and its figure is recorded in the test
-results.
+run measures single-exchange batches and prints the figure it reaches.
 
 Summary
 ~~~~~~~
@@ -275,8 +274,8 @@ Each reset port is asynchronous. It is brought into its own domain by a
 two-stage ``reset_synchronizer`` and used there as a synchronous reset. Each
 domain also receives the other domain's reset through a two-stage
 synchronizer. Both clocks must run during a reset, because every flip-flop is
-reset synchronously. A reset asserted at power-up must therefore wait for
-both clocks.
+reset synchronously. At power-up both resets stay low until both clocks
+run.
 
 A two-stage synchronizer passes a change within three cycles of its clock, one
 to sample it and two stages. A domain is in reset from the third edge of its
