@@ -241,9 +241,10 @@ Short batches
 ~~~~~~~~~~~~~
 
 The same bound limits short batches. A stream of single-exchange batches
-holds the rate only while R stays below about 60 cycles, and beyond that runs
-at about (R + T) / S cycles per exchange, for example 150 cycles at a round
-trip of 150 cycles. If a batch stays open waiting for the descriptor that
+holds the rate only while R + T stays below 128 S = 512 cycles, which leaves
+about 60 cycles for R when T is near 450. Beyond that it runs at about
+(R + T) / S cycles per exchange, for example 150 cycles at a round trip of
+150 cycles. If a batch stays open waiting for the descriptor that
 closes it, only S - 1 slots hold closed batches, and the period is
 (R + T) / (S - 1), about 150 cycles even with no shootdown delay. Batches of
 two exchanges keep the rate up to a round trip of about 440 cycles. The rates
