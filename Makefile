@@ -69,7 +69,7 @@ $(REPORTS)/place.png: $(RESULTS)/place.odb
 	    openroad -exit flow/scripts/picture.tcl > $(LOGS)/picture.log 2>&1
 
 # CONTINUOUS INTEGRATION
-ci-flow: $(RESULTS)/place.odb
+ci-flow: $(RESULTS)/place.odb equivalence
 	signoff run signoff/jarnsaxa_dma.toml --early $(RESULTS)/place.def
 
 clean-flow:
