@@ -100,9 +100,12 @@ set_output_delay {*}$ring_outside -max 4000 $ring_scan_outputs
 set_output_delay {*}$ring_outside -min 0 $ring_scan_outputs
 
 # ASYNCHRONOUS INPUTS
-# Both resets are asynchronous and enter two-stage synchronizers, so their
-# paths are bounded to one core period and have no hold check.
+# Both resets are asynchronous and enter two-stage synchronizers in both
+# domains, so their paths are bounded to one core period and have no hold
+# check. The input delay only gives the ports a clock for the timer.
 set reset_inputs [get_ports {rst_core_n rst_ring_n}]
+set_input_delay 0 -clock clk_core [get_ports rst_core_n]
+set_input_delay 0 -clock clk_ring [get_ports rst_ring_n]
 set_max_delay 1000 -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs
 

@@ -27,8 +27,31 @@ detailed_placement
 optimize_mirroring
 check_placement
 
-# REPORTS
+# CHECKS
+# Cells added since the grid was built are joined to the supplies, and the
+# stage fails on a cell off a supply or an endpoint that nothing times.
 set reports $::env(REPORTS)
+global_connect
+check_power_grid -net VDD
+check_power_grid -net VSS
+set unpowered {}
+foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            lappend unpowered [$inst getName]
+        }
+    }
+}
+if {[llength $unpowered]} {
+    error "[llength $unpowered] cells without a supply, such as [lindex $unpowered 0]"
+}
+
+check_setup -verbose > $reports/place_setup.rpt
+if {[file size $reports/place_setup.rpt] > 0} {
+    error "the constraints leave gaps, see $reports/place_setup.rpt"
+}
+
+# REPORTS
 estimate_parasitics -placement
 report_worst_slack -max -digits 1 > $reports/place_slack.rpt
 report_tns -digits 1 >> $reports/place_slack.rpt
