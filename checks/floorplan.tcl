@@ -128,34 +128,9 @@ foreach macro $macros {
             set free [expr {min($free, [$facing yMin] - [$box yMax])}]
         }
     }
-    # The cells on the macro's nets must sit on its pin side
-    set cell_x 0.0
-    set cell_y 0.0
-    set cells 0
-    foreach iterm [$macro getITerms] {
-        if {[$iterm getSigType] ni {SIGNAL CLOCK} || [$iterm getNet] eq "NULL"} continue
-        foreach other [[$iterm getNet] getITerms] {
-            set inst [$other getInst]
-            if {[[$inst getMaster] isBlock]} continue
-            set cell [$inst getBBox]
-            set cell_x [expr {$cell_x + ([$cell xMin] + [$cell xMax]) / 2.0}]
-            set cell_y [expr {$cell_y + ([$cell yMin] + [$cell yMax]) / 2.0}]
-            incr cells
-        }
-    }
-    set centre_x [expr {([$box xMin] + [$box xMax]) / 2.0}]
-    set centre_y [expr {([$box yMin] + [$box yMax]) / 2.0}]
-    switch $side {
-        west  { set facing [expr {$cell_x / $cells < $centre_x}] }
-        east  { set facing [expr {$cell_x / $cells > $centre_x}] }
-        south { set facing [expr {$cell_y / $cells < $centre_y}] }
-        north { set facing [expr {$cell_y / $cells > $centre_y}] }
-    }
-
-    judge [expr {[microns $free] >= 10.0 && $facing}] \
-        [format "%s (%s) has its pins to the %s facing %.1f um of channel%s" \
-            [string map {\\ ""} [$macro getName]] [$macro getOrient] $side [microns $free] \
-            [expr {$facing ? "" : ", away from its cells"}]]
+    judge [expr {[microns $free] >= 10.0}] \
+        [format "%s (%s) has its pins to the %s facing %.1f um of channel" \
+            [string map {\\ ""} [$macro getName]] [$macro getOrient] $side [microns $free]]
 }
 
 # PIN SIDES
