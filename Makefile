@@ -14,7 +14,7 @@ export THREADS RESULTS REPORTS
 
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || ls rtl/*.sv)
 
-.PHONY: synth floorplan scan grid place ci-flow picture clean-flow FORCE
+.PHONY: synth floorplan scan grid place ci-flow picture power-sources clean-flow FORCE
 synth: $(RESULTS)/synth.v
 floorplan: $(RESULTS)/floorplan.odb
 scan: $(RESULTS)/scan.odb
@@ -67,6 +67,12 @@ picture: $(REPORTS)/place.png
 $(REPORTS)/place.png: $(RESULTS)/place.odb
 	DEF=$(RESULTS)/place.def IMAGE=$@ IMAGE_WIDTH=1200 QT_QPA_PLATFORM=offscreen \
 	    openroad -exit flow/scripts/picture.tcl > $(LOGS)/picture.log 2>&1
+
+# SIGN-OFF FEED POINTS
+# Written into the sign-off configuration's folder and committed, once the
+# outline is frozen.
+power-sources: $(RESULTS)/grid.odb
+	SOURCES=signoff/jarnsaxa_dma.sources.toml $(LAYOUT) flow/scripts/power_sources.tcl > $(LOGS)/power_sources.log 2>&1
 
 # CONTINUOUS INTEGRATION
 ci-flow: $(RESULTS)/place.odb equivalence

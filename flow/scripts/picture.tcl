@@ -8,7 +8,12 @@ foreach macro {fakeram7_128x64 fakeram_256x128 fakeregfile_128x64} {
 }
 read_def $::env(DEF)
 
-# Pins and power are drawn, signal routing and fill are left out so that
-# the macros and the placement stay readable at this size.
-gui::set_display_controls "Misc/Instances/Physical/*" visible false
-save_image -width $::env(IMAGE_WIDTH) $::env(IMAGE)
+# Supply nets, signal routing and fill are left out, so that the macros and
+# the placement stay readable at this size.
+save_image -width $::env(IMAGE_WIDTH) \
+    -display_option {Nets/Power false} \
+    -display_option {Nets/Ground false} \
+    -display_option {Nets/Signal false} \
+    -display_option {Nets/Clock false} \
+    -display_option {{Instances/Physical/Fill cell} false} \
+    $::env(IMAGE)
