@@ -8,6 +8,7 @@ SCAN_CHAIN_LIST ?= $(SCAN_DIR)/chains.tsv
 SCAN_SYNCHRONIZERS ?= $(SCAN_DIR)/synchronizers.txt
 CHECK_SYNTH_NETLIST ?= build/flow/results/synth.v
 CHECK_PLACED_DATABASE ?= build/flow/results/place.odb
+CHECK_ROUTED_DATABASE ?= build/flow/results/route.odb
 CHECK_FINAL_NETLIST ?= $(CHECK_DIR)/placed.v
 RTL_FILES ?= $(wildcard rtl/*.sv)
 YOSYS ?= yosys
@@ -17,7 +18,7 @@ kit_libraries = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 kit_models = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 macro_models = $(wildcard tb/models/*.sv)
 
-.PHONY: checks check-floorplan check-scan-chains check-scan-shift check-slvt
+.PHONY: checks check-floorplan check-scan-chains check-scan-shift check-slvt check-clocks
 .PHONY: checks-negative
 
 checks: check-floorplan check-scan-chains check-scan-shift check-slvt
@@ -70,6 +71,25 @@ check-scan-shift: $(CHECK_FINAL_NETLIST) $(CHECK_DIR)/cell_aliases.v $(CHECK_DIR
 	$(call GATE_SIM,scan_shift_tb,$(shift_models) $(CHECK_FINAL_NETLIST) checks/scan_shift_tb.sv,+lengths=$(CHECK_DIR)/lengths.txt) \
 	    > $(CHECK_DIR)/scan_shift.log 2>&1 || (tail -25 $(CHECK_DIR)/scan_shift.log; exit 1)
 	@tail -18 $(CHECK_DIR)/scan_shift.log
+
+# CLOCK TREE
+# Insertion and skew by clock, the SRAM clock pins against the registers,
+# and the slew at every tree pin where the constraints limit it, in each
+# mode at each corner.
+mode_constraints = func:flow/constraints/func.sdc shift:flow/constraints/shift.sdc
+
+check-clocks: $(CHECK_ROUTED_DATABASE)
+	@mkdir -p $(CHECK_DIR)
+	@status=0; \
+	for corner in slow fast; do \
+	    for entry in $(mode_constraints); do \
+	        mode=$${entry%%:*}; \
+	        CHECK_DATABASE=$(CHECK_ROUTED_DATABASE) CHECK_CORNER=$$corner CHECK_MODE=$$mode CHECK_SDC=$${entry#*:} \
+	            $(LAYOUT) checks/clocks.tcl > $(CHECK_DIR)/clocks_$${mode}_$$corner.log 2>&1 || status=1; \
+	        grep -E '^(ok|FAIL|info|   )' $(CHECK_DIR)/clocks_$${mode}_$$corner.log; \
+	    done; \
+	done; \
+	exit $$status
 
 # SUPER-LOW VT SHARE
 check-slvt: $(CHECK_FINAL_NETLIST)
