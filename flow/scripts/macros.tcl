@@ -40,8 +40,12 @@ proc macro_size {inst} {
     list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]
 }
 
+# Each macro also gets its keep-out ring as a halo.
 proc place_at {inst x y orientation} {
+    global macro_halo dbu
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+    set halo [expr {round($macro_halo * $dbu)}]
+    odb::dbBox_create $inst $halo $halo $halo $halo
 }
 
 # DESCRIPTOR STORE
