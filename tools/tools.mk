@@ -7,7 +7,9 @@ LAYOUT = laypnr -exit
 LAYOUT_VERSION = $(shell laypnr -version 2>&1 | head -1)
 
 # SIMULATION AND EQUIVALENCE
+# GATE_SIM runs a netlist without timing from its cell models: top, files, plusargs.
 SIMULATE = poppy
+GATE_SIM = $(SIMULATE) sim -nospecify --seed 1 --top $(1) $(2) $(3)
 EQUIVALENCE = eqcheck
 
 # LIBERTY
