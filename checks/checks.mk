@@ -108,13 +108,14 @@ cases = $(CHECK_DIR)/cases
 chain_check = SCAN_CHAIN_LIST=$(SCAN_CHAIN_LIST) SCAN_SYNCHRONIZERS=$(SCAN_SYNCHRONIZERS) $(LAYOUT) checks/scan_chains.tcl
 floorplan_check = CHECK_NETLIST=$(CHECK_SYNTH_NETLIST) $(LAYOUT) checks/floorplan.tcl
 
-checks-negative: $(addprefix $(cases)/,scan_crossed_chains.odb scan_mixed_clocks.odb \
+checks-negative: $(addprefix $(cases)/,scan_crossed_chains.odb scan_mixed_clocks.odb scan_enable_from_logic.odb \
         floorplan_turned_macro.odb floorplan_pin_north.odb slvt_third.odb) \
         $(CHECK_DIR)/cell_aliases.v $(CHECK_DIR)/lengths.txt $(CHECK_SYNTH_NETLIST) $(SCAN_SYNCHRONIZERS)
 	-CHECK_DATABASE=$(CHECK_PLACED_DATABASE) $(chain_check) > $(cases)/good_chains.out 2>&1
 	-CHECK_DATABASE=$(CHECK_PLACED_DATABASE) CHECK_SETTINGS=flow/settings.tcl $(floorplan_check) > $(cases)/good_floorplan.out 2>&1
 	-CHECK_DATABASE=$(cases)/scan_crossed_chains.odb $(chain_check) > $(cases)/scan_crossed_chains.out 2>&1
 	-CHECK_DATABASE=$(cases)/scan_mixed_clocks.odb $(chain_check) > $(cases)/scan_mixed_clocks.out 2>&1
+	-CHECK_DATABASE=$(cases)/scan_enable_from_logic.odb $(chain_check) > $(cases)/scan_enable_from_logic.out 2>&1
 	-$(call GATE_SIM,scan_shift_tb,$(shift_models) $(cases)/scan_crossed_chains.v checks/scan_shift_tb.sv,+lengths=$(CHECK_DIR)/lengths.txt) \
 	    > $(cases)/scan_crossed_chains_shift.out 2>&1
 	-CHECK_DATABASE=$(cases)/floorplan_turned_macro.odb CHECK_SETTINGS=flow/settings.tcl $(floorplan_check) \
@@ -125,7 +126,7 @@ checks-negative: $(addprefix $(cases)/,scan_crossed_chains.odb scan_mixed_clocks
 	    > $(cases)/floorplan_m9_signals.out 2>&1
 	-$(PYTHON) checks/slvt_share.py $(cases)/slvt_third.v > $(cases)/slvt_third.out 2>&1
 	@status=0; \
-	for case in scan_crossed_chains scan_mixed_clocks; do \
+	for case in scan_crossed_chains scan_mixed_clocks scan_enable_from_logic; do \
 	    checks/new_failures.sh $(cases)/good_chains.out $(cases)/$$case.out || status=1; done; \
 	for case in floorplan_turned_macro floorplan_pin_north floorplan_m9_signals; do \
 	    checks/new_failures.sh $(cases)/good_floorplan.out $(cases)/$$case.out || status=1; done; \

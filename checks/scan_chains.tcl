@@ -41,7 +41,7 @@ proc scan_source {net} {
         if {[llength $inputs] != 1} {
             return [list logic [$inst getName] $inversions]
         }
-        if {[string match INV* $master]} {
+        if {[string match *INV* $master]} {
             incr inversions
         }
         set net [[lindex $inputs 0] getNet]
@@ -179,6 +179,51 @@ foreach inst [$block getInsts] {
 judge [expr {[llength $loose] == 0}] \
     "[dict size $on_chain] flops on chains, $plain_flops synchronizer flops plain, [llength $loose] others off the chains"
 foreach name [lrange $loose 0 9] {
+    puts "      $name"
+}
+
+# SCAN ENABLE
+# Every scan flop and clock gate takes scan_en through buffers alone, so
+# that the tree can be sized without touching the logic.
+set enable_pins 0
+set wrong {}
+set tree_nets [dict create]
+foreach inst [$block getInsts] {
+    set enable [$inst findITerm SE]
+    if {$enable eq "NULL"} continue
+    incr enable_pins
+    set net [$enable getNet]
+    set inversions 0
+    set source ""
+    while {$net ne "NULL"} {
+        dict set tree_nets $net 1
+        if {[$net getBTermCount] > 0} {
+            set source [[lindex [$net getBTerms] 0] getName]
+            break
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set driver_inst [$driver getInst]
+        set inputs [lmap iterm [$driver_inst getITerms] {
+            expr {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" ? $iterm : [continue]}
+        }]
+        if {[llength $inputs] != 1} break
+        if {[string match *INV* [[$driver_inst getMaster] getName]]} {
+            incr inversions
+        }
+        set net [[lindex $inputs 0] getNet]
+    }
+    if {$source ne "scan_en" || $inversions % 2} {
+        lappend wrong [plain [$inst getName]]
+    }
+}
+set widest 0
+dict for {net unused} $tree_nets {
+    set widest [expr {max($widest, [$net getITermCount])}]
+}
+judge [expr {[llength $wrong] == 0}] \
+    "$enable_pins SE pins on scan_en through [dict size $tree_nets] nets of buffers, widest fanout [expr {$widest - 1}], [llength $wrong] from elsewhere"
+foreach name [lrange $wrong 0 9] {
     puts "      $name"
 }
 
