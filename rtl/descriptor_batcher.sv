@@ -50,6 +50,7 @@ module descriptor_batcher #(
     logic        allow;
     logic        head_valid;
     logic [96:0] head_data;
+    logic        head_after_gap;
     logic        head_accepted;
     logic        head_holding;
     logic [2:0]  pending;
@@ -120,6 +121,8 @@ module descriptor_batcher #(
         .out_valid (head_valid),
         .out_ready (stage_take),
         .out_data  (head_data),
+        .push_mark (timer_active && timer == '0),
+        .out_mark  (head_after_gap),
         .accepted  (head_accepted),
         .holding   (head_holding),
         .pending   (pending)
@@ -127,7 +130,8 @@ module descriptor_batcher #(
 
     // STAGE
     // The tag is compared with the previous descriptor's here, so the batch
-    // decisions below look at one flag.
+    // decisions below look at one flag. A descriptor that came after a full
+    // timeout also starts a batch, even if it waited for a slot since.
     assign stage_take = !stage_valid || append;
     assign head_pop = head_valid && stage_take;
 
@@ -154,7 +158,7 @@ module descriptor_batcher #(
         end else begin
             if (head_pop) begin
                 stage_valid <= 1'b1;
-                stage_starts_batch <= !seen_any || previous_last || head_data[95:80] != previous_tag;
+                stage_starts_batch <= !seen_any || previous_last || head_after_gap || head_data[95:80] != previous_tag;
                 seen_any <= 1'b1;
                 previous_tag <= head_data[95:80];
                 previous_last <= head_data[96];
@@ -212,18 +216,17 @@ module descriptor_batcher #(
     end
 
     // IDLE TIMER
-    // The timer starts as a descriptor is taken from the pins, and it never
-    // closes a batch while an accepted descriptor is still on its way in.
+    // The timer starts as a descriptor is taken from the pins. It reaches
+    // zero after the timeout of idle cycles and one more, the cycle in which
+    // a descriptor would already belong to the next batch.
     always_ff @(posedge clk) begin
         if (!reset_n) begin
             timer <= '0;
             timer_active <= 1'b0;
         end else begin
             if (head_accepted) begin
-                timer <= timeout - 16'd1;
+                timer <= timeout;
                 timer_active <= timeout != '0;
-            end else if (close) begin
-                timer_active <= 1'b0;
             end else if (timer_active && timer != '0) begin
                 timer <= timer - 16'd1;
             end

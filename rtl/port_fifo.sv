@@ -14,6 +14,8 @@ module port_fifo #(
     output logic                     out_valid,
     input  logic                     out_ready,
     output logic [WIDTH-1:0]         out_data,
+    input  logic                     push_mark,
+    output logic                     out_mark,
     output logic                     accepted,
     output logic                     holding,
     output logic [PENDING_WIDTH-1:0] pending
@@ -32,6 +34,7 @@ module port_fifo #(
     logic [COUNT_WIDTH-1:0]   count;
     logic [COUNT_WIDTH-1:0]   count_next;
     logic [WIDTH-1:0]         entry_data [DEPTH];
+    logic [DEPTH-1:0]         entry_mark;
 
     // CAPTURE
     // The pins go straight into registers, and a transfer is recognized one
@@ -60,9 +63,11 @@ module port_fifo #(
     assign push = capture_valid && capture_open;
 
     // STORAGE
+    // The mark is a flag that the owner adds to a word as it is pushed.
     for (genvar i = 0; i < DEPTH; i++) begin : g_entry
         logic             entry_clk;
         logic [WIDTH-1:0] data;
+        logic             mark;
 
         clock_gate u_gate (
             .clk         (clk),
@@ -73,13 +78,16 @@ module port_fifo #(
 
         always_ff @(posedge entry_clk) begin
             data <= capture_data;
+            mark <= push_mark;
         end
 
         assign entry_data[i] = data;
+        assign entry_mark[i] = mark;
     end
 
     assign out_valid = count != '0;
     assign out_data = entry_data[read_pointer];
+    assign out_mark = entry_mark[read_pointer];
     assign pop = out_valid && out_ready;
 
     // POINTERS

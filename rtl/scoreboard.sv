@@ -109,7 +109,9 @@ module scoreboard (
         .out_valid (read_done_valid),
         .out_ready (read_done_pop),
         .out_data  (read_done_data),
+        .push_mark (1'b0),
         /* verilator lint_off PINCONNECTEMPTY */
+        .out_mark  (),
         .accepted  (),
         .holding   (),
         .pending   ()
@@ -130,7 +132,9 @@ module scoreboard (
         .out_valid (write_issue_valid),
         .out_ready (write_issue_pop),
         .out_data  (write_issue_data),
+        .push_mark (1'b0),
         /* verilator lint_off PINCONNECTEMPTY */
+        .out_mark  (),
         .accepted  (),
         .holding   (),
         .pending   ()
@@ -151,7 +155,9 @@ module scoreboard (
         .out_valid (write_response_valid),
         .out_ready (write_response_pop),
         .out_data  (write_response_data),
+        .push_mark (1'b0),
         /* verilator lint_off PINCONNECTEMPTY */
+        .out_mark  (),
         .accepted  (),
         .holding   (),
         .pending   ()
@@ -174,7 +180,9 @@ module scoreboard (
         .out_valid (ecc_event_valid),
         .out_ready (ecc_event_pop),
         .out_data  (ecc_event_data),
+        .push_mark (1'b0),
         /* verilator lint_off PINCONNECTEMPTY */
+        .out_mark  (),
         .accepted  (),
         .holding   (),
         .pending   ()

@@ -170,7 +170,9 @@ module shootdown_unit #(
         .out_valid (ack_valid),
         .out_ready (ack_grant),
         .out_data  (ack_entry),
+        .push_mark (1'b0),
         /* verilator lint_off PINCONNECTEMPTY */
+        .out_mark  (),
         .accepted  (),
         .holding   (),
         .pending   ()
