@@ -46,3 +46,32 @@ reason = "scan flops are swapped in after the floorplan and stitched into chains
 scheme = "synchroniser"
 from = ["rst_core_n", "rst_ring_n"]
 reason = "both resets are asynchronous inputs, synchronized in two stages in each clock domain"
+
+# PORTS WITHOUT A BUDGET OF THE SPECIFICATION
+# Clocks and resets get the same driver as the other ports. In functional
+# mode the scan ports are held to 40% of the core period, and in shift mode
+# the functional ports to the tightest functional budget, so that every
+# port is timed in both modes.
+[[timing.port]]
+name = "clk_*"
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "rst_*"
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.380]
+output_ns = [0.0, 0.380]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
