@@ -317,31 +317,41 @@ module control_registers #(
     end
 
     // COUNTERS
-    logic [31:0] exchanges;
-    logic [31:0] batches;
-    logic [31:0] read_errors;
-    logic [31:0] write_errors;
-    logic [31:0] ecc_corrected;
-    logic [31:0] ecc_uncorrectable;
-    logic [31:0] stale_acks;
+    // The low byte takes the event count and its carry enables the upper
+    // incrementer, which is built in parallel, to keep the carry chain short.
+    localparam int EXCHANGES = 0;
+    localparam int BATCHES = 1;
+    localparam int READ_ERRORS = 2;
+    localparam int WRITE_ERRORS = 3;
+    localparam int ECC_CORRECTED = 4;
+    localparam int ECC_UNCORRECTABLE = 5;
+    localparam int STALE_ACKS = 6;
 
-    always_ff @(posedge clk) begin
-        if (!reset_n) begin
-            exchanges <= 32'd0;
-            batches <= 32'd0;
-            read_errors <= 32'd0;
-            write_errors <= 32'd0;
-            ecc_corrected <= 32'd0;
-            ecc_uncorrectable <= 32'd0;
-            stale_acks <= 32'd0;
-        end else begin
-            exchanges <= exchanges + {31'd0, event_exchange};
-            batches <= batches + {31'd0, event_batch};
-            read_errors <= read_errors + {31'd0, event_read_error};
-            write_errors <= write_errors + {31'd0, event_write_error};
-            ecc_corrected <= ecc_corrected + {28'd0, event_corrected};
-            ecc_uncorrectable <= ecc_uncorrectable + {28'd0, event_uncorrectable};
-            stale_acks <= stale_acks + {31'd0, event_stale_ack};
+    logic [3:0]  counter_increment [7];
+    logic [31:0] counter [7];
+
+    assign counter_increment[EXCHANGES] = {3'd0, event_exchange};
+    assign counter_increment[BATCHES] = {3'd0, event_batch};
+    assign counter_increment[READ_ERRORS] = {3'd0, event_read_error};
+    assign counter_increment[WRITE_ERRORS] = {3'd0, event_write_error};
+    assign counter_increment[ECC_CORRECTED] = event_corrected;
+    assign counter_increment[ECC_UNCORRECTABLE] = event_uncorrectable;
+    assign counter_increment[STALE_ACKS] = {3'd0, event_stale_ack};
+
+    for (genvar index = 0; index < 7; index++) begin : g_counter
+        logic [8:0] low_sum;
+
+        assign low_sum = {1'b0, counter[index][7:0]} + {5'd0, counter_increment[index]};
+
+        always_ff @(posedge clk) begin
+            if (!reset_n) begin
+                counter[index] <= 32'd0;
+            end else begin
+                counter[index][7:0] <= low_sum[7:0];
+                if (low_sum[8]) begin
+                    counter[index][31:8] <= counter[index][31:8] + 24'd1;
+                end
+            end
         end
     end
 
@@ -370,7 +380,6 @@ module control_registers #(
     assign queue_push = stat_valid & stat_ready;
     assign queue_empty = (record_total == '0);
     assign queue_full = (record_total == COUNT_WIDTH'(BATCH_SLOTS));
-    assign queue_pop = write_pop & ~queue_empty & (decode_write_data[3:0] == record[0].sequence_number);
 
     assign new_record.sequence_number = push_sequence;
     assign new_record.errors = {stat_data_error, stat_write_error, stat_read_error};
@@ -385,6 +394,16 @@ module control_registers #(
             record_total_next = record_total + 1'b1;
         end else if (queue_pop && !queue_push) begin
             record_total_next = record_total - 1'b1;
+        end
+    end
+
+    // The pop is taken one cycle after the match. Only a pop changes a
+    // non-empty head, so the match still holds then.
+    always_ff @(posedge clk) begin
+        if (!reset_n) begin
+            queue_pop <= 1'b0;
+        end else begin
+            queue_pop <= write_pop & ~queue_empty & (decode_write_data[3:0] == record[0].sequence_number);
         end
     end
 
@@ -452,13 +471,13 @@ module control_registers #(
             SELECT_BATCH_TIMEOUT:     read_value = {16'd0, cfg_batch_timeout};
             SELECT_AXI_ATTR:          read_value = {8'd0, cfg_axi_attr};
             SELECT_ECC_INJECT:        read_value = {30'd0, cfg_inject_double, cfg_inject_single};
-            SELECT_EXCHANGES:         read_value = exchanges;
-            SELECT_BATCHES:           read_value = batches;
-            SELECT_READ_ERRORS:       read_value = read_errors;
-            SELECT_WRITE_ERRORS:      read_value = write_errors;
-            SELECT_ECC_CORRECTED:     read_value = ecc_corrected;
-            SELECT_ECC_UNCORRECTABLE: read_value = ecc_uncorrectable;
-            SELECT_STALE_ACKS:        read_value = stale_acks;
+            SELECT_EXCHANGES:         read_value = counter[EXCHANGES];
+            SELECT_BATCHES:           read_value = counter[BATCHES];
+            SELECT_READ_ERRORS:       read_value = counter[READ_ERRORS];
+            SELECT_WRITE_ERRORS:      read_value = counter[WRITE_ERRORS];
+            SELECT_ECC_CORRECTED:     read_value = counter[ECC_CORRECTED];
+            SELECT_ECC_UNCORRECTABLE: read_value = counter[ECC_UNCORRECTABLE];
+            SELECT_STALE_ACKS:        read_value = counter[STALE_ACKS];
             SELECT_BSTAT_HEAD:        read_value = head_word;
             SELECT_READ_MASK_LO:      read_value = head_read_mask[31:0];
             SELECT_READ_MASK_HI:      read_value = head_read_mask[63:32];
