@@ -76,6 +76,7 @@ module descriptor_batcher #(
     logic [8:0]  entries_used;
     logic [15:0] timer;
     logic        timer_active;
+    logic        timer_done;
 
     logic        timer_expired;
     logic        stop_close;
@@ -121,7 +122,7 @@ module descriptor_batcher #(
         .out_valid (head_valid),
         .out_ready (stage_take),
         .out_data  (head_data),
-        .push_mark (timer_active && timer == '0),
+        .push_mark (timer_active && timer_done),
         .out_mark  (head_after_gap),
         .accepted  (head_accepted),
         .holding   (head_holding),
@@ -170,7 +171,7 @@ module descriptor_batcher #(
     end
 
     // BATCH DECISIONS
-    assign timer_expired = open && timer_active && timer == '0 && !stage_valid && !head_holding;
+    assign timer_expired = open && timer_active && timer_done && !stage_valid && !head_holding;
     assign stop_close = open && stop && !stage_valid && !head_holding;
     assign tag_close = open && stage_valid && stage_starts_batch;
     assign open_batch = !open && stage_valid && slots_used != ALL_SLOTS;
@@ -216,19 +217,23 @@ module descriptor_batcher #(
     end
 
     // IDLE TIMER
-    // The timer starts as a descriptor is taken from the pins. It reaches
-    // zero after the timeout of idle cycles and one more, the cycle in which
-    // a descriptor would already belong to the next batch.
+    // The timer starts as a descriptor is taken from the pins. It runs out
+    // after the timeout of idle cycles and one more, the cycle in which a
+    // descriptor would already belong to the next batch. Its end is
+    // registered a cycle ahead to keep the compare off the batch decisions.
     always_ff @(posedge clk) begin
         if (!reset_n) begin
             timer <= '0;
             timer_active <= 1'b0;
+            timer_done <= 1'b0;
         end else begin
             if (head_accepted) begin
                 timer <= timeout;
                 timer_active <= timeout != '0;
-            end else if (timer_active && timer != '0) begin
+                timer_done <= 1'b0;
+            end else if (timer_active && !timer_done) begin
                 timer <= timer - 16'd1;
+                timer_done <= timer == 16'd1;
             end
         end
     end

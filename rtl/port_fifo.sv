@@ -33,6 +33,7 @@ module port_fifo #(
     logic [POINTER_WIDTH-1:0] read_pointer;
     logic [COUNT_WIDTH-1:0]   count;
     logic [COUNT_WIDTH-1:0]   count_next;
+    logic [COUNT_WIDTH-1:0]   count_kept;
     logic [WIDTH-1:0]         entry_data [DEPTH];
     logic [DEPTH-1:0]         entry_mark;
 
@@ -107,12 +108,15 @@ module port_fifo #(
 
     // READY
     // Ready is driven a cycle ahead, so it must leave room for the transfer
-    // that may be on the pins now and for one more.
+    // that may be on the pins now and for one more. A word taken out in this
+    // cycle is not counted as gone, to keep the owner's grant off this path.
+    assign count_kept = count + COUNT_WIDTH'(push);
+
     always_ff @(posedge clk) begin
         if (!reset_n) begin
             in_ready <= 1'b0;
         end else begin
-            in_ready <= allow && ({1'b0, count_next} + (COUNT_WIDTH + 1)'(in_ready)) < (COUNT_WIDTH + 1)'(DEPTH);
+            in_ready <= allow && ({1'b0, count_kept} + (COUNT_WIDTH + 1)'(in_ready)) < (COUNT_WIDTH + 1)'(DEPTH);
         end
     end
 
