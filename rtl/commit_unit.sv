@@ -64,6 +64,7 @@ module commit_unit #(
         WAIT_RESULTS,
         SEND,
         STATUS,
+        WAIT_PUSH,
         SETTLE
     } state_t;
 
@@ -152,8 +153,13 @@ module commit_unit #(
     end
 
     assign start = state == WAIT_BATCH && slot_ready && room;
-    assign load = state == SEND && (!remap_valid || remap_ready);
-    assign push = stat_valid && stat_ready;
+
+    // The ready inputs only reach their valid registers. A new remap update
+    // waits a cycle for the register to empty, which costs nothing at the
+    // pace of the store and scoreboard reads, and the push of the record is
+    // seen as its valid falls.
+    assign load = state == SEND && !remap_valid;
+    assign push = state == WAIT_PUSH && !stat_valid;
 
     always_ff @(posedge clk) begin
         if (!reset_n) begin
@@ -175,6 +181,9 @@ module commit_unit #(
                     if (load) state <= remaining == 7'd1 ? STATUS : REQUEST;
                 end
                 STATUS: begin
+                    if (!remap_valid) state <= WAIT_PUSH;
+                end
+                WAIT_PUSH: begin
                     if (push) begin
                         state <= SETTLE;
                         slot <= slot == LAST_SLOT ? 3'd0 : slot + 3'd1;
@@ -281,7 +290,7 @@ module commit_unit #(
             ev_batch_committed <= 1'b0;
             free_valid <= 1'b0;
         end else begin
-            if (state == STATUS && !remap_valid && !push) stat_valid <= 1'b1;
+            if (state == STATUS && !remap_valid) stat_valid <= 1'b1;
             else if (stat_ready) stat_valid <= 1'b0;
             ev_batch_committed <= push;
             free_valid <= push;

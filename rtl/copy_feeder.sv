@@ -60,7 +60,10 @@ module copy_feeder #(
     logic        batch_done;
 
     // CLOSED BATCHES
-    assign load = state == PRESENT && (!xchg_valid || xchg_ready);
+    // The ready input only reaches the valid register, so the next exchange
+    // is loaded once the register is empty. The copy engine takes one
+    // exchange in 128 cycles, so the bubble costs nothing.
+    assign load = state == PRESENT && !xchg_valid;
     assign batch_done = load && remaining == 7'd1;
 
     always_ff @(posedge clk) begin
