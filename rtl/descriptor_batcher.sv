@@ -103,7 +103,8 @@ module descriptor_batcher #(
     // A descriptor is let in only when a store entry is certain to be free for
     // it, counting those already accepted and the one that may be on the pins.
     // Entries are counted a cycle after the write, from the clear request.
-    assign allow = !stop
+    // The stop bit acts here from the cycle it is written.
+    assign allow = !cfg_stop
                 && ({6'b0, pending} + {8'b0, stage_valid} + {8'b0, clear_valid} + entries_used) < 9'd256
                 && (open || slots_used != ALL_SLOTS);
 
