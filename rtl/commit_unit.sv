@@ -78,6 +78,9 @@ module commit_unit #(
     logic [7:0]  entry;
     logic [5:0]  index;
     logic [6:0]  remaining;
+    logic [7:0]  batch_first;
+    logic [6:0]  batch_count;
+    logic [15:0] batch_tag;
     logic        room;
     logic        slot_ready;
     logic [1:0]  settle;
@@ -145,10 +148,20 @@ module commit_unit #(
         end
     end
 
+    // Slot pointers never pass the last slot, and the selection is written
+    // so that synthesis sees no read beyond it either.
     always_comb begin
         slot_ready = 1'b0;
+        batch_first = '0;
+        batch_count = '0;
+        batch_tag = '0;
         for (int s = 0; s < BATCH_SLOTS; s++) begin
-            if (slot == 3'(s)) slot_ready = armed[s] && zero[s];
+            if (slot == 3'(s)) begin
+                slot_ready = armed[s] && zero[s];
+                batch_first = slot_first[s];
+                batch_count = slot_count[s];
+                batch_tag = slot_tag[s];
+            end
         end
     end
 
@@ -203,8 +216,8 @@ module commit_unit #(
 
     always_ff @(posedge clk) begin
         if (start) begin
-            entry <= slot_first[slot];
-            remaining <= slot_count[slot];
+            entry <= batch_first;
+            remaining <= batch_count;
             index <= '0;
         end else if (load) begin
             entry <= entry + 8'd1;
@@ -299,8 +312,8 @@ module commit_unit #(
 
     always_ff @(posedge clk) begin
         if (start) begin
-            stat_tag <= slot_tag[slot];
-            stat_count <= slot_count[slot];
+            stat_tag <= batch_tag;
+            stat_count <= batch_count;
             stat_read_error <= 1'b0;
             stat_write_error <= 1'b0;
             stat_data_error <= 1'b0;

@@ -48,6 +48,8 @@ module copy_feeder #(
     logic [2:0]  slot;
     logic [7:0]  entry;
     logic [6:0]  remaining;
+    logic [7:0]  batch_first;
+    logic [6:0]  batch_count;
     logic        fetch_pending;
     logic        query_pending;
     logic        frames_ready;
@@ -57,6 +59,7 @@ module copy_feeder #(
     logic [79:0] frames;
     logic        output_clk;
     logic        load;
+    logic        batch_start;
     logic        batch_done;
 
     // CLOSED BATCHES
@@ -64,13 +67,28 @@ module copy_feeder #(
     // is loaded once the register is empty. The copy engine takes one
     // exchange in 128 cycles, so the bubble costs nothing.
     assign load = state == PRESENT && !xchg_valid;
+    assign batch_start = state == WAIT_BATCH && batches_waiting != '0;
     assign batch_done = load && remaining == 7'd1;
 
     always_ff @(posedge clk) begin
         if (!reset_n) begin
             batches_waiting <= '0;
         end else begin
-            batches_waiting <= batches_waiting + 3'(close_valid) - 3'(batch_done);
+            batches_waiting <= batches_waiting + 3'(close_valid) - 3'(batch_start);
+        end
+    end
+
+    // SLOT SELECTION
+    // Slot pointers never pass the last slot, and the selection is written
+    // so that synthesis sees no read beyond it either.
+    always_comb begin
+        batch_first = '0;
+        batch_count = '0;
+        for (int s = 0; s < BATCH_SLOTS; s++) begin
+            if (slot == 3'(s)) begin
+                batch_first = slot_first[s];
+                batch_count = slot_count[s];
+            end
         end
     end
 
@@ -82,7 +100,7 @@ module copy_feeder #(
         end else begin
             unique case (state)
                 WAIT_BATCH: begin
-                    if (batches_waiting != '0) state <= REQUEST;
+                    if (batch_start) state <= REQUEST;
                 end
                 REQUEST: begin
                     state <= WAIT_RESULTS;
@@ -107,8 +125,8 @@ module copy_feeder #(
 
     always_ff @(posedge clk) begin
         if (state == WAIT_BATCH) begin
-            entry <= slot_first[slot];
-            remaining <= slot_count[slot];
+            entry <= batch_first;
+            remaining <= batch_count;
         end else if (load) begin
             entry <= entry + 8'd1;
             remaining <= remaining - 7'd1;

@@ -49,23 +49,41 @@ module shootdown_unit #(
     logic [2:0]  slot;
     logic [7:0]  entry;
     logic [6:0]  remaining;
+    logic [7:0]  batch_first;
+    logic [6:0]  batch_count;
     logic        frames_clk;
     logic [39:0] frame_a;
     logic [39:0] frame_b;
     logic        request_clk;
+    logic        batch_start;
     logic        batch_done;
     logic        sending;
 
     // CLOSED BATCHES
     // Slots close in allocation order, so a count of closed batches not yet
-    // sent out is enough to follow them.
+    // taken up is enough to follow them.
+    assign batch_start = state == WAIT_BATCH && batches_waiting != '0;
     assign batch_done = state == SEND_B && sent_grant && remaining == 7'd1;
 
     always_ff @(posedge clk) begin
         if (!reset_n) begin
             batches_waiting <= '0;
         end else begin
-            batches_waiting <= batches_waiting + 3'(close_valid) - 3'(batch_done);
+            batches_waiting <= batches_waiting + 3'(close_valid) - 3'(batch_start);
+        end
+    end
+
+    // SLOT SELECTION
+    // Slot pointers never pass the last slot, and the selection is written
+    // so that synthesis sees no read beyond it either.
+    always_comb begin
+        batch_first = '0;
+        batch_count = '0;
+        for (int s = 0; s < BATCH_SLOTS; s++) begin
+            if (slot == 3'(s)) begin
+                batch_first = slot_first[s];
+                batch_count = slot_count[s];
+            end
         end
     end
 
@@ -77,7 +95,7 @@ module shootdown_unit #(
         end else begin
             unique case (state)
                 WAIT_BATCH: begin
-                    if (batches_waiting != '0) state <= FETCH;
+                    if (batch_start) state <= FETCH;
                 end
                 FETCH: begin
                     if (fetch_grant) state <= WAIT_FRAMES;
@@ -105,8 +123,8 @@ module shootdown_unit #(
 
     always_ff @(posedge clk) begin
         if (state == WAIT_BATCH) begin
-            entry <= slot_first[slot];
-            remaining <= slot_count[slot];
+            entry <= batch_first;
+            remaining <= batch_count;
         end else if (state == SEND_B && sent_grant) begin
             entry <= entry + 8'd1;
             remaining <= remaining - 7'd1;
