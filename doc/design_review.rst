@@ -46,8 +46,9 @@ ordering. Rows PM come from the protocol models (doc/protocol_models.rst).
      - serious
      - ``BATCH_SLOTS`` stays at 4, and the planned size is corrected to the
        first synthesis count.
-     - first synthesis cell count in the run records, rates (full batches with
-       a round trip just under the bound)
+     - first synthesis cell count in the run records. The round-trip bound rests
+       on the derivation in the specification, since no run can reach it in
+       the bench's time.
    * - DR-4
      - A bank turnaround that waited for all lines written, together with the
        registered ``m_axi_rready``, lost about 4 cycles per exchange.
@@ -93,7 +94,7 @@ ordering. Rows PM come from the protocol models (doc/protocol_models.rst).
      - Kept at four slots (DR-3). The specification derives the period of short
        batches as (R + T) / S and states that batches of two exchanges keep the
        rate up to a round trip of about 440 cycles.
-     - rates (single-exchange and two-exchange batches)
+     - rates (single-exchange batches)
    * - DR-9
      - For the late change, a failed exchange's frames stayed blocked because
        no remap update comes, the status could not say which exchange failed,
@@ -131,8 +132,7 @@ ordering. Rows PM come from the protocol models (doc/protocol_models.rst).
      - Reads of an exchange start after both its acknowledgments. The round-trip
        condition of the rate becomes the copy time of ``BATCH_SLOTS`` - 1
        batches.
-     - random (no read before both acknowledgments), rates (round trip just
-       under the bound)
+     - every run (no read before both acknowledgments), hazards
    * - R2-2
      - Acknowledgments and write responses from before a core reset could be
        counted for new exchanges.
@@ -140,20 +140,21 @@ ordering. Rows PM come from the protocol models (doc/protocol_models.rst).
      - The peers hold their ready outputs low after a core reset until earlier
        transactions finish, and discard their responses. The block also
        discards and counts stale acknowledgments.
-     - core_reset
+     - core_reset, stop (a stale acknowledgment counted)
    * - R2-3
      - The batch status queue could fill, with no outcome specified.
      - serious
      - Commit waits for a free record before it sends a batch's remap updates,
        and the specification requires status to be read. A record without
        errors is one word.
-     - registers (queue full, commit resumes after a pop)
+     - stop (queue full, commit resumes after a pop)
    * - R2-4
      - A ring reset could lose a status record that a read had removed.
      - serious
      - Reads have no side effect. BSTAT_POP with the record's sequence number
        removes it, and a repeated pop does nothing.
-     - ring_reset, registers (pop with old and new numbers)
+     - ring_reset (mid-traffic with the queue in use), stop (pops with wrong
+       and right numbers)
    * - R2-5
      - An uncorrectable staging error was written to memory and not reported.
      - serious

@@ -572,55 +572,66 @@ Verification
 The top-level testbench is self-checking and written from this document and
 the interface document. Its memory model, policy engine, distributor and ring
 master are models of the peers, and a reference model predicts memory
-contents, remap updates, status records and counters. Each run below checks
-the rules listed beside it.
+contents, remap updates, status records and counters. The reset runs hold
+each reset for the 80 ns minimum. Each run below checks the rules listed
+beside it.
 
 ============= =====================================================================
 run           rules checked
 ============= =====================================================================
-workload      full batches at steady latencies that differ per target, one target
-              answering first, rate of at most 128 cycles per exchange (printed as
-              ``FIGURE cycles_per_exchange``), memory contents, remap order, and the
-              activity for power
-random        random descriptors, tags, batch sizes, last bits and timeouts, random
-              back-pressure on every port, random latencies, every output against
-              the reference model
-hazards       exchanges sharing frames within and across batches, frame A equal to
-              frame B, results as if performed one at a time in copy order
-errors        read and write error responses, single and double ECC injection,
-              counters, error flags and masks, uncorrected data written
-rates         latency above 128 cycles, jitter, a lead above the latency with
-              correct data, single-exchange and two-exchange batches, full batches
-              with a round trip just under the bound, each printing its rate
-core_reset    core reset alone at 80 ns in mid-traffic with the peers' models reset,
-              ports quiet in reset, ring errors, stale acknowledgments discarded, a
-              transfer and a register access in the first cycle after the reset
-ring_reset    ring reset alone at 80 ns in each cycle of a register read and write
-              across the crossing, no wrong data as good, no status record lost, a
-              flit in the first cycle after the reset
-both_resets   both resets together at 80 ns, from a random start state and in each
-              cycle of a register access across the crossing
-stop          stop bit with batches in flight, idle reached, no transfer lost,
-              restart after clearing the bit
-registers     reset values, access rights, error responses, forwarding of other
-              nodes' flits, status queue full, pop with old and new sequence
-              numbers, status reads racing pushes, AXI_ATTR, READ_LEAD and
-              BATCH_TIMEOUT in effect
+workload      six full batches with the DDR target answering first (latencies 100
+              and 60 cycles), rate over the last five batches printed as
+              ``FIGURE cycles_per_exchange``, counters, status and memory contents
+random        random latencies, jitter and write latency, random back-pressure on
+              every port, random shootdown delays, batches split at 64, random AXI
+              attributes, every output against the reference model
+hazards       shared frames within a batch (swapped back, frame A equal to frame
+              B, a shared frame B) and across batches, results as if performed one
+              at a time in copy order
+errors        read errors on four beats, write errors on two bursts, single-bit
+              injection corrected, double-bit injection reported and written as it
+              is, both armed at once
+rates         latency of 200 cycles, jitter of 24 cycles, a lead above the latency
+              with correct data, single-exchange batches, each printing its rate
+core_reset    reset with reads, writes and acknowledgments outstanding, error
+              responses inside the reset, accesses in the first cycle after it, a
+              core reset in each ring cycle of a register access
+ring_reset    a ring reset in each ring cycle of a read and of a write across the
+              crossing, the first flit presented in the first ring cycle after the
+              reset, ring resets in mid-traffic with the status queue in use
+both_resets   both resets from the simulator's start state, in each ring cycle of a
+              register write, and in mid-traffic
+stop          an open batch kept open with the timeout off, stop closing it and
+              holding descriptors back, idle timeout, status queue full, pops with a
+              wrong number, the right number and an empty queue, a stale
+              acknowledgment counted
+registers     random node number, reset values, writable fields, error responses,
+              AXI attributes on the requests, forwarding of other nodes' flits
 ============= =====================================================================
+
+The bench also checks in every run that no core port is active from the fourth
+core cycle of a reset, that no control output is unknown after reset, that the
+constant AXI fields hold their values, that no read of an exchange precedes its
+second acknowledgment, and that no remap update precedes the batch's last write
+response and acknowledgment.
 
 Some rules are checked outside these runs.
 
-* The drain bound (a line on W within five cycles of its staging read while W
-  is ready) and the one-cycle decrement and zero test of a batch count are
-  assertions in the RTL, active in every run.
+* The drain bound and the one-cycle decrement and zero test of a batch count
+  are assertions in the RTL, active in every run.
 * A scan shift simulation passes a pattern through every chain of the
   stitched netlist.
 * A short four-state simulation checks that no control output is unknown
   after reset, with the register files starting unknown.
 * Sign-off runs the bench on the synthesized and final netlists from random
   and all-ones starts, which covers the scoreboard's lack of reset.
-* The floorplan script in CI checks utilization, channel widths, keep-outs,
-  pin edges, macro orientation, scan chains and routing layers. The clock
-  tree report lists all 23 SRAM clock pins with their arrivals.
+* The floorplan check in CI holds the placed design to utilization, channel
+  widths, keep-outs, pin edges, macro orientation, scan chains and routing
+  layers. The clock tree report lists all 23 SRAM clock pins with their
+  arrivals.
 * Timing, IR drop, the SLVT share and the port budgets are judged by
   sign-off at the frozen limits.
+
+No run covers full batches at a shootdown round trip near 24,000 cycles or
+batches of two exchanges, because such runs would take far longer than the
+bench's time budget. Those two conditions rest on the derivation under Rate.
