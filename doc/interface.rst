@@ -166,8 +166,10 @@ We describe one batch as the ports see it.
 1. Descriptors are accepted in order into the open batch. A batch closes
    after its 64th descriptor, after a descriptor with the last bit set, when
    a descriptor with another tag arrives (that descriptor starts the next
-   batch), or after BATCH_TIMEOUT cycles without a new descriptor. An empty
-   batch never closes.
+   batch), or on the idle timeout. A descriptor accepted after at least
+   BATCH_TIMEOUT core cycles in which no descriptor was accepted starts a new
+   batch, and the open batch closes once that many cycles have passed. With
+   BATCH_TIMEOUT at 0 there is no timeout. An empty batch never closes.
 2. As a batch closes, the block sends two invalidation requests for each of
    its exchanges, frame A first and then frame B, both with the exchange's
    tag. Requests go out in descriptor order and batches in the order they
@@ -432,7 +434,6 @@ Control and status behaviour
   of its next page are issued. It is the target's minimum read latency,
   counted from the AR transfer at the pins to the first R beat. It changes
   the rate, never the data.
-* The idle timeout counts core cycles since the last accepted descriptor.
 
 Errors and error injection
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
