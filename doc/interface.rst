@@ -337,9 +337,10 @@ node number, write bit and address, sets bit 63, and sets the error bit when
 the access failed. Its data is the read data of a read, the write data of a
 write, and 0 in an error response. Every other flit (requests to other nodes and all responses) is
 forwarded unchanged one ring cycle after it is accepted, or later when
-``ring_out_ready`` is low. While the node performs its own request it accepts
-no other flit, and ``ring_in_ready`` stays low until the response has been
-sent.
+``ring_out_ready`` is low. ``ring_in_ready`` is a register output and falls
+after every accepted flit, so the node takes at most one flit every two ring
+cycles. While the node performs its own request it accepts no other flit,
+and ``ring_in_ready`` stays low until the response has been sent.
 
 A request gets an error response when its address is not in the register
 table (including an address that is not a multiple of 4), when it writes a
