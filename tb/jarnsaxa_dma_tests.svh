@@ -1,0 +1,736 @@
+// RESET PULSES
+// Both resets are held for 80 ns, the specification's minimum.
+localparam real RESET_NS = 80.0;
+
+task automatic pulse_core_reset();
+  excuse_errors = 1;
+  #(0.1 * real'(random_range(0, 9)));
+  rst_core_n = 0;
+  #(RESET_NS);
+  rst_core_n = 1;
+endtask
+
+task automatic pulse_ring_reset();
+  #(0.1 * real'(random_range(0, 99)));
+  rst_ring_n = 0;
+  #(RESET_NS);
+  rst_ring_n = 1;
+endtask
+
+task automatic pulse_both_resets();
+  excuse_errors = 1;
+  #(0.1 * real'(random_range(0, 99)));
+  rst_core_n = 0;
+  rst_ring_n = 0;
+  #(RESET_NS);
+  rst_core_n = 1;
+  rst_ring_n = 1;
+endtask
+
+// Errors are allowed until the ring has seen the core come out of reset
+task automatic end_excuse();
+  repeat (4) @(posedge clk_ring);
+  excuse_errors = 0;
+endtask
+
+// Waits for the peers to drop what they held across a core reset
+task automatic settle_after_core_reset();
+  int waited;
+  waited = 0;
+  while (u_memory.held || u_distributor.held) begin
+    @(posedge clk_core);
+    waited++;
+    if (waited > 5000) begin
+      fail("peers still hold transactions 5000 cycles after a core reset");
+      finish_test();
+    end
+  end
+  model.take_unknown_lines();
+endtask
+
+// Register reset values and read access to every register
+task automatic check_reset_values();
+  reg_expect(ID, ID_VALUE, "ID");
+  reg_expect(CONTROL, 32'h0, "CONTROL");
+  reg_expect(READ_LEAD, READ_LEAD_RESET, "READ_LEAD");
+  reg_expect(BATCH_TIMEOUT, BATCH_TIMEOUT_RESET, "BATCH_TIMEOUT");
+  reg_expect(AXI_ATTR, AXI_ATTR_RESET, "AXI_ATTR");
+  reg_expect(ECC_INJECT, 32'h0, "ECC_INJECT");
+  reg_expect(BSTAT_HEAD, 32'h0, "BSTAT_HEAD");
+  reg_expect(BSTAT_READ_MASK_LO, 32'h0, "BSTAT_READ_MASK_LO");
+  reg_expect(BSTAT_READ_MASK_HI, 32'h0, "BSTAT_READ_MASK_HI");
+  reg_expect(BSTAT_DATA_MASK_LO, 32'h0, "BSTAT_DATA_MASK_LO");
+  reg_expect(BSTAT_DATA_MASK_HI, 32'h0, "BSTAT_DATA_MASK_HI");
+endtask
+
+task automatic check_zero_counters();
+  reg_expect(EXCHANGES, 32'h0, "EXCHANGES");
+  reg_expect(BATCHES, 32'h0, "BATCHES");
+  reg_expect(READ_ERRORS, 32'h0, "READ_ERRORS");
+  reg_expect(WRITE_ERRORS, 32'h0, "WRITE_ERRORS");
+  reg_expect(ECC_CORRECTED, 32'h0, "ECC_CORRECTED");
+  reg_expect(ECC_UNCORRECTABLE, 32'h0, "ECC_UNCORRECTABLE");
+  reg_expect(STALE_ACKS, 32'h0, "STALE_ACKS");
+endtask
+
+// The first access after a core reset may still meet the reset, later ones must not
+task automatic expect_after_reset(input logic [15:0] address, input logic [31:0] expected);
+  bit lost;
+  bit error;
+  logic [31:0] data;
+  for (int attempt = 0; attempt < 4; attempt++) begin
+    reg_access(0, address, 0, lost, error, data);
+    if (!lost && !error) begin
+      if (data !== expected) begin
+        fail($sformatf("first read of %h after reset returns %h, expected %h", address, data,
+                       expected));
+      end
+      return;
+    end
+  end
+  fail($sformatf("read of %h still fails four accesses after reset", address));
+endtask
+
+// WORKLOAD
+task automatic test_workload();
+  real rate;
+  configure_default();
+  power_up();
+  reg_write(BATCH_TIMEOUT, 0);
+
+  // The DDR target answers first
+  set_reads(100, 60);
+  u_distributor.round_trip = 40;
+  u_distributor.jitter = 20;
+  u_ring.other_percent = 5;
+  polling = 1;
+
+  for (int batch = 0; batch < 6; batch++) begin
+    send_batch(64);
+  end
+  wait_quiet(200000, "workload");
+
+  rate = real'(remap_cycle[6 * 64 - 1] - remap_cycle[64 - 1]) / real'(5 * 64);
+  $display("FIGURE steady_start_ns %0.0f", real'(remap_cycle[64 - 1]) * core_period);
+  $display("FIGURE steady_end_ns %0.0f", real'(remap_cycle[6 * 64 - 1]) * core_period);
+  $display("FIGURE cycles_per_exchange %0.2f", rate);
+  $display("FIGURE copy_cycles_per_exchange %0.2f", model.copy_rate(64 - 1, 6 * 64 - 1));
+
+  check_quiet_registers();
+  check_memory();
+endtask
+
+// RANDOM TRAFFIC
+task automatic test_random();
+  logic [39:0] recent [$];
+  logic [31:0] attribute;
+  int overflow_batch;
+
+  configure_default();
+  power_up();
+  u_memory.latency_cxl = random_range(20, 150);
+  u_memory.latency_ddr = random_range(20, 150);
+  u_memory.jitter = random_range(0, 40);
+  u_memory.write_latency = random_range(2, 60);
+  u_memory.interleave = 1;
+  u_memory.arready_percent = random_range(40, 100);
+  u_memory.awready_percent = random_range(40, 100);
+  u_memory.wready_percent = random_range(40, 100);
+  u_memory.rvalid_percent = random_range(50, 100);
+  u_memory.bvalid_percent = random_range(40, 100);
+  u_distributor.round_trip = random_range(5, 400);
+  u_distributor.jitter = random_range(0, 200);
+  u_distributor.ready_percent = random_range(30, 100);
+  u_distributor.ack_percent = random_range(30, 100);
+  u_policy.valid_percent = random_range(30, 100);
+  u_policy.ready_percent = random_range(30, 100);
+  u_ring.other_percent = 20;
+  u_ring.ready_percent = random_range(50, 100);
+  $display("latency %0d %0d jitter %0d round trip %0d", u_memory.latency_cxl, u_memory.latency_ddr,
+           u_memory.jitter, u_distributor.round_trip);
+
+  reg_write(BATCH_TIMEOUT, 0);
+  reg_write(READ_LEAD, {16'h0, 8'(random_range(16, 160)), 8'(random_range(16, 160))});
+  attribute = random_word() & 32'h00F7_FF7F;
+  reg_write(AXI_ATTR, attribute);
+  model.axi_attr = attribute;
+  reg_expect(AXI_ATTR, attribute, "AXI_ATTR");
+  polling = 1;
+
+  overflow_batch = random_range(0, 11);
+  for (int batch = 0; batch < 12; batch++) begin
+    int count;
+    bit closed_by_tag;
+    count = chance(15) ? random_range(40, 64) : random_range(1, 12);
+    closed_by_tag = batch < 11 && chance(40);
+
+    // A batch of more than 64 descriptors with one tag is split at 64
+    if (batch == overflow_batch) begin
+      count = 64 + random_range(1, 6);
+    end
+    for (int i = 0; i < count; i++) begin
+      logic [39:0] frame_a;
+      logic [39:0] frame_b;
+      frame_a = fresh_frame(1);
+      frame_b = fresh_frame(0);
+      if (recent.size() > 0 && chance(8)) begin
+        frame_a = recent[random_range(0, recent.size() - 1)];
+      end
+      if (recent.size() > 0 && chance(8)) begin
+        frame_b = recent[random_range(0, recent.size() - 1)];
+      end
+      recent.push_back(frame_a);
+      recent.push_back(frame_b);
+      if (recent.size() > 16) begin
+        void'(recent.pop_front());
+        void'(recent.pop_front());
+      end
+      u_policy.send(make_descriptor(frame_a, frame_b, next_tag, i == count - 1 && !closed_by_tag),
+                    chance(5) ? random_range(1, 20) : 0);
+    end
+    next_tag++;
+  end
+  wait_quiet(400000, "random");
+  check_quiet_registers();
+  check_memory();
+endtask
+
+// HAZARDS
+task automatic test_hazards();
+  logic [39:0] pool [6];
+
+  configure_default();
+  power_up();
+  reg_write(BATCH_TIMEOUT, 0);
+  u_memory.jitter = 10;
+  u_distributor.round_trip = 60;
+  u_distributor.jitter = 60;
+  u_ring.other_percent = 5;
+  polling = 1;
+  for (int i = 0; i < 6; i++) begin
+    pool[i] = fresh_frame(i < 3);
+  end
+
+  // Within a batch: swap back, onto itself, a shared frame B
+  u_policy.send(make_descriptor(pool[0], pool[3], 16'h0A01, 0));
+  u_policy.send(make_descriptor(pool[3], pool[0], 16'h0A01, 0));
+  u_policy.send(make_descriptor(pool[1], pool[1], 16'h0A01, 0));
+  u_policy.send(make_descriptor(pool[2], pool[3], 16'h0A01, 1));
+
+  // Across batches
+  u_policy.send(make_descriptor(pool[3], pool[4], 16'h0A02, 0));
+  u_policy.send(make_descriptor(pool[0], pool[5], 16'h0A02, 1));
+  u_policy.send(make_descriptor(pool[5], pool[5], 16'h0A03, 1));
+  u_policy.send(make_descriptor(pool[4], pool[0], 16'h0A04, 1));
+
+  for (int batch = 0; batch < 8; batch++) begin
+    int count;
+    count = random_range(1, 8);
+    for (int i = 0; i < count; i++) begin
+      logic [39:0] frame_a;
+      logic [39:0] frame_b;
+      frame_a = pool[random_range(0, 5)];
+      frame_b = chance(20) ? frame_a : pool[random_range(0, 5)];
+      u_policy.send(make_descriptor(frame_a, frame_b, 16'h0B00 + 16'(batch), i == count - 1));
+    end
+  end
+  wait_quiet(300000, "hazards");
+  check_quiet_registers();
+  check_memory();
+endtask
+
+// ERRORS
+task automatic test_errors();
+  descriptor_t first [40];
+  descriptor_t second [8];
+
+  configure_default();
+  power_up();
+  reg_write(BATCH_TIMEOUT, 0);
+  u_ring.other_percent = 5;
+  polling = 1;
+
+  for (int i = 0; i < 40; i++) begin
+    first[i] = make_descriptor(fresh_frame(1), fresh_frame(0), 16'h0E01, i == 39);
+  end
+  for (int i = 0; i < 8; i++) begin
+    second[i] = make_descriptor(fresh_frame(1), fresh_frame(0), 16'h0E02, i == 7);
+  end
+
+  // RRESP errors on four beats, BRESP errors on two bursts
+  u_memory.read_error_line[line_of(first[3].frame_a, 7)] = 1;
+  u_memory.read_error_line[line_of(first[35].frame_b, 0)] = 1;
+  u_memory.read_error_line[line_of(first[35].frame_b, 1)] = 1;
+  u_memory.read_error_line[line_of(second[5].frame_a, 63)] = 1;
+  u_memory.write_error_burst[{second[2].frame_a, 12'h800}] = 1;
+  u_memory.write_error_burst[{second[5].frame_b, 12'h000}] = 1;
+  foreach (first[i]) begin
+    u_policy.send(first[i]);
+  end
+  foreach (second[i]) begin
+    u_policy.send(second[i]);
+  end
+  wait_quiet(100000, "errors");
+  check_quiet_registers();
+  if (model.read_errors != 4 || model.write_errors != 2) begin
+    fail($sformatf("error test saw %0d read and %0d write errors, expected 4 and 2",
+                   model.read_errors, model.write_errors));
+  end
+
+  // Single-bit error, corrected in the drain
+  reg_write(ECC_INJECT, 32'h1);
+  reg_expect(ECC_INJECT, 32'h1, "ECC_INJECT armed");
+  send_batch(2);
+  wait_quiet(20000, "single-bit error");
+  model.ecc_corrected++;
+  reg_expect(ECC_INJECT, 32'h0, "ECC_INJECT after use");
+  check_quiet_registers();
+
+  // Double-bit error, reported and written as it is
+  reg_write(ECC_INJECT, 32'h2);
+  reg_expect(ECC_INJECT, 32'h2, "ECC_INJECT armed");
+  model.flip_next = 1;
+  send_batch(3);
+  wait_quiet(20000, "double-bit error");
+  model.ecc_uncorrectable++;
+  reg_expect(ECC_INJECT, 32'h0, "ECC_INJECT after use");
+  check_quiet_registers();
+
+  // With both armed the double-bit error wins and both clear
+  reg_write(ECC_INJECT, 32'h3);
+  reg_expect(ECC_INJECT, 32'h3, "ECC_INJECT armed");
+  model.flip_next = 1;
+  send_batch(1);
+  wait_quiet(20000, "both errors armed");
+  model.ecc_uncorrectable++;
+  reg_expect(ECC_INJECT, 32'h0, "ECC_INJECT after use");
+  check_quiet_registers();
+  check_memory();
+endtask
+
+// RATE LIMITS
+task automatic measure_rate(string name, int latency_cxl, int latency_ddr, int jitter,
+                            int lead_cxl, int lead_ddr, int batches, int size);
+  int first;
+  first = model.exchanges.size();
+  u_memory.latency_cxl = latency_cxl;
+  u_memory.latency_ddr = latency_ddr;
+  u_memory.jitter = jitter;
+  reg_write(READ_LEAD, {16'h0, 8'(lead_ddr), 8'(lead_cxl)});
+  for (int batch = 0; batch < batches; batch++) begin
+    send_batch(size);
+  end
+  wait_quiet(100000, name);
+  $display("FIGURE %s %0.2f", name, model.copy_rate(first, first + batches * size - 1));
+endtask
+
+task automatic test_rates();
+  configure_default();
+  power_up();
+  reg_write(BATCH_TIMEOUT, 0);
+  u_ring.other_percent = 5;
+  polling = 1;
+  measure_rate("rate_latency_200", 200, 170, 0, 200, 170, 2, 16);
+  measure_rate("rate_jitter_24", 60, 40, 24, 60, 40, 2, 16);
+  measure_rate("rate_lead_above", 40, 30, 0, 120, 120, 2, 16);
+  measure_rate("rate_single", 60, 40, 0, 60, 40, 16, 1);
+  check_quiet_registers();
+  check_memory();
+endtask
+
+// CORE RESET ALONE
+task automatic test_core_reset();
+  int waited;
+  configure_default();
+  power_up();
+  reg_write(BATCH_TIMEOUT, 0);
+  set_reads(100, 80);
+  u_distributor.round_trip = 150;
+  u_distributor.jitter = 100;
+  u_ring.other_percent = 15;
+  polling = 1;
+  for (int batch = 0; batch < 3; batch++) begin
+    send_batch(16);
+  end
+
+  // Reset with reads, writes and acknowledgments outstanding
+  waited = 0;
+  while (!(u_memory.writes_accepted >= 12 && u_memory.reads.size() > 0
+           && u_distributor.pending.size() > 0) && waited < 20000) begin
+    @(posedge clk_core);
+    waited++;
+  end
+  $display("core reset with %0d reads, %0d writes and %0d acknowledgments outstanding",
+           u_memory.reads.size(), u_memory.writes.size(), u_distributor.pending.size());
+  fork
+    pulse_core_reset();
+    begin
+      bit lost;
+      bit error;
+      logic [31:0] data;
+
+      // An access inside the reset is answered with an error
+      #40;
+      reg_access(0, ID, 0, lost, error, data);
+      if (rst_core_n === 1'b0 && (lost || !error)) begin
+        fail($sformatf("read during core reset: lost %b error %b data %h", lost, error, data));
+      end
+    end
+  join
+
+  // Accesses in the first cycle after the reset
+  send_batch(2);
+  expect_after_reset(READ_LEAD, READ_LEAD_RESET);
+  end_excuse();
+  check_reset_values();
+  reg_write(BATCH_TIMEOUT, 0);
+  settle_after_core_reset();
+  send_batch(8);
+  send_batch(8);
+  wait_quiet(100000, "traffic after core reset");
+  check_quiet_registers();
+  check_memory();
+
+  // Core reset in each ring cycle of a register access
+  stop_polling();
+  for (int offset = 0; offset < 12; offset++) begin
+    for (int write = 0; write < 2; write++) begin
+      bit lost;
+      bit error;
+      logic [31:0] data;
+      fork
+        reg_access(write[0], write ? READ_LEAD : ID, 32'h0000_1111 * 32'(offset + 1), lost, error,
+                   data);
+        begin
+          repeat (offset) @(posedge clk_ring);
+          pulse_core_reset();
+        end
+      join
+      if (lost || (!error && !write && data !== ID_VALUE)) begin
+        fail($sformatf("access across a core reset at ring cycle %0d: lost %b error %b data %h",
+                       offset, lost, error, data));
+      end
+      expect_after_reset(READ_LEAD, READ_LEAD_RESET);
+      end_excuse();
+      reg_expect(READ_LEAD, READ_LEAD_RESET, "READ_LEAD after a write across a core reset");
+    end
+  end
+  settle_after_core_reset();
+  check_zero_counters();
+endtask
+
+// RING RESET ALONE
+task automatic test_ring_reset();
+  logic [31:0] previous;
+  configure_default();
+  power_up();
+  reg_write(BATCH_TIMEOUT, 0);
+  previous = READ_LEAD_RESET;
+
+  // Ring reset in each ring cycle of a read and a write across the crossing
+  for (int offset = 0; offset < 12; offset++) begin
+    for (int write = 0; write < 2; write++) begin
+      bit lost;
+      bit error;
+      logic [31:0] data;
+      logic [31:0] value;
+      logic [31:0] after;
+      value = 32'h0000_3000 + 32'(offset * 257);
+      fork
+        reg_access(write[0], write ? READ_LEAD : ID, value, lost, error, data);
+        begin
+          repeat (offset) @(posedge clk_ring);
+          pulse_ring_reset();
+        end
+      join
+      if (!lost && (error || (!write && data !== ID_VALUE))) begin
+        fail($sformatf("access across a ring reset at ring cycle %0d: error %b data %h", offset,
+                       error, data));
+      end
+
+      // First access after the reset, presented in its first ring cycle
+      reg_read(READ_LEAD, after);
+      if (after !== previous && !(write && after === value)) begin
+        fail($sformatf("READ_LEAD reads %h after a ring reset, expected %h or %h", after, previous,
+                       value));
+      end
+      previous = after;
+    end
+  end
+
+  // Ring resets in mid-traffic, with the status queue in use
+  set_reads(60, 40);
+  u_ring.other_percent = 10;
+  polling = 1;
+  for (int batch = 0; batch < 3; batch++) begin
+    send_batch(16);
+  end
+  for (int i = 0; i < 3; i++) begin
+    wait_cycles(random_range(1000, 3000));
+    pulse_ring_reset();
+  end
+  wait_quiet(100000, "traffic across ring resets");
+  check_quiet_registers();
+  check_memory();
+endtask
+
+// BOTH RESETS
+task automatic test_both_resets();
+  // Start from whatever state the simulator gives, with the peers quiet
+  peers_enabled = 0;
+  rst_core_n = 1;
+  rst_ring_n = 1;
+  configure_default();
+  #(50.0 + real'(random_range(0, 40)));
+  peers_enabled = 1;
+  pulse_both_resets();
+
+  send_batch(4);
+  expect_after_reset(ID, ID_VALUE);
+  end_excuse();
+  check_reset_values();
+  reg_write(BATCH_TIMEOUT, 0);
+  settle_after_core_reset();
+  polling = 1;
+  send_batch(8);
+  wait_quiet(50000, "traffic after both resets");
+  check_quiet_registers();
+  check_memory();
+
+  // Both resets in each ring cycle of a register write
+  stop_polling();
+  for (int offset = 0; offset < 10; offset++) begin
+    bit lost;
+    bit error;
+    logic [31:0] data;
+    logic [31:0] value;
+    realtime answered;
+    realtime released;
+    value = 32'h0000_2222 * 32'(offset + 1);
+    fork
+      begin
+        reg_access(1, READ_LEAD, value, lost, error, data);
+        answered = $realtime;
+      end
+      begin
+        repeat (offset) @(posedge clk_ring);
+        pulse_both_resets();
+        released = $realtime;
+      end
+    join
+
+    // A request held back by the ring reset is sent again after it
+    if (!lost && !error && answered > released) begin
+      expect_after_reset(READ_LEAD, value);
+    end else begin
+      expect_after_reset(READ_LEAD, READ_LEAD_RESET);
+    end
+    end_excuse();
+  end
+
+  // Both resets in mid-traffic
+  settle_after_core_reset();
+  reg_write(BATCH_TIMEOUT, 0);
+  polling = 1;
+  send_batch(16);
+  send_batch(16);
+  wait_cycles(random_range(1500, 3000));
+  pulse_both_resets();
+  expect_after_reset(ID, ID_VALUE);
+  end_excuse();
+  reg_write(BATCH_TIMEOUT, 0);
+  settle_after_core_reset();
+  send_batch(6);
+  wait_quiet(50000, "traffic after both resets in mid-traffic");
+  check_quiet_registers();
+  check_memory();
+endtask
+
+// STOP, TIMEOUT, STATUS QUEUE
+task automatic test_stop();
+  logic [31:0] status;
+  logic [31:0] head;
+  int sent;
+  int requests;
+
+  configure_default();
+  power_up();
+  reg_write(BATCH_TIMEOUT, 0);
+  u_ring.other_percent = 5;
+  polling = 1;
+  model.implicit_close = 1;
+
+  // An open batch stays open with the timeout off
+  for (int i = 0; i < 5; i++) begin
+    u_policy.send(make_descriptor(fresh_frame(1), fresh_frame(0), 16'h5701, 0));
+  end
+  wait_cycles(3000);
+  if (u_distributor.requests != 0 || u_policy.sent != 5) begin
+    fail($sformatf("open batch: %0d descriptors taken, %0d invalidations sent", u_policy.sent,
+                   u_distributor.requests));
+  end
+
+  // Stop closes it and holds new descriptors back
+  reg_write(CONTROL, 32'h1);
+  reg_expect(CONTROL, 32'h1, "CONTROL");
+  wait_quiet(20000, "stop");
+  if (model.batches[$].count != 5) begin
+    fail($sformatf("batch closed by stop holds %0d exchanges, expected 5", model.batches[$].count));
+  end
+  wait_idle_status(50);
+  reg_expect(STATUS, 32'h1, "STATUS when stopped and idle");
+  sent = u_policy.sent;
+  u_policy.send(make_descriptor(fresh_frame(1), fresh_frame(0), 16'h5702, 0));
+  wait_cycles(2000);
+  if (u_policy.sent != sent) begin
+    fail("descriptor accepted while stopped");
+  end
+  reg_write(CONTROL, 32'h0);
+  u_policy.send(make_descriptor(fresh_frame(1), fresh_frame(0), 16'h5702, 1));
+  wait_quiet(20000, "restart after stop");
+
+  // Timeout closes a batch, shorter gaps keep it open
+  reg_write(BATCH_TIMEOUT, 32'd200);
+  reg_expect(BATCH_TIMEOUT, 32'd200, "BATCH_TIMEOUT");
+  for (int i = 0; i < 3; i++) begin
+    u_policy.send(make_descriptor(fresh_frame(1), fresh_frame(0), 16'h5703, 0), 20);
+  end
+  wait_cycles(1000);
+  wait_quiet(20000, "batch closed by timeout");
+  if (model.batches[$].count != 3) begin
+    fail($sformatf("batch closed by timeout holds %0d exchanges, expected 3", model.batches[$].count));
+  end
+
+  // From here on a batch closes only where the model closes it
+  model.implicit_close = 0;
+  for (int i = 0; i < 3; i++) begin
+    u_policy.send(make_descriptor(fresh_frame(1), fresh_frame(0), 16'h5704, i == 2), 90);
+  end
+  wait_quiet(20000, "batch with gaps under the timeout");
+  reg_write(BATCH_TIMEOUT, 0);
+
+  // Status queue full: commit waits for a free record
+  stop_polling();
+  for (int batch = 0; batch < BATCH_SLOTS + 2; batch++) begin
+    send_batch(1);
+  end
+  wait_cycles(4000);
+  if (model.next_remap != model.batches[next_record + BATCH_SLOTS].first) begin
+    fail($sformatf("%0d remap updates with the status queue full, expected %0d", model.next_remap,
+                   model.batches[next_record + BATCH_SLOTS].first));
+  end
+  reg_expect(STATUS, 32'h0000_0026, "STATUS with the queue full");
+  reg_read(BSTAT_HEAD, head);
+  if (head !== model.record_head(next_record)) begin
+    fail($sformatf("BSTAT_HEAD reads %h, expected %h", head, model.record_head(next_record)));
+  end
+
+  // A pop with the wrong number does nothing
+  reg_write(BSTAT_POP, {28'h0, head[29:26] + 4'd3});
+  wait_cycles(1000);
+  reg_expect(BSTAT_HEAD, head, "BSTAT_HEAD after a pop with a wrong number");
+  reg_expect(STATUS, 32'h0000_0026, "STATUS after a pop with a wrong number");
+
+  // The right number frees one record and one more batch commits
+  model.pops_possible = next_record + 1;
+  reg_write(BSTAT_POP, {28'h0, head[29:26]});
+  next_record++;
+  wait_cycles(1000);
+  if (model.next_remap != model.batches[next_record + BATCH_SLOTS].first) begin
+    fail($sformatf("%0d remap updates after one pop, expected %0d", model.next_remap,
+                   model.batches[next_record + BATCH_SLOTS].first));
+  end
+  reg_expect(BSTAT_HEAD, model.record_head(next_record), "BSTAT_HEAD after a pop");
+  polling = 1;
+  wait_quiet(20000, "draining the status queue");
+
+  // Pops with the queue empty do nothing
+  reg_write(BSTAT_POP, {28'h0, 4'(next_record)});
+  reg_write(BSTAT_POP, {28'h0, 4'(next_record - 1)});
+  reg_expect(BSTAT_HEAD, 32'h0, "BSTAT_HEAD after pops of an empty queue");
+
+  // A stale acknowledgment is discarded and counted
+  requests = u_distributor.requests;
+  u_distributor.stale_tags.push_back(8'h5A);
+  u_distributor.stale_tags.push_back(8'h00);
+  wait_cycles(200);
+  send_batch(2);
+  wait_quiet(20000, "after stale acknowledgments");
+  check_quiet_registers();
+  check_memory();
+endtask
+
+// REGISTERS
+task automatic test_registers();
+  logic [15:0] unknown [6];
+  logic [15:0] read_only [16];
+  logic [31:0] value;
+
+  node_id = 6'(random_range(0, 63));
+  configure_default();
+  power_up();
+  u_ring.other_percent = 40;
+  u_ring.ready_percent = 70;
+
+  check_reset_values();
+  check_zero_counters();
+  reg_expect(STATUS, 32'h1, "STATUS after reset");
+
+  // Writable fields
+  for (int i = 0; i < 4; i++) begin
+    value = random_word();
+    reg_write(CONTROL, value);
+    reg_expect(CONTROL, value & 32'h1, "CONTROL");
+    value = random_word();
+    reg_write(READ_LEAD, value);
+    reg_expect(READ_LEAD, value & 32'hFFFF, "READ_LEAD");
+    value = random_word();
+    reg_write(BATCH_TIMEOUT, value);
+    reg_expect(BATCH_TIMEOUT, value & 32'hFFFF, "BATCH_TIMEOUT");
+    value = random_word();
+    reg_write(AXI_ATTR, value);
+    reg_expect(AXI_ATTR, value & 32'h00F7_FF7F, "AXI_ATTR");
+    value = random_word();
+    reg_write(ECC_INJECT, value);
+    reg_expect(ECC_INJECT, value & 32'h3, "ECC_INJECT");
+  end
+  reg_write(CONTROL, 0);
+  reg_write(ECC_INJECT, 0);
+  reg_write(READ_LEAD, READ_LEAD_RESET);
+  reg_write(BATCH_TIMEOUT, BATCH_TIMEOUT_RESET);
+  reg_write(AXI_ATTR, AXI_ATTR_RESET);
+  check_reset_values();
+
+  // Error responses
+  unknown = '{16'h001C, 16'h003C, 16'h0058, 16'h005C, 16'h0100, 16'hFFFC};
+  foreach (unknown[i]) begin
+    reg_expect_error(0, unknown[i], 0, "read of an unknown address");
+    reg_expect_error(1, unknown[i], random_word(), "write to an unknown address");
+  end
+  read_only = '{ID, STATUS, EXCHANGES, BATCHES, READ_ERRORS, WRITE_ERRORS, ECC_CORRECTED,
+                ECC_UNCORRECTABLE, STALE_ACKS, BSTAT_HEAD, BSTAT_READ_MASK_LO, BSTAT_READ_MASK_HI,
+                BSTAT_DATA_MASK_LO, BSTAT_DATA_MASK_HI, ID, STATUS};
+  foreach (read_only[i]) begin
+    reg_expect_error(1, read_only[i], random_word(), "write to a read-only register");
+  end
+  reg_expect_error(0, BSTAT_POP, 0, "read of BSTAT_POP");
+  check_reset_values();
+  check_zero_counters();
+  reg_expect(STATUS, 32'h1, "STATUS");
+
+  // Attributes reach the AXI requests
+  reg_write(BATCH_TIMEOUT, 0);
+  value = random_word() & 32'h00F7_FF7F;
+  reg_write(AXI_ATTR, value);
+  model.axi_attr = value;
+  reg_write(READ_LEAD, {16'h0, 8'(random_range(8, 100)), 8'(random_range(8, 100))});
+  polling = 1;
+  send_batch(3);
+  send_batch(1);
+  wait_quiet(20000, "traffic with new attributes");
+  check_quiet_registers();
+  check_memory();
+  if (u_ring.forwarded < 20) begin
+    fail($sformatf("only %0d flits of other nodes forwarded", u_ring.forwarded));
+  end
+endtask
