@@ -19,7 +19,7 @@ kit_models = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 macro_models = $(wildcard tb/models/*.sv)
 
 .PHONY: checks check-floorplan check-scan-chains check-scan-shift check-slvt check-clocks
-.PHONY: checks-negative
+.PHONY: checks-negative checks-negative-routed
 
 checks: check-floorplan check-scan-chains check-scan-shift check-slvt
 
@@ -132,4 +132,23 @@ checks-negative: $(addprefix $(cases)/,scan_crossed_chains.odb scan_mixed_clocks
 	    checks/new_failures.sh $(cases)/good_floorplan.out $(cases)/$$case.out || status=1; done; \
 	for case in scan_crossed_chains_shift slvt_third; do \
 	    checks/new_failures.sh /dev/null $(cases)/$$case.out || status=1; done; \
+	exit $$status
+
+# Bad inputs for the clock check, on the routed layout
+$(CHECK_DIR)/cases/%.routed.odb: tests/cases/%.tcl $(CHECK_ROUTED_DATABASE)
+	@mkdir -p $(dir $@)
+	CHECK_DATABASE=$(CHECK_ROUTED_DATABASE) CHECK_CASE=$< CASE_DATABASE=$@ CASE_NETLIST=$(@:.odb=.v) \
+	    $(LAYOUT) checks/mutate.tcl > $(@:.odb=.log) 2>&1
+
+clock_check = CHECK_CORNER=slow CHECK_MODE=func $(LAYOUT) checks/clocks.tcl
+
+checks-negative-routed: $(cases)/clocks_sram_on_root.routed.odb
+	-CHECK_DATABASE=$(CHECK_ROUTED_DATABASE) CHECK_SDC=flow/constraints/func.sdc $(clock_check) > $(cases)/good_clocks.out 2>&1
+	-CHECK_DATABASE=$(cases)/clocks_sram_on_root.routed.odb CHECK_SDC=flow/constraints/func.sdc $(clock_check) \
+	    > $(cases)/clocks_sram_on_root.out 2>&1
+	-CHECK_DATABASE=$(CHECK_ROUTED_DATABASE) CHECK_SDC="flow/constraints/func.sdc tests/cases/clocks_tight_slew.sdc" $(clock_check) \
+	    > $(cases)/clocks_tight_slew.out 2>&1
+	@status=0; \
+	for case in clocks_sram_on_root clocks_tight_slew; do \
+	    checks/new_failures.sh $(cases)/good_clocks.out $(cases)/$$case.out || status=1; done; \
 	exit $$status
