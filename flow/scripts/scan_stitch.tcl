@@ -69,6 +69,35 @@ proc serpentine {points} {
     return $order
 }
 
+# Reverses a stretch of the order wherever that shortens the path, trying
+# stretches of up to 40 flops. The first and last flops stay in place.
+proc untangle {order} {
+    set count [llength $order]
+    for {set pass 0} {$pass < 8} {incr pass} {
+        set changed 0
+        for {set i 0} {$i < $count - 3} {incr i} {
+            lassign [lindex $order $i] ax ay
+            lassign [lindex $order $i+1] bx by
+            set last [expr {min($i + 40, $count - 2)}]
+            for {set j [expr {$i + 2}]} {$j <= $last} {incr j} {
+                lassign [lindex $order $j] cx cy
+                lassign [lindex $order $j+1] dx dy
+                set before [expr {abs($ax - $bx) + abs($ay - $by) + abs($cx - $dx) + abs($cy - $dy)}]
+                set after [expr {abs($ax - $cx) + abs($ay - $cy) + abs($bx - $dx) + abs($by - $dy)}]
+                if {$after < $before} {
+                    set order [lreplace $order [expr {$i + 1}] $j {*}[lreverse [lrange $order [expr {$i + 1}] $j]]]
+                    lassign [lindex $order $i+1] bx by
+                    set changed 1
+                }
+            }
+        }
+        if {!$changed} {
+            break
+        }
+    }
+    return $order
+}
+
 proc port_x {name} {
     set box [[[ord::get_db_block] findBTerm $name] getBBox]
     return [expr {([$box xMin] + [$box xMax]) / 2.0}]
@@ -124,7 +153,7 @@ dict for {clock chains} $chains_of_clock {
         set chain [lindex $by_port $strip 0]
         set first [expr {$strip * $count / $strips}]
         set last [expr {($strip + 1) * $count / $strips - 1}]
-        set order [serpentine [lrange $flops $first $last]]
+        set order [untangle [serpentine [lrange $flops $first $last]]]
         if {[port_x "scan_in\[$chain\]"] > [port_x "scan_out\[$chain\]"]} {
             set order [lreverse $order]
         }
