@@ -1,7 +1,4 @@
-# PROJECT CHECKS
-# Layout runs go through $(LAYOUT) SCRIPT and netlist simulations through
-# $(call GATE_SIM,TOP,FILES,PLUSARGS), both from tools/tools.mk.
-
+# SETTINGS
 SCAN_DIR ?= build/scan
 CHECK_DIR ?= build/scan
 SCAN_CHAIN_LIST ?= $(SCAN_DIR)/chains.tsv

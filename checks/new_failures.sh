@@ -1,10 +1,9 @@
 #!/bin/sh
-# Prints the failures that a bad input adds to those of the good one, and
-# fails when it adds none, since the check has then missed the bad input.
 good=$1
 bad=$2
 name=$(basename "$bad" .out)
 
+# Failures of the good input are not counted for the bad one
 grep -E '^(FAIL|ERROR)' "$good" > "$bad.known"
 grep -E '^(FAIL|ERROR)' "$bad" | grep -vxF -f "$bad.known" > "$bad.new"
 if [ -s "$bad.new" ]; then
