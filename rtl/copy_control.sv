@@ -429,7 +429,7 @@ module copy_control (
       line_valid <= 1'b0;
       line_issued <= 1'b0;
     end else begin
-      m_axi_rready <= ~fill_hold & (rdone_count <= 3'd1);
+      m_axi_rready <= ~fill_hold & (rdone_count <= 3'd2);
       rready_seen <= m_axi_rready;
       beat_waiting <= beat_held & ~move;
       line_valid <= line_next_valid;
@@ -507,10 +507,11 @@ module copy_control (
   end
 
   // DRAIN
-  // A line is read only if at most five lines that may still be ahead of it
-  // on W, so it leaves within 5 cycles of its read while W is ready.
-  // in_flight counts lines read and not yet seen leaving, and a departure at
-  // the current edge is not known yet.
+  // A line is read only if at most five lines may still be ahead of it on W,
+  // so it leaves within 5 cycles of its read while W is ready. in_flight
+  // counts lines read and not yet seen leaving, and a departure at the
+  // current edge is not known yet. ecc_room is one cycle old and keeps one
+  // more entry of the ECC queue free for the line read in that cycle.
   logic [2:0] in_flight;
   logic [2:0] ecc_pending;
   logic [3:0] ecc_count;
@@ -518,7 +519,6 @@ module copy_control (
   logic       ecc_room;
 
   assign credit_ok = (in_flight <= 3'd5) | w_departed;
-  assign ecc_room = (5'(ecc_count) + 5'(ecc_pending)) <= 5'd7;
   assign drain_issue = bank_full[drain_bank] & credit_ok & ecc_room;
   assign release_bank = drain_issue & (drain_line == 7'd127);
 
@@ -531,6 +531,7 @@ module copy_control (
       in_flight <= 3'd0;
       ecc_pending <= 3'd0;
       read_valid <= 1'b0;
+      ecc_room <= 1'b0;
     end else begin
       if (release_bank) begin
         drain_bank <= ~drain_bank;
@@ -544,6 +545,7 @@ module copy_control (
       in_flight <= in_flight + 3'(drain_issue) - 3'(w_departed);
       ecc_pending <= ecc_pending + 3'(drain_issue) - 3'(line_checked);
       read_valid <= drain_issue;
+      ecc_room <= (5'(ecc_count) + 5'(ecc_pending)) <= 5'd6;
     end
   end
 
@@ -580,12 +582,24 @@ module copy_control (
   logic        aw_load;
   logic [39:0] aw_frame;
   logic [1:0]  wissue_count;
+  logic        wissue_room;
 
   // The exchange at write_slot is the one being drained, the next one, or one
   // already drained, and only the first two need their bank full.
+  // write_data_ready is one cycle old. It can only be stale while the AW
+  // register is still full from the load that moved write_slot.
   assign write_ahead = write_slot - drain_slot;
-  assign write_data_ready = write_ahead[3] | ((write_ahead == 4'd0) & bank_full[drain_bank]) | ((write_ahead == 4'd1) & bank_full[~drain_bank]);
-  assign aw_load = ~m_axi_awvalid & write_data_ready & (wissue_count < 2'd2);
+  assign aw_load = ~m_axi_awvalid & write_data_ready & wissue_room;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      write_data_ready <= 1'b0;
+      wissue_room <= 1'b0;
+    end else begin
+      write_data_ready <= write_ahead[3] | ((write_ahead == 4'd0) & bank_full[drain_bank]) | ((write_ahead == 4'd1) & bank_full[~drain_bank]);
+      wissue_room <= wissue_count <= 2'd1;
+    end
+  end
   assign aw_frame = write_burst[2] ? slot_frame_a[write_slot[2:0]] : slot_frame_b[write_slot[2:0]];
 
   always_ff @(posedge clk) begin
@@ -636,7 +650,7 @@ module copy_control (
     end else begin
       response_present <= m_axi_bvalid;
       response_seen <= m_axi_bready;
-      m_axi_bready <= bresp_count <= 3'd1;
+      m_axi_bready <= bresp_count <= 3'd2;
     end
   end
 
@@ -667,7 +681,7 @@ module copy_control (
   end
 
   // EVENT QUEUES
-  event_fifo #(.WIDTH(10), .DEPTH(4)) rdone_queue (
+  event_fifo #(.WIDTH(10), .DEPTH(5)) rdone_queue (
     .clk       (clk),
     .reset_n   (reset_n),
     .push      (rdone_push),
@@ -678,7 +692,7 @@ module copy_control (
     .count     (rdone_count)
   );
 
-  event_fifo #(.WIDTH(8), .DEPTH(2)) wissue_queue (
+  event_fifo #(.WIDTH(8), .DEPTH(3)) wissue_queue (
     .clk       (clk),
     .reset_n   (reset_n),
     .push      (aw_load),
@@ -689,7 +703,7 @@ module copy_control (
     .count     (wissue_count)
   );
 
-  event_fifo #(.WIDTH(9), .DEPTH(4)) bresp_queue (
+  event_fifo #(.WIDTH(9), .DEPTH(5)) bresp_queue (
     .clk       (clk),
     .reset_n   (reset_n),
     .push      (response_new),
@@ -700,7 +714,7 @@ module copy_control (
     .count     (bresp_count)
   );
 
-  event_fifo #(.WIDTH(10), .DEPTH(8)) ecc_queue (
+  event_fifo #(.WIDTH(10), .DEPTH(9)) ecc_queue (
     .clk       (clk),
     .reset_n   (reset_n),
     .push      (ecc_event),
@@ -716,7 +730,7 @@ module copy_control (
     if (!reset_n) begin
       copy_idle <= 1'b0;
     end else begin
-      copy_idle <= (head == tail) & ~input_valid & ~accept & ~m_axi_arvalid & ~m_axi_awvalid & w_empty
+      copy_idle <= (head == tail) & ~input_valid & ~m_axi_arvalid & ~m_axi_awvalid & w_empty
                    & ~beat_waiting & ~line_valid & (in_flight == 3'd0)
                    & ~rdone_valid & ~wissue_valid & ~bresp_valid & ~ecc_valid;
     end

@@ -240,8 +240,20 @@ module drain_path (
   logic         output_fill;
   logic [511:0] head_data;
 
+  logic         head_last;
+
+  always_comb begin
+    head_data = checked_data;
+    head_last = checked_last;
+    for (int i = 0; i < SKID; i++) begin
+      if (skid_nonempty && skid_head == 3'(i)) begin
+        head_data = skid_data[i];
+        head_last = skid_last[i];
+      end
+    end
+  end
+
   assign output_fill = output_load & (skid_nonempty | checked_valid);
-  assign head_data = skid_nonempty ? skid_data[skid_head] : checked_data;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -253,7 +265,7 @@ module drain_path (
 
   always_ff @(posedge clk) begin
     if (output_fill) begin
-      m_axi_wlast <= skid_nonempty ? skid_last[skid_head] : checked_last;
+      m_axi_wlast <= head_last;
     end
   end
 
@@ -287,7 +299,7 @@ module drain_path (
     end else begin
       wready_seen <= m_axi_wready;
       wvalid_seen <= m_axi_wvalid;
-      w_empty <= ~macro_valid & ~lane_valid & ~checked_valid & (skid_count_next == 3'd0) & ~(m_axi_wvalid & ~m_axi_wready);
+      w_empty <= ~read_valid & ~macro_valid & ~lane_valid & ~checked_valid & ~skid_nonempty & ~m_axi_wvalid;
     end
   end
 

@@ -1,4 +1,4 @@
-// Small event queue whose head entry drives the outputs from registers.
+// Small event queue with a register at its output.
 module event_fifo #(
   parameter int WIDTH = 8,
   parameter int DEPTH = 4
@@ -13,56 +13,71 @@ module event_fifo #(
   output logic [$clog2(DEPTH+1)-1:0] count
 );
 
+  // The output register holds the oldest event and a circular buffer of
+  // DEPTH-1 entries the rest. A push is always written at the buffer tail,
+  // and the tail moves only when the event did not go straight to the output.
+  localparam int SLOTS = DEPTH - 1;
   localparam int COUNT_WIDTH = $clog2(DEPTH + 1);
+  localparam int INDEX_WIDTH = SLOTS > 1 ? $clog2(SLOTS) : 1;
 
-  logic [WIDTH-1:0] entry [DEPTH];
-  logic [DEPTH-1:0] occupied;
-  logic [DEPTH-1:0] shifted;
-  logic [DEPTH-1:0] target;
-  logic             pop;
-  logic             accepted;
+  logic [WIDTH-1:0]       slot [SLOTS];
+  logic [INDEX_WIDTH-1:0] head;
+  logic [INDEX_WIDTH-1:0] tail;
+  logic [COUNT_WIDTH-1:0] stored;
+  logic                   stored_any;
+  logic                   output_free;
+  logic                   refill;
+  logic                   bypass;
+  logic                   keep;
 
-  assign pop = out_ready & occupied[0];
-  assign shifted = pop ? occupied >> 1 : occupied;
-  assign accepted = push & ~shifted[DEPTH-1];
+  assign output_free = ~out_valid | out_ready;
+  assign refill = output_free & stored_any;
+  assign bypass = push & output_free & ~stored_any;
+  assign keep = push & ~bypass;
 
-  // First free entry after the shift
-  always_comb begin
-    for (int i = 0; i < DEPTH; i++) begin
-      if (i == 0) begin
-        target[i] = push & ~shifted[0];
-      end else begin
-        target[i] = push & ~shifted[i] & shifted[i-1];
-      end
-    end
-  end
+  function automatic logic [INDEX_WIDTH-1:0] next_index(input logic [INDEX_WIDTH-1:0] index);
+    next_index = index == INDEX_WIDTH'(SLOTS - 1) ? '0 : index + 1'b1;
+  endfunction
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      occupied <= '0;
+      head <= '0;
+      tail <= '0;
+      stored <= '0;
+      stored_any <= 1'b0;
+      out_valid <= 1'b0;
       count <= '0;
     end else begin
-      occupied <= shifted | target;
-      count <= count + COUNT_WIDTH'(accepted) - COUNT_WIDTH'(pop);
+      if (keep) begin
+        tail <= next_index(tail);
+      end
+      if (refill) begin
+        head <= next_index(head);
+      end
+      stored <= stored + COUNT_WIDTH'(keep) - COUNT_WIDTH'(refill);
+      stored_any <= keep | (stored_any & ~(refill & (stored == COUNT_WIDTH'(1))));
+      if (output_free) begin
+        out_valid <= stored_any | push;
+      end
+      count <= count + COUNT_WIDTH'(push) - COUNT_WIDTH'(out_valid & out_ready);
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int i = 0; i < DEPTH; i++) begin
-      if (target[i]) begin
-        entry[i] <= push_data;
-      end else if (pop && i < DEPTH - 1) begin
-        entry[i] <= entry[(i + 1) % DEPTH];
-      end
+    if (push) begin
+      slot[tail] <= push_data;
     end
   end
 
-  assign out_valid = occupied[0];
-  assign out_data = entry[0];
+  always_ff @(posedge clk) begin
+    if (output_free) begin
+      out_data <= stored_any ? slot[head] : push_data;
+    end
+  end
 
 `ifndef SYNTHESIS
   // ASSERTIONS
-  assert property (@(posedge clk) disable iff (!reset_n) push |-> ~shifted[DEPTH-1])
+  assert property (@(posedge clk) disable iff (!reset_n) keep |-> stored < COUNT_WIDTH'(SLOTS) || refill)
     else $error("event_fifo: push while full");
 `endif
 

@@ -40,8 +40,7 @@ module secded_decoder (
   logic [7:0]  recomputed;
   logic [7:0]  syndrome;
   logic [63:0] flip;
-  logic        odd_weight;
-  logic        check_bit_error;
+  logic        single_error;
 
   secded_encoder encoder (
     .data  (data),
@@ -49,7 +48,6 @@ module secded_decoder (
   );
 
   assign syndrome = recomputed ^ check;
-  assign odd_weight = ^syndrome;
 
   // SYNDROME DECODE
   always_comb begin
@@ -58,9 +56,23 @@ module secded_decoder (
     end
   end
 
-  assign check_bit_error = $countones(syndrome) == 1;
+  // An odd syndrome is a single error unless it is a weight-5 byte outside
+  // the matrix or the weight-7 byte. Every weight-1 and weight-3 byte is
+  // correctable, so the flags need only the syndrome, not the 64 matches.
+  always_comb begin
+    single_error = 1'b0;
+    for (int i = 56; i < 64; i++) begin
+      if (syndrome == COLUMNS[i]) begin
+        single_error = 1'b1;
+      end
+    end
+    if ($countones(syndrome) == 1 || $countones(syndrome) == 3) begin
+      single_error = 1'b1;
+    end
+  end
+
   assign corrected_data = data ^ flip;
-  assign corrected = odd_weight & ((|flip) | check_bit_error);
-  assign uncorrectable = (|syndrome) & ~corrected;
+  assign corrected = single_error;
+  assign uncorrectable = (|syndrome) & ~single_error;
 
 endmodule
