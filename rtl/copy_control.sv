@@ -747,6 +747,9 @@ module copy_control (
   assert property (@(posedge clk) disable iff (!reset_n) drain_b |-> bank_full[1] && drain_bank == 1'b1)
     else $error("copy_control: bank b read while not owned by the drain");
 
+  assert property (@(posedge clk) disable iff (!reset_n) !(fill_a && bank_full[0]) && !(fill_b && bank_full[1]))
+    else $error("copy_control: staging bank written while full");
+
   assert property (@(posedge clk) disable iff (!reset_n) beat_new |-> !beat_waiting)
     else $error("copy_control: beat accepted over a waiting beat");
 
