@@ -70,7 +70,7 @@ module event_fifo #(
   end
 
   always_ff @(posedge clk) begin
-    if (output_free) begin
+    if (output_free && (stored_any || push)) begin
       out_data <= stored_any ? slot[head] : push_data;
     end
   end
