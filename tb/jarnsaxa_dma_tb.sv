@@ -580,6 +580,10 @@ module jarnsaxa_dma_tb;
     reg_expect(STALE_ACKS, model.stale_acks, "STALE_ACKS");
     if (polling) begin
       reg_expect(BSTAT_HEAD, 32'h0, "BSTAT_HEAD with the queue empty");
+      reg_expect(BSTAT_READ_MASK_LO, 32'h0, "BSTAT_READ_MASK_LO with the queue empty");
+      reg_expect(BSTAT_READ_MASK_HI, 32'h0, "BSTAT_READ_MASK_HI with the queue empty");
+      reg_expect(BSTAT_DATA_MASK_LO, 32'h0, "BSTAT_DATA_MASK_LO with the queue empty");
+      reg_expect(BSTAT_DATA_MASK_HI, 32'h0, "BSTAT_DATA_MASK_HI with the queue empty");
     end
   endtask
 
@@ -667,6 +671,7 @@ module jarnsaxa_dma_tb;
       "both_resets": test_both_resets();
       "stop": test_stop();
       "registers": test_registers();
+      "xcheck": test_xcheck();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_test();

@@ -581,7 +581,13 @@ task automatic test_stop();
   reg_expect(STATUS, 32'h1, "STATUS when stopped and idle");
   sent = u_policy.sent;
   u_policy.send(make_descriptor(fresh_frame(1), fresh_frame(0), 16'h5702, 0));
-  wait_cycles(2000);
+  for (int i = 0; i < 2000; i++) begin
+    @(posedge clk_core);
+    if (desc_ready !== 1'b0) begin
+      fail("desc_ready high while stopped");
+      break;
+    end
+  end
   if (u_policy.sent != sent) begin
     fail("descriptor accepted while stopped");
   end
@@ -702,7 +708,7 @@ task automatic test_registers();
   check_reset_values();
 
   // Error responses
-  unknown = '{16'h001C, 16'h003C, 16'h0058, 16'h005C, 16'h0100, 16'hFFFC};
+  unknown = '{16'h001C, 16'h003C, 16'h0058, 16'h0002, 16'h000D, 16'hFFFC};
   foreach (unknown[i]) begin
     reg_expect_error(0, unknown[i], 0, "read of an unknown address");
     reg_expect_error(1, unknown[i], random_word(), "write to an unknown address");
@@ -733,4 +739,21 @@ task automatic test_registers();
   if (u_ring.forwarded < 20) begin
     fail($sformatf("only %0d flits of other nodes forwarded", u_ring.forwarded));
   end
+endtask
+
+// FOUR-STATE START
+// Every control output is checked for unknown values in every cycle after
+// reset, here with the memories starting unknown in a four-state simulator.
+task automatic test_xcheck();
+  configure_default();
+  u_memory.wready_percent = 70;
+  u_policy.ready_percent = 70;
+  power_up();
+  reg_write(BATCH_TIMEOUT, 0);
+  polling = 1;
+  send_batch(4);
+  send_batch(1);
+  wait_quiet(20000, "xcheck");
+  check_quiet_registers();
+  check_memory();
 endtask

@@ -165,7 +165,7 @@ package jarnsaxa_model_pkg;
 
     int next_request;
     int next_read [2];
-    int next_write;
+    int next_write [2];
     int next_remap;
     int pops_possible;
     bit implicit_close;
@@ -202,7 +202,8 @@ package jarnsaxa_model_pkg;
       next_request = 0;
       next_read[0] = 0;
       next_read[1] = 0;
-      next_write = 0;
+      next_write[0] = 0;
+      next_write[1] = 0;
       next_remap = 0;
       pops_possible = 0;
       flip_next = 0;
@@ -426,14 +427,16 @@ package jarnsaxa_model_pkg;
     endfunction
 
     // WRITES
+    // AWID 3 carries page A to frame B and AWID 2 page B to frame A. Each ID
+    // keeps burst order, the two IDs may interleave.
     function int check_write_address(logic [3:0] id, logic [51:0] address, logic [7:0] length,
                                      logic [2:0] size, logic [1:0] burst, logic lock,
                                      logic [3:0] cache, logic [2:0] protection, logic [3:0] qos);
       exchange_item item;
+      int stream;
       int exchange;
       int number;
       logic [39:0] frame;
-      logic [3:0] expected_id;
 
       if (length !== 8'd15 || size !== 3'b110 || burst !== 2'b01 || lock !== 1'b0) begin
         fail($sformatf("AW burst fields len %h size %h burst %h lock %h", length, size, burst, lock));
@@ -442,23 +445,29 @@ package jarnsaxa_model_pkg;
         fail($sformatf("AW attributes qos %h prot %h cache %h, AXI_ATTR %h", qos, protection, cache,
                        axi_attr));
       end
-      exchange = next_write / 8;
-      number = next_write % 8;
+      if (id !== 4'd3 && id !== 4'd2) begin
+        fail($sformatf("AW with ID %h", id));
+        return -1;
+      end
+      stream = id == 4'd3 ? 0 : 1;
+      exchange = next_write[stream] / BURSTS;
+      number = stream * BURSTS + next_write[stream] % BURSTS;
       if (exchange >= exchanges.size()) begin
         fail($sformatf("AW ID %0d address %h with no exchange to write", id, address));
         return -1;
       end
       item = exchanges[exchange];
-      frame = number < 4 ? item.descriptor.frame_b : item.descriptor.frame_a;
-      expected_id = number < 4 ? 4'd3 : 4'd2;
-      if (id !== expected_id || address !== {frame, 12'h000} + 52'(number % 4) * 1024) begin
-        fail($sformatf("AW %0d of exchange %0d: ID %0d address %h, expected ID %0d address %h",
-                       number, exchange, id, address, expected_id,
-                       {frame, 12'h000} + 52'(number % 4) * 1024));
+      frame = stream == 0 ? item.descriptor.frame_b : item.descriptor.frame_a;
+      if (address !== {frame, 12'h000} + 52'(number % BURSTS) * 1024) begin
+        fail($sformatf("AW ID %0d of exchange %0d: address %h, expected %h", id, exchange, address,
+                       {frame, 12'h000} + 52'(number % BURSTS) * 1024));
+      end
+      if (item.beats < 2 * LINES) begin
+        fail($sformatf("AW of exchange %0d after %0d of 128 read beats", exchange, item.beats));
       end
       note($sformatf("AW ID %0d address %h exchange %0d", id, address, exchange));
       item.writes++;
-      next_write++;
+      next_write[stream]++;
       return exchange * 8 + number;
     endfunction
 

@@ -36,6 +36,7 @@ module ring_master_model
   int forwarded = 0;
   int responses = 0;
   bit waiting = 0;
+  bit taken = 0;
   logic [63:0] last_data;
 
   function automatic logic [63:0] other_flit();
@@ -137,6 +138,7 @@ module ring_master_model
       ring_in_valid <= 0;
       ring_out_ready <= 0;
       waiting <= 0;
+      taken <= 0;
     end else begin
       if (waiting && (ring_out_valid !== 1'b1 || ring_out_data !== last_data)) begin
         fail("ring output changed or dropped before ring_out_ready");
@@ -149,6 +151,11 @@ module ring_master_model
       end
       ring_out_ready <= chance(ready_percent);
 
+      // The node takes at most one flit every two ring cycles
+      if (taken && ring_in_ready !== 1'b0) begin
+        fail("ring_in_ready high in the cycle after a flit was taken");
+      end
+      taken <= ring_in_valid && ring_in_ready;
       if (ring_in_valid && ring_in_ready) begin
         expected.push_back(presented);
       end

@@ -1,0 +1,70 @@
+BENCH_BUILD := build/tb
+BENCH_TOP := jarnsaxa_dma_tb
+BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+BENCH_INCLUDES := tb
+BENCH_CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+BENCH_PERIOD := 1.0
+BENCH_SEEDS := 1 2 3
+
+-include tools/sim.mk
+
+.PHONY: bench bench-four-state bench-random-start xcheck
+
+# BENCH RUNS
+# One run for each plusargs entry of design.json, as sign-off runs them.
+$(BENCH_BUILD)/verilator/bench: $(RTL_FILES) $(BENCH_FILES) tb/jarnsaxa_dma_tests.svh
+	@mkdir -p $(@D)
+	$(call verilate_bench,$(@D),$(BENCH_TOP),$(RTL_FILES) $(BENCH_FILES)) > $(BENCH_BUILD)/verilate.log 2>&1
+
+$(BENCH_BUILD)/runs.txt: design.json
+	@mkdir -p $(@D)
+	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $@
+
+bench: $(BENCH_BUILD)/verilator/bench $(BENCH_BUILD)/runs.txt
+	@failed=0; \
+	while read -r arguments; do \
+	    name=$$(echo "$$arguments" | sed 's/+//g; s/ /,/g'); \
+	    $< $$arguments +period_ns=$(BENCH_PERIOD) > $(BENCH_BUILD)/$$name.log 2>&1; \
+	    if grep -q '^BENCH PASS$$' $(BENCH_BUILD)/$$name.log && ! grep -q 'BENCH FAIL' $(BENCH_BUILD)/$$name.log; then \
+	        echo "pass $$name"; \
+	    else \
+	        echo "FAIL $$name ($(BENCH_BUILD)/$$name.log)"; failed=1; \
+	    fi; \
+	    grep '^FIGURE' $(BENCH_BUILD)/$$name.log || true; \
+	done < $(BENCH_BUILD)/runs.txt; \
+	exit $$failed
+
+# FOUR-STATE RUNS
+bench-four-state: $(BENCH_BUILD)/runs.txt
+	@failed=0; \
+	while read -r arguments; do \
+	    name=$$(echo "$$arguments" | sed 's/+//g; s/ /,/g'); \
+	    if $(call four_state_run,$(BENCH_TOP),$(RTL_FILES) $(BENCH_FILES),$$arguments,1) \
+	        > $(BENCH_BUILD)/four_state_$$name.log 2>&1; then \
+	        echo "pass $$name"; \
+	    else \
+	        echo "FAIL $$name ($(BENCH_BUILD)/four_state_$$name.log)"; failed=1; \
+	    fi; \
+	done < $(BENCH_BUILD)/runs.txt; \
+	exit $$failed
+
+# Both resets from random start states of the whole block
+bench-random-start:
+	@mkdir -p $(BENCH_BUILD)
+	@failed=0; \
+	for seed in $(BENCH_SEEDS); do \
+	    if $(call random_start_run,$(BENCH_TOP),$(RTL_FILES) $(BENCH_FILES),+test=both_resets +seed=$$seed,$$seed,jarnsaxa_dma) \
+	        > $(BENCH_BUILD)/random_start_$$seed.log 2>&1; then \
+	        echo "pass both_resets from random start $$seed"; \
+	    else \
+	        echo "FAIL both_resets from random start $$seed ($(BENCH_BUILD)/random_start_$$seed.log)"; failed=1; \
+	    fi; \
+	done; \
+	exit $$failed
+
+# No control output is unknown after reset, with every memory starting unknown
+xcheck:
+	@mkdir -p $(BENCH_BUILD)
+	$(call four_state_run,$(BENCH_TOP),$(RTL_FILES) $(BENCH_FILES),+test=xcheck,1) > $(BENCH_BUILD)/xcheck.log 2>&1
+	@grep -q '^BENCH PASS$$' $(BENCH_BUILD)/xcheck.log
+	@echo "xcheck passed"
