@@ -109,6 +109,9 @@ matched by the read leads.
   return in order as AXI4 requires. Beats of IDs 0 and 1 may interleave.
 * The policy engine must supply at least one descriptor per 128 cycles and
   take the remap updates as they come.
+* Software must serve the batch status at least as fast as batches commit,
+  one record per 128 b cycles for batches of b exchanges. With short batches
+  this, and not the copy, sets the rate.
 
 The other registers have usable reset values, so only READ_LEAD normally needs
 setting.

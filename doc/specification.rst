@@ -185,8 +185,8 @@ single-ported banks and the slot count. We use these symbols.
 ====== ==========================================================================
 symbol meaning
 ====== ==========================================================================
-L      read latency from the issue decision to the first staging write, that is the
-       target's latency at the pins plus p
+L      a target's read latency, from the AR transfer at the pins to the first R
+       beat (L_min and L_max for the earlier and the later of the two targets)
 p      the block's own AR and R stages, a few cycles
 J      spread of one target's read latency around its minimum
 R      shootdown round trip of an exchange, from its first request to its second
@@ -203,23 +203,34 @@ Read latency
 
 The release time of a bank is known once its drain has started, 128 cycles
 ahead, so the reads of its next exchange can be issued at most 128 cycles
-before the release. With L up to 128 and the lead set to the latency, the
+before the release. With L + p up to 128 and the lead set to the latency, the
 first beat reaches the bank as it is released and the rate is 128 cycles per
-exchange. Counting p, the target's latency may be up to about 120 cycles.
+exchange. The target's latency may therefore be up to about 120 cycles.
 
-Above that the reads go out as the drain starts, and the bank waits L - 128
-cycles for its first beat. Each bank then takes max(128, L) + 128 cycles for
-one exchange, and the two banks overlap, so the period is
-(max(128, L) + 128) / 2 cycles per exchange. At L = 200 that is 164 cycles.
+Above that the reads go out as the drain starts. With both targets at latency
+L, the fill ends L + p + 128 cycles after the reads, and each bank takes that
+time plus its 128-cycle drain for one exchange. The two banks overlap, so the
+period is (L + p + 128) / 2 cycles per exchange, 164 cycles at L = 200.
+
+When the two targets differ, the earlier target's beats start the fill and the
+later one's join them on the R channel. The fill then ends
+max(L_min + 128, L_max + 64) + p cycles after the reads, which takes the place
+of L + p + 128. The rates run gives 150.8 cycles per exchange at latencies of
+200 and 170 cycles, where this gives 149 plus p / 2.
 
 Latency jitter
 ~~~~~~~~~~~~~~
 
 With the lead set to the minimum latency, a burst that returns J cycles late
 delays its bank's fill, and so its drain, by up to J cycles. Each bank period
-covers two exchanges, so jitter costs up to about J / 2 cycles per exchange. A
-lead set above the latency makes ``m_axi_rready`` fall instead, which costs
-rate as well and never data.
+covers two exchanges, so jitter costs up to about J / 2 cycles per exchange.
+The rates run gives 132.1 cycles per exchange at a jitter of 24 cycles, within
+the bound of 140.
+
+A lead set above the latency makes ``m_axi_rready`` fall instead. It never
+costs data, and it costs rate only where held beats delay those of the
+filling bank. The rates run shows no loss (128.0 cycles) at leads of 120
+cycles over latencies of 40 and 30.
 
 Shootdown round trip and batch slots
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -247,8 +258,14 @@ about 60 cycles for R when T is near 450. Beyond that it runs at about
 150 cycles. If a batch stays open waiting for the descriptor that
 closes it, only S - 1 slots hold closed batches, and the period is
 (R + T) / (S - 1), about 150 cycles even with no shootdown delay. Batches of
-two exchanges keep the rate up to a round trip of about 440 cycles. The rates
-run measures single-exchange batches and prints the figure it reaches.
+two exchanges keep the rate up to a round trip of about 440 cycles.
+
+Short batches are also limited by the status service. Commit waits for a free
+status record, and software frees one with at least a BSTAT_HEAD read and a
+BSTAT_POP write over the 100 MHz ring, so the rate holds only while software
+serves one record per 128 b cycles. In the rates run the ring master's service
+sets the period of single-exchange batches, 166.8 cycles per exchange, well
+above the slot bound.
 
 Summary
 ~~~~~~~
@@ -256,11 +273,11 @@ Summary
 ============================================== ====================================
 condition                                      cycles per exchange
 ============================================== ====================================
-steady latency, L up to 128, lead = latency     128
-L above 128                                    (L + 128) / 2, 164 at L = 200
+steady latency, L + p up to 128, lead = L      128
+L + p above 128                                (max(L_min + 128, L_max + 64) + p) / 2
 jitter J                                       up to about 128 + J / 2
 full batches, R under 24,576 - 450             128
-single-exchange batches                        max(128, (R + T) / S)
+short batches                                  max(128, (R + T) / S), and the status service
 ============================================== ====================================
 
 The peers must also keep up. The policy engine supplies at least one
