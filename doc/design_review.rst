@@ -92,8 +92,9 @@ ordering. Rows PM come from the protocol models (doc/protocol_models.rst).
        with three slots holding closed batches).
      - serious
      - Kept at four slots (DR-3). The specification derives the period of short
-       batches as (R + T) / S and states that batches of two exchanges keep the
-       rate up to a round trip of about 440 cycles.
+       batches from the slots, as (R + T) / S, and from the rate at which
+       software serves the batch status, which sets it in the bench. Batches of
+       two exchanges keep the rate up to a round trip of about 440 cycles.
      - rates (single-exchange batches)
    * - DR-9
      - For the late change, a failed exchange's frames stayed blocked because

@@ -194,7 +194,7 @@ R      shootdown round trip of an exchange, from its first request to its second
 S      ``BATCH_SLOTS``, 4
 b      exchanges per batch
 T      latency of an exchange from its first read issue to its last write
-       response, about L + 256 + the write latency, near 450 cycles with
+       response, about L + p + 256 + the write latency, near 450 cycles with
        latencies near 100 cycles
 ====== ==========================================================================
 
