@@ -8,7 +8,7 @@ BENCH_SEEDS := 1 2 3
 
 -include tools/sim.mk
 
-.PHONY: bench bench-four-state bench-random-start xcheck
+.PHONY: bench bench-four-state bench-random-start xcheck xcheck-negative
 
 # BENCH RUNS
 # One run for each plusargs entry of design.json, as sign-off runs them.
@@ -68,3 +68,13 @@ xcheck:
 	$(call four_state_run,$(BENCH_TOP),$(RTL_FILES) $(BENCH_FILES),+test=xcheck,1) > $(BENCH_BUILD)/xcheck.log 2>&1
 	@grep -q '^BENCH PASS$$' $(BENCH_BUILD)/xcheck.log
 	@echo "xcheck passed"
+
+# The same run on a stand-in whose remap_valid is unknown after reset must fail
+xcheck-negative:
+	@mkdir -p $(BENCH_BUILD)
+	@if $(call four_state_run,$(BENCH_TOP),tests/cases/xcheck_unknown_valid.sv $(filter-out tb/models/%,$(BENCH_FILES)),+test=xcheck,1) \
+	    > $(BENCH_BUILD)/xcheck_negative.log 2>&1; then \
+	    echo "xcheck passed a block with an unknown valid"; exit 1; \
+	fi
+	@grep -q 'control output unknown after reset' $(BENCH_BUILD)/xcheck_negative.log
+	@echo "xcheck failed on the bad input, as it must"
