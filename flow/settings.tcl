@@ -9,8 +9,8 @@ set core_margin 1.08
 set macro_halo 1.0
 set lane_channel 10.8
 set north_strip 10.8
-set staging_pattern {lane\[(\d)\].*u_bank_([ab])\.}
-set scoreboard_pattern {scoreboard\[(\d)\]}
+set staging_pattern {([^.]+)\.lanes\[(\d)\]}
+set scoreboard_pattern {u_scoreboard\.g_bank\[(\d)\]}
 
 # PINS
 set north_pin_layers {M5 M7}

@@ -5,7 +5,7 @@ set core_x1 [expr {[$core xMax] / double($dbu)}]
 set core_y1 [expr {[$core yMax] / double($dbu)}]
 
 # FIND MACROS
-# Staging macros are keyed by lane and bank from their instance paths, and
+# Staging macros are keyed by bank and lane from their instance paths, and
 # the scoreboard files by their index.
 set staging {}
 set scoreboard {}
@@ -14,7 +14,7 @@ foreach inst [$block getInsts] {
     set name [string map {\\ ""} [$inst getName]]
     switch [[$inst getMaster] getName] {
         fakeram7_128x64 {
-            if {![regexp $staging_pattern $name match lane bank]} {
+            if {![regexp $staging_pattern $name match bank lane]} {
                 error "staging macro $name does not match $staging_pattern"
             }
             dict set staging $lane $bank $inst
