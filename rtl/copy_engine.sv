@@ -1,4 +1,4 @@
-// Copy engine: reads both pages of an exchange, stages them and writes them crosswise.
+// Copy engine that stages both pages of an exchange and writes them crosswise.
 module copy_engine (
   input  logic         clk,
   input  logic         reset_n,

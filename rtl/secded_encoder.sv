@@ -4,8 +4,8 @@ module secded_encoder (
   output logic [7:0]  check
 );
 
-  // Column i of the check matrix for data bit i: the 56 weight-3 bytes in
-  // ascending order, then 0x1F rotated left by 0 to 7 so every row holds 26 bits.
+  // Data bits 0 to 55 take the weight-3 bytes in ascending order and bits 56
+  // to 63 take 0x1F rotated left by 0 to 7, so every row holds 26 data bits.
   function automatic logic [7:0] column(input int index);
     int found;
     found = 0;
