@@ -23,6 +23,7 @@ module invalidation_distributor_model
   int jitter = 10;
   int ready_percent = 100;
   int ack_percent = 100;
+  int hold_after = -1;
 
   // STATE
   pending_t pending [$];
@@ -34,6 +35,18 @@ module invalidation_distributor_model
   bit waiting = 0;
   bit presented_stale = 0;
   logic [47:0] last_data;
+
+  localparam longint HELD = 64'h7FFF_FFFF_FFFF_FFFF;
+
+  // Acknowledgments of requests after hold_after wait for this call
+  function automatic void release_acks();
+    foreach (pending[i]) begin
+      if (pending[i].due == HELD) begin
+        pending[i].due = cycle + longint'(round_trip);
+      end
+    end
+    hold_after = -1;
+  endfunction
 
   function automatic bit any_stale();
     foreach (pending[i]) begin
@@ -82,6 +95,9 @@ module invalidation_distributor_model
         model.check_request(inval_req_data);
         item.tag = inval_req_data[47:40];
         item.due = cycle + longint'(round_trip + random_range(0, jitter));
+        if (hold_after >= 0 && requests >= hold_after) begin
+          item.due = HELD;
+        end
         item.stale = 0;
         item.presented = 0;
         pending.push_back(item);

@@ -252,6 +252,7 @@ module jarnsaxa_dma_tb;
   bit pop_uncertain = 0;
   bit polling = 0;
   bit polling_busy = 0;
+  bit lean_polling = 0;
   int records_seen = 0;
   int wrong_pops = 0;
 
@@ -420,7 +421,7 @@ module jarnsaxa_dma_tb;
     end
     records_seen++;
 
-    if (head[25:23] != 0 || chance(25)) begin
+    if (head[25:23] != 0 || (!lean_polling && chance(25))) begin
       reg_access(0, BSTAT_READ_MASK_LO, 0, lost, error, word);
       mask[31:0] = word;
       if (lost || error || resets != core_reset_count) begin
@@ -452,7 +453,7 @@ module jarnsaxa_dma_tb;
     end
 
     // A pop with another number leaves the head in place
-    if (chance(15)) begin
+    if (!lean_polling && chance(15)) begin
       reg_access(1, BSTAT_POP, {28'h0, head[29:26] + 4'(random_range(1, 15))}, lost, error, echo);
       if (lost || error || resets != core_reset_count) begin
         return;
@@ -486,12 +487,74 @@ module jarnsaxa_dma_tb;
     end
   endtask
 
+  // Counters read in mid-traffic lie between the model's counts when the
+  // access was sent and when its response came back.
+  task automatic check_live_counter(input logic [15:0] address, input string name);
+    logic [31:0] lower;
+    logic [31:0] upper;
+    logic [31:0] data;
+    bit lost;
+    bit error;
+    int resets;
+    resets = core_reset_count;
+    lower = live_count(address);
+    reg_access(0, address, 0, lost, error, data);
+    upper = live_count(address);
+    if (lost || error || resets != core_reset_count) begin
+      return;
+    end
+    if (data < lower || data > upper) begin
+      fail($sformatf("%s reads %0d in mid-traffic, expected %0d to %0d", name, data, lower, upper));
+    end
+  endtask
+
+  function automatic logic [31:0] live_count(logic [15:0] address);
+    case (address)
+      EXCHANGES: return model.committed_exchanges;
+      BATCHES: return model.committed_batches;
+      READ_ERRORS: return model.read_errors;
+      WRITE_ERRORS: return model.write_errors;
+      default: return 0;
+    endcase
+  endfunction
+
+  // STATUS in mid-traffic: not idle while an exchange stays uncommitted
+  task automatic check_live_status();
+    logic [31:0] status;
+    bit busy;
+    bit lost;
+    bit error;
+    int resets;
+    int committed;
+    resets = core_reset_count;
+    committed = model.next_remap;
+    busy = committed < model.exchanges.size();
+    reg_access(0, STATUS, 0, lost, error, status);
+    if (lost || error || resets != core_reset_count) begin
+      return;
+    end
+    if (status[31:7] !== 0 || status[3] !== 1'b0 || status[6:4] > 3'(BATCH_SLOTS)
+        || (status[2] && !status[1])) begin
+      fail($sformatf("STATUS reads %h", status));
+    end
+    if (busy && model.next_remap == committed && status[0] !== 1'b0) begin
+      fail($sformatf("STATUS reads %h (idle) with exchange %0d not committed", status, committed));
+    end
+  endtask
+
   initial begin
     forever begin
       @(posedge clk_ring);
       if (polling && rst_ring_n && rst_core_n && ring_release_age > 4) begin
         polling_busy = 1;
         service_status();
+        if (!lean_polling && chance(20)) begin
+          check_live_counter(EXCHANGES, "EXCHANGES");
+          check_live_counter(BATCHES, "BATCHES");
+          check_live_counter(READ_ERRORS, "READ_ERRORS");
+          check_live_counter(WRITE_ERRORS, "WRITE_ERRORS");
+          check_live_status();
+        end
         polling_busy = 0;
       end
     end

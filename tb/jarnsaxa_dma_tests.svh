@@ -48,14 +48,18 @@ task automatic settle_after_core_reset();
   model.take_unknown_lines();
 endtask
 
-// Register reset values and read access to every register
-task automatic check_reset_values();
+// Register reset values and read access to every register. With traffic
+// already sent after the reset the status queue may hold a record.
+task automatic check_reset_values(bit traffic = 0);
   reg_expect(ID, ID_VALUE, "ID");
   reg_expect(CONTROL, 32'h0, "CONTROL");
   reg_expect(READ_LEAD, READ_LEAD_RESET, "READ_LEAD");
   reg_expect(BATCH_TIMEOUT, BATCH_TIMEOUT_RESET, "BATCH_TIMEOUT");
   reg_expect(AXI_ATTR, AXI_ATTR_RESET, "AXI_ATTR");
   reg_expect(ECC_INJECT, 32'h0, "ECC_INJECT");
+  if (traffic) begin
+    return;
+  end
   reg_expect(BSTAT_HEAD, 32'h0, "BSTAT_HEAD");
   reg_expect(BSTAT_READ_MASK_LO, 32'h0, "BSTAT_READ_MASK_LO");
   reg_expect(BSTAT_READ_MASK_HI, 32'h0, "BSTAT_READ_MASK_HI");
@@ -243,6 +247,8 @@ endtask
 task automatic test_errors();
   descriptor_t first [40];
   descriptor_t second [8];
+  int base;
+  int waited;
 
   configure_default();
   power_up();
@@ -296,6 +302,25 @@ task automatic test_errors();
   reg_expect(ECC_INJECT, 32'h0, "ECC_INJECT after use");
   check_quiet_registers();
 
+  // Double-bit error in exchange 40 of a batch. Its acknowledgments are
+  // held until the engine has written exchange 39 and the error is armed.
+  base = model.exchanges.size();
+  u_distributor.hold_after = u_distributor.requests + 2 * 40;
+  send_batch(44);
+  waited = 0;
+  while (!(model.exchanges.size() > base + 39 && model.exchanges[base + 39].responses == 8
+           && u_memory.outstanding() == 0) && waited < 50000) begin
+    @(posedge clk_core);
+    waited++;
+  end
+  reg_write(ECC_INJECT, 32'h2);
+  reg_expect(ECC_INJECT, 32'h2, "ECC_INJECT armed");
+  model.exchanges[base + 40].flip_allowed = 1;
+  u_distributor.release_acks();
+  wait_quiet(50000, "double-bit error in exchange 40");
+  model.ecc_uncorrectable++;
+  check_quiet_registers();
+
   // With both armed the double-bit error wins and both clear
   reg_write(ECC_INJECT, 32'h3);
   reg_expect(ECC_INJECT, 32'h3, "ECC_INJECT armed");
@@ -320,20 +345,35 @@ task automatic measure_rate(string name, int latency_cxl, int latency_ddr, int j
   for (int batch = 0; batch < batches; batch++) begin
     send_batch(size);
   end
-  wait_quiet(100000, name);
+  wait_quiet(200000, name);
   $display("FIGURE %s %0.2f", name, model.copy_rate(first, first + batches * size - 1));
 endtask
 
 task automatic test_rates();
+  int first;
   configure_default();
   power_up();
   reg_write(BATCH_TIMEOUT, 0);
-  u_ring.other_percent = 5;
+
+  // Records are read in one word and popped, as software would
   polling = 1;
+  lean_polling = 1;
   measure_rate("rate_latency_200", 200, 170, 0, 200, 170, 2, 16);
   measure_rate("rate_jitter_24", 60, 40, 24, 60, 40, 2, 16);
   measure_rate("rate_lead_above", 40, 30, 0, 120, 120, 2, 16);
   measure_rate("rate_single", 60, 40, 0, 60, 40, 16, 1);
+
+  // Slow shootdown: acknowledgments over a wide spread of round trips
+  u_distributor.round_trip = 1000;
+  u_distributor.jitter = 2000;
+  measure_rate("rate_round_trip_2000", 60, 40, 0, 60, 40, 3, 8);
+
+  // Full batches with a round trip just under the copy time of three batches
+  u_distributor.round_trip = 24000;
+  u_distributor.jitter = 0;
+  first = model.exchanges.size();
+  measure_rate("rate_round_trip_24000_all", 60, 40, 0, 60, 40, 8, 64);
+  $display("FIGURE rate_round_trip_24000 %0.2f", model.copy_rate(first + 4 * 64 - 1, first + 8 * 64 - 1));
   check_quiet_registers();
   check_memory();
 endtask
@@ -382,7 +422,7 @@ task automatic test_core_reset();
   send_batch(2);
   expect_after_reset(READ_LEAD, READ_LEAD_RESET);
   end_excuse();
-  check_reset_values();
+  check_reset_values(1);
   reg_write(BATCH_TIMEOUT, 0);
   settle_after_core_reset();
   send_batch(8);
@@ -488,7 +528,7 @@ task automatic test_both_resets();
   send_batch(4);
   expect_after_reset(ID, ID_VALUE);
   end_excuse();
-  check_reset_values();
+  check_reset_values(1);
   reg_write(BATCH_TIMEOUT, 0);
   settle_after_core_reset();
   polling = 1;
