@@ -37,6 +37,8 @@ module ring_master_model
   int responses = 0;
   bit waiting = 0;
   bit taken = 0;
+  bit [1:0] forward_due = 0;
+  logic [63:0] forward_flit [2];
   logic [63:0] last_data;
 
   function automatic logic [63:0] other_flit();
@@ -139,12 +141,23 @@ module ring_master_model
       ring_out_ready <= 0;
       waiting <= 0;
       taken <= 0;
+      forward_due <= 0;
     end else begin
       if (waiting && (ring_out_valid !== 1'b1 || ring_out_data !== last_data)) begin
         fail("ring output changed or dropped before ring_out_ready");
       end
       waiting <= ring_out_valid === 1'b1 && !ring_out_ready;
       last_data <= ring_out_data;
+
+      // A flit for another node is presented in the ring cycle after the one
+      // in which it was taken, so we see it on the second edge.
+      if (forward_due[1] && (ring_out_valid !== 1'b1 || ring_out_data !== forward_flit[1])) begin
+        fail($sformatf("flit %h not forwarded in the ring cycle after it was taken", forward_flit[1]));
+      end
+      forward_due[0] <= ring_in_valid && ring_in_ready && presented.access < 0 && expected.size() == 0;
+      forward_flit[0] <= presented.flit;
+      forward_due[1] <= forward_due[0];
+      forward_flit[1] <= forward_flit[0];
 
       if (ring_out_valid && ring_out_ready) begin
         check_output(ring_out_data);
