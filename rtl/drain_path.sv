@@ -97,11 +97,9 @@ module drain_path (
   logic         checked_last;
   logic [7:0]   checked_entry;
   logic [511:0] checked_data;
-  logic [7:0]   checked_corrected;
-  logic [7:0]   checked_uncorrectable;
+  logic [63:0]  checked_syndrome;
   logic [511:0] decoded_data;
-  logic [7:0]   decoded_corrected;
-  logic [7:0]   decoded_uncorrectable;
+  logic [63:0]  decoded_syndrome;
 
   for (genvar word = 0; word < 8; word++) begin : decoders
     logic        gated_clk;
@@ -111,8 +109,7 @@ module drain_path (
       .data           (lane_data[64*word +: 64]),
       .check          (lane_data[512 + 8*word +: 8]),
       .corrected_data (decoded_data[64*word +: 64]),
-      .corrected      (decoded_corrected[word]),
-      .uncorrectable  (decoded_uncorrectable[word])
+      .syndrome       (decoded_syndrome[8*word +: 8])
     );
 
     clock_gate gate (
@@ -140,11 +137,42 @@ module drain_path (
   always_ff @(posedge clk) begin
     checked_last <= lane_last;
     checked_entry <= lane_entry;
-    checked_corrected <= decoded_corrected;
-    checked_uncorrectable <= decoded_uncorrectable;
+    checked_syndrome <= decoded_syndrome;
   end
 
   // ECC RESULT
+  // The syndromes are classified one stage after the correction and counted
+  // in the next, which keeps the check bytes' trip from lane 8 and the word
+  // counts in separate cycles.
+  logic [7:0] word_corrected;
+  logic [7:0] word_uncorrectable;
+  logic       flagged_valid;
+  logic [7:0] flagged_entry;
+  logic [7:0] flagged_corrected;
+  logic [7:0] flagged_uncorrectable;
+
+  for (genvar word = 0; word < 8; word++) begin : classifiers
+    secded_syndrome classifier (
+      .syndrome      (checked_syndrome[8*word +: 8]),
+      .corrected     (word_corrected[word]),
+      .uncorrectable (word_uncorrectable[word])
+    );
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      flagged_valid <= 1'b0;
+    end else begin
+      flagged_valid <= checked_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    flagged_entry <= checked_entry;
+    flagged_corrected <= word_corrected;
+    flagged_uncorrectable <= word_uncorrectable;
+  end
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       line_checked <= 1'b0;
@@ -152,17 +180,17 @@ module drain_path (
       ev_ecc_uncorrectable <= 4'd0;
       ecc_event <= 1'b0;
     end else begin
-      line_checked <= checked_valid;
-      ev_ecc_corrected <= checked_valid ? 4'($countones(checked_corrected)) : 4'd0;
-      ev_ecc_uncorrectable <= checked_valid ? 4'($countones(checked_uncorrectable)) : 4'd0;
-      ecc_event <= checked_valid & ((|checked_corrected) | (|checked_uncorrectable));
+      line_checked <= flagged_valid;
+      ev_ecc_corrected <= flagged_valid ? 4'($countones(flagged_corrected)) : 4'd0;
+      ev_ecc_uncorrectable <= flagged_valid ? 4'($countones(flagged_uncorrectable)) : 4'd0;
+      ecc_event <= flagged_valid & ((|flagged_corrected) | (|flagged_uncorrectable));
     end
   end
 
   always_ff @(posedge clk) begin
-    ecc_event_entry <= checked_entry;
-    ecc_event_corrected <= |checked_corrected;
-    ecc_event_uncorrectable <= |checked_uncorrectable;
+    ecc_event_entry <= flagged_entry;
+    ecc_event_corrected <= |flagged_corrected;
+    ecc_event_uncorrectable <= |flagged_uncorrectable;
   end
 
   // SKID BUFFER
@@ -179,12 +207,14 @@ module drain_path (
   logic         take_checked;
   logic         keep_checked;
   logic [2:0]   skid_count_next;
+  logic [2:0]   skid_head_next;
 
   assign output_load = ~m_axi_wvalid | m_axi_wready;
   assign take_skid = output_load & skid_nonempty;
   assign take_checked = output_load & ~skid_nonempty & checked_valid;
   assign keep_checked = checked_valid & ~take_checked;
   assign skid_count_next = skid_count + 3'(keep_checked) - 3'(take_skid);
+  assign skid_head_next = ~take_skid ? skid_head : skid_head == 3'(SKID - 1) ? 3'd0 : skid_head + 3'd1;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -196,9 +226,7 @@ module drain_path (
       if (keep_checked) begin
         skid_tail <= skid_tail == 3'(SKID - 1) ? 3'd0 : skid_tail + 3'd1;
       end
-      if (take_skid) begin
-        skid_head <= skid_head == 3'(SKID - 1) ? 3'd0 : skid_head + 3'd1;
-      end
+      skid_head <= skid_head_next;
       skid_count <= skid_count_next;
       skid_nonempty <= skid_count_next != 3'd0;
     end
@@ -236,18 +264,24 @@ module drain_path (
 
   // W OUTPUT REGISTER
   // The register is loaded at the edge where W takes the previous line, so
-  // m_axi_wready reaches its enable directly.
-  logic         output_fill;
-  logic [511:0] head_data;
-
-  logic         head_last;
+  // m_axi_wready reaches its enable directly. Its source is picked by a
+  // one-hot select that is registered in every lane.
+  logic            output_fill;
+  logic [SKID:0]   source_next;
+  logic            head_last;
 
   always_comb begin
-    head_data = checked_data;
+    source_next = '0;
+    source_next[SKID] = skid_count_next == 3'd0;
+    for (int i = 0; i < SKID; i++) begin
+      source_next[i] = (skid_count_next != 3'd0) & (skid_head_next == 3'(i));
+    end
+  end
+
+  always_comb begin
     head_last = checked_last;
     for (int i = 0; i < SKID; i++) begin
       if (skid_nonempty && skid_head == 3'(i)) begin
-        head_data = skid_data[i];
         head_last = skid_last[i];
       end
     end
@@ -272,6 +306,23 @@ module drain_path (
   for (genvar lane = 0; lane < 8; lane++) begin : output_lanes
     logic        gated_clk;
     logic [63:0] data;
+    logic [SKID:0] source;                 // skid slots, then the corrected line
+    logic [63:0] head_data;
+
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        source <= (SKID+1)'(1) << SKID;
+      end else begin
+        source <= source_next;
+      end
+    end
+
+    always_comb begin
+      head_data = source[SKID] ? checked_data[64*lane +: 64] : '0;
+      for (int i = 0; i < SKID; i++) begin
+        head_data = head_data | (source[i] ? skid_data[i][64*lane +: 64] : '0);
+      end
+    end
 
     clock_gate gate (
       .clk         (clk),
@@ -281,7 +332,7 @@ module drain_path (
     );
 
     always_ff @(posedge gated_clk) begin
-      data <= head_data[64*lane +: 64];
+      data <= head_data;
     end
 
     assign m_axi_wdata[64*lane +: 64] = data;
@@ -299,7 +350,7 @@ module drain_path (
     end else begin
       wready_seen <= m_axi_wready;
       wvalid_seen <= m_axi_wvalid;
-      w_empty <= ~read_valid & ~macro_valid & ~lane_valid & ~checked_valid & ~skid_nonempty & ~m_axi_wvalid;
+      w_empty <= ~read_valid & ~macro_valid & ~lane_valid & ~checked_valid & ~flagged_valid & ~skid_nonempty & ~m_axi_wvalid;
     end
   end
 

@@ -1,10 +1,9 @@
-// Single-error correction and double-error detection of one 64-bit word.
+// Single-error correction of one 64-bit word, with its syndrome for error detection.
 module secded_decoder (
   input  logic [63:0] data,
   input  logic [7:0]  check,
   output logic [63:0] corrected_data,
-  output logic        corrected,
-  output logic        uncorrectable
+  output logic [7:0]  syndrome
 );
 
   // Same check matrix as secded_encoder
@@ -38,9 +37,7 @@ module secded_decoder (
   localparam logic [63:0][7:0] COLUMNS = columns();
 
   logic [7:0]  recomputed;
-  logic [7:0]  syndrome;
   logic [63:0] flip;
-  logic        single_error;
 
   secded_encoder encoder (
     .data  (data),
@@ -56,23 +53,6 @@ module secded_decoder (
     end
   end
 
-  // An odd syndrome is a single error unless it is a weight-5 byte outside
-  // the matrix or the weight-7 byte. Every weight-1 and weight-3 byte is
-  // correctable, so the flags need only the syndrome, not the 64 matches.
-  always_comb begin
-    single_error = 1'b0;
-    for (int i = 56; i < 64; i++) begin
-      if (syndrome == COLUMNS[i]) begin
-        single_error = 1'b1;
-      end
-    end
-    if ($countones(syndrome) == 1 || $countones(syndrome) == 3) begin
-      single_error = 1'b1;
-    end
-  end
-
   assign corrected_data = data ^ flip;
-  assign corrected = single_error;
-  assign uncorrectable = (|syndrome) & ~single_error;
 
 endmodule
