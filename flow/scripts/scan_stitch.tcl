@@ -164,7 +164,8 @@ dict for {clock chains} $chains_of_clock {
 # STITCH
 set list_file [open $::env(SCAN_CHAIN_LIST) w]
 puts $list_file "chain\tposition\tflop\tclock\tparity"
-set tie_insts {}
+set loose_nets {}
+set removed 0
 foreach chain [lsort -integer [dict keys $chain_order]] {
     lassign [dict get $chain_order $chain] clock order
 
@@ -202,24 +203,27 @@ foreach chain [lsort -integer [dict keys $chain_order]] {
         puts $list_file "$chain\t$position\t[string map {\\ ""} [$inst getName]]\t$clock\t[expr {$position % 2}]"
     }
 
-    # Scan output, taken off its tie cell
+    # Scan output, taken off its tie cell. A buffer next to the port is
+    # kept as the port buffer, and what drove it is cleared below.
     set port "scan_out\[$chain\]"
-    set port_net [[$block findBTerm $port] getNet]
+    set bterm [$block findBTerm $port]
+    set port_net [$bterm getNet]
+    if {[$port_net getBTermCount] > 1} {
+        $bterm disconnect
+        lappend loose_nets $port_net
+        set port_net [odb::dbNet_create $block "scan_out_net_$chain"]
+        $bterm connect $port_net
+    }
     set driver [$port_net getFirstOutput]
     set output_buffer NULL
     if {$driver ne "NULL"} {
         set driver_inst [$driver getInst]
         if {[lsearch -exact $tie_masters [[$driver_inst getMaster] getName]] >= 0} {
-            lappend tie_insts $driver_inst
-            $driver disconnect
+            odb::dbInst_destroy $driver_inst
+            incr removed
         } else {
-            set tie_net [[$driver_inst findITerm A] getNet]
-            set tie_inst [[$tie_net getFirstOutput] getInst]
-            if {[lsearch -exact $tie_masters [[$tie_inst getMaster] getName]] < 0} {
-                error "$port is driven by [$driver_inst getName], not by a tie cell"
-            }
-            lappend tie_insts $tie_inst
             set output_buffer $driver_inst
+            lappend loose_nets [[$output_buffer findITerm A] getNet]
             [$output_buffer findITerm A] disconnect
         }
     }
@@ -236,18 +240,29 @@ foreach chain [lsort -integer [dict keys $chain_order]] {
 close $list_file
 
 # TIE CELLS
-set removed 0
-foreach inst [lsort -unique $tie_insts] {
-    set net [[lindex [$inst getITerms] 0] getNet]
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set net [$iterm getNet]
+# Nets that drove the scan outputs are removed with their drivers, back
+# through any buffers to the tie cell, unless they still have other loads.
+set cleared [dict create]
+while {[llength $loose_nets]} {
+    set net [lindex $loose_nets 0]
+    set loose_nets [lrange $loose_nets 1 end]
+    if {[dict exists $cleared $net]} continue
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] > 0 || [$net getBTermCount] > 0} continue
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL"} {
+        set inst [$driver getInst]
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                set input_net [$iterm getNet]
+                $iterm disconnect
+                lappend loose_nets $input_net
+            }
         }
-    }
-    if {$net ne "NULL" && [$net getITermCount] == 1 && [$net getBTermCount] == 0} {
         odb::dbInst_destroy $inst
-        odb::dbNet_destroy $net
         incr removed
     }
+    odb::dbNet_destroy $net
+    dict set cleared $net 1
 }
-puts "scan stitch: $removed tie cells removed, $skipped scan flops already stitched"
+puts "scan stitch: $removed cells that tied the scan outputs removed, $skipped scan flops already stitched"
