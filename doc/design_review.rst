@@ -46,9 +46,8 @@ ordering. Rows PM come from the protocol models (doc/protocol_models.rst).
      - serious
      - ``BATCH_SLOTS`` stays at 4, and the planned size is corrected to the
        first synthesis count.
-     - first synthesis cell count in the run records. The round-trip bound rests
-       on the derivation in the specification, since no run can reach it in
-       the bench's time.
+     - first synthesis cell count in the run records, rates (full batches at a
+       round trip of 24,000 cycles)
    * - DR-4
      - A bank turnaround that waited for all lines written, together with the
        registered ``m_axi_rready``, lost about 4 cycles per exchange.
@@ -133,7 +132,8 @@ ordering. Rows PM come from the protocol models (doc/protocol_models.rst).
      - Reads of an exchange start after both its acknowledgments. The round-trip
        condition of the rate becomes the copy time of ``BATCH_SLOTS`` - 1
        batches.
-     - every run (no read before both acknowledgments), hazards
+     - every run (no read before both acknowledgments), rates (round trips up
+       to 24,000 cycles)
    * - R2-2
      - Acknowledgments and write responses from before a core reset could be
        counted for new exchanges.

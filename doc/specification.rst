@@ -215,8 +215,7 @@ period is (L + p + 128) / 2 cycles per exchange, 164 cycles at L = 200.
 When the two targets differ, the earlier target's beats start the fill and the
 later one's join them on the R channel. The fill then ends
 max(L_min + 128, L_max + 64) + p cycles after the reads, which takes the place
-of L + p + 128. The rates run gives 150.8 cycles per exchange at latencies of
-200 and 170 cycles, where this gives 149 plus p / 2.
+of L + p + 128.
 
 Latency jitter
 ~~~~~~~~~~~~~~
@@ -224,13 +223,10 @@ Latency jitter
 With the lead set to the minimum latency, a burst that returns J cycles late
 delays its bank's fill, and so its drain, by up to J cycles. Each bank period
 covers two exchanges, so jitter costs up to about J / 2 cycles per exchange.
-The rates run gives 132.1 cycles per exchange at a jitter of 24 cycles, within
-the bound of 140.
 
 A lead set above the latency makes ``m_axi_rready`` fall instead. It never
 costs data, and it costs rate only where held beats delay those of the
-filling bank. The rates run shows no loss (128.0 cycles) at leads of 120
-cycles over latencies of 40 and 30.
+filling bank.
 
 Shootdown round trip and batch slots
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -263,9 +259,9 @@ two exchanges keep the rate up to a round trip of about 440 cycles.
 Short batches are also limited by the status service. Commit waits for a free
 status record, and software frees one with at least a BSTAT_HEAD read and a
 BSTAT_POP write over the 100 MHz ring, so the rate holds only while software
-serves one record per 128 b cycles. In the rates run the ring master's service
-sets the period of single-exchange batches, 166.8 cycles per exchange, well
-above the slot bound.
+serves one record per 128 b cycles. A ring master that also reads the masks
+of every record, or polls slowly, sets the period of single-exchange batches
+instead of the slots.
 
 Summary
 ~~~~~~~
@@ -284,6 +280,29 @@ The peers must also keep up. The policy engine supplies at least one
 descriptor per 128 cycles, the distributor takes two requests per exchange,
 and the AXI target takes one W beat per cycle. The remap port carries one
 update per exchange.
+
+Measured
+~~~~~~~~
+
+The rates run measures these cases with a write latency of 20 cycles, which
+makes T about 340 cycles, and a status service of one read and one pop per
+record.
+
+=============================================== ============== ==========
+case                                            predicted      rates run
+=============================================== ============== ==========
+latencies 200 and 170                           149 + p / 2    150.8
+latencies 60 and 40, jitter 24                  at most 140    133.3
+latencies 40 and 30, leads of 120               128            128.0
+single-exchange batches, round trip 20 to 30    128            128.0
+batches of 8, round trips 1,000 to 3,000        128 below      128.0
+                                                about 2,800
+full batches, round trip 24,000                 128            129.0
+=============================================== ============== ==========
+
+The last case measures the last four of eight batches and comes within 1% of
+the rate. The workload run, with full batches and latencies of 100 and 60
+cycles, gives 128.0.
 
 Resets
 ------
@@ -608,8 +627,8 @@ hazards       shared frames within a batch (swapped back, frame A equal to frame
 errors        read errors on four beats, write errors on two bursts, single-bit
               injection corrected, double-bit injection reported and written as it
               is, both armed at once
-rates         latency of 200 cycles, jitter of 24 cycles, a lead above the latency
-              with correct data, single-exchange batches, each printing its rate
+rates         the cases listed under Rate, each printing its rate, with correct
+              data in every case
 core_reset    reset with reads, writes and acknowledgments outstanding, error
               responses inside the reset, accesses in the first cycle after it, a
               core reset in each ring cycle of a register access
@@ -649,6 +668,5 @@ Some rules are checked outside these runs.
 * Timing, IR drop, the SLVT share and the port budgets are judged by
   sign-off at the frozen limits.
 
-No run covers full batches at a shootdown round trip near 24,000 cycles or
-batches of two exchanges, because such runs would take far longer than the
-bench's time budget. Those two conditions rest on the derivation under Rate.
+No run measures batches of two exchanges. Their condition rests on the
+derivation under Rate.
