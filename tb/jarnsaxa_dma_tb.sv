@@ -349,6 +349,14 @@ module jarnsaxa_dma_tb;
     if (lost || error) begin
       fail($sformatf("write of %h to %h: lost %b error %b", data, address, lost, error));
     end
+
+    // Settings that the model follows
+    if (address == BATCH_TIMEOUT) begin
+      model.batch_timeout = data[15:0];
+    end
+    if (address == AXI_ATTR) begin
+      model.axi_attr = data & 32'h00F7_FF7F;
+    end
   endtask
 
   task automatic reg_expect(input logic [15:0] address, input logic [31:0] expected,

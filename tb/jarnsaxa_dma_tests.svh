@@ -636,6 +636,7 @@ task automatic test_stop();
   wait_quiet(20000, "restart after stop");
 
   // Timeout closes a batch, shorter gaps keep it open
+  model.implicit_close = 0;
   reg_write(BATCH_TIMEOUT, 32'd200);
   reg_expect(BATCH_TIMEOUT, 32'd200, "BATCH_TIMEOUT");
   for (int i = 0; i < 3; i++) begin
@@ -647,12 +648,12 @@ task automatic test_stop();
     fail($sformatf("batch closed by timeout holds %0d exchanges, expected 3", model.batches[$].count));
   end
 
-  // From here on a batch closes only where the model closes it
-  model.implicit_close = 0;
-  for (int i = 0; i < 3; i++) begin
-    u_policy.send(make_descriptor(fresh_frame(1), fresh_frame(0), 16'h5704, i == 2), 90);
+  // Gaps around the timeout, one tag: the model splits where the gap reaches it
+  for (int gap = 196; gap <= 203; gap++) begin
+    u_policy.send(make_descriptor(fresh_frame(1), fresh_frame(0), 16'h5704, 0), gap);
   end
-  wait_quiet(20000, "batch with gaps under the timeout");
+  u_policy.send(make_descriptor(fresh_frame(1), fresh_frame(0), 16'h5704, 1), 5);
+  wait_quiet(20000, "batches split by the timeout");
   reg_write(BATCH_TIMEOUT, 0);
 
   // Status queue full: commit waits for a free record

@@ -169,6 +169,8 @@ package jarnsaxa_model_pkg;
     int next_remap;
     int pops_possible;
     bit implicit_close;
+    logic [15:0] batch_timeout;
+    longint last_accept;
     bit flip_next;
     logic [31:0] axi_attr;
     longint now;
@@ -208,6 +210,7 @@ package jarnsaxa_model_pkg;
       pops_possible = 0;
       flip_next = 0;
       axi_attr = AXI_ATTR_RESET;
+      batch_timeout = BATCH_TIMEOUT_RESET[15:0];
       committed_exchanges = 0;
       committed_batches = 0;
       read_errors = 0;
@@ -250,16 +253,23 @@ package jarnsaxa_model_pkg;
       return batches[$];
     endfunction
 
+    // The open batch has timed out when BATCH_TIMEOUT cycles have passed
+    // without a descriptor, counted at the descriptor port's handshakes.
+    function bit timed_out(longint cycle);
+      return batch_timeout != 0 && cycle - last_accept - 1 >= longint'(batch_timeout);
+    endfunction
+
     // DESCRIPTOR ACCEPTED
-    function void accept(descriptor_t descriptor);
+    function void accept(descriptor_t descriptor, longint cycle);
       exchange_item item;
       batch_item batch;
 
       batch = open_batch();
-      if (batch != null && batch.tag != descriptor.tag) begin
+      if (batch != null && (batch.tag != descriptor.tag || timed_out(cycle))) begin
         batch.closed = 1;
         batch = null;
       end
+      last_accept = cycle;
       if (batch == null) begin
         batch = new();
         batch.index = batches.size();
@@ -298,18 +308,11 @@ package jarnsaxa_model_pkg;
       end
     endfunction
 
-    // Timeout and stop close the open batch at a time the bench does not see exactly
-    function void close_open_batch();
-      batch_item batch;
-      batch = open_batch();
-      if (batch != null) begin
-        batch.closed = 1;
-      end
-    endfunction
-
+    // A stop closes the open batch at a time the bench does not see exactly,
+    // a timeout only once its cycles have passed.
     function void require_closed(int batch, string what);
       if (!batches[batch].closed) begin
-        if (implicit_close && batches[batch].index == batches.size() - 1) begin
+        if ((implicit_close || timed_out(now)) && batches[batch].index == batches.size() - 1) begin
           batches[batch].closed = 1;
         end else begin
           fail($sformatf("%s for batch %0d before the batch closed", what, batch));

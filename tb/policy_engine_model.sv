@@ -72,7 +72,7 @@ module policy_engine_model
 
       // DESCRIPTOR PORT
       if (desc_valid && desc_ready) begin
-        model.accept(presented);
+        model.accept(presented, cycle);
         sent++;
       end
       if (!desc_valid || desc_ready) begin
