@@ -6,8 +6,10 @@ task automatic pulse_core_reset();
   excuse_errors = 1;
   #(0.1 * real'(random_range(0, 9)));
   rst_core_n = 0;
+  note("core reset");
   #(RESET_NS);
   rst_core_n = 1;
+  note("core reset released");
 endtask
 
 task automatic pulse_ring_reset();
@@ -431,30 +433,68 @@ task automatic test_core_reset();
   check_quiet_registers();
   check_memory();
 
-  // Core reset in each ring cycle of a register access
+  // Core reset in each core cycle of a register access across the crossing,
+  // writes at even offsets and reads at odd ones. A request that the node
+  // takes only after the reset is an access after it.
   stop_polling();
-  for (int offset = 0; offset < 12; offset++) begin
-    for (int write = 0; write < 2; write++) begin
+  for (int offset = 0; offset < 120; offset++) begin
+    bit write;
+    bit lost;
+    bit error;
+    logic [31:0] data;
+    logic [31:0] value;
+    realtime taken;
+    realtime released;
+    write = offset % 2 == 0;
+    value = 32'h0000_1111 * 32'(offset % 15 + 1);
+    fork
+      u_ring.timed_access(write, write ? READ_LEAD : ID, value, lost, error, data, taken);
+      begin
+        wait_cycles(offset);
+        pulse_core_reset();
+        released = $realtime;
+      end
+    join
+    if (lost || (!error && !write && data !== ID_VALUE)) begin
+      fail($sformatf("access across a core reset at core cycle %0d: lost %b error %b data %h",
+                     offset, lost, error, data));
+    end
+    if (write && !error && taken > released) begin
+      expect_after_reset(READ_LEAD, value);
+    end else begin
+      expect_after_reset(READ_LEAD, READ_LEAD_RESET);
+    end
+    end_excuse();
+    reg_write(READ_LEAD, READ_LEAD_RESET);
+  end
+
+  // A longer core reset: the ring keeps forwarding, and the node answers
+  // its own requests with errors while the core is in reset
+  u_ring.other_percent = 30;
+  begin
+    int forwarded;
+    excuse_errors = 1;
+    rst_core_n = 0;
+    wait_cycles(100);
+    forwarded = u_ring.forwarded;
+    for (int i = 0; i < 3; i++) begin
       bit lost;
       bit error;
       logic [31:0] data;
-      fork
-        reg_access(write[0], write ? READ_LEAD : ID, 32'h0000_1111 * 32'(offset + 1), lost, error,
-                   data);
-        begin
-          repeat (offset) @(posedge clk_ring);
-          pulse_core_reset();
-        end
-      join
-      if (lost || (!error && !write && data !== ID_VALUE)) begin
-        fail($sformatf("access across a core reset at ring cycle %0d: lost %b error %b data %h",
-                       offset, lost, error, data));
+      reg_access(0, ID, 0, lost, error, data);
+      if (lost || !error || rst_core_n !== 1'b0) begin
+        fail($sformatf("read in a core reset: lost %b error %b data %h, reset %b", lost, error, data,
+                       rst_core_n));
       end
-      expect_after_reset(READ_LEAD, READ_LEAD_RESET);
-      end_excuse();
-      reg_expect(READ_LEAD, READ_LEAD_RESET, "READ_LEAD after a write across a core reset");
     end
+    wait_cycles(200);
+    if (u_ring.forwarded < forwarded + 5) begin
+      fail($sformatf("%0d flits forwarded in 200 cycles of a core reset", u_ring.forwarded - forwarded));
+    end
+    rst_core_n = 1;
+    end_excuse();
   end
+  u_ring.other_percent = 15;
   settle_after_core_reset();
   check_zero_counters();
 endtask

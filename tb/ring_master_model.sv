@@ -21,6 +21,7 @@ module ring_master_model
     bit lost;
     bit error;
     logic [31:0] data;
+    realtime taken;
   } result_t;
 
   // SETTINGS
@@ -32,6 +33,7 @@ module ring_master_model
   flit_t expected [$];
   flit_t presented;
   result_t results [int];
+  realtime taken_time [int];
   int next_access = 0;
   int forwarded = 0;
   int responses = 0;
@@ -66,6 +68,14 @@ module ring_master_model
 
   task automatic access(input bit write, input logic [15:0] address, input logic [31:0] write_data,
                         output bit lost, output bit error, output logic [31:0] read_data);
+    realtime taken;
+    timed_access(write, address, write_data, lost, error, read_data, taken);
+  endtask
+
+  // Also returns when the node took the request, 0 if it never did
+  task automatic timed_access(input bit write, input logic [15:0] address,
+                              input logic [31:0] write_data, output bit lost, output bit error,
+                              output logic [31:0] read_data, output realtime taken);
     flit_t item;
     int number;
     number = next_access;
@@ -79,7 +89,9 @@ module ring_master_model
     lost = results[number].lost;
     error = results[number].error;
     read_data = results[number].data;
+    taken = taken_time.exists(number) ? taken_time[number] : 0.0;
     results.delete(number);
+    taken_time.delete(number);
   endtask
 
   function automatic void check_output(logic [63:0] flit);
@@ -115,6 +127,7 @@ module ring_master_model
     end
     results[item.access] = result;
     responses++;
+    note($sformatf("ring response %h", flit));
   endfunction
 
   // A ring reset loses every flit inside the node
@@ -171,6 +184,10 @@ module ring_master_model
       taken <= ring_in_valid && ring_in_ready;
       if (ring_in_valid && ring_in_ready) begin
         expected.push_back(presented);
+        if (presented.access >= 0) begin
+          taken_time[presented.access] = $realtime;
+          note($sformatf("ring request %h taken", presented.flit));
+        end
       end
       if (chance(other_percent)) begin
         flit_t item;
