@@ -1,7 +1,6 @@
 source $::env(CHECK_SETTINGS)
 read_db $::env(CHECK_DATABASE)
 set block [ord::get_db_block]
-set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
 set failures 0
 

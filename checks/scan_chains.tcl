@@ -218,7 +218,7 @@ foreach inst [$block getInsts] {
     }
 }
 set widest 0
-dict for {net unused} $tree_nets {
+foreach net [dict keys $tree_nets] {
     set widest [expr {max($widest, [$net getITermCount])}]
 }
 judge [expr {[llength $wrong] == 0}] \
