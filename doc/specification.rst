@@ -631,7 +631,9 @@ rates         the cases listed under Rate, each printing its rate, with correct
               data in every case
 core_reset    reset with reads, writes and acknowledgments outstanding, error
               responses inside the reset, accesses in the first cycle after it, a
-              core reset in each ring cycle of a register access
+              core reset starting in each core cycle of a register read and write
+              across the crossing, and a longer reset during which the ring keeps
+              forwarding
 ring_reset    a ring reset in each ring cycle of a read and of a write across the
               crossing, the first flit presented in the first ring cycle after the
               reset, ring resets in mid-traffic with the status queue in use
