@@ -315,7 +315,7 @@ module jarnsaxa_dma_tb;
     end
   end
 
-  // Status record bookkeeping
+  // The model and the status service restart with the core
   always @(negedge rst_core_n) begin
     if (peers_enabled) begin
       model.core_reset();

@@ -122,6 +122,11 @@ task automatic test_workload();
   $display("FIGURE cycles_per_exchange %0.2f", rate);
   $display("FIGURE copy_cycles_per_exchange %0.2f", model.copy_rate(64 - 1, 6 * 64 - 1));
 
+  // One exchange per 128 cycles, with a little room for where the batches end
+  if (rate > 128.5) begin
+    fail($sformatf("workload runs at %0.2f cycles per exchange, above 128", rate));
+  end
+
   check_quiet_registers();
   check_memory();
 endtask
@@ -336,9 +341,11 @@ task automatic test_errors();
 endtask
 
 // RATE LIMITS
+// A limit of 0 leaves the rate unchecked
 task automatic measure_rate(string name, int latency_cxl, int latency_ddr, int jitter,
-                            int lead_cxl, int lead_ddr, int batches, int size);
+                            int lead_cxl, int lead_ddr, int batches, int size, real limit);
   int first;
+  real rate;
   first = model.exchanges.size();
   u_memory.latency_cxl = latency_cxl;
   u_memory.latency_ddr = latency_ddr;
@@ -348,7 +355,12 @@ task automatic measure_rate(string name, int latency_cxl, int latency_ddr, int j
     send_batch(size);
   end
   wait_quiet(200000, name);
-  $display("FIGURE %s %0.2f", name, model.copy_rate(first, first + batches * size - 1));
+  rate = model.copy_rate(first, first + batches * size - 1);
+  $display("FIGURE %s %0.2f", name, rate);
+  if (limit > 0.0 && rate > limit) begin
+    fail($sformatf("%s: %0.2f cycles per exchange, above the specification's %0.1f", name, rate,
+                   limit));
+  end
 endtask
 
 task automatic test_rates();
@@ -360,21 +372,23 @@ task automatic test_rates();
   // Records are read in one word and popped, as software would
   polling = 1;
   lean_polling = 1;
-  measure_rate("rate_latency_200", 200, 170, 0, 200, 170, 2, 16);
-  measure_rate("rate_jitter_24", 60, 40, 24, 60, 40, 2, 16);
-  measure_rate("rate_lead_above", 40, 30, 0, 120, 120, 2, 16);
-  measure_rate("rate_single", 60, 40, 0, 60, 40, 16, 1);
+  // Limits from the specification's rate conditions: the two-bank period
+  // at these latencies, J / 2 for jitter, no loss from a high lead
+  measure_rate("rate_latency_200", 200, 170, 0, 200, 170, 2, 16, 155.0);
+  measure_rate("rate_jitter_24", 60, 40, 24, 60, 40, 2, 16, 140.0);
+  measure_rate("rate_lead_above", 40, 30, 0, 120, 120, 2, 16, 129.0);
+  measure_rate("rate_single", 60, 40, 0, 60, 40, 16, 1, 0.0);
 
   // Slow shootdown: acknowledgments over a wide spread of round trips
   u_distributor.round_trip = 1000;
   u_distributor.jitter = 2000;
-  measure_rate("rate_round_trip_2000", 60, 40, 0, 60, 40, 3, 8);
+  measure_rate("rate_round_trip_2000", 60, 40, 0, 60, 40, 3, 8, 0.0);
 
   // Full batches with a round trip just under the copy time of three batches
   u_distributor.round_trip = 24000;
   u_distributor.jitter = 0;
   first = model.exchanges.size();
-  measure_rate("rate_round_trip_24000_all", 60, 40, 0, 60, 40, 8, 64);
+  measure_rate("rate_round_trip_24000_all", 60, 40, 0, 60, 40, 8, 64, 0.0);
   $display("FIGURE rate_round_trip_24000 %0.2f", model.copy_rate(first + 4 * 64 - 1, first + 8 * 64 - 1));
   check_quiet_registers();
   check_memory();
