@@ -75,8 +75,12 @@ power-sources: $(RESULTS)/grid.odb
 	SOURCES=signoff/jarnsaxa_dma.sources.toml $(LAYOUT) flow/scripts/power_sources.tcl > $(LOGS)/power_sources.log 2>&1
 
 # CONTINUOUS INTEGRATION
-ci-flow: $(RESULTS)/place.odb equivalence
-	signoff run signoff/jarnsaxa_dma.toml --early $(RESULTS)/place.def
+# Both checks run on every placement, and the target fails if either does.
+ci-flow: $(RESULTS)/place.odb
+	status=0; \
+	$(MAKE) equivalence || status=1; \
+	signoff run signoff/jarnsaxa_dma.toml --early $(RESULTS)/place.def || status=1; \
+	exit $$status
 
 clean-flow:
 	rm -rf $(BUILD)
