@@ -52,7 +52,7 @@ equivalence: $(RESULTS)/place.odb
 	  echo "reset: {rst_core_n: 0, rst_ring_n: 0}"; \
 	  echo "reset_cycles: 4"; \
 	  echo "hints: ['inputs/stages']"; \
-	  echo "budget_wall_s: 900"; \
+	  echo "budget_wall_s: 480"; \
 	  echo "threads: $(THREADS)"; \
 	  echo "report_json: report.json" ) > $(EQUIVALENCE_DIR)/job.yaml
 	cd $(EQUIVALENCE_DIR) && eqcheck --config job.yaml > $(abspath $(LOGS))/equivalence.log 2>&1
