@@ -7,6 +7,7 @@
     "rtl/event_fifo.sv",
     "rtl/port_fifo.sv",
     "rtl/secded_encoder.sv",
+    "rtl/secded_syndrome.sv",
     "rtl/secded_decoder.sv",
     "rtl/sram_128x64.sv",
     "rtl/sram_256x128.sv",
@@ -31,11 +32,29 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "clk_ring", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk_core",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "clk_ring",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "rst_ring_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_ring_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "jarnsaxa_dma_tb",
     "files": [
@@ -49,7 +68,9 @@
       "tb/ring_master_model.sv",
       "tb/jarnsaxa_dma_tb.sv"
     ],
-    "inc": ["tb"],
+    "inc": [
+      "tb"
+    ],
     "data": [],
     "seconds": 40,
     "plusargs": [
@@ -68,9 +89,24 @@
   },
   "spec": "doc/specification.rst",
   "model": "tb/jarnsaxa_model_pkg.sv",
-  "macros": ["fakeram7_128x64", "fakeram_256x128", "fakeregfile_128x64"],
+  "macros": [
+    "fakeram7_128x64",
+    "fakeram_256x128",
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["flow/constraints/func.sdc"]},
-  "goal": {"figure": "bench_cycles_per_exchange", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "flow/constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_cycles_per_exchange",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
