@@ -180,7 +180,7 @@ module commit_unit #(
             slot <= '0;
             settle <= '0;
         end else begin
-            unique case (state)
+            case (state)
                 WAIT_BATCH: begin
                     if (start) state <= REQUEST;
                 end

@@ -98,7 +98,7 @@ module copy_feeder #(
             state <= WAIT_BATCH;
             slot <= '0;
         end else begin
-            unique case (state)
+            case (state)
                 WAIT_BATCH: begin
                     if (batch_start) state <= REQUEST;
                 end

@@ -235,7 +235,7 @@ module scoreboard_bank #(
 
     always_comb begin
         updated = current;
-        unique case (1'b1)
+        case (1'b1)
             s3_kind[CLEAR]: begin
                 updated = '0;
                 updated.slot = s3_slot;

@@ -93,7 +93,7 @@ module shootdown_unit #(
             state <= WAIT_BATCH;
             slot <= '0;
         end else begin
-            unique case (state)
+            case (state)
                 WAIT_BATCH: begin
                     if (batch_start) state <= FETCH;
                 end
