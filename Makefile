@@ -14,12 +14,15 @@ export THREADS RESULTS REPORTS
 
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || ls rtl/*.sv)
 
-.PHONY: synth floorplan scan grid place ci-flow picture power-sources clean-flow FORCE
+.PHONY: synth floorplan scan grid place cts route final views ci-flow picture signoff power-sources clean-flow FORCE
 synth: $(RESULTS)/synth.v
 floorplan: $(RESULTS)/floorplan.odb
 scan: $(RESULTS)/scan.odb
 grid: $(RESULTS)/grid.odb
 place: $(RESULTS)/place.odb
+cts: $(RESULTS)/cts.odb
+route: $(RESULTS)/route.odb
+final: $(RESULTS)/final.v $(RESULTS)/final.gds
 
 # STAGE KEYS
 # Each stage has a key made from the contents of its inputs and the key of
@@ -33,6 +36,11 @@ $(KEYS)/scan.key: $(KEYS)/floorplan.key flow/scripts/scan.tcl flow/scripts/scan_
 $(KEYS)/grid.key: $(KEYS)/scan.key flow/scripts/pdn.tcl
 $(KEYS)/place.key: $(KEYS)/grid.key flow/scripts/place.tcl flow/constraints/func.sdc \
     flow/scripts/scan_stitch.tcl
+$(KEYS)/cts.key: $(KEYS)/place.key flow/scripts/cts.tcl flow/constraints/func.sdc flow/constraints/shift.sdc
+$(KEYS)/route.key: $(KEYS)/cts.key flow/scripts/route.tcl
+$(KEYS)/final.key: $(KEYS)/route.key flow/scripts/final.tcl
+$(KEYS)/gds.key: $(KEYS)/route.key flow/scripts/gds.py
+$(KEYS)/views.key: $(KEYS)/final.key flow/scripts/views.tcl
 
 $(KEYS)/%.key: FORCE
 	@mkdir -p $(@D)
@@ -62,11 +70,57 @@ $(RESULTS)/place.odb: $(KEYS)/place.key $(RESULTS)/grid.odb
 	@mkdir -p $(SCAN_DIR)
 	SCAN_CHAIN_LIST=$(SCAN_DIR)/chains.tsv $(LAYOUT) flow/scripts/place.tcl > $(LOGS)/place.log 2>&1
 
+$(RESULTS)/cts.odb: $(KEYS)/cts.key $(RESULTS)/place.odb
+	$(LAYOUT) flow/scripts/cts.tcl > $(LOGS)/cts.log 2>&1
+
+$(RESULTS)/route.odb: $(KEYS)/route.key $(RESULTS)/cts.odb
+	$(LAYOUT) flow/scripts/route.tcl > $(LOGS)/route.log 2>&1
+
+# FINAL
+# The netlist, parasitics, abstract and reports come from the routed
+# database, and the GDS from its DEF merged with the kit's cell layouts.
+$(RESULTS)/final.v: $(KEYS)/final.key $(RESULTS)/route.odb
+	$(LAYOUT) flow/scripts/final.tcl > $(LOGS)/final.log 2>&1
+
+$(RESULTS)/final.gds: $(KEYS)/gds.key $(RESULTS)/route.odb
+	DEF=$(RESULTS)/final.def GDS=$@ $(PYTHON_EXE) flow/scripts/gds.py > $(LOGS)/gds.log 2>&1
+
+# HAND-OFF VIEWS
+# GDS, abstract, netlist, parasitics, both modes' constraints and a timing
+# view for each corner, each written in a session of its own.
+VIEWS := $(BUILD)/views
+VIEW_CORNERS := slow typical fast
+views: $(addprefix $(VIEWS)/jarnsaxa_dma,.gds .lef .v .spef _func.sdc _shift.sdc) \
+    $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/jarnsaxa_dma_$(corner).lib)
+
+$(VIEWS)/jarnsaxa_dma.gds: $(RESULTS)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/jarnsaxa_dma.lef $(VIEWS)/jarnsaxa_dma.v $(VIEWS)/jarnsaxa_dma.spef: $(RESULTS)/final.v
+	@mkdir -p $(@D)
+	cp $(RESULTS)/jarnsaxa_dma.lef $(VIEWS)/jarnsaxa_dma.lef
+	cp $(RESULTS)/final.v $(VIEWS)/jarnsaxa_dma.v
+	cp $(RESULTS)/final.spef $(VIEWS)/jarnsaxa_dma.spef
+
+$(VIEWS)/jarnsaxa_dma_%.sdc: flow/constraints/%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/undriven.sdc: flow/constraints/func.sdc
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+$(VIEWS)/jarnsaxa_dma_%.lib: $(KEYS)/views.key $(RESULTS)/final.v $(VIEWS)/undriven.sdc
+	CORNER=$* VIEW_SDC=$(VIEWS)/undriven.sdc VIEW_LIB=$@ $(LAYOUT) flow/scripts/views.tcl > $(LOGS)/views_$*.log 2>&1
+
 # PICTURE
-picture: $(REPORTS)/place.png
-$(REPORTS)/place.png: $(RESULTS)/place.odb
-	DEF=$(RESULTS)/place.def IMAGE=$@ IMAGE_WIDTH=1200 QT_QPA_PLATFORM=offscreen \
+# Written into the documents and committed, in 32 colours to keep it small.
+picture: doc/layout.png
+doc/layout.png: $(RESULTS)/final.gds flow/scripts/picture.tcl
+	DEF=$(RESULTS)/final.def IMAGE=$(REPORTS)/final.png IMAGE_WIDTH=1000 QT_QPA_PLATFORM=offscreen \
 	    openroad -exit flow/scripts/picture.tcl > $(LOGS)/picture.log 2>&1
+	convert $(REPORTS)/final.png -colors 32 PNG8:$@
 
 # SIGN-OFF FEED POINTS
 # Written into the sign-off configuration's folder and committed, once the
@@ -80,6 +134,19 @@ ci-flow: $(RESULTS)/place.odb
 	status=0; \
 	$(MAKE) equivalence || status=1; \
 	signoff run signoff/jarnsaxa_dma.toml --early $(RESULTS)/place.def || status=1; \
+	exit $$status
+
+# SIGN-OFF
+# Every level from the sources to GDS, then the sign-off command and the
+# project's own checks on the routed layout. Each part runs, and the target
+# fails if any did.
+SIGNOFF_CHECKS := CHECK_DIR=$(BUILD)/checks CHECK_FINAL_NETLIST=$(RESULTS)/final.v \
+    CHECK_ROUTED_DATABASE=$(RESULTS)/route.odb
+signoff: final views
+	status=0; \
+	signoff run signoff/jarnsaxa_dma.toml -j $(THREADS) || status=1; \
+	$(MAKE) $(SIGNOFF_CHECKS) checks check-clocks || status=1; \
+	$(MAKE) xcheck || status=1; \
 	exit $$status
 
 clean-flow:

@@ -9,6 +9,11 @@ set core_margin 1.08
 set macro_halo 1.0
 set lane_channel 10.8
 set north_strip 10.8
+
+# Abutting banks put the last pin of one and the first of the other on
+# neighbouring M4 tracks, too close for the router to reach both. Six M4
+# pitches between them keep the pins on the same tracks.
+set bank_gap 0.288
 set staging_pattern {([^.]+)\.lanes\[(\d)\]}
 set scoreboard_pattern {u_scoreboard\.g_bank\[(\d)\]}
 
@@ -24,3 +29,29 @@ set strap_pitch 10.8
 set place_density 0.62
 set signal_layers M2-M7
 set clock_layers M4-M7
+
+# Fractional drive strengths and the cells without a scan twin are kept out
+# of repair, and the clock gates come from the RTL alone.
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* ICG*}
+
+# CLOCK TREE
+# The SRAM clock pins are hung on the register tree this far ahead of the
+# mean register arrival. That covers hold at their inputs at the fast corner
+# and gives their read data the time. The reach bounds the wire from a tree
+# net to the buffer beside a macro clock pin.
+set clock_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+set clock_sink_slew 60
+set clock_skew 30
+set sram_clock_lead 50
+set sram_clock_buffer BUFx4_ASAP7_75t_L
+set sram_buffer_delay 20.0
+set sram_clock_reach 40.0
+
+# REPAIR
+set hold_margin 10
+
+# ROUTING
+# Each routing layer keeps a quarter of its tracks free in global routing,
+# as the platform does.
+set routing_adjustment 0.25
+set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}

@@ -89,11 +89,11 @@ foreach {lane orientation} $columns {
         continue
     }
     place_at [dict get $staging $lane $bank_a] $x [expr {$band_top - $lane_height}] $orientation
-    place_at [dict get $staging $lane $bank_b] $x [expr {$band_top - 2 * $lane_height}] $orientation
+    place_at [dict get $staging $lane $bank_b] $x [expr {$band_top - 2 * $lane_height - $bank_gap}] $orientation
     dict set lane_span $lane [list $x [expr {$x + $lane_width}] $orientation]
     set x [expr {$x + $lane_width}]
 }
-set band_bottom [expr {$band_top - 2 * $lane_height}]
+set band_bottom [expr {$band_top - 2 * $lane_height - $bank_gap}]
 
 # SCOREBOARD
 # Flush with the south edge under lanes 6 and 7, a mirrored pair around a
@@ -102,6 +102,14 @@ lassign [macro_size [dict get $scoreboard 0]] file_width file_height
 lassign [dict get $lane_span 6] lane6_west
 set channel_centre [expr {$lane6_west + $lane_width + $lane_channel / 2}]
 set x [expr {round(($channel_centre - $lane_channel / 2 - $file_width) / $site_width) * $site_width}]
+
+# The pair then moves right by under 0.144 um, the common pitch of the M3
+# and M5 tracks, so that its pin edges stand on the tracks as the lanes'
+# do. At the first placement the router could not reach the east file's
+# pins past its supply bars.
+set track_period 0.144
+set phase [expr {fmod([lindex [dict get $lane_span 7] 0] - ($x + $file_width + $lane_channel), $track_period)}]
+set x [expr {$x + ($phase < 0 ? $phase + $track_period : $phase)}]
 place_at [dict get $scoreboard 0] $x $core_y0 MY
 place_at [dict get $scoreboard 1] [expr {$x + $file_width + $lane_channel}] $core_y0 R0
 

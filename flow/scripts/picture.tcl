@@ -8,12 +8,18 @@ foreach macro {fakeram7_128x64 fakeram_256x128 fakeregfile_128x64} {
 }
 read_def $::env(DEF)
 
-# Supply nets, signal routing and fill are left out, so that the macros and
-# the placement stay readable at this size.
+# Wires, fill, taps and names are left out, so that the macros, the lane
+# channels and the pins stay readable at this size. Of the standard cells
+# only the registers are drawn, which shows how the lanes' data registers
+# gather at their macros.
 save_image -width $::env(IMAGE_WIDTH) \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
     -display_option {Nets/Signal false} \
     -display_option {Nets/Clock false} \
     -display_option {{Instances/Physical/Fill cell} false} \
+    -display_option {Instances/Physical/Welltap false} \
+    -display_option {Instances/Physical/Endcap false} \
+    -display_option {Instances/StdCells/Combinational false} \
+    -display_option {Misc/Instances/Names false} \
     $::env(IMAGE)

@@ -5,7 +5,7 @@ read_db $::env(RESULTS)/grid.odb
 read_sdc flow/constraints/func.sdc
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* ICG*}
+set_dont_use $dont_use
 
 # PORT BUFFERS
 buffer_ports

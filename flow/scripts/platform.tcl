@@ -11,11 +11,24 @@ foreach macro $macros {
 }
 
 # LIBERTY
-foreach vt {LVT RVT} {
-    foreach group {INVBUF SIMPLE AO OA SEQ} {
-        read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*]
-    }
+# Placement times the slow corner alone. From the clock tree on, a stage
+# sets corners to slow and fast before this file, so that hold is repaired
+# at both. The SRAM macros have a typical view only, which serves both.
+# Where the kit has two releases of a library, the older one is read, as
+# at the slow corner.
+if {![info exists corners]} {
+    set corners slow
 }
-foreach macro $macros {
-    read_liberty $platform/lib/NLDM/$macro.lib
+define_corners {*}$corners
+foreach corner $corners {
+    set process [dict get {slow SS typical TT fast FF} $corner]
+    foreach vt {LVT RVT} {
+        foreach group {INVBUF SIMPLE AO OA SEQ} {
+            set files [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${process}_nldm_*.lib*]]
+            read_liberty -corner $corner [lindex $files 0]
+        }
+    }
+    foreach macro $macros {
+        read_liberty -corner $corner $platform/lib/NLDM/$macro.lib
+    }
 }

@@ -1,0 +1,74 @@
+set corners {slow fast}
+source flow/settings.tcl
+source flow/scripts/platform.tcl
+set_thread_count $::env(THREADS)
+read_db $::env(RESULTS)/cts.odb
+set ::clock_tree_built 1
+read_sdc flow/constraints/func.sdc
+source $platform/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use
+set reports $::env(REPORTS)
+
+# GLOBAL ROUTE
+# The stage fails on any overflow that remains.
+set_global_routing_layer_adjustment $signal_layers $routing_adjustment
+global_route -congestion_report_file $reports/route_congestion.rpt -verbose
+
+# REPAIR ON GLOBAL ROUTES
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1 > $reports/route_global_slack.rpt
+report_worst_slack -min -digits 1 >> $reports/route_global_slack.rpt
+
+global_route -start_incremental
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental
+
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1 >> $reports/route_global_slack.rpt
+report_worst_slack -min -digits 1 >> $reports/route_global_slack.rpt
+
+# DETAILED ROUTE
+lassign [split $signal_layers -] bottom_layer top_layer
+detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+    -output_drc $reports/route_drc.rpt
+
+# REPAIR ON EXTRACTED WIRES
+# Timing is repaired again on the routed metal, and the changed nets are
+# routed again. The timer takes the extraction through a SPEF file.
+set spef $::env(RESULTS)/route.spef
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $spef
+read_spef $spef
+report_worst_slack -max -digits 1 > $reports/route_extracted_slack.rpt
+report_worst_slack -min -digits 1 >> $reports/route_extracted_slack.rpt
+
+global_route -start_incremental
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental
+detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+    -output_drc $reports/route_drc.rpt
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $spef
+read_spef $spef
+report_worst_slack -max -digits 1 >> $reports/route_extracted_slack.rpt
+report_worst_slack -min -digits 1 >> $reports/route_extracted_slack.rpt
+
+# ANTENNAS
+# The kit's LEF has no antenna rules, so this finds nothing by design.
+check_antennas -report_file $reports/route_antennas.rpt
+
+# FILL
+# Every gap in the rows is filled, with the taps left in place.
+filler_placement $filler_cells
+global_connect
+check_placement
+
+write_db $::env(RESULTS)/route.odb
+write_def $::env(RESULTS)/final.def
