@@ -1,4 +1,4 @@
-include = "signoff/jarnsaxa_dma.limits.toml"
+include = ["signoff/jarnsaxa_dma.limits.toml", "signoff/jarnsaxa_dma.sources.toml"]
 design = "design.json"
 
 [files]
