@@ -7,8 +7,8 @@ MODEL_VARIANTS := \
   exchange_protocol:ACKS_BEFORE_READS \
   exchange_protocol:HAZARD_CHECK \
   exchange_protocol:READS_AFTER_DRAIN_START \
-  scoreboard_pipeline:FORWARD_AT_LOAD \
-  scoreboard_pipeline:READ_DONE_BEFORE_WRITES
+  scoreboard_pipeline:FORWARD_THIRD_WRITE \
+  scoreboard_pipeline:READ_DONE_BEFORE_RESPONSES
 
 .PHONY: model model-variants
 

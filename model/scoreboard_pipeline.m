@@ -1,82 +1,102 @@
 -- SIZES
+-- One entry in each bank and one slot, so that a batch takes a decrement from
+-- both banks in one cycle and its entries and slot are reused by the next.
 const
-  ENTRIES : 4;
-  SLOTS : 2;
+  ENTRIES : 2;
+  SLOTS : 1;
   PER_BATCH : 2;
-  BATCHES : 3;
+  BATCHES : 2;
   BURSTS : 2;
+  READS : 2;
 
 -- DESIGN RULES
 -- Each switch is true in the design. The make target model-variants turns one
 -- off at a time and expects the checker to find a counterexample.
-  FORWARD_AT_LOAD : true;
-  READ_DONE_BEFORE_WRITES : true;
+  FORWARD_THIRD_WRITE : true;
+  READ_DONE_BEFORE_RESPONSES : true;
 
 type
   entry_t : 0..ENTRIES-1;
-  entry_choice_t : 0..ENTRIES;
+  bank_t : 0..1;
+  index_t : 0..ENTRIES/2-1;
   slot_t : 0..SLOTS-1;
   batch_t : 0..BATCHES-1;
-  op_t : enum { CLEAR_ENTRY, ACKNOWLEDGE, READ_DONE, WRITE_RESPONSE, COMMIT_READ };
-  slot_state_t : enum { FREE, FILLING, CLOSED, COMPLETE, COMMITTING };
+  kind_t : enum { CLEAR_ENTRY, SENT, READ_DONE, WRITE_RESPONSE, ACKNOWLEDGE, COMMIT_READ };
+  slot_state_t : enum { FREE, FILLING, CLOSED, COMMITTING };
 
   entry_value_t : record
+    sent : 0..2;
     acks : 0..2;
-    reads : 0..2;
+    reads : 0..READS;
     responses : 0..BURSTS;
-    failed : boolean;
+    read_error : boolean;
+    slot : slot_t;
   end;
 
   stage_t : record
     valid : boolean;
-    op : op_t;
-    entry : entry_t;
+    kind : kind_t;
+    index : index_t;
+    slot : slot_t;
     failed : boolean;
     data : entry_value_t;
     poison : boolean;
     expect : entry_value_t;
   end;
 
-  forward_t : record
+  written_t : record
     valid : boolean;
-    entry : entry_t;
+    index : index_t;
     value : entry_value_t;
   end;
 
+  bank_state_t : record
+    regfile : array [index_t] of entry_value_t;
+    s1 : stage_t;
+    s2 : stage_t;
+    s3 : stage_t;
+    forward_s4 : boolean;
+    forward_w1 : boolean;
+    forward_w2 : boolean;
+    s4 : written_t;
+    w1 : written_t;
+    w2_value : entry_value_t;
+    complete : boolean;
+    counted : boolean;
+    result_slot : slot_t;
+    commit_done : boolean;
+  end;
+
+  source_t : record
+    valid : boolean;
+    entry : entry_t;
+    failed : boolean;
+  end;
+
 var
-  -- register file and pipeline
-  regfile : array [entry_t] of entry_value_t;
-  read_stage : stage_t;
-  modify_stage : stage_t;
-  forward : forward_t;
+  bank : array [bank_t] of bank_state_t;
 
   -- slot table and batch counts
   slot_state : array [slot_t] of slot_state_t;
-  slot_count : array [slot_t] of 0..3*PER_BATCH;
+  outstanding : array [slot_t] of 0..3*PER_BATCH;
+  zero : array [slot_t] of boolean;
   open_batch : 0..BATCHES;
   filled : 0..PER_BATCH;
   commit_batch : 0..BATCHES;
-  commit_issued : 0..PER_BATCH;
-  commit_done : 0..PER_BATCH;
+  commit_index : 0..PER_BATCH;
+  commit_pending : boolean;
+  commit_waiting : boolean;
 
-  -- event sources, each held until accepted
-  descriptor_valid : boolean;
-  ack_valid : boolean;
-  ack_entry : entry_t;
-  read_valid : boolean;
-  read_entry : entry_t;
-  response_valid : boolean;
-  response_entry : entry_t;
-  response_error : boolean;
+  -- request sources, each held until granted
+  source : array [kind_t] of source_t;
 
   -- checker state
   shadow : array [entry_t] of entry_value_t;
+  sent_given : array [entry_t] of 0..2;
   acks_given : array [entry_t] of 0..2;
-  reads_given : array [entry_t] of 0..2;
-  reads_taken : array [entry_t] of 0..2;
+  reads_given : array [entry_t] of 0..READS;
   responses_given : array [entry_t] of 0..BURSTS;
   errors_given : array [entry_t] of boolean;
-  released : array [entry_t] of boolean;
   decrements : array [slot_t] of 0..3*PER_BATCH;
   finished : boolean;
 
@@ -91,29 +111,37 @@ begin
   return (b * PER_BATCH) % ENTRIES;
 end;
 
--- With four entries and two slots each slot owns two fixed entries.
-function slot_of_entry(e : entry_t) : slot_t;
+function entry_of(k : bank_t; i : index_t) : entry_t;
 begin
-  return e / PER_BATCH;
+  return i * 2 + k;
 end;
 
-function apply(op : op_t; base : entry_value_t; failed : boolean) : entry_value_t;
+function writes_entry(kind : kind_t) : boolean;
+begin
+  return kind != COMMIT_READ;
+end;
+
+function apply(kind : kind_t; base : entry_value_t; slot : slot_t; failed : boolean) : entry_value_t;
 var result : entry_value_t;
 begin
   result := base;
-  switch op
+  switch kind
     case CLEAR_ENTRY:
+      result.sent := 0;
       result.acks := 0;
       result.reads := 0;
       result.responses := 0;
-      result.failed := false;
-    case ACKNOWLEDGE:
-      result.acks := base.acks + 1;
+      result.read_error := false;
+      result.slot := slot;
+    case SENT:
+      result.sent := base.sent + 1;
     case READ_DONE:
       result.reads := base.reads + 1;
+      result.read_error := base.read_error | failed;
     case WRITE_RESPONSE:
       result.responses := base.responses + 1;
-      result.failed := base.failed | failed;
+    case ACKNOWLEDGE:
+      result.acks := base.acks + 1;
     case COMMIT_READ:
   end;
   return result;
@@ -121,112 +149,147 @@ end;
 
 function complete(v : entry_value_t) : boolean;
 begin
-  return v.acks = 2 & v.reads = 2 & v.responses = BURSTS;
+  return v.sent = 2 & v.acks = 2 & v.reads = READS & v.responses = BURSTS;
 end;
 
 procedure clear_stage(var s : stage_t);
 begin
   s.valid := false;
-  undefine s.op;
-  undefine s.entry;
+  undefine s.kind;
+  undefine s.index;
+  undefine s.slot;
   undefine s.failed;
   undefine s.data;
   undefine s.poison;
   undefine s.expect;
 end;
 
+procedure clear_written(var w : written_t);
+begin
+  w.valid := false;
+  undefine w.index;
+  undefine w.value;
+end;
+
 -- START
 startstate
+  for k : bank_t do
+    for i : index_t do
+      -- The register file has no reset. Its power-up contents start at the
+      -- largest counts and a read error, which the clear must remove.
+      bank[k].regfile[i].sent := 2;
+      bank[k].regfile[i].acks := 2;
+      bank[k].regfile[i].reads := READS;
+      bank[k].regfile[i].responses := BURSTS;
+      bank[k].regfile[i].read_error := true;
+      bank[k].regfile[i].slot := SLOTS - 1 - (entry_of(k, i) / PER_BATCH) % SLOTS;
+      shadow[entry_of(k, i)] := bank[k].regfile[i];
+    end;
+    clear_stage(bank[k].s1);
+    clear_stage(bank[k].s2);
+    clear_stage(bank[k].s3);
+    bank[k].forward_s4 := false;
+    bank[k].forward_w1 := false;
+    bank[k].forward_w2 := false;
+    clear_written(bank[k].s4);
+    clear_written(bank[k].w1);
+    undefine bank[k].w2_value;
+    bank[k].complete := false;
+    bank[k].counted := false;
+    undefine bank[k].result_slot;
+    bank[k].commit_done := false;
+  end;
+
   for e : entry_t do
-    -- The register file has no reset. Its power-up contents are arbitrary, so
-    -- they start at the largest counts, which the clear must remove.
-    regfile[e].acks := 2;
-    regfile[e].reads := 2;
-    regfile[e].responses := BURSTS;
-    regfile[e].failed := true;
-    shadow[e] := regfile[e];
+    sent_given[e] := 0;
     acks_given[e] := 0;
     reads_given[e] := 0;
-    reads_taken[e] := 0;
     responses_given[e] := 0;
     errors_given[e] := false;
-    released[e] := false;
   end;
-  clear_stage(read_stage);
-  clear_stage(modify_stage);
-  forward.valid := false;
-  undefine forward.entry;
-  undefine forward.value;
 
   for s : slot_t do
     slot_state[s] := FREE;
-    slot_count[s] := 0;
+    outstanding[s] := 0;
+    zero[s] := true;
     decrements[s] := 0;
   end;
   open_batch := 0;
   filled := 0;
-  finished := false;
   commit_batch := 0;
-  commit_issued := 0;
-  commit_done := 0;
+  commit_index := 0;
+  commit_pending := false;
+  commit_waiting := false;
+  finished := false;
 
-  descriptor_valid := false;
-  ack_valid := false;
-  undefine ack_entry;
-  read_valid := false;
-  undefine read_entry;
-  response_valid := false;
-  undefine response_entry;
-  undefine response_error;
+  for kind : kind_t do
+    source[kind].valid := false;
+    undefine source[kind].entry;
+    undefine source[kind].failed;
+  end;
 end;
 
 -- NEW EVENTS
 -- Events arrive at their sources between clock edges, in any number and
--- order, and each source holds its event until the pipeline takes it.
-rule "descriptor arrives"
-  !descriptor_valid & open_batch < BATCHES
+-- order, and each source holds its event until it is granted.
+rule "descriptor written"
+  !source[CLEAR_ENTRY].valid & open_batch < BATCHES
   & (slot_state[slot_of_batch(open_batch)] = FREE
      | slot_state[slot_of_batch(open_batch)] = FILLING)
 ==>
 begin
-  descriptor_valid := true;
+  source[CLEAR_ENTRY].valid := true;
+  source[CLEAR_ENTRY].entry := first_entry(open_batch) + filled;
+  source[CLEAR_ENTRY].failed := false;
+  slot_state[slot_of_batch(open_batch)] := FILLING;
 end;
 
 ruleset e : entry_t do
-  rule "acknowledgment arrives"
-    !ack_valid & acks_given[e] < 2 & slot_state[slot_of_entry(e)] = CLOSED
+  rule "invalidation sent"
+    !source[SENT].valid & slot_state[e / PER_BATCH] = CLOSED & sent_given[e] < 2
   ==>
   begin
-    ack_valid := true;
-    ack_entry := e;
+    source[SENT].valid := true;
+    source[SENT].entry := e;
+    source[SENT].failed := false;
+    sent_given[e] := sent_given[e] + 1;
+  end;
+
+  rule "acknowledgment arrives"
+    !source[ACKNOWLEDGE].valid & acks_given[e] < sent_given[e]
+  ==>
+  begin
+    source[ACKNOWLEDGE].valid := true;
+    source[ACKNOWLEDGE].entry := e;
+    source[ACKNOWLEDGE].failed := false;
     acks_given[e] := acks_given[e] + 1;
   end;
 
-  rule "read done arrives"
-    !read_valid & released[e] & reads_given[e] < 2
+  -- Read-done events are not in the batch count. The copy engine must present
+  -- both of an exchange's read-done events before its first write response,
+  -- or the commit can read the entry before a read error reaches it.
+  rule "write response arrives"
+    !source[WRITE_RESPONSE].valid & responses_given[e] < BURSTS & acks_given[e] = 2
+    & (!READ_DONE_BEFORE_RESPONSES | reads_given[e] = READS)
   ==>
   begin
-    read_valid := true;
-    read_entry := e;
-    reads_given[e] := reads_given[e] + 1;
+    source[WRITE_RESPONSE].valid := true;
+    source[WRITE_RESPONSE].entry := e;
+    source[WRITE_RESPONSE].failed := false;
+    responses_given[e] := responses_given[e] + 1;
   end;
 end;
 
--- The read-done events are not in the batch count. The copy engine therefore
--- issues an exchange's first write burst only after the scoreboard has taken
--- both of its read-done events, so that a late read error still reaches the
--- commit read.
+-- Reads start after both acknowledgments, as seen at the ports.
 ruleset e : entry_t; failed : boolean do
-  rule "write response arrives"
-    !response_valid & responses_given[e] < BURSTS
-    & (READ_DONE_BEFORE_WRITES -> reads_taken[e] = 2)
-    & reads_given[e] = 2
+  rule "read done arrives"
+    !source[READ_DONE].valid & acks_given[e] = 2 & reads_given[e] < READS
   ==>
   begin
-    response_valid := true;
-    response_entry := e;
-    response_error := failed;
-    responses_given[e] := responses_given[e] + 1;
+    source[READ_DONE].valid := true;
+    source[READ_DONE].entry := e;
+    source[READ_DONE].failed := failed;
+    reads_given[e] := reads_given[e] + 1;
     errors_given[e] := errors_given[e] | failed;
   end;
 end;
@@ -235,189 +298,217 @@ end;
 rule "cycle"
   true
 ==>
-var base : entry_value_t;
-var result : entry_value_t;
-var write_valid : boolean;
-var write_entry : entry_t;
-var next_modify : stage_t;
-var next_read : stage_t;
-var selected : boolean;
-var completion : boolean;
-var completion_slot : slot_t;
-var ack_taken : boolean;
-var ack_slot : slot_t;
-var slot : slot_t;
+var current : entry_value_t;
+var updated : entry_value_t;
+var next : bank_state_t;
+var granted : array [bank_t] of boolean;
+var kind : kind_t;
 var decrement : 0..2;
-var commit_finished : boolean;
+var slot : slot_t;
+var e : entry_t;
 begin
-  -- MODIFY AND WRITE
-  write_valid := false;
-  completion := false;
-  commit_finished := false;
-  if modify_stage.valid then
-    if forward.valid & forward.entry = modify_stage.entry then
-      base := forward.value;
-    else
-      if modify_stage.poison & modify_stage.op != CLEAR_ENTRY then
-        error "update used undefined read data";
-      end;
-      base := modify_stage.data;
-    end;
-    result := apply(modify_stage.op, base, modify_stage.failed);
-    assert result = modify_stage.expect "scoreboard update lost";
-
-    write_valid := true;
-    write_entry := modify_stage.entry;
-    regfile[write_entry] := result;
-
-    if modify_stage.op = ACKNOWLEDGE & result.acks = 2 then
-      released[write_entry] := true;
-    end;
-    if modify_stage.op = WRITE_RESPONSE & result.responses = BURSTS then
-      completion := true;
-      completion_slot := slot_of_entry(write_entry);
-    end;
-    if modify_stage.op = COMMIT_READ then
-      assert complete(result) "commit read an incomplete entry";
-      assert result.failed = errors_given[write_entry] "commit lost an error";
-      if commit_done + 1 = PER_BATCH then
-        commit_finished := true;
-      end;
-      commit_done := commit_done + 1;
-    end;
-  end;
-
-  -- READ DATA REGISTER
-  -- The forwarding register is also compared here, for the update two behind,
-  -- whose read met the write on the same edge.
-  next_modify := read_stage;
-  if read_stage.valid then
-    if FORWARD_AT_LOAD & forward.valid & forward.entry = read_stage.entry then
-      next_modify.data := forward.value;
-      next_modify.poison := false;
-    end;
-  end;
-
-  -- ARBITRATION AND READ
-  selected := true;
-  ack_taken := false;
-  next_read.valid := true;
-  next_read.failed := false;
-  if descriptor_valid then
-    next_read.op := CLEAR_ENTRY;
-    next_read.entry := first_entry(open_batch) + filled;
-    descriptor_valid := false;
-    if filled + 1 = PER_BATCH then
-      slot_state[slot_of_batch(open_batch)] := CLOSED;
-      slot_count[slot_of_batch(open_batch)] := 3 * PER_BATCH;
-      decrements[slot_of_batch(open_batch)] := 0;
-      open_batch := open_batch + 1;
-      filled := 0;
-    else
-      slot_state[slot_of_batch(open_batch)] := FILLING;
-      filled := filled + 1;
-    end;
-  elsif commit_batch < BATCHES & commit_issued < PER_BATCH
-        & slot_state[slot_of_batch(commit_batch)] = COMMITTING then
-    next_read.op := COMMIT_READ;
-    next_read.entry := first_entry(commit_batch) + commit_issued;
-    commit_issued := commit_issued + 1;
-  elsif response_valid then
-    next_read.op := WRITE_RESPONSE;
-    next_read.entry := response_entry;
-    next_read.failed := response_error;
-    response_valid := false;
-    undefine response_entry;
-    undefine response_error;
-  elsif read_valid then
-    next_read.op := READ_DONE;
-    next_read.entry := read_entry;
-    reads_taken[read_entry] := reads_taken[read_entry] + 1;
-    read_valid := false;
-    undefine read_entry;
-  elsif ack_valid then
-    next_read.op := ACKNOWLEDGE;
-    next_read.entry := ack_entry;
-    ack_taken := true;
-    ack_slot := slot_of_entry(ack_entry);
-    ack_valid := false;
-    undefine ack_entry;
-  else
-    selected := false;
-  end;
-
-  if selected then
-    if write_valid & write_entry = next_read.entry then
-      undefine next_read.data;
-      next_read.poison := true;
-    else
-      next_read.data := regfile[next_read.entry];
-      next_read.poison := false;
-    end;
-    next_read.expect := apply(next_read.op, shadow[next_read.entry], next_read.failed);
-    if next_read.op = CLEAR_ENTRY then
-      acks_given[next_read.entry] := 0;
-      reads_given[next_read.entry] := 0;
-      reads_taken[next_read.entry] := 0;
-      responses_given[next_read.entry] := 0;
-      errors_given[next_read.entry] := false;
-      released[next_read.entry] := false;
-    end;
-    shadow[next_read.entry] := next_read.expect;
-  else
-    clear_stage(next_read);
-  end;
-
   -- COMMIT
-  -- Commit sees the zero flag as registered, one cycle after the count
-  -- reached zero.
-  if commit_finished then
-    slot_state[slot_of_batch(commit_batch)] := FREE;
-    commit_batch := commit_batch + 1;
-    commit_issued := 0;
-    commit_done := 0;
-  elsif commit_batch < BATCHES then
+  -- The zero flag is seen as registered. One commit read is in flight at a
+  -- time.
+  for k : bank_t do
+    if bank[k].commit_done then
+      commit_waiting := false;
+      commit_index := commit_index + 1;
+      if commit_index = PER_BATCH then
+        slot_state[slot_of_batch(commit_batch)] := FREE;
+        commit_batch := commit_batch + 1;
+        commit_index := 0;
+      end;
+    end;
+  end;
+  if commit_batch < BATCHES then
     slot := slot_of_batch(commit_batch);
-    if slot_state[slot] = COMPLETE & commit_issued = 0 & commit_done = 0 then
+    if slot_state[slot] = CLOSED & zero[slot] & outstanding[slot] = 0 then
       for i : 0..PER_BATCH-1 do
         assert complete(shadow[first_entry(commit_batch) + i]) "commit before the last event";
       end;
       slot_state[slot] := COMMITTING;
     end;
+    if slot_state[slot] = COMMITTING & !commit_waiting & !source[COMMIT_READ].valid
+       & commit_index < PER_BATCH then
+      source[COMMIT_READ].valid := true;
+      source[COMMIT_READ].entry := first_entry(commit_batch) + commit_index;
+      source[COMMIT_READ].failed := false;
+      commit_waiting := true;
+    end;
   end;
 
   -- BATCH COUNTS
-  -- Zero is tested on the old count and this cycle's decrements, an
-  -- acknowledgment taken now and a write completion leaving the pipeline.
+  -- Results registered at the end of stage 4 last cycle decrement now. Zero
+  -- is taken from the old count and this cycle's decrements.
   for s : slot_t do
     decrement := 0;
-    if ack_taken & ack_slot = s then
-      decrement := decrement + 1;
-    end;
-    if completion & completion_slot = s then
-      decrement := decrement + 1;
+    for k : bank_t do
+      if bank[k].complete & bank[k].result_slot = s then
+        decrement := decrement + 1;
+      end;
+      if bank[k].counted & bank[k].result_slot = s then
+        decrement := decrement + 1;
+      end;
     end;
     if decrement > 0 then
-      if slot_state[s] != CLOSED | slot_count[s] < decrement then
+      if slot_state[s] != CLOSED | outstanding[s] < decrement then
         error "event for a batch that expects none";
       end;
       decrements[s] := decrements[s] + decrement;
-      if slot_count[s] = decrement then
+      zero[s] := outstanding[s] = decrement;
+      if zero[s] then
         assert decrements[s] = 3 * PER_BATCH "count reached zero early";
-        slot_state[s] := COMPLETE;
       end;
-      slot_count[s] := slot_count[s] - decrement;
+      outstanding[s] := outstanding[s] - decrement;
     end;
   end;
 
-  -- PIPELINE REGISTERS
-  if write_valid then
-    forward.valid := true;
-    forward.entry := write_entry;
-    forward.value := regfile[write_entry];
+  -- PIPELINES
+  for k : bank_t do
+    next := bank[k];
+
+    -- stage 3, forward and modify
+    next.complete := false;
+    next.counted := false;
+    next.commit_done := false;
+    clear_written(next.s4);
+    if bank[k].s3.valid then
+      if bank[k].s3.kind = CLEAR_ENTRY then
+        undefine current;
+      elsif bank[k].forward_s4 then
+        current := bank[k].s4.value;
+      elsif bank[k].forward_w1 then
+        current := bank[k].w1.value;
+      elsif bank[k].forward_w2 then
+        current := bank[k].w2_value;
+      else
+        if bank[k].s3.poison then
+          error "update used undefined read data";
+        end;
+        current := bank[k].s3.data;
+      end;
+
+      e := entry_of(k, bank[k].s3.index);
+      if bank[k].s3.kind = ACKNOWLEDGE & current.acks >= current.sent then
+        error "acknowledgment discarded as stale";
+      end;
+      updated := apply(bank[k].s3.kind, current, bank[k].s3.slot, bank[k].s3.failed);
+      assert updated = bank[k].s3.expect "scoreboard update lost";
+
+      if writes_entry(bank[k].s3.kind) then
+        next.s4.valid := true;
+        next.s4.index := bank[k].s3.index;
+        next.s4.value := updated;
+      end;
+      if bank[k].s3.kind = WRITE_RESPONSE & current.responses = BURSTS - 1 then
+        next.complete := true;
+        next.result_slot := current.slot;
+      end;
+      if bank[k].s3.kind = ACKNOWLEDGE then
+        next.counted := true;
+        next.result_slot := current.slot;
+      end;
+      if bank[k].s3.kind = COMMIT_READ then
+        assert complete(current) "commit read an incomplete entry";
+        assert current.read_error = errors_given[e] "commit lost a read error";
+        next.commit_done := true;
+      end;
+    end;
+    if !next.complete & !next.counted then
+      undefine next.result_slot;
+    end;
+
+    -- stage 4, write and forwarding copies
+    if bank[k].s4.valid then
+      next.regfile[bank[k].s4.index] := bank[k].s4.value;
+    end;
+    next.w1 := bank[k].s4;
+    if bank[k].w1.valid then
+      next.w2_value := bank[k].w1.value;
+    else
+      undefine next.w2_value;
+    end;
+
+    -- stage 2 to 3, forwarding matches found a cycle early
+    next.s3 := bank[k].s2;
+    next.forward_s4 := bank[k].s2.valid & bank[k].s3.valid
+                       & writes_entry(bank[k].s3.kind) & bank[k].s3.index = bank[k].s2.index;
+    next.forward_w1 := bank[k].s2.valid & bank[k].s4.valid & bank[k].s4.index = bank[k].s2.index;
+    next.forward_w2 := FORWARD_THIRD_WRITE & bank[k].s2.valid
+                       & bank[k].w1.valid & bank[k].w1.index = bank[k].s2.index;
+
+    -- stage 1 to 2, the macro read meets this edge's write
+    next.s2 := bank[k].s1;
+    if bank[k].s1.valid then
+      if bank[k].s4.valid & bank[k].s4.index = bank[k].s1.index then
+        undefine next.s2.data;
+        next.s2.poison := true;
+      else
+        next.s2.data := bank[k].regfile[bank[k].s1.index];
+        next.s2.poison := false;
+      end;
+    end;
+
+    bank[k] := next;
   end;
-  modify_stage := next_modify;
-  read_stage := next_read;
+
+  -- ARBITRATION
+  -- Fixed priority in each bank, clear first and commit reads last.
+  for k : bank_t do
+    granted[k] := false;
+    clear_stage(bank[k].s1);
+  end;
+  for n : 0..5 do
+    switch n
+      case 0: kind := CLEAR_ENTRY;
+      case 1: kind := SENT;
+      case 2: kind := READ_DONE;
+      case 3: kind := WRITE_RESPONSE;
+      case 4: kind := ACKNOWLEDGE;
+      case 5: kind := COMMIT_READ;
+    end;
+    if source[kind].valid then
+      e := source[kind].entry;
+      if !granted[e % 2] then
+        granted[e % 2] := true;
+        bank[e % 2].s1.valid := true;
+        bank[e % 2].s1.kind := kind;
+        bank[e % 2].s1.index := e / 2;
+        bank[e % 2].s1.failed := source[kind].failed;
+        if kind = CLEAR_ENTRY then
+          bank[e % 2].s1.slot := slot_of_batch(open_batch);
+        else
+          bank[e % 2].s1.slot := 0;
+        end;
+        undefine bank[e % 2].s1.data;
+        undefine bank[e % 2].s1.poison;
+        bank[e % 2].s1.expect := apply(kind, shadow[e], bank[e % 2].s1.slot, source[kind].failed);
+        shadow[e] := bank[e % 2].s1.expect;
+
+        if kind = CLEAR_ENTRY then
+          sent_given[e] := 0;
+          acks_given[e] := 0;
+          reads_given[e] := 0;
+          responses_given[e] := 0;
+          errors_given[e] := false;
+          filled := filled + 1;
+          if filled = PER_BATCH then
+            slot_state[slot_of_batch(open_batch)] := CLOSED;
+            outstanding[slot_of_batch(open_batch)] := 3 * PER_BATCH;
+            zero[slot_of_batch(open_batch)] := false;
+            decrements[slot_of_batch(open_batch)] := 0;
+            open_batch := open_batch + 1;
+            filled := 0;
+          end;
+        end;
+
+        source[kind].valid := false;
+        undefine source[kind].entry;
+        undefine source[kind].failed;
+      end;
+    end;
+  end;
 end;
 
 -- END
