@@ -1,7 +1,4 @@
 #!/bin/sh
-# Usage: check.sh MODEL [SWITCH]
-# With a switch, the design rule of that name is turned off and the run passes
-# only if the checker reports a counterexample.
 set -eu
 
 model=$1
@@ -19,6 +16,8 @@ case $name in
 esac
 
 # SOURCE
+# A switch names a design rule to turn off. That run passes only if the
+# checker reports a counterexample.
 mkdir -p "$build"
 source=$model
 if [ -n "$switch" ]; then

@@ -1,5 +1,4 @@
 # PROTOCOL MODELS
-# Explicit-state checks of the ordering rules, run by hand outside CI.
 MODEL_BUILD ?= build/model
 MODEL_THREADS ?= 4
 
