@@ -7,7 +7,8 @@ budgets across boundaries and corners, the clock and power plans, and the
 design's own hazards. Every fault below was shown with a failing case, and the
 plan was fixed before the RTL was written. Rows DR-1 to DR-11 come from the
 first review and rows R2-1 to R2-5 from a second one on resets, status and
-ordering. Rows PM come from the protocol models (doc/protocol_models.rst).
+ordering. Rows PM-1 to PM-5 are the counterexamples of the protocol models
+(doc/protocol_models.rst), each found with one design rule switched off.
 
 .. list-table::
    :header-rows: 1
@@ -162,3 +163,48 @@ ordering. Rows PM come from the protocol models (doc/protocol_models.rst).
      - It is recorded in the exchange's scoreboard entry, reported in the batch
        status by a flag and a data mask, and counted.
      - errors (double-bit injection)
+   * - PM-1
+     - With reads allowed after one acknowledgment, page B was read after only
+       frame A's acknowledgment, a core then stored to frame B through its old
+       translation, and the copy lost the store.
+     - serious
+     - Reads of an exchange wait for both acknowledgments (R2-1). The model
+       confirms the rule.
+     - make model-variants, hazards (a late acknowledgment with a core store
+       through the old translation)
+   * - PM-2
+     - Without the hazard check, exchanges (0,1) and (1,2) were copied together
+       and the second read frame 1 before the first had written it.
+     - serious
+     - The frame hazard check holds the later exchange's reads until the
+       earlier one's writes complete.
+     - make model-variants, hazards
+   * - PM-3
+     - With the reads of a bank's next exchange issued before its previous
+       exchange had all its beats, a beat for a full line held
+       ``m_axi_rready`` low and the beat that would complete the previous
+       exchange was never accepted, a deadlock.
+     - serious
+     - Reads of a bank's next exchange wait until its previous exchange has
+       all its beats, and ``m_axi_rready`` looks at the next beat of both IDs.
+     - make model-variants, rates (one target far ahead with the largest
+       leads, no beat held longer than a drain)
+   * - PM-4
+     - Without forwarding from the third-last write, the clear of an entry
+       followed three cycles later by its first update read the register file
+       on the edge it was written and used undefined data.
+     - serious
+     - The modify stage forwards from the write stage and from the last two
+       values written, newest first.
+     - make model-variants, hazards (an acknowledgment right after its
+       request), four-state simulation with the register files unknown
+   * - PM-5
+     - With read-done events allowed after the write responses, an exchange's
+       write responses brought the batch count to zero before its last
+       read-done event, and a read error in that burst was missing from the
+       status.
+     - serious
+     - The copy engine presents an exchange's read-done events before its
+       write responses.
+     - make model-variants, errors (a read error in the last burst of a batch
+       while new descriptors clear entries)

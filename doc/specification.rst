@@ -79,13 +79,16 @@ An exchange occupies one staging bank, lines 0 to 63 holding page A and lines
 * Read issue. The staging SRAMs are single-ported, so a bank takes fill data
   only after its drain has finished. Each page has a read lead (READ_LEAD),
   set to its target's minimum latency, and the page's bursts are issued when
-  the bank will be free within that many cycles. No beat then arrives for a
-  bank still draining, and no beat for a busy bank can hold up the filling
-  bank's beats on the shared R channel.
-* ``m_axi_rready`` is a register output. It falls only when a beat could
-  arrive for a line that is not free yet, which needs a lead above the actual
-  latency or a drain slowed by W back-pressure. Correctness never depends on
-  the lead.
+  the bank will be free within that many cycles. They are never issued before
+  the bank's previous exchange has all its beats, since the release time is
+  known only once its drain has started. No beat then arrives for a bank
+  still draining, and no beat for a busy bank can hold up the filling bank's
+  beats on the shared R channel.
+* ``m_axi_rready`` is a register output. It cannot know which ID the memory
+  answers next, so it looks at the next beat of both IDs and falls when
+  either could land on a line that is not free yet. That needs a lead above
+  the actual latency or a drain slowed by W back-pressure. Correctness never
+  depends on the lead.
 * Drain. It starts when the exchange's last beat is accepted at the port,
   because writing either frame before both pages are read would lose data.
   The bank is released as its last drain read is issued, so the banks change
@@ -126,6 +129,10 @@ acknowledgments, and holds its read, write and data error flags.
 * The eighth write response of an exchange signals its write completion,
   which clears it from the copy engine's hazard check and decrements the
   batch's count.
+* The copy engine presents an exchange's read-done events before any of its
+  write responses. The read-done events are not in the batch count, so this
+  order is what keeps the commit read, and with it the batch status, behind
+  every read error of the batch.
 
 Shootdown and commit
 --------------------
@@ -601,6 +608,37 @@ a size.
 with full batches. Five or six slots would help only batches of at most 51 or
 42 exchanges, at about 600 cells per slot, and would not relax the round-trip
 condition for full batches.
+
+Protocol models
+---------------
+
+The exchange protocol and the scoreboard pipeline are model-checked, as
+described with their results in doc/protocol_models.rst. The exchange model
+checks staging line ownership, frame contents in descriptor order with a core
+store through an old translation, read, write and commit order, and freedom
+from deadlock. The pipeline model follows the scoreboard's four-stage
+read-modify-write cycle by cycle and checks that no update is lost and that a
+batch commits only after its last event. Each design rule that the models
+rely on is switched off once and then gives a counterexample.
+
+The models led to these rules, which the sections above carry.
+
+* The reads of a bank's next exchange wait until its previous exchange has all
+  its beats. Issued earlier, a beat for a full line blocks the R channel and
+  the copy stops.
+* ``m_axi_rready`` looks at the next beat of both IDs.
+* Read-done events of an exchange reach the scoreboard before its write
+  responses.
+* The stage that modifies an entry forwards from the last two values written
+  as well as from the write stage, so no update reads a register file entry
+  on the edge it is written.
+* A core store through an old translation is allowed until the block takes
+  the acknowledgment. The integration notes put the matching rule on the
+  distributor.
+
+The models leave out resets, the register ring, ECC, the W skid buffer and
+the drain bound, timing and rates, timeouts and tag-change closes, and a
+second core store. The testbench covers those.
 
 Verification
 ------------
