@@ -37,15 +37,12 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* ICG*
 # CLOCK TREE
 # The SRAM clock pins are hung on the register tree this far ahead of the
 # mean register arrival. That covers hold at their inputs at the fast corner
-# and gives their read data the time. The reach bounds the wire from a tree
-# net to the buffer beside a macro clock pin.
+# and gives their read data the time.
 set clock_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 set clock_sink_slew 60
 set clock_skew 30
 set sram_clock_lead 50
-set sram_clock_buffer BUFx4_ASAP7_75t_L
-set sram_buffer_delay 20.0
-set sram_clock_reach 40.0
+set sram_clock_buffer BUFx8_ASAP7_75t_L
 
 # REPAIR
 set hold_margin 10

@@ -16,6 +16,7 @@ set reports $::env(REPORTS)
 # tree is built, because the tree builder would balance them on a macro
 # tree of their own, and are hung on the register tree afterwards.
 set sram_clock_pins {}
+set sram_clock_nets {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![$master isBlock]} continue
@@ -23,6 +24,7 @@ foreach inst [$block getInsts] {
         set library_pin [lindex [get_lib_pins -quiet */[$master getName]/[[$iterm getMTerm] getName]] 0]
         if {$library_pin ne "" && [get_property $library_pin is_clock]} {
             lappend sram_clock_pins $iterm
+            lappend sram_clock_nets [$iterm getNet]
             $iterm disconnect
         }
     }
@@ -36,33 +38,43 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf [lindex $clock_buffers 0
 estimate_parasitics -placement
 
 # REGISTER ARRIVAL
-set register_arrivals {}
-foreach pin [all_registers -clock clk_core -edge_triggered -clock_pins] {
-    if {[get_property [$pin instance] is_macro]} continue
-    lappend register_arrivals [get_property $pin arrival_max_rise]
-}
-set register_mean [expr {[tcl::mathop::+ {*}$register_arrivals] / [llength $register_arrivals]}]
-puts [format "clk_core registers: %d, mean arrival %.1f ps" [llength $register_arrivals] $register_mean]
-
-# TREE PINS
-# Every input pin on a net of the core tree, with its place and arrival.
-# The arrival at a pin is what a new load nearby would see on that net.
-set tree_pins {}
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    set clocked 0
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-            set clocked [expr {[get_full_name [get_property $pin clocks]] eq "clk_core"}]
+proc register_mean {} {
+    set arrivals {}
+    foreach pin [all_registers -clock clk_core -edge_triggered -clock_pins] {
+        if {![get_property [$pin instance] is_macro]} {
+            lappend arrivals [get_property $pin arrival_max_rise]
         }
     }
-    if {!$clocked} continue
+    expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
+}
+
+set register_mean [register_mean]
+puts [format "clk_core registers: mean arrival %.1f ps" $register_mean]
+
+# TREE PINS
+# Every input pin on the nets that the tree builder made of the SRAMs' own
+# clock net, through its buffers alone, with its place and the depth of its
+# net in the tree. Nets behind a clock gate are left out, since they stop
+# while the gate is off.
+set tree_pins {}
+set nets [lsort -unique $sram_clock_nets]
+set depth [dict create]
+foreach net $nets {
+    dict set depth $net 0
+}
+while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
-        set arrival [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+        set inst [$iterm getInst]
         lassign [$iterm getAvgXY] found x y
-        lappend tree_pins [list $net [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $arrival]
+        lappend tree_pins [list $net [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+        if {[string match BUF* [[$inst getMaster] getName]]} {
+            set child [[$inst findITerm Y] getNet]
+            dict set depth $child [expr {[dict get $depth $net] + 1}]
+            lappend nets $child
+        }
     }
 }
 puts "clk_core tree pins: [llength $tree_pins]"
@@ -97,69 +109,68 @@ foreach iterm $sram_clock_pins {
     $iterm connect [[[dict get $sram_buffers [$inst getName]] findITerm Y] getNet]
 }
 
-# Each buffer input is joined to the tree net, within reach, whose nearby
-# pin arrives closest to the planned lead ahead of the registers, less the
-# buffer's own delay, first as set and then as measured. A macro that
-# still misses the lead by over half leaves its net for another.
-proc nearest_tree_net {x y reach target excluded} {
-    set best ""
-    set best_gap ""
-    while {$best eq ""} {
-        foreach entry $::tree_pins {
-            lassign $entry net pin_x pin_y arrival
-            if {abs($pin_x - $x) + abs($pin_y - $y) > $reach || $net in $excluded} continue
-            set gap [expr {abs($arrival - $target)}]
-            if {$best_gap eq "" || $gap < $best_gap} {
+# All buffer inputs join the tree at one depth, each on the net of that
+# depth with a pin nearest to it, so that the new loads spread evenly over
+# the tree. Every depth is tried, from the root down, and the one that
+# keeps every macro ahead of the registers, within twice the planned lead,
+# and nearest the lead on average, is kept.
+proc hang_buffers {level} {
+    global sram_buffers tree_pins depth dbu
+    dict for {name buffer} $sram_buffers {
+        lassign [$buffer getLocation] x y
+        set x [expr {$x / double($dbu)}]
+        set y [expr {$y / double($dbu)}]
+        set best ""
+        set best_distance ""
+        foreach entry $tree_pins {
+            lassign $entry net pin_x pin_y
+            if {[dict get $depth $net] != $level} continue
+            set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+            if {$best_distance eq "" || $distance < $best_distance} {
                 set best $net
-                set best_gap $gap
+                set best_distance $distance
             }
         }
-        set reach [expr {2 * $reach}]
-    }
-    return $best
-}
-
-set target [expr {$register_mean - $sram_clock_lead}]
-set buffer_delay [dict create]
-set excluded [dict create]
-dict for {name buffer} $sram_buffers {
-    dict set buffer_delay $name $sram_buffer_delay
-    dict set excluded $name {}
-}
-set settled {}
-for {set round 0} {$round < 10 && [llength $settled] < [dict size $sram_buffers]} {incr round} {
-    dict for {name buffer} $sram_buffers {
-        if {$name in $settled} continue
-        lassign [$buffer getLocation] x y
         set input [$buffer findITerm A]
         if {[$input getNet] ne "NULL"} {
             $input disconnect
         }
-        set net [nearest_tree_net [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $sram_clock_reach \
-            [expr {$target - [dict get $buffer_delay $name]}] [dict get $excluded $name]]
-        $input connect $net
+        $input connect $best
     }
     estimate_parasitics -placement
-    set settled {}
+    set mean [register_mean]
+    set leads {}
     dict for {name buffer} $sram_buffers {
-        set input [get_property [get_pins [$buffer getName]/A] arrival_max_rise]
-        set output [get_property [get_pins $name/[dict get $sram_clock_pin $name]] arrival_max_rise]
-        dict set buffer_delay $name [expr {$output - $input}]
-        if {abs($register_mean - $output - $sram_clock_lead) <= $sram_clock_lead / 2} {
-            lappend settled $name
-        } else {
-            dict lappend excluded $name [[$buffer findITerm A] getNet]
-        }
+        lappend leads [expr {$mean - [get_property [get_pins $name/[dict get $::sram_clock_pin $name]] arrival_max_rise]}]
     }
-    puts "sram clock round $round: [llength $settled] of [dict size $sram_buffers] macros within the lead"
+    return $leads
 }
+
+set best_level ""
+set best_gap ""
+for {set level 0} {$level <= [tcl::mathfunc::max {*}[dict values $depth]]} {incr level} {
+    set leads [lsort -real [hang_buffers $level]]
+    set average [expr {[tcl::mathop::+ {*}$leads] / [llength $leads]}]
+    puts [format "sram clock depth %d: lead %.1f to %.1f ps, mean %.1f" $level [lindex $leads 0] [lindex $leads end] $average]
+    if {[lindex $leads 0] <= 0 || [lindex $leads end] > 2 * $sram_clock_lead} continue
+    set gap [expr {abs($average - $sram_clock_lead)}]
+    if {$best_gap eq "" || $gap < $best_gap} {
+        set best_level $level
+        set best_gap $gap
+    }
+}
+if {$best_level eq ""} {
+    error "no depth of the tree keeps every SRAM clock within twice the lead ahead of the registers"
+}
+hang_buffers $best_level
+set register_mean [register_mean]
 set_dont_touch [get_cells sram_clock_buffer_*]
 set_dont_touch [get_nets sram_clock_*]
 
 # ARRIVALS
 estimate_parasitics -placement
 set file [open $reports/cts_sram_clocks.rpt w]
-puts $file [format "clk_core registers: %d, mean arrival %.1f ps at the slow corner" [llength $register_arrivals] $register_mean]
+puts $file [format "clk_core registers: mean arrival %.1f ps at the slow corner" $register_mean]
 foreach iterm $sram_clock_pins {
     set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
     set arrival [get_property $pin arrival_max_rise]

@@ -9,7 +9,9 @@ set results $::env(RESULTS)
 set reports $::env(REPORTS)
 
 # NETLIST
-write_verilog $results/final.v
+# Fill and tap cells have no function and no simulation model, so the
+# netlist leaves them out.
+write_verilog -remove_cells [concat $filler_cells TAPCELL_ASAP7_75t_R] $results/final.v
 
 # PARASITICS
 # The kit has one set of extraction rules, which serves every corner.
