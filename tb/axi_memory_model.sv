@@ -70,6 +70,8 @@ module axi_memory_model
   int arready_percent = 100;
   int awready_percent = 100;
   int wready_percent = 100;
+  int wready_gap_every = 0;
+  int wready_gap_length = 0;
   int rvalid_percent = 100;
   int bvalid_percent = 100;
   bit interleave = 0;
@@ -87,6 +89,9 @@ module axi_memory_model
   int beats_returned = 0;
   int writes_accepted = 0;
   int responses_returned = 0;
+  int held_beats = 0;
+  int hold_run = 0;
+  int longest_hold = 0;
   bit held = 0;
   bit ar_waiting = 0;
   bit aw_waiting = 0;
@@ -114,6 +119,14 @@ module axi_memory_model
       end
     end
     return 0;
+  endfunction
+
+  // W stalls of a fixed length at a fixed interval, else at random
+  function automatic bit write_ready();
+    if (wready_gap_every > 0 && cycle % longint'(wready_gap_every) < longint'(wready_gap_length)) begin
+      return 0;
+    end
+    return chance(wready_percent);
   endfunction
 
   function automatic int read_latency(logic [51:0] address);
@@ -290,6 +303,15 @@ module axi_memory_model
       end
 
       // READ DATA
+      if (rvalid && !rready) begin
+        held_beats++;
+        hold_run++;
+        if (hold_run > longest_hold) begin
+          longest_hold = hold_run;
+        end
+      end else begin
+        hold_run = 0;
+      end
       if (rvalid && rready) begin
         model.read_beat(current.exchange, rresp != 2'b00);
         beats_returned++;
@@ -323,6 +345,7 @@ module axi_memory_model
         end
       end
       if (wvalid && wready) begin
+        model.lines_written++;
         if (wstrb !== '1) begin
           fail($sformatf("wstrb %h", wstrb));
         end
@@ -358,7 +381,7 @@ module axi_memory_model
       end else begin
         arready <= chance(arready_percent);
         awready <= chance(awready_percent);
-        wready <= chance(wready_percent);
+        wready <= write_ready();
 
         if (!rvalid || rready) begin
           read_burst next;

@@ -24,6 +24,7 @@ module invalidation_distributor_model
   int ready_percent = 100;
   int ack_percent = 100;
   int hold_after = -1;
+  int second_delay = 0;
 
   // STATE
   pending_t pending [$];
@@ -95,6 +96,11 @@ module invalidation_distributor_model
         model.check_request(inval_req_data);
         item.tag = inval_req_data[47:40];
         item.due = cycle + longint'(round_trip + random_range(0, jitter));
+
+        // Requests come in pairs, frame A then frame B of one exchange
+        if (requests % 2 == 1) begin
+          item.due += longint'(second_delay);
+        end
         if (hold_after >= 0 && requests >= hold_after) begin
           item.due = HELD;
         end

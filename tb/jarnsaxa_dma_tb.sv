@@ -255,6 +255,9 @@ module jarnsaxa_dma_tb;
   bit lean_polling = 0;
   int records_seen = 0;
   int wrong_pops = 0;
+  int data_error_records = 0;
+  bit core_reset_acted = 0;
+  bit ring_reset_acted = 0;
 
   always @(posedge clk_core) begin
     core_cycle++;
@@ -263,6 +266,9 @@ module jarnsaxa_dma_tb;
       core_reset_age++;
       core_release_age = 0;
       core_seen_reset = 1;
+      if (core_reset_age >= 4) begin
+        core_reset_acted = 1;
+      end
     end else begin
       core_reset_age = 0;
       core_release_age++;
@@ -301,6 +307,9 @@ module jarnsaxa_dma_tb;
       ring_reset_age++;
       ring_release_age = 0;
       ring_seen_reset = 1;
+      if (ring_reset_age >= 4) begin
+        ring_reset_acted = 1;
+      end
     end else begin
       ring_reset_age = 0;
       ring_release_age++;
@@ -313,6 +322,17 @@ module jarnsaxa_dma_tb;
         && $isunknown({ring_in_ready, ring_out_valid})) begin
       fail("ring control output unknown after reset");
     end
+  end
+
+  // ASSERTION CONTROL
+  // The design's assertions are switched off until both synchronized resets
+  // have reached its registers, since they would judge the random or unknown
+  // start state. Four cycles of each clock cover the two synchronizer stages.
+  initial begin
+    $assertoff;
+    wait (core_reset_acted && ring_reset_acted);
+    $asserton;
+    note("assertions on");
   end
 
   // The model and the status service restart with the core
@@ -356,6 +376,9 @@ module jarnsaxa_dma_tb;
     end
     if (address == AXI_ATTR) begin
       model.axi_attr = data & 32'h00F7_FF7F;
+    end
+    if (address == READ_LEAD) begin
+      model.read_lead = data[15:0];
     end
   endtask
 
@@ -428,6 +451,9 @@ module jarnsaxa_dma_tb;
       fail($sformatf("BSTAT_HEAD reads %h, expected %h (batch %0d)", head, expected, next_record));
     end
     records_seen++;
+    if (head[25]) begin
+      data_error_records++;
+    end
 
     if (head[25:23] != 0 || (!lean_polling && chance(25))) begin
       reg_access(0, BSTAT_READ_MASK_LO, 0, lost, error, word);

@@ -127,6 +127,11 @@ task automatic test_workload();
     fail($sformatf("workload runs at %0.2f cycles per exchange, above 128", rate));
   end
 
+  // The leads equal the latencies and W is always ready
+  if (u_memory.held_beats != 0) begin
+    fail($sformatf("m_axi_rready held back %0d beats in the workload", u_memory.held_beats));
+  end
+
   check_quiet_registers();
   check_memory();
 endtask
@@ -228,6 +233,11 @@ task automatic test_hazards();
   u_policy.send(make_descriptor(pool[1], pool[1], 16'h0A01, 0));
   u_policy.send(make_descriptor(pool[2], pool[3], 16'h0A01, 1));
 
+  // A frame B that the next exchange reads as its frame A
+  u_policy.send(make_descriptor(pool[1], pool[4], 16'h0A05, 0));
+  u_policy.send(make_descriptor(pool[4], pool[5], 16'h0A05, 0));
+  u_policy.send(make_descriptor(pool[0], pool[0], 16'h0A05, 1));
+
   // Across batches
   u_policy.send(make_descriptor(pool[3], pool[4], 16'h0A02, 0));
   u_policy.send(make_descriptor(pool[0], pool[5], 16'h0A02, 1));
@@ -246,6 +256,63 @@ task automatic test_hazards();
     end
   end
   wait_quiet(300000, "hazards");
+
+  // Reads wait for both acknowledgments. The first returns 0 to 7 cycles
+  // after its request, so that its scoreboard update follows the sent one
+  // closely, and the second 400 cycles later.
+  u_distributor.jitter = 0;
+  u_distributor.second_delay = 400;
+  for (int i = 0; i < 8; i++) begin
+    int exchange;
+    int reads;
+    int waited;
+    if (u_distributor.requests % 2 != 0) begin
+      fail($sformatf("%0d invalidation requests, not a whole number of pairs", u_distributor.requests));
+    end
+    u_distributor.round_trip = i;
+    exchange = model.exchanges.size();
+    reads = u_memory.reads_accepted;
+    send_batch(1);
+    waited = 0;
+    while (!(model.exchanges.size() > exchange && model.exchanges[exchange].acks == 1) && waited < 2000) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    wait_cycles(300);
+    if (model.exchanges[exchange].acks != 1 || u_memory.reads_accepted != reads) begin
+      fail($sformatf("exchange %0d: %0d reads with %0d of 2 acknowledgments", exchange,
+                     u_memory.reads_accepted - reads, model.exchanges[exchange].acks));
+    end
+    wait_quiet(20000, "reads after the second acknowledgment");
+  end
+
+  // A core stores to frame B through its old translation until the late
+  // acknowledgment, and frame A must receive the stored data
+  u_distributor.round_trip = 20;
+  u_distributor.second_delay = 3000;
+  begin
+    int exchange;
+    int reads;
+    int waited;
+    exchange = model.exchanges.size();
+    reads = u_memory.reads_accepted;
+    send_batch(1);
+    waited = 0;
+    while (!(model.exchanges.size() > exchange && model.exchanges[exchange].acks == 1) && waited < 2000) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    wait_cycles(100);
+    model.core_store(exchange, 0, {16{32'hC0DE_0000}});
+    wait_cycles(1500);
+    model.core_store(exchange, 63, {16{32'hC0DE_0063}});
+    if (model.exchanges[exchange].acks != 1 || u_memory.reads_accepted != reads) begin
+      fail($sformatf("exchange %0d: %0d reads before its late acknowledgment", exchange,
+                     u_memory.reads_accepted - reads));
+    end
+    wait_quiet(20000, "exchange after a late acknowledgment");
+  end
+  u_distributor.second_delay = 0;
   check_quiet_registers();
   check_memory();
 endtask
@@ -277,16 +344,28 @@ task automatic test_errors();
   u_memory.read_error_line[line_of(second[5].frame_a, 63)] = 1;
   u_memory.write_error_burst[{second[2].frame_a, 12'h800}] = 1;
   u_memory.write_error_burst[{second[5].frame_b, 12'h000}] = 1;
+
+  // An RRESP error in the last burst of the batch, which completes while
+  // 56 new descriptors clear their scoreboard entries in both banks
+  u_memory.read_error_line[line_of(first[39].frame_b, 63)] = 1;
+  base = model.exchanges.size();
   foreach (first[i]) begin
     u_policy.send(first[i]);
+  end
+  waited = 0;
+  while (!(model.exchanges.size() > base + 39 && model.exchanges[base + 39].beats >= 100)
+         && waited < 50000) begin
+    @(posedge clk_core);
+    waited++;
   end
   foreach (second[i]) begin
     u_policy.send(second[i]);
   end
+  send_batch(48);
   wait_quiet(100000, "errors");
   check_quiet_registers();
-  if (model.read_errors != 4 || model.write_errors != 2) begin
-    fail($sformatf("error test saw %0d read and %0d write errors, expected 4 and 2",
+  if (model.read_errors != 5 || model.write_errors != 2) begin
+    fail($sformatf("error test saw %0d read and %0d write errors, expected 5 and 2",
                    model.read_errors, model.write_errors));
   end
 
@@ -327,6 +406,9 @@ task automatic test_errors();
   wait_quiet(50000, "double-bit error in exchange 40");
   model.ecc_uncorrectable++;
   check_quiet_registers();
+  if (data_error_records != 2) begin
+    fail($sformatf("%0d status records with BSTAT_HEAD[25] set, expected 2", data_error_records));
+  end
 
   // With both armed the double-bit error wins and both clear
   reg_write(ECC_INJECT, 32'h3);
@@ -337,16 +419,26 @@ task automatic test_errors();
   model.ecc_uncorrectable++;
   reg_expect(ECC_INJECT, 32'h0, "ECC_INJECT after use");
   check_quiet_registers();
+  if (data_error_records != 3) begin
+    fail($sformatf("%0d status records with BSTAT_HEAD[25] set, expected 3", data_error_records));
+  end
   check_memory();
 endtask
 
 // RATE LIMITS
-// A limit of 0 leaves the rate unchecked
+// A limit of 0 leaves the rate unchecked. Where the lead is at most the
+// latency and W is always ready, no R beat may be held at the port.
+localparam int ANY_HELD_BEATS = 0;
+localparam int NO_HELD_BEATS = 1;
+
 task automatic measure_rate(string name, int latency_cxl, int latency_ddr, int jitter,
-                            int lead_cxl, int lead_ddr, int batches, int size, real limit);
+                            int lead_cxl, int lead_ddr, int batches, int size, real limit,
+                            int held_rule = ANY_HELD_BEATS);
   int first;
+  int held;
   real rate;
   first = model.exchanges.size();
+  held = u_memory.held_beats;
   u_memory.latency_cxl = latency_cxl;
   u_memory.latency_ddr = latency_ddr;
   u_memory.jitter = jitter;
@@ -356,10 +448,15 @@ task automatic measure_rate(string name, int latency_cxl, int latency_ddr, int j
   end
   wait_quiet(200000, name);
   rate = model.copy_rate(first, first + batches * size - 1);
+  held = u_memory.held_beats - held;
   $display("FIGURE %s %0.2f", name, rate);
   if (limit > 0.0 && rate > limit) begin
     fail($sformatf("%s: %0.2f cycles per exchange, above the specification's %0.1f", name, rate,
                    limit));
+  end
+  if (held_rule == NO_HELD_BEATS && held != 0) begin
+    fail($sformatf("%s: m_axi_rready held back %0d beats with the lead at most the latency", name,
+                   held));
   end
 endtask
 
@@ -374,21 +471,36 @@ task automatic test_rates();
   lean_polling = 1;
   // Limits from the specification's rate conditions: the two-bank period
   // at these latencies, J / 2 for jitter, no loss from a high lead
-  measure_rate("rate_latency_200", 200, 170, 0, 200, 170, 2, 16, 155.0);
-  measure_rate("rate_jitter_24", 60, 40, 24, 60, 40, 2, 16, 140.0);
+  measure_rate("rate_latency_200", 200, 170, 0, 200, 170, 2, 16, 155.0, NO_HELD_BEATS);
+  measure_rate("rate_jitter_24", 60, 40, 24, 60, 40, 2, 16, 140.0, NO_HELD_BEATS);
   measure_rate("rate_lead_above", 40, 30, 0, 120, 120, 2, 16, 129.0);
-  measure_rate("rate_single", 60, 40, 0, 60, 40, 16, 1, 0.0);
+  measure_rate("rate_single", 60, 40, 0, 60, 40, 16, 1, 0.0, NO_HELD_BEATS);
+
+  // One target far ahead of the other with the largest leads. Beats may wait
+  // at the port, but never longer than about one drain.
+  u_memory.longest_hold = 0;
+  measure_rate("rate_leads_255", 120, 20, 0, 255, 255, 2, 16, 0.0);
+  if (u_memory.longest_hold > 150) begin
+    fail($sformatf("an R beat waited %0d cycles at the port", u_memory.longest_hold));
+  end
+
+  // W stalls of 4 cycles in every 64 slow the drain to 128 x 64 / 60 cycles
+  // per exchange, and the reads must still go out by the lines left
+  u_memory.wready_gap_every = 64;
+  u_memory.wready_gap_length = 4;
+  measure_rate("rate_w_stalls", 60, 40, 0, 60, 40, 2, 16, 128.0 * 64.0 / 60.0 + 1.0);
+  u_memory.wready_gap_every = 0;
 
   // Slow shootdown: acknowledgments over a wide spread of round trips
   u_distributor.round_trip = 1000;
   u_distributor.jitter = 2000;
-  measure_rate("rate_round_trip_2000", 60, 40, 0, 60, 40, 3, 8, 0.0);
+  measure_rate("rate_round_trip_2000", 60, 40, 0, 60, 40, 3, 8, 0.0, NO_HELD_BEATS);
 
   // Full batches with a round trip just under the copy time of three batches
   u_distributor.round_trip = 24000;
   u_distributor.jitter = 0;
   first = model.exchanges.size();
-  measure_rate("rate_round_trip_24000_all", 60, 40, 0, 60, 40, 8, 64, 0.0);
+  measure_rate("rate_round_trip_24000_all", 60, 40, 0, 60, 40, 8, 64, 0.0, NO_HELD_BEATS);
   $display("FIGURE rate_round_trip_24000 %0.2f", model.copy_rate(first + 4 * 64 - 1, first + 8 * 64 - 1));
   check_quiet_registers();
   check_memory();
@@ -405,19 +517,28 @@ task automatic test_core_reset();
   u_distributor.jitter = 100;
   u_ring.other_percent = 15;
   polling = 1;
-  for (int batch = 0; batch < 3; batch++) begin
-    send_batch(16);
-  end
+  send_batch(16);
+  send_batch(16);
 
-  // Reset with reads, writes and acknowledgments outstanding
+  // Reset with reads, writes and acknowledgments outstanding. The third
+  // batch goes in once writes have started, so that its acknowledgments
+  // are still on their way.
   waited = 0;
-  while (!(u_memory.writes_accepted >= 12 && u_memory.reads.size() > 0
+  while (u_memory.writes_accepted < 12 && waited < 20000) begin
+    @(posedge clk_core);
+    waited++;
+  end
+  send_batch(16);
+  while (!(u_memory.reads.size() > 0 && u_memory.writes.size() > 0
            && u_distributor.pending.size() > 0) && waited < 20000) begin
     @(posedge clk_core);
     waited++;
   end
   $display("core reset with %0d reads, %0d writes and %0d acknowledgments outstanding",
            u_memory.reads.size(), u_memory.writes.size(), u_distributor.pending.size());
+  if (u_memory.reads.size() == 0 || u_memory.writes.size() == 0 || u_distributor.pending.size() == 0) begin
+    fail("core reset with no read, write or acknowledgment outstanding");
+  end
   fork
     pulse_core_reset();
     begin
@@ -516,6 +637,7 @@ endtask
 // RING RESET ALONE
 task automatic test_ring_reset();
   logic [31:0] previous;
+  logic [31:0] head;
   configure_default();
   power_up();
   reg_write(BATCH_TIMEOUT, 0);
@@ -565,19 +687,49 @@ task automatic test_ring_reset();
   end
   wait_quiet(100000, "traffic across ring resets");
   check_quiet_registers();
+
+  // A record read before a ring reset reads the same after it, and a pop
+  // repeated with the old number does nothing
+  stop_polling();
+  send_batch(2);
+  send_batch(3);
+  wait_quiet(20000, "records for the ring reset");
+  reg_read(BSTAT_HEAD, head);
+  if (head !== model.record_head(next_record)) begin
+    fail($sformatf("BSTAT_HEAD reads %h, expected %h", head, model.record_head(next_record)));
+  end
+  pulse_ring_reset();
+  reg_expect(BSTAT_HEAD, head, "BSTAT_HEAD after a ring reset");
+  model.pops_possible = next_record + 1;
+  reg_write(BSTAT_POP, {28'h0, head[29:26]});
+  next_record++;
+  reg_expect(BSTAT_HEAD, model.record_head(next_record), "BSTAT_HEAD after a pop");
+  reg_write(BSTAT_POP, {28'h0, head[29:26]});
+  wait_cycles(200);
+  reg_expect(BSTAT_HEAD, model.record_head(next_record), "BSTAT_HEAD after a repeated pop");
+  reg_expect(STATUS, 32'h0000_0003, "STATUS with one record left");
+  polling = 1;
+  wait_quiet(20000, "status after the ring reset");
+  check_quiet_registers();
   check_memory();
 endtask
 
 // BOTH RESETS
 task automatic test_both_resets();
-  // Start from whatever state the simulator gives, with the peers quiet
+  // Start from whatever state the simulator gives. The peers stay in reset
+  // until the block's own reset begins, since its ports mean nothing before.
   peers_enabled = 0;
   rst_core_n = 1;
   rst_ring_n = 1;
   configure_default();
   #(50.0 + real'(random_range(0, 40)));
+  excuse_errors = 1;
+  rst_core_n = 0;
+  rst_ring_n = 0;
   peers_enabled = 1;
-  pulse_both_resets();
+  #(RESET_NS);
+  rst_core_n = 1;
+  rst_ring_n = 1;
 
   send_batch(4);
   expect_after_reset(ID, ID_VALUE);
@@ -625,6 +777,7 @@ task automatic test_both_resets();
   // Both resets in mid-traffic
   settle_after_core_reset();
   reg_write(BATCH_TIMEOUT, 0);
+  reg_write(READ_LEAD, READ_LEAD_RESET);
   polling = 1;
   send_batch(16);
   send_batch(16);

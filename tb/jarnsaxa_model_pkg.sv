@@ -173,6 +173,8 @@ package jarnsaxa_model_pkg;
     longint last_accept;
     bit flip_next;
     logic [31:0] axi_attr;
+    logic [15:0] read_lead;
+    int lines_written;
     longint now;
 
     // Counters as the registers must show them
@@ -210,6 +212,8 @@ package jarnsaxa_model_pkg;
       pops_possible = 0;
       flip_next = 0;
       axi_attr = AXI_ATTR_RESET;
+      read_lead = READ_LEAD_RESET[15:0];
+      lines_written = 0;
       batch_timeout = BATCH_TIMEOUT_RESET[15:0];
       committed_exchanges = 0;
       committed_batches = 0;
@@ -218,6 +222,16 @@ package jarnsaxa_model_pkg;
       ecc_corrected = 0;
       ecc_uncorrectable = 0;
       stale_acks = 0;
+    endfunction
+
+    // A store by a core through the old translation of frame B, before its
+    // invalidation is acknowledged. The exchange carries the new data to frame A.
+    function void core_store(int exchange, int line, logic [511:0] data);
+      exchange_item item;
+      item = exchanges[exchange];
+      actual_memory[line_of(item.descriptor.frame_b, line)] = data;
+      item.data_b[line] = data;
+      expected_memory[line_of(item.descriptor.frame_a, line)] = data;
     endfunction
 
     function logic [511:0] expected_line(logic [45:0] line);
@@ -399,10 +413,26 @@ package jarnsaxa_model_pkg;
         fail($sformatf("AR of exchange %0d (entry %0d) with %0d of 2 acknowledgments", exchange,
                        item.entry, item.acks));
       end
+      check_read_lead(exchange, page);
       note($sformatf("AR ID %0d address %h exchange %0d", id, address, exchange));
       item.reads[page]++;
       next_read[page]++;
       return exchange;
+    endfunction
+
+    // Exchange e fills the bank that exchange e - 2 drains. A page is read
+    // only once that drain has at most lead + 4 lines left to read, and up
+    // to six lines read may not have left on W yet, so at least
+    // 128 (e - 1) - lead - 10 lines have been written since the core reset.
+    function void check_read_lead(int exchange, int page);
+      int lead;
+      int minimum;
+      lead = page == 0 ? int'(read_lead[7:0]) : int'(read_lead[15:8]);
+      minimum = 2 * LINES * (exchange - 1) - lead - 10;
+      if (exchange >= 2 && lines_written < minimum) begin
+        fail($sformatf("AR of page %0d of exchange %0d after %0d lines written, read lead %0d needs %0d",
+                       page, exchange, lines_written, lead, minimum));
+      end
     endfunction
 
     // Called on the first cycle of arvalid

@@ -38,6 +38,7 @@ module ring_master_model
   int forwarded = 0;
   int responses = 0;
   bit waiting = 0;
+  bit presenting = 0;
   bit taken = 0;
   bit [1:0] forward_due = 0;
   logic [63:0] forward_flit [2];
@@ -147,9 +148,12 @@ module ring_master_model
   always @(posedge clk) begin
     if (!reset_n) begin
       drop_in_reset();
-      if (ring_in_valid) begin
+
+      // A two-state random start may leave ring_in_valid high without a flit
+      if (presenting) begin
         send_queue.push_front(presented);
       end
+      presenting = 0;
       ring_in_valid <= 0;
       ring_out_ready <= 0;
       waiting <= 0;
@@ -198,9 +202,11 @@ module ring_master_model
       if (!ring_in_valid || ring_in_ready) begin
         if (send_queue.size() > 0) begin
           presented = send_queue.pop_front();
+          presenting = 1;
           ring_in_valid <= 1;
           ring_in_data <= presented.flit;
         end else begin
+          presenting = 0;
           ring_in_valid <= 0;
           ring_in_data <= {random_word(), random_word()};
         end
