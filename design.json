@@ -83,6 +83,7 @@
       "+test=core_reset",
       "+test=ring_reset",
       "+test=both_resets +seed=3",
+      "+test=both_resets +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
       "+test=stop",
       "+test=registers"
     ]
