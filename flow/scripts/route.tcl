@@ -20,8 +20,13 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 1 > $reports/route_global_slack.rpt
 report_worst_slack -min -digits 1 >> $reports/route_global_slack.rpt
 
+# Both modes hold scan_en by case analysis, which hides the slew of its
+# buffer tree from repair, so the case is lifted while the design rules
+# are repaired.
 global_route -start_incremental
+unset_case_analysis [get_ports scan_en]
 repair_design
+read_sdc flow/constraints/func.sdc
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
@@ -47,6 +52,9 @@ report_worst_slack -max -digits 1 > $reports/route_extracted_slack.rpt
 report_worst_slack -min -digits 1 >> $reports/route_extracted_slack.rpt
 
 global_route -start_incremental
+unset_case_analysis [get_ports scan_en]
+repair_design
+read_sdc flow/constraints/func.sdc
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
