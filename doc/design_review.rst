@@ -8,7 +8,7 @@ design's own hazards. Every fault below was shown with a failing case, and the
 plan was fixed before the RTL was written. Rows DR-1 to DR-11 come from the
 first review and rows R2-1 to R2-5 from a second one on resets, status and
 ordering. Rows PM-1 to PM-5 are the counterexamples of the protocol models
-(doc/protocol_models.rst), each found with one design rule switched off.
+(see Protocol models), each found with one design rule switched off.
 
 .. list-table::
    :header-rows: 1
