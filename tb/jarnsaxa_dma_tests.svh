@@ -476,6 +476,23 @@ task automatic test_rates();
   measure_rate("rate_lead_above", 40, 30, 0, 120, 120, 2, 16, 129.0);
   measure_rate("rate_single", 60, 40, 0, 60, 40, 16, 1, 0.0, NO_HELD_BEATS);
 
+  // Slow shootdown: acknowledgments over a wide spread of round trips
+  u_distributor.round_trip = 1000;
+  u_distributor.jitter = 2000;
+  measure_rate("rate_round_trip_2000", 60, 40, 0, 60, 40, 3, 8, 0.0, NO_HELD_BEATS);
+
+  // Full batches with a round trip just under the copy time of three batches
+  u_distributor.round_trip = 24000;
+  u_distributor.jitter = 0;
+  first = model.exchanges.size();
+  measure_rate("rate_round_trip_24000_all", 60, 40, 0, 60, 40, 8, 64, 0.0, NO_HELD_BEATS);
+  $display("FIGURE rate_round_trip_24000 %0.2f", model.copy_rate(first + 4 * 64 - 1, first + 8 * 64 - 1));
+
+  // The cases below come last, so that the figures above keep their
+  // random draws
+  u_distributor.round_trip = 20;
+  u_distributor.jitter = 10;
+
   // One target far ahead of the other with the largest leads. Beats may wait
   // at the port, but never longer than about one drain.
   u_memory.longest_hold = 0;
@@ -491,17 +508,6 @@ task automatic test_rates();
   measure_rate("rate_w_stalls", 60, 40, 0, 60, 40, 2, 16, 128.0 * 64.0 / 60.0 + 1.0);
   u_memory.wready_gap_every = 0;
 
-  // Slow shootdown: acknowledgments over a wide spread of round trips
-  u_distributor.round_trip = 1000;
-  u_distributor.jitter = 2000;
-  measure_rate("rate_round_trip_2000", 60, 40, 0, 60, 40, 3, 8, 0.0, NO_HELD_BEATS);
-
-  // Full batches with a round trip just under the copy time of three batches
-  u_distributor.round_trip = 24000;
-  u_distributor.jitter = 0;
-  first = model.exchanges.size();
-  measure_rate("rate_round_trip_24000_all", 60, 40, 0, 60, 40, 8, 64, 0.0, NO_HELD_BEATS);
-  $display("FIGURE rate_round_trip_24000 %0.2f", model.copy_rate(first + 4 * 64 - 1, first + 8 * 64 - 1));
   check_quiet_registers();
   check_memory();
 endtask
