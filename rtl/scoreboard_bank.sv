@@ -306,9 +306,16 @@ module scoreboard_bank #(
         commit_data_error <= current.data_error;
     end
 
+`ifndef SYNTHESIS
     // ASSERTIONS
     // Read-done events are not in the batch count. The drain time between an
     // exchange's last beat and its last write response keeps them ahead.
-    reads_before_completion : assert property (@(posedge clk) disable iff (!reset_n)
-        s3_valid && s3_kind[WRITE_RESPONSE] && current.responses == 4'd7 |-> current.reads_a == 3'd4 && current.reads_b == 3'd4);
+    logic completing;
+    logic reads_counted;
+
+    assign completing = s3_valid && s3_kind[WRITE_RESPONSE] && current.responses == 4'd7;
+    assign reads_counted = current.reads_a == 3'd4 && current.reads_b == 3'd4;
+
+    reads_before_completion : assert property (@(posedge clk) disable iff (!reset_n) completing |-> reads_counted);
+`endif
 endmodule
