@@ -61,7 +61,8 @@ Batch flow
   192 and fits in 8 bits.
 * The oldest batch commits when its count is zero and the status queue has a
   free record. The commit unit reads its descriptors, sends the remap updates,
-  pushes the status record and frees the slot and entries.
+  pushes the status record once the last update has been accepted, and frees
+  the slot and entries.
 * The store holds exactly four full batches. With four slots, up to four
   batches are open, copying or waiting to commit.
 
@@ -270,6 +271,14 @@ serves one record per 128 b cycles. A ring master that also reads the masks
 of every record, or polls slowly, sets the period of single-exchange batches
 instead of the slots.
 
+W back-pressure
+~~~~~~~~~~~~~~~
+
+The drain sends one line in each cycle in which W is ready, and the next
+reads of a bank wait for its release. If ``m_axi_wready`` is high in a
+fraction w of the cycles, an exchange therefore takes 128 / w cycles, for
+example 128 x 64 / 60 = 136.5 cycles with W low for 4 cycles in every 64.
+
 Summary
 ~~~~~~~
 
@@ -279,6 +288,7 @@ condition                                      cycles per exchange
 steady latency, L + p up to 128, lead = L      128
 L + p above 128                                (max(L_min + 128, L_max + 64) + p) / 2
 jitter J                                       up to about 128 + J / 2
+W ready in a fraction w of the cycles          128 / w
 full batches, R under 24,576 - 450             128
 short batches                                  max(128, (R + T) / S), and the status service
 ============================================== ====================================
@@ -291,25 +301,43 @@ update per exchange.
 Measured
 ~~~~~~~~
 
-The rates run measures these cases with a write latency of 20 cycles, which
-makes T about 340 cycles, and a status service of one read and one pop per
-record.
+The figures below come from the bench run that sign-off makes in the
+two-state simulator (Verilator) on the current RTL. The rates run uses a
+write latency of 20 cycles, which makes T about 340 cycles, and a status
+service of one BSTAT_HEAD read and one pop per record. It measures each case
+by the write completions of its exchanges. The workload run measures by remap
+updates over the last five of its six full batches, with latencies of 100 and
+60 cycles.
 
-=============================================== ============== ==========
-case                                            predicted      rates run
-=============================================== ============== ==========
-latencies 200 and 170                           149 + p / 2    150.8
-latencies 60 and 40, jitter 24                  at most 140    133.3
-latencies 40 and 30, leads of 120               128            128.0
-single-exchange batches, round trip 20 to 30    128            128.0
-batches of 8, round trips 1,000 to 3,000        128 below      128.0
-                                                about 2,800
-full batches, round trip 24,000                 128            129.0
-=============================================== ============== ==========
+================================================ ================= ==========
+case                                             predicted         measured
+================================================ ================= ==========
+workload, full batches                           128               127.99
+latencies 200 and 170                            149 + p / 2       150.77
+latencies 60 and 40, jitter 24                   at most 140       133.32
+latencies 40 and 30, leads of 120                128               128.00
+latencies 120 and 20, leads of 255               128               128.03
+single-exchange batches, round trip 20 to 30     128               128.00
+batches of 8, round trips 1,000 to 3,000         128 once steady   138.09
+full batches, round trip 24,000, batches 5 to 8  128               129.01
+full batches, round trip 24,000, all eight       128               128.50
+latencies 60 and 40, W low 4 of every 64 cycles  136.5             136.52
+================================================ ================= ==========
 
-The last case measures the last four of eight batches and comes within 1% of
-the rate. The workload run, with full batches and latencies of 100 and 60
-cycles, gives 128.0.
+* Two figures depend on random draws. The jitter case draws each burst's
+  delay, and the round-trip case draws each exchange's round trip between
+  1,000 and 3,000 cycles. A run of the same bench in the four-state simulator
+  makes other draws and gives 132.87 and 128.00 for them, and the figures
+  above for every other case.
+* The round-trip case measures only three batches, sent together. Its window
+  starts at the first write completion and so still holds the wait for the
+  slowest early acknowledgments, which is why a bad draw lifts it above 128.
+  The steady condition of about 2,800 cycles for batches of 8 is not measured
+  on its own.
+* The case of leads of 255 also fails if any R beat waits more than 150
+  cycles at the port, and it passes.
+* The case of full batches at a round trip of 24,000 cycles is just inside
+  the bound and comes within 1% of the rate.
 
 Resets
 ------
@@ -514,9 +542,13 @@ ports           peer                                input and output delay
 ``scan_*``      scan controller, in mode shift      4 ns
 =============== =================================== =========================
 
-* Every port lands in or leaves from a register, since the 380 ps budgets
-  leave no room for logic. The constant AXI outputs (lengths, sizes, burst
-  types, lock and strobes) are listed as constants with that reason.
+* Every output leaves from a register and every data and valid input lands
+  in one, since the 380 ps budgets leave little room for logic. The ready
+  inputs of the core ports are the exception. Each reaches its valid register, and the load
+  enable of the data register behind it, through one gate, and
+  ``m_axi_wready`` also steers the W skid buffer's count. The constant AXI
+  outputs (lengths, sizes, burst types, lock and strobes) are listed as
+  constants with that reason.
 * The crossing's held buses are constrained to one core period, 1.0 ns, as
   is every path into a synchronizer's first stage. These are the only timing
   exceptions.
@@ -524,16 +556,28 @@ ports           peer                                input and output delay
   ``rclk`` and ``wclk`` on each register file. The tree script finds them by
   their Liberty clock attribute. We schedule them about 50 ps ahead of the
   registers, which covers hold at the SRAM inputs at the fast corner (about
-  43 ps short with balanced clocks) and gives the read paths time. The exact
-  offset is set at the first tree and recorded in the run records. ``rclk``
-  and ``wclk`` of one register file arrive together.
+  43 ps short with balanced clocks) and gives the read paths time. Each macro
+  has its own clock buffer, joined at one depth of the register tree. On the
+  routed layout the routed wires are faster than their estimate, and the SRAM
+  pins lead by 22 to 40 ps at the slow corner and 14 to 23 ps at the fast
+  corner (run record Clock tree: SRAM clock pins ahead of the registers).
+  ``rclk`` and ``wclk`` of one register file arrive together.
 * Wide data registers are clock-gated through ``clock_gate`` wrappers, whose
   test enable is ``scan_en``.
-* Scan is full. There are 16 chains on ``clk_core`` and one on ``clk_ring``,
-  each of at most about 1,000 flip-flops, stitched by location after global
-  placement. No chain mixes clocks or ends on a synchronizer's first stage,
-  and ``scan_en`` gets a buffer tree. ``scan_out`` is tied low in the RTL
-  until the chains are stitched.
+* Every flip-flop is a scan flop except the 12 of the six two-stage
+  synchronizers (the two reset synchronizers, the two cross-domain reset
+  copies, and the request and acknowledge synchronizers of the crossing).
+  Their first stage samples an asynchronous signal, so its capture is unknown
+  in test anyway, and they stay plain flip-flops off the chains, as in the RTL.
+* The chains are stitched by location after global placement, 16 on
+  ``clk_core`` of 662 or 663 flip-flops each and one on ``clk_ring`` of 230,
+  10,824 scan flops in all on the placed design. No chain mixes clocks, and
+  ``scan_en`` gets a buffer tree. ``scan_out`` is tied low in the RTL until
+  the chains are stitched.
+* The kit's scan flop has only an inverted output, so every flop inverts in
+  shift. A bit at ``scan_in[k]`` appears at ``scan_out[k]`` after L shift
+  clocks, where L is the chain's length, and it is inverted when L is odd. The
+  stitch step writes the chain list with each flop's position and parity.
 
 Power and threshold voltage
 ---------------------------
@@ -650,66 +694,150 @@ The top-level testbench is self-checking and written from this document and
 the interface document. Its memory model, policy engine, distributor and ring
 master are models of the peers, and a reference model predicts memory
 contents, remap updates, status records and counters. The reset runs hold
-each reset for the 80 ns minimum. Each run below checks the rules listed
-beside it.
+each reset for the 80 ns minimum. Sign-off runs the 12 runs below in the
+two-state simulator, named as the design's run list names them.
 
-============= =====================================================================
-run           rules checked
-============= =====================================================================
-workload      six full batches with the DDR target answering first (latencies 100
-              and 60 cycles), rate over the last five batches printed as
-              ``FIGURE cycles_per_exchange``, counters, status and memory contents
-random        random latencies, jitter and write latency, random back-pressure on
-              every port, random shootdown delays, batches split at 64, random AXI
-              attributes, every output against the reference model
-hazards       shared frames within a batch (swapped back, frame A equal to frame
-              B, a shared frame B) and across batches, results as if performed one
-              at a time in copy order
-errors        read errors on four beats, write errors on two bursts, single-bit
-              injection corrected, double-bit injection reported and written as it
-              is, both armed at once
-rates         the cases listed under Rate, each printing its rate, with correct
-              data in every case
-core_reset    reset with reads, writes and acknowledgments outstanding, error
-              responses inside the reset, accesses in the first cycle after it, a
-              core reset starting in each core cycle of a register read and write
-              across the crossing, and a longer reset during which the ring keeps
-              forwarding
-ring_reset    a ring reset in each ring cycle of a read and of a write across the
-              crossing, the first flit presented in the first ring cycle after the
-              reset, ring resets in mid-traffic with the status queue in use
-both_resets   both resets from the simulator's start state, in each ring cycle of a
-              register write, and in mid-traffic
-stop          an open batch kept open with the timeout off, stop closing it and
-              holding descriptors back, idle timeout, status queue full, pops with a
-              wrong number, the right number and an empty queue, a stale
-              acknowledgment counted
-registers     random node number, reset values, writable fields, error responses,
-              AXI attributes on the requests, forwarding of other nodes' flits
-============= =====================================================================
+============================ ==========================================================
+run                          what it checks
+============================ ==========================================================
+workload                     six full batches with the DDR target answering first
+                             (latencies 100 and 60 cycles), the rate over the last five
+                             batches (fails above 128.5 cycles per exchange), no R beat
+                             held at the port, counters, status and memory contents
+random, seeds 1 and 2        random latencies, jitter and write latency, random
+                             back-pressure on every port, random shootdown delays and
+                             read leads, batches split at 64, shared frames, random AXI
+                             attributes, every output against the reference model
+hazards                      shared frames within a batch (swapped back, frame A equal
+                             to frame B, a shared frame B, and (A,B), (B,C), (A,A) in
+                             one batch) and across batches, results as if performed one
+                             at a time in copy order, reads held until the second
+                             acknowledgment (first after 0 to 7 cycles, second 400
+                             later), a core store to frame B before a late
+                             acknowledgment, and eight single-exchange batches with an
+                             acknowledgment right after its request
+errors                       read errors on four beats, write errors on two bursts, a
+                             read error in the last burst of a batch while new
+                             descriptors clear entries, single-bit injection corrected,
+                             double-bit injection reported and written as it is
+                             (exchange 40 of a batch among them), both armed at once
+rates                        the cases under Rate, each printing its figure and failing
+                             above its limit, with correct data in every case
+core_reset                   reset with reads, writes and acknowledgments outstanding
+                             (fails unless all three are), error responses inside the
+                             reset, accesses in the first cycle after it, a core reset
+                             starting in each of 120 core cycles around a register
+                             access, and a longer reset during which the ring forwards
+ring_reset                   a ring reset in each ring cycle of a read and of a write
+                             across the crossing, the first flit in the first ring cycle
+                             after the reset, ring resets in mid-traffic with the status
+                             queue in use, and a record read before a ring reset that
+                             reads the same after it and is popped once only
+both_resets, seed 3          both resets from the simulator's start state, in each ring
+                             cycle of a register write, and in mid-traffic
+both_resets, seed 7, random  the same from a random two-state start of every flip-flop
+start                        and memory
+stop                         an open batch kept open with the timeout off, stop closing
+                             it and holding descriptors back, the idle timeout at gaps
+                             around its value, status queue full, pops with a wrong
+                             number, the right number and an empty queue, stale
+                             acknowledgments counted
+registers                    random node number, reset values, writable fields, error
+                             responses, AXI attributes on the requests, forwarding of
+                             other nodes' flits
+============================ ==========================================================
 
-The bench also checks in every run that no core port is active from the fourth
-core cycle of a reset, that no control output is unknown after reset, that the
-constant AXI fields hold their values, that no read of an exchange precedes its
-second acknowledgment, and that no remap update precedes the batch's last write
-response and acknowledgment.
+Every run also checks these rules throughout.
 
-Some rules are checked outside these runs.
+* No core port is active from the fourth core cycle of a core reset, and no
+  ring port from the fourth ring cycle of a ring reset.
+* No control output is unknown after reset, and the constant AXI fields hold
+  their values.
+* No read of an exchange precedes its second acknowledgment, and each page is
+  read only within its read lead of its bank's release, as READ_LEAD in the
+  interface document gives it.
+* No write precedes the last read beat of its exchange, and no remap update
+  precedes the batch's last write response and acknowledgment or goes out
+  with the status queue full.
+* Every valid holds with its data until ready, every ring flit is forwarded in
+  the ring cycle after it was taken, and ``ring_in_ready`` is low in the
+  cycle after a flit was taken.
 
-* The drain bound and the one-cycle decrement and zero test of a batch count
-  are assertions in the RTL, active in every run.
-* A scan shift simulation passes a pattern through every chain of the
-  stitched netlist.
-* A short four-state simulation checks that no control output is unknown
-  after reset, with the register files starting unknown.
-* Sign-off runs the bench on the synthesized and final netlists from random
-  and all-ones starts, which covers the scoreboard's lack of reset.
-* The floorplan check in CI holds the placed design to utilization, channel
-  widths, keep-outs, pin edges, macro orientation, scan chains and routing
-  layers. The clock tree report lists all 23 SRAM clock pins with their
-  arrivals.
-* Timing, IR drop, the SLVT share and the port budgets are judged by
-  sign-off at the frozen limits.
+Assertions in the RTL
+~~~~~~~~~~~~~~~~~~~~~
 
-No run measures batches of two exchanges. Their condition rests on the
-derivation under Rate.
+The assertions are active in every run from the point at which both resets
+have acted. Before that the bench switches them off, because a random start
+state is allowed to break them.
+
+===================== ================================================================
+unit                  assertion
+===================== ================================================================
+drain_path            a staged line leaves on W within five cycles of its staging read
+                      while W is ready, and the skid buffer never overflows
+commit_unit           ``zero_flag``, each slot's zero flag equals its outstanding count
+                      being zero in the same cycle
+copy_control          a staging bank is never read and written in one cycle, is read
+                      only while the drain owns it and is written only while not full
+scoreboard_bank       ``reads_before_completion``, both pages' read-done events are
+                      counted before an exchange's last write response
+===================== ================================================================
+
+Project checks
+~~~~~~~~~~~~~~
+
+============================ ==========================================================
+check                        what it holds
+============================ ==========================================================
+``make xcheck``              a four-state run with every memory starting unknown, in
+                             which no control output is unknown after reset
+``make bench-four-state``    the 12 runs in the four-state simulator
+``make bench-random-start``  both_resets from random two-state starts, seeds 1 to 3
+scan shift simulation        a pattern through every chain of the final netlist,
+                             inverted where the chain length is odd
+floorplan and scan targets   utilization, outline, channel widths, keep-outs, pin edges,
+                             macro orientation, routing layers, chains by clock, every
+                             scan flop on a chain and every ``scan_en`` pin fed through
+                             buffers only
+super-low Vt share           SLVT cells at most 25% of all cells
+clock tree                   every one of the 23 SRAM clock pins ahead of the register
+                             mean by more than 0 and at most twice the planned lead,
+                             ``rclk`` and ``wclk`` of a file within 10 ps, at the slow
+                             and fast corners in both modes
+============================ ==========================================================
+
+Each project check is also run on bad inputs kept with the tests, and must
+fail on every one of them. Timing, IR drop, the port budgets and the
+gate-level runs from random and all-ones starts are judged by sign-off at the
+frozen limits.
+
+Results
+~~~~~~~
+
+======================================= ==========================================
+check                                   result
+======================================= ==========================================
+bench, 12 runs                          pass, 6.6 s of simulation
+mutants                                 28 of 30 killed (93.3%), control 85%
+line coverage                           99.84% (1,261 of 1,263)
+branch coverage                         99.47% (562 of 565)
+``make bench-four-state``, 12 runs      pass
+``make xcheck``                         pass, and fails on its bad input
+======================================= ==========================================
+
+Some mutants survive, and the bench is not weakened for them.
+
+* Two sit in the correction of words that the error injection cannot reach.
+  ECC_INJECT flips only bits 0 and 1 of lane 0, so no port can make four
+  uncorrectable words in one line (``drain_path``, the count's bit 2) or an
+  error in lane 6 (``secded_syndrome``).
+* Three change no port. The read-done queue never holds two events long
+  enough for a third to queue behind them (``event_fifo``). Commit starts a
+  batch only with room in the status queue and waits after each push, so a
+  push never meets a full queue (``control_registers``). An acknowledgment
+  that reaches the copy feeder before its query result only lets the exchange
+  go a few cycles earlier (``copy_feeder``).
+
+Lines not reached are the default items of a case in ``shootdown_unit`` and
+two else branches in ``ring_node``. No run measures batches of two
+exchanges. Their condition rests on the derivation under Rate.
