@@ -11,8 +11,13 @@ Every valid/ready port follows the AXI handshake rule. A sender that raises
 valid keeps it high with its data unchanged until a cycle in which ready is
 high, and one transfer happens in each cycle with both high. The block never
 waits for ready before raising valid, and it expects the same of its peers.
-Every output is driven straight from a register and every input goes straight
-into one. Clocks, resets and scan ports are the only exceptions.
+Every output is driven straight from a register, and every data and valid
+input goes straight into one. Clocks, resets and scan ports are exceptions,
+and so are the ready inputs. Each ready input of a core port reaches its
+valid register, and the load enable of the data register behind it, through
+one gate, and ``m_axi_wready`` also steers the W skid buffer.
+``ring_out_ready`` also decides the node's forwarding and its next
+``ring_in_ready``.
 
 Ports
 -----
@@ -183,7 +188,9 @@ We describe one batch as the ports see it.
    batch has returned, every earlier batch has committed, and the status
    queue has a free record. It sends one remap update for each exchange in
    descriptor order, and after the last one is accepted it pushes its status
-   record and frees its slot and store entries.
+   record and frees its slot and store entries. The record reaches
+   BSTAT_HEAD and BATCHES counts the batch a few core cycles after that
+   acceptance, never before it.
 
 The remap update of an exchange is the only sign that its copy is complete and
 its translations are gone. Read errors and staging errors do not change this
@@ -423,10 +430,12 @@ A record without errors is read in one word. The masks are read only when bit
 Control and status behaviour
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* CONTROL.stop holds ``desc_ready`` low and closes a non-empty open batch.
-  Batches already accepted are copied and committed as usual, and STATUS.idle
-  rises when the last of them has committed. Clearing the bit lets
-  descriptors in again.
+* CONTROL.stop holds ``desc_ready`` low from the core cycle after the write
+  is performed. Descriptors accepted before that still join the open batch,
+  or open one, and the stop bit then closes it, so a non-empty open batch
+  never waits for a descriptor or the timeout. Batches already closed are
+  copied and committed as usual, and STATUS.idle rises when the last of them
+  has committed. Clearing the bit lets descriptors in again.
 * The status queue holds ``BATCH_SLOTS`` records. A batch waits for a free
   record before it sends its first remap update, so a record is never
   dropped. If software stops popping records, commit stops and in time
@@ -435,6 +444,11 @@ Control and status behaviour
   of its next page are issued. It is the target's minimum read latency,
   counted from the AR transfer at the pins to the first R beat. It changes
   the rate, never the data.
+* Exchanges alternate between the two banks, so exchange e in copy order
+  fills the bank that exchange e - 2 drains. The first read of a page of
+  exchange e is issued only once exchange e - 2 has at most lead + 4 of its
+  128 lines left to read from the bank, where lead is that page's READ_LEAD
+  field.
 
 Errors and error injection
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
