@@ -116,6 +116,14 @@ matched by the read leads.
 The other registers have usable reset values, so only READ_LEAD normally needs
 setting.
 
+Register ring
+-------------
+
+The node takes one flit at most every second ring cycle, flits that it only
+forwards included (interface document, Register ring). A ring through the
+block therefore carries at most 50 million flits a second, and other nodes'
+traffic should be planned for that.
+
 Pins
 ----
 
@@ -146,3 +154,8 @@ scan_out     17    chain outputs
 
 In mode shift both clocks run at 100 MHz. The chains are stitched in the
 layout, so ``scan_out`` is driven only in the final netlist.
+
+The chain lengths, the inversion of odd-length chains and the synchronizer
+flip-flops left off the chains are given in the specification under Clocks,
+timing and scan. Patterns are built from the chain list that the layout flow
+writes, which gives each flop's chain, position and parity.
