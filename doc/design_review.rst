@@ -28,8 +28,8 @@ ordering. Rows PM-1 to PM-5 are the counterexamples of the protocol models
      - A read lead per page times the reads against the bank's release, so no
        beat arrives for a busy bank. ``m_axi_rready`` is registered, and
        correctness does not depend on the lead.
-     - workload (different steady latencies, rate), rates (lead above the
-       latency, correct data)
+     - workload (different steady latencies, rate, no beat held), rates
+       (rate_lead_above, rate_leads_255)
    * - DR-2
      - With two single-ported banks that drain only when full, a bank's period
        is max(128, L) + 128, so the rate falls once the read latency passes
@@ -38,7 +38,7 @@ ordering. Rows PM-1 to PM-5 are the counterexamples of the protocol models
      - serious
      - None to the staging structure, which the requirements fix. The
        specification states the latency and jitter conditions of the rate.
-     - rates (latency above the bound, jitter)
+     - rates (rate_latency_200, rate_jitter_24, rate_w_stalls)
    * - DR-3
      - The 256-entry store holds four full batches, so five or six slots add
        nothing for them, and at six slots a round trip above 24,576 cycles
@@ -47,15 +47,15 @@ ordering. Rows PM-1 to PM-5 are the counterexamples of the protocol models
      - serious
      - ``BATCH_SLOTS`` stays at 4, and the planned size is corrected to the
        first synthesis count.
-     - first synthesis cell count in the run records, rates (full batches at a
-       round trip of 24,000 cycles)
+     - first synthesis count under Size in the specification, rates
+       (rate_round_trip_24000)
    * - DR-4
      - A bank turnaround that waited for all lines written, together with the
        registered ``m_axi_rready``, lost about 4 cycles per exchange.
      - minor
      - The drain starts as the last beat is accepted at the port, and the bank
        is released as its last drain read is issued.
-     - workload (at most 128 cycles per exchange)
+     - workload (fails above 128.5 cycles per exchange)
    * - DR-5
      - The ring side sampled an acknowledge, a core reset then cleared the read
        data, and the ring returned zero or metastable data as a good read. A
@@ -65,8 +65,8 @@ ordering. Rows PM-1 to PM-5 are the counterexamples of the protocol models
        data hold until the ring side has taken them or been reset, and an
        overlapping access returns its result or an error. Records are removed
        only by BSTAT_POP (R2-4).
-     - core_reset, ring_reset, both_resets (each cycle of a ring read and
-       write)
+     - core_reset, ring_reset, both_resets with seeds 3 and 7 (each cycle of
+       a ring read and write, a record read across a ring reset)
    * - DR-6
      - A core reset alone in mid-traffic left bursts, beats, responses and
        acknowledgments owed. Stale W beats completed an old burst, stale R
@@ -84,8 +84,9 @@ ordering. Rows PM-1 to PM-5 are the counterexamples of the protocol models
      - serious
      - Writing a descriptor clears its scoreboard entry, and no entry is read
        before that.
-     - gate-level runs from random and all-ones starts, four-state simulation
-       with the register files unknown
+     - both_resets from a random start (seed 7), make xcheck with the
+       register files unknown, sign-off's gate-level runs from random and
+       all-ones starts
    * - DR-8
      - A slot is held for the copy latency of about 450 cycles, so a stream of
        single-exchange batches cannot reach 128 cycles per exchange (about 148
@@ -95,7 +96,7 @@ ordering. Rows PM-1 to PM-5 are the counterexamples of the protocol models
        batches from the slots, as (R + T) / S, and from the rate at which
        software serves the batch status, which sets it in the bench. Batches of
        two exchanges keep the rate up to a round trip of about 440 cycles.
-     - rates (single-exchange batches)
+     - rates (rate_single)
    * - DR-9
      - For the late change, a failed exchange's frames stayed blocked because
        no remap update comes, the status could not say which exchange failed,
@@ -104,8 +105,8 @@ ordering. Rows PM-1 to PM-5 are the counterexamples of the protocol models
      - Each status record carries a read-error mask, next reads are timed on
        the bank's release, and a skipped drain releases the bank at once.
        Frames of a failed exchange are released on the batch status.
-     - errors (mask and counters), and on the ECO a read error mid-batch with
-       writes and remap suppressed and the rate kept
+     - errors (read mask and counters). The late change itself is not built
+       yet, so no run covers its suppressed writes and remap updates.
    * - DR-10
      - The plan's cell area was twice the kit's figure, giving 290 x 116 um at
        38% utilization. At the corrected area (about 247 x 99 um) the staging
@@ -115,8 +116,8 @@ ordering. Rows PM-1 to PM-5 are the counterexamples of the protocol models
      - The outline follows from the first synthesis area at 52%. The staging
        band holds only the staging SRAMs with channels of at least 10 um, and
        the scoreboard moves to the south band, the store too if needed.
-     - floorplan check in CI (utilization, outline, channel widths), global
-       placement without overflow
+     - floorplan check (utilization, outline, channel widths), Layout runs
+       (placement with no overflow)
    * - DR-11
      - The register files have ``rclk`` and ``wclk``, so the tree has 23 SRAM
        clock pins and a search for ``*/clk`` misses four. The ring has 140
@@ -124,7 +125,8 @@ ordering. Rows PM-1 to PM-5 are the counterexamples of the protocol models
      - minor
      - SRAM clock pins are found by their Liberty clock attribute, ``rclk`` and
        ``wclk`` are balanced, and the pin table is corrected.
-     - clock tree report listing all 23 SRAM clock pins
+     - clock tree check (all 23 SRAM clock pins), run record Clock tree: SRAM
+       clock pins ahead of the registers
    * - R2-1
      - Copying did not wait for the acknowledgments, so a core store through a
        cached translation could land in frame A after its line had been read
@@ -133,8 +135,8 @@ ordering. Rows PM-1 to PM-5 are the counterexamples of the protocol models
      - Reads of an exchange start after both its acknowledgments. The round-trip
        condition of the rate becomes the copy time of ``BATCH_SLOTS`` - 1
        batches.
-     - every run (no read before both acknowledgments), rates (round trips up
-       to 24,000 cycles)
+     - every run (no read before both acknowledgments), hazards, rates
+       (rate_round_trip_2000, rate_round_trip_24000)
    * - R2-2
      - Acknowledgments and write responses from before a core reset could be
        counted for new exchanges.
@@ -142,7 +144,8 @@ ordering. Rows PM-1 to PM-5 are the counterexamples of the protocol models
      - The peers hold their ready outputs low after a core reset until earlier
        transactions finish, and discard their responses. The block also
        discards and counts stale acknowledgments.
-     - core_reset, stop (a stale acknowledgment counted)
+     - core_reset (reset with reads, writes and acknowledgments outstanding),
+       stop (stale acknowledgments counted)
    * - R2-3
      - The batch status queue could fill, with no outcome specified.
      - serious
@@ -155,14 +158,14 @@ ordering. Rows PM-1 to PM-5 are the counterexamples of the protocol models
      - serious
      - Reads have no side effect. BSTAT_POP with the record's sequence number
        removes it, and a repeated pop does nothing.
-     - ring_reset (mid-traffic with the queue in use), stop (pops with wrong
-       and right numbers)
+     - ring_reset (a record read across a ring reset, a repeated pop), stop
+       (pops with wrong and right numbers)
    * - R2-5
      - An uncorrectable staging error was written to memory and not reported.
      - serious
      - It is recorded in the exchange's scoreboard entry, reported in the batch
        status by a flag and a data mask, and counted.
-     - errors (double-bit injection)
+     - errors (double-bit injection, exchange 40 of a batch)
    * - PM-1
      - With reads allowed after one acknowledgment, page B was read after only
        frame A's acknowledgment, a core then stored to frame B through its old
@@ -187,8 +190,9 @@ ordering. Rows PM-1 to PM-5 are the counterexamples of the protocol models
      - serious
      - Reads of a bank's next exchange wait until its previous exchange has
        all its beats, and ``m_axi_rready`` looks at the next beat of both IDs.
-     - make model-variants, rates (one target far ahead with the largest
-       leads, no beat held longer than a drain)
+     - make model-variants, rates (rate_leads_255, no beat held over 150
+       cycles), every run (reads within the read lead of the bank's release),
+       staging bank assertions in copy_control
    * - PM-4
      - Without forwarding from the third-last write, the clear of an entry
        followed three cycles later by its first update read the register file
@@ -197,7 +201,8 @@ ordering. Rows PM-1 to PM-5 are the counterexamples of the protocol models
      - The modify stage forwards from the write stage and from the last two
        values written, newest first.
      - make model-variants, hazards (an acknowledgment right after its
-       request), four-state simulation with the register files unknown
+       request), make bench-four-state, where a register file read on the edge
+       it is written returns unknown data
    * - PM-5
      - With read-done events allowed after the write responses, an exchange's
        write responses brought the batch count to zero before its last
@@ -207,4 +212,5 @@ ordering. Rows PM-1 to PM-5 are the counterexamples of the protocol models
      - The copy engine presents an exchange's read-done events before its
        write responses.
      - make model-variants, errors (a read error in the last burst of a batch
-       while new descriptors clear entries)
+       while new descriptors clear entries), reads_before_completion in
+       scoreboard_bank
