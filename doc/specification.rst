@@ -595,9 +595,12 @@ These are estimates. The SRAMs draw 46 mW in 8,467 um2, and the staging array
 alone 36 mW in 6,501 um2, so the grid is densest over the staging band. The
 standard cells' power comes from the activity of the workload run.
 
-* Static IR drop stays within 2% per rail, 12.6 mV at 0.63 V.
-* The grid has M1 and M2 rails, M5 and M6 straps, a macro grid over every
-  SRAM, and an M8 and M9 mesh whose M9 straps are the block's supply pins.
+* Static IR drop stays within 2% per rail. The analysis in sign-off works
+  at a 0.70 V supply, so the limit is 14 mV.
+* The grid has M1 and M2 rails, straps on M5 to M7, a denser macro grid over
+  every SRAM, and an M8 and M9 mesh whose M9 straps are the block's supply
+  pins. The run record First whole sign-off gives the reasons for the macro
+  grid's pitch.
   The analysis feeds the grid at points on the M9 straps 30 um apart, the
   assumed contact pitch of the chip grid above, not along whole straps.
 * Signals route on M1 to M7. M8 and M9 carry only power.
@@ -649,7 +652,8 @@ synthesis of the full RTL gave 32,126 cells, 11,017 of them registers, and
 5,324 um2 of standard cells, which gives a core of 257.8 x 102.9 um at 52%
 (the die adds 1.08 um on each side, 260.0 x 105.0 um). The planned size is
 corrected to that count, and no logic is added to reach a size. After scan,
-taps, the clock tree and repair the routed block holds about 41,000 cells.
+the clock tree and repair the final netlist holds 43,062 cells, taps and fill
+not counted.
 
 ``BATCH_SLOTS`` stays at 4, the most slots that the 256-entry store can fill
 with full batches. Five or six slots would help only batches of at most 51 or
@@ -721,8 +725,11 @@ errors                       read errors on four beats, write errors on two burs
                              descriptors clear entries, single-bit injection corrected,
                              double-bit injection reported and written as it is
                              (exchange 40 of a batch among them), both armed at once
-rates                        the cases under Rate, each printing its figure and failing
-                             above its limit, with correct data in every case
+rates                        the cases under Rate, each printing its figure, the
+                             latency, jitter, lead and W stall cases failing above
+                             their predictions (155, 140, 129 and 137.5 cycles), no R
+                             beat held where the leads are at most the latencies, and
+                             correct data in every case
 core_reset                   reset with reads, writes and acknowledgments outstanding
                              (fails unless all three are), error responses inside the
                              reset, accesses in the first cycle after it, a core reset
@@ -735,8 +742,8 @@ ring_reset                   a ring reset in each ring cycle of a read and of a 
                              reads the same after it and is popped once only
 both_resets, seed 3          both resets from the simulator's start state, in each ring
                              cycle of a register write, and in mid-traffic
-both_resets, seed 7, random  the same from a random two-state start of every flip-flop
-start                        and memory
+both_resets, seed 7          the same from a random two-state start of every flip-flop
+                             and memory
 stop                         an open batch kept open with the timeout off, stop closing
                              it and holding descriptors back, the idle timeout at gaps
                              around its value, status queue full, pops with a wrong
