@@ -615,8 +615,12 @@ update are suppressed, and the batch status reports it. The outline, every
 pin and every macro position stay as they are, and ECO instances stay under
 1.5% of all instances. We prepare for it as follows.
 
-* Spare cells, about 1% of instances (gates and scan flops), are spread over
-  the die after global placement.
+* We place no spare cells. The routed core is at about 59% utilization with
+  free sites spread over the south band and the lane channels, so the ECO's
+  new cells are placed and legalized beside the logic they join, with every
+  existing cell locked, and only their nets are routed again. Spare gates
+  would save no routing step and would add scan and tie cells that the
+  frozen design does not need.
 * The read error is already recorded in the scoreboard entry and in the read
   mask of the batch record, so the change needs no new status storage.
 * A failed exchange gives its write completion at once, so its batch count
