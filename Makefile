@@ -144,7 +144,7 @@ SIGNOFF_CHECKS := CHECK_DIR=$(BUILD)/checks CHECK_FINAL_NETLIST=$(RESULTS)/final
     CHECK_ROUTED_DATABASE=$(RESULTS)/route.odb
 signoff: final views
 	status=0; \
-	signoff run signoff/jarnsaxa_dma.toml -j $(THREADS) || status=1; \
+	signoff run signoff/jarnsaxa_dma.toml -j $(THREADS) --record || status=1; \
 	$(MAKE) $(SIGNOFF_CHECKS) checks check-clocks || status=1; \
 	$(MAKE) xcheck || status=1; \
 	exit $$status

@@ -23,7 +23,12 @@ set side_pin_layers {M4 M6}
 set south_pin_layers M5
 
 # POWER GRID
-set strap_pitch 10.8
+# Straps on M5 to M9 share one pitch, and the macro grids take half of it.
+# M9 is thin, and with feed points 30 um apart its straps carried most of
+# the drop at twice this pitch. M8 and M9 straps over 1 um wide need 1 um
+# between them, which caps their width at this pitch.
+set strap_pitch 5.4
+set mesh_width 1.6
 
 # PLACEMENT
 set place_density 0.62

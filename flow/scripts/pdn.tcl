@@ -10,17 +10,17 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
-# Rails on M1 and M2 under every row, straps on M5 to M7 at one pitch, and
-# a mesh on M8 and M9 whose M9 straps are the block's supply pins. VDD and
-# VSS straps alternate at half the pitch on every layer.
+# Rails on M1 and M2 under every row, and straps on M5 to M9 at one pitch,
+# whose M9 straps are the block's supply pins. VDD and VSS straps alternate
+# at half the pitch on every layer.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -pitch $strap_pitch -spacing [expr {$strap_pitch / 2 - 0.12}] -offset 1.0
 add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch $strap_pitch -spacing [expr {$strap_pitch / 2 - 0.288}] -offset 1.0
 add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch $strap_pitch -spacing [expr {$strap_pitch / 2 - 0.544}] -offset 1.5
-add_pdn_stripe -grid core -layer M8 -width 1.6 -pitch [expr {2 * $strap_pitch}] -spacing [expr {$strap_pitch - 1.6}] -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch [expr {2 * $strap_pitch}] -spacing [expr {$strap_pitch - 1.6}] -offset 2.0 -extend_to_boundary
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -pitch $strap_pitch -spacing [expr {$strap_pitch / 2 - $mesh_width}] -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width $mesh_width -pitch $strap_pitch -spacing [expr {$strap_pitch / 2 - $mesh_width}] -offset 2.0 -extend_to_boundary
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -33,16 +33,20 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # MACRO GRIDS
-# The SRAM supply pins are horizontal M4 bars. M5 straps cross them at a
-# quarter of the core pitch, and M6 joins them to the core straps above,
-# so the staging array, which draws most of the power, has the densest grid.
+# The SRAM supply pins are horizontal M4 bars. M5 and M7 straps cross them
+# at half the core pitch, with M6 between, and M7 joins the M8 mesh
+# directly. At the first sign-off the macro grids reached the mesh only
+# through core M7 straps, and the east register file, which no VDD strap
+# crossed, dropped 26%.
 define_pdn_grid -name macros -macro -voltage_domains CORE -halo {0 0 0 0} \
     -cells {fakeram7_128x64 fakeram_256x128 fakeregfile_128x64}
-add_pdn_stripe -grid macros -layer M5 -width 0.12 -pitch [expr {$strap_pitch / 4}] -spacing [expr {$strap_pitch / 8 - 0.12}] -offset 0.6
-add_pdn_stripe -grid macros -layer M6 -width 0.288 -pitch [expr {$strap_pitch / 4}] -spacing [expr {$strap_pitch / 8 - 0.288}] -offset 0.6
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -pitch [expr {$strap_pitch / 2}] -spacing [expr {$strap_pitch / 4 - 0.12}] -offset 0.6
+add_pdn_stripe -grid macros -layer M6 -width 0.288 -pitch [expr {$strap_pitch / 2}] -spacing [expr {$strap_pitch / 4 - 0.288}] -offset 0.6
+add_pdn_stripe -grid macros -layer M7 -width 0.544 -pitch [expr {$strap_pitch / 2}] -spacing [expr {$strap_pitch / 4 - 0.544}] -offset 0.6
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
 add_pdn_connect -grid macros -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid macros -layers {M7 M8}
 
 pdngen
 

@@ -1,0 +1,26 @@
+Layout runs
+===========
+
+Each row is a run of the flow that decided something. Slack is in ps, at
+the slow corner for setup and at the worse corner for hold, timed as the
+last column says. DRC counts the router's markers after detailed routing.
+
+==========================  ==============  ======  ===  ======  ========  ===  ==================  ===============
+Run                         Stage reached   WNS     TNS  Hold    Overflow  DRC  Area                Timed on
+==========================  ==============  ======  ===  ======  ========  ===  ==================  ===============
+Placement                   placement       +124.0  0    --      0         --   15,061 um2, 57%     ideal clocks
+First route                 detailed route  +150.7  0    +10.0   0         237  --                  global routes
+Scoreboard on track         detailed route  +138.3  0    +10.1   0         9    --                  global routes
+Gap between the banks       GDS             +160.5  0    +10.7   0         0    --                  global routes
+First whole sign-off        sign-off        +171.0  0    +10.9   0         0    7,099 um2 of cells  sign-off
+Macro grids up to M8        GDS             +165.9  0    +10.7   0         0    --                  extracted
+Mesh at 5.4 um, 2.0 wide    detailed route  --      --   --      0         131  --                  --
+Mesh at 5.4 um, 1.6 wide    GDS             +153.2  0    +10.2   0         0    --                  extracted
+==========================  ==============  ======  ===  ======  ========  ===  ==================  ===============
+
+The records of the runs:
+
+- ``route_pin_access.rst``: routing violations at the scoreboard and between the banks
+- ``sram_clocks.rst``: SRAM clock pins ahead of the registers
+- ``signoff_first.rst``: the first whole sign-off, IR drop and scan enable slew
+- ``ir_drop.rst``: the power grid changes that brought the static drop within 2%
