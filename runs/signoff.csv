@@ -1,0 +1,27 @@
+name,figure,value
+jarnsaxa_dma,bench_copy_cycles_per_exchange,128
+jarnsaxa_dma,bench_cycles_per_exchange,127.99
+jarnsaxa_dma,bench_rate_jitter_24,133.32
+jarnsaxa_dma,bench_rate_latency_200,150.77
+jarnsaxa_dma,bench_rate_lead_above,128
+jarnsaxa_dma,bench_rate_leads_255,128.03
+jarnsaxa_dma,bench_rate_round_trip_2000,138.09
+jarnsaxa_dma,bench_rate_round_trip_24000,129.01
+jarnsaxa_dma,bench_rate_round_trip_24000_all,128.5
+jarnsaxa_dma,bench_rate_single,128
+jarnsaxa_dma,bench_rate_w_stalls,136.52
+jarnsaxa_dma,bench_steady_end_ns,50379
+jarnsaxa_dma,bench_steady_start_ns,9421
+jarnsaxa_dma,cell_area_um2,7090.24
+jarnsaxa_dma,core_area_um2,26519.5
+jarnsaxa_dma,die_area_um2,27303.2
+jarnsaxa_dma,excepted_endpoints,324
+jarnsaxa_dma,exceptions,14
+jarnsaxa_dma,hold_slack_ns,0.010254
+jarnsaxa_dma,max_delays_ns,1
+jarnsaxa_dma,period_ns,1
+jarnsaxa_dma,power_mw,133.212
+jarnsaxa_dma,setup_slack_ns,0.162545
+jarnsaxa_dma,synth_cells,32119
+jarnsaxa_dma,timed_endpoints,49010
+jarnsaxa_dma,wire_length_um,318910
