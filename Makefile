@@ -7,12 +7,13 @@ SCAN_DIR ?= $(BUILD)/scan
 THREADS ?= 8
 export THREADS RESULTS REPORTS
 
+# The sources in the order that design.json gives, for every include below.
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
 -include tools/tools.mk
 -include tb/tb.mk
 -include model/model.mk
 -include checks/checks.mk
-
-RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || ls rtl/*.sv)
 
 .PHONY: synth floorplan scan grid place cts route final views ci-flow picture signoff power-sources clean-flow FORCE
 synth: $(RESULTS)/synth.v
