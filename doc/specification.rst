@@ -570,8 +570,8 @@ ports           peer                                input and output delay
   Their first stage samples an asynchronous signal, so its capture is unknown
   in test anyway, and they stay plain flip-flops off the chains, as in the RTL.
 * The chains are stitched by location after global placement, 16 on
-  ``clk_core`` of 662 or 663 flip-flops each and one on ``clk_ring`` of 230,
-  10,824 scan flops in all on the placed design. No chain mixes clocks, and
+  ``clk_core`` of 673 or 674 flip-flops each and one on ``clk_ring`` of 230,
+  11,005 scan flops in all on the placed design. No chain mixes clocks, and
   ``scan_en`` gets a buffer tree. ``scan_out`` is tied low in the RTL until
   the chains are stitched.
 * The kit's scan flop has only an inverted output, so every flop inverts in

@@ -17,6 +17,7 @@ Macro grids up to M8        GDS             +165.9  0    +10.7   0         0    
 Mesh at 5.4 um, 2.0 wide    detailed route  --      --   --      0         131  --                  --
 Mesh at 5.4 um, 1.6 wide    GDS             +153.2  0    +10.2   0         0    --                  extracted
 Second whole sign-off       sign-off        +162.5  0    +10.3   0         0    7,090 um2 of cells  sign-off
+Clean checkout, make        sign-off        +162.5  0    +10.3   0         0    7,090 um2 of cells  sign-off
 ==========================  ==============  ======  ===  ======  ========  ===  ==================  ===============
 
 The records of the runs:
@@ -26,3 +27,4 @@ The records of the runs:
 - ``signoff_first.rst``: the first whole sign-off, IR drop and scan enable slew
 - ``ir_drop.rst``: the power grid changes that brought the static drop within 2%
 - ``signoff_pass.rst``: the second whole sign-off, which passed; its figures are in ``signoff.csv``
+- ``signoff_clean_checkout.rst``: ``make signoff`` from a clean checkout, which passed with the same figures

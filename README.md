@@ -1,0 +1,127 @@
+# Jarnsaxa-DMA
+
+Jarnsaxa-DMA is the batched page-exchange DMA engine of a server processor's
+tiered-memory agent. It takes exchange descriptors from the tiering policy
+engine, groups them into batches of up to 64, has the translations of both
+pages invalidated, copies a hot 4 KB page in CXL-attached memory and a cold
+page in local DDR crosswise through a SEC-DED protected staging buffer over
+one 512-bit AXI4 manager port, and sends remap updates once every write and
+acknowledgment of a batch has returned. It is one flat block in ASAP7 with a
+1.0 GHz core clock at the slow corner (SS, 0.63 V, 100 C) and 21 SRAM macros.
+
+![Routed layout](doc/layout.png)
+
+The picture shows the routed block (north up): the descriptor store on the
+west edge, the eighteen staging SRAMs in nine lane columns under the AXI pins,
+and the two scoreboard register files on the south edge.
+
+## Status
+
+The frozen design is signed off. `make signoff` from a clean checkout of
+commit 45e4cb3 rebuilt every stage to GDS and gave
+`SIGNOFF PASS jarnsaxa_dma: 28 passed` (frozen, antenna, rebuilt, levels,
+faults and record not applicable), and the project's own checks passed
+(runs/signoff_clean_checkout.rst). The figures below come from that run, and
+its recorded figures are in runs/signoff.csv. Paths through the SRAM macros
+rest on their typical-only timing views and are estimates.
+
+The late change is not built yet, so there is no ECO database, and the
+block is not ready for hand-off until that database meets every target.
+
+RTL freeze is at commit efe3524. The outline that 52% utilization gave at
+the first synthesis is frozen with it: die 259.956 x 105.030 um, core
+257.796 x 102.870 um (26,519.5 um2). After the freeze an RTL change needs a
+reason from a report, a review or a failing test, named in its commit
+message.
+
+## Targets and measured results
+
+| target | limit | measured | from |
+|---|---|---|---|
+| core clock, mode func, SS 0.63 V 100 C | 1.0 ns, setup slack at least 0 | +162.5 ps | sign-off slack |
+| hold at SS and FF, 5% OCV | slack at least 0 | +10.3 ps (worst, FF) | sign-off slack |
+| setup and hold uncertainty | 30 ps and 10 ps | set in both modes | sign-off sdc |
+| port budgets (AXI and remap 380 ps, descriptor 450 ps, shootdown 550 ps, ring 4 ns) | as the limits | met, port register skew 17 ps | sign-off sdc, slack, clocks |
+| ring clock 100 MHz, mode shift 100 MHz | slack at least 0 | shift setup +754 ps at SS | sign-off slack |
+| clock slew at registers, typical | at most 60 ps | 26.1 ps | sign-off clocks |
+| super-low Vt cells | at most 25% | 0.0% | own check-slvt |
+| signal routing | M1 to M7, M8 and M9 power only | met | sign-off routing |
+| static IR drop per rail | at most 2% | VDD 1.40%, VSS 1.67% | sign-off ir |
+| staged line on W | within 5 cycles of its staging read while W is ready | held in every bench run | RTL assertion in drain_path |
+| batch outstanding count | decremented and tested for zero in one cycle | held in every bench run | RTL assertion zero_flag in commit_unit |
+| sustained rate, workload run | at most 128 cycles per exchange | 127.99 | bench, figure cycles_per_exchange |
+| SRAM macros placed | 21, at least 8,467 um2 | 8,467.0 um2 | sign-off goals |
+| outline | 2.5:1, long edge north, 52% at first synthesis | core 257.8 x 102.9 um (2.51:1), 52.0% at first synthesis, 59.2% routed | floorplan, sign-off placement |
+| cells | planned size corrected to the first synthesis | 32,126 at first synthesis, 42,962 placed | run records |
+| DRC and LVS | no marker beyond a stock block's | 0 | sign-off drc, lvs |
+| coverage | 90% of lines and branches | 99.84% and 99.47% | sign-off coverage |
+| mutants | 26 of 30, 14 of 20 in control logic | 28 of 30, 17 of 20 | sign-off mutants |
+| power, workload run, typical | (no limit) | 133.2 mW, of which SRAM 110.8 mW | sign-off power |
+
+## Known weaknesses
+
+- The SRAM clock pins arrive 14 to 40 ps ahead of the registers, below the
+  50 ps of the plan, because the tree's wire estimate is slower than the
+  routed metal (runs/sram_clocks.rst). Hold still passes at every corner,
+  with 10.3 ps of slack at FF, the margin that repair aims at and no more.
+- With full batches and a shootdown round trip of 24,000 cycles, just under
+  the 24,576 of the rate condition less the copy latency, the bench measures
+  129.0 cycles per exchange instead of 128 (rates run).
+- Two of the 30 drawn mutants and three of the 20 control mutants survive.
+  The ECC word count and the lane 6 syndrome classifier need errors in
+  lanes that the ECC_INJECT register cannot reach. The others change only
+  timing by a few cycles or a condition that no run reaches; the
+  specification's test plan gives the reasons.
+- The register ring node forwards at most one flit every two ring cycles.
+
+## Documents
+
+| document | contents |
+|---|---|
+| [doc/specification.rst](doc/specification.rst) | the specification: function, rate and its conditions, resets, floorplan, clocks, power, size, test plan |
+| [doc/interface.rst](doc/interface.rst) | ports, formats, registers, and the outcome wherever requests meet |
+| [doc/integration.rst](doc/integration.rst) | what the surroundings must provide |
+| [doc/design_review.rst](doc/design_review.rst) | review findings, their fixes and the tests that cover them |
+| [doc/protocol_models.rst](doc/protocol_models.rst) | the Murphi models of the exchange protocol and the scoreboard pipeline |
+| [runs/](runs/) | the table of layout runs and a record of each run that decided something |
+| [tools/README.rst](tools/README.rst) | which tool runs each step, with versions |
+
+## Building and testing
+
+The test command, which CI runs, is
+
+    bash .ci/run
+
+It runs the sign-off command's function checks (lock, design, the bench's
+runs, mutants and coverage), the flow through global placement with the
+equivalence check of the placed netlist against the RTL and the early
+sign-off of the placed layout, and the project's floorplan and scan checks.
+
+`make signoff` rebuilds everything from a clean checkout to GDS and the
+hand-off views, then runs the whole sign-off and the project's own checks.
+`make model` runs the protocol models (outside CI). Stages restart from the
+first one whose inputs changed in content.
+
+The project needs the machine's `signoff` command, which is its sign-off, and
+the synthesis, layout, simulation and equivalence tools named in
+[tools/README.rst](tools/README.rst), with OpenROAD, KLayout, Yosys,
+Verilator and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
+`make model` also needs Debian's `rumur`.
+
+## Repository
+
+| folder | contents |
+|---|---|
+| rtl/ | SystemVerilog, one module per file |
+| tb/ | reference model, top-level testbench, peer models, macro models |
+| model/ | Murphi protocol models |
+| flow/ | constraints by mode, flow settings, one script per layout stage, the mesh stop's port order |
+| tools/ | tool commands, the synthesis script, equivalence and simulation recipes |
+| checks/ | the project's own checks that the sign-off command does not make |
+| signoff/ | the sign-off configuration, the locked limits and the pending list |
+| tests/cases/ | bad inputs that each own check must reject |
+| runs/ | run table and records |
+| doc/ | the specification and notes |
+
+The block is a single flat level, so flat timing across a hierarchy does not
+apply to it.
