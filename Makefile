@@ -14,6 +14,7 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 -include tb/tb.mk
 -include model/model.mk
 -include checks/checks.mk
+-include eco/eco.mk
 
 .PHONY: synth floorplan scan grid place cts route final views ci-flow picture signoff power-sources clean-flow FORCE
 synth: $(RESULTS)/synth.v
