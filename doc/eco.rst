@@ -47,7 +47,7 @@ item                             failed exchange
 AR bursts and R beats            all eight bursts, all beats accepted
 AW bursts and W beats            none, for either frame
 both frames                      unchanged
-remap update                     none; the other exchanges of the batch keep
+remap update                     none, and the other exchanges of the batch keep
                                  descriptor order
 invalidation requests            both sent and acknowledged, as before
 EXCHANGES                        not counted
