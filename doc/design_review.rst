@@ -105,8 +105,11 @@ ordering. Rows PM-1 to PM-5 are the counterexamples of the protocol models
      - Each status record carries a read-error mask, next reads are timed on
        the bank's release, and a skipped drain releases the bank at once.
        Frames of a failed exchange are released on the batch status.
-     - errors (read mask and counters). The late change itself is not built
-       yet, so no run covers its suppressed writes and remap updates.
+     - errors (read mask and counters). With the late change's patch applied
+       (Late change), the errors run also fails exchange 20 of a batch and
+       checks its suppressed writes and remap update, its status bits and the
+       rate of the exchanges after it. The layout of the change is not built
+       yet.
    * - DR-10
      - The plan's cell area was twice the kit's figure, giving 290 x 116 um at
        38% utilization. At the corrected area (about 247 x 99 um) the staging

@@ -25,8 +25,13 @@ faults and record not applicable), and the project's own checks passed
 its recorded figures are in runs/signoff.csv. Paths through the SRAM macros
 rest on their typical-only timing views and are estimates.
 
-The late change is not built yet, so there is no ECO database, and the
-block is not ready for hand-off until that database meets every target.
+The late change exists as an RTL and bench patch (doc/eco.rst):
+`make eco-source` applies it to a copy of the sources, and the patched
+design passes the sign-off command's design and bench checks, with a
+directed test of a failed exchange in the errors run. Its synthesis adds 220
+cells and 19 flip-flops. The layout step of the ECO, which would patch the
+signed-off database, is not written yet, so there is no ECO database, and
+the block is not ready for hand-off until that database meets every target.
 
 RTL freeze is at commit efe3524. The outline that 52% utilization gave at
 the first synthesis is frozen with it: die 259.956 x 105.030 um, core
@@ -83,6 +88,7 @@ message.
 | [doc/integration.rst](doc/integration.rst) | what the surroundings must provide |
 | [doc/design_review.rst](doc/design_review.rst) | review findings, their fixes and the tests that cover them |
 | [doc/protocol_models.rst](doc/protocol_models.rst) | the Murphi models of the exchange protocol and the scoreboard pipeline |
+| [doc/eco.rst](doc/eco.rst) | the late change: a read error fails its exchange |
 | [runs/](runs/) | the table of layout runs and a record of each run that decided something |
 | [tools/README.rst](tools/README.rst) | which tool runs each step, with versions |
 
@@ -120,6 +126,7 @@ Verilator and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 | checks/ | the project's own checks that the sign-off command does not make |
 | signoff/ | the sign-off configuration, the locked limits and the pending list |
 | tests/cases/ | bad inputs that each own check must reject |
+| eco/ | the late change as a patch on a copy of the sources |
 | runs/ | run table and records |
 | doc/ | the specification and notes |
 
