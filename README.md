@@ -11,9 +11,12 @@ acknowledgment of a batch has returned. It is one flat block in ASAP7 with a
 
 ![Routed layout](doc/layout.png)
 
-The picture shows the routed block (north up): the descriptor store on the
-west edge, the eighteen staging SRAMs in nine lane columns under the AXI pins,
-and the two scoreboard register files on the south edge.
+The picture is drawn from the final layout with north up, and leaves out
+the wires, fill, taps and combinational cells, so that the grey shows where
+the registers sit. The descriptor store stands on the west edge, the
+eighteen staging SRAMs in nine lane columns (bank a over bank b) under the
+AXI pins on the north edge, and the two scoreboard register files on the
+south edge. The registers gather in the lane channels and the south band.
 
 ## Status
 
