@@ -97,3 +97,10 @@ max = 128.0
 [[goal]]
 figure = "macro_area_um2"
 min = 8467.0
+
+# Outline frozen at RTL freeze: die 259.956 x 105.030 um, from 52% utilization
+# of the first synthesis at 2.5:1
+[[goal]]
+figure = "die_area_um2"
+min = 27300.0
+max = 27306.0
