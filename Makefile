@@ -87,34 +87,7 @@ $(RESULTS)/final.v: $(KEYS)/final.key $(RESULTS)/route.odb
 $(RESULTS)/final.gds: $(KEYS)/gds.key $(RESULTS)/route.odb
 	DEF=$(RESULTS)/final.def GDS=$@ $(PYTHON_EXE) flow/scripts/gds.py > $(LOGS)/gds.log 2>&1
 
-# HAND-OFF VIEWS
-# GDS, abstract, netlist, parasitics, both modes' constraints and a timing
-# view for each corner, each written in a session of its own.
-VIEWS := $(BUILD)/views
-VIEW_CORNERS := slow typical fast
-views: $(addprefix $(VIEWS)/jarnsaxa_dma,.gds .lef .v .spef _func.sdc _shift.sdc) \
-    $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/jarnsaxa_dma_$(corner).lib)
-
-$(VIEWS)/jarnsaxa_dma.gds: $(RESULTS)/final.gds
-	@mkdir -p $(@D)
-	cp $< $@
-
-$(VIEWS)/jarnsaxa_dma.lef $(VIEWS)/jarnsaxa_dma.v $(VIEWS)/jarnsaxa_dma.spef: $(RESULTS)/final.v
-	@mkdir -p $(@D)
-	cp $(RESULTS)/jarnsaxa_dma.lef $(VIEWS)/jarnsaxa_dma.lef
-	cp $(RESULTS)/final.v $(VIEWS)/jarnsaxa_dma.v
-	cp $(RESULTS)/final.spef $(VIEWS)/jarnsaxa_dma.spef
-
-$(VIEWS)/jarnsaxa_dma_%.sdc: flow/constraints/%.sdc
-	@mkdir -p $(@D)
-	cp $< $@
-
-$(VIEWS)/undriven.sdc: flow/constraints/func.sdc
-	@mkdir -p $(@D)
-	grep -v '^set_driving_cell' $< > $@
-
-$(VIEWS)/jarnsaxa_dma_%.lib: $(KEYS)/views.key $(RESULTS)/final.v $(VIEWS)/undriven.sdc
-	CORNER=$* VIEW_SDC=$(VIEWS)/undriven.sdc VIEW_LIB=$@ $(LAYOUT) flow/scripts/views.tcl > $(LOGS)/views_$*.log 2>&1
+include flow/views.mk
 
 # PICTURE
 # Written into the documents and committed, in 32 colours to keep it small.

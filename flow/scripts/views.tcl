@@ -7,9 +7,8 @@ set results $::env(RESULTS)
 
 # TIMING VIEW
 # One corner in each session, so that no other corner's delays enter the
-# view. The constraints are read without their input drivers, which the
-# block's neighbour supplies at the top.
-set ::clock_tree_built 1
+# view. The constraints are this corner's self-contained functional file
+# without its input drivers, which the block's neighbour supplies at the top.
 read_sdc $::env(VIEW_SDC)
 read_spef $results/final.spef
 write_timing_model -corner $corners -library_name jarnsaxa_dma_$corners $::env(VIEW_LIB)

@@ -1,0 +1,100 @@
+# HAND-OFF VIEWS
+# Each layout's set: GDS, abstract, netlist, parasitics, a timing view for
+# each corner and a self-contained constraint file for each mode and
+# corner, each written in a session of its own. The arguments are the
+# target, the layout's results, the views folder, the logs folder and what
+# else the timing views depend on.
+VIEW_MODES := func shift
+VIEW_CORNERS := slow typical fast
+VIEW_SDC_NAMES := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(mode)_$(corner)))
+
+define hand_off_views
+.PHONY: $(1) check-$(1)
+$(1): $(addprefix $(3)/jarnsaxa_dma,.gds .lef .v .spef) \
+    $(foreach name,$(VIEW_SDC_NAMES),$(3)/jarnsaxa_dma_$(name).sdc) \
+    $(foreach corner,$(VIEW_CORNERS),$(3)/jarnsaxa_dma_$(corner).lib)
+
+$(3)/jarnsaxa_dma.gds: $(2)/final.gds
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(3)/jarnsaxa_dma.v: $(2)/final.v
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(3)/jarnsaxa_dma.spef: $(2)/final.spef
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+# The writer's stamp gives way to the target that makes the file.
+$(3)/jarnsaxa_dma.lef: $(2)/jarnsaxa_dma.lef
+	@mkdir -p $$(@D)
+	(echo '# Made by make $(1)'; sed '1{/^#/d}' $$<) > $$@
+
+# CONSTRAINTS
+# The flow's constraints as they resolve on this layout, with no file
+# sourced, for each mode and corner.
+$(3)/jarnsaxa_dma_%.sdc: $(2)/route.odb $(2)/final.spef $(5)
+	@mkdir -p $$(@D)/readback $(4)
+	RESULTS=$(2) MODE=$$(word 1,$$(subst _, ,$$*)) CORNER=$$(word 2,$$(subst _, ,$$*)) VIEWS_TARGET=$(1) \
+	    HANDOFF_SDC=$$@ FLOW_SLACK=$(3)/readback/$$*_layout.tsv \
+	    $$(LAYOUT) flow/scripts/handoff_sdc.tcl > $(4)/views_sdc_$$*.log 2>&1
+
+$(3)/undriven_%.sdc: $(3)/jarnsaxa_dma_func_%.sdc
+	grep -v '^set_driving_cell' $$< > $$@
+
+# TIMING VIEWS
+$(3)/jarnsaxa_dma_%.lib: $(2)/route.odb $(2)/final.spef $(3)/undriven_%.sdc $(5)
+	RESULTS=$(2) CORNER=$$* VIEW_SDC=$(3)/undriven_$$*.sdc VIEW_LIB=$$@.written \
+	    $$(LAYOUT) flow/scripts/views.tcl > $(4)/views_$$*.log 2>&1
+	(echo '/* Made by make $(1) */'; sed '1{/^\/\*/d}' $$@.written) > $$@
+	rm $$@.written
+
+# READ-BACK
+# Each constraint file and the flow's own, timed alike on the views in a
+# bare timer session. The target fails where a file sources anything or
+# its worst slack differs from the flow's.
+$(3)/readback/%_handoff.tsv: $(3)/jarnsaxa_dma_%.sdc $(3)/jarnsaxa_dma.v $(3)/jarnsaxa_dma.spef flow/scripts/handoff_timing.tcl
+	@mkdir -p $$(@D)
+	MODE=$$(word 1,$$(subst _, ,$$*)) CORNER=$$(word 2,$$(subst _, ,$$*)) NETLIST=$(3)/jarnsaxa_dma.v \
+	    SPEF=$(3)/jarnsaxa_dma.spef SDC=$$< REPORT=$$@ \
+	    sta -no_splash -no_init -exit flow/scripts/handoff_timing.tcl > $(3)/readback/$$*_handoff.log 2>&1
+
+$(3)/readback/%_flow.tsv: $(3)/jarnsaxa_dma.v $(3)/jarnsaxa_dma.spef flow/scripts/handoff_timing.tcl
+	@mkdir -p $$(@D)
+	MODE=$$(word 1,$$(subst _, ,$$*)) CORNER=$$(word 2,$$(subst _, ,$$*)) NETLIST=$(3)/jarnsaxa_dma.v \
+	    SPEF=$(3)/jarnsaxa_dma.spef SDC=flow/constraints/$$(word 1,$$(subst _, ,$$*)).sdc REPORT=$$@ \
+	    sta -no_splash -no_init -exit flow/scripts/handoff_timing.tcl > $(3)/readback/$$*_flow.log 2>&1
+
+check-$(1): $(foreach name,$(VIEW_SDC_NAMES),$(3)/readback/$(name)_handoff.tsv $(3)/readback/$(name)_flow.tsv)
+	tclsh flow/scripts/handoff_compare.tcl $(3)/readback $(VIEW_SDC_NAMES)
+endef
+
+$(KEYS)/views.key: flow/scripts/handoff_sdc.tcl flow/constraints/func.sdc flow/constraints/shift.sdc
+
+$(eval $(call hand_off_views,views,$(RESULTS),$(BUILD)/views,$(LOGS),$(KEYS)/views.key))
+$(eval $(call hand_off_views,eco-views,build/eco/results,build/eco/views,build/eco/logs,\
+    flow/scripts/views.tcl flow/scripts/handoff_sdc.tcl flow/constraints/func.sdc flow/constraints/shift.sdc))
+
+# COMMITTED VIEWS
+# The abstract and timing views that integration reads first are
+# committed, and sign-off proves them equal to the ones just built.
+VIEW_COMMITTED := jarnsaxa_dma.lef $(foreach corner,$(VIEW_CORNERS),jarnsaxa_dma_$(corner).lib)
+.PHONY: copy-views copy-eco-views compare-abstracts compare-abstracts-negative
+copy-views: views
+	@mkdir -p views/jarnsaxa_dma
+	cp $(addprefix $(BUILD)/views/,$(VIEW_COMMITTED)) views/jarnsaxa_dma/
+
+copy-eco-views: eco-views
+	@mkdir -p views/jarnsaxa_dma_eco
+	cp $(addprefix build/eco/views/,$(VIEW_COMMITTED)) views/jarnsaxa_dma_eco/
+
+# ABSTRACTS
+# The late change moves no pin and leaves the outline as it was.
+compare-abstracts: build/eco/views/jarnsaxa_dma.lef
+	tclsh flow/scripts/compare_abstracts.tcl views/jarnsaxa_dma/jarnsaxa_dma.lef $<
+
+compare-abstracts-negative:
+	@mkdir -p build/views_helper/cases
+	tclsh tests/cases/abstract_pin_moved.tcl views/jarnsaxa_dma/jarnsaxa_dma.lef build/views_helper/cases/abstract_pin_moved.lef
+	! tclsh flow/scripts/compare_abstracts.tcl views/jarnsaxa_dma/jarnsaxa_dma.lef build/views_helper/cases/abstract_pin_moved.lef
