@@ -109,3 +109,12 @@ input_ns = [0.0, 0.380]
 output_ns = [0.0, 0.380]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
+
+# HAND-OFF VIEWS
+[[rebuilt]]
+committed = "views/jarnsaxa_dma/jarnsaxa_dma.lef"
+built = "build/flow/views/jarnsaxa_dma.lef"
+
+[[rebuilt]]
+committed = "views/jarnsaxa_dma/jarnsaxa_dma_*.lib"
+built = "build/flow/views/jarnsaxa_dma_*.lib"
