@@ -10,11 +10,11 @@ export THREADS RESULTS REPORTS
 # The sources in the order that design.json gives, for every include below.
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
+-include eco/eco.mk
 -include tools/tools.mk
 -include tb/tb.mk
 -include model/model.mk
 -include checks/checks.mk
--include eco/eco.mk
 
 .PHONY: synth floorplan scan grid place cts route final views ci-flow picture signoff power-sources clean-flow FORCE
 synth: $(RESULTS)/synth.v
@@ -112,9 +112,9 @@ ci-flow: $(RESULTS)/place.odb
 	exit $$status
 
 # SIGN-OFF
-# Every level from the sources to GDS, then the sign-off command and the
-# project's own checks on the routed layout. Each part runs, and the target
-# fails if any did.
+# Both levels from the sources to GDS, the frozen design and then the ECO
+# on its routed database, each with the sign-off command and the project's
+# own checks. Each part runs, and the target fails if any did.
 SIGNOFF_CHECKS := CHECK_DIR=$(BUILD)/checks CHECK_FINAL_NETLIST=$(RESULTS)/final.v \
     CHECK_ROUTED_DATABASE=$(RESULTS)/route.odb
 signoff: final views
@@ -122,6 +122,7 @@ signoff: final views
 	signoff run signoff/jarnsaxa_dma.toml -j $(THREADS) --record || status=1; \
 	$(MAKE) $(SIGNOFF_CHECKS) checks check-clocks || status=1; \
 	$(MAKE) xcheck || status=1; \
+	$(MAKE) eco-signoff || status=1; \
 	exit $$status
 
 clean-flow:

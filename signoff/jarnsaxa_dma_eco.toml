@@ -1,4 +1,4 @@
-include = ["signoff/jarnsaxa_dma.limits.toml", "signoff/jarnsaxa_dma.sources.toml"]
+include = ["signoff/jarnsaxa_dma.limits.toml", "signoff/jarnsaxa_dma.sources.toml", "signoff/jarnsaxa_dma_eco.frozen.toml"]
 name = "jarnsaxa_dma_eco"
 design = "eco/design.json"
 
@@ -6,11 +6,6 @@ design = "eco/design.json"
 synth = "build/eco/synth/synth.v"
 def = "build/eco/results/final.def"
 gds = "build/eco/results/final.gds"
-
-[frozen]
-start = "build/flow/results/final.def"
-keep = ["outline", "pins", "pin_order", "placement"]
-reason = "the late change is placed in free sites of the signed-off layout, so the outline, every pin with its edge and order, and every macro and cell stay where they were"
 
 [[goal]]
 figure = "cells_added"
