@@ -138,8 +138,7 @@ south  ``clk_core``, ``rst_core_n``, ``scan_*``           37
 
 The north pins follow the mesh stop's pin order, which the repository keeps
 as a list beside the pin script. The supply pins are the M9 straps of the
-block's power mesh. The chip grid must contact them at 30 um spacing or
-closer, because the IR-drop analysis assumes that pitch.
+block's power mesh. Both are given in detail under Hand-off.
 
 Scan
 ----
@@ -155,7 +154,304 @@ scan_out     17    chain outputs
 In mode shift both clocks run at 100 MHz. The chains are stitched in the
 layout, so ``scan_out`` is driven only in the final netlist.
 
-The chain lengths, the inversion of odd-length chains and the synchronizer
-flip-flops left off the chains are given in the specification under Clocks,
-timing and scan. Patterns are built from the chain list that the layout flow
-writes, which gives each flop's chain, position and parity.
+The chains and their lengths are listed under Hand-off. Patterns are built
+from the chain list that the layout flow writes, which gives each flop's
+chain, position and parity.
+
+Hand-off
+--------
+
+We hand over the frozen design and the late change as two sets of views
+with the same outline, pins and macros. The figures in this section come
+from the frozen database that make rebuilt at commit ea597eb, whose flow
+inputs are those of the signed-off commit 45e4cb3. Its final DEF is
+identical to the one on which the whole sign-off passed (run record Whole
+sign-off after the grid changes), and the clean-checkout sign-off of 45e4cb3
+gave the same figures. Where the late change's figure is not measured yet, the table
+says so, and the figure comes from the ECO run.
+
+Views
+~~~~~
+
+``make views`` writes the frozen design's views into ``build/flow/views``,
+and ``make eco-views`` writes the same set from the ECO database into
+``build/eco/views``. Each set has the following views.
+
+* GDS, the routed layout merged with the kit's cell layouts.
+* The netlist, without fill and tap cells, which have no function.
+* SPEF from one extraction. The kit has one set of extraction rules, which
+  serves every corner.
+* An abstract LEF of the outline, pins and blockages.
+* Liberty at the slow, typical and fast corners, each written in a session
+  of its own from constraints without input drivers.
+* The SDC of modes func and shift, written from the final database with
+  every reference pin and number resolved and nothing sourced.
+
+The abstract and the three Liberty files are small and are read first, so
+they are committed under ``views/``, one folder for each design.
+
+Pins by edge
+~~~~~~~~~~~~
+
+Every signal pin is 0.24 um long at the die edge. The north pins alternate
+between M5 and M7 and follow the mesh stop's order from west to east, with
+the bits of each field from the most significant down, as the order lists
+them. The east and west pins alternate between M4 and M6 from south to
+north, bit 0 first. The south pins are on M5. Positions are pin centres, in
+um from the die's south-west corner (die 259.956 x 105.030 um).
+
+====== ========== ================================================================== =========== ===============
+edge   order      pins                                                               layers      position (um)
+====== ========== ================================================================== =========== ===============
+north  1-130      ``desc_valid``, ``desc_ready``, ``desc_data[127:0]``               M5, M7      x 1.16-16.66
+north  131-213    AR channel, ``m_axi_arvalid`` to ``m_axi_arqos[3:0]``              M5, M7      x 16.76-26.60
+north  214-296    AW channel, ``m_axi_awvalid`` to ``m_axi_awqos[3:0]``              M5, M7      x 26.70-36.56
+north  297-808    data lanes 0 to 3, each ``m_axi_rdata`` then ``m_axi_wdata``       M5, M7      x 36.68-125.01
+north  809-875    ``m_axi_wvalid``, ``m_axi_wready``, ``m_axi_wlast``,               M5, M7      x 125.29-152.41
+                  ``m_axi_wstrb[63:0]``
+north  876-1387   data lanes 4 to 7, each ``m_axi_rdata`` then ``m_axi_wdata``       M5, M7      x 152.70-241.04
+north  1388-1404  R and B control, ``m_axi_rvalid`` to ``m_axi_bresp[1:0]``          M5, M7      x 241.16-243.66
+north  1405-1502  ``remap_valid``, ``remap_ready``, ``remap_data[95:0]``             M5, M7      x 243.79-258.78
+east   1-10       ``inval_ack_data[0:7]``, ``inval_ack_ready``, ``inval_ack_valid``  M4, M6      y 27.23-34.96
+east   11-60      ``inval_req_data[0:47]``, ``inval_req_ready``, ``inval_req_valid`` M4, M6      y 35.82-77.78
+west   1-2        ``clk_ring``, ``rst_ring_n``                                       M4, M6      y 1.16-1.30
+west   3-68       ``ring_in_data[0:63]``, ``ring_in_ready``, ``ring_in_valid``       M4, M6      y 1.40-9.55
+west   69-74      ``ring_node_id[0:5]``                                              M4, M6      y 9.71-10.32
+west   75-140     ``ring_out_data[0:63]``, ``ring_out_ready``, ``ring_out_valid``    M4, M6      y 10.48-18.64
+south  1-17       ``scan_in[0:16]``                                                  M5          x 112.72-128.08
+south  18-20      ``rst_core_n``, ``clk_core``, ``scan_en``                          M5          x 129.04-130.96
+south  21-37      ``scan_out[0:16]``                                                 M5          x 131.92-147.28
+====== ========== ================================================================== =========== ===============
+
+Each data lane k holds ``m_axi_rdata[64k+63:64k]`` and then
+``m_axi_wdata[64k+63:64k]``, 128 pins over about 22 um above the staging
+column of lane k. ``clk_core`` is at x 130.00 um, the centre of the south
+edge.
+
+Supply straps
+~~~~~~~~~~~~~
+
+The supply pins are the M9 straps, which run over the full height of the
+die. The M8 straps below them are not pins.
+
+===== ========== ======= ============= ============================== =========================
+layer direction  width   pitch per net straps                         position of the centres
+===== ========== ======= ============= ============================== =========================
+M9    vertical   1.6 um  5.4 um        VDD 47, VSS 48                 VDD x 5.78-254.18,
+                                                                      VSS x 3.08-256.88
+M8    horizontal 1.6 um  5.4 um        VDD 19, VSS 19                 VDD y 5.78-102.98,
+                                                                      VSS y 3.08-100.28
+===== ========== ======= ============= ============================== =========================
+
+VDD and VSS alternate, 2.7 um apart. Below the mesh the core grid has straps
+of 0.544 um on M7, 0.288 um on M6 and 0.12 um on M5 at the same pitch, and
+rails on M1 and M2. Every SRAM has a grid of its own at half the pitch, joined
+to M8.
+
+The static IR-drop analysis feeds each net at 36 points on its M9 straps. The
+points stand on a 30 um lattice (x at 15, 45 and so on to 255 um, y at 15,
+45, 75 and 105 um), each moved to the nearest strap of its net. The chip grid
+must therefore contact the M9 straps at 30 um or closer in both directions.
+With ideal supplies at those points the block drops 1.40% on VDD (9.8 mV) and
+1.67% on VSS (11.7 mV) against its 2% (second whole sign-off). These are the
+block's own drops. The drop of the chip grid to the contacts adds to them and
+must come out of the chip's share of the budget.
+
+Clock latency and skew
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each clock enters at its pin and has its own tree in the block. We measured
+the latency from the clock pin to every register clock pin with
+``make clock-latency`` (the measuring script of commit a63f473), on the
+routed database with the final extracted parasitics and the functional
+constraints, one corner in each session. The latency of a pin is taken
+midway between its early and late arrival, with the sign-off's 5% derates,
+and counts from the clock pin, driven as the constraints drive it
+(BUFx4_ASAP7_75t_R). Skew is the spread of that latency over the registers
+of one clock. Mode shift uses the same trees.
+
+======== ========== ========= ==================== ======= ===== ================
+corner   clock      registers latency (ps)         mean    skew  early to late
+======== ========== ========= ==================== ======= ===== ================
+slow     clk_core   10,781    244.6 to 271.3       253.7   26.7  226.9 to 293.6
+slow     clk_ring   236       79.5 to 83.8         82.8    4.3   73.9 to 90.8
+typical  clk_core   10,781    176.6 to 197.5       184.4   20.9  164.4 to 212.3
+typical  clk_ring   236       58.5 to 61.1         60.3    2.6   54.1 to 66.1
+fast     clk_core   10,781    138.2 to 157.4       145.4   19.2  128.9 to 169.0
+fast     clk_ring   236       46.3 to 48.7         47.8    2.4   42.9 to 52.5
+======== ========== ========= ==================== ======= ===== ================
+
+The 23 SRAM clock pins on ``clk_core`` are clocked ahead of the registers on
+purpose and are left out of the skew. They lead the register mean by 22.7 to
+46.1 ps at the slow corner and 14.2 to 27.3 ps at the fast corner. The mean
+latencies agree with the sign-off's clock figures (253.5, 184.6 and 145.7 ps
+for ``clk_core``, 82.3, 60.0 and 47.6 ps for ``clk_ring``) within 0.5 ps.
+
+Port budgets
+~~~~~~~~~~~~
+
+The budgets are the share of the period that the specification gives to the
+outside of the block. They count from the mean latency of the block's
+registers on the port's clock (table above), not from the clock pin. The
+top must clock each peer so that its registers see the edge at that mean
+latency, or take the difference out of the peer's share. In the hand-off
+constraints each budget names the register whose latency is nearest the
+mean at every corner.
+
+=============== ============================= ========== =========== ========= ======================= ============
+interface       ports                         clock      outside max outside   input driver            output load
+                                                                     min
+=============== ============================= ========== =========== ========= ======================= ============
+AXI manager     ``m_axi_*``                   clk_core   380 ps      0         BUFx4_ASAP7_75t_R       4 fF
+remap           ``remap_*``                   clk_core   380 ps      0         BUFx4_ASAP7_75t_R       4 fF
+descriptor      ``desc_*``                    clk_core   450 ps      0         BUFx4_ASAP7_75t_R       6 fF
+shootdown       ``inval_*``                   clk_core   550 ps      0         BUFx4_ASAP7_75t_R       10 fF
+register ring   ``ring_*``, ``ring_node_id``  clk_ring   4 ns        0         BUFx4_ASAP7_75t_R       10 fF
+scan, func      chains 0 to 15                clk_core   400 ps      0         BUFx4_ASAP7_75t_R       10 fF
+scan, func      chain 16                      clk_ring   4 ns        0         BUFx4_ASAP7_75t_R       10 fF
+scan, shift     ``scan_*``                    both       4 ns        0         BUFx4_ASAP7_75t_R       10 fF
+=============== ============================= ========== =========== ========= ======================= ============
+
+* The same value applies to the input and the output delay of an interface.
+  The minimum of 0 means that hold is checked with no delay outside the
+  block.
+* In mode shift both clocks run at 10 ns and every functional port keeps the
+  budget of mode func.
+* ``rst_core_n`` and ``rst_ring_n`` are asynchronous. Their paths to the
+  synchronizers are bounded to one core period (1.0 ns) and have no hold
+  check, so the top needs no timing on them beyond the minimum length below.
+* The registers on the port paths lie within 17.2 ps of the mean latency on
+  ``clk_core`` and 1.0 ps on ``clk_ring`` at the slow corner, against the
+  sign-off's 50 ps and 500 ps (second whole sign-off).
+
+Resets
+~~~~~~
+
+Both resets are asynchronous and active low, and both clocks must run
+during either of them. The peers on ``clk_core`` share ``rst_core_n`` and
+keep the rules under The core reset and the interface peers above. In
+short, a peer keeps its ready low until the transactions that it accepted
+before the reset have finished, and returns no response or acknowledgment
+for them.
+
+============================= ================================================ ================================================
+item                          ``rst_core_n``                                   ``rst_ring_n``
+============================= ================================================ ================================================
+minimum low time              80 ns (8 ring cycles), alone or with the other   80 ns (8 ring cycles), alone or with the other
+domain in reset               from the third ``clk_core`` edge after the fall  from the third ``clk_ring`` edge after the fall
+                              to the second or third edge after the rise       to the second or third edge after the rise
+ports quiet                   from the fourth ``clk_core`` edge after the      ``ring_in_ready`` and ``ring_out_valid`` low
+                              fall, ``desc_ready``, ``inval_ack_ready``,       while the domain is in reset
+                              ``m_axi_rready``, ``m_axi_bready`` and every
+                              core valid output low
+first transfer after the rise presented from the first core cycle, accepted    presented from the first ring cycle, taken by
+                              by the fourth ``clk_core`` edge                  the fourth ``clk_ring`` edge
+the other domain              the ring forwards flits and answers node         the core keeps copying and committing, and
+                              accesses with errors, and performs them from     keeps its registers, counters and status queue
+                              the fourth ``clk_ring`` edge after the rise
+============================= ================================================ ================================================
+
+The 80 ns cover the longest chain that a reset must clear, a register
+handshake that a core reset catches just after its request (78 ns, given in
+the specification under Resets).
+
+Scan chains
+~~~~~~~~~~~
+
+The block has 17 chains of 11,005 scan flops, stitched by location in the
+layout. In mode shift ``scan_en`` is high and both clocks run at 100 MHz.
+Every flop inverts in shift, so a chain of odd length inverts its data. The
+12 flops of the six two-stage synchronizers are plain flops off the chains.
+
+===== ========= ====== ==========
+chain clock     flops  inverting
+===== ========= ====== ==========
+0     clk_core  673    yes
+1     clk_core  673    yes
+2     clk_core  674    no
+3     clk_core  673    yes
+4     clk_core  674    no
+5     clk_core  673    yes
+6     clk_core  674    no
+7     clk_core  673    yes
+8     clk_core  673    yes
+9     clk_core  674    no
+10    clk_core  673    yes
+11    clk_core  674    no
+12    clk_core  673    yes
+13    clk_core  674    no
+14    clk_core  673    yes
+15    clk_core  674    no
+16    clk_ring  230    no
+===== ========= ====== ==========
+
+Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. The lengths come from
+the chain list of the frozen layout.
+
+SRAM power
+~~~~~~~~~~
+
+The specification plans the static IR drop with estimates of the SRAM power.
+The sign-off's power check measures the block on the bench's sustained
+workload, in mode func at the typical corner, and gives 133.2 mW (second
+whole sign-off, repeated by the clean-checkout sign-off). Its SRAM figure of
+110.8 mW is the power that each macro's Liberty view gives for the workload's
+activity, with the specification's estimate added on top. The IR-drop
+analysis carries both.
+
+================================ ===== ============= ========== ================ =========== ============
+macro                            count estimate each estimates  Liberty each     Liberty     sign-off
+                                       (mW)          (mW)       (mW)             (mW)        (mW)
+================================ ===== ============= ========== ================ =========== ============
+staging, fakeram7_128x64         18    2.0           36.0       2.82 to 2.84     50.9        86.9
+descriptor, fakeram_256x128      1     4.0           4.0        2.82             2.8         6.8
+scoreboard, fakeregfile_128x64   2     3.0           6.0        5.51             11.0        17.0
+all SRAMs                        21                  46.0                        64.8        110.8
+standard cells                                                                   22.4        22.4
+block                                                                            87.2        133.2
+================================ ===== ============= ========== ================ =========== ============
+
+* Against the estimates, Liberty gives about 41% more for a staging macro,
+  84% more for a scoreboard file and 30% less for the descriptor store.
+* The macros' Liberty views are abstract models with a typical corner only,
+  so their figures are estimates as well. For the chip's power budget the
+  sign-off figure of 133.2 mW is the safe one.
+* The standard cells' 22.4 mW are 5.0 mW of clock tree, 11.8 mW of
+  registers and 5.6 mW of logic.
+
+Frozen design and late change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The late change (Late change: read error fails the exchange) keeps the
+outline, every pin and every macro where they are, and adds no register to
+the register map. What differs is what the ports and registers show for an
+exchange with a read error.
+
+==================================== ========================================== ==========================================
+item                                 frozen design                              late change
+==================================== ========================================== ==========================================
+outline, pins, layers, positions     as above                                   unchanged, held by the ECO sign-off's
+and macros                                                                      frozen comparison (ECO run, not yet
+                                                                                measured)
+register addresses, fields, resets   as in the interface document               unchanged
+exchange with an R beat other than   both frames written as any exchange,       failed, with no AW burst or W beat for
+OKAY                                 remap update sent                          either frame and both frames unchanged
+remap update of a failed exchange    sent                                       none, and the other exchanges of the batch
+                                                                                keep descriptor order
+EXCHANGES                            counts the exchange                        does not count it
+READ_ERRORS                          one count per beat with an error           unchanged
+BSTAT_HEAD[23], read mask            some exchange had a read error, and which  the same bits, now meaning that the
+                                                                                exchange failed
+BSTAT_HEAD[24], [25], data mask      as its writes and staging give             clear for the failed exchange
+frames of an exchange                released by its remap update               released by its remap update, or when
+                                                                                the record is read if it failed
+batch whose exchanges all fail       no exchange fails                          sends no remap update, pushes its record
+scan chains                          the 17 chains above                        chain lengths from the ECO run (not yet
+                                                                                measured)
+clock latency and skew, port         the figures above                          from the ECO run (not yet measured),
+register skew, power, IR drop                                                   by ``make eco-clock-latency`` and the
+                                                                                ECO sign-off
+==================================== ========================================== ==========================================
+
+The invalidation requests and acknowledgments and every read of a failed
+exchange are as in the frozen design.
