@@ -15,6 +15,7 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 -include tb/tb.mk
 -include model/model.mk
 -include checks/checks.mk
+-include checks/handoff.mk
 
 .PHONY: synth floorplan scan grid place cts route final views ci-flow picture signoff power-sources clean-flow FORCE
 synth: $(RESULTS)/synth.v
@@ -116,7 +117,7 @@ ci-flow: $(RESULTS)/place.odb
 # on its routed database, each with the sign-off command and the project's
 # own checks. Each part runs, and the target fails if any did.
 SIGNOFF_CHECKS := CHECK_DIR=$(BUILD)/checks CHECK_FINAL_NETLIST=$(RESULTS)/final.v \
-    CHECK_ROUTED_DATABASE=$(RESULTS)/route.odb
+    CHECK_ROUTED_DATABASE=$(RESULTS)/route.odb CHECK_SPEF=$(RESULTS)/final.spef
 signoff: final views
 	status=0; \
 	signoff run signoff/jarnsaxa_dma.toml -j $(THREADS) --record || status=1; \

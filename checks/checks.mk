@@ -7,6 +7,9 @@ CHECK_SYNTH_NETLIST ?= build/flow/results/synth.v
 CHECK_PLACED_DATABASE ?= build/flow/results/place.odb
 CHECK_ROUTED_DATABASE ?= build/flow/results/route.odb
 CHECK_FINAL_NETLIST ?= $(CHECK_DIR)/placed.v
+# The clock check reads these parasitics where given, and extracts its own
+# otherwise.
+CHECK_SPEF ?=
 RTL_FILES ?= $(wildcard rtl/*.sv)
 YOSYS ?= yosys
 PYTHON ?= python3
@@ -82,6 +85,7 @@ check-clocks: $(CHECK_ROUTED_DATABASE)
 	    for entry in $(mode_constraints); do \
 	        mode=$${entry%%:*}; \
 	        CHECK_DATABASE=$(CHECK_ROUTED_DATABASE) CHECK_CORNER=$$corner CHECK_MODE=$$mode CHECK_SDC=$${entry#*:} \
+	            $(if $(CHECK_SPEF),CHECK_SPEF=$(CHECK_SPEF)) \
 	            $(LAYOUT) checks/clocks.tcl > $(CHECK_DIR)/clocks_$${mode}_$$corner.log 2>&1 || status=1; \
 	        grep -E '^(ok|FAIL|info|   )' $(CHECK_DIR)/clocks_$${mode}_$$corner.log; \
 	    done; \
