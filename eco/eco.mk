@@ -74,7 +74,8 @@ $(ECO_RESULTS)/final.gds: $(KEYS)/eco_gds.key $(ECO_RESULTS)/route.odb
 # and chain list, and the four-state run on the patched sources.
 ECO_CHECKS := CHECK_DIR=$(ECO_BUILD)/checks CHECK_FINAL_NETLIST=$(ECO_RESULTS)/final.v \
     CHECK_ROUTED_DATABASE=$(ECO_RESULTS)/route.odb CHECK_PLACED_DATABASE=$(ECO_RESULTS)/route.odb \
-    CHECK_SYNTH_NETLIST=$(ECO_BUILD)/synth/synth.v SCAN_CHAIN_LIST=$(ECO_SCAN_DIR)/chains.tsv
+    CHECK_SYNTH_NETLIST=$(ECO_BUILD)/synth/synth.v SCAN_CHAIN_LIST=$(ECO_SCAN_DIR)/chains.tsv \
+    CHECK_SPEF=$(ECO_RESULTS)/final.spef
 ECO_BENCH := RTL_FILES="$(ECO_RTL_FILES)" BENCH_BUILD=$(ECO_BUILD)/tb BENCH_INCLUDES=$(ECO_SOURCE)/tb \
     BENCH_FILES="$$(python3 -c 'import json; print(" ".join(json.load(open("eco/design.json"))["bench"]["files"]))')"
 

@@ -191,9 +191,6 @@ while {[llength $old_nets]} {
 puts "eco: [llength $removed] cells of the old cones removed"
 
 # SCAN CHAINS
-# Each new register goes into the chain of its clock between the two
-# neighbouring flops that it lengthens least, so the order of the others
-# is kept. Its scan enable comes from the net of that flop's own.
 set chains {}
 set file [open $::env(SCAN_CHAIN_LIST)]
 gets $file header
@@ -280,11 +277,16 @@ proc note_new_cells {} {
     }
 }
 
+# Old cells stay locked from here to the end, through repair as well,
+# since repair legalizes its own buffers by moving neighbours.
 lock_old_cells
 detailed_placement
-unlock_old_cells
 
 # CHAIN INSERTION
+# Each new register goes between the two neighbouring flops that it
+# lengthens least, in one of the shortest core chains, so that the core
+# chains stay within one flop of each other and the order of the others is
+# kept. Its scan enable comes from the net of the next flop's own.
 set chain_file [open $::env(ECO_CHAIN_LIST) w]
 puts $chain_file $header
 foreach entry $new_registers {
@@ -292,8 +294,14 @@ foreach entry $new_registers {
     lassign [center $inst] x y
     set best ""
     set best_cost ""
+    set shortest ""
     dict for {chain members} $chains {
-        if {[lindex $members 0 1] ne "clk_core"} continue
+        if {[lindex $members 0 1] eq "clk_core" && ($shortest eq "" || [llength $members] < $shortest)} {
+            set shortest [llength $members]
+        }
+    }
+    dict for {chain members} $chains {
+        if {[lindex $members 0 1] ne "clk_core" || [llength $members] > $shortest} continue
         set previous ""
         set index 0
         foreach member $members {
@@ -323,7 +331,8 @@ foreach entry $new_registers {
     $scan_in connect [eco_net $inst QN]
     dict set touched_nets [$chain_net getName] $chain_net
     dict set chains $chain [linsert $members $index [list [string map {\\ ""} [$inst getName]] clk_core]]
-    puts "eco: [$inst getName] into chain $chain ahead of [$next getName]"
+    puts [format "eco: %s into chain %d ahead of %s, %.1f um of chain added" [$inst getName] $chain \
+        [$next getName] [expr {$best_cost / $dbu}]]
 }
 dict for {chain members} $chains {
     set position 0
@@ -425,9 +434,7 @@ read_sdc flow/constraints/shift.sdc
 repair_timing -hold -hold_margin $hold_margin
 read_sdc flow/constraints/func.sdc
 note_new_cells
-lock_old_cells
 detailed_placement
-unlock_old_cells
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 
 estimate_parasitics -global_routing
@@ -473,9 +480,7 @@ read_sdc flow/constraints/shift.sdc
 repair_timing -hold -hold_margin $hold_margin
 read_sdc flow/constraints/func.sdc
 note_new_cells
-lock_old_cells
 detailed_placement
-unlock_old_cells
 set changed_again 0
 dict for {name pins} [net_pins] {
     if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $pins} continue
@@ -535,6 +540,7 @@ foreach entry $removed {
 close $file
 puts "eco: [llength $added] cells added, [llength $resized] resized, [llength $removed] removed"
 
+unlock_old_cells
 foreach inst [$block getInsts] {
     $inst setDoNotTouch 0
 }
