@@ -32,49 +32,48 @@ $(3)/jarnsaxa_dma.lef: $(2)/jarnsaxa_dma.lef
 	(echo '# Made by make $(1)'; sed '1{/^#/d}' $$<) > $$@
 
 # CONSTRAINTS
-# The flow's constraints as they resolve on this layout, with no file
-# sourced, for each mode and corner.
-$(3)/jarnsaxa_dma_%.sdc: $(2)/route.odb $(2)/final.spef $(5)
-	@mkdir -p $$(@D)/readback $(4)
-	RESULTS=$(2) MODE=$$(word 1,$$(subst _, ,$$*)) CORNER=$$(word 2,$$(subst _, ,$$*)) VIEWS_TARGET=$(1) \
-	    HANDOFF_SDC=$$@ FLOW_SLACK=$(3)/readback/$$*_layout.tsv \
-	    $$(LAYOUT) flow/scripts/handoff_sdc.tcl > $(4)/views_sdc_$$*.log 2>&1
+# The flow's constraints as they resolve on these views, with no file
+# sourced, for each mode and corner. The session also times the flow's
+# constraints for the read-back below.
+$(3)/jarnsaxa_dma_%.sdc: $(3)/jarnsaxa_dma.v $(3)/jarnsaxa_dma.spef $(5)
+	@mkdir -p $$(@D)/readback
+	MODE=$$(word 1,$$(subst _, ,$$*)) CORNER=$$(word 2,$$(subst _, ,$$*)) NETLIST=$(3)/jarnsaxa_dma.v \
+	    SPEF=$(3)/jarnsaxa_dma.spef SDC=flow/constraints/$$(word 1,$$(subst _, ,$$*)).sdc \
+	    REPORT=$(3)/readback/$$*_flow.tsv HANDOFF_SDC=$$@ VIEWS_TARGET=$(1) \
+	    sta -no_splash -no_init -exit flow/scripts/handoff_timing.tcl > $(3)/readback/$$*_flow.log 2>&1
+
+$(3)/readback/%_flow.tsv: $(3)/jarnsaxa_dma_%.sdc ;
 
 $(3)/undriven_%.sdc: $(3)/jarnsaxa_dma_func_%.sdc
 	grep -v '^set_driving_cell' $$< > $$@
 
 # TIMING VIEWS
 $(3)/jarnsaxa_dma_%.lib: $(2)/route.odb $(2)/final.spef $(3)/undriven_%.sdc $(5)
+	@mkdir -p $(4)
 	RESULTS=$(2) CORNER=$$* VIEW_SDC=$(3)/undriven_$$*.sdc VIEW_LIB=$$@.written \
 	    $$(LAYOUT) flow/scripts/views.tcl > $(4)/views_$$*.log 2>&1
 	(echo '/* Made by make $(1) */'; sed '1{/^\/\*/d}' $$@.written) > $$@
 	rm $$@.written
 
 # READ-BACK
-# Each constraint file and the flow's own, timed alike on the views in a
-# bare timer session. The target fails where a file sources anything or
-# its worst slack differs from the flow's.
+# Each constraint file, timed in a bare timer session on the views. The
+# target fails where a file loads anything, loses a clock, or gives worst
+# slack other than the flow's constraints gave.
 $(3)/readback/%_handoff.tsv: $(3)/jarnsaxa_dma_%.sdc $(3)/jarnsaxa_dma.v $(3)/jarnsaxa_dma.spef flow/scripts/handoff_timing.tcl
 	@mkdir -p $$(@D)
 	MODE=$$(word 1,$$(subst _, ,$$*)) CORNER=$$(word 2,$$(subst _, ,$$*)) NETLIST=$(3)/jarnsaxa_dma.v \
 	    SPEF=$(3)/jarnsaxa_dma.spef SDC=$$< REPORT=$$@ \
 	    sta -no_splash -no_init -exit flow/scripts/handoff_timing.tcl > $(3)/readback/$$*_handoff.log 2>&1
 
-$(3)/readback/%_flow.tsv: $(3)/jarnsaxa_dma.v $(3)/jarnsaxa_dma.spef flow/scripts/handoff_timing.tcl
-	@mkdir -p $$(@D)
-	MODE=$$(word 1,$$(subst _, ,$$*)) CORNER=$$(word 2,$$(subst _, ,$$*)) NETLIST=$(3)/jarnsaxa_dma.v \
-	    SPEF=$(3)/jarnsaxa_dma.spef SDC=flow/constraints/$$(word 1,$$(subst _, ,$$*)).sdc REPORT=$$@ \
-	    sta -no_splash -no_init -exit flow/scripts/handoff_timing.tcl > $(3)/readback/$$*_flow.log 2>&1
-
 check-$(1): $(foreach name,$(VIEW_SDC_NAMES),$(3)/readback/$(name)_handoff.tsv $(3)/readback/$(name)_flow.tsv)
 	tclsh flow/scripts/handoff_compare.tcl $(3)/readback $(VIEW_SDC_NAMES)
 endef
 
-$(KEYS)/views.key: flow/scripts/handoff_sdc.tcl flow/constraints/func.sdc flow/constraints/shift.sdc
+$(KEYS)/views.key: flow/scripts/handoff_timing.tcl flow/constraints/func.sdc flow/constraints/shift.sdc
 
 $(eval $(call hand_off_views,views,$(RESULTS),$(BUILD)/views,$(LOGS),$(KEYS)/views.key))
 $(eval $(call hand_off_views,eco-views,build/eco/results,build/eco/views,build/eco/logs,\
-    flow/scripts/views.tcl flow/scripts/handoff_sdc.tcl flow/constraints/func.sdc flow/constraints/shift.sdc))
+    flow/scripts/views.tcl flow/scripts/handoff_timing.tcl flow/constraints/func.sdc flow/constraints/shift.sdc))
 
 # COMMITTED VIEWS
 # The abstract and timing views that integration reads first are

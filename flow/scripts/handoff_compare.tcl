@@ -1,10 +1,12 @@
 lassign $argv folder
 set names [lrange $argv 1 end]
 
-# The register nearest the mean clock arrival, which the port budgets name,
-# can differ between the layout's timer and a bare one by registers within
-# a fraction of a picosecond of each other, so slack may differ that much.
-set tolerance 0.5
+proc lines {file} {
+    set channel [open $file]
+    set text [split [read $channel] \n]
+    close $channel
+    return $text
+}
 
 proc figures {file} {
     set channel [open $file]
@@ -25,11 +27,22 @@ foreach name $names {
     if {$view_clocks != $clocks} {
         lappend faults "$view_clocks clocks, not $clocks"
     }
-    if {abs($view_setup - $setup) > $tolerance} {
+    if {$view_setup ne $setup} {
         lappend faults "setup differs by [format %.3f [expr {$view_setup - $setup}]] ps"
     }
-    if {abs($view_hold - $hold) > $tolerance} {
+    if {$view_hold ne $hold} {
         lappend faults "hold differs by [format %.3f [expr {$view_hold - $hold}]] ps"
+    }
+    set flow_ports [lines $folder/${name}_flow.tsv.ports]
+    set view_ports [lines $folder/${name}_handoff.tsv.ports]
+    set moved 0
+    foreach flow_line $flow_ports view_line $view_ports {
+        if {$flow_line ne $view_line} {
+            incr moved
+        }
+    }
+    if {$moved} {
+        lappend faults "$moved lines of port slack differ"
     }
     puts [format "%-14s %10s %10s %10s %10s %8s  %s" $name $setup $view_setup $hold $view_hold $view_clocks \
         [expr {[llength $faults] ? "FAIL: [join $faults {, }]" : "pass"}]]

@@ -34,8 +34,41 @@ puts $report [join [list $mode $corner \
     [format %.3f [total_negative_slack -max]] [format %.3f [total_negative_slack -min]] \
     [llength [all_clocks]] $helper [file tail $::env(SDC)]] \t]
 close $report
+
+# PORT SLACK
+# Every port's worst path on each side, so that a budget that moved on a
+# path short of the worst shows too.
+set ports [open $::env(REPORT).ports w]
+foreach side {max min} {
+    foreach ends {{-to [all_outputs]} {-from [all_inputs]}} {
+        with_output_to_variable text "report_checks -path_delay $side $ends -group_path_count 100000 -format end -digits 3"
+        puts $ports $text
+    }
+}
+close $ports
+
 foreach {key pin} [array get ::clock_arrival::chosen] {
     puts "reference pin $key"
 }
+
+# SELF-CONTAINED FILE
+# Written by the timer that integration uses, from the same views. The
+# layout tool places clock arrivals up to half a picosecond apart from this
+# timer, so a file that it resolves names another register as the one
+# nearest the mean, and its port budgets move by that much here. The units
+# are stated for a timer that reads other libraries first.
+if {[info exists ::env(HANDOFF_SDC)]} {
+    write_sdc -no_timestamp -digits 6 $::env(HANDOFF_SDC).written
+    set written [open $::env(HANDOFF_SDC).written]
+    set lines [split [string trimright [read $written] \n] \n]
+    close $written
+    set handoff [open $::env(HANDOFF_SDC) w]
+    puts $handoff "# Made by make $::env(VIEWS_TARGET)"
+    puts $handoff "set_units -time ps -capacitance fF"
+    puts $handoff [join $lines \n]
+    close $handoff
+    file delete $::env(HANDOFF_SDC).written
+}
+
 report_checks -path_delay max -digits 3
 report_checks -path_delay min -digits 3
