@@ -3,7 +3,7 @@
 # each corner and a self-contained constraint file for each mode and
 # corner, each written in a session of its own. The arguments are the
 # target, the layout's results, the views folder, the logs folder and what
-# else the timing views depend on.
+# else the constraints and timing views depend on.
 VIEW_MODES := func shift
 VIEW_CORNERS := slow typical fast
 VIEW_SDC_NAMES := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(mode)_$(corner)))
@@ -94,6 +94,6 @@ compare-abstracts: build/eco/views/jarnsaxa_dma.lef
 	tclsh flow/scripts/compare_abstracts.tcl views/jarnsaxa_dma/jarnsaxa_dma.lef $<
 
 compare-abstracts-negative:
-	@mkdir -p build/views_helper/cases
-	tclsh tests/cases/abstract_pin_moved.tcl views/jarnsaxa_dma/jarnsaxa_dma.lef build/views_helper/cases/abstract_pin_moved.lef
-	! tclsh flow/scripts/compare_abstracts.tcl views/jarnsaxa_dma/jarnsaxa_dma.lef build/views_helper/cases/abstract_pin_moved.lef
+	@mkdir -p $(BUILD)/views/cases
+	tclsh tests/cases/abstract_pin_moved.tcl views/jarnsaxa_dma/jarnsaxa_dma.lef $(BUILD)/views/cases/abstract_pin_moved.lef
+	! tclsh flow/scripts/compare_abstracts.tcl views/jarnsaxa_dma/jarnsaxa_dma.lef $(BUILD)/views/cases/abstract_pin_moved.lef

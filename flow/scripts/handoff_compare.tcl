@@ -19,10 +19,10 @@ set failed 0
 puts [format "%-14s %10s %10s %10s %10s %8s" case setup_flow setup_view hold_flow hold_view clocks]
 foreach name $names {
     lassign [figures $folder/${name}_flow.tsv] mode corner setup hold - - clocks
-    lassign [figures $folder/${name}_handoff.tsv] - - view_setup view_hold - - view_clocks helper
+    lassign [figures $folder/${name}_handoff.tsv] - - view_setup view_hold - - view_clocks sourced
     set faults {}
-    if {$helper} {
-        lappend faults "the file loads the sign-off helper"
+    if {$sourced} {
+        lappend faults "the file sources the port budget procedures"
     }
     if {$view_clocks != $clocks} {
         lappend faults "$view_clocks clocks, not $clocks"

@@ -25,14 +25,14 @@ read_spef $::env(SPEF)
 # clock tree is marked as built. A self-contained file needs neither.
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
-set helper [expr {[info commands at_mean_arrival] ne ""}]
+set sourced [expr {[info commands at_mean_arrival] ne ""}]
 
 # WORST SLACK
 set report [open $::env(REPORT) w]
 puts $report [join [list $mode $corner \
     [format %.3f [worst_slack -max]] [format %.3f [worst_slack -min]] \
     [format %.3f [total_negative_slack -max]] [format %.3f [total_negative_slack -min]] \
-    [llength [all_clocks]] $helper [file tail $::env(SDC)]] \t]
+    [llength [all_clocks]] $sourced [file tail $::env(SDC)]] \t]
 close $report
 
 # PORT SLACK
