@@ -18,6 +18,7 @@ Mesh at 5.4 um, 2.0 wide    detailed route  --      --   --      0         131  
 Mesh at 5.4 um, 1.6 wide    GDS             +153.2  0    +10.2   0         0    --                  extracted
 Second whole sign-off       sign-off        +162.5  0    +10.3   0         0    7,090 um2 of cells  sign-off
 Clean checkout, make        sign-off        +162.5  0    +10.3   0         0    7,090 um2 of cells  sign-off
+Hand-off views              views           +153.2  0    +10.3   --        --   --                  extracted
 ==========================  ==============  ======  ===  ======  ========  ===  ==================  ===============
 
 The records of the runs:
@@ -28,3 +29,4 @@ The records of the runs:
 - ``ir_drop.rst``: the power grid changes that brought the static drop within 2%
 - ``signoff_pass.rst``: the second whole sign-off, which passed; its figures are in ``signoff.csv``
 - ``signoff_clean_checkout.rst``: ``make signoff`` from a clean checkout, which passed with the same figures
+- ``handoff_views.rst``: self-contained hand-off constraints, their read-back in a bare timer, and the committed views
