@@ -22,14 +22,15 @@ $(3)/jarnsaxa_dma.v: $(2)/final.v
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(3)/jarnsaxa_dma.spef: $(2)/final.spef
+# The parasitics and the abstract are written beside the netlist.
+$(3)/jarnsaxa_dma.spef: $(2)/final.v
 	@mkdir -p $$(@D)
-	cp $$< $$@
+	cp $(2)/final.spef $$@
 
 # The writer's stamp gives way to the target that makes the file.
-$(3)/jarnsaxa_dma.lef: $(2)/jarnsaxa_dma.lef
+$(3)/jarnsaxa_dma.lef: $(2)/final.v
 	@mkdir -p $$(@D)
-	(echo '# Made by make $(1)'; sed '1{/^#/d}' $$<) > $$@
+	(echo '# Made by make $(1)'; sed '1{/^#/d}' $(2)/jarnsaxa_dma.lef) > $$@
 
 # CONSTRAINTS
 # The flow's constraints as they resolve on these views, with no file
@@ -48,7 +49,7 @@ $(3)/undriven_%.sdc: $(3)/jarnsaxa_dma_func_%.sdc
 	grep -v '^set_driving_cell' $$< > $$@
 
 # TIMING VIEWS
-$(3)/jarnsaxa_dma_%.lib: $(2)/route.odb $(2)/final.spef $(3)/undriven_%.sdc $(5)
+$(3)/jarnsaxa_dma_%.lib: $(2)/route.odb $(2)/final.v $(3)/undriven_%.sdc $(5)
 	@mkdir -p $(4)
 	RESULTS=$(2) CORNER=$$* VIEW_SDC=$(3)/undriven_$$*.sdc VIEW_LIB=$$@.written \
 	    $$(LAYOUT) flow/scripts/views.tcl > $(4)/views_$$*.log 2>&1
