@@ -90,23 +90,25 @@ The layout tool's final report on the same database reads 153.2 ps of setup
 and 39.1 ps of hold at the slow corner.
 
 Late change, on the build of its layout whose ``final.v`` has MD5
-``546423871b6d``, worst slack in ps. No sign-off figures exist for it yet.
+``e4b3da177a61``, worst slack in ps. No sign-off figures exist for it yet.
 
 =====  =======  ===============  ==============
 Mode   Corner   Setup, flow and  Hold, flow and
                 read-back        read-back
 =====  =======  ===============  ==============
-func   slow     70.994           39.261
-func   typical  265.366          21.406
-func   fast     306.835          10.295
-shift  slow     750.723          39.261
+func   slow     89.527           39.684
+func   typical  264.424          21.406
+func   fast     306.771          10.295
+shift  slow     750.721          39.684
 shift  typical  837.981          21.406
-shift  fast     883.157          10.295
+shift  fast     883.156          10.295
 =====  =======  ===============  ==============
 
-The late change costs 82 ps of functional setup at the slow corner on that
-layout. The layout was rebuilt more than once during this work, so these
-figures hold for that build alone.
+The late change costs 63.7 ps of functional setup at the slow corner on
+that build. Its layout was rebuilt three times during this work, and the
+read-back passed on each build that it was run on (setup at the slow corner
+70.994 ps on the build before, ``546423871b6d``), so these figures hold for
+that build alone.
 
 We fed the check three bad files made from the frozen functional file,
 and it failed on each:
@@ -143,7 +145,8 @@ copy of the flow's file.
 Commands and what was not run
 -----------------------------
 
-The figures come from commit 2c58cec, by
+The figures come from commit 2a1e0db (the frozen ones also from 2c58cec
+and a249139, equal to the last digit), by
 ``make -j4 THREADS=1 views check-views eco-views check-eco-views
 compare-abstracts``, with ``-o`` on each routed database, netlist, SPEF,
 GDS, DEF and abstract of both layouts so that neither layout was rebuilt.
