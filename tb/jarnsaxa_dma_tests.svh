@@ -317,12 +317,97 @@ task automatic test_hazards();
   check_memory();
 endtask
 
+// STORED FAULTS
+// The bench flips bits in the staging macros as a line is written, which
+// reaches every lane and word, where ECC_INJECT reaches bits 0 and 1 of lane
+// 0 only. Kinds of fault in one word of a line:
+localparam int NO_FAULT = 0;
+localparam int DATA_BIT = 1;
+localparam int CHECK_BIT = 2;
+localparam int TWO_DATA_BITS = 3;
+localparam int TWO_CHECK_BITS = 4;
+localparam int DATA_AND_CHECK_BIT = 5;
+
+function automatic logic [575:0] word_fault(int word, int kind);
+  logic [575:0] flips;
+  int first;
+  int second;
+  flips = '0;
+  first = random_range(0, 63);
+  second = (first + random_range(1, 63)) % 64;
+  case (kind)
+    DATA_BIT: begin
+      flips[64*word + first] = 1'b1;
+    end
+    CHECK_BIT: begin
+      flips[512 + 8*word + first % 8] = 1'b1;
+    end
+    TWO_DATA_BITS: begin
+      flips[64*word + first] = 1'b1;
+      flips[64*word + second] = 1'b1;
+    end
+    TWO_CHECK_BITS: begin
+      flips[512 + 8*word + first % 8] = 1'b1;
+      flips[512 + 8*word + (first + 1 + second % 7) % 8] = 1'b1;
+    end
+    DATA_AND_CHECK_BIT: begin
+      flips[64*word + first] = 1'b1;
+      flips[512 + 8*word + second % 8] = 1'b1;
+    end
+    default: begin
+    end
+  endcase
+  return flips;
+endfunction
+
+// Exchanges alternate between the banks from bank a after a core reset, so
+// the faults of a later exchange wait in the macros of its bank for the
+// write of their line.
+function automatic void place_faults(int exchange, int line, logic [575:0] flips);
+  for (int lane = 0; lane < 9; lane++) begin
+    if (flips[64*lane +: 64] != '0) begin
+      staging_faults::arm(exchange % 2, lane, line, flips[64*lane +: 64]);
+    end
+  end
+  model.stored_faults[exchange * 2 * LINES + line] = flips;
+endfunction
+
+// Every staging line of one exchange, in eight plans by line: none, kinds
+// by word, a corrected data bit in every word, a corrected check bit in
+// every word, every word uncorrectable, four to seven uncorrectable words,
+// random kinds, and word 6 alone.
+function automatic void plan_exchange_faults(int exchange);
+  for (int line = 0; line < 2 * LINES; line++) begin
+    logic [575:0] flips;
+    int uncorrectable;
+    flips = '0;
+    uncorrectable = random_range(4, 7);
+    for (int word = 0; word < 8; word++) begin
+      int kind;
+      case (line % 8)
+        1: kind = (line / 8 + word) % 6;
+        2: kind = DATA_BIT;
+        3: kind = CHECK_BIT;
+        4: kind = random_range(TWO_DATA_BITS, DATA_AND_CHECK_BIT);
+        5: kind = (word + line / 8) % 8 < uncorrectable ? random_range(TWO_DATA_BITS, DATA_AND_CHECK_BIT)
+                                                       : random_range(NO_FAULT, CHECK_BIT);
+        6: kind = random_range(NO_FAULT, DATA_AND_CHECK_BIT);
+        7: kind = word == 6 ? random_range(DATA_BIT, DATA_AND_CHECK_BIT) : NO_FAULT;
+        default: kind = NO_FAULT;
+      endcase
+      flips |= word_fault(word, kind);
+    end
+    place_faults(exchange, line, flips);
+  end
+endfunction
+
 // ERRORS
 task automatic test_errors();
   descriptor_t first [40];
   descriptor_t second [8];
   int base;
   int waited;
+  int fault_records;
 
   configure_default();
   power_up();
@@ -421,6 +506,23 @@ task automatic test_errors();
   check_quiet_registers();
   if (data_error_records != 3) begin
     fail($sformatf("%0d status records with BSTAT_HEAD[25] set, expected 3", data_error_records));
+  end
+
+  // Stored faults in every lane of both banks, then an exchange without
+  // faults, all in one batch
+  base = model.exchanges.size();
+  fault_records = data_error_records;
+  plan_exchange_faults(base);
+  plan_exchange_faults(base + 1);
+  send_batch(3);
+  wait_quiet(20000, "stored faults");
+  check_quiet_registers();
+  if (staging_faults::armed() != 0) begin
+    fail($sformatf("%0d stored faults never written", staging_faults::armed()));
+  end
+  if (data_error_records != fault_records + 1) begin
+    fail($sformatf("%0d status records with BSTAT_HEAD[25] set for the stored faults, expected 1",
+                   data_error_records - fault_records));
   end
   check_memory();
 endtask

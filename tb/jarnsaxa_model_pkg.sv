@@ -162,6 +162,7 @@ package jarnsaxa_model_pkg;
     logic [511:0] expected_memory [logic [45:0]];
     logic [511:0] actual_memory [logic [45:0]];
     bit unknown_line [logic [45:0]];
+    logic [575:0] stored_faults [int];   // bit flips by exchange * 128 + staging line
 
     int next_request;
     int next_read [2];
@@ -203,6 +204,7 @@ package jarnsaxa_model_pkg;
       end
       exchanges.delete();
       batches.delete();
+      stored_faults.delete();
       next_request = 0;
       next_read[0] = 0;
       next_read[1] = 0;
@@ -504,12 +506,41 @@ package jarnsaxa_model_pkg;
       return exchange * 8 + number;
     endfunction
 
+    // STORED FAULTS
+    // A word with one flipped bit, in its data or its check byte, is
+    // corrected. A word with two is counted as uncorrectable and written with
+    // its data bits as they were stored. Lane 8 holds check byte w in bits
+    // 8w to 8w+7.
+    function void stored_fault_outcome(logic [575:0] flips, output int corrected,
+                                       output int uncorrectable, output logic [511:0] written);
+      int weight;
+      corrected = 0;
+      uncorrectable = 0;
+      written = 0;
+      for (int word = 0; word < 8; word++) begin
+        weight = $countones(flips[64*word +: 64]) + $countones(flips[512 + 8*word +: 8]);
+        if (weight == 1) begin
+          corrected++;
+        end else if (weight == 2) begin
+          uncorrectable++;
+          written[64*word +: 64] = flips[64*word +: 64];
+        end else if (weight != 0) begin
+          fail($sformatf("stored fault of %0d bits in word %0d, the bench plans at most 2", weight,
+                         word));
+        end
+      end
+    endfunction
+
     // Checks one W beat of burst (exchange * 8 + number)
     function void check_write_beat(int burst, int beat, logic [511:0] data);
       exchange_item item;
       logic [511:0] expected;
+      logic [511:0] written;
       int number;
       int line;
+      int fault;
+      int corrected;
+      int uncorrectable;
 
       if (burst < 0) begin
         return;
@@ -520,6 +551,23 @@ package jarnsaxa_model_pkg;
       expected = number < 4 ? item.data_a[line] : item.data_b[line];
       if (item.beats < 2 * LINES) begin
         fail($sformatf("W beat of exchange %0d after %0d of 128 read beats", item.index, item.beats));
+      end
+
+      // Page A sits in staging lines 0 to 63, page B in 64 to 127
+      fault = item.index * 2 * LINES + (number < 4 ? 0 : LINES) + line;
+      if (stored_faults.exists(fault)) begin
+        stored_fault_outcome(stored_faults[fault], corrected, uncorrectable, written);
+        ecc_corrected += corrected;
+        ecc_uncorrectable += uncorrectable;
+        if (uncorrectable != 0) begin
+          item.data_error = 1;
+          expected ^= written;
+          if (number < 4) begin
+            expected_memory[line_of(item.descriptor.frame_b, line)] = expected;
+          end else begin
+            expected_memory[line_of(item.descriptor.frame_a, line)] = expected;
+          end
+        end
       end
       if (data !== expected) begin
         if (item.flip_allowed && line == 0 && beat == 0 && data === (expected ^ 512'h3)) begin
