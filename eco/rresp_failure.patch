@@ -437,23 +437,24 @@ index a7755b4..05c7505 100644
      if (head[25:23] != 0 || (!lean_polling && chance(25))) begin
        reg_access(0, BSTAT_READ_MASK_LO, 0, lost, error, word);
 diff --git a/tb/jarnsaxa_dma_tests.svh b/tb/jarnsaxa_dma_tests.svh
-index ab47d23..6af81e9 100644
+index 8669efa..6ed828c 100644
 --- a/tb/jarnsaxa_dma_tests.svh
 +++ b/tb/jarnsaxa_dma_tests.svh
-@@ -321,8 +321,12 @@ endtask
+@@ -405,9 +405,13 @@ endfunction
  task automatic test_errors();
    descriptor_t first [40];
    descriptor_t second [8];
 +  descriptor_t failing [64];
    int base;
    int waited;
+   int fault_records;
 +  int remaps;
 +  int records;
 +  real rate;
  
    configure_default();
    power_up();
-@@ -337,17 +341,18 @@ task automatic test_errors();
+@@ -422,17 +426,18 @@ task automatic test_errors();
      second[i] = make_descriptor(fresh_frame(1), fresh_frame(0), 16'h0E02, i == 7);
    end
  
@@ -479,9 +480,9 @@ index ab47d23..6af81e9 100644
    base = model.exchanges.size();
    foreach (first[i]) begin
      u_policy.send(first[i]);
-@@ -422,6 +427,59 @@ task automatic test_errors();
-   if (data_error_records != 3) begin
-     fail($sformatf("%0d status records with BSTAT_HEAD[25] set, expected 3", data_error_records));
+@@ -524,6 +529,59 @@ task automatic test_errors();
+     fail($sformatf("%0d status records with BSTAT_HEAD[25] set for the stored faults, expected 1",
+                    data_error_records - fault_records));
    end
 +
 +  // READ FAILURE MID-BATCH
@@ -540,7 +541,7 @@ index ab47d23..6af81e9 100644
  endtask
  
 diff --git a/tb/jarnsaxa_model_pkg.sv b/tb/jarnsaxa_model_pkg.sv
-index 0ad8bbc..e4abbbd 100644
+index d638013..487804d 100644
 --- a/tb/jarnsaxa_model_pkg.sv
 +++ b/tb/jarnsaxa_model_pkg.sv
 @@ -140,6 +140,8 @@ package jarnsaxa_model_pkg;
@@ -557,10 +558,10 @@ index 0ad8bbc..e4abbbd 100644
      logic [511:0] actual_memory [logic [45:0]];
      bit unknown_line [logic [45:0]];
 +    bit read_error_line [logic [45:0]];
+     logic [575:0] stored_faults [int];   // bit flips by exchange * 128 + staging line
  
      int next_request;
-     int next_read [2];
-@@ -175,6 +178,7 @@ package jarnsaxa_model_pkg;
+@@ -176,6 +179,7 @@ package jarnsaxa_model_pkg;
      logic [31:0] axi_attr;
      logic [15:0] read_lead;
      int lines_written;
@@ -568,7 +569,7 @@ index 0ad8bbc..e4abbbd 100644
      longint now;
  
      // Counters as the registers must show them
-@@ -194,7 +198,7 @@ package jarnsaxa_model_pkg;
+@@ -195,7 +199,7 @@ package jarnsaxa_model_pkg;
      // A core reset drops every exchange not yet committed
      function void core_reset();
        foreach (exchanges[i]) begin
@@ -577,7 +578,7 @@ index 0ad8bbc..e4abbbd 100644
            for (int line = 0; line < LINES; line++) begin
              unknown_line[line_of(exchanges[i].descriptor.frame_a, line)] = 1;
              unknown_line[line_of(exchanges[i].descriptor.frame_b, line)] = 1;
-@@ -214,6 +218,7 @@ package jarnsaxa_model_pkg;
+@@ -216,6 +220,7 @@ package jarnsaxa_model_pkg;
        axi_attr = AXI_ATTR_RESET;
        read_lead = READ_LEAD_RESET[15:0];
        lines_written = 0;
@@ -585,7 +586,7 @@ index 0ad8bbc..e4abbbd 100644
        batch_timeout = BATCH_TIMEOUT_RESET[15:0];
        committed_exchanges = 0;
        committed_batches = 0;
-@@ -302,19 +307,30 @@ package jarnsaxa_model_pkg;
+@@ -304,19 +309,30 @@ package jarnsaxa_model_pkg;
        item.flip_allowed = flip_next;
        flip_next = 0;
  
@@ -620,7 +621,7 @@ index 0ad8bbc..e4abbbd 100644
  
        batch.count++;
        if (descriptor.last || batch.count == LINES) begin
-@@ -424,11 +440,15 @@ package jarnsaxa_model_pkg;
+@@ -426,11 +442,15 @@ package jarnsaxa_model_pkg;
      // only once that drain has at most lead + 4 lines left to read, and up
      // to six lines read may not have left on W yet, so at least
      // 128 (e - 1) - lead - 10 lines have been written since the core reset.
@@ -636,7 +637,7 @@ index 0ad8bbc..e4abbbd 100644
        if (exchange >= 2 && lines_written < minimum) begin
          fail($sformatf("AR of page %0d of exchange %0d after %0d lines written, read lead %0d needs %0d",
                         page, exchange, lines_written, lead, minimum));
-@@ -456,6 +476,9 @@ package jarnsaxa_model_pkg;
+@@ -458,6 +478,9 @@ package jarnsaxa_model_pkg;
        if (error) begin
          exchanges[exchange].read_error = 1;
          read_errors++;
@@ -646,7 +647,7 @@ index 0ad8bbc..e4abbbd 100644
        end
      endfunction
  
-@@ -483,6 +506,11 @@ package jarnsaxa_model_pkg;
+@@ -485,6 +508,11 @@ package jarnsaxa_model_pkg;
          return -1;
        end
        stream = id == 4'd3 ? 0 : 1;
@@ -658,7 +659,7 @@ index 0ad8bbc..e4abbbd 100644
        exchange = next_write[stream] / BURSTS;
        number = stream * BURSTS + next_write[stream] % BURSTS;
        if (exchange >= exchanges.size()) begin
-@@ -560,18 +588,37 @@ package jarnsaxa_model_pkg;
+@@ -608,18 +636,37 @@ package jarnsaxa_model_pkg;
      // COMMIT
      function bit batch_complete(int batch);
        for (int i = batches[batch].first; i < batches[batch].first + batches[batch].count; i++) begin
@@ -697,7 +698,7 @@ index 0ad8bbc..e4abbbd 100644
        if (next_remap >= exchanges.size()) begin
          fail($sformatf("unexpected remap update %h", data));
          return;
-@@ -613,6 +660,7 @@ package jarnsaxa_model_pkg;
+@@ -661,6 +708,7 @@ package jarnsaxa_model_pkg;
      endfunction
  
      function bit all_committed();
