@@ -146,12 +146,108 @@ write responses. The errors run keeps the frozen design's read lead below
 the read latency, which gives 128 and 130 cycles on alternate exchanges
 before and after the failure alike.
 
-Not done yet
-------------
+Layout
+------
 
-* The layout ECO script. It places the new cells in free sites of the signed
-  off database with every existing cell locked and routes only their nets.
-  ``[files]`` of the ECO configuration names the database it will write in
-  ``build/eco/results``.
-* Every sign-off check beyond design and bench on the ECO: coverage, mutants,
-  gate simulation, equivalence, the frozen comparison, timing and layout.
+The ECO is a stage of its own on the signed-off database
+(``build/flow/results/route.odb``), which it reads and never writes. The
+patched database, DEF, netlist, SPEF and GDS go to ``build/eco/results``.
+``make eco`` runs the steps below, each redone only when its inputs change.
+
+Finding the cones
+~~~~~~~~~~~~~~~~~
+
+No tool computes a functional patch, so ``eco/cones.py`` compares the
+netlist of the routed layout with the changed synthesis.
+
+* A compare point is a register's data pin, a clock gate's enable, an SRAM
+  input or an output port, named alike in both netlists. Register names are
+  kept by synthesis, so every register of the frozen design is found again.
+* Both netlists are simulated on 8,192 random values at their boundary
+  (inputs, register states, SRAM outputs and gated clocks). A point whose
+  values differ has changed. A point whose values agree is proved unchanged
+  by a SAT solver on the two cones, with the boundary shared.
+* For each changed point the cone of the new synthesis is walked back. A
+  net that is proved equal to a net of the layout is taken from the layout,
+  and every other gate is copied. A match by values alone is never taken.
+* New registers are created as scan flops (SDFH) with the stored value at QN,
+  like the plain flops of the synthesis.
+* Gates of the old cones that drive nothing afterwards are removed, back to
+  the registers, macros and ports, which stay.
+
+The first layout used random values alone. Its netlist failed the
+equivalence check at ``drain_slot[3]``, and the solver later refuted 66
+points that the values had passed, 55 of them in the B response queue of
+copy control, whose new push of a skipped completion is true for few
+random values. Since then the solver decides
+(``runs/eco_first_layout.rst``).
+
+Placement, scan and clocks
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Fill is removed, and each new cell starts at the mean of the pins that it
+  connects to. The detailed placer puts it in a free site with every cell of
+  the signed-off layout locked, and they stay locked through repair, which
+  would otherwise move neighbours to make room for its buffers.
+* A new flop goes into one of the shortest ``clk_core`` chains, between the
+  two neighbouring flops that it lengthens least, so the order of the other
+  flops is kept and the core chains stay within one flop of each other.
+  Its scan enable is taken from the next flop's net.
+* A new flop's clock pin joins the leaf net of the nearest register on the
+  same branch (the same clock gate, or the root for ungated registers), so
+  it hangs on an existing leaf buffer and no tree buffer is added or moved.
+
+Routing and repair
+~~~~~~~~~~~~~~~~~~
+
+* The global router records the routed state before the netlist changes.
+  Every net that gains or loses a pin has its wires removed, and the
+  incremental global route and the detailed router wire those nets again on
+  M2 to M7.
+* Repair of design rules, setup and hold (functional and shift mode) runs
+  with every cell and net of the signed-off layout marked don't-touch, so
+  it can only buffer and size the change's own cells and the nets that they
+  load. It runs on the global routes, and once more on the extracted
+  parasitics of the first detailed route, after which the nets that it
+  changed are routed again.
+* The kit's LEF has no antenna rules, so the antenna check finds nothing by
+  design, as in the frozen flow. Fill and the supply connections are
+  redone at the end.
+
+Equivalence
+~~~~~~~~~~~
+
+``make eco-equivalence`` proves the changed synthesis against the patched
+RTL, and the ECO layout's netlist against that synthesis, both without the
+scan outputs and with ``scan_en`` held at 0. The sign-off command's own
+``equiv`` and ``rtl`` checks compare the same netlist with the synthesis
+and the patched RTL.
+
+Frozen comparison
+~~~~~~~~~~~~~~~~~
+
+The ECO's sign-off configuration compares the final DEF with the signed-off
+one for the outline, every pin with its edge and order, and the place of
+every macro and cell. Its only exceptions are the cells removed from the old
+cones, listed by ``make eco-frozen-table`` in
+``signoff/jarnsaxa_dma_eco.frozen.toml``. Fill is not compared.
+
+Result
+~~~~~~
+
+The third ECO layout passed the whole sign-off of the ECO configuration
+(``SIGNOFF PASS jarnsaxa_dma_eco: 29 passed``, inputs of commit 2f87806) and
+the project's own checks. The run record ECO: sign-off gives the figures.
+
+============================== ====================================
+figure                         ECO
+============================== ====================================
+compare points changed         244 of 13,852, and 19 new registers
+cells added, resized, removed  434, 0, 222 (1.01% of 42,962)
+cells of the frozen layout     none moved
+moved
+setup slack, func, SS          +114.1 ps (frozen +162.5 ps)
+hold slack, FF                 +10.3 ps
+static IR drop, worse rail     1.67%
+cycles per exchange, workload  127.99
+============================== ====================================

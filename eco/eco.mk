@@ -38,7 +38,7 @@ $(ECO_SOURCE)/applied: $(KEYS)/eco_source.key
 	touch $@
 
 # SYNTHESIS
-$(ECO_BUILD)/synth/synth.v: $(KEYS)/eco_synth.key $(ECO_SOURCE)/applied
+$(ECO_BUILD)/synth/synth.v: $(KEYS)/eco_synth.key | $(ECO_SOURCE)/applied
 	@mkdir -p $(@D) $(LOGS)
 	SYNTH_OUTPUT=$(@D) RTL_FILES="$(ECO_RTL_FILES)" SDC_FILE=flow/constraints/func.sdc \
 	    $(SYNTHESIZE) > $(ECO_BUILD)/synth.log 2>&1
@@ -83,7 +83,7 @@ ECO_BENCH := RTL_FILES="$(ECO_RTL_FILES)" BENCH_BUILD=$(ECO_BUILD)/tb BENCH_INCL
 eco-checks: $(ECO_RESULTS)/final.v $(ECO_SCAN_DIR)/chains.tsv
 	$(MAKE) $(ECO_CHECKS) checks check-clocks
 
-eco-xcheck: $(ECO_SOURCE)/applied
+eco-xcheck: | $(ECO_SOURCE)/applied
 	$(MAKE) $(ECO_BENCH) xcheck
 
 $(ECO_SCAN_DIR)/chains.tsv: $(ECO_RESULTS)/route.odb

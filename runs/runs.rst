@@ -19,6 +19,9 @@ Mesh at 5.4 um, 1.6 wide    GDS             +153.2  0    +10.2   0         0    
 Second whole sign-off       sign-off        +162.5  0    +10.3   0         0    7,090 um2 of cells  sign-off
 Clean checkout, make        sign-off        +162.5  0    +10.3   0         0    7,090 um2 of cells  sign-off
 Hand-off views              views           +153.2  0    +10.3   --        --   --                  extracted
+ECO, first layout           GDS             +29.2   0    +9.5    0         0    238 cells added     extracted
+ECO, second layout          sign-off        +90.4   0    +10.3   0         0    7,116 um2 of cells  sign-off
+ECO, third layout           sign-off        +114.1  0    +10.3   0         0    7,117 um2 of cells  sign-off
 ==========================  ==============  ======  ===  ======  ========  ===  ==================  ===============
 
 The records of the runs:
@@ -30,3 +33,5 @@ The records of the runs:
 - ``signoff_pass.rst``: the second whole sign-off, which passed; its figures are in ``signoff.csv``
 - ``signoff_clean_checkout.rst``: ``make signoff`` from a clean checkout, which passed with the same figures
 - ``handoff_views.rst``: self-contained hand-off constraints, their read-back in a bare timer, and the committed views
+- ``eco_first_layout.rst``: the first ECO layout, whose cones matched by random values alone, and the solver that decides since
+- ``eco_signoff.rst``: the ECO sign-off, the cells that repair moved and the chain balance, and the passing run with its instance count

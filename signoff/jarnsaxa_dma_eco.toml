@@ -9,7 +9,7 @@ gds = "build/eco/results/final.gds"
 
 [[goal]]
 figure = "cells_added"
-max = 645.0
+max = 644.0
 
 [[macro]]
 name = "fakeram7_128x64"
@@ -105,3 +105,12 @@ input_ns = [0.0, 0.380]
 output_ns = [0.0, 0.380]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
+
+# HAND-OFF VIEWS
+[[rebuilt]]
+committed = "views/jarnsaxa_dma_eco/jarnsaxa_dma.lef"
+built = "build/eco/views/jarnsaxa_dma.lef"
+
+[[rebuilt]]
+committed = "views/jarnsaxa_dma_eco/jarnsaxa_dma_*.lib"
+built = "build/eco/views/jarnsaxa_dma_*.lib"
