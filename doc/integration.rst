@@ -167,8 +167,8 @@ from the frozen database that make rebuilt at commit ea597eb, whose flow
 inputs are those of the signed-off commit 45e4cb3. Its final DEF is
 identical to the one on which the whole sign-off passed (run record Whole
 sign-off after the grid changes), and the clean-checkout sign-off of 45e4cb3
-gave the same figures. Where the late change's figure is not measured yet, the table
-says so, and the figure comes from the ECO run.
+gave the same figures. The late change's figures come from its ECO layout
+(run record ECO: sign-off) and ``make eco-clock-latency`` on it.
 
 Views
 ~~~~~
@@ -184,8 +184,11 @@ and ``make eco-views`` writes the same set from the ECO database into
 * An abstract LEF of the outline, pins and blockages.
 * Liberty at the slow, typical and fast corners, each written in a session
   of its own from constraints without input drivers.
-* The SDC of modes func and shift, written from the final database with
-  every reference pin and number resolved and nothing sourced.
+* The SDC of modes func and shift at the slow, typical and fast corners,
+  six files. Each is written by OpenSTA from the views' netlist and SPEF
+  after the flow's constraints are read, with every reference register and
+  number resolved and nothing sourced. Read back in a bare timer session,
+  each gives the flow's slack at every port (run record Hand-off views).
 
 The abstract and the three Liberty files are small and are read first, so
 they are committed under ``views/``, one folder for each design.
@@ -295,8 +298,8 @@ outside of the block. They count from the mean latency of the block's
 registers on the port's clock (table above), not from the clock pin. The
 top must clock each peer so that its registers see the edge at that mean
 latency, or take the difference out of the peer's share. In the hand-off
-constraints each budget names the register whose latency is nearest the
-mean at every corner.
+constraints of each corner, each budget names that corner's register
+nearest the mean latency.
 
 =============== ============================= ========== =========== ========= ======================= ============
 interface       ports                         clock      outside max outside   input driver            output load
@@ -431,8 +434,8 @@ exchange with a read error.
 item                                 frozen design                              late change
 ==================================== ========================================== ==========================================
 outline, pins, layers, positions     as above                                   unchanged, held by the ECO sign-off's
-and macros                                                                      frozen comparison (ECO run, not yet
-                                                                                measured)
+and macros                                                                      frozen comparison, and the two abstracts
+                                                                                agree (``make compare-abstracts``)
 register addresses, fields, resets   as in the interface document               unchanged
 exchange with an R beat other than   both frames written as any exchange,       failed, with no AW burst or W beat for
 OKAY                                 remap update sent                          either frame and both frames unchanged
@@ -446,11 +449,14 @@ BSTAT_HEAD[24], [25], data mask      as its writes and staging give             
 frames of an exchange                released by its remap update               released by its remap update, or when
                                                                                 the record is read if it failed
 batch whose exchanges all fail       no exchange fails                          sends no remap update, pushes its record
-scan chains                          the 17 chains above                        chain lengths from the ECO run (not yet
-                                                                                measured)
-clock latency and skew, port         the figures above                          from the ECO run (not yet measured),
-register skew, power, IR drop                                                   by ``make eco-clock-latency`` and the
-                                                                                ECO sign-off
+scan chains                          the 17 chains above                        19 more flops, chains 0 to 15 of 674 or
+                                                                                675 flops, chain 16 unchanged
+clock latency and skew, slow         ``clk_core`` 244.6 to 271.3 ps, mean       ``clk_core`` 245.5 to 272.4 ps, mean
+                                     253.7, skew 26.7                           254.2, skew 26.9, ``clk_ring`` unchanged
+clock latency and skew, typical      mean 184.4, skew 20.9                      mean 184.8, skew 20.8
+and fast                             mean 145.4, skew 19.2                      mean 145.7, skew 19.2
+port register skew, slow             17.2 ps                                    17.3 ps
+workload power, IR drop              133.2 mW, 1.67%                            133.3 mW, 1.67%
 ==================================== ========================================== ==========================================
 
 The invalidation requests and acknowledgments and every read of a failed
