@@ -80,7 +80,10 @@ The frozen figures are those of the second whole sign-off and of the own
 clock check on the frozen database with its parasitics. The new flops load
 existing leaf nets, which moves the latest register arrival by 1.2 ps and
 the own check's skew by 0.3 ps at the slow corner. The sign-off's clock
-skew and port register skew move by 0.1 ps or less.
+skew and port register skew move by 0.1 ps or less, and the port registers
+stay 17.3 ps from the mean against the sign-off's 50 ps. The worst clock
+slew at a register pin is now at a new flop of the B response queue,
+26.4 ps at the typical corner against 26.1 ps before and a limit of 60 ps.
 
 ECO instances
 -------------
