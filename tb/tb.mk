@@ -69,10 +69,12 @@ xcheck:
 	@grep -q '^BENCH PASS$$' $(BENCH_BUILD)/xcheck.log
 	@echo "xcheck passed"
 
-# The same run on a stand-in whose remap_valid is unknown after reset must fail
+# The same run on a stand-in whose remap_valid is unknown after reset must fail.
+# The stand-in has no macros, but the staging model's file stays for the
+# package of stored faults that the tests call.
 xcheck-negative:
 	@mkdir -p $(BENCH_BUILD)
-	@if $(call four_state_run,$(BENCH_TOP),tests/cases/xcheck_unknown_valid.sv $(filter-out tb/models/%,$(BENCH_FILES)),+test=xcheck,1) \
+	@if $(call four_state_run,$(BENCH_TOP),tests/cases/xcheck_unknown_valid.sv $(BENCH_FILES),+test=xcheck,1) \
 	    > $(BENCH_BUILD)/xcheck_negative.log 2>&1; then \
 	    echo "xcheck passed a block with an unknown valid"; exit 1; \
 	fi
