@@ -8,7 +8,8 @@ design's own hazards. Every fault below was shown with a failing case, and the
 plan was fixed before the RTL was written. Rows DR-1 to DR-11 come from the
 first review and rows R2-1 to R2-5 from a second one on resets, status and
 ordering. Rows PM-1 to PM-5 are the counterexamples of the protocol models
-(see Protocol models), each found with one design rule switched off.
+(see Protocol models), each found with one design rule switched off. Row
+R3-1 comes from a review of the testbench against the mutants that survived.
 
 .. list-table::
    :header-rows: 1
@@ -217,3 +218,17 @@ ordering. Rows PM-1 to PM-5 are the counterexamples of the protocol models
      - make model-variants, errors (a read error in the last burst of a batch
        while new descriptors clear entries), reads_before_completion in
        scoreboard_bank
+   * - R3-1
+     - Two mutants of the ECC path passed every run: bit 2 of the
+       uncorrectable word count in ``drain_path`` stuck at 0, and an inverted
+       bit in the weight of word 6's syndrome in ``secded_syndrome``. ECC_INJECT
+       flips only bits 0 and 1 of lane 0, so no run stored an error in another
+       lane or more than one bad word in a line.
+     - minor
+     - The testbench's staging SRAM models store bit flips that the bench
+       places at any address, lane and bank. The errors run puts single and
+       double errors into every word of both banks, with up to eight
+       uncorrectable words in a line, and checks W data, ECC_CORRECTED,
+       ECC_UNCORRECTABLE and the data mask against the reference model. The
+       design is unchanged.
+     - errors (stored faults), sign-off mutants (both caught)

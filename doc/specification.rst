@@ -728,7 +728,13 @@ errors                       read errors on four beats, write errors on two burs
                              read error in the last burst of a batch while new
                              descriptors clear entries, single-bit injection corrected,
                              double-bit injection reported and written as it is
-                             (exchange 40 of a batch among them), both armed at once
+                             (exchange 40 of a batch among them), both armed at once,
+                             and bit flips that the bench stores in the staging SRAM
+                             models: single and double errors in every word and every
+                             lane of both banks, lines with four to eight
+                             uncorrectable words, and an exchange without faults in
+                             the same batch, with W data, ECC_CORRECTED,
+                             ECC_UNCORRECTABLE and the data mask against the model
 rates                        the cases under Rate, each printing its figure, the
                              latency, jitter, lead and W stall cases failing above
                              their predictions (155, 140, 129 and 137.5 cycles), no R
@@ -829,25 +835,50 @@ Results
 check                                   result
 ======================================= ==========================================
 bench, 12 runs                          pass, 6.6 s of simulation
-mutants                                 28 of 30 killed (93.3%), control 85%
+mutants                                 30 of 30 killed (100%), control 85% (17 of 20)
 line coverage                           99.84% (1,261 of 1,263)
 branch coverage                         99.47% (562 of 565)
 ``make bench-four-state``, 12 runs      pass
 ``make xcheck``                         pass, and fails on its bad input
 ======================================= ==========================================
 
-Some mutants survive, and the bench is not weakened for them.
+The mutant figures come from ``signoff run signoff/jarnsaxa_dma.toml --only
+design,bench,mutants,coverage`` at commit 4d2eba1, which gave the same
+coverage as the table.
 
-* Two sit in the correction of words that the error injection cannot reach.
-  ECC_INJECT flips only bits 0 and 1 of lane 0, so no port can make four
-  uncorrectable words in one line (``drain_path``, the count's bit 2) or an
-  error in lane 6 (``secded_syndrome``).
-* Three change no port. The read-done queue never holds two events long
-  enough for a third to queue behind them (``event_fifo``). Commit starts a
-  batch only with room in the status queue and waits after each push, so a
-  push never meets a full queue (``control_registers``). An acknowledgment
-  that reaches the copy feeder before its query result only lets the exchange
-  go a few cycles earlier (``copy_feeder``).
+ECC_INJECT flips only bits 0 and 1 of lane 0, so the staging SRAM models of
+the testbench also take bit flips from the bench and store them with the next
+word written at a chosen address of a chosen macro. The errors run uses them
+for every lane and word of both banks. The two mutants in the correction
+(``drain_path``, bit 2 of the uncorrectable word count, and
+``secded_syndrome`` of word 6) are caught by it.
+
+Three mutants survive, and the bench is not weakened for them. Each changes
+no result that the interface specifies.
+
+* The read-done queue of copy control (``event_fifo``, the flag that its
+  buffer holds events, stuck at 0) loses an event only when one arrives while
+  its output register still waits for the scoreboard. Read-done events come
+  once per 16-beat burst of each page, so any three of them span at least 16
+  cycles. An event therefore still waits in the output register when the
+  next one arrives only if the scoreboard bank has served no read-done
+  update for about ten cycles. Only
+  clears and sent updates go ahead of read-done, and because the descriptor
+  store gives one access per cycle to the descriptor writes and the
+  shootdown's frame reads together, they never fill a bank for that long.
+* In the status queue (``control_registers``, ``stat_ready`` stuck at 1 in
+  the push) a push could only differ if it met a full queue. Commit starts a
+  batch only while the queue has room, and only commit pushes, so the queue
+  cannot fill between that start and the batch's push.
+* In the copy feeder (``query_returned`` stuck at 1) an acknowledgment that
+  arrives just before the scoreboard query result lets the exchange go to the
+  copy engine one cycle earlier. That happens only while the feeder follows
+  straight on from the exchange before, which it presented at most eight
+  cycles earlier and whose eight read bursts take at least 16 cycles on AR,
+  so the first AR of the exchange does not move. What moves is the cycle in
+  which the scoreboard serves later requests, which can shift
+  ``inval_ack_ready`` or a later transfer by a cycle. The interface leaves
+  that timing free, so no test holds it.
 
 Lines not reached are the default items of a case in ``shootdown_unit`` and
 two else branches in ``ring_node``. No run measures batches of two
