@@ -75,11 +75,13 @@ message.
 - With full batches and a shootdown round trip of 24,000 cycles, just under
   the 24,576 of the rate condition less the copy latency, the bench measures
   129.0 cycles per exchange instead of 128 (rates run).
-- Two of the 30 drawn mutants and three of the 20 control mutants survive.
-  The ECC word count and the lane 6 syndrome classifier need errors in
-  lanes that the ECC_INJECT register cannot reach. The others change only
-  timing by a few cycles or a condition that no run reaches; the
-  specification's test plan gives the reasons.
+- Three of the 20 control mutants survive, and all 30 drawn mutants are
+  caught (`signoff run signoff/jarnsaxa_dma.toml --only
+  design,bench,mutants,coverage` at commit 4d2eba1). The errors run
+  now stores bit flips in every staging lane, which catches the two ECC
+  mutants that ECC_INJECT could not reach. The three survivors change no
+  result that the interface specifies, and the specification's test plan
+  gives the reasons.
 - The register ring node forwards at most one flit every two ring cycles.
 
 ## Documents
