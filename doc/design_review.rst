@@ -8,8 +8,8 @@ design's own hazards. Every fault below was shown with a failing case, and the
 plan was fixed before the RTL was written. Rows DR-1 to DR-11 come from the
 first review and rows R2-1 to R2-5 from a second one on resets, status and
 ordering. Rows PM-1 to PM-5 are the counterexamples of the protocol models
-(see Protocol models), each found with one design rule switched off. Row
-R3-1 comes from a review of the testbench against the mutants that survived.
+(see Protocol models), each found with one design rule switched off. Rows
+R3-1 and R3-2 come from a review of the signed-off design before hand-off.
 
 .. list-table::
    :header-rows: 1
@@ -232,3 +232,16 @@ R3-1 comes from a review of the testbench against the mutants that survived.
        ECC_UNCORRECTABLE and the data mask against the reference model. The
        design is unchanged.
      - errors (stored faults), sign-off mutants (both caught)
+   * - R3-2
+     - The hand-off constraints were copies of the flow's. They source the
+       sign-off command's helper from a path on this machine, and pick the
+       reference register of each port budget only when read against this
+       layout, so an integrator's timer could read neither.
+     - major
+     - ``make views`` and ``make eco-views`` write each mode's constraints at
+       each corner from the views' netlist and SPEF after the flow's file is
+       read, with every reference register and number resolved and nothing
+       sourced. ``make check-views`` reads each one back in a bare timer
+       session and fails where any port's slack differs from the flow's
+       constraints or a file sources anything.
+     - check-views and check-eco-views, run record Hand-off views
