@@ -123,6 +123,7 @@ signoff: final views
 	signoff run signoff/jarnsaxa_dma.toml -j $(THREADS) --record || status=1; \
 	$(MAKE) $(SIGNOFF_CHECKS) checks check-clocks || status=1; \
 	$(MAKE) xcheck || status=1; \
+	$(MAKE) check-views || status=1; \
 	$(MAKE) eco-signoff || status=1; \
 	exit $$status
 

@@ -108,4 +108,5 @@ eco-signoff: eco eco-views $(ECO_BUILD)/jarnsaxa_dma_eco.frozen.toml
 	$(MAKE) eco-checks || status=1; \
 	$(MAKE) eco-xcheck || status=1; \
 	$(MAKE) eco-equivalence || status=1; \
+	$(MAKE) check-eco-views compare-abstracts || status=1; \
 	exit $$status
