@@ -114,3 +114,8 @@ built = "build/eco/views/jarnsaxa_dma.lef"
 [[rebuilt]]
 committed = "views/jarnsaxa_dma_eco/jarnsaxa_dma_*.lib"
 built = "build/eco/views/jarnsaxa_dma_*.lib"
+
+# FROZEN TABLE
+[[rebuilt]]
+committed = "signoff/jarnsaxa_dma_eco.frozen.toml"
+built = "build/eco/jarnsaxa_dma_eco.frozen.toml"
