@@ -55,7 +55,12 @@ the ECO into ``runs/signoff.csv``. The committed views were not listed yet
 chains (core chains 674 to 675 flops, 11,024 flops on chains), scan shift
 through all 17 chains with no wrong bit, SLVT 0.0%, clock tree in both modes
 and at both corners, and the four-state run of the patched sources. Both
-equivalence proofs of ``make eco-equivalence`` passed.
+equivalence proofs of ``make eco-equivalence`` passed. The ECO's hand-off
+views were built from the same database, and ``make compare-abstracts``
+found the two abstract LEFs alike in outline and in each of the 1,741 pins
+with its layer and place::
+
+    pass: the outline and every pin are unchanged
 
 ========================================= ============== ==============
 figure                                    frozen         ECO
