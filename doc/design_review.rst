@@ -234,7 +234,7 @@ R3-1 and R3-2 come from a review of the signed-off design before hand-off.
      - errors (stored faults), sign-off mutants (both caught)
    * - R3-2
      - The hand-off constraints were copies of the flow's. They source the
-       sign-off command's helper from a path on this machine, and pick the
+       sign-off command's SDC procedures from a path on this machine, and pick the
        reference register of each port budget only when read against this
        layout, so an integrator's timer could read neither.
      - major
