@@ -237,7 +237,9 @@ Result
 
 The third ECO layout passed the whole sign-off of the ECO configuration
 (``SIGNOFF PASS jarnsaxa_dma_eco: 29 passed``, inputs of commit 2f87806) and
-the project's own checks. The run record ECO: sign-off gives the figures.
+the project's own checks. The run record ECO: sign-off gives the figures,
+and the release run of commit 22ed391 repeated them from a clean checkout
+(run record Release 1.0).
 
 ============================== ====================================
 figure                         ECO

@@ -22,6 +22,8 @@ Hand-off views              views           +153.2  0    +10.3   --        --   
 ECO, first layout           GDS             +29.2   0    +9.5    0         0    238 cells added     extracted
 ECO, second layout          sign-off        +90.4   0    +10.3   0         0    7,116 um2 of cells  sign-off
 ECO, third layout           sign-off        +114.1  0    +10.3   0         0    7,117 um2 of cells  sign-off
+Release 1.0, both designs   release         +162.5  0    +10.3   0         0    7,090 um2 of cells  sign-off
+                                            +114.1       +10.3                  7,117 um2 (ECO)
 ==========================  ==============  ======  ===  ======  ========  ===  ==================  ===============
 
 The records of the runs:
@@ -35,3 +37,4 @@ The records of the runs:
 - ``handoff_views.rst``: self-contained hand-off constraints, their read-back in a bare timer, and the committed views
 - ``eco_first_layout.rst``: the first ECO layout, whose cones matched by random values alone, and the solver that decides since
 - ``eco_signoff.rst``: the ECO sign-off, the cells that repair moved and the chain balance, and the passing run with its instance count
+- ``release_1_0.rst``: ``make signoff`` from a clean checkout of release 1.0, and the release runs of both designs

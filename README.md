@@ -20,21 +20,25 @@ south edge. The registers gather in the lane channels and the south band.
 
 ## Status
 
-The frozen design is signed off. `make signoff` from a clean checkout of
-commit 45e4cb3 rebuilt every stage to GDS and gave
-`SIGNOFF PASS jarnsaxa_dma: 28 passed` (frozen, antenna, rebuilt, levels,
-faults and record not applicable), and the project's own checks passed
-(runs/signoff_clean_checkout.rst). The figures below come from that run, and
-its recorded figures are in runs/signoff.csv. Paths through the SRAM macros
-rest on their typical-only timing views and are estimates.
+Both designs are signed off. The frozen design (`signoff/jarnsaxa_dma.toml`)
+and the late change, built as an ECO on the frozen design's routed database
+(`signoff/jarnsaxa_dma_eco.toml`), each gave SIGNOFF PASS in a whole run of
+the sign-off command, and the project's own checks passed on both
+(runs/eco_signoff.rst).
 
-The late change exists as an RTL and bench patch (doc/eco.rst):
-`make eco-source` applies it to a copy of the sources, and the patched
-design passes the sign-off command's design and bench checks, with a
-directed test of a failed exchange in the errors run. Its synthesis adds 220
-cells and 19 flip-flops. The layout step of the ECO, which would patch the
-signed-off database, is not written yet, so there is no ECO database, and
-the block is not ready for hand-off until that database meets every target.
+**Release 1.0 is commit 22ed391.** From a clean checkout of it with an empty
+build folder, `make signoff` rebuilt both designs and their views and passed
+in 50 minutes, and `signoff run --release` then gave
+`SIGNOFF PASS jarnsaxa_dma: 30 passed` and
+`SIGNOFF PASS jarnsaxa_dma_eco: 31 passed` (runs/release_1_0.rst). Later
+commits change only documents and run records. Paths through the SRAM
+macros rest on their typical-only timing views and are estimates.
+
+The late change makes a read error fail its exchange (doc/eco.rst). It is a
+patch on a copy of the sources, `eco/rresp_failure.patch`, and a scripted
+stage that copies the changed cones into the signed-off layout. The outline,
+every pin and every macro and cell of the frozen layout stay where they
+were, and 434 cells were added (1.01% of the frozen design's 42,962).
 
 RTL freeze is at commit efe3524. The outline that 52% utilization gave at
 the first synthesis is frozen with it: die 259.956 x 105.030 um, core
@@ -44,34 +48,58 @@ message.
 
 ## Targets and measured results
 
-| target | limit | measured | from |
-|---|---|---|---|
-| core clock, mode func, SS 0.63 V 100 C | 1.0 ns, setup slack at least 0 | +162.5 ps | sign-off slack |
-| hold at SS and FF, 5% OCV | slack at least 0 | +10.3 ps (worst, FF) | sign-off slack |
-| setup and hold uncertainty | 30 ps and 10 ps | set in both modes | sign-off sdc |
-| port budgets (AXI and remap 380 ps, descriptor 450 ps, shootdown 550 ps, ring 4 ns) | as the limits | met, port register skew 17 ps | sign-off sdc, slack, clocks |
-| ring clock 100 MHz, mode shift 100 MHz | slack at least 0 | shift setup +754 ps at SS | sign-off slack |
-| clock slew at registers, typical | at most 60 ps | 26.1 ps | sign-off clocks |
-| super-low Vt cells | at most 25% | 0.0% | own check-slvt |
-| signal routing | M1 to M7, M8 and M9 power only | met | sign-off routing |
-| static IR drop per rail | at most 2% | VDD 1.40%, VSS 1.67% | sign-off ir |
-| staged line on W | within 5 cycles of its staging read while W is ready | held in every bench run | RTL assertion in drain_path |
-| batch outstanding count | decremented and tested for zero in one cycle | held in every bench run | RTL assertion zero_flag in commit_unit |
-| sustained rate, workload run | at most 128 cycles per exchange | 127.99 | bench, figure cycles_per_exchange |
-| SRAM macros placed | 21, at least 8,467 um2 | 8,467.0 um2 | sign-off goals |
-| outline | 2.5:1, long edge north, 52% at first synthesis | core 257.8 x 102.9 um (2.51:1), 52.0% at first synthesis, 59.2% routed | floorplan, sign-off placement |
-| cells | planned size corrected to the first synthesis | 32,126 at first synthesis, 42,962 placed | run records |
-| DRC and LVS | no marker beyond a stock block's | 0 | sign-off drc, lvs |
-| coverage | 90% of lines and branches | 99.84% and 99.47% | sign-off coverage |
-| mutants | 26 of 30, 14 of 20 in control logic | 28 of 30, 17 of 20 | sign-off mutants |
-| power, workload run, typical | (no limit) | 133.2 mW, of which SRAM 110.8 mW | sign-off power |
+The figures come from the release runs of commit 22ed391 (runs/release_1_0.rst),
+whose recorded figures are in runs/signoff.csv.
+
+| target | limit | frozen design | ECO | from |
+|---|---|---|---|---|
+| core clock, mode func, SS 0.63 V 100 C | 1.0 ns, setup slack at least 0 | +162.5 ps | +114.1 ps | sign-off slack |
+| hold at SS and FF, 5% OCV | slack at least 0 | +10.3 ps (FF) | +10.3 ps (FF) | sign-off slack |
+| setup and hold uncertainty | 30 ps and 10 ps | set in both modes | set in both modes | sign-off sdc |
+| port budgets (AXI and remap 380 ps, descriptor 450 ps, shootdown 550 ps, ring 4 ns) | as the limits | met, port register skew 17.2 ps | met, 17.3 ps | sign-off sdc, slack, clocks |
+| ring clock 100 MHz, mode shift 100 MHz | slack at least 0 | shift setup +754 ps at SS | +754 ps | sign-off slack |
+| clock slew at registers, typical | at most 60 ps | 26.1 ps | 26.4 ps | sign-off clocks |
+| super-low Vt cells | at most 25% | 0.0% | 0.0% | own check-slvt |
+| signal routing | M1 to M7, M8 and M9 power only | met | met | sign-off routing |
+| static IR drop per rail | at most 2% | VDD 1.40%, VSS 1.67% | VDD 1.40%, VSS 1.67% | sign-off ir |
+| staged line on W | within 5 cycles of its staging read while W is ready | held in every bench run | held | RTL assertion in drain_path |
+| batch outstanding count | decremented and tested for zero in one cycle | held in every bench run | held | RTL assertion zero_flag in commit_unit |
+| sustained rate, workload run | at most 128 cycles per exchange | 127.99 | 127.99 | bench, figure cycles_per_exchange |
+| SRAM macros placed | 21, at least 8,467 um2 | 8,467.0 um2 | 8,467.0 um2 | sign-off goals |
+| outline | 2.5:1, long edge north, 52% at first synthesis, frozen at 27,300 to 27,306 um2 of die | die 27,303 um2, core 257.8 x 102.9 um (2.51:1), 52.0% at first synthesis, 59.2% routed | unchanged, 59.3% routed | floorplan, sign-off placement and goals |
+| outline, pins, macros and cells of the frozen layout | unchanged by the ECO | | unchanged, 222 cells of the old cones removed | sign-off frozen |
+| ECO instances, added and resized | under 1.5% of the frozen instances (644) | | 434 added, 0 resized (1.01%) | sign-off goals, eco_cells.rpt |
+| equivalence | final netlist equal to the synthesis and the RTL | proved | proved, both ECO proofs too | sign-off equiv and rtl, make eco-equivalence |
+| cells | planned size corrected to the first synthesis | 32,126 at first synthesis, 42,962 placed | 32,339 synthesized, 43,174 placed | run records |
+| DRC and LVS | no marker beyond a stock block's | 0 | 0 | sign-off drc, lvs |
+| coverage | 90% of lines and branches | 99.84% and 99.47% | 99.84% and 99.48% | sign-off coverage |
+| mutants | 26 of 30, 14 of 20 in control logic | 30 of 30, 17 of 20 | 30 of 30, 17 of 20 | sign-off mutants |
+| scan | full scan, 17 chains | 16 x 673 or 674 and 230 flops | 16 x 674 or 675 and 230 flops | own scan checks and shift run |
+| power, workload run, typical | (no limit) | 133.2 mW, of which SRAM 110.8 mW | 133.3 mW | sign-off power |
+
+## Hand-off views
+
+`make views` builds the frozen design's views in `build/flow/views`, and
+`make eco-views` the ECO's in `build/eco/views`: GDS merged with the kit's
+cells, the netlist without fill and taps, SPEF, the abstract LEF, Liberty at
+the slow, typical and fast corners, and a self-contained SDC for each mode
+and corner. The abstract and the Liberty files are committed under
+`views/jarnsaxa_dma/` and `views/jarnsaxa_dma_eco/`, and each sign-off
+proves them equal to the ones just built. `make check-views` and
+`make check-eco-views` read the constraints back in a bare timer and
+compare every port's slack with the flow's, and `make compare-abstracts`
+holds the two abstracts to the same outline and pins. The integration
+notes (doc/integration.rst) give pins, supplies, clocks, budgets, resets,
+scan chains and what differs between the two designs.
 
 ## Known weaknesses
 
-- The SRAM clock pins arrive 14 to 40 ps ahead of the registers, below the
-  50 ps of the plan, because the tree's wire estimate is slower than the
-  routed metal (runs/sram_clocks.rst). Hold still passes at every corner,
-  with 10.3 ps of slack at FF, the margin that repair aims at and no more.
+- The SRAM clock pins arrive 27.6 to 53.4 ps ahead of the registers at the
+  slow corner, read with the routed parasitics, against the 50 ps of the
+  plan, so most macros lead by less than planned (runs/sram_clocks.rst gives
+  the cause, measured before the clock check read the routed parasitics and
+  so about 10 ps short). Hold still passes at every corner, with 10.3 ps of
+  slack at FF, the margin that repair aims at and no more.
 - With full batches and a shootdown round trip of 24,000 cycles, just under
   the 24,576 of the rate condition less the copy latency, the bench measures
   129.0 cycles per exchange instead of 128 (rates run).
@@ -104,12 +132,16 @@ The test command, which CI runs, is
     bash .ci/run
 
 It runs the sign-off command's function checks (lock, design, the bench's
-runs, mutants and coverage), the flow through global placement with the
+runs, mutants and coverage), the same design and bench checks on the
+late change's patched sources, the flow through global placement with the
 equivalence check of the placed netlist against the RTL and the early
 sign-off of the placed layout, and the project's floorplan and scan checks.
 
-`make signoff` rebuilds everything from a clean checkout to GDS and the
-hand-off views, then runs the whole sign-off and the project's own checks.
+`make signoff` rebuilds both designs from a clean checkout: the frozen
+design to GDS and its hand-off views, then the ECO on the frozen routed
+database (`make eco`) and its views. It runs the whole sign-off, the
+project's own checks and the read-back of the hand-off constraints on
+each, and the ECO's two equivalence proofs, and fails if any part fails.
 `make model` runs the protocol models (outside CI). Stages restart from the
 first one whose inputs changed in content.
 
@@ -117,7 +149,8 @@ The project needs the machine's `signoff` command, which is its sign-off, and
 the synthesis, layout, simulation and equivalence tools named in
 [tools/README.rst](tools/README.rst), with OpenROAD, KLayout, Yosys,
 Verilator and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
-`make model` also needs Debian's `rumur`.
+The ECO's cone matching runs the Z3 solver (`z3` on the path). `make model`
+also needs Debian's `rumur`.
 
 ## Repository
 
@@ -129,9 +162,10 @@ Verilator and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 | flow/ | constraints by mode, flow settings, one script per layout stage, the mesh stop's port order |
 | tools/ | tool commands, the synthesis script, equivalence and simulation recipes |
 | checks/ | the project's own checks that the sign-off command does not make |
-| signoff/ | the sign-off configuration, the locked limits and the pending list |
+| signoff/ | the sign-off configurations of both designs, the locked limits and the ECO's frozen table |
 | tests/cases/ | bad inputs that each own check must reject |
-| eco/ | the late change as a patch on a copy of the sources |
+| eco/ | the late change: the patch on a copy of the sources, the cone matching and the ECO layout stage |
+| views/ | committed abstracts and Liberty of both designs, generated by make views and make eco-views |
 | runs/ | run table and records |
 | doc/ | the specification and notes |
 
