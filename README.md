@@ -69,7 +69,7 @@ whose recorded figures are in runs/signoff.csv.
 | outline | 2.5:1, long edge north, 52% at first synthesis, frozen at 27,300 to 27,306 um2 of die | die 27,303 um2, core 257.8 x 102.9 um (2.51:1), 52.0% at first synthesis, 59.2% routed | unchanged, 59.3% routed | floorplan, sign-off placement and goals |
 | outline, pins, macros and cells of the frozen layout | unchanged by the ECO | | unchanged, 222 cells of the old cones removed | sign-off frozen |
 | ECO instances, added and resized | under 1.5% of the frozen instances (644) | | 434 added, 0 resized (1.01%) | sign-off goals, eco_cells.rpt |
-| equivalence | final netlist equal to the synthesis and the RTL | proved | proved, both ECO proofs too | sign-off equiv and rtl, make eco-equivalence |
+| equivalence | final netlist equal to the synthesis and the RTL | proved against the synthesis; against the RTL, 643 of 35,772 points rest on 20,000 random cycles, the rest proved | the same, 643 of 35,829 points on random cycles; both ECO proofs (synthesis against patched RTL, layout against synthesis) complete | sign-off equiv and rtl, make eco-equivalence, make equivalence |
 | cells | planned size corrected to the first synthesis | 32,126 at first synthesis, 42,962 placed | 32,339 synthesized, 43,174 placed | run records |
 | DRC and LVS | no marker beyond a stock block's | 0 | 0 | sign-off drc, lvs |
 | coverage | 90% of lines and branches | 99.84% and 99.47% | 99.84% and 99.48% | sign-off coverage |
@@ -98,7 +98,7 @@ scan chains and what differs between the two designs.
   slow corner, read with the routed parasitics, against the 50 ps of the
   plan, so most macros lead by less than planned (runs/sram_clocks.rst gives
   the cause, measured before the clock check read the routed parasitics and
-  so about 10 ps short). Hold still passes at every corner, with 10.3 ps of
+  so 5 to 14 ps short). Hold still passes at every corner, with 10.3 ps of
   slack at FF, the margin that repair aims at and no more.
 - With full batches and a shootdown round trip of 24,000 cycles, just under
   the 24,576 of the rate condition less the copy latency, the bench measures
