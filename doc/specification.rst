@@ -559,8 +559,9 @@ ports           peer                                input and output delay
   43 ps short with balanced clocks) and gives the read paths time. Each macro
   has its own clock buffer, joined at one depth of the register tree. On the
   routed layout the routed wires are faster than their estimate, and the SRAM
-  pins lead by 22 to 40 ps at the slow corner and 14 to 23 ps at the fast
-  corner (run record Clock tree: SRAM clock pins ahead of the registers).
+  pins lead by 27.6 to 53.4 ps at the slow corner and 16.0 to 31.0 ps at the
+  fast corner (run record Clock tree: SRAM clock pins ahead of the
+  registers).
   ``rclk`` and ``wclk`` of one register file arrive together.
 * Wide data registers are clock-gated through ``clock_gate`` wrappers, whose
   test enable is ``scan_en``.

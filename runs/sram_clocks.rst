@@ -48,3 +48,19 @@ two clocks of each register file arrive together. The lead is below the
 planned 50 ps, because the clock wire estimate is slower than the routed
 metal. The ring clock has 236 registers, 58.2 to 67.2 ps at the slow
 corner.
+
+Later the clock check was found to extract the parasitics in its own
+session, which read the insertion about 100 ps short. Given the routed
+layout's SPEF, as ``make signoff`` now does, the same database reads:
+
+=============  ===============  ============  ==============
+Corner         Insertion        Skew          SRAM lead
+=============  ===============  ============  ==============
+Slow           261.7 to 293.6   31.9 ps       27.6 to 53.4
+Fast           147.5 to 169.0   21.5 ps       16.0 to 31.0
+=============  ===============  ============  ==============
+
+The lead is still below the planned 50 ps for every macro but one register
+file (52.8 and 53.4 ps at its two clocks), and every
+pin still arrives ahead of the registers (release 1.0, run record Release
+1.0).
