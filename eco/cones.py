@@ -268,6 +268,29 @@ def kind_of(cell):
     return "logic"
 
 
+def align_register_names(layout, change):
+    """Synthesis names a register after its kind of flop as well, which a
+    new enable term changes. A register of the change that the layout lacks
+    takes the name of the one layout register that differs from it only in
+    that kind."""
+    def base(name):
+        return name.split("$_", 1)[0]
+
+    layout_bases = collections.defaultdict(list)
+    for name, (cell, pins) in layout.instances.items():
+        if kind_of(cell) == "register":
+            layout_bases[base(name)].append(name)
+    renamed = {}
+    for name, (cell, pins) in change.instances.items():
+        if kind_of(cell) != "register" or name in layout.instances:
+            continue
+        matches = layout_bases.get(base(name), [])
+        if len(matches) == 1 and matches[0] not in change.instances:
+            renamed[name] = matches[0]
+    change.instances = {renamed.get(name, name): item for name, item in change.instances.items()}
+    return renamed
+
+
 def pin_bits(pins, pin):
     """Bits of a pin as (bit name, net), least significant first."""
     nets = pins[pin]
@@ -462,8 +485,11 @@ def main():
     random.seed(arguments.seed)
     library = read_liberty(arguments.liberty)
     seed_values = {}
-    layout = Design(Netlist(arguments.layout), library, seed_values)
-    change = Design(Netlist(arguments.change), library, seed_values)
+    layout_netlist = Netlist(arguments.layout)
+    change_netlist = Netlist(arguments.change)
+    renamed = align_register_names(layout_netlist, change_netlist)
+    layout = Design(layout_netlist, library, seed_values)
+    change = Design(change_netlist, library, seed_values)
     solver = Solver({"L": layout, "E": change}, arguments.timeout_ms)
 
     # CHANGED POINTS
@@ -582,6 +608,7 @@ def main():
         file.write(f"points changed: {len(changed)}\n")
         file.write(f"points new: {len(new_points)}\n")
         file.write(f"registers new: {len(new_registers)}\n")
+        file.write(f"registers renamed to their layout names: {len(renamed)}\n")
         file.write(f"gates copied: {len(order)}\n")
         file.write(f"nets taken from the layout: {len(reused)}\n")
         file.write(f"matches by value that the solver refuted or left open: {len(rejected)}\n")
@@ -594,6 +621,8 @@ def main():
             file.write(f"changed {point[0]}/{point[1]}\n")
         for point in sorted(new_points):
             file.write(f"new {point[0]}/{point[1]}\n")
+        for name, layout_name in sorted(renamed.items()):
+            file.write(f"renamed {name} to {layout_name}\n")
     print(open(arguments.report).read().split("changed ", 1)[0], end="")
 
 

@@ -49,6 +49,7 @@ set touched_nets [dict create]
 set old_nets {}
 set tie_count 0
 set net_count 0
+set prefix [expr {[info exists ::env(ECO_PREFIX)] ? $::env(ECO_PREFIX) : "eco"}]
 
 proc eco_net {inst pin} {
     set iterm [$inst findITerm $pin]
@@ -57,7 +58,7 @@ proc eco_net {inst pin} {
     }
     set net [$iterm getNet]
     if {$net eq "NULL"} {
-        set net [odb::dbNet_create $::block eco_net_[incr ::net_count]]
+        set net [odb::dbNet_create $::block ${::prefix}_net_[incr ::net_count]]
         $iterm connect $net
     }
     dict set ::touched_nets [$net getName] $net
@@ -87,7 +88,7 @@ proc eco_source {reference} {
         }
         constant {
             set master [expr {$name ? "TIEHIx1_ASAP7_75t_R" : "TIELOx1_ASAP7_75t_R"}]
-            set tie [odb::dbInst_create $::block [$::db findMaster $master] eco_tie_$::tie_count]
+            set tie [odb::dbInst_create $::block [$::db findMaster $master] ${::prefix}_tie_$::tie_count]
             incr ::tie_count
             lappend ::new_insts $tie
             return [eco_net $tie [expr {$name ? "H" : "L"}]]
@@ -99,7 +100,7 @@ proc eco_source {reference} {
 # Copied gates and new registers are known by their name in the changed
 # synthesis while the patch runs, and get names of the change afterwards.
 proc eco_cell {name master connections} {
-    set inst [odb::dbInst_create $::block [$::db findMaster $master] eco_cell_[llength $::new_insts]]
+    set inst [odb::dbInst_create $::block [$::db findMaster $master] ${::prefix}_cell_[llength $::new_insts]]
     dict set ::inst_by_name eco:$name $inst
     lappend ::new_insts $inst
     foreach {pin reference} $connections {
@@ -207,10 +208,13 @@ proc center {inst} {
 
 # PLACEMENT
 # A new cell starts at the mean of the pins that it connects to, over a
-# few passes so that chains of new cells settle between their ends. The
-# detailed placer then takes free sites with every other cell locked.
+# few passes so that chains of new cells settle between their ends. A
+# change whose cones are long chains of new cells needs more passes than
+# the read-error change's six. The detailed placer then takes free sites
+# with every other cell locked.
 set core [$block getCoreArea]
-for {set pass 0} {$pass < 6} {incr pass} {
+set passes [expr {[info exists ::env(ECO_PLACEMENT_PASSES)] ? $::env(ECO_PLACEMENT_PASSES) : 6}]
+for {set pass 0} {$pass < $passes} {incr pass} {
     foreach inst $new_insts {
         set sum_x 0.0
         set sum_y 0.0
@@ -282,26 +286,78 @@ proc note_new_cells {} {
 lock_old_cells
 detailed_placement
 
+# REGISTER CLOCKS
+# The registers of the start layout by the root of their clock net, the
+# output of a clock gate or the port, and each chain member's clock.
+proc clock_root {net} {
+    while {1} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return $net
+        }
+        set master [[$driver getInst] getMaster]
+        if {![string match BUF* [$master getName]] && ![string match CKINV* [$master getName]]} {
+            return $net
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+}
+
+set leaf_registers [dict create]
+foreach inst [$block getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]] || [dict exists $new_names [$inst getName]]} continue
+    set clock_net [[$inst findITerm CLK] getNet]
+    if {$clock_net eq "NULL"} continue
+    dict lappend leaf_registers [[clock_root $clock_net] getName] $inst
+}
+
+set member_clock [dict create]
+dict for {chain members} $chains {
+    foreach member $members {
+        dict set member_clock [lindex $member 0] [lindex $member 1]
+    }
+}
+
+proc clock_reference_net {reference} {
+    lassign $reference kind name pin
+    if {$kind eq "port"} {
+        return [[$::block findBTerm $name] getNet]
+    }
+    return [[[eco_find $name] findITerm $pin] getNet]
+}
+
+proc register_clock {reference} {
+    set root [clock_reference_net $reference]
+    foreach flop [dict get $::leaf_registers [$root getName]] {
+        set name [string map {\\ ""} [$flop getName]]
+        if {[dict exists $::member_clock $name]} {
+            return [dict get $::member_clock $name]
+        }
+    }
+    error "no chain member is clocked from [$root getName]"
+}
+
 # CHAIN INSERTION
 # Each new register goes between the two neighbouring flops that it
-# lengthens least, in one of the shortest core chains, so that the core
-# chains stay within one flop of each other and the order of the others is
-# kept. Its scan enable comes from the net of the next flop's own.
+# lengthens least, in one of the shortest chains of its own clock, so that
+# those chains stay within one flop of each other and the order of the
+# others is kept. Its scan enable comes from the net of the next flop's own.
 set chain_file [open $::env(ECO_CHAIN_LIST) w]
 puts $chain_file $header
 foreach entry $new_registers {
     lassign $entry inst clock_reference
+    set clock [register_clock $clock_reference]
     lassign [center $inst] x y
     set best ""
     set best_cost ""
     set shortest ""
     dict for {chain members} $chains {
-        if {[lindex $members 0 1] eq "clk_core" && ($shortest eq "" || [llength $members] < $shortest)} {
+        if {[lindex $members 0 1] eq $clock && ($shortest eq "" || [llength $members] < $shortest)} {
             set shortest [llength $members]
         }
     }
     dict for {chain members} $chains {
-        if {[lindex $members 0 1] ne "clk_core" || [llength $members] > $shortest} continue
+        if {[lindex $members 0 1] ne $clock || [llength $members] > $shortest} continue
         set previous ""
         set index 0
         foreach member $members {
@@ -330,7 +386,7 @@ foreach entry $new_registers {
     [$inst findITerm SE] connect [[$next findITerm SE] getNet]
     $scan_in connect [eco_net $inst QN]
     dict set touched_nets [$chain_net getName] $chain_net
-    dict set chains $chain [linsert $members $index [list [string map {\\ ""} [$inst getName]] clk_core]]
+    dict set chains $chain [linsert $members $index [list [string map {\\ ""} [$inst getName]] $clock]]
     puts [format "eco: %s into chain %d ahead of %s, %.1f um of chain added" [$inst getName] $chain \
         [$next getName] [expr {$best_cost / $dbu}]]
 }
@@ -346,37 +402,26 @@ close $chain_file
 # CLOCKS
 # A new register takes the clock net of the nearest register on the same
 # branch, the output of its clock gate or the port, so it hangs on an
-# existing leaf buffer and the tree is left as it was.
-proc clock_root {net} {
-    while {1} {
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} {
-            return $net
+# existing leaf buffer and the tree is left as it was. A leaf whose load
+# would pass a quarter over the largest leaf of its tree instead gets
+# copies of that largest leaf's buffer on its own branch for its new
+# registers, so that their latency matches the other leaves and the old
+# registers on the leaf keep theirs.
+proc net_load {net} {
+    set load 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr load
         }
-        set master [[$driver getInst] getMaster]
-        if {![string match BUF* [$master getName]] && ![string match CKINV* [$master getName]]} {
-            return $net
-        }
-        set net [[[$driver getInst] findITerm A] getNet]
     }
+    return $load
 }
 
-set leaf_registers [dict create]
-foreach inst [$block getInsts] {
-    if {![string match SDF* [[$inst getMaster] getName]] || [dict exists $new_names [$inst getName]]} continue
-    set clock_net [[$inst findITerm CLK] getNet]
-    if {$clock_net eq "NULL"} continue
-    dict lappend leaf_registers [[clock_root $clock_net] getName] $inst
-}
-
+set chosen_leaf [dict create]
+set leaf_new [dict create]
 foreach entry $new_registers {
     lassign $entry inst clock_reference
-    lassign $clock_reference kind name pin
-    if {$kind eq "port"} {
-        set root [[$block findBTerm $name] getNet]
-    } else {
-        set root [[[eco_find $name] findITerm $pin] getNet]
-    }
+    set root [clock_reference_net $clock_reference]
     lassign [center $inst] x y
     set best ""
     set best_distance ""
@@ -389,6 +434,65 @@ foreach entry $new_registers {
         }
     }
     set leaf [[$best findITerm CLK] getNet]
+    dict set chosen_leaf $inst [list $leaf $best $best_distance $root]
+    dict lappend leaf_new [$leaf getName] $inst
+}
+
+set clock_copies [dict create]
+set copy_count 0
+dict for {leaf_name registers} $leaf_new {
+    lassign [dict get $chosen_leaf [lindex $registers 0]] leaf best best_distance root
+    set largest 0
+    set largest_driver ""
+    foreach flop [dict get $leaf_registers [$root getName]] {
+        set flop_leaf [[$flop findITerm CLK] getNet]
+        set load [net_load $flop_leaf]
+        if {$load > $largest} {
+            set largest $load
+            set largest_driver [[$flop_leaf getFirstOutput] getInst]
+        }
+    }
+    set driver [$leaf getFirstOutput]
+    if {[net_load $leaf] + [llength $registers] <= 1.25 * $largest || $driver eq "NULL"} continue
+    set branch [[[$driver getInst] findITerm A] getNet]
+    set sorted [lsort -command {apply {{a b} {
+        expr {[lindex [center $a] 0] < [lindex [center $b] 0] ? -1 : 1}
+    }}} $registers]
+    set groups [expr {int(ceil([llength $registers] / double($largest)))}]
+    set size [expr {int(ceil([llength $sorted] / double($groups)))}]
+    for {set group 0} {$group < $groups} {incr group} {
+        set members [lrange $sorted [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+        set buffer [odb::dbInst_create $block [$largest_driver getMaster] ${prefix}_clock_buffer_$copy_count]
+        set net [odb::dbNet_create $block ${prefix}_clock_net_$copy_count]
+        $net setSigType CLOCK
+        incr copy_count
+        [$buffer findITerm A] connect $branch
+        [$buffer findITerm Y] connect $net
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach member $members {
+            lassign [center $member] mx my
+            set sum_x [expr {$sum_x + $mx}]
+            set sum_y [expr {$sum_y + $my}]
+            dict set clock_copies $member $net
+        }
+        $buffer setLocation [expr {round($sum_x / [llength $members])}] [expr {round($sum_y / [llength $members])}]
+        $buffer setPlacementStatus PLACED
+        lappend new_insts $buffer
+        dict set new_names [$buffer getName] 1
+        dict set touched_nets [$branch getName] $branch
+        dict set touched_nets [$net getName] $net
+        puts [format "eco: %s copies %s on %s for %d new registers of %s (largest leaf %d)" [$buffer getName] \
+            [$largest_driver getName] [$branch getName] [llength $members] $leaf_name $largest]
+    }
+}
+
+foreach entry $new_registers {
+    lassign $entry inst clock_reference
+    lassign [dict get $chosen_leaf $inst] leaf best best_distance root
+    if {[dict exists $clock_copies $inst]} {
+        set leaf [dict get $clock_copies $inst]
+    }
     [$inst findITerm CLK] connect $leaf
     dict set touched_nets [$leaf getName] $leaf
     puts [format "eco: %s clocked from %s beside %s, %.1f um away" [$inst getName] [$leaf getName] \

@@ -75,12 +75,14 @@ $(KEYS)/views.key: flow/scripts/handoff_timing.tcl flow/constraints/func.sdc flo
 $(eval $(call hand_off_views,views,$(RESULTS),$(BUILD)/views,$(LOGS),$(KEYS)/views.key))
 $(eval $(call hand_off_views,eco-views,build/eco/results,build/eco/views,build/eco/logs,\
     flow/scripts/views.tcl flow/scripts/handoff_timing.tcl flow/constraints/func.sdc flow/constraints/shift.sdc))
+$(eval $(call hand_off_views,ring-eco-views,build/ring_eco/results,build/ring_eco/views,build/ring_eco/logs,\
+    flow/scripts/views.tcl flow/scripts/handoff_timing.tcl flow/constraints/func.sdc flow/constraints/shift.sdc))
 
 # COMMITTED VIEWS
 # The abstract and timing views that integration reads first are
 # committed, and sign-off proves them equal to the ones just built.
 VIEW_COMMITTED := jarnsaxa_dma.lef $(foreach corner,$(VIEW_CORNERS),jarnsaxa_dma_$(corner).lib)
-.PHONY: copy-views copy-eco-views compare-abstracts compare-abstracts-negative
+.PHONY: copy-views copy-eco-views copy-ring-eco-views compare-abstracts compare-abstracts-negative
 copy-views: views
 	@mkdir -p views/jarnsaxa_dma
 	cp $(addprefix $(BUILD)/views/,$(VIEW_COMMITTED)) views/jarnsaxa_dma/
@@ -89,10 +91,15 @@ copy-eco-views: eco-views
 	@mkdir -p views/jarnsaxa_dma_eco
 	cp $(addprefix build/eco/views/,$(VIEW_COMMITTED)) views/jarnsaxa_dma_eco/
 
+copy-ring-eco-views: ring-eco-views
+	@mkdir -p views/jarnsaxa_dma_ring_eco
+	cp $(addprefix build/ring_eco/views/,$(VIEW_COMMITTED)) views/jarnsaxa_dma_ring_eco/
+
 # ABSTRACTS
-# The late change moves no pin and leaves the outline as it was.
-compare-abstracts: build/eco/views/jarnsaxa_dma.lef
-	tclsh flow/scripts/compare_abstracts.tcl views/jarnsaxa_dma/jarnsaxa_dma.lef $<
+# A late change moves no pin and leaves the outline as it was, against
+# the layout that it starts from.
+compare-abstracts: $(ECO_BUILD)/views/jarnsaxa_dma.lef
+	tclsh flow/scripts/compare_abstracts.tcl $(ECO_ABSTRACT_REFERENCE) $<
 
 compare-abstracts-negative:
 	@mkdir -p $(BUILD)/views/cases
