@@ -86,6 +86,7 @@ check-clocks: $(CHECK_ROUTED_DATABASE)
 	        mode=$${entry%%:*}; \
 	        CHECK_DATABASE=$(CHECK_ROUTED_DATABASE) CHECK_CORNER=$$corner CHECK_MODE=$$mode CHECK_SDC=$${entry#*:} \
 	            $(if $(CHECK_SPEF),CHECK_SPEF=$(CHECK_SPEF)) \
+	            $(if $(CHECK_CLOCK_REFERENCE),CHECK_CLOCK_REFERENCE=$(CHECK_CLOCK_REFERENCE)/clocks_$${mode}_$$corner.log) \
 	            $(LAYOUT) checks/clocks.tcl > $(CHECK_DIR)/clocks_$${mode}_$$corner.log 2>&1 || status=1; \
 	        grep -E '^(ok|FAIL|info|   )' $(CHECK_DIR)/clocks_$${mode}_$$corner.log; \
 	    done; \
@@ -149,7 +150,9 @@ checks-negative-routed: $(cases)/clocks_sram_on_root.routed.odb
 	    > $(cases)/clocks_sram_on_root.out 2>&1
 	-CHECK_DATABASE=$(CHECK_ROUTED_DATABASE) CHECK_SDC="flow/constraints/func.sdc tests/cases/clocks_tight_slew.sdc" $(clock_check) \
 	    > $(cases)/clocks_tight_slew.out 2>&1
+	-CHECK_DATABASE=$(CHECK_ROUTED_DATABASE) CHECK_SDC=flow/constraints/func.sdc \
+	    CHECK_CLOCK_REFERENCE=tests/cases/clocks_start_tight.log $(clock_check) > $(cases)/clocks_start_tight.out 2>&1
 	@status=0; \
-	for case in clocks_sram_on_root clocks_tight_slew; do \
+	for case in clocks_sram_on_root clocks_tight_slew clocks_start_tight; do \
 	    checks/new_failures.sh $(cases)/good_clocks.out $(cases)/$$case.out || status=1; done; \
 	exit $$status

@@ -104,6 +104,39 @@ dict for {clock values} $arrivals {
         [expr {[lindex $values end] - [lindex $values 0]}]]
 }
 
+# AGAINST THE START LAYOUT
+# An ECO's trees are held to what the layout that it starts from met in the
+# same mode and corner: every clock's skew at most the largest skew there,
+# and every register latency within the range there.
+if {[info exists ::env(CHECK_CLOCK_REFERENCE)]} {
+    set reference_skew ""
+    set reference_low ""
+    set reference_high ""
+    set file [open $::env(CHECK_CLOCK_REFERENCE)]
+    foreach line [split [read $file] "\n"] {
+        if {[regexp {^info  (\S+) (\S+) (\S+): \d+ registers, insertion ([0-9.]+) to ([0-9.]+) ps, mean [0-9.]+, skew ([0-9.]+) ps} \
+                $line match line_mode line_corner clock low high skew]} {
+            if {$line_mode ne $mode || $line_corner ne $corner} continue
+            puts "info  start layout $mode $corner $clock: insertion $low to $high ps, skew $skew ps"
+            set reference_skew [expr {$reference_skew eq "" ? $skew : max($reference_skew, $skew)}]
+            set reference_low [expr {$reference_low eq "" ? $low : min($reference_low, $low)}]
+            set reference_high [expr {$reference_high eq "" ? $high : max($reference_high, $high)}]
+        }
+    }
+    close $file
+    judge [expr {$reference_skew ne ""}] "start layout's figures read from $::env(CHECK_CLOCK_REFERENCE)"
+    if {$reference_skew ne ""} {
+        dict for {clock values} $arrivals {
+            set values [lsort -real $values]
+            set low [lindex $values 0]
+            set high [lindex $values end]
+            judge [expr {$high - $low <= $reference_skew && $low >= $reference_low && $high <= $reference_high}] \
+                [format "%s %s %s: insertion %.1f to %.1f ps, skew %.1f ps, start layout met %.1f to %.1f ps and %.1f ps" \
+                    $mode $corner $clock $low $high [expr {$high - $low}] $reference_low $reference_high $reference_skew]
+        }
+    }
+}
+
 # SRAM CLOCK PINS
 # Macro clock pins are known by Liberty's clock attribute. They are
 # clocked ahead of the registers by the planned lead, which must stay
