@@ -17,7 +17,7 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 -include checks/checks.mk
 -include checks/handoff.mk
 
-.PHONY: synth floorplan scan grid place cts route final views ci-flow picture signoff power-sources clean-flow FORCE
+.PHONY: synth floorplan scan grid place cts route final views ci-flow picture signoff record power-sources clean-flow FORCE
 synth: $(RESULTS)/synth.v
 floorplan: $(RESULTS)/floorplan.odb
 scan: $(RESULTS)/scan.odb
@@ -113,18 +113,34 @@ ci-flow: $(RESULTS)/place.odb
 	exit $$status
 
 # SIGN-OFF
-# Both levels from the sources to GDS, the frozen design and then the ECO
-# on its routed database, each with the sign-off command and the project's
-# own checks. Each part runs, and the target fails if any did.
+# Every level from the sources to GDS: the frozen design, the read-error
+# change on its routed database and the ring change on that one, each with
+# the sign-off command and the project's own checks. Each part runs, and
+# the target fails if any did. Sign-off compares the figures with the
+# committed record and fails on a drift past its bars.
 SIGNOFF_CHECKS := CHECK_DIR=$(BUILD)/checks CHECK_FINAL_NETLIST=$(RESULTS)/final.v \
     CHECK_ROUTED_DATABASE=$(RESULTS)/route.odb CHECK_SPEF=$(RESULTS)/final.spef
 signoff: final views
 	status=0; \
-	signoff run signoff/jarnsaxa_dma.toml -j $(THREADS) --record || status=1; \
+	signoff run signoff/jarnsaxa_dma.toml -j $(THREADS) || status=1; \
 	$(MAKE) $(SIGNOFF_CHECKS) checks check-clocks || status=1; \
 	$(MAKE) xcheck || status=1; \
 	$(MAKE) check-views || status=1; \
 	$(MAKE) eco-signoff || status=1; \
+	$(MAKE) ring-eco-signoff || status=1; \
+	exit $$status
+
+# RECORD
+# Rewrites the recorded figures of every level, after a change that moves
+# them. The file is then committed with that change.
+SIGNOFF_CONFIGS := jarnsaxa_dma jarnsaxa_dma_eco jarnsaxa_dma_ring_eco
+record: final views eco eco-views ring-eco ring-eco-views
+	$(MAKE) build/eco/jarnsaxa_dma_eco.frozen.toml
+	$(MAKE) $(RING_ECO) build/ring_eco/jarnsaxa_dma_ring_eco.frozen.toml
+	status=0; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	    signoff run signoff/$$config.toml -j $(THREADS) --record || status=1; \
+	done; \
 	exit $$status
 
 clean-flow:
