@@ -126,13 +126,15 @@ if {[info exists ::env(CHECK_CLOCK_REFERENCE)]} {
     close $file
     judge [expr {$reference_skew ne ""}] "start layout's figures read from $::env(CHECK_CLOCK_REFERENCE)"
     if {$reference_skew ne ""} {
+        # Compared at the 0.1 ps that the figures are printed to.
         dict for {clock values} $arrivals {
             set values [lsort -real $values]
-            set low [lindex $values 0]
-            set high [lindex $values end]
-            judge [expr {$high - $low <= $reference_skew && $low >= $reference_low && $high <= $reference_high}] \
+            set low [expr {round(10 * [lindex $values 0]) / 10.0}]
+            set high [expr {round(10 * [lindex $values end]) / 10.0}]
+            set skew [expr {round(10 * ([lindex $values end] - [lindex $values 0])) / 10.0}]
+            judge [expr {$skew <= $reference_skew && $low >= $reference_low && $high <= $reference_high}] \
                 [format "%s %s %s: insertion %.1f to %.1f ps, skew %.1f ps, start layout met %.1f to %.1f ps and %.1f ps" \
-                    $mode $corner $clock $low $high [expr {$high - $low}] $reference_low $reference_high $reference_skew]
+                    $mode $corner $clock $low $high $skew $reference_low $reference_high $reference_skew]
         }
     }
 }
