@@ -10,6 +10,9 @@ first review and rows R2-1 to R2-5 from a second one on resets, status and
 ordering. Rows PM-1 to PM-5 are the counterexamples of the protocol models
 (see Protocol models), each found with one design rule switched off. Rows
 R3-1 and R3-2 come from a review of the signed-off design before hand-off.
+Rows R1.1-1 to R1.1-4 come from the review of the plan for the ring ECO, and
+rows R1.1-5 to R1.1-8 from a second review of that plan before its RTL, by
+a reviewer with no part in it.
 
 .. list-table::
    :header-rows: 1
@@ -245,3 +248,91 @@ R3-1 and R3-2 come from a review of the signed-off design before hand-off.
        session and fails where any port's slack differs from the flow's
        constraints or a file sources anything.
      - check-views and check-eco-views, run record Hand-off views
+   * - R1.1-1
+     - The ECO stage put every new register into the shortest ``clk_core``
+       chain and listed it as ``clk_core``. The ring node's new ``clk_ring``
+       flops would have spread over the core chains, and in shift a ring
+       flop feeding a core flop launches about 98 ps early at FF with hold
+       unchecked between the clocks.
+     - serious
+     - A new register joins the shortest chain of its own clock, found from
+       the chain members on its clock's branch. The ring flops go into
+       chain 16.
+     - scan chain check and scan shift through all 17 chains on the ring
+       ECO (chain 16 of 298 flops), run record Ring ECO
+   * - R1.1-2
+     - The ECO stage named copied cells ``eco_cell_<n>`` and nets
+       ``eco_net_<n>``, names that the released ECO database already holds,
+       and read the frozen database, netlist and chain list, with the
+       ``[frozen]`` table starting from the frozen DEF.
+     - serious
+     - Start database, layout netlist, chain list and frozen start are make
+       variables with the read-error level's as defaults, and each change
+       has its own name prefix (``ring_eco`` for the ring change).
+     - the read-error level's final DEF rebuilt byte for byte, the ring
+       ECO's frozen check against the read-error final DEF
+   * - R1.1-3
+     - With ``ring_out_ready`` low, a write to CONTROL for this node could
+       wait in the second entry across a core reset and be performed with a
+       good response after it, against the rule for an access outstanding
+       at a core reset.
+     - serious
+     - Each entry marks a core reset seen in the ring domain while it holds
+       its flit. A marked own request raises no crossing request and is
+       answered with an error.
+     - ring stream in the ring ECO's registers run (own write to CONTROL or
+       READ_LEAD held in either entry across a core reset, error response,
+       register at its reset value)
+   * - R1.1-4
+     - The ring change's own instances with the read-error change's 434
+       pass 1.5% of the frozen 42,962.
+     - minor
+     - The read-error database stays the requirements' ECO database. The
+       ring change has its own budget of 1.5% of the released 43,174 (647),
+       and the combined figure against the frozen layout is stated beside
+       it.
+     - ``cells_added`` goal of the ring ECO, ECO cell report, README
+   * - R1.1-5
+     - The cone script keys a layout register by its synthesized name, flop
+       kind included, and stops where a layout register is missing from the
+       change. A rewrite of the node's registers, or a new enable, would stop
+       the stage or leave dead scan flops in chain 16.
+     - minor
+     - The released registers keep their names, with the head entry as
+       before and the second entry behind it. Synthesis still gave
+       ``own_state`` an enable, so the cone script matches a register of the
+       change that the layout lacks to the one layout register that differs
+       only in its kind.
+     - cone report of the ring ECO (three registers renamed, none dropped),
+       both equivalence proofs
+   * - R1.1-6
+     - The bench's first access after a reset retried up to four times and
+       ignored when the node took it, so a core reset mark that lags a stage
+       or survives power-up would give an error on the first access and
+       still pass.
+     - minor
+     - A mark is cleared when its entry is loaded and set while the entry
+       holds a flit and the ring side sees the core reset. The bench judges
+       each access by the ring edge at which the node took it.
+     - the ring stream, core_reset and both_resets (first access by the edge it
+       was taken, a read through the second entry after each reset), hand
+       mutants of the marks
+   * - R1.1-7
+     - Chain 16 grows from 230 flops, and an odd number of new flops would
+       turn it inverting while the integration notes' table still said not.
+       The node also holds up to four flits at a ring reset instead of two.
+     - minor
+     - The integration notes give every chain's length and inversion in
+       each design, and the flits dropped at a ring reset.
+     - scan shift through chain 16 on the ring ECO, integration notes (Scan
+       chains, Resets)
+   * - R1.1-8
+     - A ring reset lowers ``ring_out_valid`` without a transfer and drops
+       other nodes' flits, which breaks the handshake at the neighbours
+       unless they are reset with the node. The integration notes did not
+       say so.
+     - minor
+     - The integration notes require the ring master and the neighbouring
+       nodes to share ``rst_ring_n``.
+     - integration notes (Resets), ring_reset and the ring stream (master reset
+       with the node)

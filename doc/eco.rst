@@ -1,16 +1,25 @@
-Late change: read error fails the exchange
-==========================================
+Late changes
+============
 
-After the first sign-off pass the block takes one functional change as an
-ECO. An exchange that receives an error response on any read beat is failed.
-Its writes and its remap update are suppressed, and its batch status reports
-it. The frozen RTL and testbench stay as they are. The change is the patch
-``eco/rresp_failure.patch``, which ``make eco-source`` applies to a fresh copy
-of ``rtl/``, ``tb/`` and ``design.json`` in ``build/eco/source``. The target
-fails if any hunk does not apply exactly.
+After the first sign-off pass the block takes functional changes as ECOs.
+The frozen RTL and testbench stay as they are. Each change is a patch in
+``eco/`` that make applies to a fresh copy of ``rtl/``, ``tb/`` and
+``design.json``, and the target fails if any hunk does not apply exactly. A
+scripted stage then copies the changed logic into a routed database that
+has passed sign-off.
+
+Read error fails the exchange
+-----------------------------
+
+An exchange that receives an error response on any read beat is failed. Its
+writes and its remap update are suppressed, and its batch status reports it.
+The change is the patch ``eco/rresp_failure.patch``, which
+``make eco-source`` applies in ``build/eco/source``. Its level,
+``jarnsaxa_dma_eco``, is built on the frozen design's routed database and is
+the ECO database of the requirements.
 
 Hardware change
----------------
+~~~~~~~~~~~~~~~
 
 The copy engine still issues all eight read bursts of a failed exchange and
 accepts every beat, so the read side and the read-done events are unchanged.
@@ -36,7 +45,7 @@ responses already accepted still have room. The scoreboard's
 ``reads_before_completion`` assertion covers the skipped completion too.
 
 What software and the tiering agent see
----------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 An exchange is failed when any of the 128 beats of its two pages returns
 RRESP other than OKAY (2'b00).
@@ -69,7 +78,7 @@ BSTAT_HEAD[24], [25], data mask  clear for the exchange, since it writes nothing
   skipped completion and then reads the unchanged frame.
 
 Cost
-----
+~~~~
 
 We synthesized the patched RTL once with the project's synthesis
 (``make eco-synth``) and compared it with the frozen design's synthesis.
@@ -96,11 +105,12 @@ of the frozen design is removed or renamed. The 19 new flip-flops are:
   ``g_entry[0..1].data``)
 * ``s1_skipped``, ``s2_skipped`` and ``s3_skipped`` in each scoreboard bank
 
-The budget is 1.5% of the routed instance count of about 43,000, or 645
-instances. The ECO sign-off configuration holds ``cells_added`` to that.
+The budget is under 1.5% of the frozen layout's 42,962 instances, so at most
+644 instances added or resized. The ECO sign-off configuration holds
+``cells_added`` to that.
 
 Tests
------
+~~~~~
 
 The patch changes the testbench as well as the RTL.
 
@@ -147,7 +157,7 @@ the read latency, which gives 128 and 130 cycles on alternate exchanges
 before and after the failure alike.
 
 Layout
-------
+~~~~~~
 
 The ECO is a stage of its own on the signed-off database
 (``build/flow/results/route.odb``), which it reads and never writes. The
@@ -155,7 +165,7 @@ patched database, DEF, netlist, SPEF and GDS go to ``build/eco/results``.
 ``make eco`` runs the steps below, each redone only when its inputs change.
 
 Finding the cones
-~~~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^^^
 
 No tool computes a functional patch, so ``eco/cones.py`` compares the
 netlist of the routed layout with the changed synthesis.
@@ -183,7 +193,7 @@ random values. Since then the solver decides
 (``runs/eco_first_layout.rst``).
 
 Placement, scan and clocks
-~~~~~~~~~~~~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 * Fill is removed, and each new cell starts at the mean of the pins that it
   connects to. The detailed placer puts it in a free site with every cell of
@@ -198,7 +208,7 @@ Placement, scan and clocks
   it hangs on an existing leaf buffer and no tree buffer is added or moved.
 
 Routing and repair
-~~~~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^^^^
 
 * The global router records the routed state before the netlist changes.
   Every net that gains or loses a pin has its wires removed, and the
@@ -215,7 +225,7 @@ Routing and repair
   redone at the end.
 
 Equivalence
-~~~~~~~~~~~
+^^^^^^^^^^^
 
 ``make eco-equivalence`` proves the changed synthesis against the patched
 RTL, and the ECO layout's netlist against that synthesis, both without the
@@ -224,7 +234,7 @@ scan outputs and with ``scan_en`` held at 0. The sign-off command's own
 and the patched RTL.
 
 Frozen comparison
-~~~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^^^
 
 The ECO's sign-off configuration compares the final DEF with the signed-off
 one for the outline, every pin with its edge and order, and the place of
@@ -233,7 +243,7 @@ cones, listed by ``make eco-frozen-table`` in
 ``signoff/jarnsaxa_dma_eco.frozen.toml``. Fill is not compared.
 
 Result
-~~~~~~
+^^^^^^
 
 The third ECO layout passed the whole sign-off of the ECO configuration
 (``SIGNOFF PASS jarnsaxa_dma_eco: 29 passed``, inputs of commit 2f87806) and
@@ -253,3 +263,164 @@ hold slack, FF                 +10.3 ps
 static IR drop, worse rail     1.67%
 cycles per exchange, workload  127.99
 ============================== ====================================
+
+Ring node at one flit per ring cycle
+------------------------------------
+
+In the frozen design and the read-error ECO the ring node takes one flit
+every second ring cycle. ``ring_in_ready`` is a register output and cannot
+see whether the flit arriving with it is an own request, so it falls after
+every accepted flit. A ring through the block then carries at most 50
+million flits a second at the 100 MHz ring clock, and every other node on
+the ring is held to that rate.
+
+The second change removes the limit. It is the patch ``eco/ring_rate.patch``,
+applied to the copy of the sources after ``eco/rresp_failure.patch``. Its
+level, ``jarnsaxa_dma_ring_eco``, is built by the ECO stage on the routed
+database of ``jarnsaxa_dma_eco``, and its results go to ``build/ring_eco/``.
+
+Hardware change
+~~~~~~~~~~~~~~~
+
+* The input register of ``ring_node`` becomes a buffer of two entries, a
+  head entry and a second entry.
+* ``ring_in_ready`` stays a register output. It is high while at most one
+  entry is held after the current cycle, so with ``ring_out_ready`` high a
+  flit is accepted in every ring cycle and leaves one ring cycle after it
+  was accepted, as before.
+* Flits leave in the order they arrived. An own request is taken from the
+  head into the crossing, and its response takes its place in the output
+  order, so the flits behind an own request wait while it crosses.
+* Each entry records whether the ring side saw a core reset (the core reset
+  as synchronized into the ring domain) while it was held. An own request
+  with that mark raises no crossing request, so it is never performed, and
+  it is answered with an error response, as the interface requires of an
+  access outstanding at a core reset. The release 1.0 node cannot reach this case, because it takes no
+  flit while an own request waits.
+* A ring reset empties both entries and the output register, with
+  ``ring_in_ready`` and ``ring_out_valid`` low during it.
+
+The node number match, the response format, the error rules and the
+crossing handshake do not change. The port behaviour of each design is given
+in the interface document under Register ring.
+
+Why a second ECO
+~~~~~~~~~~~~~~~~
+
+The read-error ECO is the released design. We take the ring change on its
+routed database rather than on the frozen one, so that the released layout
+is kept whole and only the ring node's new logic is placed, routed and timed
+again. The outline, every pin, every macro and every cell of the released
+ECO layout stay where they are. The frozen and read-error levels and their
+scripts stay as they are and still rebuild byte for byte, and the read-error
+database stays the ECO database of the requirements.
+
+ECO stage inputs
+~~~~~~~~~~~~~~~~
+
+The ECO stage takes its inputs as make variables, whose defaults are the
+read-error level's. Each change has a prefix of its own for the cells, tie
+cells and nets that it creates, because the released ECO database already
+holds ``eco_cell_*``, ``eco_tie_*`` and ``eco_net_*`` and a second run with
+the same prefix would fail at its first copied gate.
+
+================================ ================================ ==================================
+input                            read-error level (default)       ring ECO
+================================ ================================ ==================================
+start database                   ``build/flow/results/route.odb`` ``build/eco/results/route.odb``
+layout netlist                   ``build/flow/results/final.v``   ``build/eco/results/final.v``
+scan chain list                  ``build/flow/scan/chains.tsv``   ``build/eco/scan/chains.tsv``
+start of the ``[frozen]`` table  ``build/flow/results/final.def`` ``build/eco/results/final.def``
+prefix of new cells, ties, nets  ``eco``                          ``ring_eco``
+================================ ================================ ==================================
+
+A new register joins a chain of its own clock. The read-error change's 19
+flops are all on ``clk_core`` and go into the shortest core chains as
+before. The ring node's new flops are on ``clk_ring`` and go into chain 16,
+the only chain of that clock. A ring flop in a core chain would give a shift
+path between the two clocks, on which hold is not checked.
+
+The other steps are those of the read-error change: cone matching, placement
+beside the connected pins with the start layout locked, clock connection to
+a neighbouring leaf net, and incremental routing and repair restricted to
+the change's own cells and nets. The ring change needed four additions,
+each of which leaves the read-error level as it was.
+
+* Synthesis gives ``own_state`` an enable in the changed node, so its flops
+  get a new kind in their names. The cone script matches a register of the
+  change that the layout lacks with the one layout register that differs
+  only in that kind (three registers here).
+* The new cells are placed at the mean of their pins over 40 passes instead
+  of six. The 64 chains of new cells from ``ring_in_data`` to the head
+  entry start at the middle of the core, and after six passes they sat 40
+  to 60 um from the node.
+* A new gate that reads an input port takes the output of the port's buffer,
+  never the port itself, so every port still meets a buffer first.
+* A leaf clock net or a scan enable net whose load would pass a quarter over
+  the largest of its kind in the start layout is left as it is. The new
+  registers that would join it get copies of its driver, on the driver's own
+  input, instead. The 66 new registers beside leaf 7 of ``clk_ring`` (14
+  sinks, largest leaf 34) got two copies of a leaf buffer, and their scan
+  enables got two copies of the enable buffer (31 loads, largest 45).
+  Hung on the leaf as the read-error change's flops were, they took leaf 7
+  to 80 sinks and needed 193 hold buffers on ``ring_in_data``.
+
+Cost
+~~~~
+
+The second entry adds about 64 ``clk_ring`` data flops, and the buffer
+control adds a few more. The ECO stage adds no clock gate, so each new data
+flop has a multiplexer that holds its value. Every new flop is in scan chain
+16, and chains 0 to 15 do not change.
+
+* The change's own instances, added and resized, are at most 647, which is
+  1.5% of the released ECO's 43,174 instances. The ring ECO's sign-off
+  configuration holds ``cells_added`` to that.
+* The combined figure of both changes against the frozen layout's 42,962
+  instances (434 for the read-error change plus the ring change) is stated
+  beside it. The requirements' 1.5% applies to the read-error change, which
+  holds it alone with 1.01%.
+
+Tests
+~~~~~
+
+The patch changes the testbench as well as the RTL, and the bench runs on
+the copy with both patches applied.
+
+* The ring master model streams back-to-back flits (requests to other
+  nodes, responses, and own requests among them) with ``ring_out_ready``
+  high and then random. It checks the order of the flits that leave and
+  every response.
+* The ring stream, which the registers run goes on with in this design,
+  measures the rate and prints ``FIGURE ring_flits_per_cycle``, which must
+  be at least 0.99 on a stream of forwarded flits with ``ring_out_ready``
+  high.
+* Each reset is applied alone in mid-stream, and an access is presented in
+  the first ring cycle after each reset ends.
+* An own write to CONTROL waits behind a stalled output across a core
+  reset. It must get an error response, and CONTROL must keep its reset
+  value.
+* The workload run still holds the rate of 128 cycles per exchange.
+* The release 1.0 bench rule that ``ring_in_ready`` is low in the cycle
+  after a flit was taken does not apply to this design.
+
+Equivalence, scan and frozen comparison
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The ring ECO's synthesis is proved equal to the RTL with both patches
+  applied, and its layout netlist to that synthesis, with the settings of
+  the read-error change's proofs.
+* The scan chain check and the scan shift simulation run through all 17
+  chains of the ring ECO's netlist, and the length of chain 16 is reported.
+* The ``[frozen]`` table of the ring ECO's sign-off configuration starts
+  from the released ECO's final DEF (``build/eco/results/final.def``). It
+  holds the outline, every pin with its edge and order, and the place of
+  every macro and cell, with the cells removed from the ring node's old
+  cones as its only exceptions.
+* The read-error level, built with the defaults, must rebuild byte for
+  byte.
+
+Result
+~~~~~~
+
+Figures are in the run record of the ring ECO.

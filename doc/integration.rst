@@ -119,10 +119,30 @@ setting.
 Register ring
 -------------
 
-The node takes one flit at most every second ring cycle, flits that it only
-forwards included (interface document, Register ring). A ring through the
-block therefore carries at most 50 million flits a second, and other nodes'
-traffic should be planned for that.
+In the frozen design and the late change the node takes one flit at most
+every second ring cycle, flits that it only forwards included (interface
+document, Register ring). A ring through either of them therefore carries at
+most 50 million flits a second, and other nodes' traffic should be planned
+for that.
+
+The ring ECO (``jarnsaxa_dma_ring_eco``) takes one flit in every ring cycle
+while ``ring_out_ready`` is high, 100 million flits a second. The ring
+around it sees the following.
+
+* The previous node may send flits back to back, and ``ring_in_ready`` stays
+  high through such a stream. It falls when the node will hold two flits,
+  for example while the next node holds ``ring_out_ready`` low or an own
+  request is crossing into the core domain, and during a ring reset.
+* Flits behind an access to this node wait until its response has left, as
+  they do in the other designs. Accesses to this node are performed one at a
+  time in ring order.
+* ``ring_out_ready`` now also steers the two buffer entries and the
+  ``ring_in_ready`` register, so it loads more gates inside the block. Its
+  budget and driver in the constraints are those of every ring port, and its
+  pin capacitance is in the ring ECO's Liberty views.
+* Pins, layers, positions, outline, macros and supply straps are those of
+  the other designs. The constraints do not change, so the hand-off SDC of
+  each mode and corner carries the same budgets.
 
 Pins
 ----
@@ -161,21 +181,24 @@ chain, position and parity.
 Hand-off
 --------
 
-We hand over the frozen design and the late change as two sets of views
-with the same outline, pins and macros. The figures in this section come
-from the frozen database that make rebuilt at commit ea597eb, whose flow
-inputs are those of the signed-off commit 45e4cb3. Its final DEF is
+We hand over the frozen design, the late change and the ring ECO as three
+sets of views with the same outline, pins and macros. The figures in this
+section come from the frozen database that make rebuilt at commit ea597eb,
+whose flow inputs are those of the signed-off commit 45e4cb3. Its final DEF is
 identical to the one on which the whole sign-off passed (run record Whole
 sign-off after the grid changes), and the clean-checkout sign-off of 45e4cb3
 gave the same figures. The late change's figures come from its ECO layout
-(run record ECO: sign-off) and ``make eco-clock-latency`` on it.
+(run record ECO: sign-off) and ``make eco-clock-latency`` on it. Figures
+of the ring ECO are in the run record of the ring ECO.
 
 Views
 ~~~~~
 
 ``make views`` writes the frozen design's views into ``build/flow/views``,
-and ``make eco-views`` writes the same set from the ECO database into
-``build/eco/views``. Each set has the following views.
+``make eco-views`` writes the same set from the ECO database into
+``build/eco/views``, and ``make ring-eco-views`` writes it from the ring
+ECO database into ``build/ring_eco/views``. Each set has the following
+views.
 
 * GDS, the routed layout merged with the kit's cell layouts.
 * The netlist, without fill and tap cells, which have no function.
@@ -191,7 +214,9 @@ and ``make eco-views`` writes the same set from the ECO database into
   each gives the flow's slack at every port (run record Hand-off views).
 
 The abstract and the three Liberty files are small and are read first, so
-they are committed under ``views/``, one folder for each design.
+they are committed under ``views/``, one folder for each design
+(``views/jarnsaxa_dma/``, ``views/jarnsaxa_dma_eco/`` and
+``views/jarnsaxa_dma_ring_eco/``).
 
 Pins by edge
 ~~~~~~~~~~~~
@@ -332,7 +357,12 @@ Resets
 
 Both resets are asynchronous and active low, and both clocks must run
 during either of them. The peers on ``clk_core`` share ``rst_core_n`` and
-keep the rules under The core reset and the interface peers above. In
+keep the rules under The core reset and the interface peers above. The ring
+master and the neighbouring ring nodes share ``rst_ring_n``. A ring reset
+lowers ``ring_out_valid`` without a transfer and drops the flits held in the
+node, up to two in the frozen design and the late change and up to four in
+the ring ECO (two entries, the output register and an own request in the
+crossing), so the nodes on either side must be reset with it. In
 short, a peer keeps its ready low until the transactions that it accepted
 before the reset have finished, and returns no response or acknowledgment
 for them.
@@ -389,7 +419,31 @@ chain clock     flops  inverting
 ===== ========= ====== ==========
 
 Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. The lengths come from
-the chain list of the frozen layout.
+the chain list of the frozen layout. The late change put its 19 flops into
+chains 0 to 15, which then hold 674 or 675 flops each, and the ring ECO put
+its 68 into chain 16. Every chain's length and inversion in each design:
+
+===== ========= ============ ============ ============
+chain clock     frozen       late change  ring ECO
+===== ========= ============ ============ ============
+0     clk_core  673, yes     674, no      674, no
+1     clk_core  673, yes     675, yes     675, yes
+2     clk_core  674, no      674, no      674, no
+3     clk_core  673, yes     675, yes     675, yes
+4     clk_core  674, no      674, no      674, no
+5     clk_core  673, yes     675, yes     675, yes
+6     clk_core  674, no      674, no      674, no
+7     clk_core  673, yes     675, yes     675, yes
+8     clk_core  673, yes     675, yes     675, yes
+9     clk_core  674, no      675, yes     675, yes
+10    clk_core  673, yes     675, yes     675, yes
+11    clk_core  674, no      675, yes     675, yes
+12    clk_core  673, yes     675, yes     675, yes
+13    clk_core  674, no      674, no      674, no
+14    clk_core  673, yes     675, yes     675, yes
+15    clk_core  674, no      674, no      674, no
+16    clk_ring  230, no      230, no      298, no
+===== ========= ============ ============ ============
 
 SRAM power
 ~~~~~~~~~~
@@ -425,7 +479,7 @@ block                                                                           
 Frozen design and late change
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The late change (Late change: read error fails the exchange) keeps the
+The late change (Late changes, Read error fails the exchange) keeps the
 outline, every pin and every macro where they are, and adds no register to
 the register map. What differs is what the ports and registers show for an
 exchange with a read error.
@@ -461,3 +515,31 @@ workload power, IR drop              133.2 mW, 1.67%                            
 
 The invalidation requests and acknowledgments and every read of a failed
 exchange are as in the frozen design.
+
+Late change and ring ECO
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ring ECO (Late changes, Ring node at one flit per ring cycle) is built on
+the late change's routed database and keeps its function. It differs only
+at the ring port and in scan chain 16.
+
+==================================== ========================================== ==========================================
+item                                 late change                                ring ECO
+==================================== ========================================== ==========================================
+outline, pins, layers, positions     as above                                   unchanged, held by the ring ECO
+and macros                                                                      sign-off's frozen comparison with the
+                                                                                late change's final layout
+register addresses, fields, resets   as in the interface document               unchanged
+exchanges, remap updates, status     as under Frozen design and late change     unchanged
+flits taken, ``ring_out_ready``      one every second ring cycle                one every ring cycle
+high
+flits behind an own request          not accepted until its response has been   accepted until the buffer is full, and
+                                     sent                                       sent after the response
+own request waiting in the node      cannot occur                               answered with an error and never
+at a core reset                                                                 performed
+scan chains                          chains 0 to 15 of 674 or 675 flops,        chains 0 to 15 unchanged, chain 16
+                                     chain 16 of 230                            longer by the ring node's new flops
+==================================== ========================================== ==========================================
+
+The chain list of the ring ECO's layout gives the length of chain 16 and
+every flop's position in it.

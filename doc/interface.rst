@@ -342,12 +342,43 @@ A request whose node number equals ``ring_node_id`` is taken by the node,
 performed, and replaced on the ring by its response. The response keeps the
 node number, write bit and address, sets bit 63, and sets the error bit when
 the access failed. Its data is the read data of a read, the write data of a
-write, and 0 in an error response. Every other flit (requests to other nodes and all responses) is
-forwarded unchanged one ring cycle after it is accepted, or later when
-``ring_out_ready`` is low. ``ring_in_ready`` is a register output and falls
-after every accepted flit, so the node takes at most one flit every two ring
-cycles. While the node performs its own request it accepts no other flit,
-and ``ring_in_ready`` stays low until the response has been sent.
+write, and 0 in an error response. Every other flit (requests to other nodes
+and all responses) is forwarded unchanged. Flits leave in the order they
+arrived, and a response leaves in the place of its request. A flit that finds
+the node empty leaves one ring cycle after it was accepted, or later when
+``ring_out_ready`` is low.
+
+How many flits the node holds, and so its rate, depends on the design. The
+frozen design and the read-error ECO have one input register. The ring ECO
+has a buffer of two entries, a head entry and a second entry.
+
+=============================== ========================================== ==========================================
+item                            ``jarnsaxa_dma``, ``jarnsaxa_dma_eco``     ``jarnsaxa_dma_ring_eco``
+=============================== ========================================== ==========================================
+flits held at the input         one                                        two
+``ring_in_ready``               register output, low in the ring cycle     register output, high while the node will
+                                after every accepted flit                  hold at most one flit after the current
+                                                                           cycle
+rate of forwarded flits with    one flit every second ring cycle,          one flit every ring cycle, 100 million
+``ring_out_ready`` high         50 million flits a second                  flits a second
+while an own request crosses    no flit is accepted, and ``ring_in_ready`` flits are accepted until the buffer is
+                                stays low until its response has been      full, and leave after the response
+                                sent
+own request behind an own       cannot occur                               waits, and crosses after the first
+request                                                                    request's response
+core reset while an own         cannot occur, since an own request is      error response in the request's place,
+request waits in the node       taken into the crossing at once            access never performed
+ring reset                      input and output registers emptied         both entries and the output register
+                                                                           emptied
+=============================== ========================================== ==========================================
+
+In the ring ECO each entry records whether the ring side saw a core reset
+(``rst_core_n`` as synchronized into the ring domain) while the entry held
+its flit. An own request with that mark raises no crossing request. It is
+answered with an error response and is never performed, as the rules under
+Register access during a reset require of an access outstanding at a core
+reset. A core reset that starts after the request has entered the crossing
+is handled as in the other designs.
 
 A request gets an error response when its address is not in the register
 table (including an address that is not a multiple of 4), when it writes a

@@ -161,6 +161,16 @@ Register ring and crossing
 
 * The ring node takes requests for ``ring_node_id``, puts the response in
   their place and forwards every other flit one ring cycle later.
+* In the frozen design and the read-error ECO (``jarnsaxa_dma`` and
+  ``jarnsaxa_dma_eco``) the node has one input register. ``ring_in_ready``
+  is a register output that falls after every accepted flit, so the node
+  takes at most one flit every second ring cycle.
+* In the ring ECO (``jarnsaxa_dma_ring_eco``) the input register becomes a
+  buffer of two entries. ``ring_in_ready`` is still a register output and
+  stays high while the buffer will hold at most one flit after the current
+  cycle, so with ``ring_out_ready`` high the node takes a flit in every ring
+  cycle. Flits leave in the order they arrived, and the flits behind an own
+  request wait while it crosses.
 * An access crosses into the core domain by a four-phase request and
   acknowledge handshake, each direction through a two-stage synchronizer.
   Address, write data and read data are held stable across the handshake, so
@@ -174,7 +184,10 @@ Register ring and crossing
 * The ring side marks an access as failed if it sees a core reset at any time
   while the access is outstanding, even when the core side has already
   answered. An access that overlaps a reset of either domain thus returns its
-  correct result or an error, never wrong data as good.
+  correct result or an error, never wrong data as good. In the ring ECO each
+  buffer entry also records a core reset seen while it is held, and an own
+  request so marked gets an error response without raising the crossing
+  request.
 * Counter increments and status pushes are made in the core domain, so they
   never wait for the ring.
 
@@ -704,7 +717,9 @@ the interface document. Its memory model, policy engine, distributor and ring
 master are models of the peers, and a reference model predicts memory
 contents, remap updates, status records and counters. The reset runs hold
 each reset for the 80 ns minimum. Sign-off runs the 12 runs below in the
-two-state simulator, named as the design's run list names them.
+two-state simulator, named as the design's run list names them. In the ring
+ECO the registers run goes on with the ring stream of the last row, since
+sign-off takes at most 12 runs.
 
 ============================ ==========================================================
 run                          what it checks
@@ -763,6 +778,15 @@ stop                         an open batch kept open with the timeout off, stop 
 registers                    random node number, reset values, writable fields, error
                              responses, AXI attributes on the requests, forwarding of
                              other nodes' flits
+registers, ring ECO          200 forwarded flits back to back with ``ring_out_ready``
+                             high (prints ``ring_flits_per_cycle``, fails below 0.99),
+                             300 mixed flits with it high and 300 with it random, own
+                             requests behind a stalled own response, an own write to
+                             CONTROL or READ_LEAD held in either entry across a core
+                             reset (error response, register at its reset value), a
+                             read in the first ring cycle after each reset judged by
+                             the ring edge at which it was taken, and a ring reset
+                             with the buffer full
 ============================ ==========================================================
 
 Every run also checks these rules throughout.
@@ -777,9 +801,11 @@ Every run also checks these rules throughout.
 * No write precedes the last read beat of its exchange, and no remap update
   precedes the batch's last write response and acknowledgment or goes out
   with the status queue full.
-* Every valid holds with its data until ready, every ring flit is forwarded in
-  the ring cycle after it was taken, and ``ring_in_ready`` is low in the
-  cycle after a flit was taken.
+* Every valid holds with its data until ready, and a ring flit that finds
+  the node empty is forwarded in the ring cycle after it was taken. In the
+  frozen design and the read-error ECO ``ring_in_ready`` is also low in the
+  cycle after a flit was taken. In the ring ECO it is low exactly when two
+  flits are held.
 
 Assertions in the RTL
 ~~~~~~~~~~~~~~~~~~~~~
