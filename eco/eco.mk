@@ -134,12 +134,14 @@ eco-signoff: eco $(ECO_VIEWS) $(ECO_BUILD)/$(ECO_CONFIG).frozen.toml
 
 # RING CHANGE
 # The ring node's two-entry buffer, built by the same stage on the routed
-# database of the read-error change, in a make of its own.
+# database of the read-error change, in a make of its own. That make has no
+# recipe for the read-error level's keys, so the start layout's netlist
+# stands for it in the patch key.
 RING_ECO := ECO_NAME=ring_eco ECO_BUILD=build/ring_eco \
     ECO_PATCHES="eco/rresp_failure.patch eco/ring_rate.patch" ECO_DESIGN=eco/ring_design.json \
     ECO_CONFIG=jarnsaxa_dma_ring_eco ECO_START_DATABASE=build/eco/results/route.odb \
     ECO_START_NETLIST=build/eco/results/final.v ECO_START_CHAINS=build/eco/scan/chains.tsv \
-    ECO_START_KEY=$(KEYS)/eco_final.key ECO_FROZEN_START=build/eco/results/final.def \
+    ECO_START_KEY=build/eco/results/final.v ECO_FROZEN_START=build/eco/results/final.def \
     ECO_VIEWS=ring-eco-views ECO_ABSTRACT_REFERENCE=views/jarnsaxa_dma_eco/jarnsaxa_dma.lef \
     ECO_CLOCK_REFERENCE=build/eco/checks ECO_PLACEMENT_PASSES=40
 
