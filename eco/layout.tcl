@@ -72,11 +72,25 @@ proc eco_find {name} {
     return [dict get $::inst_by_name $name]
 }
 
+# An input port that the layout buffers is taken after its buffer, so that
+# no new gate loads the port itself.
+proc port_net {name} {
+    set net [[$::block findBTerm $name] getNet]
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] == 1} {
+        set inst [[lindex $loads 0] getInst]
+        if {[string match BUF* [[$inst getMaster] getName]]} {
+            return [[$inst findITerm Y] getNet]
+        }
+    }
+    return $net
+}
+
 proc eco_source {reference} {
     lassign $reference kind name pin
     switch $kind {
         port {
-            set net [[$::block findBTerm $name] getNet]
+            set net [port_net $name]
             dict set ::touched_nets [$net getName] $net
             return $net
         }
@@ -343,6 +357,9 @@ proc register_clock {reference} {
 # those chains stay within one flop of each other and the order of the
 # others is kept. Its scan enable comes from the net of the next flop's own.
 set chain_file [open $::env(ECO_CHAIN_LIST) w]
+set enable_pins {}
+set enable_new [dict create]
+set enable_of [dict create]
 puts $chain_file $header
 foreach entry $new_registers {
     lassign $entry inst clock_reference
@@ -383,7 +400,14 @@ foreach entry $new_registers {
     set chain_net [$scan_in getNet]
     $scan_in disconnect
     [$inst findITerm SI] connect $chain_net
-    [$inst findITerm SE] connect [[$next findITerm SE] getNet]
+    if {[dict exists $enable_of $next]} {
+        set enable [dict get $enable_of $next]
+    } else {
+        set enable [[$next findITerm SE] getNet]
+    }
+    dict set enable_of $inst $enable
+    lappend enable_pins [list $inst $enable]
+    dict lappend enable_new [$enable getName] $inst
     $scan_in connect [eco_net $inst QN]
     dict set touched_nets [$chain_net getName] $chain_net
     dict set chains $chain [linsert $members $index [list [string map {\\ ""} [$inst getName]] $clock]]
@@ -398,6 +422,71 @@ dict for {chain members} $chains {
     }
 }
 close $chain_file
+
+# SCAN ENABLE
+# A new register takes the scan enable net of the flop that follows it. A
+# net whose load would pass a quarter over the largest scan enable load of
+# the start layout instead gets copies of its driver on the driver's own
+# input for those new registers, so that its slew stays as it was.
+proc enable_load {net} {
+    set load 0
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "SE"} {
+            incr load
+        }
+    }
+    return $load
+}
+
+set largest_enable 0
+foreach net [$block getNets] {
+    set largest_enable [expr {max($largest_enable, [enable_load $net])}]
+}
+
+set enable_copies [dict create]
+set enable_count 0
+dict for {enable_name registers} $enable_new {
+    set net [$block findNet $enable_name]
+    set driver [$net getFirstOutput]
+    if {[enable_load $net] + [llength $registers] <= 1.25 * $largest_enable || $driver eq "NULL"
+        || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    set input [[[$driver getInst] findITerm A] getNet]
+    set groups [expr {int(ceil([llength $registers] / double($largest_enable)))}]
+    set size [expr {int(ceil([llength $registers] / double($groups)))}]
+    for {set group 0} {$group < $groups} {incr group} {
+        set members [lrange $registers [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+        set buffer [odb::dbInst_create $block [[$driver getInst] getMaster] ${prefix}_enable_buffer_$enable_count]
+        set copy [odb::dbNet_create $block ${prefix}_enable_net_$enable_count]
+        incr enable_count
+        [$buffer findITerm A] connect $input
+        [$buffer findITerm Y] connect $copy
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach member $members {
+            lassign [center $member] mx my
+            set sum_x [expr {$sum_x + $mx}]
+            set sum_y [expr {$sum_y + $my}]
+            dict set enable_copies $member $copy
+        }
+        $buffer setLocation [expr {round($sum_x / [llength $members])}] [expr {round($sum_y / [llength $members])}]
+        $buffer setPlacementStatus PLACED
+        lappend new_insts $buffer
+        dict set new_names [$buffer getName] 1
+        dict set touched_nets [$input getName] $input
+        dict set touched_nets [$copy getName] $copy
+        puts [format "eco: %s copies %s on %s for %d new registers of %s (largest scan enable load %d)" \
+            [$buffer getName] [[$driver getInst] getName] [$input getName] [llength $members] $enable_name \
+            $largest_enable]
+    }
+}
+
+foreach entry $enable_pins {
+    lassign $entry inst enable
+    if {[dict exists $enable_copies $inst]} {
+        set enable [dict get $enable_copies $inst]
+    }
+    [$inst findITerm SE] connect $enable
+}
 
 # CLOCKS
 # A new register takes the clock net of the nearest register on the same

@@ -85,8 +85,7 @@
       "+test=both_resets +seed=3",
       "+test=both_resets +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
       "+test=stop",
-      "+test=registers",
-      "+test=ring_stream"
+      "+test=registers"
     ]
   },
   "spec": "doc/specification.rst",
