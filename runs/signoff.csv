@@ -54,3 +54,33 @@ jarnsaxa_dma_eco,setup_slack_ns,0.114092
 jarnsaxa_dma_eco,synth_cells,32339
 jarnsaxa_dma_eco,timed_endpoints,49086
 jarnsaxa_dma_eco,wire_length_um,331121
+jarnsaxa_dma_ring_eco,bench_copy_cycles_per_exchange,128
+jarnsaxa_dma_ring_eco,bench_cycles_per_exchange,127.99
+jarnsaxa_dma_ring_eco,bench_rate_jitter_24,133.77
+jarnsaxa_dma_ring_eco,bench_rate_latency_200,150.77
+jarnsaxa_dma_ring_eco,bench_rate_lead_above,128
+jarnsaxa_dma_ring_eco,bench_rate_leads_255,128.03
+jarnsaxa_dma_ring_eco,bench_rate_round_trip_2000,128
+jarnsaxa_dma_ring_eco,bench_rate_round_trip_24000,129.01
+jarnsaxa_dma_ring_eco,bench_rate_round_trip_24000_all,128.5
+jarnsaxa_dma_ring_eco,bench_rate_single,128
+jarnsaxa_dma_ring_eco,bench_rate_w_stalls,136.52
+jarnsaxa_dma_ring_eco,bench_read_failure_rate_across,131.5
+jarnsaxa_dma_ring_eco,bench_read_failure_rate_after,129.02
+jarnsaxa_dma_ring_eco,bench_read_failure_rate_before,129
+jarnsaxa_dma_ring_eco,bench_ring_flits_per_cycle,1
+jarnsaxa_dma_ring_eco,bench_steady_end_ns,50385
+jarnsaxa_dma_ring_eco,bench_steady_start_ns,9427
+jarnsaxa_dma_ring_eco,cell_area_um2,7159.58
+jarnsaxa_dma_ring_eco,core_area_um2,26519.5
+jarnsaxa_dma_ring_eco,die_area_um2,27303.2
+jarnsaxa_dma_ring_eco,excepted_endpoints,324
+jarnsaxa_dma_ring_eco,exceptions,14
+jarnsaxa_dma_ring_eco,hold_slack_ns,0.010256
+jarnsaxa_dma_ring_eco,max_delays_ns,1
+jarnsaxa_dma_ring_eco,period_ns,1
+jarnsaxa_dma_ring_eco,power_mw,133.451
+jarnsaxa_dma_ring_eco,setup_slack_ns,0.114092
+jarnsaxa_dma_ring_eco,synth_cells,32598
+jarnsaxa_dma_ring_eco,timed_endpoints,49358
+jarnsaxa_dma_ring_eco,wire_length_um,346290
