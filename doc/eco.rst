@@ -423,4 +423,9 @@ Equivalence, scan and frozen comparison
 Result
 ~~~~~~
 
-Figures are in the run record of the ring ECO.
+The ring ECO passed sign-off on its fifth layout, with 368 cells added, none
+resized and 118 removed, and the 68 new flops in chain 16, now 298 flops
+long. Setup, hold and IR drop read as on the read-error database, and the
+bench forwards 1.0 flits a ring cycle. The ``clk_ring`` skew rose from 4.3 to
+14.3 ps at the slow corner. The run record of the ring ECO gives the
+layouts, their failures and the figures.

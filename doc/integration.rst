@@ -538,7 +538,11 @@ flits behind an own request          not accepted until its response has been   
 own request waiting in the node      cannot occur                               answered with an error and never
 at a core reset                                                                 performed
 scan chains                          chains 0 to 15 of 674 or 675 flops,        chains 0 to 15 unchanged, chain 16
-                                     chain 16 of 230                            longer by the ring node's new flops
+                                     chain 16 of 230                            of 298 flops
+``clk_ring`` latency and skew, slow  79.5 to 83.8 ps, skew 4.3 ps               84.9 to 99.3 ps, skew 14.3 ps
+``clk_ring`` latency and skew,       46.3 to 48.7 ps, skew 2.4 ps               49.3 to 59.9 ps, skew 10.6 ps
+fast
+``clk_core`` latency and skew        as above                                   unchanged
 ==================================== ========================================== ==========================================
 
 The chain list of the ring ECO's layout gives the length of chain 16 and

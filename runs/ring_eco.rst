@@ -158,7 +158,9 @@ signoff/jarnsaxa_dma_ring_eco.toml -j 8 --record`` in
     SIGNOFF PASS jarnsaxa_dma_ring_eco: 30 passed; not applicable: antenna, levels, faults, record
 
 It wrote the level's first rows into ``runs/signoff.csv``, so the record
-check was not applicable. The goals read 368 cells added (at most 647) and
+check was not applicable. The commit that added the level (a429491) already
+named this layout's 368 cells, but its stage script still lacked the port
+and scan enable changes, which came in 6610c26. The goals read 368 cells added (at most 647) and
 1.0 forwarded flits a ring cycle (at least 0.99).
 
 =================================  ===============  ===============

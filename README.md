@@ -20,25 +20,38 @@ south edge. The registers gather in the lane channels and the south band.
 
 ## Status
 
-Both designs are signed off. The frozen design (`signoff/jarnsaxa_dma.toml`)
-and the late change, built as an ECO on the frozen design's routed database
-(`signoff/jarnsaxa_dma_eco.toml`), each gave SIGNOFF PASS in a whole run of
-the sign-off command, and the project's own checks passed on both
-(runs/eco_signoff.rst).
+All three designs are signed off. The frozen design
+(`signoff/jarnsaxa_dma.toml`), the late change built as an ECO on the
+frozen design's routed database (`signoff/jarnsaxa_dma_eco.toml`), and the
+ring ECO built on the late change's routed database
+(`signoff/jarnsaxa_dma_ring_eco.toml`) each gave SIGNOFF PASS in a whole run
+of the sign-off command, and the project's own checks passed on each
+(runs/eco_signoff.rst, runs/ring_eco.rst).
 
 **Release 1.0 is commit 22ed391.** From a clean checkout of it with an empty
-build folder, `make signoff` rebuilt both designs and their views and passed
-in 50 minutes, and `signoff run --release` then gave
-`SIGNOFF PASS jarnsaxa_dma: 30 passed` and
-`SIGNOFF PASS jarnsaxa_dma_eco: 31 passed` (runs/release_1_0.rst). Later
-commits change only documents and run records. Paths through the SRAM
-macros rest on their typical-only timing views and are estimates.
+build folder, `make signoff` rebuilt the frozen design and the late change
+with their views and passed in 50 minutes, and `signoff run --release` then
+gave `SIGNOFF PASS jarnsaxa_dma: 30 passed` and
+`SIGNOFF PASS jarnsaxa_dma_eco: 31 passed` (runs/release_1_0.rst). Paths
+through the SRAM macros rest on their typical-only timing views and are
+estimates.
 
 The late change makes a read error fail its exchange (doc/eco.rst). It is a
 patch on a copy of the sources, `eco/rresp_failure.patch`, and a scripted
 stage that copies the changed cones into the signed-off layout. The outline,
 every pin and every macro and cell of the frozen layout stay where they
-were, and 434 cells were added (1.01% of the frozen design's 42,962).
+were, and 434 cells were added (1.01% of the frozen design's 42,962). This
+database stays the ECO database of the requirements.
+
+The ring ECO lets the register ring node take one flit in every ring cycle
+instead of every second one (doc/eco.rst, Ring node at one flit per ring
+cycle). Its patch, `eco/ring_rate.patch`, goes on the copy after the first,
+and the same stage, with the late change's routed database, netlist and
+chain list as its start, copies its cones in. The outline, every pin and
+every macro and cell of the late change's layout stay where they were. It
+added 368 cells and resized none, 0.85% of the late change's 43,174; with
+the late change's 434, the two changes add 802 cells to the frozen layout,
+1.87% of 42,962.
 
 RTL freeze is at commit efe3524. The outline that 52% utilization gave at
 the first synthesis is frozen with it: die 259.956 x 105.030 um, core
@@ -48,49 +61,56 @@ message.
 
 ## Targets and measured results
 
-The figures come from the release runs of commit 22ed391 (runs/release_1_0.rst),
-whose recorded figures are in runs/signoff.csv.
+The figures of the frozen design and the late change come from the release
+runs of commit 22ed391 (runs/release_1_0.rst), and those of the ring ECO
+from its recording run (runs/ring_eco.rst). The recorded figures of all
+three are in runs/signoff.csv.
 
-| target | limit | frozen design | ECO | from |
-|---|---|---|---|---|
-| core clock, mode func, SS 0.63 V 100 C | 1.0 ns, setup slack at least 0 | +162.5 ps | +114.1 ps | sign-off slack |
-| hold at SS and FF, 5% OCV | slack at least 0 | +10.3 ps (FF) | +10.3 ps (FF) | sign-off slack |
-| setup and hold uncertainty | 30 ps and 10 ps | set in both modes | set in both modes | sign-off sdc |
-| port budgets (AXI and remap 380 ps, descriptor 450 ps, shootdown 550 ps, ring 4 ns) | as the limits | met, port register skew 17.2 ps | met, 17.3 ps | sign-off sdc, slack, clocks |
-| ring clock 100 MHz, mode shift 100 MHz | slack at least 0 | shift setup +754 ps at SS | +754 ps | sign-off slack |
-| clock slew at registers, typical | at most 60 ps | 26.1 ps | 26.4 ps | sign-off clocks |
-| super-low Vt cells | at most 25% | 0.0% | 0.0% | own check-slvt |
-| signal routing | M1 to M7, M8 and M9 power only | met | met | sign-off routing |
-| static IR drop per rail | at most 2% | VDD 1.40%, VSS 1.67% | VDD 1.40%, VSS 1.67% | sign-off ir |
-| staged line on W | within 5 cycles of its staging read while W is ready | held in every bench run | held | RTL assertion in drain_path |
-| batch outstanding count | decremented and tested for zero in one cycle | held in every bench run | held | RTL assertion zero_flag in commit_unit |
-| sustained rate, workload run | at most 128 cycles per exchange | 127.99 | 127.99 | bench, figure cycles_per_exchange |
-| SRAM macros placed | 21, at least 8,467 um2 | 8,467.0 um2 | 8,467.0 um2 | sign-off goals |
-| outline | 2.5:1, long edge north, 52% at first synthesis, frozen at 27,300 to 27,306 um2 of die | die 27,303 um2, core 257.8 x 102.9 um (2.51:1), 52.0% at first synthesis, 59.2% routed | unchanged, 59.3% routed | floorplan, sign-off placement and goals |
-| outline, pins, macros and cells of the frozen layout | unchanged by the ECO | | unchanged, 222 cells of the old cones removed | sign-off frozen |
-| ECO instances, added and resized | under 1.5% of the frozen instances (644) | | 434 added, 0 resized (1.01%) | sign-off goals, eco_cells.rpt |
-| equivalence | final netlist equal to the synthesis and the RTL | proved against the synthesis; against the RTL, 643 of 35,772 points rest on 20,000 random cycles, the rest proved | the same, 643 of 35,829 points on random cycles; both ECO proofs (synthesis against patched RTL, layout against synthesis) complete | sign-off equiv and rtl, make eco-equivalence, make equivalence |
-| cells | planned size corrected to the first synthesis | 32,126 at first synthesis, 42,962 placed | 32,339 synthesized, 43,174 placed | run records |
-| DRC and LVS | no marker beyond a stock block's | 0 | 0 | sign-off drc, lvs |
-| coverage | 90% of lines and branches | 99.84% and 99.47% | 99.84% and 99.48% | sign-off coverage |
-| mutants | 26 of 30, 14 of 20 in control logic | 30 of 30, 17 of 20 | 30 of 30, 17 of 20 | sign-off mutants |
-| scan | full scan, 17 chains | 16 x 673 or 674 and 230 flops | 16 x 674 or 675 and 230 flops | own scan checks and shift run |
-| power, workload run, typical | (no limit) | 133.2 mW, of which SRAM 110.8 mW | 133.3 mW | sign-off power |
+| target | limit | frozen design | late change | ring ECO | from |
+|---|---|---|---|---|---|
+| core clock, mode func, SS 0.63 V 100 C | 1.0 ns, setup slack at least 0 | +162.5 ps | +114.1 ps | +114.1 ps | sign-off slack |
+| hold at SS and FF, 5% OCV | slack at least 0 | +10.3 ps (FF) | +10.3 ps (FF) | +10.3 ps (FF) | sign-off slack |
+| setup and hold uncertainty | 30 ps and 10 ps | set in both modes | set in both modes | set in both modes | sign-off sdc |
+| port budgets (AXI and remap 380 ps, descriptor 450 ps, shootdown 550 ps, ring 4 ns) | as the limits | met, port register skew 17.2 ps | met, 17.3 ps | met, 17.1 ps | sign-off sdc, slack, clocks |
+| ring clock 100 MHz, mode shift 100 MHz | slack at least 0 | shift setup +754 ps at SS | +754 ps | +750 ps | sign-off slack |
+| clock slew at registers, typical | at most 60 ps | 26.1 ps | 26.4 ps | 27.6 ps | sign-off clocks |
+| clock trees of an ECO | within the skew and latency that its start layout met | | not held to the frozen layout's | met; `clk_ring` skew 14.3 ps at SS against 4.3 | own check-clocks, clock_latency.tcl |
+| super-low Vt cells | at most 25% | 0.0% | 0.0% | 0.0% | own check-slvt |
+| signal routing | M1 to M7, M8 and M9 power only | met | met | met | sign-off routing |
+| static IR drop per rail | at most 2% | VDD 1.40%, VSS 1.67% | VDD 1.40%, VSS 1.67% | VDD 1.41%, VSS 1.67% | sign-off ir |
+| staged line on W | within 5 cycles of its staging read while W is ready | held in every bench run | held | held | RTL assertion in drain_path |
+| batch outstanding count | decremented and tested for zero in one cycle | held in every bench run | held | held | RTL assertion zero_flag in commit_unit |
+| sustained rate, workload run | at most 128 cycles per exchange | 127.99 | 127.99 | 127.99 | bench, figure cycles_per_exchange |
+| forwarded ring flits with `ring_out_ready` high | ring ECO: at least 0.99 a ring cycle | 0.5 by design | 0.5 by design | 1.000 | bench, figure ring_flits_per_cycle, sign-off goals |
+| SRAM macros placed | 21, at least 8,467 um2 | 8,467.0 um2 | 8,467.0 um2 | 8,467.0 um2 | sign-off goals |
+| outline | 2.5:1, long edge north, 52% at first synthesis, frozen at 27,300 to 27,306 um2 of die | die 27,303 um2, core 257.8 x 102.9 um (2.51:1), 52.0% at first synthesis, 59.2% routed | unchanged, 59.3% routed | unchanged | floorplan, sign-off placement and goals |
+| outline, pins, macros and cells of the start layout | unchanged by an ECO | | unchanged, 222 cells of the old cones removed | unchanged against the late change, 118 removed | sign-off frozen |
+| ECO instances, added and resized | under 1.5% of the start layout's instances (644 and 647) | | 434 added, 0 resized (1.01%) | 368 added, 0 resized (0.85%); both changes 802 against the frozen 42,962 (1.87%) | sign-off goals, eco_cells.rpt |
+| equivalence | final netlist equal to the synthesis and the RTL | proved against the synthesis; against the RTL, 643 of 35,772 points rest on 20,000 random cycles, the rest proved | the same, 643 of 35,829 points on random cycles; both ECO proofs complete | the same, 642 of 36,033 points on random cycles; both ECO proofs complete | sign-off equiv and rtl, make eco-equivalence, ring-eco-equivalence, equivalence |
+| cells | planned size corrected to the first synthesis | 32,126 at first synthesis, 42,962 placed | 32,339 synthesized, 43,174 placed | 32,598 synthesized, 43,424 placed | run records |
+| DRC and LVS | no marker beyond a stock block's | 0 | 0 | 0 | sign-off drc, lvs |
+| coverage | 90% of lines and branches | 99.84% and 99.47% | 99.84% and 99.48% | 99.85% and 99.66% | sign-off coverage |
+| mutants | 26 of 30, 14 of 20 in control logic | 30 of 30, 17 of 20 | 30 of 30, 17 of 20 | 30 of 30, 17 of 20 | sign-off mutants |
+| scan | full scan, 17 chains | 16 x 673 or 674 and 230 flops | 16 x 674 or 675 and 230 flops | 16 x 674 or 675 and 298 flops | own scan checks and shift run |
+| power, workload run, typical | (no limit) | 133.2 mW, of which SRAM 110.8 mW | 133.3 mW | 133.5 mW | sign-off power |
 
 ## Hand-off views
 
-`make views` builds the frozen design's views in `build/flow/views`, and
-`make eco-views` the ECO's in `build/eco/views`: GDS merged with the kit's
-cells, the netlist without fill and taps, SPEF, the abstract LEF, Liberty at
-the slow, typical and fast corners, and a self-contained SDC for each mode
-and corner. The abstract and the Liberty files are committed under
-`views/jarnsaxa_dma/` and `views/jarnsaxa_dma_eco/`, and each sign-off
-proves them equal to the ones just built. `make check-views` and
-`make check-eco-views` read the constraints back in a bare timer and
+`make views` builds the frozen design's views in `build/flow/views`,
+`make eco-views` the late change's in `build/eco/views`, and
+`make ring-eco-views` the ring ECO's in `build/ring_eco/views`: GDS merged
+with the kit's cells, the netlist without fill and taps, SPEF, the abstract
+LEF, Liberty at the slow, typical and fast corners, and a self-contained SDC
+for each mode and corner. The abstract and the Liberty files are committed
+under `views/jarnsaxa_dma/`, `views/jarnsaxa_dma_eco/` and
+`views/jarnsaxa_dma_ring_eco/`, and each sign-off proves them equal to the
+ones just built. `make check-views`, `make check-eco-views` and
+`make check-ring-eco-views` read the constraints back in a bare timer and
 compare every port's slack with the flow's, and `make compare-abstracts`
-holds the two abstracts to the same outline and pins. The integration
-notes (doc/integration.rst) give pins, supplies, clocks, budgets, resets,
-scan chains and what differs between the two designs.
+holds each ECO's abstract to the outline and pins of the layout that it
+starts from. The integration notes (doc/integration.rst) give pins,
+supplies, clocks, budgets, resets, scan chains and what differs between the
+designs.
 
 ## Known weaknesses
 
@@ -103,14 +123,25 @@ scan chains and what differs between the two designs.
 - With full batches and a shootdown round trip of 24,000 cycles, just under
   the 24,576 of the rate condition less the copy latency, the bench measures
   129.0 cycles per exchange instead of 128 (rates run).
-- Three of the 20 control mutants survive, and all 30 drawn mutants are
-  caught (`signoff run signoff/jarnsaxa_dma.toml --only
-  design,bench,mutants,coverage` at commit 4d2eba1). The errors run
-  now stores bit flips in every staging lane, which catches the two ECC
-  mutants that ECC_INJECT could not reach. The three survivors change no
-  result that the interface specifies, and the specification's test plan
-  gives the reasons.
-- The register ring node forwards at most one flit every two ring cycles.
+- Three of the 20 control mutants survive in every design, and all 30 drawn
+  mutants are caught. The errors run stores bit flips in every staging
+  lane, which catches the two ECC mutants that ECC_INJECT could not reach.
+  The three survivors change no result that the interface specifies, and the
+  specification's test plan gives the reasons.
+- In the frozen design and the late change the register ring node forwards
+  at most one flit every two ring cycles. The ring ECO removes that limit.
+- The ring ECO's `clk_ring` tree is less even than the late change's: the 66
+  new flops hang on two copies of a leaf buffer 30 to 40 um beyond the
+  other leaves, and the skew at the slow corner rose from 4.3 to 14.3 ps
+  (runs/ring_eco.rst). The own clock check holds each clock to the largest
+  skew of the start layout's trees (32.2 ps), not to `clk_ring`'s own.
+- Three hand mutants of the ring ECO's new node logic survive the bench
+  (15 of 18 caught). Each differs from the RTL only where the specification
+  allows either outcome, an argument and not a proof (runs/ring_eco.rst).
+- Together the two ECOs add 802 instances to the frozen layout, 1.87%,
+  above the 1.5% that the requirements set for one change. Each holds its
+  own budget, and the late change's database stays the ECO database of the
+  requirements.
 
 ## Documents
 
@@ -121,7 +152,7 @@ scan chains and what differs between the two designs.
 | [doc/integration.rst](doc/integration.rst) | what the surroundings must provide |
 | [doc/design_review.rst](doc/design_review.rst) | review findings, their fixes and the tests that cover them |
 | [doc/protocol_models.rst](doc/protocol_models.rst) | the Murphi models of the exchange protocol and the scoreboard pipeline |
-| [doc/eco.rst](doc/eco.rst) | the late change: a read error fails its exchange |
+| [doc/eco.rst](doc/eco.rst) | the late changes: a read error fails its exchange, and the ring node at one flit per ring cycle |
 | [runs/](runs/) | the table of layout runs and a record of each run that decided something |
 | [tools/README.rst](tools/README.rst) | which tool runs each step, with versions |
 
@@ -133,15 +164,20 @@ The test command, which CI runs, is
 
 It runs the sign-off command's function checks (lock, design, the bench's
 runs, mutants and coverage), the same design and bench checks on the
-late change's patched sources, the flow through global placement with the
-equivalence check of the placed netlist against the RTL and the early
-sign-off of the placed layout, and the project's floorplan and scan checks.
+patched sources of both late changes, the flow through global placement
+with the equivalence check of the placed netlist against the RTL and the
+early sign-off of the placed layout, and the project's floorplan and scan
+checks.
 
-`make signoff` rebuilds both designs from a clean checkout: the frozen
-design to GDS and its hand-off views, then the ECO on the frozen routed
-database (`make eco`) and its views. It runs the whole sign-off, the
-project's own checks and the read-back of the hand-off constraints on
-each, and the ECO's two equivalence proofs, and fails if any part fails.
+`make signoff` rebuilds the three designs from a clean checkout: the frozen
+design to GDS and its hand-off views, the late change on the frozen routed
+database (`make eco`), and the ring ECO on the late change's routed
+database (`make ring-eco`), each with its views. It runs the whole
+sign-off, the project's own checks and the read-back of the hand-off
+constraints on each, and each ECO's two equivalence proofs, and fails if
+any part fails. The sign-off compares each design's figures with
+runs/signoff.csv and fails on a drift past its bars; `make record` rewrites
+that file after a change that moves the figures, to be committed with it.
 `make model` runs the protocol models (outside CI). Stages restart from the
 first one whose inputs changed in content.
 
@@ -149,7 +185,7 @@ The project needs the machine's `signoff` command, which is its sign-off, and
 the synthesis, layout, simulation and equivalence tools named in
 [tools/README.rst](tools/README.rst), with OpenROAD, KLayout, Yosys,
 Verilator and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
-The ECO's cone matching runs the Z3 solver (`z3` on the path). `make model`
+The ECOs' cone matching runs the Z3 solver (`z3` on the path). `make model`
 also needs Debian's `rumur`.
 
 ## Repository
@@ -162,10 +198,10 @@ also needs Debian's `rumur`.
 | flow/ | constraints by mode, flow settings, one script per layout stage, the mesh stop's port order |
 | tools/ | tool commands, the synthesis script, equivalence and simulation recipes |
 | checks/ | the project's own checks that the sign-off command does not make |
-| signoff/ | the sign-off configurations of both designs, the locked limits and the ECO's frozen table |
+| signoff/ | the sign-off configurations of the three designs, the locked limits and the ECOs' frozen tables |
 | tests/cases/ | bad inputs that each own check must reject |
-| eco/ | the late change: the patch on a copy of the sources, the cone matching and the ECO layout stage |
-| views/ | committed abstracts and Liberty of both designs, generated by make views and make eco-views |
+| eco/ | the late changes: their patches on a copy of the sources, the cone matching and the ECO layout stage |
+| views/ | committed abstracts and Liberty of the three designs, generated by make views, eco-views and ring-eco-views |
 | runs/ | run table and records |
 | doc/ | the specification and notes |
 
