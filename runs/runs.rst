@@ -29,6 +29,9 @@ Ring ECO, clock copies      GDS             +88.7   0    +10.7   0         0    
 Ring ECO, third layout      sign-off        +114.1  0    +10.3   0         0    409 cells added     sign-off
 Ring ECO, fourth layout     sign-off        +114.1  0    +10.3   0         0    365 cells added     sign-off
 Ring ECO, fifth layout      sign-off        +114.1  0    +10.3   0         0    7,160 um2 of cells  sign-off
+Release 1.1, three designs  release         +162.5  0    +10.3   0         0    7,090 um2 of cells  sign-off
+                                            +114.1       +10.3                  7,117 um2 (ECO)
+                                            +114.1       +10.3                  7,160 um2 (ring)
 ==========================  ==============  ======  ===  ======  ========  ===  ==================  ===============
 
 The records of the runs:
@@ -43,4 +46,5 @@ The records of the runs:
 - ``eco_first_layout.rst``: the first ECO layout, whose cones matched by random values alone, and the solver that decides since
 - ``eco_signoff.rst``: the ECO sign-off, the cells that repair moved and the chain balance, and the passing run with its instance count
 - ``release_1_0.rst``: ``make signoff`` from a clean checkout of release 1.0, and the release runs of both designs
+- ``release_1_1.rst``: ``make signoff`` from a clean checkout of release 1.1, and the release runs of the three designs
 - ``ring_eco.rst``: the ring ECO's cones, its five layouts (clock and scan enable copies, port buffers), the bench's run count, and its sign-off

@@ -28,6 +28,16 @@ ring ECO built on the late change's routed database
 of the sign-off command, and the project's own checks passed on each
 (runs/eco_signoff.rst, runs/ring_eco.rst).
 
+**Release 1.1 is commit c5056f6.** From a clean checkout of it with an
+empty build folder, `make signoff` rebuilt all three designs and their
+views and passed in 79 minutes, comparing each design's figures with the
+committed record, and `signoff run --release` then gave
+`SIGNOFF PASS jarnsaxa_dma: 30 passed`,
+`SIGNOFF PASS jarnsaxa_dma_eco: 31 passed` and
+`SIGNOFF PASS jarnsaxa_dma_ring_eco: 31 passed` (runs/release_1_1.rst). The
+final DEFs of the frozen design and the late change are byte for byte those
+of release 1.0. Later commits change only documents and run records.
+
 **Release 1.0 is commit 22ed391.** From a clean checkout of it with an empty
 build folder, `make signoff` rebuilt the frozen design and the late change
 with their views and passed in 50 minutes, and `signoff run --release` then
@@ -61,10 +71,11 @@ message.
 
 ## Targets and measured results
 
-The figures of the frozen design and the late change come from the release
-runs of commit 22ed391 (runs/release_1_0.rst), and those of the ring ECO
-from its recording run (runs/ring_eco.rst). The recorded figures of all
-three are in runs/signoff.csv.
+The figures come from the release runs of commit c5056f6
+(runs/release_1_1.rst). Those of the frozen design and the late change are
+the figures of release 1.0, and the recorded figures of all three designs
+are in runs/signoff.csv. The ring ECO's clock latency and skew come from
+`checks/clock_latency.tcl` on its routed database (runs/ring_eco.rst).
 
 | target | limit | frozen design | late change | ring ECO | from |
 |---|---|---|---|---|---|
@@ -128,8 +139,6 @@ designs.
   lane, which catches the two ECC mutants that ECC_INJECT could not reach.
   The three survivors change no result that the interface specifies, and the
   specification's test plan gives the reasons.
-- In the frozen design and the late change the register ring node forwards
-  at most one flit every two ring cycles. The ring ECO removes that limit.
 - The ring ECO's `clk_ring` tree is less even than the late change's: the 66
   new flops hang on two copies of a leaf buffer 30 to 40 um beyond the
   other leaves, and the skew at the slow corner rose from 4.3 to 14.3 ps
