@@ -110,10 +110,10 @@ a reviewer with no part in it.
        the bank's release, and a skipped drain releases the bank at once.
        Frames of a failed exchange are released on the batch status.
      - errors (read mask and counters). With the late change's patch applied
-       (Late change), the errors run also fails exchange 20 of a batch and
-       checks its suppressed writes and remap update, its status bits and the
-       rate of the exchanges after it. The layout of the change is not built
-       yet.
+       (Late changes, Read error fails the exchange), the errors run also
+       fails exchange 20 of a batch and checks its suppressed writes and
+       remap update, its status bits and the rate of the exchanges after it.
+       The change's layout was signed off (run record ECO: sign-off).
    * - DR-10
      - The plan's cell area was twice the kit's figure, giving 290 x 116 um at
        38% utilization. At the corrected area (about 247 x 99 um) the staging
