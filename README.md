@@ -117,9 +117,9 @@ under `views/jarnsaxa_dma/`, `views/jarnsaxa_dma_eco/` and
 `views/jarnsaxa_dma_ring_eco/`, and each sign-off proves them equal to the
 ones just built. `make check-views`, `make check-eco-views` and
 `make check-ring-eco-views` read the constraints back in a bare timer and
-compare every port's slack with the flow's, and `make compare-abstracts`
-holds each ECO's abstract to the outline and pins of the layout that it
-starts from. The integration notes (doc/integration.rst) give pins,
+compare every port's slack with the flow's. `make compare-abstracts` holds
+the late change's abstract to the outline and pins of the frozen one, and
+`make ring-eco-signoff` holds the ring ECO's to the late change's. The integration notes (doc/integration.rst) give pins,
 supplies, clocks, budgets, resets, scan chains and what differs between the
 designs.
 
