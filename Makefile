@@ -5,12 +5,18 @@ LOGS := $(BUILD)/logs
 KEYS := $(BUILD)/keys
 SCAN_DIR ?= $(BUILD)/scan
 THREADS ?= 8
-export THREADS RESULTS REPORTS
+
+# A level's settings and constraints. The speed grade's make passes its own.
+FLOW_SETTINGS ?= flow/settings.tcl
+FUNC_SDC ?= flow/constraints/func.sdc
+SHIFT_SDC ?= flow/constraints/shift.sdc
+export THREADS RESULTS REPORTS FLOW_SETTINGS FUNC_SDC SHIFT_SDC
 
 # The sources in the order that design.json gives, for every include below.
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 -include eco/eco.mk
+-include fast/fast.mk
 -include tools/tools.mk
 -include tb/tb.mk
 -include model/model.mk
@@ -32,14 +38,14 @@ final: $(RESULTS)/final.v $(RESULTS)/final.gds
 # the stage before it. A key file is rewritten only when that content
 # changes, so a stage runs again after a real change and never after a
 # checkout that only touched dates.
-$(KEYS)/synth.key: $(RTL_FILES) tools/synth.tcl flow/constraints/func.sdc
-$(KEYS)/floorplan.key: $(KEYS)/synth.key flow/settings.tcl flow/scripts/platform.tcl \
+$(KEYS)/synth.key: $(RTL_FILES) tools/synth.tcl $(FUNC_SDC)
+$(KEYS)/floorplan.key: $(KEYS)/synth.key $(sort flow/settings.tcl $(FLOW_SETTINGS)) flow/scripts/platform.tcl \
     flow/scripts/floorplan.tcl flow/scripts/macros.tcl flow/scripts/pins.tcl flow/mesh_stop_ports.txt
 $(KEYS)/scan.key: $(KEYS)/floorplan.key flow/scripts/scan.tcl flow/scripts/scan_swap.tcl $(SCAN_DIR)/synchronizers.txt
 $(KEYS)/grid.key: $(KEYS)/scan.key flow/scripts/pdn.tcl
-$(KEYS)/place.key: $(KEYS)/grid.key flow/scripts/place.tcl flow/constraints/func.sdc \
+$(KEYS)/place.key: $(KEYS)/grid.key flow/scripts/place.tcl $(FUNC_SDC) \
     flow/scripts/scan_stitch.tcl
-$(KEYS)/cts.key: $(KEYS)/place.key flow/scripts/cts.tcl flow/constraints/func.sdc flow/constraints/shift.sdc
+$(KEYS)/cts.key: $(KEYS)/place.key flow/scripts/cts.tcl $(FUNC_SDC) $(SHIFT_SDC)
 $(KEYS)/route.key: $(KEYS)/cts.key flow/scripts/route.tcl
 $(KEYS)/final.key: $(KEYS)/route.key flow/scripts/final.tcl
 $(KEYS)/gds.key: $(KEYS)/route.key flow/scripts/gds.py
@@ -53,7 +59,7 @@ $(KEYS)/%.key: FORCE
 # SYNTHESIS
 $(RESULTS)/synth.v: $(KEYS)/synth.key
 	@mkdir -p $(RESULTS)/synthesis $(LOGS) $(REPORTS)
-	SYNTH_OUTPUT=$(RESULTS)/synthesis RTL_FILES="$(RTL_FILES)" SDC_FILE=flow/constraints/func.sdc \
+	SYNTH_OUTPUT=$(RESULTS)/synthesis RTL_FILES="$(RTL_FILES)" SDC_FILE=$(FUNC_SDC) \
 	    $(SYNTHESIZE) > $(LOGS)/synth.log 2>&1
 	cp $(RESULTS)/synthesis/results.rpt $(REPORTS)/synth_results.rpt
 	cp $(RESULTS)/synthesis/paths.rpt $(REPORTS)/synth_paths.rpt
@@ -92,8 +98,9 @@ include flow/views.mk
 
 # PICTURE
 # Written into the documents and committed, in 32 colours to keep it small.
-picture: doc/layout.png
-doc/layout.png: $(RESULTS)/final.gds flow/scripts/picture.tcl
+PICTURE ?= doc/layout.png
+picture: $(PICTURE)
+$(PICTURE): $(RESULTS)/final.gds flow/scripts/picture.tcl
 	DEF=$(RESULTS)/final.def IMAGE=$(REPORTS)/final.png IMAGE_WIDTH=1000 QT_QPA_PLATFORM=offscreen \
 	    openroad -exit flow/scripts/picture.tcl > $(LOGS)/picture.log 2>&1
 	convert $(REPORTS)/final.png -colors 32 PNG8:$@

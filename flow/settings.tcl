@@ -28,6 +28,7 @@ set south_pin_layers M5
 # the drop at twice this pitch. M8 and M9 straps over 1 um wide need 1 um
 # between them, which caps their width at this pitch.
 set strap_pitch 5.4
+set strap_widths {M5 0.12 M6 0.288 M7 0.544}
 set mesh_width 1.6
 
 # PLACEMENT

@@ -7,6 +7,8 @@
 VIEW_MODES := func shift
 VIEW_CORNERS := slow typical fast
 VIEW_SDC_NAMES := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(mode)_$(corner)))
+MODE_SDC_func = $(FUNC_SDC)
+MODE_SDC_shift = $(SHIFT_SDC)
 
 define hand_off_views
 .PHONY: $(1) check-$(1)
@@ -39,7 +41,7 @@ $(3)/jarnsaxa_dma.lef: $(2)/final.v
 $(3)/jarnsaxa_dma_%.sdc: $(3)/jarnsaxa_dma.v $(3)/jarnsaxa_dma.spef $(5)
 	@mkdir -p $$(@D)/readback
 	MODE=$$(word 1,$$(subst _, ,$$*)) CORNER=$$(word 2,$$(subst _, ,$$*)) NETLIST=$(3)/jarnsaxa_dma.v \
-	    SPEF=$(3)/jarnsaxa_dma.spef SDC=flow/constraints/$$(word 1,$$(subst _, ,$$*)).sdc \
+	    SPEF=$(3)/jarnsaxa_dma.spef SDC=$$(MODE_SDC_$$(word 1,$$(subst _, ,$$*))) \
 	    REPORT=$(3)/readback/$$*_flow.tsv HANDOFF_SDC=$$@ VIEWS_TARGET=$(1) \
 	    sta -no_splash -no_init -exit flow/scripts/handoff_timing.tcl > $(3)/readback/$$*_flow.log 2>&1
 
@@ -70,7 +72,7 @@ check-$(1): $(foreach name,$(VIEW_SDC_NAMES),$(3)/readback/$(name)_handoff.tsv $
 	tclsh flow/scripts/handoff_compare.tcl $(3)/readback $(VIEW_SDC_NAMES)
 endef
 
-$(KEYS)/views.key: flow/scripts/handoff_timing.tcl flow/constraints/func.sdc flow/constraints/shift.sdc
+$(KEYS)/views.key: flow/scripts/handoff_timing.tcl $(FUNC_SDC) $(SHIFT_SDC)
 
 $(eval $(call hand_off_views,views,$(RESULTS),$(BUILD)/views,$(LOGS),$(KEYS)/views.key))
 $(eval $(call hand_off_views,eco-views,build/eco/results,build/eco/views,build/eco/logs,\

@@ -1,9 +1,9 @@
 set corners {slow fast}
-source flow/settings.tcl
+source $::env(FLOW_SETTINGS)
 source flow/scripts/platform.tcl
 set_thread_count $::env(THREADS)
 read_db $::env(RESULTS)/place.odb
-read_sdc flow/constraints/func.sdc
+read_sdc $::env(FUNC_SDC)
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use
@@ -182,7 +182,7 @@ close $file
 # Port budgets count from the mean register arrival once the tree stands,
 # so the constraints are read again.
 set ::clock_tree_built 1
-read_sdc flow/constraints/func.sdc
+read_sdc $::env(FUNC_SDC)
 report_clock_skew > $reports/cts_skew.rpt
 report_clock_latency > $reports/cts_latency.rpt
 estimate_parasitics -placement
@@ -191,17 +191,17 @@ report_worst_slack -min -digits 1 >> $reports/cts_slack_before.rpt
 
 # REPAIR
 repair_design
-repair_timing -setup
+repair_setup
 repair_timing -hold -hold_margin $hold_margin
 
 # SHIFT MODE HOLD
 # The chains join each scan output to the next flop's scan input, a path
 # that only the shift mode times. Its hold is repaired there, and the
 # functional constraints are read back.
-read_sdc flow/constraints/shift.sdc
+read_sdc $::env(SHIFT_SDC)
 repair_timing -hold -hold_margin $hold_margin
-read_sdc flow/constraints/func.sdc
-repair_timing -setup
+read_sdc $::env(FUNC_SDC)
+repair_setup
 
 # DETAILED PLACEMENT
 detailed_placement

@@ -1,9 +1,9 @@
-source flow/settings.tcl
+source $::env(FLOW_SETTINGS)
 source flow/scripts/platform.tcl
 set_thread_count $::env(THREADS)
 read_db $::env(RESULTS)/route.odb
 set ::clock_tree_built 1
-read_sdc flow/constraints/func.sdc
+read_sdc $::env(FUNC_SDC)
 source $platform/setRC.tcl
 set results $::env(RESULTS)
 set reports $::env(REPORTS)

@@ -1,10 +1,10 @@
-source flow/settings.tcl
+source $::env(FLOW_SETTINGS)
 source flow/scripts/platform.tcl
 set_thread_count $::env(THREADS)
 
 read_verilog $::env(NETLIST)
 link_design jarnsaxa_dma
-read_sdc flow/constraints/func.sdc
+read_sdc $::env(FUNC_SDC)
 source $platform/setRC.tcl
 
 # OUTLINE

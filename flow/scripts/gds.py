@@ -16,7 +16,7 @@ technology = db.Technology()
 technology.load(os.path.join(platform, "KLayout", "asap7.lyt"))
 options = technology.load_layout_options
 options.lefdef_config.lef_files = [os.path.join(platform, "lef", "asap7_tech_1x_201209.lef")] + [
-    os.path.join(platform, "lef", f"asap7sc7p5t_28_{vt}_1x_220121a.lef") for vt in ("L", "R")
+    os.path.join(platform, "lef", f"asap7sc7p5t_28_{vt}_1x_220121a.lef") for vt in ("L", "R", "SL")
 ] + [os.path.join(platform, "lef", f"{macro}.lef") for macro in macros]
 options.lefdef_config.read_lef_with_def = False
 
@@ -26,7 +26,7 @@ top = layout.top_cell()
 
 # CELL LAYOUTS
 cells = db.Layout()
-for vt in ("L", "R"):
+for vt in ("L", "R", "SL"):
     cells.read(os.path.join(platform, "gds", f"asap7sc7p5t_28_{vt}_220121a.gds"))
 
 # MERGE

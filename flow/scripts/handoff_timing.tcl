@@ -3,9 +3,9 @@ set corner $::env(CORNER)
 set mode $::env(MODE)
 
 # LIBERTY
-# The same files that the layout scripts read at this corner.
+# Every Vt flavour that a layout may hold, at this corner.
 set process [dict get {slow SS typical TT fast FF} $corner]
-foreach vt {LVT RVT} {
+foreach vt {LVT RVT SLVT} {
     foreach group {INVBUF SIMPLE AO OA SEQ} {
         set files [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${process}_nldm_*.lib*]]
         read_liberty [lindex $files 0]

@@ -1,4 +1,4 @@
-source flow/settings.tcl
+source $::env(FLOW_SETTINGS)
 source flow/scripts/platform.tcl
 set_thread_count $::env(THREADS)
 read_db $::env(RESULTS)/scan.odb
@@ -16,9 +16,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -pitch $strap_pitch -spacing [expr {$strap_pitch / 2 - 0.12}] -offset 1.0
-add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch $strap_pitch -spacing [expr {$strap_pitch / 2 - 0.288}] -offset 1.0
-add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch $strap_pitch -spacing [expr {$strap_pitch / 2 - 0.544}] -offset 1.5
+foreach {layer offset} {M5 1.0 M6 1.0 M7 1.5} {
+    set width [dict get $strap_widths $layer]
+    add_pdn_stripe -grid core -layer $layer -width $width -pitch $strap_pitch -spacing [expr {$strap_pitch / 2 - $width}] -offset $offset
+}
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -pitch $strap_pitch -spacing [expr {$strap_pitch / 2 - $mesh_width}] -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -pitch $strap_pitch -spacing [expr {$strap_pitch / 2 - $mesh_width}] -offset 2.0 -extend_to_boundary
 

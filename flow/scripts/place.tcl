@@ -1,8 +1,8 @@
-source flow/settings.tcl
+source $::env(FLOW_SETTINGS)
 source flow/scripts/platform.tcl
 set_thread_count $::env(THREADS)
 read_db $::env(RESULTS)/grid.odb
-read_sdc flow/constraints/func.sdc
+read_sdc $::env(FUNC_SDC)
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use
@@ -20,7 +20,7 @@ set_dont_touch [get_cells {scan_in_buffer_* scan_out_buffer_*}]
 # REPAIR
 estimate_parasitics -placement
 repair_design
-repair_timing -setup
+repair_setup
 
 # DETAILED PLACEMENT
 detailed_placement

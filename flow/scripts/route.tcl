@@ -1,10 +1,10 @@
 set corners {slow fast}
-source flow/settings.tcl
+source $::env(FLOW_SETTINGS)
 source flow/scripts/platform.tcl
 set_thread_count $::env(THREADS)
 read_db $::env(RESULTS)/cts.odb
 set ::clock_tree_built 1
-read_sdc flow/constraints/func.sdc
+read_sdc $::env(FUNC_SDC)
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use
@@ -26,8 +26,8 @@ report_worst_slack -min -digits 1 >> $reports/route_global_slack.rpt
 global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 repair_design
-read_sdc flow/constraints/func.sdc
-repair_timing -setup
+read_sdc $::env(FUNC_SDC)
+repair_setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
@@ -54,8 +54,8 @@ report_worst_slack -min -digits 1 >> $reports/route_extracted_slack.rpt
 global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 repair_design
-read_sdc flow/constraints/func.sdc
-repair_timing -setup
+read_sdc $::env(FUNC_SDC)
+repair_setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental

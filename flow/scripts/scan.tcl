@@ -1,4 +1,4 @@
-source flow/settings.tcl
+source $::env(FLOW_SETTINGS)
 source flow/scripts/platform.tcl
 set_thread_count $::env(THREADS)
 read_db $::env(RESULTS)/floorplan.odb

@@ -1,5 +1,5 @@
 set corners $::env(CORNER)
-source flow/settings.tcl
+source $::env(FLOW_SETTINGS)
 source flow/scripts/platform.tcl
 set_thread_count $::env(THREADS)
 read_db $::env(RESULTS)/route.odb
