@@ -13,10 +13,10 @@ GATE_SIM = $(SIMULATE) sim -nospecify --seed 1 --top $(1) $(2) $(3)
 EQUIVALENCE = eqcheck
 
 # LIBERTY
-# Slow corner, low and regular threshold cells and the SRAM macros, as the
-# synthesis script reads them.
+# Slow corner, every threshold flavour and the SRAM macros. Synthesis reads
+# the low and regular ones alone, and repair may add super-low ones.
 KIT_LIBERTY = $(FLOW_HOME)/platforms/asap7/lib/NLDM
-SLOW_LIBERTY = $(foreach vt,LVT RVT,$(foreach group,INVBUF SIMPLE AO OA SEQ,$(wildcard $(KIT_LIBERTY)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
+SLOW_LIBERTY = $(foreach vt,LVT RVT SLVT,$(foreach group,INVBUF SIMPLE AO OA SEQ,$(wildcard $(KIT_LIBERTY)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
     $(foreach macro,fakeram7_128x64 fakeram_256x128 fakeregfile_128x64,$(KIT_LIBERTY)/$(macro).lib)
 
 include tools/equivalence.mk
