@@ -41,7 +41,7 @@ $(SCAN_SYNCHRONIZERS): $(RTL_FILES)
 # FLOORPLAN AND SCAN TARGETS
 check-floorplan: $(CHECK_PLACED_DATABASE) $(CHECK_SYNTH_NETLIST)
 	@mkdir -p $(CHECK_DIR)
-	CHECK_DATABASE=$(CHECK_PLACED_DATABASE) CHECK_NETLIST=$(CHECK_SYNTH_NETLIST) CHECK_SETTINGS=flow/settings.tcl \
+	CHECK_DATABASE=$(CHECK_PLACED_DATABASE) CHECK_NETLIST=$(CHECK_SYNTH_NETLIST) CHECK_SETTINGS=$(FLOW_SETTINGS) \
 	    $(LAYOUT) checks/floorplan.tcl > $(CHECK_DIR)/floorplan.log 2>&1 || (grep -E '^(ok|FAIL|info|   )' $(CHECK_DIR)/floorplan.log; exit 1)
 	@grep -E '^(ok|FAIL|info|   )' $(CHECK_DIR)/floorplan.log
 
@@ -76,7 +76,7 @@ check-scan-shift: $(CHECK_FINAL_NETLIST) $(CHECK_DIR)/cell_aliases.v $(CHECK_DIR
 # Insertion and skew by clock, the SRAM clock pins against the registers,
 # and the slew at every tree pin where the constraints limit it, in each
 # mode at each corner.
-mode_constraints = func:flow/constraints/func.sdc shift:flow/constraints/shift.sdc
+mode_constraints = func:$(FUNC_SDC) shift:$(SHIFT_SDC)
 
 check-clocks: $(CHECK_ROUTED_DATABASE)
 	@mkdir -p $(CHECK_DIR)
@@ -114,15 +114,15 @@ checks-negative: $(addprefix $(cases)/,scan_crossed_chains.odb scan_mixed_clocks
         floorplan_turned_macro.odb floorplan_pin_north.odb slvt_third.odb) \
         $(CHECK_DIR)/cell_aliases.v $(CHECK_DIR)/lengths.txt $(CHECK_SYNTH_NETLIST) $(SCAN_SYNCHRONIZERS)
 	-CHECK_DATABASE=$(CHECK_PLACED_DATABASE) $(chain_check) > $(cases)/good_chains.out 2>&1
-	-CHECK_DATABASE=$(CHECK_PLACED_DATABASE) CHECK_SETTINGS=flow/settings.tcl $(floorplan_check) > $(cases)/good_floorplan.out 2>&1
+	-CHECK_DATABASE=$(CHECK_PLACED_DATABASE) CHECK_SETTINGS=$(FLOW_SETTINGS) $(floorplan_check) > $(cases)/good_floorplan.out 2>&1
 	-CHECK_DATABASE=$(cases)/scan_crossed_chains.odb $(chain_check) > $(cases)/scan_crossed_chains.out 2>&1
 	-CHECK_DATABASE=$(cases)/scan_mixed_clocks.odb $(chain_check) > $(cases)/scan_mixed_clocks.out 2>&1
 	-CHECK_DATABASE=$(cases)/scan_enable_from_logic.odb $(chain_check) > $(cases)/scan_enable_from_logic.out 2>&1
 	-$(call GATE_SIM,scan_shift_tb,$(shift_models) $(cases)/scan_crossed_chains.v checks/scan_shift_tb.sv,+lengths=$(CHECK_DIR)/lengths.txt) \
 	    > $(cases)/scan_crossed_chains_shift.out 2>&1
-	-CHECK_DATABASE=$(cases)/floorplan_turned_macro.odb CHECK_SETTINGS=flow/settings.tcl $(floorplan_check) \
+	-CHECK_DATABASE=$(cases)/floorplan_turned_macro.odb CHECK_SETTINGS=$(FLOW_SETTINGS) $(floorplan_check) \
 	    > $(cases)/floorplan_turned_macro.out 2>&1
-	-CHECK_DATABASE=$(cases)/floorplan_pin_north.odb CHECK_SETTINGS=flow/settings.tcl $(floorplan_check) \
+	-CHECK_DATABASE=$(cases)/floorplan_pin_north.odb CHECK_SETTINGS=$(FLOW_SETTINGS) $(floorplan_check) \
 	    > $(cases)/floorplan_pin_north.out 2>&1
 	-CHECK_DATABASE=$(CHECK_PLACED_DATABASE) CHECK_SETTINGS=tests/cases/floorplan_m9_signals.tcl $(floorplan_check) \
 	    > $(cases)/floorplan_m9_signals.out 2>&1
@@ -145,14 +145,16 @@ $(CHECK_DIR)/cases/%.routed.odb: tests/cases/%.tcl $(CHECK_ROUTED_DATABASE)
 clock_check = CHECK_CORNER=slow CHECK_MODE=func $(LAYOUT) checks/clocks.tcl
 
 checks-negative-routed: $(cases)/clocks_sram_on_root.routed.odb
-	-CHECK_DATABASE=$(CHECK_ROUTED_DATABASE) CHECK_SDC=flow/constraints/func.sdc $(clock_check) > $(cases)/good_clocks.out 2>&1
-	-CHECK_DATABASE=$(cases)/clocks_sram_on_root.routed.odb CHECK_SDC=flow/constraints/func.sdc $(clock_check) \
+	-CHECK_DATABASE=$(CHECK_ROUTED_DATABASE) CHECK_SDC=$(FUNC_SDC) $(clock_check) > $(cases)/good_clocks.out 2>&1
+	-CHECK_DATABASE=$(cases)/clocks_sram_on_root.routed.odb CHECK_SDC=$(FUNC_SDC) $(clock_check) \
 	    > $(cases)/clocks_sram_on_root.out 2>&1
-	-CHECK_DATABASE=$(CHECK_ROUTED_DATABASE) CHECK_SDC="flow/constraints/func.sdc tests/cases/clocks_tight_slew.sdc" $(clock_check) \
+	-CHECK_DATABASE=$(CHECK_ROUTED_DATABASE) CHECK_SDC="$(FUNC_SDC) tests/cases/clocks_tight_slew.sdc" $(clock_check) \
 	    > $(cases)/clocks_tight_slew.out 2>&1
-	-CHECK_DATABASE=$(CHECK_ROUTED_DATABASE) CHECK_SDC=flow/constraints/func.sdc \
+	-CHECK_DATABASE=$(CHECK_ROUTED_DATABASE) CHECK_SDC=$(FUNC_SDC) \
 	    CHECK_CLOCK_REFERENCE=tests/cases/clocks_start_tight.log $(clock_check) > $(cases)/clocks_start_tight.out 2>&1
+	-CHECK_DATABASE=$(CHECK_ROUTED_DATABASE) CHECK_SDC=$(FUNC_SDC) \
+	    CHECK_CLOCK_REFERENCE=tests/cases/clocks_start_core_tight.log $(clock_check) > $(cases)/clocks_start_core_tight.out 2>&1
 	@status=0; \
-	for case in clocks_sram_on_root clocks_tight_slew clocks_start_tight; do \
+	for case in clocks_sram_on_root clocks_tight_slew clocks_start_tight clocks_start_core_tight; do \
 	    checks/new_failures.sh $(cases)/good_clocks.out $(cases)/$$case.out || status=1; done; \
 	exit $$status

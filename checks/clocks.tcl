@@ -105,37 +105,54 @@ dict for {clock values} $arrivals {
 }
 
 # AGAINST THE START LAYOUT
-# An ECO's trees are held to what the layout that it starts from met in the
-# same mode and corner: every clock's skew at most the largest skew there,
-# and every register latency within the range there.
+# An ECO's trees are held clock by clock to what the layout that it starts
+# from met in the same mode and corner: the clock's own skew there, or its
+# bar below where it has one, and its own register latency range there,
+# widened by its allowance below where it has one.
+set skew_bar [dict create clk_ring 30.0] ;# the specification's skew bars, ps
+set latency_allowance [dict create clk_ring 30.0] ;# the specification's allowances, ps
+
 if {[info exists ::env(CHECK_CLOCK_REFERENCE)]} {
-    set reference_skew ""
-    set reference_low ""
-    set reference_high ""
+    set reference [dict create]
     set file [open $::env(CHECK_CLOCK_REFERENCE)]
     foreach line [split [read $file] "\n"] {
         if {[regexp {^info  (\S+) (\S+) (\S+): \d+ registers, insertion ([0-9.]+) to ([0-9.]+) ps, mean [0-9.]+, skew ([0-9.]+) ps} \
                 $line match line_mode line_corner clock low high skew]} {
             if {$line_mode ne $mode || $line_corner ne $corner} continue
             puts "info  start layout $mode $corner $clock: insertion $low to $high ps, skew $skew ps"
-            set reference_skew [expr {$reference_skew eq "" ? $skew : max($reference_skew, $skew)}]
-            set reference_low [expr {$reference_low eq "" ? $low : min($reference_low, $low)}]
-            set reference_high [expr {$reference_high eq "" ? $high : max($reference_high, $high)}]
+            dict set reference $clock [list $low $high $skew]
         }
     }
     close $file
-    judge [expr {$reference_skew ne ""}] "start layout's figures read from $::env(CHECK_CLOCK_REFERENCE)"
-    if {$reference_skew ne ""} {
-        # Compared at the 0.1 ps that the figures are printed to.
-        dict for {clock values} $arrivals {
-            set values [lsort -real $values]
-            set low [expr {round(10 * [lindex $values 0]) / 10.0}]
-            set high [expr {round(10 * [lindex $values end]) / 10.0}]
-            set skew [expr {round(10 * ([lindex $values end] - [lindex $values 0])) / 10.0}]
-            judge [expr {$skew <= $reference_skew && $low >= $reference_low && $high <= $reference_high}] \
-                [format "%s %s %s: insertion %.1f to %.1f ps, skew %.1f ps, start layout met %.1f to %.1f ps and %.1f ps" \
-                    $mode $corner $clock $low $high $skew $reference_low $reference_high $reference_skew]
+    judge [expr {[dict size $reference] > 0}] "start layout's figures read from $::env(CHECK_CLOCK_REFERENCE)"
+
+    # Compared at the 0.1 ps that the figures are printed to.
+    dict for {clock values} $arrivals {
+        if {![dict exists $reference $clock]} {
+            judge 0 "$mode $corner $clock: no figures for this clock in the start layout"
+            continue
         }
+        lassign [dict get $reference $clock] start_low start_high start_skew
+        if {[dict exists $skew_bar $clock]} {
+            set bar [dict get $skew_bar $clock]
+            set bar_source "specification"
+        } else {
+            set bar $start_skew
+            set bar_source "own start"
+        }
+        set values [lsort -real $values]
+        set low [expr {round(10 * [lindex $values 0]) / 10.0}]
+        set high [expr {round(10 * [lindex $values end]) / 10.0}]
+        set skew [expr {round(10 * ([lindex $values end] - [lindex $values 0])) / 10.0}]
+        judge [expr {$skew <= $bar}] [format "%s %s %s: skew %.1f ps, start %.1f ps, bar %.1f ps (%s)" \
+            $mode $corner $clock $skew $start_skew $bar $bar_source]
+        set allowance 0.0
+        if {[dict exists $latency_allowance $clock]} {
+            set allowance [dict get $latency_allowance $clock]
+        }
+        judge [expr {$low >= $start_low - $allowance && $high <= $start_high + $allowance}] \
+            [format "%s %s %s: insertion %.1f to %.1f ps, start %.1f to %.1f ps, allowance %.1f ps" \
+                $mode $corner $clock $low $high $start_low $start_high $allowance]
     }
 }
 

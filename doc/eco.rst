@@ -429,3 +429,21 @@ long. Setup, hold and IR drop read as on the read-error database, and the
 bench forwards 1.0 flits a ring cycle. The ``clk_ring`` skew rose from 4.3 to
 14.3 ps at the slow corner. The run record of the ring ECO gives the
 layouts, their failures and the figures.
+
+The project's clock check compares each clock with its own figures in the
+read-error layout, and ``clk_ring``'s skew with the bar that the
+specification gives it (Clocks, timing and scan). The check reads the late
+rise arrival, so its figures are higher than the midway figures above.
+
+================  ==========================  ==========================
+``clk_ring``      read-error layout           ring ECO
+================  ==========================  ==========================
+skew, slow        5.6 ps                      16.5 ps
+skew, fast        2.8 ps                      12.0 ps
+latency, slow     85.1 to 90.8 ps             90.8 to 107.4 ps
+latency, fast     49.7 to 52.5 ps             52.6 to 64.6 ps
+================  ==========================  ==========================
+
+Both modes give the same figures. The skew is within its 30 ps bar, at three
+times the start figure, and the latency rises by up to 16.6 ps, within the
+30 ps allowance. ``clk_core`` meets its start figures exactly.

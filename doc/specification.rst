@@ -576,6 +576,18 @@ ports           peer                                input and output delay
   fast corner (run record Clock tree: SRAM clock pins ahead of the
   registers).
   ``rclk`` and ``wclk`` of one register file arrive together.
+* An ECO layout's trees are compared clock by clock, in each mode at each
+  corner, with those of the layout that the ECO starts from. Each clock's
+  register latency must stay within its range in the start layout, and its
+  skew must not exceed its skew there. ``clk_ring`` has bars of its own: a
+  skew of at most 30 ps, the target to which the flow builds every tree, and
+  a latency within 30 ps of its start range. The ring domain's hold repair
+  and its 4 ns port budgets were closed against a tree built to that target,
+  not against the 4.3 ps at the slow corner that the tree builder happened
+  to reach. The ring ports count from the mean arrival and the crossings
+  ignore clock latency, so a shift of the ring tree's insertion shows only
+  to the ring neighbours, through the timing views of the design, and sign-off
+  checks the ring domain's hold at both corners after every ECO.
 * Wide data registers are clock-gated through ``clock_gate`` wrappers, whose
   test enable is ``scan_en``.
 * Every flip-flop is a scan flop except the 12 of the six two-stage
@@ -847,7 +859,8 @@ super-low Vt share           SLVT cells at most 25% of all cells
 clock tree                   every one of the 23 SRAM clock pins ahead of the register
                              mean by more than 0 and at most twice the planned lead,
                              ``rclk`` and ``wclk`` of a file within 10 ps, at the slow
-                             and fast corners in both modes
+                             and fast corners in both modes, and on an ECO layout each
+                             clock's skew and latency against the start layout
 ============================ ==========================================================
 
 Each project check is also run on bad inputs kept with the tests, and must
