@@ -121,8 +121,9 @@ ci-flow: $(RESULTS)/place.odb
 
 # SIGN-OFF
 # Every level from the sources to GDS: the frozen design, the read-error
-# change on its routed database and the ring change on that one, each with
-# the sign-off command and the project's own checks. Each part runs, and
+# change on its routed database, the ring change on that one and the
+# 1.25 GHz speed grade from its own synthesis, each with the sign-off
+# command and the project's own checks. Each part runs, and
 # the target fails if any did. Sign-off compares the figures with the
 # committed record and fails on a drift past its bars.
 SIGNOFF_CHECKS := CHECK_DIR=$(BUILD)/checks CHECK_FINAL_NETLIST=$(RESULTS)/final.v \
@@ -135,13 +136,14 @@ signoff: final views
 	$(MAKE) check-views || status=1; \
 	$(MAKE) eco-signoff || status=1; \
 	$(MAKE) ring-eco-signoff || status=1; \
+	$(MAKE) fast-signoff || status=1; \
 	exit $$status
 
 # RECORD
 # Rewrites the recorded figures of every level, after a change that moves
 # them. The file is then committed with that change.
-SIGNOFF_CONFIGS := jarnsaxa_dma jarnsaxa_dma_eco jarnsaxa_dma_ring_eco
-record: final views eco eco-views ring-eco ring-eco-views
+SIGNOFF_CONFIGS := jarnsaxa_dma jarnsaxa_dma_eco jarnsaxa_dma_ring_eco jarnsaxa_dma_fast
+record: final views eco eco-views ring-eco ring-eco-views fast-views
 	$(MAKE) build/eco/jarnsaxa_dma_eco.frozen.toml
 	$(MAKE) $(RING_ECO) build/ring_eco/jarnsaxa_dma_ring_eco.frozen.toml
 	status=0; \

@@ -54,6 +54,36 @@ jarnsaxa_dma_eco,setup_slack_ns,0.114092
 jarnsaxa_dma_eco,synth_cells,32339
 jarnsaxa_dma_eco,timed_endpoints,49086
 jarnsaxa_dma_eco,wire_length_um,331121
+jarnsaxa_dma_fast,bench_copy_cycles_per_exchange,128
+jarnsaxa_dma_fast,bench_cycles_per_exchange,127.99
+jarnsaxa_dma_fast,bench_rate_jitter_24,133.16
+jarnsaxa_dma_fast,bench_rate_latency_200,150.77
+jarnsaxa_dma_fast,bench_rate_lead_above,128
+jarnsaxa_dma_fast,bench_rate_leads_255,128.03
+jarnsaxa_dma_fast,bench_rate_round_trip_2000,128
+jarnsaxa_dma_fast,bench_rate_round_trip_24000,129.01
+jarnsaxa_dma_fast,bench_rate_round_trip_24000_all,128.5
+jarnsaxa_dma_fast,bench_rate_single,153.67
+jarnsaxa_dma_fast,bench_rate_w_stalls,136.52
+jarnsaxa_dma_fast,bench_read_failure_rate_across,131.5
+jarnsaxa_dma_fast,bench_read_failure_rate_after,129.02
+jarnsaxa_dma_fast,bench_read_failure_rate_before,129
+jarnsaxa_dma_fast,bench_ring_flits_per_cycle,1
+jarnsaxa_dma_fast,bench_steady_end_ns,40375
+jarnsaxa_dma_fast,bench_steady_start_ns,7609
+jarnsaxa_dma_fast,cell_area_um2,7246.49
+jarnsaxa_dma_fast,core_area_um2,26519.5
+jarnsaxa_dma_fast,die_area_um2,27303.2
+jarnsaxa_dma_fast,excepted_endpoints,324
+jarnsaxa_dma_fast,exceptions,14
+jarnsaxa_dma_fast,hold_slack_ns,0.011647
+jarnsaxa_dma_fast,max_delays_ns,0.8
+jarnsaxa_dma_fast,period_ns,0.8
+jarnsaxa_dma_fast,power_mw,165.822
+jarnsaxa_dma_fast,setup_slack_ns,0.048877
+jarnsaxa_dma_fast,synth_cells,32810
+jarnsaxa_dma_fast,timed_endpoints,49358
+jarnsaxa_dma_fast,wire_length_um,332504
 jarnsaxa_dma_ring_eco,bench_copy_cycles_per_exchange,128
 jarnsaxa_dma_ring_eco,bench_cycles_per_exchange,127.99
 jarnsaxa_dma_ring_eco,bench_rate_jitter_24,133.77
