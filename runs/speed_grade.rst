@@ -1,0 +1,193 @@
+Speed grade at 1.25 GHz
+=======================
+
+The speed grade, ``jarnsaxa_dma_fast``, is the frozen sources with the
+read-error and ring-rate patches, synthesized and laid out from scratch for
+``clk_core`` at 0.8 ns by the same stage scripts as the frozen design. The
+level's own files are ``fast/settings.tcl``, ``fast/func.sdc``,
+``fast/shift.sdc`` and ``fast/design.json``, and ``make fast`` runs the
+stages in ``build/fast``. The outline is the released one, set in the
+settings, so the macros, pins and M9 straps come out where the released
+scripts put them. Layouts took two to three minutes from synthesis to GDS on
+8 threads, and each sign-off 17 to 19 minutes.
+
+First layout
+------------
+
+Synthesis at 0.8 ns gave 32,810 cells, with the worst path at -88.9 ps on
+ideal clocks and fan-out wires. Placement repair brought that to +44.9 ps,
+and the routed layout read +57.1 ps on extracted wires in the flow's own
+timer. Setup repair placed 761 super-low Vt cells (1.7%). The first whole
+sign-off failed only where the level had nothing yet to compare with::
+
+    ERROR rebuilt      0 of 1 items passed, 0 s
+            error run: rebuilt.committed: there is no file views/jarnsaxa_dma_fast/jarnsaxa_dma.lef
+    PASS  slack        36 of 36 items passed, 196 s
+    PASS  ir           2 of 2 items passed, 894 s
+    ERROR record       0 of 1 items passed, 0 s
+    SIGNOFF FAIL jarnsaxa_dma_fast (not signed off): 28 passed; failed: rebuilt, record
+
+Setup slack at SS was +61.8 ps, hold +11.6 ps, and the drop 1.50% on VDD and
+1.98% on VSS, within the 2% limit by 0.1 mV.
+
+The worst paths are those that the plan expected: the drain's correction
+cycle, from the lane registers through the SEC-DED decoder to the decoded
+data registers. Every other group has more slack, the outstanding count's
+one-cycle decrement among them (below). The reports call for no RTL change,
+so the speed grade has no patch of its own, and the drain keeps its four
+registered cycles as released.
+
+IR drop
+-------
+
+The drop map (``drop_fast_before.png``, VDD above VSS, blue at no drop and
+red at 14 mV) puts the worst VSS drop in the rows of the lane channels and
+of the north strip over the staging band. There the rows are short and each
+takes its current from a few M5 straps, and the M8 and M9 mesh is fixed by
+the drop-in. We widened the core straps below M8 and judged each grid by the
+sign-off command's ``drc`` and ``ir`` checks alone, on a layout built in a
+folder of its own.
+
+===================================== ========== ========== ================================
+M5, M6 and M7 strap widths (um)       VDD drop   VSS drop   drc
+===================================== ========== ========== ================================
+0.12, 0.288, 0.544 (released)         1.50%      1.98%      pass
+0.216, 0.576, 1.088                   1.35%      1.76%      108 M7.W.2, 104 V6.S.1-2-3
+0.216, 0.576, 0.64                    1.36%      1.80%      83 V6.S.1-2-3
+0.216, 0.288, 0.64                    1.38%      1.84%      pass
+0.312, 0.288, 0.64 (kept)             1.22%      1.81%      pass
+===================================== ========== ========== ================================
+
+M7 may be at most 0.64 um wide (M7.W.2), and wider M6 straps put the V6
+cuts of the via arrays closer than 45 nm. The M5 width gains most, on VDD
+above all. The kept grid (``drop_fast_after.png``) has its worst VSS drop in
+the same channel rows, at a tenth of the limit less than the first layout.
+Routing used 10% of M5 and 10% of M7 at placement, so the wider straps cost
+no overflow, and the router reported no violation.
+
+Sign-off
+--------
+
+The second whole sign-off ran on the first widened grid (0.216, 0.576 and
+1.088 um) with the views committed, and failed only in ``drc``::
+
+    FAIL  drc          3 of 5 items passed, 1050 s
+            fail rule/M7.W.2: 108 of 'Max. horizontal width of M7 : 640nm' at (83.58, 24.44) in jarnsaxa_dma, ...
+            fail rule/V6.S.1-2-3: 104 of 'Min. spacing between V6 : 45nm' at (183.52, 47.73) in jarnsaxa_dma, ...
+    SIGNOFF FAIL jarnsaxa_dma_fast (not signed off): 28 passed; failed: drc
+
+Its setup slack was +64.2 ps and hold +12.0 ps. The drc and ir runs in the
+table then found the kept grid. The third whole sign-off, on the kept grid,
+is the level's record in ``signoff.csv``.
+
+::
+
+    PASS  slack        36 of 36 items passed, 214 s
+    PASS  ir           2 of 2 items passed, 1117 s
+    PASS  mutants      2 of 2 items passed, 1145 s
+    N/A   record       30 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS jarnsaxa_dma_fast: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+============================== ===================== =====================
+figure                         first layout          kept grid
+============================== ===================== =====================
+setup slack, func, SS          +61.8 ps              +48.9 ps
+hold slack, FF                 +11.6 ps              +11.6 ps
+shift setup slack, SS          --                    +532.9 ps
+static drop, VDD               1.50%                 1.22%
+static drop, VSS               1.98%                 1.81%
+power, workload at 0.8 ns, TT  165.8 mW              165.8 mW
+cells                          44,147                44,296
+super-low Vt cells             761 (1.7%)            744 (1.7%)
+port register skew, clk_core   --                    10.7 ps (at most 40)
+clock slew at registers, TT    --                    26.8 ps (at most 60)
+coverage, lines and branches   --                    99.85% and 99.66%
+mutants                        --                    30 of 30, 18 of 20
+============================== ===================== =====================
+
+The worst setup path is again the drain's correction cycle, lane 7's
+register to its decoded data. The kept grid's setup slack is 13 ps lower
+than the first layout's, within the spread of placement between runs. The
+two control mutants that survive are those of the released levels.
+
+Ports and synchronizers
+-----------------------
+
+Worst setup slack of each port group at SS, from the timer on the final
+netlist and its extracted parasitics with the level's constraints, and the
+spread of the port registers' clock arrivals about the mean of all
+``clk_core`` registers (287.0 ps). The W data clock gates, which stand ahead
+of the leaves that they drive, are left out of the spread; they arrive
+98.6 ps before the mean and their enable from ``m_axi_wready`` meets with
+room.
+
+=============== ============ ============ ====================================
+ports           inputs       outputs      registers about the mean
+=============== ============ ============ ====================================
+``m_axi_*``     +72.0 ps     +147.5 ps    -10.8 to +10.1 ps
+``remap_*``     +203.1 ps    +182.1 ps    -6.5 to -0.5 ps
+``desc_*``      +172.1 ps    +153.5 ps    -4.6 to +6.1 ps
+``inval_*``     +104.6 ps    +114.0 ps    -7.8 to -1.0 ps
+``ring_*``      +5,082 ps    +5,519 ps    --
+=============== ============ ============ ====================================
+
+The worst AXI input is ``m_axi_wready`` into the W skid buffer's count, as
+the plan expected. The shootdown registers stand at the east pins.
+
+From the first stage to the second of each synchronizer, the settling slack
+at SS is 603.6 ps (core reset), 607.9 ps (ring reset into the core domain)
+and 641.8 ps (register request) on ``clk_core``, and 9,715 to 9,826 ps on
+``clk_ring``. The kit gives no settling time constant, so no MTBF is
+derived.
+
+Worst paths
+-----------
+
+============================================================ ==========
+path, SS                                                     slack
+============================================================ ==========
+drain correction cycle, lane 7 register to decoded data      +44.6 ps
+drain correction cycle, lane 2                               +49.6 ps
+scoreboard completion to the outstanding count               +108.8 ps
+============================================================ ==========
+
+These come from the same timer session as the port table, which derates
+the SRAM views as the constraints do; the sign-off's own figure is above.
+
+Project checks
+--------------
+
+``make fast-checks``, ``fast-xcheck``, ``check-views`` in the level's make
+and ``compare-fast-abstract`` on the final database:
+
+============================================ ===========================================
+check                                        result
+============================================ ===========================================
+floorplan and scan targets                   pass, outline 259.96 x 105.03 um
+scan chains                                  16 of 674 or 675 flops on clk_core, 298 on clk_ring
+scan shift, 17 chains                        0 wrong bits
+super-low Vt share                           1.7% of 44,296 cells
+clock tree, both modes, SS and FF            pass, SRAM clocks 22.5 to 66.8 ps ahead at SS
+four-state run after reset                   passed
+hand-off constraints read back               6 of 6 equal
+abstract against the frozen design's         outline and all 1,741 pins equal, VDD and VSS on M9 included
+============================================ ===========================================
+
+``make fast-ci-flow`` proved the placed netlist equal to the RTL and gave
+the early sign-off of the placed layout (5 passed).
+
+The released levels
+-------------------
+
+The stage scripts now take a level's settings and constraints from make.
+We rebuilt the frozen design from synthesis with them in a folder of its
+own, and its final DEF is byte for byte that of release 1.1. The ECO levels
+are rebuilt by the release run (``release_1_2.rst``).
+
+Not checked
+-----------
+
+The core_reset run sweeps its reset over 120 core cycles, 96 ns at 0.8 ns,
+which no longer spans a whole register access (design review R1.2-6). The
+bench is locked for this release, so that run covers less of the access on
+the speed grade than on the released part.
