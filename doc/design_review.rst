@@ -12,7 +12,13 @@ ordering. Rows PM-1 to PM-5 are the counterexamples of the protocol models
 R3-1 and R3-2 come from a review of the signed-off design before hand-off.
 Rows R1.1-1 to R1.1-4 come from the review of the plan for the ring ECO, and
 rows R1.1-5 to R1.1-8 from a second review of that plan before its RTL, by
-a reviewer with no part in it.
+a reviewer with no part in it. Row R1.1-9 comes from the review of release
+1.1. Rows R1.2-1 to R1.2-4 come from the review of the plan for the 1.25 GHz
+speed grade, and rows R1.2-5 to R1.2-10 from a second review of that plan,
+held before any RTL or grid change by a reviewer with no part in it, who
+worked cases at 0.8 ns on the released databases and bench. Most of its
+slack figures were projections from the released layouts, and the fast
+level's own layout measured them afterwards.
 
 .. list-table::
    :header-rows: 1
@@ -336,3 +342,104 @@ a reviewer with no part in it.
        nodes to share ``rst_ring_n``.
      - integration notes (Resets), ring_reset and the ring stream (master reset
        with the node)
+   * - R1.1-9
+     - The ECO clock check held every clock to the largest skew of any tree
+       in the start layout (32.2 ps), so ``clk_ring``, which met 4.3 ps,
+       could grow sevenfold and pass.
+     - minor
+     - Each clock is held to its own start skew and latency range, or to a
+       bar that the specification gives that clock with its reason.
+       ``clk_ring`` has a skew bar of 30 ps and a latency allowance of 30 ps.
+     - own clock check on both ECOs (ring ECO ``clk_ring`` 16.5 ps against its
+       30 ps bar at SS), checks-negative-routed (clocks_start_core_tight)
+   * - R1.2-1
+     - The plan put the insertion delay inside the port budgets, which would
+       have left the shootdown outputs 330 ps at 0.8 ns and failed them by
+       about 60 ps. The sign-off times port budgets from the mean clock
+       arrival, so the insertion cancels.
+     - minor
+     - The budgets are derived from the mean clock arrival: 466, 410 and
+       330 ps inside the block for AXI and remap, descriptor and shootdown.
+       The shootdown registers stay at the east pins.
+     - sign-off slack of the fast level, run record Speed grade (worst port
+       path of each group, port flops within 10.8 ps of the mean)
+   * - R1.2-2
+     - The rate holds up to a steady read latency of about 120 cycles. A
+       memory target of 110 ns keeps the released part at 128 cycles per
+       exchange but not the fast part, and the bench, which sets latencies
+       in cycles, still reports 128.
+     - serious
+     - The specification and the integration notes give the latency bound in
+       time at both clocks, 120 ns and 96 ns, beside the rate.
+     - specification (Rate), workload and rates runs at 0.8 ns
+   * - R1.2-3
+     - Denser or moved M9 straps would pass an abstract check of signal pins
+       alone, but the part would no longer meet the chip grid that contacts
+       the released straps.
+     - serious
+     - The M9 straps and the feed points are part of the drop-in, and the
+       drop is recovered below M9 (wider M5 and M7 straps).
+     - compare-fast-abstract (outline and all 1,741 pins, supply pins
+       included), sign-off IR at the released feed points
+   * - R1.2-4
+     - The shootdown window at 0.8 ns was given without the copy latency.
+     - minor
+     - Derived once at both clocks with the copy latency that the fast
+       level's workload measures (383 cycles): 24,193 cycles, 24.19 us
+       released and 19.35 us fast.
+     - specification (Rate), workload run at 0.8 ns
+   * - R1.2-5
+     - The plan's +162.5 ps and its list of critical paths came from the
+       frozen design, while the fast level carries both released changes.
+       Projected on the read-error database, 188 endpoints failed at 0.8 ns,
+       worst about -86 ps in the read-error logic.
+     - serious
+     - The fast level is synthesized and laid out from the patched sources.
+       Its first layout met 0.8 ns at SS with +61.8 ps and 1.7% SLVT, and
+       the signed-off one with +48.9 ps. Its worst paths are the drain's
+       correction cycle, as planned, so no RTL change was made.
+     - sign-off slack of the fast level, run record Speed grade (worst
+       paths)
+   * - R1.2-6
+     - The bench's core_reset run sweeps a core reset over 120 core cycles
+       from the start of a register access, which at 0.8 ns ends at 95 ns,
+       while the ring response comes 80 to 150 ns in. Resets after the
+       response fell from about 21 of 119 to 2 to 9.
+     - serious
+     - Open. The bench is locked for the speed grade, so the sweep cannot be
+       bounded in time in this release. The README lists the shortfall.
+     - not covered at 0.8 ns; core_reset at 1.0 ns covers the whole access
+   * - R1.2-7
+     - The one-cycle decrement of the outstanding count was projected to fail
+       by about 16 ps at 0.8 ns, and the AR address and event counters by 5
+       to 9 ps.
+     - minor
+     - No RTL change. The fresh layout meets the decrement with +108.8 ps, and
+       the other two paths are within the sign-off slack.
+     - sign-off slack of the fast level, run record Speed grade
+   * - R1.2-8
+     - The settling time of the synchronizers falls by 200 ps at 0.8 ns, and
+       no figure for it was stated.
+     - minor
+     - The run record gives the first-to-second stage slack of every
+       synchronizer on the fast layout: 603.6 to 641.8 ps in the core
+       domain. The kit gives no settling time constant, so no MTBF is
+       stated.
+     - run record Speed grade (synchronizer slack)
+   * - R1.2-9
+     - The shootdown port's outside budget falls to 440 ps with the clock,
+       but the route across the quadrant to the distributor does not get
+       faster.
+     - minor
+     - The block keeps the specification's 440 ps. Its shootdown ports meet
+       with 104.6 ps (inputs) and 114.0 ps (outputs) to spare, which the
+       integration notes give to the chip team.
+     - sign-off slack of the fast level, integration notes (Port budgets)
+   * - R1.2-10
+     - Short batches, the status service over the 100 MHz ring and
+       READ_LEAD do not scale with the core clock.
+     - minor
+     - The specification and the integration notes give these in time, with
+       the status service set by the ring, and READ_LEAD set in cycles of
+       the part's own clock.
+     - specification (Rate), rates run at 0.8 ns (rate_single 153.67)

@@ -8,13 +8,18 @@ connects on the east edge and the register ring on the west edge. The ports,
 formats and registers are in the interface document and the figures in the
 specification. These notes list what the surroundings must provide.
 
+The speed grade, ``jarnsaxa_dma_fast``, runs ``clk_core`` at 1.25 GHz and
+carries the read-error and ring-rate changes. It drops in where the 1.0 GHz
+block stands, with the same outline, pins and M9 supply straps. Where its
+needs differ, each section gives both.
+
 Clocks and resets
 -----------------
 
 ============ ================ ====================================================
 port         edge             requirement
 ============ ================ ====================================================
-clk_core     south, centre    1.0 GHz
+clk_core     south, centre    1.0 GHz, or 1.25 GHz for the speed grade
 clk_ring     west             100 MHz, asynchronous to ``clk_core``
 rst_core_n   south            active low, asynchronous, at least 80 ns
 rst_ring_n   west             active low, asynchronous, at least 80 ns
@@ -99,19 +104,36 @@ matched by the read leads.
 
 * Set READ_LEAD[7:0] to the minimum read latency of the CXL target (page A)
   and READ_LEAD[15:8] to that of the DDR target (page B), measured as the
-  interface document defines it.
-* The rate then holds under the latency, jitter and shootdown round-trip
-  conditions that the specification derives under Rate. Short batches and
-  long round trips lower it, and so do latencies near or above 128 cycles.
+  interface document defines it. The leads count core cycles, so on the
+  speed grade a latency in time takes a quarter more of them (a 60 ns target
+  is a lead of 75). BATCH_TIMEOUT counts core cycles too.
 * A lead above the actual latency makes ``m_axi_rready`` fall while a bank is
   still draining. The data stay correct and only the rate drops.
 * The AXI target must take one W beat per cycle, and R data of one ID must
   return in order as AXI4 requires. Beats of IDs 0 and 1 may interleave.
-* The policy engine must supply at least one descriptor per 128 cycles and
-  take the remap updates as they come.
-* Software must serve the batch status at least as fast as batches commit,
-  one record per 128 b cycles for batches of b exchanges. With short batches
-  this, and not the copy, sets the rate.
+
+The surroundings must then keep up as below. The conditions are those that
+the specification derives under Rate. They count core cycles, and the
+memory, the distributor and the software on the ring answer in time, so on
+the speed grade each leaves a fifth less time.
+
+=============================================== ============ ========= ==========
+condition                                       cycles       1.0 GHz   1.25 GHz
+=============================================== ============ ========= ==========
+one exchange (descriptor in, remap update out)  128          128 ns    102.4 ns
+steady read latency of each memory target       about 120    120 ns    96 ns
+shootdown round trip, exchange of a full batch  under 24,193 24.19 us  19.35 us
+status service, one record per batch of b       128 b        128 b ns  102.4 b ns
+=============================================== ============ ========= ==========
+
+* A memory whose steady latency lies between 96 and 120 ns keeps the 1.0 GHz
+  block at full rate but not the speed grade. Latencies near or above the
+  bound, jitter, short batches and longer round trips lower the rate.
+* The round-trip window is 24,576 cycles less the copy latency, which the
+  workload measures at 383 cycles with read latencies of 100 and 60 cycles.
+  A slower memory lengthens the copy latency and shortens the window.
+* The status service runs over the 100 MHz ring, which is no faster on the
+  speed grade. With short batches it, and not the copy, sets the rate.
 
 The other registers have usable reset values, so only READ_LEAD normally needs
 setting.
@@ -143,6 +165,9 @@ around it sees the following.
 * Pins, layers, positions, outline, macros and supply straps are those of
   the other designs. The constraints do not change, so the hand-off SDC of
   each mode and corner carries the same budgets.
+
+The speed grade has the ring ECO's node and behaves as above at the ring
+port.
 
 Pins
 ----
@@ -285,6 +310,11 @@ With ideal supplies at those points the block drops 1.40% on VDD (9.8 mV) and
 block's own drops. The drop of the chip grid to the contacts adds to them and
 must come out of the chip's share of the budget.
 
+The speed grade has the same M9 straps and its sign-off feeds it at the same
+36 points, so one chip grid serves both parts. It draws more power at its
+faster clock, and it recovers the drop below M9, inside the block, against
+the same 2%.
+
 Clock latency and skew
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -324,30 +354,37 @@ registers on the port's clock (table above), not from the clock pin. The
 top must clock each peer so that its registers see the edge at that mean
 latency, or take the difference out of the peer's share. In the hand-off
 constraints of each corner, each budget names that corner's register
-nearest the mean latency.
+nearest the mean latency. On the speed grade each budget keeps its share of
+the 0.8 ns period.
 
-=============== ============================= ========== =========== ========= ======================= ============
-interface       ports                         clock      outside max outside   input driver            output load
-                                                                     min
-=============== ============================= ========== =========== ========= ======================= ============
-AXI manager     ``m_axi_*``                   clk_core   380 ps      0         BUFx4_ASAP7_75t_R       4 fF
-remap           ``remap_*``                   clk_core   380 ps      0         BUFx4_ASAP7_75t_R       4 fF
-descriptor      ``desc_*``                    clk_core   450 ps      0         BUFx4_ASAP7_75t_R       6 fF
-shootdown       ``inval_*``                   clk_core   550 ps      0         BUFx4_ASAP7_75t_R       10 fF
-register ring   ``ring_*``, ``ring_node_id``  clk_ring   4 ns        0         BUFx4_ASAP7_75t_R       10 fF
-scan, func      chains 0 to 15                clk_core   400 ps      0         BUFx4_ASAP7_75t_R       10 fF
-scan, func      chain 16                      clk_ring   4 ns        0         BUFx4_ASAP7_75t_R       10 fF
-scan, shift     ``scan_*``                    both       4 ns        0         BUFx4_ASAP7_75t_R       10 fF
-=============== ============================= ========== =========== ========= ======================= ============
+=============== ============================= ========== =========== =========== ========= ======================= ============
+interface       ports                         clock      outside max outside max outside   input driver            output load
+                                                         1.0 GHz     1.25 GHz    min
+=============== ============================= ========== =========== =========== ========= ======================= ============
+AXI manager     ``m_axi_*``                   clk_core   380 ps      304 ps      0         BUFx4_ASAP7_75t_R       4 fF
+remap           ``remap_*``                   clk_core   380 ps      304 ps      0         BUFx4_ASAP7_75t_R       4 fF
+descriptor      ``desc_*``                    clk_core   450 ps      360 ps      0         BUFx4_ASAP7_75t_R       6 fF
+shootdown       ``inval_*``                   clk_core   550 ps      440 ps      0         BUFx4_ASAP7_75t_R       10 fF
+register ring   ``ring_*``, ``ring_node_id``  clk_ring   4 ns        4 ns        0         BUFx4_ASAP7_75t_R       10 fF
+scan, func      chains 0 to 15                clk_core   400 ps      320 ps      0         BUFx4_ASAP7_75t_R       10 fF
+scan, func      chain 16                      clk_ring   4 ns        4 ns        0         BUFx4_ASAP7_75t_R       10 fF
+scan, shift     ``scan_*``                    both       4 ns        4 ns        0         BUFx4_ASAP7_75t_R       10 fF
+=============== ============================= ========== =========== =========== ========= ======================= ============
 
 * The same value applies to the input and the output delay of an interface.
   The minimum of 0 means that hold is checked with no delay outside the
   block.
 * In mode shift both clocks run at 10 ns and every functional port keeps the
-  budget of mode func.
+  budget of mode func, on either part.
 * ``rst_core_n`` and ``rst_ring_n`` are asynchronous. Their paths to the
-  synchronizers are bounded to one core period (1.0 ns) and have no hold
-  check, so the top needs no timing on them beyond the minimum length below.
+  synchronizers are bounded to one core period (1.0 ns, or 0.8 ns on the
+  speed grade) and have no hold check, so the top needs no timing on them
+  beyond the minimum length below.
+* On the speed grade the shootdown ports meet 440 ps with 104.6 ps (inputs)
+  and 114.0 ps (outputs) to spare at the slow corner (run record Speed
+  grade). The route to the distributor across the quadrant does not get
+  faster with the clock, so a distributor that needs more than 440 ps must
+  agree a larger budget with the block, which is then signed off against it.
 * The registers on the port paths lie within 17.2 ps of the mean latency on
   ``clk_core`` and 1.0 ps on ``clk_ring`` at the slow corner, against the
   sign-off's 50 ps and 500 ps (second whole sign-off).
@@ -385,8 +422,9 @@ the other domain              the ring forwards flits and answers node         t
 ============================= ================================================ ================================================
 
 The 80 ns cover the longest chain that a reset must clear, a register
-handshake that a core reset catches just after its request (78 ns, given in
-the specification under Resets).
+handshake that a core reset catches just after its request (78 ns, and
+76.4 ns on the speed grade, given in the specification under Resets). The
+speed grade needs the same 80 ns.
 
 Scan chains
 ~~~~~~~~~~~
@@ -476,6 +514,10 @@ block                                                                           
 * The standard cells' 22.4 mW are 5.0 mW of clock tree, 11.8 mW of
   registers and 5.6 mW of logic.
 
+The speed grade's sign-off measures it the same way, with the workload run at
+0.8 ns and the SRAM estimates scaled by the clock (specification, Power and
+threshold voltage).
+
 Frozen design and late change
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -547,3 +589,33 @@ fast
 
 The chain list of the ring ECO's layout gives the length of chain 16 and
 every flop's position in it.
+
+Ring ECO and speed grade
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The speed grade (``jarnsaxa_dma_fast``) has the function of the ring ECO,
+laid out from synthesis for 1.25 GHz on the same outline. Its clock figures
+come from ``make clock-latency`` on its routed database, measured as above.
+
+==================================== ========================================== ==========================================
+item                                 ring ECO                                   speed grade
+==================================== ========================================== ==========================================
+outline, pins, layers, positions     as above                                   the same outline, pins and M9 straps
+                                                                                (``make compare-fast-abstract``); the
+                                                                                macros stand where the frozen design's do
+function, registers, ring port       as under Late change and ring ECO          unchanged
+``clk_core``                         1.0 GHz                                    1.25 GHz, with the budgets of Port budgets
+scan chains                          chains 0 to 15 of 674 or 675 flops,        chains 0 to 15 of 674 or 675 flops,
+                                     chain 16 of 298                            chain 16 of 298, stitched anew
+``clk_core`` latency and skew, slow  as under Frozen design and late change     255.2 to 278.4 ps, mean 267.2, skew 23.3
+``clk_core`` latency and skew,       as under Frozen design and late change     mean 193.8, skew 21.0
+typical and fast                                                                mean 152.7, skew 21.4
+SRAM clock lead, slow                as the frozen design                       18.8 to 60.0 ps
+``clk_ring`` latency and skew, slow  84.9 to 99.3 ps, skew 14.3 ps              89.9 to 98.3 ps, skew 8.4 ps
+``clk_ring`` latency and skew,       49.3 to 59.9 ps, skew 10.6 ps              50.2 to 60.0 ps, skew 9.8 ps
+fast
+workload power, IR drop              133.5 mW, VDD 1.41%, VSS 1.67%             165.8 mW, VDD 1.22%, VSS 1.81%
+==================================== ========================================== ==========================================
+
+The speed grade's own chain list gives each flop's chain and position,
+which differ from the released levels' since its layout is new.

@@ -16,6 +16,13 @@ registers, and the outcome wherever two requests meet, are given in the
 interface document (Interface). This document gives the structure
 and the figures that follow from it.
 
+A speed grade, ``jarnsaxa_dma_fast``, is the same function with the core
+clock at 1.25 GHz (0.8 ns) at the same corner. Its RTL is the frozen RTL with
+the read-error and ring-rate changes (Late changes), and it is laid out from
+synthesis with constraints of its own. It keeps the released outline, every
+pin and the M9 supply straps, so it drops in where the 1.0 GHz block stands.
+Where its figures differ, the sections below give both.
+
 Units
 -----
 
@@ -165,11 +172,11 @@ Register ring and crossing
   ``jarnsaxa_dma_eco``) the node has one input register. ``ring_in_ready``
   is a register output that falls after every accepted flit, so the node
   takes at most one flit every second ring cycle.
-* In the ring ECO (``jarnsaxa_dma_ring_eco``) the input register becomes a
-  buffer of two entries. ``ring_in_ready`` is still a register output and
-  stays high while the buffer will hold at most one flit after the current
-  cycle, so with ``ring_out_ready`` high the node takes a flit in every ring
-  cycle. Flits leave in the order they arrived, and the flits behind an own
+* In the ring ECO (``jarnsaxa_dma_ring_eco``) and the speed grade the input
+  register becomes a buffer of two entries. ``ring_in_ready`` is still a
+  register output and stays high while the buffer will hold at most one flit
+  after the current cycle, so with ``ring_out_ready`` high the node takes a
+  flit in every ring cycle. Flits leave in the order they arrived, and the flits behind an own
   request wait while it crosses.
 * An access crosses into the core domain by a four-phase request and
   acknowledge handshake, each direction through a two-stage synchronizer.
@@ -261,9 +268,10 @@ The rate therefore holds while
 
     R  <  128 (S - 1) b  -  (T - 128)  -  F  -  b
 
-For full batches (b = 64, F about 64 cycles) that is the copy time of S - 1
-batches, 3 x 8,192 = 24,576 cycles at four slots, less about 450 cycles. This
-is the condition that the requirements state, with the copy latency taken off.
+For full batches (b = 64, F about 64 cycles) the terms after the first add up
+to T, so R must stay under the copy time of S - 1 batches, 3 x 8,192 = 24,576
+cycles at four slots, less the copy latency T. This is the condition that the
+requirements state, with the copy latency taken off.
 
 Short batches
 ~~~~~~~~~~~~~
@@ -280,9 +288,13 @@ two exchanges keep the rate up to a round trip of about 440 cycles.
 Short batches are also limited by the status service. Commit waits for a free
 status record, and software frees one with at least a BSTAT_HEAD read and a
 BSTAT_POP write over the 100 MHz ring, so the rate holds only while software
-serves one record per 128 b cycles. A ring master that also reads the masks
-of every record, or polls slowly, sets the period of single-exchange batches
-instead of the slots.
+serves one record per 128 b cycles. The ring does not run faster in the
+speed grade, so there the service must fit in a fifth less time. The bench's
+ring master, which reads BSTAT_HEAD once and pops, takes 190 ns per record
+(19 ring cycles). That is longer than one exchange at either clock, so it
+sets the steady period of single-exchange batches, while batches of two
+leave it enough time at both clocks. A ring master that also reads the masks
+of every record, or polls slowly, needs longer batches still.
 
 W back-pressure
 ~~~~~~~~~~~~~~~
@@ -302,7 +314,7 @@ steady latency, L + p up to 128, lead = L      128
 L + p above 128                                (max(L_min + 128, L_max + 64) + p) / 2
 jitter J                                       up to about 128 + J / 2
 W ready in a fraction w of the cycles          128 / w
-full batches, R under 24,576 - 450             128
+full batches, R under 24,576 - T               128
 short batches                                  max(128, (R + T) / S), and the status service
 ============================================== ====================================
 
@@ -311,37 +323,69 @@ descriptor per 128 cycles, the distributor takes two requests per exchange,
 and the AXI target takes one W beat per cycle. The remap port carries one
 update per exchange.
 
+Conditions in time
+~~~~~~~~~~~~~~~~~~
+
+The conditions are counted in core cycles, but the memory, the distributor
+and the software on the ring answer in time. In the speed grade a cycle is
+0.8 ns, so each condition leaves a fifth less time.
+
+=================================================== ========== ========= ==========
+condition                                           cycles     1.0 GHz   1.25 GHz
+=================================================== ========== ========= ==========
+one exchange at full rate                           128        128 ns    102.4 ns
+steady read latency of a target, L + p up to 128    about 120  120 ns    96 ns
+full batches, shootdown round trip under 24,576 - T 24,193     24.19 us  19.35 us
+status service, one record per batch of b           128 b      128 b ns  102.4 b ns
+=================================================== ========== ========= ==========
+
+* A target whose steady latency lies between 96 and 120 ns keeps the 1.0 GHz
+  block at 128 cycles per exchange but not the speed grade. At 110 ns, for
+  example, both targets take 137.5 cycles at 0.8 ns, and the period is
+  (137.5 + p + 128) / 2, about 135 cycles per exchange.
+* T in the round-trip row is measured in the workload run, with read
+  latencies of 100 and 60 cycles and a write latency of 20 cycles. With
+  ``+trace`` the run prints every AR and B transfer, and every exchange of
+  batches 2 to 6 takes 383 cycles from its first AR to its last B response,
+  with the core clock at 0.8 ns and at 1.0 ns alike.
+* The bench sets the memory's latencies in cycles, so its runs at 0.8 ns give
+  the cycle figures and say nothing of a target's latency in time. A real
+  memory answers in time, and at 0.8 ns its read and write latencies take
+  more cycles, which lengthens T and shortens the round-trip window further.
+
 Measured
 ~~~~~~~~
 
-The figures below come from the bench run that sign-off makes in the
-two-state simulator (Verilator) on the current RTL. The rates run uses a
-write latency of 20 cycles, which makes T about 340 cycles, and a status
-service of one BSTAT_HEAD read and one pop per record. It measures each case
-by the write completions of its exchanges. The workload run measures by remap
-updates over the last five of its six full batches, with latencies of 100 and
-60 cycles.
+The figures below come from the bench in the two-state simulator
+(Verilator). The 1.0 ns column is the run that sign-off makes on the frozen
+RTL. The 0.8 ns column is the same bench on the speed grade's sources
+(``make fast-source``) with ``+period_ns=0.8``, run outside sign-off, where
+all 12 runs pass. The rates run uses a write latency of 20 cycles, which
+makes T about 340 cycles, and a status service of one BSTAT_HEAD read and
+one pop per record. It measures each case by the write completions of its
+exchanges. The workload run measures by remap updates over the last five of
+its six full batches, with latencies of 100 and 60 cycles.
 
-================================================ ================= ==========
-case                                             predicted         measured
-================================================ ================= ==========
-workload, full batches                           128               127.99
-latencies 200 and 170                            149 + p / 2       150.77
-latencies 60 and 40, jitter 24                   at most 140       133.32
-latencies 40 and 30, leads of 120                128               128.00
-latencies 120 and 20, leads of 255               128               128.03
-single-exchange batches, round trip 20 to 30     128               128.00
-batches of 8, round trips 1,000 to 3,000         128 once steady   138.09
-full batches, round trip 24,000, batches 5 to 8  128               129.01
-full batches, round trip 24,000, all eight       128               128.50
-latencies 60 and 40, W low 4 of every 64 cycles  136.5             136.52
-================================================ ================= ==========
+================================================ ================= ======== ========
+case                                             predicted         1.0 ns   0.8 ns
+================================================ ================= ======== ========
+workload, full batches                           128               127.99   127.99
+latencies 200 and 170                            149 + p / 2       150.77   150.77
+latencies 60 and 40, jitter 24                   at most 140       133.32   133.16
+latencies 40 and 30, leads of 120                128               128.00   128.00
+latencies 120 and 20, leads of 255               128               128.03   128.03
+single-exchange batches, round trip 20 to 30     128               128.00   153.67
+batches of 8, round trips 1,000 to 3,000         128 once steady   138.09   128.00
+full batches, round trip 24,000, batches 5 to 8  128               129.01   129.01
+full batches, round trip 24,000, all eight       128               128.50   128.50
+latencies 60 and 40, W low 4 of every 64 cycles  136.5             136.52   136.52
+================================================ ================= ======== ========
 
 * Two figures depend on random draws. The jitter case draws each burst's
   delay, and the round-trip case draws each exchange's round trip between
   1,000 and 3,000 cycles. A run of the same bench in the four-state simulator
-  makes other draws and gives 132.87 and 128.00 for them, and the figures
-  above for every other case.
+  on the frozen RTL makes other draws and gives 132.87 and 128.00 for them,
+  and the 1.0 ns figures for every other case.
 * The round-trip case measures only three batches, sent together. Its window
   starts at the first write completion and so still holds the wait for the
   slowest early acknowledgments, which is why a bad draw lifts it above 128.
@@ -351,6 +395,13 @@ latencies 60 and 40, W low 4 of every 64 cycles  136.5             136.52
   cycles at the port, and it passes.
 * The case of full batches at a round trip of 24,000 cycles is just inside
   the bound and comes within 1% of the rate.
+* The speed grade's sources at 1.0 ns give the figures of the 0.8 ns column,
+  except 133.77 for jitter and 128.00 for single-exchange batches.
+* The single-exchange case runs 16 batches, and the slots and the status
+  queue take up the first of them. After that the remap updates follow the
+  bench's status service (Short batches). At 1.0 ns the case ends before
+  this reaches its write completions, and at 0.8 ns it does not, so its
+  prediction of 128 holds only for so short a stream.
 
 Resets
 ------
@@ -414,20 +465,24 @@ request was raised just as the core reset started. The core side answers it
 with an error during the reset and the four-phase handshake then returns to
 idle.
 
-================================================ ============ ===========
-step                                             time         total
-================================================ ============ ===========
-request passes the core's synchronizer            3 core        3 ns
-core side raises the acknowledge                  1 core        4 ns
-acknowledge passes the ring's synchronizer        3 ring       34 ns
-ring side lowers the request                      1 ring       44 ns
-request low passes the core's synchronizer        3 core       47 ns
-core side lowers the acknowledge                  1 core       48 ns
-acknowledge low passes the ring's synchronizer    3 ring       78 ns
-================================================ ============ ===========
+================================================ ======== ========== ==========
+step                                             cycles   total at   total at
+                                                          1.0 ns     0.8 ns
+================================================ ======== ========== ==========
+request passes the core's synchronizer           3 core   3 ns       2.4 ns
+core side raises the acknowledge                 1 core   4 ns       3.2 ns
+acknowledge passes the ring's synchronizer       3 ring   34 ns      33.2 ns
+ring side lowers the request                     1 ring   44 ns      43.2 ns
+request low passes the core's synchronizer       3 core   47 ns      45.6 ns
+core side lowers the acknowledge                 1 core   48 ns      46.4 ns
+acknowledge low passes the ring's synchronizer   3 ring   78 ns      76.4 ns
+================================================ ======== ========== ==========
 
-So every handshake in flight when a reset starts is back at idle before the
-reset ends. The other needs are shorter.
+The chain takes 8 core and 7 ring cycles. Only the core cycles are shorter in
+the speed grade, so the chain ends 1.6 ns earlier, and every handshake in
+flight when a reset starts is back at idle before the reset ends at either
+core clock. The 80 ns are 80 core cycles at 1.0 GHz and 100 at 1.25 GHz. The
+other needs are shorter.
 
 * The ring domain sees a core reset within 3 ring cycles (30 ns) and holds its
   view for the length of the reset, so it marks the outstanding access as
@@ -440,7 +495,8 @@ reset ends. The other needs are shorter.
   more than the above.
 
 The block alone would pass most of these steps with a shorter pulse, but we
-specify and test 80 ns for each reset, alone and together.
+specify and test 80 ns for each reset, alone and together, at both core
+clocks.
 
 Floorplan
 ---------
@@ -532,39 +588,69 @@ path from the pins to both banks short.
 Clocks, timing and scan
 -----------------------
 
-========== ========================== ============== ==============
-clock      source                     mode func      mode shift
-========== ========================== ============== ==============
-clk_core   port, south edge centre    1.0 ns         10 ns
-clk_ring   port, west edge            10 ns          10 ns
-========== ========================== ============== ==============
+========== ========================== ============ ============= ==========
+clock      source                     mode func    mode func,    mode shift
+                                                   speed grade
+========== ========================== ============ ============= ==========
+clk_core   port, south edge centre    1.0 ns       0.8 ns        10 ns
+clk_ring   port, west edge            10 ns        10 ns         10 ns
+========== ========================== ============ ============= ==========
 
 The two clocks are asynchronous. In mode shift ``scan_en`` is high and both
 clocks run at 100 MHz. Setup is met at the slow corner (SS, 0.63 V, 100 C)
 and hold at the slow and fast corners, with 5% OCV at every corner, a setup
-uncertainty of 30 ps and a hold uncertainty of 10 ps.
+uncertainty of 30 ps and a hold uncertainty of 10 ps. The speed grade keeps
+the corners, the derates and both uncertainties as absolute values.
 
-=============== =================================== =========================
-ports           peer                                input and output delay
-=============== =================================== =========================
-``m_axi_*``     mesh stop, abutting                 380 ps
-``remap_*``     mesh stop, abutting                 380 ps
-``desc_*``      mesh stop                           450 ps
-``inval_*``     distributor, across the quadrant    550 ps
-``ring_*``      neighbouring ring nodes             4 ns
-``scan_*``      scan controller, in mode shift      4 ns
-=============== =================================== =========================
+The port budgets are the input and output delays outside the block, the same
+in both directions. The speed grade keeps each budget's share of the period,
+because the peers close at the same clock.
 
+======================================= ================================== ===== ======== ========
+ports                                   peer                               share 1.0 GHz  1.25 GHz
+======================================= ================================== ===== ======== ========
+``m_axi_*``                             mesh stop, abutting                38%   380 ps   304 ps
+``remap_*``                             mesh stop, abutting                38%   380 ps   304 ps
+``desc_*``                              mesh stop                          45%   450 ps   360 ps
+``inval_*``                             distributor, across the quadrant   55%   550 ps   440 ps
+``scan_*`` of chains 0 to 15, mode func scan controller, no data           40%   400 ps   320 ps
+``ring_*``                              neighbouring ring nodes            40%   4 ns     4 ns
+``scan_*``, mode shift                  scan controller                    40%   4 ns     4 ns
+======================================= ================================== ===== ======== ========
+
+The budgets count from the mean clock arrival at the block's registers on
+the port's clock, which is how sign-off times them and how the hand-off
+constraints state them. The insertion delay of the clock tree therefore
+cancels. What is left inside the block is the period less the budget and the
+setup uncertainty. It must hold the clock-to-output delay of an output
+register, or the input buffer and the setup of an input register, the wire
+between the register and the pin, and the port register's skew about the
+mean.
+
+=================================== ========== ==========
+ports                               1.0 GHz    1.25 GHz
+=================================== ========== ==========
+``m_axi_*``, ``remap_*``            590 ps     466 ps
+``desc_*``                          520 ps     410 ps
+``inval_*``                         420 ps     330 ps
+=================================== ========== ==========
+
+The shootdown port has the least left inside, and its pins are on the east
+edge, so its registers stay at the east pins in both.
+
+* In mode shift the constraints keep every functional port at its budget of
+  mode func. The sign-off configuration holds the functional ports in that
+  mode to the tightest functional budget, that of the AXI port.
 * Every output leaves from a register and every data and valid input lands
-  in one, since the 380 ps budgets leave little room for logic. The ready
+  in one, since the AXI budgets leave little room for logic. The ready
   inputs of the core ports are the exception. Each reaches its valid register, and the load
   enable of the data register behind it, through one gate, and
   ``m_axi_wready`` also steers the W skid buffer's count. The constant AXI
   outputs (lengths, sizes, burst types, lock and strobes) are listed as
   constants with that reason.
-* The crossing's held buses are constrained to one core period, 1.0 ns, as
-  is every path into a synchronizer's first stage. These are the only timing
-  exceptions.
+* The crossing's held buses are constrained to one core period, 1.0 ns or
+  0.8 ns in the speed grade, as is every path into a synchronizer's first
+  stage. These are the only timing exceptions.
 * The clock tree reaches 23 SRAM clock pins, one on each single-port SRAM and
   ``rclk`` and ``wclk`` on each register file. The tree script finds them by
   their Liberty clock attribute. We schedule them about 50 ps ahead of the
@@ -608,29 +694,42 @@ ports           peer                                input and output delay
 Power and threshold voltage
 ---------------------------
 
-=============================== ===== ======== ======
-macro                           count mW each  mW
-=============================== ===== ======== ======
-staging, fakeram7_128x64        18    2.0      36
-descriptor, fakeram_256x128     1     4.0      4
-scoreboard, fakeregfile_128x64  2     3.0      6
-total                           21             46
-=============================== ===== ======== ======
+=============================== ===== ========= ======= ========= =======
+macro                           count mW each   mW      mW each   mW
+                                      1.0 GHz   1.0 GHz 1.25 GHz  1.25 GHz
+=============================== ===== ========= ======= ========= =======
+staging, fakeram7_128x64        18    2.0       36      2.5       45
+descriptor, fakeram_256x128     1     4.0       4       5.0       5
+scoreboard, fakeregfile_128x64  2     3.0       6       3.75      7.5
+total                           21              46                57.5
+=============================== ===== ========= ======= ========= =======
 
-These are estimates. The SRAMs draw 46 mW in 8,467 um2, and the staging array
-alone 36 mW in 6,501 um2, so the grid is densest over the staging band. The
-standard cells' power comes from the activity of the workload run.
+These are estimates. They are dynamic power, so the speed grade scales them
+with the clock. The SRAMs stand in 8,467 um2, and the staging array draws most
+of their power in 6,501 um2, so the grid is densest over the staging band.
+The standard cells' power comes from the activity of the workload run, which
+the speed grade's sign-off runs at 0.8 ns.
 
-* Static IR drop stays within 2% per rail. The analysis in sign-off works
-  at a 0.70 V supply, so the limit is 14 mV.
+* Static IR drop stays within 2% per rail in both. The analysis in sign-off
+  works at a 0.70 V supply, so the limit is 14 mV.
 * The grid has M1 and M2 rails, straps on M5 to M7, a denser macro grid over
   every SRAM, and an M8 and M9 mesh whose M9 straps are the block's supply
   pins. The run record First whole sign-off gives the reasons for the macro
   grid's pitch.
   The analysis feeds the grid at points on the M9 straps 30 um apart, the
   assumed contact pitch of the chip grid above, not along whole straps.
+* The speed grade keeps the M9 straps and the feed points, because the chip
+  grid contacts the released straps and they are part of the drop-in. Its
+  power rises with the clock, and the released drop scaled by the same
+  factor would exceed the limit, so the speed grade recovers its drop below
+  M9. Its M5 straps are 0.312 um wide and its M7 straps 0.64 um, the widest
+  that M7 allows, against 0.12 and 0.544 um released (run record Speed
+  grade).
 * Signals route on M1 to M7. M8 and M9 carry only power.
-* LVT and RVT cells are free. SLVT cells are at most 25% of all cells.
+* LVT and RVT cells are free. SLVT cells are at most 25% of all cells. In the
+  speed grade only setup repair places them, on paths near the period,
+  because their leakage counts in the drop and their speed takes hold margin
+  at the fast corner.
 
 Late change readiness
 ---------------------
@@ -731,7 +830,9 @@ contents, remap updates, status records and counters. The reset runs hold
 each reset for the 80 ns minimum. Sign-off runs the 12 runs below in the
 two-state simulator, named as the design's run list names them. In the ring
 ECO the registers run goes on with the ring stream of the last row, since
-sign-off takes at most 12 runs.
+sign-off takes at most 12 runs. The speed grade makes the ring ECO's 12 runs
+with ``+period_ns=0.8``, so the crossing and the resets are exercised at
+that clock ratio.
 
 ============================ ==========================================================
 run                          what it checks

@@ -8,6 +8,8 @@ page in local DDR crosswise through a SEC-DED protected staging buffer over
 one 512-bit AXI4 manager port, and sends remap updates once every write and
 acknowledgment of a batch has returned. It is one flat block in ASAP7 with a
 1.0 GHz core clock at the slow corner (SS, 0.63 V, 100 C) and 21 SRAM macros.
+A 1.25 GHz speed grade of the same function drops in on the same outline,
+pins and supply straps.
 
 ![Routed layout](doc/layout.png)
 
@@ -17,16 +19,19 @@ the registers sit. The descriptor store stands on the west edge, the
 eighteen staging SRAMs in nine lane columns (bank a over bank b) under the
 AXI pins on the north edge, and the two scoreboard register files on the
 south edge. The registers gather in the lane channels and the south band.
+The speed grade's layout, drawn the same way, is doc/layout_fast.png.
 
 ## Status
 
-All three designs are signed off. The frozen design
+All four designs are signed off. The frozen design
 (`signoff/jarnsaxa_dma.toml`), the late change built as an ECO on the
-frozen design's routed database (`signoff/jarnsaxa_dma_eco.toml`), and the
+frozen design's routed database (`signoff/jarnsaxa_dma_eco.toml`), the
 ring ECO built on the late change's routed database
-(`signoff/jarnsaxa_dma_ring_eco.toml`) each gave SIGNOFF PASS in a whole run
-of the sign-off command, and the project's own checks passed on each
-(runs/eco_signoff.rst, runs/ring_eco.rst).
+(`signoff/jarnsaxa_dma_ring_eco.toml`) and the 1.25 GHz speed grade laid
+out from synthesis (`signoff/jarnsaxa_dma_fast.toml`) each gave SIGNOFF
+PASS in a whole run of the sign-off command, and the project's own checks
+passed on each (runs/eco_signoff.rst, runs/ring_eco.rst,
+runs/speed_grade.rst).
 
 **Release 1.1 is commit c5056f6.** From a clean checkout of it with an
 empty build folder, `make signoff` rebuilt all three designs and their
@@ -71,57 +76,64 @@ message.
 
 ## Targets and measured results
 
-The figures come from the release runs of commit c5056f6
-(runs/release_1_1.rst). Those of the frozen design and the late change are
-the figures of release 1.0, and the recorded figures of all three designs
-are in runs/signoff.csv. The ring ECO's clock latency and skew come from
-`checks/clock_latency.tcl` on its routed database (runs/ring_eco.rst).
+The figures of the frozen design, the late change and the ring ECO come from
+the release runs of commit c5056f6 (runs/release_1_1.rst), and those of the
+frozen design and the late change are the figures of release 1.0. The speed
+grade's come from its sign-off with the kept grid (runs/speed_grade.rst),
+against its own limits where they differ, given in its column. The recorded
+figures of all four designs are in runs/signoff.csv. The ring ECO's clock
+latency and skew come from `checks/clock_latency.tcl` and the own clock
+check on its routed database (runs/ring_eco.rst, doc/eco.rst).
 
-| target | limit | frozen design | late change | ring ECO | from |
-|---|---|---|---|---|---|
-| core clock, mode func, SS 0.63 V 100 C | 1.0 ns, setup slack at least 0 | +162.5 ps | +114.1 ps | +114.1 ps | sign-off slack |
-| hold at SS and FF, 5% OCV | slack at least 0 | +10.3 ps (FF) | +10.3 ps (FF) | +10.3 ps (FF) | sign-off slack |
-| setup and hold uncertainty | 30 ps and 10 ps | set in both modes | set in both modes | set in both modes | sign-off sdc |
-| port budgets (AXI and remap 380 ps, descriptor 450 ps, shootdown 550 ps, ring 4 ns) | as the limits | met, port register skew 17.2 ps | met, 17.3 ps | met, 17.1 ps | sign-off sdc, slack, clocks |
-| ring clock 100 MHz, mode shift 100 MHz | slack at least 0 | shift setup +754 ps at SS | +754 ps | +750 ps | sign-off slack |
-| clock slew at registers, typical | at most 60 ps | 26.1 ps | 26.4 ps | 27.6 ps | sign-off clocks |
-| clock trees of an ECO | within the skew and latency that its start layout met | | not held to the frozen layout's | met; `clk_ring` skew 14.3 ps at SS against 4.3 | own check-clocks, clock_latency.tcl |
-| super-low Vt cells | at most 25% | 0.0% | 0.0% | 0.0% | own check-slvt |
-| signal routing | M1 to M7, M8 and M9 power only | met | met | met | sign-off routing |
-| static IR drop per rail | at most 2% | VDD 1.40%, VSS 1.67% | VDD 1.40%, VSS 1.67% | VDD 1.41%, VSS 1.67% | sign-off ir |
-| staged line on W | within 5 cycles of its staging read while W is ready | held in every bench run | held | held | RTL assertion in drain_path |
-| batch outstanding count | decremented and tested for zero in one cycle | held in every bench run | held | held | RTL assertion zero_flag in commit_unit |
-| sustained rate, workload run | at most 128 cycles per exchange | 127.99 | 127.99 | 127.99 | bench, figure cycles_per_exchange |
-| forwarded ring flits with `ring_out_ready` high | ring ECO: at least 0.99 a ring cycle | 0.5 by design | 0.5 by design | 1.000 | bench, figure ring_flits_per_cycle, sign-off goals |
-| SRAM macros placed | 21, at least 8,467 um2 | 8,467.0 um2 | 8,467.0 um2 | 8,467.0 um2 | sign-off goals |
-| outline | 2.5:1, long edge north, 52% at first synthesis, frozen at 27,300 to 27,306 um2 of die | die 27,303 um2, core 257.8 x 102.9 um (2.51:1), 52.0% at first synthesis, 59.2% routed | unchanged, 59.3% routed | unchanged | floorplan, sign-off placement and goals |
-| outline, pins, macros and cells of the start layout | unchanged by an ECO | | unchanged, 222 cells of the old cones removed | unchanged against the late change, 118 removed | sign-off frozen |
-| ECO instances, added and resized | under 1.5% of the start layout's instances (644 and 647) | | 434 added, 0 resized (1.01%) | 368 added, 0 resized (0.85%); both changes 802 against the frozen 42,962 (1.87%) | sign-off goals, eco_cells.rpt |
-| equivalence | final netlist equal to the synthesis and the RTL | proved against the synthesis; against the RTL, 643 of 35,772 points rest on 20,000 random cycles, the rest proved | the same, 643 of 35,829 points on random cycles; both ECO proofs complete | the same, 642 of 36,033 points on random cycles; both ECO proofs complete | sign-off equiv and rtl, make eco-equivalence, ring-eco-equivalence, equivalence |
-| cells | planned size corrected to the first synthesis | 32,126 at first synthesis, 42,962 placed | 32,339 synthesized, 43,174 placed | 32,598 synthesized, 43,424 placed | run records |
-| DRC and LVS | no marker beyond a stock block's | 0 | 0 | 0 | sign-off drc, lvs |
-| coverage | 90% of lines and branches | 99.84% and 99.47% | 99.84% and 99.48% | 99.85% and 99.66% | sign-off coverage |
-| mutants | 26 of 30, 14 of 20 in control logic | 30 of 30, 17 of 20 | 30 of 30, 17 of 20 | 30 of 30, 17 of 20 | sign-off mutants |
-| scan | full scan, 17 chains | 16 x 673 or 674 and 230 flops | 16 x 674 or 675 and 230 flops | 16 x 674 or 675 and 298 flops | own scan checks and shift run |
-| power, workload run, typical | (no limit) | 133.2 mW, of which SRAM 110.8 mW | 133.3 mW | 133.5 mW | sign-off power |
+| target | limit | frozen design | late change | ring ECO | speed grade | from |
+|---|---|---|---|---|---|---|
+| core clock, mode func, SS 0.63 V 100 C | 1.0 ns, setup slack at least 0 | +162.5 ps | +114.1 ps | +114.1 ps | 0.8 ns: +48.9 ps | sign-off slack |
+| hold at SS and FF, 5% OCV | slack at least 0 | +10.3 ps (FF) | +10.3 ps (FF) | +10.3 ps (FF) | +11.6 ps (FF) | sign-off slack |
+| setup and hold uncertainty | 30 ps and 10 ps | set in both modes | set in both modes | set in both modes | set in both modes | sign-off sdc |
+| port budgets (AXI and remap 380 ps, descriptor 450 ps, shootdown 550 ps, ring 4 ns) | as the limits | met, port register skew 17.2 ps | met, 17.3 ps | met, 17.1 ps | 304, 360 and 440 ps, ring 4 ns: met, port register skew 10.7 ps | sign-off sdc, slack, clocks |
+| ring clock 100 MHz, mode shift 100 MHz | slack at least 0 | shift setup +754 ps at SS | +754 ps | +750 ps | +532.9 ps | sign-off slack |
+| clock slew at registers, typical | at most 60 ps | 26.1 ps | 26.4 ps | 27.6 ps | 26.8 ps | sign-off clocks |
+| clock trees of an ECO | each clock within its own start skew and latency, or the specification's bars for it | | not held to the frozen layout's | met; `clk_ring` skew 16.5 ps against its 30 ps bar (5.6 ps at the start), latency up 16.6 ps against 30 ps, late arrivals at SS | -- | own check-clocks, clock_latency.tcl |
+| super-low Vt cells | at most 25% | 0.0% | 0.0% | 0.0% | 1.7% (744 cells) | own check-slvt |
+| signal routing | M1 to M7, M8 and M9 power only | met | met | met | met | sign-off routing |
+| static IR drop per rail | at most 2% | VDD 1.40%, VSS 1.67% | VDD 1.40%, VSS 1.67% | VDD 1.41%, VSS 1.67% | VDD 1.22%, VSS 1.81%, SRAM estimates scaled to 1.25 GHz | sign-off ir |
+| staged line on W | within 5 cycles of its staging read while W is ready | held in every bench run | held | held | held in every bench run at 0.8 ns | RTL assertion in drain_path |
+| batch outstanding count | decremented and tested for zero in one cycle | held in every bench run | held | held | held | RTL assertion zero_flag in commit_unit |
+| sustained rate, workload run | at most 128 cycles per exchange | 127.99 | 127.99 | 127.99 | 127.99 at 0.8 ns | bench, figure cycles_per_exchange |
+| forwarded ring flits with `ring_out_ready` high | ring ECO: at least 0.99 a ring cycle | 0.5 by design | 0.5 by design | 1.000 | 1.000 | bench, figure ring_flits_per_cycle, sign-off goals |
+| SRAM macros placed | 21, at least 8,467 um2 | 8,467.0 um2 | 8,467.0 um2 | 8,467.0 um2 | 8,467.0 um2 | sign-off goals |
+| outline | 2.5:1, long edge north, 52% at first synthesis, frozen at 27,300 to 27,306 um2 of die | die 27,303 um2, core 257.8 x 102.9 um (2.51:1), 52.0% at first synthesis, 59.2% routed | unchanged, 59.3% routed | unchanged | the released outline, pins and M9 straps | floorplan, sign-off placement and goals |
+| outline, pins, macros and cells of the start layout | unchanged by an ECO | | unchanged, 222 cells of the old cones removed | unchanged against the late change, 118 removed | --; its abstract equals the frozen design's, supply pins included | sign-off frozen |
+| ECO instances, added and resized | under 1.5% of the start layout's instances (644 and 647) | | 434 added, 0 resized (1.01%) | 368 added, 0 resized (0.85%); both changes 802 against the frozen 42,962 (1.87%) | -- | sign-off goals, eco_cells.rpt |
+| equivalence | final netlist equal to the synthesis and the RTL | proved against the synthesis; against the RTL, 643 of 35,772 points rest on 20,000 random cycles, the rest proved | the same, 643 of 35,829 points on random cycles; both ECO proofs complete | the same, 642 of 36,033 points on random cycles; both ECO proofs complete | placed netlist proved equal to the RTL; 642 of 36,033 points on random cycles in sign-off, the rest proved | sign-off equiv and rtl, make eco-equivalence, ring-eco-equivalence, equivalence |
+| cells | planned size corrected to the first synthesis | 32,126 at first synthesis, 42,962 placed | 32,339 synthesized, 43,174 placed | 32,598 synthesized, 43,424 placed | 32,810 synthesized, 44,296 placed | run records |
+| DRC and LVS | no marker beyond a stock block's | 0 | 0 | 0 | 0 | sign-off drc, lvs |
+| coverage | 90% of lines and branches | 99.84% and 99.47% | 99.84% and 99.48% | 99.85% and 99.66% | 99.85% and 99.66% | sign-off coverage |
+| mutants | 26 of 30, 14 of 20 in control logic | 30 of 30, 17 of 20 | 30 of 30, 17 of 20 | 30 of 30, 17 of 20 | 30 of 30, 18 of 20 | sign-off mutants |
+| scan | full scan, 17 chains | 16 x 673 or 674 and 230 flops | 16 x 674 or 675 and 230 flops | 16 x 674 or 675 and 298 flops | 16 x 674 or 675 and 298 flops | own scan checks and shift run |
+| power, workload run, typical | (no limit) | 133.2 mW, of which SRAM 110.8 mW | 133.3 mW | 133.5 mW | 165.8 mW, of which SRAM 137.8 mW | sign-off power |
 
 ## Hand-off views
 
 `make views` builds the frozen design's views in `build/flow/views`,
-`make eco-views` the late change's in `build/eco/views`, and
-`make ring-eco-views` the ring ECO's in `build/ring_eco/views`: GDS merged
+`make eco-views` the late change's in `build/eco/views`,
+`make ring-eco-views` the ring ECO's in `build/ring_eco/views`, and
+`make fast-views` the speed grade's in `build/fast/views`: GDS merged
 with the kit's cells, the netlist without fill and taps, SPEF, the abstract
 LEF, Liberty at the slow, typical and fast corners, and a self-contained SDC
 for each mode and corner. The abstract and the Liberty files are committed
-under `views/jarnsaxa_dma/`, `views/jarnsaxa_dma_eco/` and
-`views/jarnsaxa_dma_ring_eco/`, and each sign-off proves them equal to the
-ones just built. `make check-views`, `make check-eco-views` and
-`make check-ring-eco-views` read the constraints back in a bare timer and
-compare every port's slack with the flow's. `make compare-abstracts` holds
-the late change's abstract to the outline and pins of the frozen one, and
-`make ring-eco-signoff` holds the ring ECO's to the late change's. The integration notes (doc/integration.rst) give pins,
-supplies, clocks, budgets, resets, scan chains and what differs between the
-designs.
+under `views/jarnsaxa_dma/`, `views/jarnsaxa_dma_eco/`,
+`views/jarnsaxa_dma_ring_eco/` and `views/jarnsaxa_dma_fast/`, and each
+sign-off proves them equal to the ones just built. `make check-views`,
+`make check-eco-views` and `make check-ring-eco-views` read the constraints
+back in a bare timer and compare every port's slack with the flow's, and
+`make fast-signoff` does so for the speed grade. `make compare-abstracts`
+holds the late change's abstract to the outline and pins of the frozen one,
+`make ring-eco-signoff` holds the ring ECO's to the late change's, and
+`make compare-fast-abstract` holds the speed grade's to the frozen one,
+supply pins included. The integration notes (doc/integration.rst) give
+pins, supplies, clocks, budgets, resets, scan chains and what differs
+between the designs.
 
 ## Known weaknesses
 
@@ -142,8 +154,11 @@ designs.
 - The ring ECO's `clk_ring` tree is less even than the late change's: the 66
   new flops hang on two copies of a leaf buffer 30 to 40 um beyond the
   other leaves, and the skew at the slow corner rose from 4.3 to 14.3 ps
-  (runs/ring_eco.rst). The own clock check holds each clock to the largest
-  skew of the start layout's trees (32.2 ps), not to `clk_ring`'s own.
+  (runs/ring_eco.rst, midway between early and late arrival). The own clock
+  check now holds each clock to its own start figures, and `clk_ring` to
+  the bars that the specification derives for it, 30 ps of skew and 30 ps
+  of latency change. The ring ECO meets them with 16.5 ps of skew (late
+  arrivals) and 16.6 ps of latency change, three times its start skew.
 - Three hand mutants of the ring ECO's new node logic survive the bench
   (15 of 18 caught). Each differs from the RTL only where the specification
   allows either outcome, an argument and not a proof (runs/ring_eco.rst).
@@ -151,6 +166,28 @@ designs.
   above the 1.5% that the requirements set for one change. Each holds its
   own budget, and the late change's database stays the ECO database of the
   requirements.
+
+### The speed grade
+
+The speed grade meets every limit of its own at 0.8 ns, but its rate
+conditions are a fifth shorter in time, and some hold only at shorter
+latencies than on the released part (specification, Rate):
+
+- The rate of 128 cycles per exchange holds for steady read latencies up to
+  about 96 ns, against 120 ns on the released part. A memory target between
+  96 and 120 ns keeps the released part at full rate but not the speed
+  grade.
+- The shootdown round trip must stay under 19.35 us (24,193 cycles), against
+  24.19 us.
+- Batches of one exchange run at 153.67 cycles per exchange at 0.8 ns
+  (rates run), against 128.00 at 1.0 ns, because the status service over the
+  100 MHz ring does not get faster.
+- The bench's core_reset run sweeps its reset over 120 core cycles, which
+  at 0.8 ns no longer spans a whole register access (design review R1.2-6).
+  The bench is locked for this release, so that case is covered less on the
+  speed grade.
+- The VSS drop is 1.81% of the 2% limit, with the SRAMs' power from scaled
+  estimates.
 
 ## Documents
 
@@ -162,6 +199,7 @@ designs.
 | [doc/design_review.rst](doc/design_review.rst) | review findings, their fixes and the tests that cover them |
 | [doc/protocol_models.rst](doc/protocol_models.rst) | the Murphi models of the exchange protocol and the scoreboard pipeline |
 | [doc/eco.rst](doc/eco.rst) | the late changes: a read error fails its exchange, and the ring node at one flit per ring cycle |
+| [doc/layout_fast.png](doc/layout_fast.png) | the speed grade's layout |
 | [runs/](runs/) | the table of layout runs and a record of each run that decided something |
 | [tools/README.rst](tools/README.rst) | which tool runs each step, with versions |
 
@@ -172,16 +210,17 @@ The test command, which CI runs, is
     bash .ci/run
 
 It runs the sign-off command's function checks (lock, design, the bench's
-runs, mutants and coverage), the same design and bench checks on the
-patched sources of both late changes, the flow through global placement
-with the equivalence check of the placed netlist against the RTL and the
-early sign-off of the placed layout, and the project's floorplan and scan
-checks.
+runs, mutants and coverage), the same lock, design and bench checks on the
+patched sources of both late changes and of the speed grade, the flow
+through global placement with the equivalence check of the placed netlist
+against the RTL and the early sign-off of the placed layout for the frozen
+design and the speed grade, and the project's floorplan and scan checks.
 
-`make signoff` rebuilds the three designs from a clean checkout: the frozen
+`make signoff` rebuilds the four designs from a clean checkout: the frozen
 design to GDS and its hand-off views, the late change on the frozen routed
-database (`make eco`), and the ring ECO on the late change's routed
-database (`make ring-eco`), each with its views. It runs the whole
+database (`make eco`), the ring ECO on the late change's routed database
+(`make ring-eco`), and the speed grade from synthesis (`make fast`), each
+with its views. It runs the whole
 sign-off, the project's own checks and the read-back of the hand-off
 constraints on each, and each ECO's two equivalence proofs, and fails if
 any part fails. The sign-off compares each design's figures with
@@ -205,12 +244,13 @@ also needs Debian's `rumur`.
 | tb/ | reference model, top-level testbench, peer models, macro models |
 | model/ | Murphi protocol models |
 | flow/ | constraints by mode, flow settings, one script per layout stage, the mesh stop's port order |
+| fast/ | the speed grade's settings, constraints, sources list and make targets |
 | tools/ | tool commands, the synthesis script, equivalence and simulation recipes |
 | checks/ | the project's own checks that the sign-off command does not make |
-| signoff/ | the sign-off configurations of the three designs, the locked limits and the ECOs' frozen tables |
+| signoff/ | the sign-off configurations of the four designs, the locked limits and the ECOs' frozen tables |
 | tests/cases/ | bad inputs that each own check must reject |
 | eco/ | the late changes: their patches on a copy of the sources, the cone matching and the ECO layout stage |
-| views/ | committed abstracts and Liberty of the three designs, generated by make views, eco-views and ring-eco-views |
+| views/ | committed abstracts and Liberty of the four designs, generated by make views, eco-views, ring-eco-views and fast-views |
 | runs/ | run table and records |
 | doc/ | the specification and notes |
 
