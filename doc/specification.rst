@@ -359,8 +359,8 @@ Measured
 The figures below come from the bench in the two-state simulator
 (Verilator). The 1.0 ns column is the run that sign-off makes on the frozen
 RTL. The 0.8 ns column is the same bench on the speed grade's sources
-(``make fast-source``) with ``+period_ns=0.8``, run outside sign-off, where
-all 12 runs pass. The rates run uses a write latency of 20 cycles, which
+(``make fast-source``) with ``+period_ns=0.8``, where all 12 runs pass. The
+speed grade's sign-off makes the same runs and gave the same figures. The rates run uses a write latency of 20 cycles, which
 makes T about 340 cycles, and a status service of one BSTAT_HEAD read and
 one pop per record. It measures each case by the write completions of its
 exchanges. The workload run measures by remap updates over the last five of

@@ -62,8 +62,13 @@ M7 may be at most 0.64 um wide (M7.W.2), and wider M6 straps put the V6
 cuts of the via arrays closer than 45 nm. The M5 width gains most, on VDD
 above all. The kept grid (``drop_fast_after.png``) has its worst VSS drop in
 the same channel rows, at a tenth of the limit less than the first layout.
-Routing used 10% of M5 and 10% of M7 at placement, so the wider straps cost
-no overflow, and the router reported no violation.
+Global routing of the kept grid had no overflow, with 15.9% of M5 and 14.5%
+of M7 used after the quarter that every layer keeps free, and its tightest
+spot (222 um, 68 um, in the channel beside lane 8) at 100% of what detailed
+routing can fill. The router then reported no violation. The layout picture
+(``doc/layout_fast.png``) shows the registers gathered in the lane channels
+and the south band as in the released layout, with the south band east of
+the centre, up to the scoreboard files, left to fill.
 
 Sign-off
 --------
