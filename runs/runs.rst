@@ -38,6 +38,10 @@ Speed grade, M7 at 0.64     GDS             +82.6   0    --      0         0    
 Speed grade, M6 released    GDS             +57.3   0    --      0         0    drc and ir only     extracted
 Speed grade, M5 at 0.312    GDS             +44.6   0    --      0         0    drc and ir only     extracted
 Speed grade, kept grid      sign-off        +48.9   0    +11.6   0         0    7,247 um2 of cells  sign-off
+Release 1.2, four designs   release         +162.5  0    +10.3   0         0    7,090 um2 of cells  sign-off
+                                            +114.1       +10.3                  7,117 um2 (ECO)
+                                            +114.1       +10.3                  7,160 um2 (ring)
+                                            +48.9        +11.6                  7,246 um2 (fast)
 ==========================  ==============  ======  ===  ======  ========  ===  ==================  ===============
 
 The records of the runs:
@@ -54,4 +58,5 @@ The records of the runs:
 - ``release_1_0.rst``: ``make signoff`` from a clean checkout of release 1.0, and the release runs of both designs
 - ``release_1_1.rst``: ``make signoff`` from a clean checkout of release 1.1, and the release runs of the three designs
 - ``ring_eco.rst``: the ring ECO's cones, its five layouts (clock and scan enable copies, port buffers), the bench's run count, and its sign-off
+- ``release_1_2.rst``: ``make signoff`` from a clean checkout of release 1.2, and the release runs of the four designs
 - ``speed_grade.rst``: the 1.25 GHz speed grade's layouts, the strap widths that recovered its drop below M9 (drop maps ``drop_fast_before.png`` and ``drop_fast_after.png``, made by ``flow/scripts/drop_map.py``), its ports, synchronizers and sign-off

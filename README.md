@@ -33,6 +33,18 @@ PASS in a whole run of the sign-off command, and the project's own checks
 passed on each (runs/eco_signoff.rst, runs/ring_eco.rst,
 runs/speed_grade.rst).
 
+**Release 1.2 is commit cf6f44a.** It adds the 1.25 GHz speed grade. From a
+clean checkout of it with an empty build folder, `make signoff` rebuilt all
+four designs and their views and passed in 129 minutes, comparing each
+design's figures with the committed record, and `signoff run --release`
+then gave `SIGNOFF PASS jarnsaxa_dma: 30 passed`,
+`SIGNOFF PASS jarnsaxa_dma_eco: 31 passed`,
+`SIGNOFF PASS jarnsaxa_dma_ring_eco: 31 passed` and
+`SIGNOFF PASS jarnsaxa_dma_fast: 30 passed` (runs/release_1_2.rst). The final DEFs of the three released
+designs are byte for byte those of release 1.1. The speed grade holds some
+rate conditions only at shorter latencies in time (Known weaknesses, The
+speed grade). Later commits change only documents and run records.
+
 **Release 1.1 is commit c5056f6.** From a clean checkout of it with an
 empty build folder, `make signoff` rebuilt all three designs and their
 views and passed in 79 minutes, comparing each design's figures with the
@@ -76,11 +88,11 @@ message.
 
 ## Targets and measured results
 
-The figures of the frozen design, the late change and the ring ECO come from
-the release runs of commit c5056f6 (runs/release_1_1.rst), and those of the
-frozen design and the late change are the figures of release 1.0. The speed
-grade's come from its sign-off with the kept grid (runs/speed_grade.rst),
-against its own limits where they differ, given in its column. The recorded
+The figures come from the release runs of commit cf6f44a
+(runs/release_1_2.rst). Those of the three released designs are unchanged
+since release 1.1 (commit c5056f6), and those of the frozen design and the
+late change since release 1.0. The speed grade is held to its own limits
+where they differ, given in its column (runs/speed_grade.rst). The recorded
 figures of all four designs are in runs/signoff.csv. The ring ECO's clock
 latency and skew come from `checks/clock_latency.tcl` and the own clock
 check on its routed database (runs/ring_eco.rst, doc/eco.rst).
