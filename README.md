@@ -53,7 +53,7 @@ committed record, and `signoff run --release` then gave
 `SIGNOFF PASS jarnsaxa_dma_eco: 31 passed` and
 `SIGNOFF PASS jarnsaxa_dma_ring_eco: 31 passed` (runs/release_1_1.rst). The
 final DEFs of the frozen design and the late change are byte for byte those
-of release 1.0. Later commits change only documents and run records.
+of release 1.0.
 
 **Release 1.0 is commit 22ed391.** From a clean checkout of it with an empty
 build folder, `make signoff` rebuilt the frozen design and the late change
@@ -79,6 +79,17 @@ every macro and cell of the late change's layout stay where they were. It
 added 368 cells and resized none, 0.85% of the late change's 43,174; with
 the late change's 434, the two changes add 802 cells to the frozen layout,
 1.87% of 42,962.
+
+The speed grade, `jarnsaxa_dma_fast`, runs `clk_core` at 0.8 ns at the same
+corner, with the port budgets scaled to the period. It is the ring ECO's
+function laid out from synthesis by the same stage scripts, with its own
+settings (`fast/`): the released outline, super-low Vt cells for setup
+repair alone (1.7% of its cells), and wider M5 and M7 straps under the
+released M8 and M9 mesh, which bring its static drop at the faster clock
+to 1.81%. Its timing reports called for no RTL change. Its abstract
+matches the frozen design's outline and every pin, the supply straps
+included, so it drops in where the released block stands
+(runs/speed_grade.rst).
 
 RTL freeze is at commit efe3524. The outline that 52% utilization gave at
 the first synthesis is frozen with it: die 259.956 x 105.030 um, core
@@ -158,10 +169,10 @@ between the designs.
 - With full batches and a shootdown round trip of 24,000 cycles, just under
   the 24,576 of the rate condition less the copy latency, the bench measures
   129.0 cycles per exchange instead of 128 (rates run).
-- Three of the 20 control mutants survive in every design, and all 30 drawn
-  mutants are caught. The errors run stores bit flips in every staging
+- Three of the 20 control mutants survive in each released design, and two
+  of the same three in the speed grade; all 30 drawn mutants are caught. The errors run stores bit flips in every staging
   lane, which catches the two ECC mutants that ECC_INJECT could not reach.
-  The three survivors change no result that the interface specifies, and the
+  The survivors change no result that the interface specifies, and the
   specification's test plan gives the reasons.
 - The ring ECO's `clk_ring` tree is less even than the late change's: the 66
   new flops hang on two copies of a leaf buffer 30 to 40 um beyond the
