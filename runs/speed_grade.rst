@@ -181,6 +181,15 @@ abstract against the frozen design's         outline and all 1,741 pins equal, V
 ``make fast-ci-flow`` proved the placed netlist equal to the RTL and gave
 the early sign-off of the placed layout (5 passed).
 
+The own clock check judges clock slew only where the constraints set a
+limit on clock paths, and neither the released nor the speed grade's
+constraints do, so it did not judge slew at SS ("the constraints set no
+slew limit on clock paths"). The sign-off holds 60 ps at the typical corner
+(26.8 ps). Measured at SS with the routed parasitics, the worst clock pin
+of any register or macro is 67.1 ps, the ``rclk`` of a scoreboard register
+file, against 67.3 ps in the frozen design. No limit at SS is specified, so
+this is a figure, not a check.
+
 The released levels
 -------------------
 

@@ -211,6 +211,10 @@ latencies than on the released part (specification, Rate):
   speed grade.
 - The VSS drop is 1.81% of the 2% limit, with the SRAMs' power from scaled
   estimates.
+- No own check judges clock slew at SS, since no constraint sets a limit
+  there. The sign-off holds 60 ps at the typical corner (26.8 ps), and at SS
+  the worst clock pin is a scoreboard register file's at 67.1 ps (67.3 ps in
+  the frozen design), measured and not judged (runs/speed_grade.rst).
 
 ## Documents
 
