@@ -28,7 +28,7 @@ sign-off failed only where the level had nothing yet to compare with::
     SIGNOFF FAIL jarnsaxa_dma_fast (not signed off): 28 passed; failed: rebuilt, record
 
 Setup slack at SS was +61.8 ps, hold +11.6 ps, and the drop 1.50% on VDD and
-1.98% on VSS, within the 2% limit by 0.1 mV.
+1.98% on VSS, within the 2% limit by 0.15 mV.
 
 The worst paths are those that the plan expected: the drain's correction
 cycle, from the lane registers through the SEC-DED decoder to the decoded
@@ -43,8 +43,10 @@ IR drop
 The drop map (``drop_fast_before.png``, VDD above VSS, blue at no drop and
 red at 14 mV) puts the worst VSS drop in the rows of the lane channels and
 of the north strip over the staging band. There the rows are short and each
-takes its current from a few M5 straps, and the M8 and M9 mesh is fixed by
-the drop-in. We widened the core straps below M8 and judged each grid by the
+takes its current from a few M5 straps. The M9 straps are fixed by the
+drop-in, and the M8 straps already have the largest width that the 1 um
+spacing of wide M8 metal leaves at their pitch. We widened the core straps
+below M8 and judged each grid by the
 sign-off command's ``drc`` and ``ir`` checks alone, on a layout built in a
 folder of its own.
 
@@ -61,7 +63,7 @@ M5, M6 and M7 strap widths (um)       VDD drop   VSS drop   drc
 M7 may be at most 0.64 um wide (M7.W.2), and wider M6 straps put the V6
 cuts of the via arrays closer than 45 nm. The M5 width gains most, on VDD
 above all. The kept grid (``drop_fast_after.png``) has its worst VSS drop in
-the same channel rows, at a tenth of the limit less than the first layout.
+the same channel rows, 0.17 points below the first layout.
 Global routing of the kept grid had no overflow, with 15.9% of M5 and 14.5%
 of M7 used after the quarter that every layer keeps free, and its tightest
 spot (222 um, 68 um, in the channel beside lane 8) at 100% of what detailed
@@ -106,14 +108,15 @@ cells                          44,147                44,296
 super-low Vt cells             761 (1.7%)            744 (1.7%)
 port register skew, clk_core   --                    10.7 ps (at most 40)
 clock slew at registers, TT    --                    26.8 ps (at most 60)
-coverage, lines and branches   --                    99.85% and 99.66%
-mutants                        --                    30 of 30, 18 of 20
+coverage, lines and branches   99.85% and 99.66%     99.85% and 99.66%
+mutants                        30 of 30, 18 of 20    30 of 30, 18 of 20
 ============================== ===================== =====================
 
 The worst setup path is again the drain's correction cycle, lane 7's
 register to its decoded data. The kept grid's setup slack is 13 ps lower
-than the first layout's, within the spread of placement between runs. The
-two control mutants that survive are those of the released levels.
+than the first layout's. The two layouts differ from the grid on, so their
+placement and repair differ too. The two control mutants that survive are
+two of the three that survive in the released levels.
 
 Ports and synchronizers
 -----------------------
@@ -123,8 +126,8 @@ netlist and its extracted parasitics with the level's constraints, and the
 spread of the port registers' clock arrivals about the mean of all
 ``clk_core`` registers (287.0 ps). The W data clock gates, which stand ahead
 of the leaves that they drive, are left out of the spread; they arrive
-98.6 ps before the mean and their enable from ``m_axi_wready`` meets with
-room.
+98.6 ps before the mean, and their enable from ``m_axi_wready`` meets with
+at least the 72.0 ps of the table.
 
 =============== ============ ============ ====================================
 ports           inputs       outputs      registers about the mean
@@ -156,8 +159,9 @@ drain correction cycle, lane 2                               +49.6 ps
 scoreboard completion to the outstanding count               +108.8 ps
 ============================================================ ==========
 
-These come from the same timer session as the port table, which derates
-the SRAM views as the constraints do; the sign-off's own figure is above.
+These come from a timer session on the final netlist and its extracted
+parasitics with the level's constraints, as the port table does. The
+sign-off's own figure for the worst path is above (+48.9 ps).
 
 Project checks
 --------------
@@ -195,8 +199,9 @@ The released levels
 
 The stage scripts now take a level's settings and constraints from make.
 We rebuilt the frozen design from synthesis with them in a folder of its
-own, and its final DEF is byte for byte that of release 1.1. The ECO levels
-are rebuilt by the release run (``release_1_2.rst``).
+own, and its final DEF is byte for byte that of release 1.1. The release
+run from a clean checkout then rebuilt all three released levels, and their
+final DEFs are byte for byte those of release 1.1 (``release_1_2.rst``).
 
 Not checked
 -----------
