@@ -16,8 +16,8 @@ define EQUIVALENCE_JOB
 input_paths:
   - ['inputs/reference.v', 'inputs/reference.v.boxes']
   - ['inputs/netlist.v', 'inputs/reference.v.boxes']
-verilog_design1_top: jarnsaxa_dma
-verilog_design2_top: jarnsaxa_dma
+verilog_design1_top: $(TOP)
+verilog_design2_top: $(TOP)
 liberty_files: [$(subst $(space),$(comma) ,$(strip $(SLOW_LIBERTY)))]
 mode: replace
 golden_x: free
@@ -39,7 +39,7 @@ equivalence: $(RESULTS)/place.odb
 	rm -rf $(EQUIVALENCE_DIR)
 	mkdir -p $(EQUIVALENCE_INPUTS)
 	$(LAYOUT) flow/scripts/netlist.tcl > $(LOGS)/netlist.log 2>&1
-	gatesyn ref --top jarnsaxa_dma $(addprefix --lib ,$(SLOW_LIBERTY)) --remove-port scan_out \
+	gatesyn ref --top $(TOP) $(addprefix --lib ,$(SLOW_LIBERTY)) --remove-port scan_out \
 	    --findings $(EQUIVALENCE_INPUTS)/findings.txt -o $(EQUIVALENCE_INPUTS)/reference.v $(RTL_FILES) \
 	    > $(LOGS)/reference.log 2>&1
 	cp $(RESULTS)/place_functional.v $(EQUIVALENCE_INPUTS)/netlist.v

@@ -13,7 +13,7 @@ foreach vt {LVT RVT} {
         lappend libraries {*}[glob $lib_folder/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*]
     }
 }
-foreach macro {fakeram7_128x64 fakeram_256x128 fakeregfile_128x64} {
+foreach macro {fakeram7_128x64 fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64} {
     lappend libraries $lib_folder/$macro.lib
 }
 read_liberty -dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* SDF* ICG* DHL* DLL*} $libraries
@@ -22,7 +22,7 @@ read_liberty -dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* SDF*
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
-read_rtl -top jarnsaxa_dma {*}$::env(RTL_FILES)
+read_rtl -top $::env(TOP) {*}$::env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 
 # SYNTHESIS

@@ -17,6 +17,6 @@ EQUIVALENCE = eqcheck
 # the low and regular ones alone, and repair may add super-low ones.
 KIT_LIBERTY = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 SLOW_LIBERTY = $(foreach vt,LVT RVT SLVT,$(foreach group,INVBUF SIMPLE AO OA SEQ,$(wildcard $(KIT_LIBERTY)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
-    $(foreach macro,fakeram7_128x64 fakeram_256x128 fakeregfile_128x64,$(KIT_LIBERTY)/$(macro).lib)
+    $(foreach macro,fakeram7_128x64 fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64,$(KIT_LIBERTY)/$(macro).lib)
 
 include tools/equivalence.mk
