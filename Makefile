@@ -6,17 +6,20 @@ KEYS := $(BUILD)/keys
 SCAN_DIR ?= $(BUILD)/scan
 THREADS ?= 8
 
-# A level's settings and constraints. The speed grade's make passes its own.
+# A level's top, settings and constraints. The speed grade and the
+# derivative pass their own.
+TOP ?= jarnsaxa_dma
 FLOW_SETTINGS ?= flow/settings.tcl
 FUNC_SDC ?= flow/constraints/func.sdc
 SHIFT_SDC ?= flow/constraints/shift.sdc
-export THREADS RESULTS REPORTS FLOW_SETTINGS FUNC_SDC SHIFT_SDC
+export THREADS RESULTS REPORTS TOP FLOW_SETTINGS FUNC_SDC SHIFT_SDC
 
 # The sources in the order that design.json gives, for every include below.
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 -include eco/eco.mk
 -include fast/fast.mk
+-include five_slot/five_slot.mk
 -include tools/tools.mk
 -include tb/tb.mk
 -include model/model.mk
@@ -121,9 +124,9 @@ ci-flow: $(RESULTS)/place.odb
 
 # SIGN-OFF
 # Every level from the sources to GDS: the frozen design, the read-error
-# change on its routed database, the ring change on that one and the
-# 1.25 GHz speed grade from its own synthesis, each with the sign-off
-# command and the project's own checks. Each part runs, and
+# change on its routed database, the ring change on that one, and the
+# 1.25 GHz speed grade and the five-slot derivative, each from its own
+# synthesis, each with the sign-off command and the project's own checks. Each part runs, and
 # the target fails if any did. Sign-off compares the figures with the
 # committed record and fails on a drift past its bars.
 SIGNOFF_CHECKS := CHECK_DIR=$(BUILD)/checks CHECK_FINAL_NETLIST=$(RESULTS)/final.v \
@@ -137,13 +140,14 @@ signoff: final views
 	$(MAKE) eco-signoff || status=1; \
 	$(MAKE) ring-eco-signoff || status=1; \
 	$(MAKE) fast-signoff || status=1; \
+	$(MAKE) five-slot-signoff || status=1; \
 	exit $$status
 
 # RECORD
 # Rewrites the recorded figures of every level, after a change that moves
 # them. The file is then committed with that change.
-SIGNOFF_CONFIGS := jarnsaxa_dma jarnsaxa_dma_eco jarnsaxa_dma_ring_eco jarnsaxa_dma_fast
-record: final views eco eco-views ring-eco ring-eco-views fast-views
+SIGNOFF_CONFIGS := jarnsaxa_dma jarnsaxa_dma_eco jarnsaxa_dma_ring_eco jarnsaxa_dma_fast jarnsaxa_dma_five_slot
+record: final views eco eco-views ring-eco ring-eco-views fast-views five-slot-views
 	$(MAKE) build/eco/jarnsaxa_dma_eco.frozen.toml
 	$(MAKE) $(RING_ECO) build/ring_eco/jarnsaxa_dma_ring_eco.frozen.toml
 	status=0; \

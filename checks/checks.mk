@@ -30,12 +30,12 @@ $(SCAN_SYNCHRONIZERS): $(RTL_FILES)
 	@mkdir -p $(dir $@)
 	$(YOSYS) -q \
 	    -p 'read_liberty -lib $(kit_libraries)/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib' \
-	    -p 'read_liberty -lib $(addprefix $(kit_libraries)/,fakeram7_128x64.lib fakeram_256x128.lib fakeregfile_128x64.lib)' \
-	    -p 'read_slang --keep-hierarchy --top jarnsaxa_dma $(RTL_FILES)' \
-	    -p 'hierarchy -top jarnsaxa_dma' \
+	    -p 'read_liberty -lib $(addprefix $(kit_libraries)/,fakeram7_128x64.lib fakeram_256x128.lib fakeregfile_128x64.lib fakeregfile_64x64.lib)' \
+	    -p 'read_slang --keep-hierarchy --top $(TOP) $(RTL_FILES)' \
+	    -p 'hierarchy -top $(TOP)' \
 	    -p 'flatten -scopename' \
 	    -p 'select -write $@.scopes t:$$scopeinfo a:module=bit_synchronizer$$* a:module=reset_synchronizer$$* %u %i'
-	sed 's|^jarnsaxa_dma/||' $@.scopes > $@
+	sed 's|^$(TOP)/||' $@.scopes > $@
 	@echo "synchronizers: $$(wc -l < $@) instances"
 
 # FLOORPLAN AND SCAN TARGETS
@@ -126,11 +126,13 @@ checks-negative: $(addprefix $(cases)/,scan_crossed_chains.odb scan_mixed_clocks
 	    > $(cases)/floorplan_pin_north.out 2>&1
 	-CHECK_DATABASE=$(CHECK_PLACED_DATABASE) CHECK_SETTINGS=tests/cases/floorplan_m9_signals.tcl $(floorplan_check) \
 	    > $(cases)/floorplan_m9_signals.out 2>&1
+	-CHECK_DATABASE=$(CHECK_PLACED_DATABASE) CHECK_SETTINGS=tests/cases/floorplan_macro_missing.tcl $(floorplan_check) \
+	    > $(cases)/floorplan_macro_missing.out 2>&1
 	-$(PYTHON) checks/slvt_share.py $(cases)/slvt_third.v > $(cases)/slvt_third.out 2>&1
 	@status=0; \
 	for case in scan_crossed_chains scan_mixed_clocks scan_enable_from_logic; do \
 	    checks/new_failures.sh $(cases)/good_chains.out $(cases)/$$case.out || status=1; done; \
-	for case in floorplan_turned_macro floorplan_pin_north floorplan_m9_signals; do \
+	for case in floorplan_turned_macro floorplan_pin_north floorplan_m9_signals floorplan_macro_missing; do \
 	    checks/new_failures.sh $(cases)/good_floorplan.out $(cases)/$$case.out || status=1; done; \
 	for case in scan_crossed_chains_shift slvt_third; do \
 	    checks/new_failures.sh /dev/null $(cases)/$$case.out || status=1; done; \

@@ -21,7 +21,7 @@ foreach vt {LVT RVT SLVT} {
         read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${process}_nldm_*.lib*]
     }
 }
-foreach macro {fakeram7_128x64 fakeram_256x128 fakeregfile_128x64} {
+foreach macro {fakeram7_128x64 fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64} {
     read_liberty $platform/lib/NLDM/$macro.lib
 }
 read_db $::env(CHECK_DATABASE)

@@ -53,13 +53,21 @@ judge [expr {abs($utilization - 100.0 * $core_utilization) <= 2.0}] \
     [format "utilization of the synthesized netlist %.1f%%, wanted %.0f%%" $utilization [expr {100.0 * $core_utilization}]]
 puts [format "info  utilization of the placed design %.1f%%" [expr {100.0 * $placed_area / $core_area}]]
 
-# MACRO KEEP-OUTS
+# MACRO LIST
+# Every macro of the settings' list, by master, and no other.
 set macros {}
+set found [dict create]
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
         lappend macros $inst
+        dict incr found [[$inst getMaster] getName]
     }
 }
+set wanted [dict create {*}$macro_counts]
+judge [expr {[lsort -stride 2 $found] eq [lsort -stride 2 $wanted]}] \
+    "macros [join [lmap {master count} [lsort -stride 2 $found] {list $count $master}] {, }], wanted [join [lmap {master count} [lsort -stride 2 $wanted] {list $count $master}] {, }]"
+
+# MACRO KEEP-OUTS
 set blockages [$block getBlockages]
 foreach macro $macros {
     set box [$macro getBBox]
@@ -130,6 +138,16 @@ foreach macro $macros {
     judge [expr {[microns $free] >= 10.0}] \
         [format "%s (%s) has its pins to the %s facing %.1f um of channel" \
             [string map {\\ ""} [$macro getName]] [$macro getOrient] $side [microns $free]]
+
+    # The pin edge's phase on the 0.144 um period common to the M3 and M5
+    # tracks is reported. At the first layout the router could not reach
+    # the pins of a file that stood 0.02 um off the phase of its neighbours.
+    if {$side in {west east}} {
+        set edge [expr {$side eq "west" ? [$box xMin] : [$box xMax]}]
+        set period [expr {round(0.144 * $dbu)}]
+        puts [format "info  %s pin edge at x %.3f um, phase %d of %d nm" \
+            [string map {\\ ""} [$macro getName]] [microns $edge] [expr {$edge % $period}] $period]
+    }
 }
 
 # PIN SIDES

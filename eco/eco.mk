@@ -68,7 +68,7 @@ $(ECO_BUILD)/synth/synth.v: $(ECO_KEYS)_synth.key | $(ECO_SOURCE)/applied
 $(ECO_BUILD)/patch/patch.tcl: $(ECO_KEYS)_patch.key $(ECO_BUILD)/synth/synth.v $(ECO_START_NETLIST)
 	@mkdir -p $(@D)
 	$(PYTHON_EXE) eco/cones.py --layout $(ECO_START_NETLIST) --change $(ECO_BUILD)/synth/synth.v \
-	    --liberty $(filter-out %fakeram7_128x64.lib %fakeram_256x128.lib %fakeregfile_128x64.lib,$(SLOW_LIBERTY)) \
+	    --liberty $(filter-out %fakeram7_128x64.lib %fakeram_256x128.lib %fakeregfile_128x64.lib %fakeregfile_64x64.lib,$(SLOW_LIBERTY)) \
 	    --script $@ --report $(@D)/report.txt > $(@D)/cones.log 2>&1 || (tail $(@D)/cones.log; exit 1)
 	@cat $(@D)/cones.log
 

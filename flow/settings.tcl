@@ -16,6 +16,7 @@ set north_strip 10.8
 set bank_gap 0.288
 set staging_pattern {([^.]+)\.lanes\[(\d)\]}
 set scoreboard_pattern {u_scoreboard\.g_bank\[(\d)\]}
+set macro_counts {fakeram7_128x64 18 fakeram_256x128 1 fakeregfile_128x64 2}
 
 # PINS
 set north_pin_layers {M5 M7}

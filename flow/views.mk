@@ -12,46 +12,46 @@ MODE_SDC_shift = $(SHIFT_SDC)
 
 define hand_off_views
 .PHONY: $(1) check-$(1)
-$(1): $(addprefix $(3)/jarnsaxa_dma,.gds .lef .v .spef) \
-    $(foreach name,$(VIEW_SDC_NAMES),$(3)/jarnsaxa_dma_$(name).sdc) \
-    $(foreach corner,$(VIEW_CORNERS),$(3)/jarnsaxa_dma_$(corner).lib)
+$(1): $(addprefix $(3)/$(TOP),.gds .lef .v .spef) \
+    $(foreach name,$(VIEW_SDC_NAMES),$(3)/$(TOP)_$(name).sdc) \
+    $(foreach corner,$(VIEW_CORNERS),$(3)/$(TOP)_$(corner).lib)
 
-$(3)/jarnsaxa_dma.gds: $(2)/final.gds
+$(3)/$(TOP).gds: $(2)/final.gds
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(3)/jarnsaxa_dma.v: $(2)/final.v
+$(3)/$(TOP).v: $(2)/final.v
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
 # The parasitics and the abstract are written beside the netlist.
-$(3)/jarnsaxa_dma.spef: $(2)/final.v
+$(3)/$(TOP).spef: $(2)/final.v
 	@mkdir -p $$(@D)
 	cp $(2)/final.spef $$@
 
 # The writer's stamp gives way to the target that makes the file.
-$(3)/jarnsaxa_dma.lef: $(2)/final.v
+$(3)/$(TOP).lef: $(2)/final.v
 	@mkdir -p $$(@D)
-	(echo '# Made by make $(1)'; sed '1{/^#/d}' $(2)/jarnsaxa_dma.lef) > $$@
+	(echo '# Made by make $(1)'; sed '1{/^#/d}' $(2)/$(TOP).lef) > $$@
 
 # CONSTRAINTS
 # The flow's constraints as they resolve on these views, with no file
 # sourced, for each mode and corner. The session also times the flow's
 # constraints for the read-back below.
-$(3)/jarnsaxa_dma_%.sdc: $(3)/jarnsaxa_dma.v $(3)/jarnsaxa_dma.spef $(5)
+$(3)/$(TOP)_%.sdc: $(3)/$(TOP).v $(3)/$(TOP).spef $(5)
 	@mkdir -p $$(@D)/readback
-	MODE=$$(word 1,$$(subst _, ,$$*)) CORNER=$$(word 2,$$(subst _, ,$$*)) NETLIST=$(3)/jarnsaxa_dma.v \
-	    SPEF=$(3)/jarnsaxa_dma.spef SDC=$$(MODE_SDC_$$(word 1,$$(subst _, ,$$*))) \
+	MODE=$$(word 1,$$(subst _, ,$$*)) CORNER=$$(word 2,$$(subst _, ,$$*)) NETLIST=$(3)/$(TOP).v \
+	    SPEF=$(3)/$(TOP).spef SDC=$$(MODE_SDC_$$(word 1,$$(subst _, ,$$*))) \
 	    REPORT=$(3)/readback/$$*_flow.tsv HANDOFF_SDC=$$@ VIEWS_TARGET=$(1) \
 	    sta -no_splash -no_init -exit flow/scripts/handoff_timing.tcl > $(3)/readback/$$*_flow.log 2>&1
 
-$(3)/readback/%_flow.tsv: $(3)/jarnsaxa_dma_%.sdc ;
+$(3)/readback/%_flow.tsv: $(3)/$(TOP)_%.sdc ;
 
-$(3)/undriven_%.sdc: $(3)/jarnsaxa_dma_func_%.sdc
+$(3)/undriven_%.sdc: $(3)/$(TOP)_func_%.sdc
 	grep -v '^set_driving_cell' $$< > $$@
 
 # TIMING VIEWS
-$(3)/jarnsaxa_dma_%.lib: $(2)/route.odb $(2)/final.v $(3)/undriven_%.sdc $(5)
+$(3)/$(TOP)_%.lib: $(2)/route.odb $(2)/final.v $(3)/undriven_%.sdc $(5)
 	@mkdir -p $(4)
 	RESULTS=$(2) CORNER=$$* VIEW_SDC=$(3)/undriven_$$*.sdc VIEW_LIB=$$@.written \
 	    $$(LAYOUT) flow/scripts/views.tcl > $(4)/views_$$*.log 2>&1
@@ -62,10 +62,10 @@ $(3)/jarnsaxa_dma_%.lib: $(2)/route.odb $(2)/final.v $(3)/undriven_%.sdc $(5)
 # Each constraint file, timed in a bare timer session on the views. The
 # target fails where a file loads anything, loses a clock, or gives worst
 # slack other than the flow's constraints gave.
-$(3)/readback/%_handoff.tsv: $(3)/jarnsaxa_dma_%.sdc $(3)/jarnsaxa_dma.v $(3)/jarnsaxa_dma.spef flow/scripts/handoff_timing.tcl
+$(3)/readback/%_handoff.tsv: $(3)/$(TOP)_%.sdc $(3)/$(TOP).v $(3)/$(TOP).spef flow/scripts/handoff_timing.tcl
 	@mkdir -p $$(@D)
-	MODE=$$(word 1,$$(subst _, ,$$*)) CORNER=$$(word 2,$$(subst _, ,$$*)) NETLIST=$(3)/jarnsaxa_dma.v \
-	    SPEF=$(3)/jarnsaxa_dma.spef SDC=$$< REPORT=$$@ \
+	MODE=$$(word 1,$$(subst _, ,$$*)) CORNER=$$(word 2,$$(subst _, ,$$*)) NETLIST=$(3)/$(TOP).v \
+	    SPEF=$(3)/$(TOP).spef SDC=$$< REPORT=$$@ \
 	    sta -no_splash -no_init -exit flow/scripts/handoff_timing.tcl > $(3)/readback/$$*_handoff.log 2>&1
 
 check-$(1): $(foreach name,$(VIEW_SDC_NAMES),$(3)/readback/$(name)_handoff.tsv $(3)/readback/$(name)_flow.tsv)
@@ -83,7 +83,7 @@ $(eval $(call hand_off_views,ring-eco-views,build/ring_eco/results,build/ring_ec
 # COMMITTED VIEWS
 # The abstract and timing views that integration reads first are
 # committed, and sign-off proves them equal to the ones just built.
-VIEW_COMMITTED := jarnsaxa_dma.lef $(foreach corner,$(VIEW_CORNERS),jarnsaxa_dma_$(corner).lib)
+VIEW_COMMITTED := $(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(TOP)_$(corner).lib)
 .PHONY: copy-views copy-eco-views copy-ring-eco-views compare-abstracts compare-abstracts-negative
 copy-views: views
 	@mkdir -p views/jarnsaxa_dma

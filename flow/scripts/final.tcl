@@ -20,7 +20,7 @@ write_spef $results/final.spef
 read_spef $results/final.spef
 
 # ABSTRACT
-write_abstract_lef -bloat_occupied_layers $results/jarnsaxa_dma.lef
+write_abstract_lef -bloat_occupied_layers $results/$::env(TOP).lef
 
 # REPORTS
 report_worst_slack -max -digits 1 > $reports/final_slack.rpt

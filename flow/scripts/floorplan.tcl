@@ -3,7 +3,7 @@ source flow/scripts/platform.tcl
 set_thread_count $::env(THREADS)
 
 read_verilog $::env(NETLIST)
-link_design jarnsaxa_dma
+link_design $::env(TOP)
 read_sdc $::env(FUNC_SDC)
 source $platform/setRC.tcl
 

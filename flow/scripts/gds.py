@@ -7,7 +7,7 @@ import klayout.db as db
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
 definition = os.environ["DEF"]
 output = os.environ["GDS"]
-macros = ["fakeram7_128x64", "fakeram_256x128", "fakeregfile_128x64"]
+macros = ["fakeram7_128x64", "fakeram_256x128", "fakeregfile_128x64", "fakeregfile_64x64"]
 
 # READ THE LAYOUT
 # The platform's technology file gives the layer map. Its LEF paths count

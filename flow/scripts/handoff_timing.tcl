@@ -11,13 +11,13 @@ foreach vt {LVT RVT SLVT} {
         read_liberty [lindex $files 0]
     }
 }
-foreach macro {fakeram7_128x64 fakeram_256x128 fakeregfile_128x64} {
+foreach macro {fakeram7_128x64 fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64} {
     read_liberty $platform/lib/NLDM/$macro.lib
 }
 
 # VIEWS
 read_verilog $::env(NETLIST)
-link_design jarnsaxa_dma
+link_design $::env(TOP)
 read_spef $::env(SPEF)
 
 # CONSTRAINTS

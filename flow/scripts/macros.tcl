@@ -10,6 +10,8 @@ set core_y1 [expr {[$core yMax] / double($dbu)}]
 set staging {}
 set scoreboard {}
 set store {}
+set store_files {}
+set scoreboard_rows {}
 foreach inst [$block getInsts] {
     set name [string map {\\ ""} [$inst getName]]
     switch [[$inst getMaster] getName] {
@@ -28,10 +30,22 @@ foreach inst [$block getInsts] {
         fakeram_256x128 {
             lappend store $inst
         }
+        fakeregfile_64x64 {
+            if {[info exists store_file_pattern] && [regexp $store_file_pattern $name match half]} {
+                dict set store_files $half $inst
+            } elseif {[info exists store_file_pattern] && [regexp $scoreboard_pattern $name match index]} {
+                dict set scoreboard_rows $index $inst
+            } else {
+                error "register file $name is neither a store nor a scoreboard file"
+            }
+        }
     }
 }
 if {[dict size $staging] != 9 || [dict size $scoreboard] != 2 || [llength $store] != 1} {
     error "expected 9 staging lanes, 2 scoreboard files and 1 descriptor store"
+}
+if {[info exists store_file_pattern] && ([dict size $store_files] != 2 || [dict size $scoreboard_rows] != 2)} {
+    error "expected 2 descriptor store files and 2 further scoreboard files"
 }
 
 proc macro_size {inst} {
@@ -112,6 +126,34 @@ set phase [expr {fmod([lindex [dict get $lane_span 7] 0] - ($x + $file_width + $
 set x [expr {$x + ($phase < 0 ? $phase + $track_period : $phase)}]
 place_at [dict get $scoreboard 0] $x $core_y0 MY
 place_at [dict get $scoreboard 1] [expr {$x + $file_width + $lane_channel}] $core_y0 R0
+
+# DESCRIPTOR STORE FILES
+# Entries 256 and up of the store, flush with the south edge under lanes 0
+# and 1, a mirrored pair around the channel between those lanes so that
+# their pin edges line up with the lanes'. Bits 63:0 take the west file.
+if {[dict size $store_files] == 2} {
+    lassign [macro_size [dict get $store_files low]] store_file_width
+    lassign [dict get $lane_span 0] lane0_west lane0_east
+    lassign [dict get $lane_span 1] lane1_west
+    place_at [dict get $store_files low] [expr {$lane0_east - $store_file_width}] $core_y0 MY
+    place_at [dict get $store_files high] $lane1_west $core_y0 R0
+}
+
+# SCOREBOARD ROWS 128 TO 159
+# Each bank's second file stands back to back with its first, pins facing
+# away from the pair, toward the logic to the west and the shootdown ports
+# to the east. Each keeps the pair's track phase at its pin edge.
+if {[dict size $scoreboard_rows] == 2} {
+    lassign [macro_size [dict get $scoreboard_rows 0]] row_file_width
+    set pair_pins [expr {$x + $file_width + $lane_channel}]
+    set west_x [expr {$x - $row_file_width}]
+    set west_x [expr {$west_x - fmod(fmod($west_x - $pair_pins, $track_period) + $track_period, $track_period)}]
+    set east_x [expr {$x + 2 * $file_width + $lane_channel}]
+    set east_pins [expr {$east_x + $row_file_width}]
+    set east_x [expr {$east_x + fmod($track_period - fmod(fmod($east_pins - $pair_pins, $track_period) + $track_period, $track_period), $track_period)}]
+    place_at [dict get $scoreboard_rows 0] $west_x $core_y0 R0
+    place_at [dict get $scoreboard_rows 1] $east_x $core_y0 MY
+}
 
 puts [format "macros: store at x %.2f, staging band %.2f to %.2f um wide %.1f, channels %.1f um" \
     $core_x0 [lindex [dict get $lane_span 0] 0] [lindex [dict get $lane_span 7] 1] $band_width $lane_channel]

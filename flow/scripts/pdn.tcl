@@ -38,9 +38,8 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # at half the core pitch, with M6 between, and M7 joins the M8 mesh
 # directly. At the first sign-off the macro grids reached the mesh only
 # through core M7 straps, and the east register file, which no VDD strap
-# crossed, dropped 26%.
-define_pdn_grid -name macros -macro -voltage_domains CORE -halo {0 0 0 0} \
-    -cells {fakeram7_128x64 fakeram_256x128 fakeregfile_128x64}
+# crossed, dropped 26%. Every macro master that the flow reads gets one.
+define_pdn_grid -name macros -macro -voltage_domains CORE -halo {0 0 0 0} -cells $macros
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -pitch [expr {$strap_pitch / 2}] -spacing [expr {$strap_pitch / 4 - 0.12}] -offset 0.6
 add_pdn_stripe -grid macros -layer M6 -width 0.288 -pitch [expr {$strap_pitch / 2}] -spacing [expr {$strap_pitch / 4 - 0.288}] -offset 0.6
 add_pdn_stripe -grid macros -layer M7 -width 0.544 -pitch [expr {$strap_pitch / 2}] -spacing [expr {$strap_pitch / 4 - 0.544}] -offset 0.6

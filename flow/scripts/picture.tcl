@@ -3,7 +3,7 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {L R SL} {
     read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-foreach macro {fakeram7_128x64 fakeram_256x128 fakeregfile_128x64} {
+foreach macro {fakeram7_128x64 fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64} {
     read_lef $platform/lef/$macro.lef
 }
 read_def $::env(DEF)

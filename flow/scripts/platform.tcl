@@ -1,5 +1,5 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
-set macros {fakeram7_128x64 fakeram_256x128 fakeregfile_128x64}
+set macros {fakeram7_128x64 fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64}
 
 # LEF
 # Low and regular Vt cells unless the settings name more flavours.

@@ -11,4 +11,4 @@ set results $::env(RESULTS)
 # without its input drivers, which the block's neighbour supplies at the top.
 read_sdc $::env(VIEW_SDC)
 read_spef $results/final.spef
-write_timing_model -corner $corners -library_name jarnsaxa_dma_$corners $::env(VIEW_LIB)
+write_timing_model -corner $corners -library_name $::env(TOP)_$corners $::env(VIEW_LIB)
