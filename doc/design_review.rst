@@ -20,6 +20,13 @@ worked cases at 0.8 ns on the released databases and bench. Most of its
 slack figures were projections from the released layouts, and the fast
 level's own layout measured them afterwards.
 
+Rows R1.3-1 to R1.3-4 come from the review of the plan for the five-slot
+derivative, and rows R1.3-5 to R1.3-9 from a second review of that plan,
+held before any RTL change by a reviewer with no part in it, who worked
+cases through the store's wrap, the shared tags, the resets and the
+floorplan on the released sources, macro abstracts and layout, with one
+small simulation of the released commit unit.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 38 8 30 18
@@ -443,3 +450,102 @@ level's own layout measured them afterwards.
        the status service set by the ring, and READ_LEAD set in cycles of
        the part's own clock.
      - specification (Rate), rates run at 0.8 ns (rate_single 153.67)
+   * - R1.3-1
+     - With the tag as the entry number modulo 256, entries 0 to 63 reuse
+       the tags of entries 256 to 319 only 64 exchanges later. At a
+       30,000-cycle round trip every pass of the store then takes two round
+       trips, about 187 cycles per exchange, and the first stall comes only
+       at the eleventh full batch.
+     - serious
+     - The tag is the low 8 bits of a count of exchanges in shootdown order.
+       An exchange waits for both acknowledgments of the exchange 256
+       before it, and an acknowledgment's entry is recovered from its tag
+       and the newest sent exchange.
+     - tag model (Protocol models), bench long_shootdown run of 12 full
+       batches at 30,000 cycles over the store's second pass, the
+       24,000-cycle case on the derivative
+   * - R1.3-2
+     - Between the descriptor store's pin edge (x = 17.80 um) and lane 0
+       (36.62 um), two register files leave 2.1 um of channel, and one
+       column leaves 10.46 um for 683 pins and the batcher.
+     - minor
+     - The store's two files stand in the south band under lanes 0 and 1, a
+       mirrored pair around the 10.8 um channel of those lanes. The store
+       keeps its place and pin channel.
+     - floorplan check of the derivative (macro list, channels), global
+       route of its first layout
+   * - R1.3-3
+     - The floorplan check holds the synthesized netlist within 2 points of
+       the settings' utilization, 0.52 as inherited, while the derivative
+       starts at about 56.6% on the fixed outline.
+     - minor
+     - The derivative's settings hold their own target, 0.566, with the
+       reason, and the check reads it.
+     - floorplan check of the derivative in CI
+   * - R1.3-4
+     - The grid script gave a macro grid only to the masters it listed, so
+       the four new files would have had none, as at the released first
+       sign-off, whose drop reached 26% at a register file.
+     - minor
+     - The grid script gives a macro grid to every macro master that the
+       flow reads, ``fakeregfile_64x64`` included.
+     - sign-off ir of the derivative, drop map in the run record
+   * - R1.3-5
+     - If the wait of exchange n were released when the second
+       acknowledgment of exchange n - 256 is accepted at the port, that
+       acknowledgment could still sit in the queue or the recovery stage
+       when exchange n is sent. Recovered against the new newest exchange,
+       it is then counted for exchange n (the same tag). The earlier
+       exchange never sees its second acknowledgment and the block hangs,
+       and exchange n can be copied before its own invalidation returns.
+     - serious
+     - The wait is released only once the scoreboard has counted the
+       second acknowledgment of exchange n - 256. A stale acknowledgment
+       never releases it. The newest entry and tag change together, with
+       the send.
+     - tag model switch (wait released at the port), bench tag-sharing case
+       with the scoreboard busy
+   * - R1.3-6
+     - The exchange 256 before entry e stands at entry (e + 64) mod 320,
+       which after a core reset holds nothing written, and in steady state
+       may already hold a newer exchange that has not been sent. A test of
+       both acknowledgments counted then hangs the first exchange after a
+       reset, or deadlocks the shootdown unit behind a full store.
+     - serious
+     - The wait passes when the exchange 256 before has nothing
+       outstanding, which covers an entry not written since the reset and
+       a reused entry. The specification states the rule.
+     - tag model (reset and reuse), bench core reset with a backlog and
+       back-to-back descriptors
+   * - R1.3-7
+     - The slot bound left out the commit time. The commit unit serves one
+       exchange every 8 cycles, so a batch of 64 stays about 515 cycles in
+       commit. The bound for five slots is about 31,934 cycles rather than
+       32,390, and the released one about 23,740 rather than 24,193, which
+       explains the released part's 129.0 cycles per exchange at 24,000.
+     - minor
+     - The specification and the integration notes state the bounds with
+       the commit term. No RTL change, since 30,000 cycles keeps about 1,900
+       cycles of margin.
+     - specification (Rate), bench long_shootdown and 24,000-cycle runs on
+       the derivative
+   * - R1.3-8
+     - The four 64x64 files are mostly empty: the store's high file holds
+       16 useful bits of 64, and each scoreboard file 32 of 64 rows and 25
+       of 64 bits. Smaller kit macros would save 438 um2.
+     - minor
+     - No change. The specification's macro area fixes four
+       ``fakeregfile_64x64``, and one new master keeps one grid, one model
+       and one pin pattern.
+     - floorplan check (macro list), sign-off macro area
+   * - R1.3-9
+     - The 64x64 files have a pin every 0.096 um on M4, denser than the
+       released macros. The released first route left 237 violations at a
+       file 0.02 um off the 0.144 um track phase.
+     - minor
+     - All four files are placed with their pin edges on the lanes' track
+       phase and flush with the south edge, which puts their M4 pins on
+       track. The floorplan check reports the phase of every macro's pin
+       edge.
+     - floorplan check of the derivative, detailed route of its first
+       layout

@@ -496,3 +496,51 @@ Errors and error injection
   encoding. A single-bit injection flips bit 0 of the line and a double-bit
   injection flips bits 0 and 1. The armed bit clears as that line is written.
   If both bits are armed the double-bit injection is applied and both clear.
+
+Five-slot derivative
+--------------------
+
+The block ``jarnsaxa_dma_five_slot`` has the ports, formats and registers of
+``jarnsaxa_dma`` and carries both released changes, the read-error change and
+the ring node at one flit per ring cycle, as the ring ECO does. It holds five
+batches in flight in a descriptor store of 320 entries. Everything above holds
+for it except the items in this table.
+
+========================== ================================ ==============================================
+item                       ``jarnsaxa_dma``                 ``jarnsaxa_dma_five_slot``
+========================== ================================ ==============================================
+``BATCH_SLOTS``            4                                5, set in the top
+descriptor store           256 entries                      320 entries, used in a circle, so a batch's
+                                                            entries may run from 319 on to 0
+invalidation tag [47:40]   the exchange's entry number      the low 8 bits of the number of exchanges
+                                                            sent to shootdown since the core reset
+tag reuse                  after the entry's batch has      after both acknowledgments of the exchange
+                           committed                        256 earlier in shootdown order
+ID                         0x4A53_0001                      0x4A53_0002
+status queue               4 records                        5 records
+STATUS[2]                  full at 4 records                full at 5 records
+STATUS[6:4]                0 to 4                           0 to 5
+========================== ================================ ==============================================
+
+No register field is wider. STATUS[6:4] already has three bits, the sequence
+number in BSTAT_HEAD and BSTAT_POP still counts records modulo 16, and a batch
+still holds at most 64 exchanges for the masks.
+
+Shootdown tags
+~~~~~~~~~~~~~~
+
+Exchanges enter the shootdown unit in store order, and the unit counts them
+from 0 after a core reset. The tag of an exchange is that count modulo 256,
+and both of its requests carry it. In ``jarnsaxa_dma`` this is the entry
+number, because the store has 256 entries and starts at entry 0 after a
+reset. With 320 entries it is not, so the derivative numbers the tags itself.
+
+* The first request of exchange n is sent only once both acknowledgments of
+  exchange n - 256 have returned. At most 256 exchanges therefore have an
+  invalidation outstanding, and no two of them share a tag.
+* An acknowledgment belongs to the outstanding exchange with its tag. It is
+  stale when no exchange with its tag has an invalidation outstanding, and
+  is then discarded and counted in STALE_ACKS as in ``jarnsaxa_dma``.
+* The distributor may hold acknowledgments for any time and return them in
+  any order. One held back stops the commit of its own batch and the
+  requests of the exchange 256 later in shootdown order.
