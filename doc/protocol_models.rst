@@ -1,13 +1,15 @@
 Protocol models
 ===============
 
-We check the ordering rules of the block with two explicit-state models in
+We check the ordering rules of the block with explicit-state models in
 Murphi, written for the Rumur checker. The first follows the messages of one
 page exchange between the batcher, the shootdown unit, the copy engine, the
 memory, the distributor and the core. The second follows the scoreboard's
-read-modify-write pipeline cycle by cycle, as written in the RTL. Both are run
-by ``make model``, which is not part of CI. Rumur comes from the Debian package
-``rumur``, and its generated C is compiled with ``-O2 -mcx16``.
+read-modify-write pipeline cycle by cycle, as written in the RTL. A third
+checks the shared invalidation tags of the five-slot derivative (see the last
+section). All three are run by ``make model``, which is not part of CI. Rumur
+comes from the Debian package ``rumur``, and its generated C is compiled with
+``-O2 -mcx16``.
 
 Each model has design switches (Murphi constants), which are all true in the
 design. ``make model-variants`` turns one switch off at a time and passes only
@@ -225,3 +227,288 @@ What the models leave out
   neither is the slot number held in each entry.
 - A second core store. With two stores the exchange model grew past five
   minutes.
+
+Shootdown tags of the five-slot derivative
+------------------------------------------
+
+The derivative's descriptor store is a circle of 320 entries, and the
+invalidation tag is the low 8 bits of a running count of exchanges in
+shootdown order. The first request of an exchange waits until both
+acknowledgments of the exchange 256 before it have been counted. A registered
+stage after the acknowledgment queue recovers the entry of an acknowledgment
+from its tag and the newest sent exchange as (newest entry - ((newest tag -
+tag) mod 256)) mod 320. ``model/shootdown_tags.m`` checks these rules before
+the shootdown unit is changed.
+
+We wrote a separate model instead of adding the tags to the exchange model.
+The tag rules never touch frames, lines or the staging banks, and the exchange
+model already needs about two of the five minutes. Here the copy of an
+exchange is one step, and the model runs in a few seconds.
+
+Size
+~~~~
+
+The model has three store entries and two tags. A tag can only be wanted
+again while it is in use if more exchanges than tags can be live, and the
+wait keeps exchange n + 2 back while exchange n is outstanding, so the store
+needs at least one entry more than there are tags. One tag is degenerate,
+because then one exchange is outstanding at a time, the recovery always
+returns the newest exchange, and one divides every store size. Two tags and
+three entries is therefore the smallest case. As with 256 and 320, the tag
+space does not divide the store, so an entry's tag changes from one pass of
+the store to the next.
+
+Two slots of up to two exchanges are the fewest that keep three exchanges
+live with the oldest still outstanding. With one slot the next batch waits
+for the commit, which needs every acknowledgment. A batch of two can also run
+from entry 2 on to entry 0.
+
+Contents
+~~~~~~~~
+
+- The batcher writes each descriptor into the next entry, which clears its
+  scoreboard entry. It opens a batch while a slot is free and closes it at two
+  descriptors or at any time on its timeout.
+- The shootdown unit takes the exchanges of closed batches in store order. It
+  gives an exchange its tag at the first request and registers its entry and
+  tag as the newest sent exchange at the same time. The second request
+  carries the same tag.
+- The tag wait of the exchange in entry e reads scoreboard entry
+  (e + 1) mod 3, where the exchange two earlier was written, as the exchange
+  is fetched. In the derivative this is entry (e + 64) mod 320. The result
+  returns later. The wait is over if that entry has not been written since
+  reset or has as many acknowledgments as requests. Otherwise the unit waits
+  for the count of that entry's second acknowledgment, and a count made
+  between the read and the result is not lost.
+- A second run checks the other form of the wait, a count of acknowledgments
+  owed per tag. It is raised at each request and lowered when the scoreboard
+  counts an acknowledgment, and a first request waits while its tag owes any.
+  The constant ``WAIT_ON_ENTRY`` selects the form.
+- The distributor returns acknowledgments in any order into a queue of two,
+  as the port FIFO, and may return one stale acknowledgment for a tag that has
+  nothing outstanding.
+- The recovery stage takes the head of the queue. It can recover the entry
+  on the way in and hold it, or hold the tag and recover the entry on the way
+  out from the newest exchange at that time. Each acknowledgment may take
+  either, so both designs are checked, and the newest exchange can advance
+  while an acknowledgment waits in the stage.
+- The scoreboard counts an acknowledgment when the recovered entry has been
+  written since reset and has fewer acknowledgments than requests, and
+  otherwise discards it as stale. The counts of an entry not written since
+  reset are undefined, and reading them is an error.
+- The copy engine takes exchanges in store order, each after both
+  acknowledgments are counted. The oldest batch commits once all its
+  exchanges are copied, which frees its entries and slot.
+- One core reset may come at any point. The interface peers are reset with
+  the block, so the reset returns the model to its start state with every
+  scoreboard count undefined.
+
+Checks
+~~~~~~
+
+- Credit. Every counted acknowledgment belongs to the exchange of the
+  recovered entry. The model knows this from a label that travels with the
+  acknowledgment and that the design never reads.
+- No loss and no double count. An acknowledgment of an outstanding request is
+  never discarded, and no entry counts more acknowledgments than requests.
+- Order. An exchange is copied, and its batch commits, only after the
+  distributor has answered both of its requests and both answers have been
+  counted for it.
+- Stale rule. A stale acknowledgment is discarded and changes no count.
+- Deadlock. No state short of the end has no move, and from every state all
+  descriptors can still commit (a Rumur liveness property).
+
+The run also fails unless it reaches each of these cases.
+
+- A request is held by the tag wait, once with the acknowledgment that ends
+  the wait in the recovery stage.
+- A count comes between the wait's read and its result.
+- A wait reads an entry not written since reset, and one that a later
+  exchange has taken.
+- An acknowledgment of entry 2 is recovered while entry 0 holds the newest
+  exchange, and a batch runs from entry 2 to entry 0.
+- A stale acknowledgment is recovered to an entry not written since reset, to
+  a freed entry, to an exchange not yet sent, and to an exchange between its
+  two requests.
+
+Decisions
+~~~~~~~~~
+
+These choices were ours, and the specification should carry them.
+
+- An exchange gets its tag at its first request, and both requests carry it.
+  The count advances once per exchange. After a core reset the first exchange
+  has tag 0, and the newest sent exchange reads as entry 319 with tag 255.
+- The newest sent exchange is the one whose first request was sent last, with
+  its entry and tag taken together at that request. It is not the exchange
+  that the unit holds next, which may be waiting on its tag.
+- A tag stays in use until the scoreboard has counted the second
+  acknowledgment of its exchange. Acknowledgments in the queue or in the
+  stage still hold their tag, and a stale one never frees it.
+- The wait looks at entry (e + 64) mod 320 and ends when that entry has not
+  been written since reset or has as many acknowledgments as requests. A
+  later exchange may already have taken the entry, and then it shows no
+  requests. A count of the entry made after the wait's read must still end
+  the wait.
+- A count of acknowledgments owed per tag is an equally correct form of the
+  wait, provided it is lowered only when the scoreboard counts an
+  acknowledgment, never when one is accepted.
+- Whether the stage holds the recovered entry or the tag is free. Both are
+  correct, because the newest exchange cannot come to share the tag of an
+  acknowledgment that has not been counted.
+- The stale check is the released one, applied to the recovered entry. It is
+  made when the acknowledgment is counted, not when it is accepted, so a
+  stale acknowledgment whose tag goes to a new request in the meantime is
+  counted for that request. To keep this known case out of the checks, the
+  model holds a request while a stale acknowledgment of its tag is in flight.
+- The store must hold more entries than there are tags (320 against 256).
+  Otherwise a stale acknowledgment could be recovered to an entry that a later
+  exchange has already taken.
+
+Results
+~~~~~~~
+
+All runs used four threads. Each of these runs takes about 3 s with its
+compilation. In all, ``make model`` took 3 min 49 s and ``make
+model-variants`` 4 min 37 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+     - states
+     - time (s)
+   * - shootdown tags
+     - pass
+     - 63,762
+     - 1
+   * - shootdown tags, per-tag wait
+     - pass
+     - 42,670
+     - 0
+   * - ``TAG_WAIT`` off
+     - acknowledgment counted for another exchange
+     - 788
+     - 0
+   * - ``WAIT_IDLE_ENTRY`` off
+     - deadlock
+     - 206
+     - 0
+   * - ``WATCH_FROM_READ`` off
+     - deadlock
+     - 33,323
+     - 0
+   * - ``TAG_FROM_COUNT`` off
+     - acknowledgment counted for another exchange
+     - 2,055
+     - 0
+   * - ``NEWEST_IS_SENT`` off
+     - acknowledgment of an outstanding invalidation discarded
+     - 1,235
+     - 0
+   * - per-tag wait, ``RELEASE_AT_COUNT`` off
+     - acknowledgment counted for another exchange
+     - 967
+     - 0
+
+We also ran the model once at larger sizes, outside ``make model``. Four
+entries with three tags pass (586,738 states, 6 s, and 409,930 with the
+per-tag wait), and so do five entries with three tags and three slots
+(5,266,470 states, 73 s, and 3,151,906). With four entries and two tags,
+where the tag space divides the store, both forms pass even with
+``TAG_FROM_COUNT`` off. The entry number is a sound tag only for such a
+store, which is why the derivative counts exchanges.
+
+Counterexamples and the tests they ask for
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The model's exchange n + 2 stands for exchange n + 256 of the block, its
+entry n + 1 for entry (e + 64) mod 320, and entry 0 after entry 2 for the
+store's step from 319 to 0. The traces below are the shortest that a single
+thread finds. Those of the deadlocks first use up the stale acknowledgment
+and the reset, which are left out here.
+
+.. list-table::
+   :header-rows: 1
+
+   * - switch off
+     - counterexample
+     - test
+   * - ``TAG_WAIT``
+     - Exchanges 0 and 1 send both requests, and exchange 2 sends its first
+       request with tag 0 while both acknowledgments of exchange 0 are
+       outstanding. The first of them is recovered from exchange 2 and
+       counted for it.
+     - The distributor holds both acknowledgments of one exchange k and
+       answers all others at once, with five full batches queued. No request
+       with the tag of k may appear until both have returned, so the block
+       stops after exchange k + 255. The distributor model flags a request
+       whose tag is still owed. Exchange k + 256 is copied only after its own
+       acknowledgments, and STALE_ACKS stays at 0.
+   * - ``WAIT_IDLE_ENTRY``
+     - After a reset, batches of exchanges 0 and 1 and of exchange 2 are
+       written. The wait of exchange 0 reads entry 1, which holds exchange 1
+       with nothing sent, and waits for both its acknowledgments, which
+       cannot come before exchange 0 is sent.
+     - After a core reset, more than 64 descriptors are written before the
+       first exchange is shot down, and in steady state descriptors arrive
+       back to back so that entry (e + 64) mod 320 is written again before e
+       is shot down. A run with fewer than 65 descriptors covers the entry not
+       written since reset. No run may stall.
+   * - ``WATCH_FROM_READ``
+     - The wait of exchange 2 reads entry 0 while exchange 0 has both
+       acknowledgments outstanding. Both are counted before the read's result
+       returns, and the unit then waits for a count that has already been
+       made.
+     - The last acknowledgment of exchange k returns at each cycle of a
+       window around the fetch of exchange k + 256, once with the
+       scoreboard idle and once with it busy. The block must never stall.
+   * - ``TAG_FROM_COUNT``
+     - With the tag taken from the entry, batch {0, 1} commits and the batch
+       of exchanges 2 and 3 runs from entry 2 to entry 0. Both get tag 0. The
+       wait of exchange 3 looks at exchange 1, which is complete, so
+       exchange 3 sends while exchange 2 is outstanding, and an
+       acknowledgment of exchange 2 is recovered as entry 0 and counted for
+       exchange 3.
+     - An acknowledgment of each of the exchanges at entries 255, 256, 300
+       and 319 is held until the exchange 64 entries later in the next pass
+       has sent its requests. Each must be counted for its own exchange,
+       STALE_ACKS must stay at 0, and every batch must commit.
+   * - ``NEWEST_IS_SENT``
+     - With the recovery based on the exchange that the unit holds next,
+       exchanges 0 and 1 are sent and the unit moves on to exchange 2, not yet
+       sent. An acknowledgment of exchange 0 (tag 0) is recovered as entry 2
+       and discarded as stale.
+     - As the ``TAG_WAIT`` test, with one acknowledgment of k returned after
+       exchange k + 255 has sent its second request. It must be counted for
+       k, STALE_ACKS must stay at 0, and the block must go on.
+   * - ``RELEASE_AT_COUNT`` (per-tag wait)
+     - With the tag freed as an acknowledgment is accepted, both
+       acknowledgments of exchange 0 are accepted into the queue, exchange 2
+       sends with tag 0, and the first acknowledgment then leaves the queue.
+       It is recovered from exchange 2 and counted for it.
+     - As the ``TAG_WAIT`` test, with both acknowledgments of k returned in
+       consecutive cycles while the block waits before exchange k + 256, and
+       with the scoreboard busy with write responses. The first request of
+       k + 256 must come after both are counted, k must commit, and k + 256
+       must not be copied before its own acknowledgments.
+
+What the tag model leaves out
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The scoreboard pipeline. A count and the wait's read are single steps
+  here. The pipeline model covers the order of updates to one entry, but not
+  yet the wait's read as a new request kind.
+- The RTL's test for an entry written since reset, which compares with the
+  allocation pointer. The model keeps one flag per entry.
+- Frames, data, staging, writes, read errors and the status queue, which the
+  exchange model covers. Copying is one step per exchange.
+- Ready signals. A request is seen by the distributor as soon as it is
+  counted as sent, and ``inval_ack_ready`` is only the queue having room.
+- Acknowledgments from before a core reset, which the interface forbids, and
+  the ring domain with its reset.
+- More than one stale acknowledgment, and a stale acknowledgment whose tag is
+  given to a new request before it is counted (see the decisions).
+- The full sizes. The argument for three entries and two tags is given above,
+  and the larger runs are a check of it, not a proof.
