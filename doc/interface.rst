@@ -536,11 +536,16 @@ number, because the store has 256 entries and starts at entry 0 after a
 reset. With 320 entries it is not, so the derivative numbers the tags itself.
 
 * The first request of exchange n is sent only once both acknowledgments of
-  exchange n - 256 have returned. At most 256 exchanges therefore have an
-  invalidation outstanding, and no two of them share a tag.
+  exchange n - 256 have been counted, which is a few cycles after they are
+  accepted at the port. At most 256 exchanges therefore have an invalidation
+  outstanding, and no two of them share a tag.
 * An acknowledgment belongs to the outstanding exchange with its tag. It is
-  stale when no exchange with its tag has an invalidation outstanding, and
-  is then discarded and counted in STALE_ACKS as in ``jarnsaxa_dma``.
+  stale when no exchange with its tag has an invalidation outstanding as it
+  is counted, and is then discarded and counted in STALE_ACKS as in
+  ``jarnsaxa_dma``. A stale acknowledgment that is still on its way in when
+  a new exchange is sent with its tag is counted for that exchange, just as
+  a leftover acknowledgment is in ``jarnsaxa_dma``, and the distributor must
+  not deliver such acknowledgments.
 * The distributor may hold acknowledgments for any time and return them in
   any order. One held back stops the commit of its own batch and the
   requests of the exchange 256 later in shootdown order.
