@@ -67,8 +67,13 @@ $(CHECK_DIR)/lengths.txt: $(SCAN_CHAIN_LIST)
 
 shift_models = $(kit_models)/asap7sc7p5t_*.v $(kit_models)/empty.v $(CHECK_DIR)/cell_aliases.v $(macro_models)
 
-check-scan-shift: $(CHECK_FINAL_NETLIST) $(CHECK_DIR)/cell_aliases.v $(CHECK_DIR)/lengths.txt
-	$(call GATE_SIM,scan_shift_tb,$(shift_models) $(CHECK_FINAL_NETLIST) checks/scan_shift_tb.sv,+lengths=$(CHECK_DIR)/lengths.txt) \
+# The testbench names the level's top.
+$(CHECK_DIR)/scan_shift_tb.sv: checks/scan_shift_tb.sv FORCE
+	@mkdir -p $(dir $@)
+	sed 's/^    jarnsaxa_dma dut (/    $(TOP) dut (/' $< > $@
+
+check-scan-shift: $(CHECK_FINAL_NETLIST) $(CHECK_DIR)/cell_aliases.v $(CHECK_DIR)/lengths.txt $(CHECK_DIR)/scan_shift_tb.sv
+	$(call GATE_SIM,scan_shift_tb,$(shift_models) $(CHECK_FINAL_NETLIST) $(CHECK_DIR)/scan_shift_tb.sv,+lengths=$(CHECK_DIR)/lengths.txt) \
 	    > $(CHECK_DIR)/scan_shift.log 2>&1 || (tail -25 $(CHECK_DIR)/scan_shift.log; exit 1)
 	@tail -18 $(CHECK_DIR)/scan_shift.log
 
@@ -112,13 +117,13 @@ floorplan_check = CHECK_NETLIST=$(CHECK_SYNTH_NETLIST) $(LAYOUT) checks/floorpla
 
 checks-negative: $(addprefix $(cases)/,scan_crossed_chains.odb scan_mixed_clocks.odb scan_enable_from_logic.odb \
         floorplan_turned_macro.odb floorplan_pin_north.odb slvt_third.odb) \
-        $(CHECK_DIR)/cell_aliases.v $(CHECK_DIR)/lengths.txt $(CHECK_SYNTH_NETLIST) $(SCAN_SYNCHRONIZERS)
+        $(CHECK_DIR)/cell_aliases.v $(CHECK_DIR)/lengths.txt $(CHECK_DIR)/scan_shift_tb.sv $(CHECK_SYNTH_NETLIST) $(SCAN_SYNCHRONIZERS)
 	-CHECK_DATABASE=$(CHECK_PLACED_DATABASE) $(chain_check) > $(cases)/good_chains.out 2>&1
 	-CHECK_DATABASE=$(CHECK_PLACED_DATABASE) CHECK_SETTINGS=$(FLOW_SETTINGS) $(floorplan_check) > $(cases)/good_floorplan.out 2>&1
 	-CHECK_DATABASE=$(cases)/scan_crossed_chains.odb $(chain_check) > $(cases)/scan_crossed_chains.out 2>&1
 	-CHECK_DATABASE=$(cases)/scan_mixed_clocks.odb $(chain_check) > $(cases)/scan_mixed_clocks.out 2>&1
 	-CHECK_DATABASE=$(cases)/scan_enable_from_logic.odb $(chain_check) > $(cases)/scan_enable_from_logic.out 2>&1
-	-$(call GATE_SIM,scan_shift_tb,$(shift_models) $(cases)/scan_crossed_chains.v checks/scan_shift_tb.sv,+lengths=$(CHECK_DIR)/lengths.txt) \
+	-$(call GATE_SIM,scan_shift_tb,$(shift_models) $(cases)/scan_crossed_chains.v $(CHECK_DIR)/scan_shift_tb.sv,+lengths=$(CHECK_DIR)/lengths.txt) \
 	    > $(cases)/scan_crossed_chains_shift.out 2>&1
 	-CHECK_DATABASE=$(cases)/floorplan_turned_macro.odb CHECK_SETTINGS=$(FLOW_SETTINGS) $(floorplan_check) \
 	    > $(cases)/floorplan_turned_macro.out 2>&1
