@@ -1,0 +1,23 @@
+source flow/settings.tcl
+
+# FLOORPLAN
+# The released outline, so that the derivative drops in where the released
+# block stands. The outline is fixed while the cells and the SRAMs grow, so
+# the synthesized netlist fills more of the core than the released 52%.
+# The floorplan check holds the netlist to this share.
+set core_width 257.796
+set core_height 102.870
+set core_utilization 0.566
+
+# MACROS
+# The store's entries 256 to 319 sit in two register files, bits 63:0 and
+# 127:64, and each scoreboard bank has a second file for its rows 128 to 159.
+set store_file_pattern {u_store\.u_regfile_(low|high)\.}
+set macro_counts {fakeram7_128x64 18 fakeram_256x128 1 fakeregfile_128x64 2 fakeregfile_64x64 4}
+
+# POWER GRID
+# The four new register files stand outside the staging band, and the
+# released drop scaled by the SRAM power reaches about 1.86% on VSS. The
+# M5 and M7 straps are widened as in the speed grade, M7 to the widest
+# that the kit allows. The M8 and M9 mesh stays as released.
+set strap_widths {M5 0.312 M6 0.288 M7 0.64}
