@@ -393,7 +393,8 @@ small simulation of the released commit unit.
      - minor
      - Derived once at both clocks with the copy latency that the fast
        level's workload measures (383 cycles): 24,193 cycles, 24.19 us
-       released and 19.35 us fast.
+       released and 19.35 us fast. R1.3-7 later added the commit time,
+       which gives 23,742 cycles, 23.74 and 18.99 us.
      - specification (Rate), workload run at 0.8 ns
    * - R1.2-5
      - The plan's +162.5 ps and its list of critical paths came from the

@@ -122,16 +122,18 @@ condition                                       cycles       1.0 GHz   1.25 GHz
 =============================================== ============ ========= ==========
 one exchange (descriptor in, remap update out)  128          128 ns    102.4 ns
 steady read latency of each memory target       about 120    120 ns    96 ns
-shootdown round trip, exchange of a full batch  under 24,193 24.19 us  19.35 us
+shootdown round trip, exchange of a full batch  under 23,742 23.74 us  18.99 us
 status service, one record per batch of b       128 b        128 b ns  102.4 b ns
 =============================================== ============ ========= ==========
 
 * A memory whose steady latency lies between 96 and 120 ns keeps the 1.0 GHz
   block at full rate but not the speed grade. Latencies near or above the
   bound, jitter, short batches and longer round trips lower the rate.
-* The round-trip window is 24,576 cycles less the copy latency, which the
-  workload measures at 383 cycles with read latencies of 100 and 60 cycles.
-  A slower memory lengthens the copy latency and shortens the window.
+* The round-trip window is 24,576 cycles less the copy latency beyond one
+  exchange, the time to receive a batch and its commit time (specification,
+  Rate). The workload measures the copy latency at 383 cycles with read
+  latencies of 100 and 60 cycles. A slower memory lengthens the copy latency
+  and shortens the window.
 * The status service runs over the 100 MHz ring, which is no faster on the
   speed grade. With short batches it, and not the copy, sets the rate.
 

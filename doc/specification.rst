@@ -224,6 +224,7 @@ b      exchanges per batch
 T      latency of an exchange from its first read issue to its last write
        response, about L + p + 256 + the write latency, near 450 cycles with
        latencies near 100 cycles
+C      commit time of a batch, 8 b + 3 cycles
 ====== ==========================================================================
 
 Read latency
@@ -263,15 +264,18 @@ A batch holds a slot from opening to commit. At full rate one exchange
 finishes every 128 cycles, so the S slots must turn over within 128 S b
 cycles. A batch's shortest stay is the time F to receive its descriptors, the
 round trip R before its first read, 128 (b - 1) cycles for its other
-exchanges, the latency T of its last exchange, and b cycles of remap updates.
-The rate therefore holds while
+exchanges, the latency T of its last exchange, and the commit time C. The
+commit unit reads an exchange's descriptor and scoreboard entry before each
+remap update and serves one exchange every 8 cycles, so C = 8 b + 3. The rate
+therefore holds while
 
-    R  <  128 (S - 1) b  -  (T - 128)  -  F  -  b
+    R  <  128 (S - 1) b  -  (T - 128)  -  F  -  C
 
-For full batches (b = 64, F about 64 cycles) the terms after the first add up
-to T, so R must stay under the copy time of S - 1 batches, 3 x 8,192 = 24,576
-cycles at four slots, less the copy latency T. This is the condition that the
-requirements state, with the copy latency taken off.
+For full batches (b = 64, F about 64 cycles, C = 515 cycles) R must stay
+under the copy time of S - 1 batches, 3 x 8,192 = 24,576 cycles at four
+slots, less T - 128, F and C. With T = 383 that is 23,742 cycles. This is
+the condition that the requirements state, with the copy latency and the
+commit time taken off.
 
 Short batches
 ~~~~~~~~~~~~~
@@ -314,7 +318,7 @@ steady latency, L + p up to 128, lead = L      128
 L + p above 128                                (max(L_min + 128, L_max + 64) + p) / 2
 jitter J                                       up to about 128 + J / 2
 W ready in a fraction w of the cycles          128 / w
-full batches, R under 24,576 - T               128
+full batches, R under 23,742 at S = 4          128
 short batches                                  max(128, (R + T) / S), and the status service
 ============================================== ====================================
 
@@ -335,7 +339,7 @@ condition                                           cycles     1.0 GHz   1.25 GH
 =================================================== ========== ========= ==========
 one exchange at full rate                           128        128 ns    102.4 ns
 steady read latency of a target, L + p up to 128    about 120  120 ns    96 ns
-full batches, shootdown round trip under 24,576 - T 24,193     24.19 us  19.35 us
+full batches, shootdown round trip, S = 4           23,742     23.74 us  18.99 us
 status service, one record per batch of b           128 b      128 b ns  102.4 b ns
 =================================================== ========== ========= ==========
 
@@ -393,8 +397,8 @@ latencies 60 and 40, W low 4 of every 64 cycles  136.5             136.52   136.
   on its own.
 * The case of leads of 255 also fails if any R beat waits more than 150
   cycles at the port, and it passes.
-* The case of full batches at a round trip of 24,000 cycles is just inside
-  the bound and comes within 1% of the rate.
+* The case of full batches at a round trip of 24,000 cycles lies about 260
+  cycles past the bound of 23,742, and comes within 1% of the rate.
 * The speed grade's sources at 1.0 ns give the figures of the 0.8 ns column,
   except 133.77 for jitter and 128.00 for single-exchange batches.
 * The single-exchange case runs 16 batches, and the slots and the status
