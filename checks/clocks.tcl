@@ -1,4 +1,4 @@
-source flow/settings.tcl
+source $::env(FLOW_SETTINGS)
 set platform $::env(FLOW_HOME)/platforms/asap7
 set corner $::env(CHECK_CORNER)
 set mode $::env(CHECK_MODE)
@@ -162,7 +162,7 @@ if {[info exists ::env(CHECK_CLOCK_REFERENCE)]} {
 # positive and within twice that lead, and the two clocks of one register
 # file arrive together.
 set lead [expr {[info exists sram_clock_lead] ? $sram_clock_lead : 50.0}]
-judge [expr {[llength $macro_pins] == 23}] "[llength $macro_pins] SRAM clock pins on the tree, 23 wanted"
+judge [expr {[llength $macro_pins] == $sram_clock_pins}] "[llength $macro_pins] SRAM clock pins on the tree, $sram_clock_pins wanted"
 set core_mean [dict get $register_mean clk_core]
 set pair [dict create]
 foreach pin [lsort $macro_pins] {

@@ -50,7 +50,7 @@ foreach inst [$block getInsts] {
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 set utilization [expr {100.0 * $synthesized_area / $core_area}]
 judge [expr {abs($utilization - 100.0 * $core_utilization) <= 2.0}] \
-    [format "utilization of the synthesized netlist %.1f%%, wanted %.0f%%" $utilization [expr {100.0 * $core_utilization}]]
+    [format "utilization of the synthesized netlist %.1f%%, wanted %.1f%%" $utilization [expr {100.0 * $core_utilization}]]
 puts [format "info  utilization of the placed design %.1f%%" [expr {100.0 * $placed_area / $core_area}]]
 
 # MACRO LIST

@@ -98,7 +98,8 @@ state is stuck.
 Decisions
 ---------
 
-These choices were ours, and the specification should carry them.
+These choices were made in writing the model, and the specification
+carries them (Five-slot derivative, Entries and tags).
 
 - Reads of the next exchange of a bank are issued only after the exchange
   before it in that bank has received all its beats. The plan times these
@@ -279,7 +280,12 @@ Contents
   returns later. The wait is over if that entry has not been written since
   reset or has as many acknowledgments as requests. Otherwise the unit waits
   for the count of that entry's second acknowledgment, and a count made
-  between the read and the result is not lost.
+  between the read and the result is not lost. The RTL issues the read one
+  exchange earlier, right after the previous exchange's first request, to
+  save a cycle per exchange. Nothing that the wait depends on can change in
+  between: the entry is taken by a newer exchange only after the older one's
+  second acknowledgment has been counted, which the unit is watching for,
+  and no request for that entry can be sent before the waiting exchange's.
 - A second run checks the other form of the wait, a count of acknowledgments
   owed per tag. It is raised at each request and lowered when the scoreboard
   counts an acknowledgment, and a first request waits while its tag owes any.
@@ -334,7 +340,8 @@ The run also fails unless it reaches each of these cases.
 Decisions
 ~~~~~~~~~
 
-These choices were ours, and the specification should carry them.
+These choices were made in writing the model, and the specification
+carries them (Five-slot derivative, Entries and tags).
 
 - An exchange gets its tag at its first request, and both requests carry it.
   The count advances once per exchange. After a core reset the first exchange
@@ -499,7 +506,8 @@ What the tag model leaves out
 
 - The scoreboard pipeline. A count and the wait's read are single steps
   here. The pipeline model covers the order of updates to one entry, but not
-  yet the wait's read as a new request kind.
+  the wait's read as a new request kind, nor the split of each bank into two
+  files. The bench covers those.
 - The RTL's test for an entry written since reset, which compares with the
   allocation pointer. The model keeps one flag per entry.
 - Frames, data, staging, writes, read errors and the status queue, which the

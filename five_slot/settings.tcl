@@ -15,6 +15,10 @@ set core_utilization 0.566
 set store_file_pattern {u_store\.u_regfile_(low|high)\.}
 set macro_counts {fakeram7_128x64 18 fakeram_256x128 1 fakeregfile_128x64 2 fakeregfile_64x64 4}
 
+# CLOCK TREE
+# Every register file has a read and a write clock.
+set sram_clock_pins 31
+
 # POWER GRID
 # The four new register files stand outside the staging band, and the
 # released drop scaled by the SRAM power reaches about 1.86% on VSS. The

@@ -49,6 +49,7 @@ set clock_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 set clock_sink_slew 60
 set clock_skew 30
 set sram_clock_lead 50
+set sram_clock_pins 23
 set sram_clock_buffer BUFx8_ASAP7_75t_L
 
 # REPAIR
