@@ -13,6 +13,7 @@ module invalidation_distributor_model
 
   typedef struct {
     logic [7:0] tag;
+    int number;                              // request count at acceptance
     longint due;
     bit stale;
     bit presented;
@@ -25,6 +26,9 @@ module invalidation_distributor_model
   int ack_percent = 100;
   int hold_after = -1;
   int second_delay = 0;
+  int stall_after = -1;                      // inval_req_ready low after this request
+  int stall_cycles = 0;
+  bit hold_request [int];                    // acknowledgments that wait for a release call
 
   // STATE
   pending_t pending [$];
@@ -32,6 +36,9 @@ module invalidation_distributor_model
   longint cycle = 0;
   int requests = 0;
   int acks = 0;
+  int ack_run = 0;
+  int longest_ack_run = 0;
+  longint stall_until = 0;
   bit held = 0;
   bit waiting = 0;
   bit presented_stale = 0;
@@ -58,6 +65,26 @@ module invalidation_distributor_model
     return 0;
   endfunction
 
+  // Held acknowledgments of requests first to last become due spacing
+  // cycles apart in request order, or all at once in any order with a
+  // spacing of 0
+  function automatic void release_requests(int first, int last, int spacing);
+    int position;
+    position = 0;
+    foreach (pending[i]) begin
+      if (pending[i].due == HELD && !pending[i].stale && pending[i].number >= first
+          && pending[i].number <= last) begin
+        pending[i].due = cycle + longint'(spacing * position);
+        position++;
+      end
+    end
+    foreach (hold_request[number]) begin
+      if (number >= first && number <= last) begin
+        hold_request.delete(number);
+      end
+    end
+  endfunction
+
   // Any due acknowledgment may go next, so they return out of order
   function automatic int choose_ack();
     int candidates [$];
@@ -76,9 +103,15 @@ module invalidation_distributor_model
     cycle++;
 
     if (!reset_n) begin
+      // Held acknowledgments are dropped with the rest
       foreach (pending[i]) begin
         pending[i].stale = 1;
+        if (pending[i].due == HELD) begin
+          pending[i].due = cycle;
+        end
       end
+      hold_request.delete();
+      stall_until = 0;
       stale_tags.delete();
       held <= 1;
       waiting <= 0;
@@ -93,16 +126,31 @@ module invalidation_distributor_model
 
       if (inval_req_valid && inval_req_ready) begin
         pending_t item;
+
+        // The first request of an exchange never reuses a tag with an acknowledgment owed
+        if (model.next_request % 2 == 0) begin
+          foreach (pending[i]) begin
+            if (!pending[i].stale && pending[i].tag == inval_req_data[47:40]) begin
+              fail($sformatf("invalidation request %h while an acknowledgment of tag %h is owed",
+                             inval_req_data, pending[i].tag));
+              break;
+            end
+          end
+        end
         model.check_request(inval_req_data);
         item.tag = inval_req_data[47:40];
+        item.number = requests;
         item.due = cycle + longint'(round_trip + random_range(0, jitter));
 
         // Requests come in pairs, frame A then frame B of one exchange
         if (requests % 2 == 1) begin
           item.due += longint'(second_delay);
         end
-        if (hold_after >= 0 && requests >= hold_after) begin
+        if ((hold_after >= 0 && requests >= hold_after) || hold_request.exists(requests)) begin
           item.due = HELD;
+        end
+        if (requests == stall_after) begin
+          stall_until = cycle + longint'(stall_cycles);
         end
         item.stale = 0;
         item.presented = 0;
@@ -113,6 +161,10 @@ module invalidation_distributor_model
       if (inval_ack_valid && inval_ack_ready) begin
         model.acknowledge(inval_ack_data);
         acks++;
+        ack_run++;
+        if (ack_run > longest_ack_run) begin
+          longest_ack_run = ack_run;
+        end
         if (presented_stale) begin
           void'(stale_tags.pop_front());
         end else begin
@@ -123,6 +175,10 @@ module invalidation_distributor_model
             end
           end
         end
+      end
+
+      if (!(inval_ack_valid && inval_ack_ready)) begin
+        ack_run = 0;
       end
 
       for (int i = pending.size() - 1; i >= 0; i--) begin
@@ -138,7 +194,7 @@ module invalidation_distributor_model
         inval_req_ready <= 0;
         inval_ack_valid <= 0;
       end else begin
-        inval_req_ready <= chance(ready_percent);
+        inval_req_ready <= cycle >= stall_until && chance(ready_percent);
         if (!inval_ack_valid || inval_ack_ready) begin
           int index;
           index = chance(ack_percent) ? choose_ack() : -1;

@@ -1,3 +1,8 @@
+// The derivative's top is chosen with a bench define
+`ifndef DUT_MODULE
+`define DUT_MODULE jarnsaxa_dma
+`endif
+
 module jarnsaxa_dma_tb;
   import jarnsaxa_model_pkg::*;
 
@@ -73,7 +78,7 @@ module jarnsaxa_dma_tb;
   logic [16:0]  scan_in = '0;
   logic [16:0]  scan_out;
 
-  jarnsaxa_dma dut (
+  `DUT_MODULE dut (
     .clk_core        (clk_core),
     .rst_core_n      (rst_core_n),
     .clk_ring        (clk_ring),
@@ -740,9 +745,12 @@ module jarnsaxa_dma_tb;
 
   // TESTS
   `include "jarnsaxa_dma_tests.svh"
+  `include "core_reset_sweep.svh"
+  `include "five_slot_tests.svh"
 
   initial begin
     real period;
+    string first_name;
     if ($value$plusargs("period_ns=%f", period)) begin
       core_period = period;
     end
@@ -754,13 +762,18 @@ module jarnsaxa_dma_tb;
     next_cxl_frame = 39'(random_word()) << 12;
     next_ddr_frame = 39'(random_word()) << 12;
     ring_period = 10.0 + 0.013 * real'(seed % 5);
-    $display("test %s seed %0d core period %0.3f ns ring period %0.3f ns", test_name, seed,
-             core_period, ring_period);
+    $display("test %s seed %0d core period %0.3f ns ring period %0.3f ns slots %0d", test_name, seed,
+             core_period, ring_period, BATCH_SLOTS);
 
+    if ($value$plusargs("first=%s", first_name)) begin
+      run_first(first_name);
+    end
     case (test_name)
       "workload": test_workload();
       "random": test_random();
       "hazards": test_hazards();
+      "tags": test_tags();
+      "long_shootdown": test_long_shootdown();
       "errors": test_errors();
       "rates": test_rates();
       "core_reset": test_core_reset();

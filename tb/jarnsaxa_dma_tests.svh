@@ -676,40 +676,9 @@ task automatic test_core_reset();
   check_quiet_registers();
   check_memory();
 
-  // Core reset in each core cycle of a register access across the crossing,
-  // writes at even offsets and reads at odd ones. A request that the node
-  // takes only after the reset is an access after it.
+  // Core reset in each core cycle of a register access across the crossing
   stop_polling();
-  for (int offset = 0; offset < 120; offset++) begin
-    bit write;
-    bit lost;
-    bit error;
-    logic [31:0] data;
-    logic [31:0] value;
-    realtime taken;
-    realtime released;
-    write = offset % 2 == 0;
-    value = 32'h0000_1111 * 32'(offset % 15 + 1);
-    fork
-      u_ring.timed_access(write, write ? READ_LEAD : ID, value, lost, error, data, taken);
-      begin
-        wait_cycles(offset);
-        pulse_core_reset();
-        released = $realtime;
-      end
-    join
-    if (lost || (!error && !write && data !== ID_VALUE)) begin
-      fail($sformatf("access across a core reset at core cycle %0d: lost %b error %b data %h",
-                     offset, lost, error, data));
-    end
-    if (write && !error && taken > released) begin
-      expect_after_reset(READ_LEAD, value);
-    end else begin
-      expect_after_reset(READ_LEAD, READ_LEAD_RESET);
-    end
-    end_excuse();
-    reg_write(READ_LEAD, READ_LEAD_RESET);
-  end
+  sweep_core_reset();
 
   // A longer core reset: the ring keeps forwarding, and the node answers
   // its own requests with errors while the core is in reset

@@ -1,8 +1,19 @@
 package jarnsaxa_model_pkg;
 
   // SIZES
-  localparam int BATCH_SLOTS = 4;
-  localparam int ENTRIES = 256;
+  // The slot count comes from +slots (4 for jarnsaxa_dma, 5 for the
+  // five-slot derivative) and sets the store depth, the status queue and the
+  // ID. These three keep the capitals of the constants they replace.
+  function automatic int slots_plusarg();
+    int slots;
+    if (!$value$plusargs("slots=%d", slots)) begin
+      slots = 4;
+    end
+    return slots;
+  endfunction
+
+  int BATCH_SLOTS = slots_plusarg();
+  int ENTRIES = 64 * slots_plusarg();
   localparam int LINES = 64;
   localparam int BURSTS = 4;
   localparam int BEATS = 16;
@@ -29,7 +40,7 @@ package jarnsaxa_model_pkg;
   localparam logic [15:0] BSTAT_DATA_MASK_HI = 16'h050;
   localparam logic [15:0] BSTAT_POP = 16'h054;
 
-  localparam logic [31:0] ID_VALUE = 32'h4A53_0001;
+  logic [31:0] ID_VALUE = slots_plusarg() == 5 ? 32'h4A53_0002 : 32'h4A53_0001;
   localparam logic [31:0] READ_LEAD_RESET = 32'h0000_2828;
   localparam logic [31:0] BATCH_TIMEOUT_RESET = 32'h0000_0400;
   localparam logic [31:0] AXI_ATTR_RESET = 32'h0000_3003;
@@ -127,7 +138,8 @@ package jarnsaxa_model_pkg;
     int index;
     int batch;
     int position;
-    logic [7:0] entry;
+    logic [8:0] entry;
+    logic [7:0] tag;                       // shootdown count since the core reset, modulo 256
     logic [511:0] data_a [LINES];
     logic [511:0] data_b [LINES];
     int requests;
@@ -300,7 +312,8 @@ package jarnsaxa_model_pkg;
       item.index = exchanges.size();
       item.batch = batch.index;
       item.position = batch.count;
-      item.entry = 8'(item.index % ENTRIES);
+      item.entry = 9'(item.index % ENTRIES);
+      item.tag = 8'(item.index);
       item.flip_allowed = flip_next;
       flip_next = 0;
 
@@ -350,9 +363,15 @@ package jarnsaxa_model_pkg;
       half = next_request % 2;
       frame = half == 0 ? item.descriptor.frame_a : item.descriptor.frame_b;
       require_closed(item.batch, "invalidation request");
-      if (data !== {item.entry, frame}) begin
+      if (data !== {item.tag, frame}) begin
         fail($sformatf("invalidation request %0d: seen %h, expected %h", next_request, data,
-                       {item.entry, frame}));
+                       {item.tag, frame}));
+      end
+
+      // Tag wait: both acknowledgments of the exchange 256 earlier are back
+      if (item.index >= 256 && exchanges[item.index - 256].acks < 2) begin
+        fail($sformatf("invalidation request of exchange %0d (tag %h) with %0d of 2 acknowledgments of exchange %0d",
+                       item.index, item.tag, exchanges[item.index - 256].acks, item.index - 256));
       end
       note($sformatf("invalidation request %h", data));
       item.requests++;
@@ -361,7 +380,7 @@ package jarnsaxa_model_pkg;
 
     function bit tag_outstanding(logic [7:0] tag);
       foreach (exchanges[i]) begin
-        if (exchanges[i].entry == tag && exchanges[i].acks < exchanges[i].requests) begin
+        if (exchanges[i].tag == tag && exchanges[i].acks < exchanges[i].requests) begin
           return 1;
         end
       end
@@ -371,7 +390,7 @@ package jarnsaxa_model_pkg;
     function void acknowledge(logic [7:0] tag);
       note($sformatf("acknowledgment %h", tag));
       for (int i = 0; i < exchanges.size(); i++) begin
-        if (exchanges[i].entry == tag && exchanges[i].acks < exchanges[i].requests) begin
+        if (exchanges[i].tag == tag && exchanges[i].acks < exchanges[i].requests) begin
           exchanges[i].acks++;
           return;
         end

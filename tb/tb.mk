@@ -1,9 +1,18 @@
-BENCH_BUILD := build/tb
+# A level's bench comes from its own design.json, for example
+# make bench BENCH_DESIGN=five_slot/design.json BENCH_BUILD=build/five_slot/tb
+BENCH_DESIGN ?= design.json
+BENCH_BUILD ?= build/tb
 BENCH_TOP := jarnsaxa_dma_tb
-BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
-BENCH_INCLUDES := tb
+comma := ,
+bench_entry = $(shell python3 -c 'import json; bench = json.load(open("$(BENCH_DESIGN)"))["bench"]; $(1)')
+BENCH_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(BENCH_DESIGN)"))["files"]))')
+BENCH_FILES := $(call bench_entry,print(" ".join(bench["files"])))
+BENCH_INCLUDES := $(call bench_entry,print(" ".join(bench["inc"])))
+BENCH_DEFINES := $(call bench_entry,print(" ".join("+define+%s=%s" % item for item in (bench.get("defines") or {}).items())))
+BENCH_DUT := $(call bench_entry,print((bench.get("defines") or {}).get("DUT_MODULE"$(comma) "jarnsaxa_dma")))
+BENCH_SLOTS := $(call bench_entry,print(" ".join(word for word in bench["plusargs"][0].split() if word.startswith("+slots="))))
 BENCH_CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
-BENCH_PERIOD := 1.0
+BENCH_PERIOD := $(shell python3 -c 'import json; print(json.load(open("$(BENCH_DESIGN)"))["clocks"][0]["period_ns"])')
 BENCH_SEEDS := 1 2 3
 
 -include tools/sim.mk
@@ -12,13 +21,13 @@ BENCH_SEEDS := 1 2 3
 
 # BENCH RUNS
 # One run for each plusargs entry of design.json, as sign-off runs them.
-$(BENCH_BUILD)/verilator/bench: $(RTL_FILES) $(BENCH_FILES) tb/jarnsaxa_dma_tests.svh
+$(BENCH_BUILD)/verilator/bench: $(BENCH_RTL_FILES) $(BENCH_FILES) $(wildcard $(addsuffix /*.svh,$(BENCH_INCLUDES))) $(BENCH_DESIGN)
 	@mkdir -p $(@D)
-	$(call verilate_bench,$(@D),$(BENCH_TOP),$(RTL_FILES) $(BENCH_FILES)) > $(BENCH_BUILD)/verilate.log 2>&1
+	$(call verilate_bench,$(@D),$(BENCH_TOP),$(BENCH_DEFINES) $(BENCH_RTL_FILES) $(BENCH_FILES)) > $(BENCH_BUILD)/verilate.log 2>&1
 
-$(BENCH_BUILD)/runs.txt: design.json
+$(BENCH_BUILD)/runs.txt: $(BENCH_DESIGN)
 	@mkdir -p $(@D)
-	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $@
+	python3 -c 'import json; print("\n".join(json.load(open("$(BENCH_DESIGN)"))["bench"]["plusargs"]))' > $@
 
 bench: $(BENCH_BUILD)/verilator/bench $(BENCH_BUILD)/runs.txt
 	@failed=0; \
@@ -39,7 +48,7 @@ bench-four-state: $(BENCH_BUILD)/runs.txt
 	@failed=0; \
 	while read -r arguments; do \
 	    name=$$(echo "$$arguments" | sed 's/+//g; s/ /,/g'); \
-	    if $(call four_state_run,$(BENCH_TOP),$(RTL_FILES) $(BENCH_FILES),$$arguments,1) \
+	    if $(call four_state_run,$(BENCH_TOP),$(BENCH_DEFINES) $(RTL_FILES) $(BENCH_FILES),$$arguments,1) \
 	        > $(BENCH_BUILD)/four_state_$$name.log 2>&1; then \
 	        echo "pass $$name"; \
 	    else \
@@ -53,7 +62,7 @@ bench-random-start:
 	@mkdir -p $(BENCH_BUILD)
 	@failed=0; \
 	for seed in $(BENCH_SEEDS); do \
-	    if $(call random_start_run,$(BENCH_TOP),$(RTL_FILES) $(BENCH_FILES),+test=both_resets +seed=$$seed,$$seed,jarnsaxa_dma) \
+	    if $(call random_start_run,$(BENCH_TOP),$(BENCH_DEFINES) $(RTL_FILES) $(BENCH_FILES),+test=both_resets +seed=$$seed $(BENCH_SLOTS),$$seed,$(BENCH_DUT)) \
 	        > $(BENCH_BUILD)/random_start_$$seed.log 2>&1; then \
 	        echo "pass both_resets from random start $$seed"; \
 	    else \
@@ -65,7 +74,7 @@ bench-random-start:
 # No control output is unknown after reset, with every memory starting unknown
 xcheck:
 	@mkdir -p $(BENCH_BUILD)
-	$(call four_state_run,$(BENCH_TOP),$(RTL_FILES) $(BENCH_FILES),+test=xcheck,1) > $(BENCH_BUILD)/xcheck.log 2>&1
+	$(call four_state_run,$(BENCH_TOP),$(BENCH_DEFINES) $(RTL_FILES) $(BENCH_FILES),+test=xcheck $(BENCH_SLOTS),1) > $(BENCH_BUILD)/xcheck.log 2>&1
 	@grep -q '^BENCH PASS$$' $(BENCH_BUILD)/xcheck.log
 	@echo "xcheck passed"
 
