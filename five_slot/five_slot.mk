@@ -54,8 +54,7 @@ five-slot-ci-flow: $(FIVE_SLOT_SOURCE)/applied
 FIVE_SLOT_CHECKS := CHECK_DIR=$(FIVE_SLOT_BUILD)/checks CHECK_FINAL_NETLIST=$(FIVE_SLOT_BUILD)/results/final.v \
     CHECK_ROUTED_DATABASE=$(FIVE_SLOT_BUILD)/results/route.odb CHECK_PLACED_DATABASE=$(FIVE_SLOT_BUILD)/results/place.odb \
     CHECK_SYNTH_NETLIST=$(FIVE_SLOT_BUILD)/results/synth.v CHECK_SPEF=$(FIVE_SLOT_BUILD)/results/final.spef
-FIVE_SLOT_BENCH := BENCH_BUILD=$(FIVE_SLOT_BUILD)/tb BENCH_INCLUDES=$(FIVE_SLOT_SOURCE)/tb \
-    BENCH_FILES="$$(python3 -c 'import json; print(" ".join(json.load(open("$(FIVE_SLOT_DESIGN)"))["bench"]["files"]))')"
+FIVE_SLOT_BENCH := BENCH_DESIGN=$(FIVE_SLOT_DESIGN) BENCH_BUILD=$(FIVE_SLOT_BUILD)/tb
 
 .PHONY: five-slot-checks five-slot-placed-checks five-slot-xcheck five-slot-signoff compare-five-slot-abstract
 five-slot-checks: five-slot
