@@ -414,9 +414,12 @@ small simulation of the released commit unit.
        while the ring response comes 80 to 150 ns in. Resets after the
        response fell from about 21 of 119 to 2 to 9.
      - serious
-     - Open. The bench is locked for the speed grade, so the sweep cannot be
-       bounded in time in this release. The README lists the shortfall.
-     - not covered at 0.8 ns; core_reset at 1.0 ns covers the whole access
+     - Closed in release 1.3, once the bench was no longer locked. The sweep
+       starts a reset in each core cycle from the posting of the access
+       until 16 in a row have started after its response, so it follows the
+       access at either clock: 152 cycles at 0.8 ns, 100 of them while the
+       node held the access.
+     - core_reset run of every level, the speed grade's at 0.8 ns
    * - R1.2-7
      - The one-cycle decrement of the outstanding count was projected to fail
        by about 16 ps at 0.8 ns, and the AR address and event counters by 5
@@ -462,9 +465,9 @@ small simulation of the released commit unit.
        An exchange waits for both acknowledgments of the exchange 256
        before it, and an acknowledgment's entry is recovered from its tag
        and the newest sent exchange.
-     - tag model (Protocol models), bench long_shootdown run of 12 full
-       batches at 30,000 cycles over the store's second pass, the
-       24,000-cycle case on the derivative
+     - tag model (Protocol models), bench long_shootdown test of 12 full
+       batches at 30,000 cycles over the store's second pass (128.00), the
+       24,000-cycle case on the derivative (128.00)
    * - R1.3-2
      - Between the descriptor store's pin edge (x = 17.80 um) and lane 0
        (36.62 um), two register files leave 2.1 um of channel, and one
@@ -504,8 +507,8 @@ small simulation of the released commit unit.
        second acknowledgment of exchange n - 256. A stale acknowledgment
        never releases it. The newest entry and tag change together, with
        the send.
-     - tag model switch (wait released at the port), bench tag-sharing case
-       with the scoreboard busy
+     - tag model switch ``RELEASE_AT_COUNT``, bench tags test (releases at
+       every offset around the tag check, scoreboard busy and idle)
    * - R1.3-6
      - The exchange 256 before entry e stands at entry (e + 64) mod 320,
        which after a core reset holds nothing written, and in steady state
@@ -516,8 +519,9 @@ small simulation of the released commit unit.
      - The wait passes when the exchange 256 before has nothing
        outstanding, which covers an entry not written since the reset and
        a reused entry. The specification states the rule.
-     - tag model (reset and reuse), bench core reset with a backlog and
-       back-to-back descriptors
+     - tag model switch ``WAIT_IDLE_ENTRY``, bench tags test (core reset
+       during a tag wait with five full batches in the store, the first
+       batch after it)
    * - R1.3-7
      - The slot bound left out the commit time. The commit unit serves one
        exchange every 8 cycles, so a batch of 64 stays about 515 cycles in

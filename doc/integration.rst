@@ -13,6 +13,11 @@ carries the read-error and ring-rate changes. It drops in where the 1.0 GHz
 block stands, with the same outline, pins and M9 supply straps. Where its
 needs differ, each section gives both.
 
+The five-slot derivative, ``jarnsaxa_dma_five_slot``, runs at 1.0 GHz with
+both changes, five batch slots and a 320-entry descriptor store. It drops in
+the same way. It differs in its ID value, its status queue of five records,
+its invalidation tags and its shootdown window, as the last section gives.
+
 Clocks and resets
 -----------------
 
@@ -621,3 +626,51 @@ workload power, IR drop              133.5 mW, VDD 1.41%, VSS 1.67%             
 
 The speed grade's own chain list gives each flop's chain and position,
 which differ from the released levels' since its layout is new.
+
+Ring ECO and five-slot derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative (``jarnsaxa_dma_five_slot``) has the function of the ring ECO
+with five batch slots, laid out from synthesis at 1.0 GHz on the same
+outline. Its clock figures come from the project's clock check on its routed
+database with the extracted parasitics (``make five-slot-checks``).
+
+==================================== ========================================== ==========================================
+item                                 ring ECO                                   five-slot derivative
+==================================== ========================================== ==========================================
+cell                                 ``jarnsaxa_dma``                           ``jarnsaxa_dma_five_slot``
+outline, pins, layers, positions     as above                                   the same outline, pins and M9 straps
+                                                                                (``make compare-five-slot-abstract``)
+macros                               21                                         25: four 64x64 register files in the
+                                                                                south band, the others where the frozen
+                                                                                design's stand
+ID register                          0x4A53_0001                                0x4A53_0002
+batch slots, status records          4                                          5; STATUS[2] full at 5, STATUS[6:4] 0 to 5
+descriptor store                     256 entries                                320 entries, used in a circle
+invalidation tag                     the entry number                           the count of exchanges sent since the
+                                                                                core reset, modulo 256
+reuse of a tag                       after the batch's commit                   once both acknowledgments of the exchange
+                                                                                256 earlier have been counted
+acknowledgment to scoreboard         as released                                two cycles later, at most one every second
+                                                                                cycle
+full batches keep the rate up to     a round trip of 23,742 cycles, 23.74 us    31,934 cycles, 31.93 us
+``clk_core`` latency and skew, slow  as under Frozen design and late change     280.2 to 304.4 ps, mean 291.3, skew 24.2
+``clk_core`` latency and skew, fast  as under Frozen design and late change     157.9 to 179.8 ps, mean 166.0, skew 22.0
+SRAM clock lead, slow                as the frozen design                       22.9 to 55.9 ps
+``clk_ring`` latency and skew, slow  84.9 to 99.3 ps, skew 14.3 ps              97.1 to 105.0 ps, skew 7.8 ps
+``clk_ring`` latency and skew, fast  49.3 to 59.9 ps, skew 10.6 ps              54.7 to 64.7 ps, skew 10.0 ps
+scan chains                          chains 0 to 15 of 674 or 675 flops,        chains 0 to 15 of 696 or 697 flops,
+                                     chain 16 of 298                            chain 16 of 298, stitched anew
+workload power, IR drop              133.5 mW, VDD 1.41%, VSS 1.67%             168.1 mW, VDD 1.55%, VSS 1.65%
+==================================== ========================================== ==========================================
+
+* The distributor's rules after a core reset (The core reset and the
+  interface peers) cover the counted tags as they cover the entry numbers.
+  The count starts from 0 after the core reset, so an acknowledgment left
+  over from before it could match a new request, which the block cannot
+  detect.
+* An acknowledgment held back by the distributor holds its own batch's
+  commit and the requests of the exchange 256 later. With full batches that
+  binds only past the slot bound, at a round trip of about 32,760 cycles.
+* The derivative's power rises with the four register files' estimates
+  (58 mW of SRAM estimates against 46 mW) and with its larger logic.

@@ -23,6 +23,13 @@ synthesis with constraints of its own. It keeps the released outline, every
 pin and the M9 supply straps, so it drops in where the 1.0 GHz block stands.
 Where its figures differ, the sections below give both.
 
+A derivative, ``jarnsaxa_dma_five_slot``, holds five batches in flight in a
+320-entry descriptor store and scoreboard, so that full batches keep the
+rate over a longer shootdown round trip. It carries both released changes,
+runs at 1.0 GHz, and keeps the released outline, pins, supply straps and
+feed points, so it too drops in where the released block stands. The last
+section gives everything in which it differs.
+
 Units
 -----
 
@@ -876,8 +883,11 @@ rates                        the cases under Rate, each printing its figure, the
 core_reset                   reset with reads, writes and acknowledgments outstanding
                              (fails unless all three are), error responses inside the
                              reset, accesses in the first cycle after it, a core reset
-                             starting in each of 120 core cycles around a register
-                             access, and a longer reset during which the ring forwards
+                             starting in each core cycle from the posting of a register
+                             access until 16 in a row have started after its response
+                             (147 cycles on the frozen design, 116 on the ring ECO, 152
+                             at 0.8 ns), no error for an access answered before its
+                             reset, and a longer reset during which the ring forwards
 ring_reset                   a ring reset in each ring cycle of a read and of a write
                              across the crossing, the first flit in the first ring cycle
                              after the reset, ring resets in mid-traffic with the status
@@ -961,9 +971,10 @@ floorplan and scan targets   utilization, outline, channel widths, keep-outs, pi
                              scan flop on a chain and every ``scan_en`` pin fed through
                              buffers only
 super-low Vt share           SLVT cells at most 25% of all cells
-clock tree                   every one of the 23 SRAM clock pins ahead of the register
-                             mean by more than 0 and at most twice the planned lead,
-                             ``rclk`` and ``wclk`` of a file within 10 ps, at the slow
+clock tree                   every SRAM clock pin (23, or 31 in the derivative) ahead
+                             of the register mean by more than 0 and at most twice the
+                             planned lead, ``rclk`` and ``wclk`` of a file within 10 ps,
+                             at the slow
                              and fast corners in both modes, and on an ECO layout each
                              clock's skew and latency against the start layout
 ============================ ==========================================================
@@ -1028,3 +1039,270 @@ no result that the interface specifies.
 Lines not reached are the default items of a case in ``shootdown_unit`` and
 two else branches in ``ring_node``. No run measures batches of two
 exchanges. Their condition rests on the derivation under Rate.
+
+Five-slot derivative
+--------------------
+
+The derivative ``jarnsaxa_dma_five_slot`` is the ring ECO's function with
+five batch slots. Five full batches need 320 store entries, so the
+descriptor store and the scoreboard grow to 320 entries, entry numbers grow
+to 9 bits, and the invalidation tags are counted instead of taken from the
+entry number. Its RTL is the frozen RTL with the read-error change, the ring
+change and one patch of its own, applied on a copy (``make five-slot-source``).
+Everything not named here is as in the sections above, at 1.0 GHz. The
+interface document lists the differences at the ports and registers.
+
+Memories
+~~~~~~~~
+
+========================= ===== ============== ============ ==========================================
+macro                     count size (um)      area (um2)   use
+========================= ===== ============== ============ ==========================================
+fakeram7_128x64           18    16.72 x 21.60  6,500.7      staging, as released
+fakeram_256x128           1     16.72 x 84.00  1,404.5      descriptor store, entries 0 to 255
+fakeregfile_64x64         2     8.36 x 28.00   468.2        descriptor store, entries 256 to 319,
+                                                            bits 63:0 and 127:64
+fakeregfile_128x64        2     8.36 x 33.60   561.8        scoreboard, rows 0 to 127 of each bank
+fakeregfile_64x64         2     8.36 x 28.00   468.2        scoreboard, rows 128 to 159 of each bank
+total                     25                   9,403.3
+========================= ===== ============== ============ ==========================================
+
+* The store wrapper selects the part by the entry number before its macro
+  input registers, so every macro pin is driven from a flip-flop, and it
+  carries a registered flag with the read to select the frames after the
+  read, ahead of the released ``fetch_frames`` register. Both parts return
+  a read with the released latency, and the wrapper still grants one access
+  per cycle.
+* The scoreboard keeps its two banks split by entry bit 0. A bank's row is
+  entry[8:1], rows 0 to 127 in its 128x64 file and 128 to 159 in rows 0 to
+  31 of its 64x64 file. The read-modify-write pipeline, its priorities and
+  its forwarding are unchanged. The read and write enables are split per
+  file and registered, and the read data are selected after the read into
+  the released stage-3 register. The forwarding compares are 8-bit row
+  compares.
+* Each register file has ``rclk`` and ``wclk``, so 31 SRAM clock pins hang on
+  the register tree ahead of the registers.
+
+Entries and tags
+~~~~~~~~~~~~~~~~
+
+The store is used as a circle of 320 entries. The batcher takes the next
+entry after 319 to be 0, so a batch's range may wrap, and the shootdown
+unit, the copy feeder and commit walk their entries the same way. A
+descriptor is taken while fewer than 320 entries are in use and a slot is
+free. Because 320 is even and a multiple of 64, the scoreboard banks still
+alternate across the wrap, and exchange i of a batch is still bit i of the
+masks.
+
+The invalidation tag is the count of exchanges sent to shootdown since the
+core reset, modulo 256 (interface document, Shootdown tags). The shootdown
+unit and the scoreboard apply these rules, which the tag model checks
+(Protocol models).
+
+* An exchange takes its tag with its first request, and the newest sent
+  exchange's entry and tag are registered together at that request.
+* The first request of the exchange in entry e waits until the exchange 256
+  earlier in shootdown order has nothing outstanding. That exchange stands
+  in entry (e + 64) mod 320, or that entry has been reused by a newer
+  exchange, or it has not been written since the reset. The unit reads that
+  scoreboard entry through the bank pipeline one exchange ahead, and the
+  wait is over if the entry was not written since the reset or holds as many
+  counted acknowledgments as requests. Otherwise the unit waits for the
+  scoreboard to count the entry's second acknowledgment. A test of two
+  counted acknowledgments alone would hang on an unwritten or reused entry
+  (review R1.3-6), and a release when the acknowledgment is accepted at the
+  port would credit it to the newer exchange of the same tag (R1.3-5).
+* A registered stage after the acknowledgment queue takes the newest entry
+  and the distance (newest tag - tag) mod 256 as the acknowledgment leaves
+  the queue, and the next register holds the entry (newest entry - distance)
+  mod 320. An acknowledgment reaches the scoreboard two cycles later than in
+  the released part, and the stage takes at most one acknowledgment every
+  second cycle, against two per 128 cycles at full rate.
+* The scoreboard judges a stale acknowledgment as released, on the recovered
+  entry: it is counted only if the entry was written since the reset and has
+  fewer acknowledgments than requests.
+
+Rate
+~~~~
+
+With S = 5 the slot bound under Rate gives, for full batches,
+
+    R  <  128 x 4 x 64  -  (T - 128)  -  F  -  C  =  32,768 - 255 - 64 - 515  =  31,934 cycles
+
+at the copy latency T = 383 cycles, which the workload run with ``+trace``
+measures on the derivative as on the released part. The tag wait binds later: the
+exchange 256 after a given one is sent four batch periods, 32,768 cycles,
+after it at full rate, less the few cycles that an acknowledgment takes to
+be counted. A sixth slot would raise the slot bound to about 40,100 cycles,
+of which only the part up to the tag wait, about 800 cycles, could be used
+with full batches.
+
+Short batches run at about (R + T) / 5 cycles per exchange, and the status
+service over the ring limits them as in the released part.
+
+=================================================== ========== =========
+condition                                           cycles     1.0 GHz
+=================================================== ========== =========
+one exchange at full rate                           128        128 ns
+steady read latency of a target, L + p up to 128    about 120  120 ns
+full batches, shootdown round trip, S = 5           31,934     31.93 us
+tag wait, full batches                              32,760     32.76 us
+status service, one record per batch of b           128 b      128 b ns
+=================================================== ========== =========
+
+The bench measures these figures on the derivative's sources in the
+two-state simulator, as sign-off runs it (``signoff run
+signoff/jarnsaxa_dma_five_slot.toml``). The long_shootdown case streams 12
+full batches, 768 exchanges, at a round trip of 30,000 cycles and measures
+the second pass of the store, exchanges 320 to 639, by the spacing of their
+remap updates, so that every tag has been used at least twice by then.
+
+================================================ ================= ========== ==========
+case                                             predicted         released   derivative
+================================================ ================= ========== ==========
+workload, full batches                           128               127.99     127.99
+full batches, round trip 30,000, second pass     128               not run    128.00
+full batches, round trip 24,000, batches 5 to 8  128               129.01     128.00
+full batches, round trip 24,000, all eight       128               128.50     128.00
+latencies 200 and 170                            149 + p / 2       150.77     150.77
+latencies 60 and 40, jitter 24                   at most 140       133.32     133.61
+latencies 120 and 20, leads of 255               128               128.03     128.03
+single-exchange batches, round trip 20 to 30     128               128.00     128.00
+batches of 8, round trips 1,000 to 3,000         128 once steady   138.09     128.00
+latencies 60 and 40, W low 4 of every 64 cycles  136.5             136.52     136.52
+================================================ ================= ========== ==========
+
+* The case at a round trip of 24,000 cycles, which lies past the released
+  bound, runs at the full rate on the derivative.
+* The jitter and round-trip cases draw at random, so their figures follow the
+  draws as in the released part.
+
+Resets
+~~~~~~
+
+The resets and their minimum length are those of the released part, 80 ns
+for each reset alone or both together. A core reset clears the tag count,
+the newest sent exchange, the tag wait and the recovery stage with the rest
+of the core domain, so the first exchange after it takes tag 0 and its wait
+passes on an entry not written since the reset. The distributor's rules for
+acknowledgments after a core reset (integration notes) cover the shared tags
+as they cover the released ones. A ring reset alone touches no tag state.
+
+Floorplan
+~~~~~~~~~
+
+The outline, every signal, clock and reset pin, the M9 supply straps and
+sign-off's feed points are the released ones, and the staging band and the
+descriptor store stand where they did. The four new files go into the south
+band.
+
+* The store's two files stand flush with the south edge under lanes 0 and 1,
+  a mirrored pair around the 10.8 um channel of those lanes, so their pin
+  edges line up with the lanes'. The store keeps its place and its pin
+  channel toward the batcher. Between the store's pin edge and lane 0 there
+  is no room for the files and a channel (review R1.3-2).
+* Each scoreboard bank's second file stands back to back with its first,
+  pins facing away from the pair, toward the logic to the west and the
+  shootdown ports to the east, on the pair's track phase. The east file
+  faces 17.6 um of channel to the core edge.
+* The placement script finds all 25 macros by name. The grid script gives a
+  macro grid to every macro master, so the four new files have one (review
+  R1.3-4).
+
+=========================== ========================= ============
+basis                       standard-cell area (um2)  utilization
+=========================== ========================= ============
+plan                        about 5,600               56.6%
+first synthesis             5,586                     56.5%
+routed, with scan, tree,    7,571                     64.0%
+taps and repair
+=========================== ========================= ============
+
+The settings hold the derivative's own utilization target, 0.566, because
+the outline is fixed while the SRAMs grow by 936 um2, and the floorplan
+check reads it (review R1.3-3).
+
+Power
+~~~~~
+
+================================ ===== ======= =====
+macro                            count mW each mW
+================================ ===== ======= =====
+staging, fakeram7_128x64         18    2.0     36
+descriptor, fakeram_256x128      1     4.0     4
+scoreboard, fakeregfile_128x64   2     3.0     6
+store and scoreboard,            4     3.0     12
+fakeregfile_64x64
+total                            25            58
+================================ ===== ======= =====
+
+The 64x64 files take the scoreboard macro's estimate. The store's two see
+about a fifth of the descriptor traffic, so that is high for them. The
+released drop scaled by the SRAM power reaches about 1.86% on VSS, and the
+four files stand outside the staging band where the drop peaks, so the
+derivative takes the speed grade's M5 and M7 straps (0.312 and 0.64 um)
+from its first layout. The M8 and M9 mesh stays as released.
+
+Size
+~~~~
+
+The first synthesis of the derivative's sources gives 34,069 cells, 11,457 of
+them registers, against the plan's 33,600 and 32,598 for the ring ECO. The
+fifth slot takes about 750 cells, the wider entries and the store select
+about 310, and the tag count, wait and recovery about 500 cells with 67
+flip-flops. After scan, the clock tree and repair the final netlist holds
+45,317 cells, taps and fill not counted.
+
+Verification
+~~~~~~~~~~~~
+
+The bench learns the slot count from ``+slots=5`` and the top's name from the
+define ``DUT_MODULE``. Its reference model then takes 320 entries, five
+status records, the ID 0x4A53_0002 and the counted tags, and it fails any
+first request of exchange n that goes out before both acknowledgments of
+exchange n - 256 are back. Sign-off takes 12 runs, so two runs of the
+derivative first run a test of its own, with ``+first=NAME``, and then their
+usual test from a fresh power-up.
+
+============================ ==========================================================
+run                          what it adds in the derivative
+============================ ==========================================================
+rates, first long_shootdown  12 full batches at a round trip of 30,000 cycles, the rate
+                             over exchanges 320 to 639 (fails above 128.5 cycles per
+                             exchange); then the rates cases, the one at 24,000 cycles
+                             included
+ring_reset, first tags       a core reset during a tag wait with five full batches in
+                             the store; acknowledgments of exchanges 64 to 319 held
+                             until exchange 320 waits, then returned in random order;
+                             batches from entry 290 on to entry 9 across the wrap, with
+                             first acknowledgments held across it and returned last
+                             first; a shared tag held past the later exchange's turn,
+                             with a ring reset and a stale acknowledgment during the
+                             wait, then returned frame B first; releases at every
+                             offset from 0 to 24 cycles around the tag check, with the
+                             scoreboard busy and idle; stale acknowledgments before any
+                             exchange, between an exchange's two requests and after
+                             its first is counted
+every run                    tags as the count since the core reset, the tag wait, and
+                             five status records
+============================ ==========================================================
+
+The tags test carries every counterexample of the tag model (Protocol
+models). Run on copies of the derivative's RTL with one line broken each, it
+fails without the tag wait, without the "not written since reset" part of
+the wait, and without the wrap at 320 in the recovery.
+
+=========================================== ==========================================
+check                                       result
+=========================================== ==========================================
+bench, 12 runs                              pass, 18.3 s of simulation
+mutants                                     30 of 30, control 85% (17 of 20)
+line coverage                               99.85% (1,364 of 1,366)
+branch coverage                             99.68% (624 of 626)
+``make five-slot-xcheck``                   pass
+=========================================== ==========================================
+
+The three control mutants that survive are those of the released designs,
+with the reasons given above. The lines not reached are the default item
+of the case in ``shootdown_unit`` and an else branch in ``ring_node``, as in
+the released part.

@@ -8,8 +8,9 @@ page in local DDR crosswise through a SEC-DED protected staging buffer over
 one 512-bit AXI4 manager port, and sends remap updates once every write and
 acknowledgment of a batch has returned. It is one flat block in ASAP7 with a
 1.0 GHz core clock at the slow corner (SS, 0.63 V, 100 C) and 21 SRAM macros.
-A 1.25 GHz speed grade of the same function drops in on the same outline,
-pins and supply straps.
+A 1.25 GHz speed grade of the same function, and a five-slot derivative
+with a 320-entry descriptor store and 25 SRAM macros, drop in on the same
+outline, pins and supply straps.
 
 ![Routed layout](doc/layout.png)
 
@@ -19,19 +20,22 @@ the registers sit. The descriptor store stands on the west edge, the
 eighteen staging SRAMs in nine lane columns (bank a over bank b) under the
 AXI pins on the north edge, and the two scoreboard register files on the
 south edge. The registers gather in the lane channels and the south band.
-The speed grade's layout, drawn the same way, is doc/layout_fast.png.
+The speed grade's layout, drawn the same way, is doc/layout_fast.png, and
+the derivative's, with its four new register files in the south band, is
+doc/layout_five_slot.png.
 
 ## Status
 
-All four designs are signed off. The frozen design
+All five designs are signed off. The frozen design
 (`signoff/jarnsaxa_dma.toml`), the late change built as an ECO on the
 frozen design's routed database (`signoff/jarnsaxa_dma_eco.toml`), the
 ring ECO built on the late change's routed database
-(`signoff/jarnsaxa_dma_ring_eco.toml`) and the 1.25 GHz speed grade laid
-out from synthesis (`signoff/jarnsaxa_dma_fast.toml`) each gave SIGNOFF
-PASS in a whole run of the sign-off command, and the project's own checks
-passed on each (runs/eco_signoff.rst, runs/ring_eco.rst,
-runs/speed_grade.rst).
+(`signoff/jarnsaxa_dma_ring_eco.toml`), the 1.25 GHz speed grade laid
+out from synthesis (`signoff/jarnsaxa_dma_fast.toml`) and the five-slot
+derivative laid out from synthesis (`signoff/jarnsaxa_dma_five_slot.toml`)
+each gave SIGNOFF PASS in a whole run of the sign-off command, and the
+project's own checks passed on each (runs/eco_signoff.rst,
+runs/ring_eco.rst, runs/speed_grade.rst, runs/five_slot.rst).
 
 **Release 1.2 is commit cf6f44a.** It adds the 1.25 GHz speed grade. From a
 clean checkout of it with an empty build folder, `make signoff` rebuilt all
@@ -91,6 +95,21 @@ matches the frozen design's outline and every pin, the supply straps
 included, so it drops in where the released block stands
 (runs/speed_grade.rst).
 
+The five-slot derivative, `jarnsaxa_dma_five_slot`, is the ring ECO's
+function with five batch slots, a 320-entry descriptor store and
+scoreboard, and invalidation tags counted in shootdown order, so that full
+batches keep one exchange per 128 cycles up to a shootdown round trip of
+31,934 cycles (31.93 us) instead of 23,742. Its own patch,
+`five_slot/five_slot.patch`, goes on the copy after both released ones, and
+it is laid out from synthesis at 1.0 GHz with its own settings
+(`five_slot/`): the released outline, pins, M9 straps and feed points, the
+store's two new 64x64 register files under lanes 0 and 1, the scoreboard's
+two behind the released pair, and the speed grade's M5 and M7 straps. Its
+shared tags were model-checked before its shootdown RTL changed
+(doc/protocol_models.rst), and its bench measures 128.00 cycles per
+exchange for 12 full batches at a 30,000-cycle round trip over the store's
+second pass (runs/five_slot.rst).
+
 RTL freeze is at commit efe3524. The outline that 52% utilization gave at
 the first synthesis is frozen with it: die 259.956 x 105.030 um, core
 257.796 x 102.870 um (26,519.5 um2). After the freeze an RTL change needs a
@@ -104,57 +123,64 @@ The figures come from the release runs of commit cf6f44a
 since release 1.1 (commit c5056f6), and those of the frozen design and the
 late change since release 1.0. The speed grade is held to its own limits
 where they differ, given in its column (runs/speed_grade.rst). The recorded
-figures of all four designs are in runs/signoff.csv. The ring ECO's clock
+figures of all five designs are in runs/signoff.csv. The derivative's
+figures come from its recorded sign-off (runs/five_slot.rst), and it is
+held to its own limits where they differ. The ring ECO's clock
 latency and skew come from `checks/clock_latency.tcl` and the own clock
 check on its routed database (runs/ring_eco.rst, doc/eco.rst).
 
-| target | limit | frozen design | late change | ring ECO | speed grade | from |
-|---|---|---|---|---|---|---|
-| core clock, mode func, SS 0.63 V 100 C | 1.0 ns, setup slack at least 0 | +162.5 ps | +114.1 ps | +114.1 ps | 0.8 ns: +48.9 ps | sign-off slack |
-| hold at SS and FF, 5% OCV | slack at least 0 | +10.3 ps (FF) | +10.3 ps (FF) | +10.3 ps (FF) | +11.6 ps (FF) | sign-off slack |
-| setup and hold uncertainty | 30 ps and 10 ps | set in both modes | set in both modes | set in both modes | set in both modes | sign-off sdc |
-| port budgets (AXI and remap 380 ps, descriptor 450 ps, shootdown 550 ps, ring 4 ns) | as the limits | met, port register skew 17.2 ps | met, 17.3 ps | met, 17.1 ps | 304, 360 and 440 ps, ring 4 ns: met, port register skew 10.7 ps | sign-off sdc, slack, clocks |
-| ring clock 100 MHz, mode shift 100 MHz | slack at least 0 | shift setup +754 ps at SS | +754 ps | +750 ps | +532.9 ps | sign-off slack |
-| clock slew at registers, typical | at most 60 ps | 26.1 ps | 26.4 ps | 27.6 ps | 26.8 ps | sign-off clocks |
-| clock trees of an ECO | each clock within its own start skew and latency, or the specification's bars for it | | not held to the frozen layout's | met; `clk_ring` skew 16.5 ps against its 30 ps bar (5.6 ps at the start), latency up 16.6 ps against 30 ps, late arrivals at SS | -- | own check-clocks, clock_latency.tcl |
-| super-low Vt cells | at most 25% | 0.0% | 0.0% | 0.0% | 1.7% (744 cells) | own check-slvt |
-| signal routing | M1 to M7, M8 and M9 power only | met | met | met | met | sign-off routing |
-| static IR drop per rail | at most 2% | VDD 1.40%, VSS 1.67% | VDD 1.40%, VSS 1.67% | VDD 1.41%, VSS 1.67% | VDD 1.22%, VSS 1.81%, SRAM estimates scaled to 1.25 GHz | sign-off ir |
-| staged line on W | within 5 cycles of its staging read while W is ready | held in every bench run | held | held | held in every bench run at 0.8 ns | RTL assertion in drain_path |
-| batch outstanding count | decremented and tested for zero in one cycle | held in every bench run | held | held | held | RTL assertion zero_flag in commit_unit |
-| sustained rate, workload run | at most 128 cycles per exchange | 127.99 | 127.99 | 127.99 | 127.99 at 0.8 ns | bench, figure cycles_per_exchange |
-| forwarded ring flits with `ring_out_ready` high | ring ECO: at least 0.99 a ring cycle | 0.5 by design | 0.5 by design | 1.000 | 1.000 | bench, figure ring_flits_per_cycle, sign-off goals |
-| SRAM macros placed | 21, at least 8,467 um2 | 8,467.0 um2 | 8,467.0 um2 | 8,467.0 um2 | 8,467.0 um2 | sign-off goals |
-| outline | 2.5:1, long edge north, 52% at first synthesis, frozen at 27,300 to 27,306 um2 of die | die 27,303 um2, core 257.8 x 102.9 um (2.51:1), 52.0% at first synthesis, 59.2% routed | unchanged, 59.3% routed | unchanged | the released outline, pins and M9 straps | floorplan, sign-off placement and goals |
-| outline, pins, macros and cells of the start layout | unchanged by an ECO | | unchanged, 222 cells of the old cones removed | unchanged against the late change, 118 removed | --; its abstract equals the frozen design's, supply pins included | sign-off frozen |
-| ECO instances, added and resized | under 1.5% of the start layout's instances (644 and 647) | | 434 added, 0 resized (1.01%) | 368 added, 0 resized (0.85%); both changes 802 against the frozen 42,962 (1.87%) | -- | sign-off goals, eco_cells.rpt |
-| equivalence | final netlist equal to the synthesis and the RTL | proved against the synthesis; against the RTL, 643 of 35,772 points rest on 20,000 random cycles, the rest proved | the same, 643 of 35,829 points on random cycles; both ECO proofs complete | the same, 642 of 36,033 points on random cycles; both ECO proofs complete | placed netlist proved equal to the RTL; 642 of 36,033 points on random cycles in sign-off, the rest proved | sign-off equiv and rtl, make eco-equivalence, ring-eco-equivalence, equivalence |
-| cells | planned size corrected to the first synthesis | 32,126 at first synthesis, 42,962 placed | 32,339 synthesized, 43,174 placed | 32,598 synthesized, 43,424 placed | 32,810 synthesized, 44,296 placed | run records |
-| DRC and LVS | no marker beyond a stock block's | 0 | 0 | 0 | 0 | sign-off drc, lvs |
-| coverage | 90% of lines and branches | 99.84% and 99.47% | 99.84% and 99.48% | 99.85% and 99.66% | 99.85% and 99.66% | sign-off coverage |
-| mutants | 26 of 30, 14 of 20 in control logic | 30 of 30, 17 of 20 | 30 of 30, 17 of 20 | 30 of 30, 17 of 20 | 30 of 30, 18 of 20 | sign-off mutants |
-| scan | full scan, 17 chains | 16 x 673 or 674 and 230 flops | 16 x 674 or 675 and 230 flops | 16 x 674 or 675 and 298 flops | 16 x 674 or 675 and 298 flops | own scan checks and shift run |
-| power, workload run, typical | (no limit) | 133.2 mW, of which SRAM 110.8 mW | 133.3 mW | 133.5 mW | 165.8 mW, of which SRAM 137.8 mW | sign-off power |
+| target | limit | frozen design | late change | ring ECO | speed grade | five-slot derivative | from |
+|---|---|---|---|---|---|---|---|
+| core clock, mode func, SS 0.63 V 100 C | 1.0 ns, setup slack at least 0 | +162.5 ps | +114.1 ps | +114.1 ps | 0.8 ns: +48.9 ps | +167.9 ps | sign-off slack |
+| hold at SS and FF, 5% OCV | slack at least 0 | +10.3 ps (FF) | +10.3 ps (FF) | +10.3 ps (FF) | +11.6 ps (FF) | +11.5 ps (FF) | sign-off slack |
+| setup and hold uncertainty | 30 ps and 10 ps | set in both modes | set in both modes | set in both modes | set in both modes | set in both modes | sign-off sdc |
+| port budgets (AXI and remap 380 ps, descriptor 450 ps, shootdown 550 ps, ring 4 ns) | as the limits | met, port register skew 17.2 ps | met, 17.3 ps | met, 17.1 ps | 304, 360 and 440 ps, ring 4 ns: met, port register skew 10.7 ps | met, port register skew 9.9 ps | sign-off sdc, slack, clocks |
+| ring clock 100 MHz, mode shift 100 MHz | slack at least 0 | shift setup +754 ps at SS | +754 ps | +750 ps | +532.9 ps | +767.6 ps | sign-off slack |
+| clock slew at registers, typical | at most 60 ps | 26.1 ps | 26.4 ps | 27.6 ps | 26.8 ps | 25.3 ps | sign-off clocks |
+| clock trees of an ECO | each clock within its own start skew and latency, or the specification's bars for it | | not held to the frozen layout's | met; `clk_ring` skew 16.5 ps against its 30 ps bar (5.6 ps at the start), latency up 16.6 ps against 30 ps, late arrivals at SS | -- | -- | own check-clocks, clock_latency.tcl |
+| super-low Vt cells | at most 25% | 0.0% | 0.0% | 0.0% | 1.7% (744 cells) | 0.0% | own check-slvt |
+| signal routing | M1 to M7, M8 and M9 power only | met | met | met | met | met | sign-off routing |
+| static IR drop per rail | at most 2% | VDD 1.40%, VSS 1.67% | VDD 1.40%, VSS 1.67% | VDD 1.41%, VSS 1.67% | VDD 1.22%, VSS 1.81%, SRAM estimates scaled to 1.25 GHz | VDD 1.55%, VSS 1.65%, with 58 mW of SRAM estimates | sign-off ir |
+| staged line on W | within 5 cycles of its staging read while W is ready | held in every bench run | held | held | held in every bench run at 0.8 ns | held in every bench run | RTL assertion in drain_path |
+| batch outstanding count | decremented and tested for zero in one cycle | held in every bench run | held | held | held | held | RTL assertion zero_flag in commit_unit |
+| sustained rate, workload run | at most 128 cycles per exchange | 127.99 | 127.99 | 127.99 | 127.99 at 0.8 ns | 127.99; 128.00 with full batches at a 30,000-cycle round trip (at most 128) | bench, figure cycles_per_exchange |
+| forwarded ring flits with `ring_out_ready` high | ring ECO: at least 0.99 a ring cycle | 0.5 by design | 0.5 by design | 1.000 | 1.000 | 1.000 | bench, figure ring_flits_per_cycle, sign-off goals |
+| SRAM macros placed | 21, at least 8,467 um2 | 8,467.0 um2 | 8,467.0 um2 | 8,467.0 um2 | 8,467.0 um2 | 25, 9,403.3 um2 (at least 9,403) | sign-off goals |
+| outline | 2.5:1, long edge north, 52% at first synthesis, frozen at 27,300 to 27,306 um2 of die | die 27,303 um2, core 257.8 x 102.9 um (2.51:1), 52.0% at first synthesis, 59.2% routed | unchanged, 59.3% routed | unchanged | the released outline, pins and M9 straps | the released outline, pins and M9 straps; 56.5% at first synthesis, 64.0% routed | floorplan, sign-off placement and goals |
+| outline, pins, macros and cells of the start layout | unchanged by an ECO | | unchanged, 222 cells of the old cones removed | unchanged against the late change, 118 removed | --; its abstract equals the frozen design's, supply pins included | --; its abstract equals the frozen design's, supply pins included | sign-off frozen |
+| ECO instances, added and resized | under 1.5% of the start layout's instances (644 and 647) | | 434 added, 0 resized (1.01%) | 368 added, 0 resized (0.85%); both changes 802 against the frozen 42,962 (1.87%) | -- | -- | sign-off goals, eco_cells.rpt |
+| equivalence | final netlist equal to the synthesis and the RTL | proved against the synthesis; against the RTL, 643 of 35,772 points rest on 20,000 random cycles, the rest proved | the same, 643 of 35,829 points on random cycles; both ECO proofs complete | the same, 642 of 36,033 points on random cycles; both ECO proofs complete | placed netlist proved equal to the RTL; 642 of 36,033 points on random cycles in sign-off, the rest proved | placed netlist proved equal to the RTL; 642 of 37,668 points on random cycles in sign-off, the rest proved | sign-off equiv and rtl, make eco-equivalence, ring-eco-equivalence, equivalence |
+| cells | planned size corrected to the first synthesis | 32,126 at first synthesis, 42,962 placed | 32,339 synthesized, 43,174 placed | 32,598 synthesized, 43,424 placed | 32,810 synthesized, 44,296 placed | 34,069 synthesized (plan 33,600), 45,317 placed | run records |
+| DRC and LVS | no marker beyond a stock block's | 0 | 0 | 0 | 0 | 0 | sign-off drc, lvs |
+| coverage | 90% of lines and branches | 99.84% and 99.47% | 99.84% and 99.48% | 99.85% and 99.66% | 99.85% and 99.66% | 99.85% and 99.68% | sign-off coverage |
+| mutants | 26 of 30, 14 of 20 in control logic | 30 of 30, 17 of 20 | 30 of 30, 17 of 20 | 30 of 30, 17 of 20 | 30 of 30, 18 of 20 | 30 of 30, 17 of 20 | sign-off mutants |
+| scan | full scan, 17 chains | 16 x 673 or 674 and 230 flops | 16 x 674 or 675 and 230 flops | 16 x 674 or 675 and 298 flops | 16 x 674 or 675 and 298 flops | 16 x 696 or 697 and 298 flops | own scan checks and shift run |
+| power, workload run, typical | (no limit) | 133.2 mW, of which SRAM 110.8 mW | 133.3 mW | 133.5 mW | 165.8 mW, of which SRAM 137.8 mW | 168.1 mW | sign-off power |
 
 ## Hand-off views
 
 `make views` builds the frozen design's views in `build/flow/views`,
 `make eco-views` the late change's in `build/eco/views`,
-`make ring-eco-views` the ring ECO's in `build/ring_eco/views`, and
-`make fast-views` the speed grade's in `build/fast/views`: GDS merged
+`make ring-eco-views` the ring ECO's in `build/ring_eco/views`,
+`make fast-views` the speed grade's in `build/fast/views`, and
+`make five-slot-views` the derivative's in `build/five_slot/views`, named
+after its cell `jarnsaxa_dma_five_slot`: GDS merged
 with the kit's cells, the netlist without fill and taps, SPEF, the abstract
 LEF, Liberty at the slow, typical and fast corners, and a self-contained SDC
 for each mode and corner. The abstract and the Liberty files are committed
 under `views/jarnsaxa_dma/`, `views/jarnsaxa_dma_eco/`,
-`views/jarnsaxa_dma_ring_eco/` and `views/jarnsaxa_dma_fast/`, and each
+`views/jarnsaxa_dma_ring_eco/`, `views/jarnsaxa_dma_fast/` and
+`views/jarnsaxa_dma_five_slot/`, and each
 sign-off proves them equal to the ones just built. `make check-views`,
 `make check-eco-views` and `make check-ring-eco-views` read the constraints
 back in a bare timer and compare every port's slack with the flow's, and
-`make fast-signoff` does so for the speed grade. `make compare-abstracts`
+`make fast-signoff` and `make five-slot-signoff` do so for the speed grade
+and the derivative. `make compare-abstracts`
 holds the late change's abstract to the outline and pins of the frozen one,
 `make ring-eco-signoff` holds the ring ECO's to the late change's, and
-`make compare-fast-abstract` holds the speed grade's to the frozen one,
-supply pins included. The integration notes (doc/integration.rst) give
+`make compare-fast-abstract` and `make compare-five-slot-abstract` hold
+the speed grade's and the derivative's to the frozen one, supply pins
+included. The integration notes (doc/integration.rst) give
 pins, supplies, clocks, budgets, resets, scan chains and what differs
 between the designs.
 
@@ -166,9 +192,11 @@ between the designs.
   the cause, measured before the clock check read the routed parasitics and
   so 5 to 14 ps short). Hold still passes at every corner, with 10.3 ps of
   slack at FF, the margin that repair aims at and no more.
-- With full batches and a shootdown round trip of 24,000 cycles, just under
-  the 24,576 of the rate condition less the copy latency, the bench measures
-  129.0 cycles per exchange instead of 128 (rates run).
+- With full batches and a shootdown round trip of 24,000 cycles the bench
+  measures 129.0 cycles per exchange instead of 128 (rates run). The rate
+  condition, with the commit time that the design review found missing
+  (R1.3-7), holds only up to 23,742 cycles, so 24,000 lies past it. The
+  five-slot derivative runs this case at 128.00.
 - Three of the 20 control mutants survive in each released design, and two
   of the same three in the speed grade; all 30 drawn mutants are caught. The errors run stores bit flips in every staging
   lane, which catches the two ECC mutants that ECC_INJECT could not reach.
@@ -200,21 +228,43 @@ latencies than on the released part (specification, Rate):
   about 96 ns, against 120 ns on the released part. A memory target between
   96 and 120 ns keeps the released part at full rate but not the speed
   grade.
-- The shootdown round trip must stay under 19.35 us (24,193 cycles), against
-  24.19 us.
+- The shootdown round trip must stay under 18.99 us (23,742 cycles), against
+  23.74 us.
 - Batches of one exchange run at 153.67 cycles per exchange at 0.8 ns
   (rates run), against 128.00 at 1.0 ns, because the status service over the
   100 MHz ring does not get faster.
-- The bench's core_reset run sweeps its reset over 120 core cycles, which
-  at 0.8 ns no longer spans a whole register access (design review R1.2-6).
-  The bench is locked for this release, so that case is covered less on the
-  speed grade.
 - The VSS drop is 1.81% of the 2% limit, with the SRAMs' power from scaled
   estimates.
 - No own check judges clock slew at SS, since no constraint sets a limit
   there. The sign-off holds 60 ps at the typical corner (26.8 ps), and at SS
   the worst clock pin is a scoreboard register file's at 67.1 ps (67.3 ps in
   the frozen design), measured and not judged (runs/speed_grade.rst).
+
+### The five-slot derivative
+
+The derivative meets every limit of its own at 1.0 GHz. These are its
+weaknesses:
+
+- Its SRAM clock pins arrive 22.9 to 55.9 ps ahead of the registers at SS,
+  most of them by less than the planned 50 ps, as in the released designs.
+  Hold passes with 11.5 ps at FF.
+- An acknowledgment reaches the scoreboard two cycles later than in the
+  released part, and the recovery stage takes at most one every second
+  cycle, against two per 128 cycles at full rate.
+- The tag model checks the wait's scoreboard read as issued when an
+  exchange is fetched. The RTL issues it one exchange earlier, and the
+  argument that this is safe is written down (doc/protocol_models.rst) but
+  not model-checked. The scoreboard pipeline model does not include the
+  wait's read or the split of each bank into two files; the bench covers
+  them.
+- The four 64x64 register files are mostly empty: the store's high file
+  holds 16 useful bits of 64, and each scoreboard file 32 of 64 rows
+  (design review R1.3-8). The specification's macro area fixes them.
+- It took the speed grade's wider M5 and M7 straps from its first layout,
+  so its drop with the released straps was never measured.
+- The three control mutants of the released designs survive in it too.
+- Batches of one exchange are still limited by the status service over the
+  ring, at about (R + T) / 5 cycles per exchange.
 
 ## Documents
 
@@ -224,9 +274,10 @@ latencies than on the released part (specification, Rate):
 | [doc/interface.rst](doc/interface.rst) | ports, formats, registers, and the outcome wherever requests meet |
 | [doc/integration.rst](doc/integration.rst) | what the surroundings must provide |
 | [doc/design_review.rst](doc/design_review.rst) | review findings, their fixes and the tests that cover them |
-| [doc/protocol_models.rst](doc/protocol_models.rst) | the Murphi models of the exchange protocol and the scoreboard pipeline |
+| [doc/protocol_models.rst](doc/protocol_models.rst) | the Murphi models of the exchange protocol, the scoreboard pipeline and the derivative's shared tags |
 | [doc/eco.rst](doc/eco.rst) | the late changes: a read error fails its exchange, and the ring node at one flit per ring cycle |
 | [doc/layout_fast.png](doc/layout_fast.png) | the speed grade's layout |
+| [doc/layout_five_slot.png](doc/layout_five_slot.png) | the five-slot derivative's layout |
 | [runs/](runs/) | the table of layout runs and a record of each run that decided something |
 | [tools/README.rst](tools/README.rst) | which tool runs each step, with versions |
 
@@ -238,16 +289,17 @@ The test command, which CI runs, is
 
 It runs the sign-off command's function checks (lock, design, the bench's
 runs, mutants and coverage), the same lock, design and bench checks on the
-patched sources of both late changes and of the speed grade, the flow
-through global placement with the equivalence check of the placed netlist
-against the RTL and the early sign-off of the placed layout for the frozen
-design and the speed grade, and the project's floorplan and scan checks.
+patched sources of both late changes, of the speed grade and of the
+derivative, the flow through global placement with the equivalence check of
+the placed netlist against the RTL and the early sign-off of the placed
+layout for the frozen design, the speed grade and the derivative, and the
+project's floorplan and scan checks on the frozen design and the derivative.
 
-`make signoff` rebuilds the four designs from a clean checkout: the frozen
+`make signoff` rebuilds the five designs from a clean checkout: the frozen
 design to GDS and its hand-off views, the late change on the frozen routed
 database (`make eco`), the ring ECO on the late change's routed database
-(`make ring-eco`), and the speed grade from synthesis (`make fast`), each
-with its views. It runs the whole
+(`make ring-eco`), and the speed grade and the derivative from synthesis
+(`make fast`, `make five-slot`), each with its views. It runs the whole
 sign-off, the project's own checks and the read-back of the hand-off
 constraints on each, and each ECO's two equivalence proofs, and fails if
 any part fails. The sign-off compares each design's figures with
@@ -272,12 +324,13 @@ also needs Debian's `rumur`.
 | model/ | Murphi protocol models |
 | flow/ | constraints by mode, flow settings, one script per layout stage, the mesh stop's port order |
 | fast/ | the speed grade's settings, constraints, sources list and make targets |
+| five_slot/ | the derivative's RTL patch, settings, constraints, sources list and make targets |
 | tools/ | tool commands, the synthesis script, equivalence and simulation recipes |
 | checks/ | the project's own checks that the sign-off command does not make |
-| signoff/ | the sign-off configurations of the four designs, the locked limits and the ECOs' frozen tables |
+| signoff/ | the sign-off configurations of the five designs, the locked limits and the ECOs' frozen tables |
 | tests/cases/ | bad inputs that each own check must reject |
 | eco/ | the late changes: their patches on a copy of the sources, the cone matching and the ECO layout stage |
-| views/ | committed abstracts and Liberty of the four designs, generated by make views, eco-views, ring-eco-views and fast-views |
+| views/ | committed abstracts and Liberty of the five designs, generated by make views, eco-views, ring-eco-views, fast-views and five-slot-views |
 | runs/ | run table and records |
 | doc/ | the specification and notes |
 
