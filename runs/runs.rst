@@ -45,6 +45,11 @@ Release 1.2, four designs   release         +162.5  0    +10.3   0         0    
 Five-slot, trial layouts    detailed route  +160.7  0    +11.5   4 adj.    0    --                  extracted
 Five-slot, first layout     sign-off        +167.9  0    +11.5   4 adj.    0    7,431 um2 of cells  sign-off
 Five-slot, recorded         sign-off        +167.9  0    +11.5   4 adj.    0    7,431 um2 of cells  sign-off
+Release 1.3, five designs   release         +162.5  0    +10.3   0         0    7,090 um2 of cells  sign-off
+                                            +114.1       +10.3                  7,117 um2 (ECO)
+                                            +114.1       +10.3                  7,160 um2 (ring)
+                                            +48.9        +11.6                  7,246 um2 (fast)
+                                            +167.9       +11.5   4 adj.         7,431 um2 (five)
 ==========================  ==============  ======  ===  ======  ========  ===  ==================  ===============
 
 In the overflow column, "adj." counts gcell edges over the capacity that
@@ -66,4 +71,5 @@ The records of the runs:
 - ``ring_eco.rst``: the ring ECO's cones, its five layouts (clock and scan enable copies, port buffers), the bench's run count, and its sign-off
 - ``release_1_2.rst``: ``make signoff`` from a clean checkout of release 1.2, and the release runs of the four designs
 - ``speed_grade.rst``: the 1.25 GHz speed grade's layouts, the strap widths that recovered its drop below M9 (drop maps ``drop_fast_before.png`` and ``drop_fast_after.png``, made by ``flow/scripts/drop_map.py``), its ports, synchronizers and sign-off
+- ``release_1_3.rst``: ``make signoff`` from a clean checkout of release 1.3, the full disk that stopped it at the derivative, the derivative's part run again, and the release runs of the five designs
 - ``five_slot.rst``: the five-slot derivative's trial layouts, its first layout and sign-off, the drop map ``drop_five_slot.png``, its own checks and the recorded run

@@ -37,6 +37,23 @@ each gave SIGNOFF PASS in a whole run of the sign-off command, and the
 project's own checks passed on each (runs/eco_signoff.rst,
 runs/ring_eco.rst, runs/speed_grade.rst, runs/five_slot.rst).
 
+**Release 1.3 is commit 8d01f99.** It adds the five-slot derivative. From a
+clean checkout of it with an empty build folder, `make signoff` rebuilt all
+five designs and their views. The four released designs passed in it, and
+their final DEFs are byte for byte those of release 1.2. During the
+derivative's sign-off the machine's disk filled and the sign-off command
+stopped with `No space left on device`, so `make signoff` ended with exit
+status 2. After older build folders were removed, the derivative's part,
+`make five-slot-signoff`, was run again on the same build and passed, with
+`SIGNOFF PASS jarnsaxa_dma_five_slot: 30 passed`; the rest of `make signoff`
+was not repeated. `signoff run --release` gave
+`SIGNOFF PASS jarnsaxa_dma: 30 passed`,
+`SIGNOFF PASS jarnsaxa_dma_eco: 31 passed`,
+`SIGNOFF PASS jarnsaxa_dma_ring_eco: 31 passed`,
+`SIGNOFF PASS jarnsaxa_dma_fast: 30 passed` and
+`SIGNOFF PASS jarnsaxa_dma_five_slot: 30 passed` (runs/release_1_3.rst). Later commits change only documents
+and run records.
+
 **Release 1.2 is commit cf6f44a.** It adds the 1.25 GHz speed grade. From a
 clean checkout of it with an empty build folder, `make signoff` rebuilt all
 four designs and their views and passed in 129 minutes, comparing each
@@ -47,7 +64,7 @@ then gave `SIGNOFF PASS jarnsaxa_dma: 30 passed`,
 `SIGNOFF PASS jarnsaxa_dma_fast: 30 passed` (runs/release_1_2.rst). The final DEFs of the three released
 designs are byte for byte those of release 1.1. The speed grade holds some
 rate conditions only at shorter latencies in time (Known weaknesses, The
-speed grade). Later commits change only documents and run records.
+speed grade).
 
 **Release 1.1 is commit c5056f6.** From a clean checkout of it with an
 empty build folder, `make signoff` rebuilt all three designs and their
@@ -118,10 +135,11 @@ message.
 
 ## Targets and measured results
 
-The figures come from the release runs of commit cf6f44a
-(runs/release_1_2.rst). Those of the three released designs are unchanged
-since release 1.1 (commit c5056f6), and those of the frozen design and the
-late change since release 1.0. The speed grade is held to its own limits
+The figures come from the release runs of commit 8d01f99
+(runs/release_1_3.rst). Those of the four released designs are unchanged
+since release 1.2 (commit cf6f44a), those of the three earlier designs since
+release 1.1 (commit c5056f6), and those of the frozen design and the late
+change since release 1.0. The speed grade is held to its own limits
 where they differ, given in its column (runs/speed_grade.rst). The recorded
 figures of all five designs are in runs/signoff.csv. The derivative's
 figures come from its recorded sign-off (runs/five_slot.rst), and it is
