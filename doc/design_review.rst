@@ -27,6 +27,15 @@ cases through the store's wrap, the shared tags, the resets and the
 floorplan on the released sources, macro abstracts and layout, with one
 small simulation of the released commit unit.
 
+Rows R1.4-1 to R1.4-4 come from the review of the plan for spare cells and
+a metal-only change on the five-slot derivative, and rows R1.4-5 to R1.4-10
+from a second review of that plan by a reviewer with no part in it, held
+before the change was committed. It worked cases through the spares in scan
+and the clock tree, equivalence with spares and tie cells, the router and
+the held layers, and the bench at the new reset value. It read the
+uncommitted first layout of the base with spares and ran the scan chain and
+floorplan checks on copies of it, but no layout, bench or sign-off.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 38 8 30 18
@@ -554,3 +563,95 @@ small simulation of the released commit unit.
        edge.
      - floorplan check of the derivative, detailed route of its first
        layout
+   * - R1.4-1
+     - BATCH_TIMEOUT bit 10 goes from reset value 1 to 0 and bit 8 from 0 to
+       1, so each new next-state function needs a spare gate with the core
+       reset as an input. The reset leaf also feeds other registers and is
+       routed up to M5 in the base. Rerouting each touched net would move
+       its M5 shapes, and a table of metal layers alone would pass a lost V4
+       via.
+     - serious
+     - Touched nets keep their wiring. Only new branches are routed, on M2
+       to M4, to the tapped net's own metal at M4 or below, and a net is cut
+       only there. The frozen table holds V4 to V9 beside M5 to M9.
+     - sign-off frozen of the metal-only level, the stage's net-by-net
+       shape comparison (run record)
+   * - R1.4-2
+     - The spare mix named a 2-input mux, and the kit has no mux cell.
+     - minor
+     - An AO22 takes its place.
+     - floorplan check of the base (mix of every group)
+   * - R1.4-3
+     - Spares were to sit outside the pin channels and also closer together
+       in the lane channels, which are the staging macros' pin channels.
+     - minor
+     - Spares go on the standard-cell rows outside macro halos and
+       blockages, closer together where the control and register logic
+       sits.
+     - floorplan check of the base, which reads the spare groups
+   * - R1.4-4
+     - A reset value of 0x100 closes a batch after 257 idle cycles, not
+       within 256, because the batcher counts the timeout and one more.
+     - minor
+     - The specification gives 257, and 1,025 before the change.
+     - bench timeout case after a core reset alone, on the base and the
+       metal-only level
+   * - R1.4-5
+     - The change fits on one group beside the timeout flops, but the reset
+       leaf that it taps has M5 wiring and gains loads, and both D nets
+       must be cut. A net that the router is given as changed is routed
+       again whole, which moves its M5 shapes.
+     - serious
+     - In a scratch design read from the base's DEF every other net is held
+       as special wiring, the tapped nets keep their own wires and gain the
+       new pins, and the router routes only what is missing, on M2 to M4.
+       The new wiring is spliced into a copy of the base DEF.
+     - the stage's shape comparison of every net, sign-off frozen and drc
+   * - R1.4-6
+     - Hold repair after the clock tree turned all 32 spare flops from low
+       to regular Vt, so the group mix no longer held on the routed base
+       and the check counted every spare flop as used.
+     - minor
+     - The spare flops are dont_touch from the clock tree on, after the
+       tree builder has clocked them, and the check takes a flop as used
+       only when its D leaves the tie net.
+     - floorplan check on the base's routed database
+   * - R1.4-7
+     - The plan had the spare flops swapped to scan flops, but the swap
+       runs before placement and the stitch takes scan flops alone, so a
+       plain spare flop would stay off the chains.
+     - minor
+     - The spare flops are created as scan flops after global placement
+       and before the stitch.
+     - scan chain check and scan shift run of the base
+   * - R1.4-8
+     - Keeping "the cells" in the frozen table can be read as keeping the
+       netlist or the logic, and either fails any change of function. The
+       clock tree was not named, and the released table writer stops when
+       no cell is removed.
+     - minor
+     - The table keeps ports, clock tree, placement, base layers, pins, pin
+       order and outline, with M5 to M9 and V4 to V9 and no exceptions, and
+       is written by hand in the level's configuration.
+     - sign-off frozen of the metal-only level, cell figures all 0
+   * - R1.4-9
+     - The released ECO parts name the released top, settings and
+       constraints, and the released stage removes fill, legalizes and
+       sweeps dead gates, which would remove the revision tie cell once its
+       net moves.
+     - minor
+     - The metal-only level has a stage of its own that adds, removes and
+       moves nothing, with the derivative's top, settings and constraints.
+     - equivalence of the metal-only netlist, sign-off frozen
+       (cells_removed 0)
+   * - R1.4-10
+     - No released run sees the reset timeout. Every test writes
+       BATCH_TIMEOUT after power-up, the core reset test's short batch is
+       closed by the next tag either way, and the register test writes the
+       reset value before reading it. The bench took the ID from the slot
+       count alone.
+     - minor
+     - The bench takes the ID and the reset timeout from the metal
+       revision, reads both before any write, and times a batch after a
+       core reset alone without writing the register.
+     - bench core reset run on every level
