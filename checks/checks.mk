@@ -30,6 +30,7 @@ $(SCAN_SYNCHRONIZERS): $(RTL_FILES)
 	@mkdir -p $(dir $@)
 	$(YOSYS) -q \
 	    -p 'read_liberty -lib $(kit_libraries)/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib' \
+	    -p 'read_liberty -lib $(kit_libraries)/asap7sc7p5t_SIMPLE_RVT_TT_nldm_211120.lib.gz' \
 	    -p 'read_liberty -lib $(addprefix $(kit_libraries)/,fakeram7_128x64.lib fakeram_256x128.lib fakeregfile_128x64.lib fakeregfile_64x64.lib)' \
 	    -p 'read_slang --keep-hierarchy --top $(TOP) $(RTL_FILES)' \
 	    -p 'hierarchy -top $(TOP)' \

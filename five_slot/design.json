@@ -27,6 +27,7 @@
     "build/five_slot/source/rtl/commit_unit.sv",
     "build/five_slot/source/rtl/batch_engine.sv",
     "build/five_slot/source/rtl/ring_node.sv",
+    "build/five_slot/source/rtl/metal_revision_bit.sv",
     "build/five_slot/source/rtl/control_registers.sv",
     "build/five_slot/source/rtl/register_interface.sv",
     "build/five_slot/source/rtl/jarnsaxa_dma_five_slot.sv"

@@ -11,7 +11,8 @@ BENCH_INCLUDES := $(call bench_entry,print(" ".join(bench["inc"])))
 BENCH_DEFINES := $(call bench_entry,print(" ".join("+define+%s=%s" % item for item in (bench.get("defines") or {}).items())))
 BENCH_DUT := $(call bench_entry,print((bench.get("defines") or {}).get("DUT_MODULE"$(comma) "jarnsaxa_dma")))
 BENCH_SLOTS := $(call bench_entry,print(" ".join(word for word in bench["plusargs"][0].split() if word.startswith("+slots="))))
-BENCH_CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+BENCH_CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+    $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
 BENCH_PERIOD := $(shell python3 -c 'import json; print(json.load(open("$(BENCH_DESIGN)"))["clocks"][0]["period_ns"])')
 BENCH_SEEDS := 1 2 3
 
