@@ -12,11 +12,17 @@ MODEL_VARIANTS := \
   model/exchange_protocol.m:READS_AFTER_DRAIN_START \
   model/scoreboard_pipeline.m:FORWARD_THIRD_WRITE \
   model/scoreboard_pipeline.m:READ_DONE_BEFORE_RESPONSES \
+  model/scoreboard_pipeline.m:FORWARD_FULL_ROW \
+  model/scoreboard_pipeline.m:WRITE_ONE_FILE \
+  model/scoreboard_pipeline.m:SELECT_AFTER_READ \
+  model/scoreboard_pipeline.m:WRITTEN_AT_GRANT \
   model/shootdown_tags.m:TAG_WAIT \
   model/shootdown_tags.m:WAIT_IDLE_ENTRY \
   model/shootdown_tags.m:WATCH_FROM_READ \
   model/shootdown_tags.m:TAG_FROM_COUNT \
   model/shootdown_tags.m:NEWEST_IS_SENT \
+  model/shootdown_tags.m:ENTRY_AT_FIRST_REQUEST \
+  model/shootdown_tags.m:WATCH_SECOND_ACK \
   $(TAG_MODEL_PER_TAG):RELEASE_AT_COUNT
 
 .PHONY: model model-variants

@@ -24,6 +24,8 @@ const
   WATCH_FROM_READ : true;
   TAG_FROM_COUNT : true;
   NEWEST_IS_SENT : true;
+  ENTRY_AT_FIRST_REQUEST : true;
+  WATCH_SECOND_ACK : true;
   RELEASE_AT_COUNT : true;
 
 type
@@ -71,6 +73,7 @@ var
   exchange_tag : array [entry_t] of tag_t;
 
   -- tag wait
+  check_entry : entry_t;
   wait_state : wait_state_t;
   read_idle : boolean;
   counted_since_read : boolean;
@@ -112,12 +115,6 @@ begin
   end;
   distance := (base_tag + TAGS - t) % TAGS;
   return (base_entry + ENTRIES - distance) % ENTRIES;
-end;
-
--- The exchange TAGS earlier, or a later one that has taken its entry
-function wait_entry() : entry_t;
-begin
-  return (next_entry + ENTRIES - TAGS) % ENTRIES;
 end;
 
 function entry_idle(e : entry_t) : boolean;
@@ -245,6 +242,7 @@ begin
   next_entry := 0;
   next_count := 0;
   phase := FIRST;
+  check_entry := ENTRIES - TAGS;
   wait_state := UNCHECKED;
   read_idle := false;
   counted_since_read := false;
@@ -323,6 +321,9 @@ begin
   wait_state := UNCHECKED;
   read_idle := false;
   counted_since_read := false;
+  if ENTRY_AT_FIRST_REQUEST then
+    check_entry := (check_entry + 1) % ENTRIES;
+  end;
   t := next_tag();
   sent[next_entry] := 1;
   exchange_tag[next_entry] := t;
@@ -349,18 +350,23 @@ begin
   phase := FIRST;
   next_entry := (next_entry + 1) % ENTRIES;
   next_count := (next_count + 1) % TAGS;
+  if !ENTRY_AT_FIRST_REQUEST then
+    check_entry := (check_entry + 1) % ENTRIES;
+  end;
 end;
 
 -- TAG WAIT
--- The scoreboard entry is read as the exchange is fetched, and its result
--- returns later. A count of that entry after the read must still reach the
--- unit, which the released feeder gets from the bank pipeline's order.
+-- The wait's entry is read as soon as the exchange ahead has sent its first
+-- request, or at reset, which may be before the waiting exchange is written
+-- or its batch closed. The result returns later, and a count of that entry
+-- after the read must still reach the unit, which the RTL gets from the bank
+-- pipeline's order.
 rule "tag wait entry read"
-  TAG_WAIT & WAIT_ON_ENTRY & next_ready() & wait_state = UNCHECKED
+  TAG_WAIT & WAIT_ON_ENTRY & wait_state = UNCHECKED
 ==>
 begin
   wait_state := READ;
-  read_idle := entry_idle(wait_entry());
+  read_idle := entry_idle(check_entry);
   counted_since_read := false;
 end;
 
@@ -449,7 +455,7 @@ ruleset late : boolean do
         error "acknowledgment counted for another exchange";
       end;
       acks[e] := acks[e] + 1;
-      if acks[e] = 2 & e = wait_entry() then
+      if (acks[e] = 2 | !WATCH_SECOND_ACK) & e = check_entry then
         if wait_state = READ then
           counted_since_read := true;
         elsif wait_state = WATCHING then
@@ -511,21 +517,27 @@ liveness "every descriptor commits"
 -- REACH
 -- A cover that is never reached fails the run.
 cover "request held by the tag wait"
-  next_ready() & store_state[wait_entry()] = CLOSED & sent[wait_entry()] = 2
-  & acks[wait_entry()] < 2 & !wait_done();
+  next_ready() & store_state[check_entry] = CLOSED & sent[check_entry] = 2
+  & acks[check_entry] < 2 & !wait_done();
 
 cover "held request and the acknowledgment that frees it in the stage"
-  next_ready() & !wait_done() & stage.valid & stage.origin = wait_entry();
+  next_ready() & !wait_done() & stage.valid & stage.origin = check_entry;
 
 cover "count between the wait's read and its result"
   !WAIT_ON_ENTRY | (wait_state = READ & counted_since_read);
 
 cover "wait on an entry that a later exchange has taken"
   !WAIT_ON_ENTRY
-  | (wait_state = CLEARED & store_state[wait_entry()] = CLOSED & sent[wait_entry()] = 0);
+  | (wait_state = CLEARED & store_state[check_entry] = CLOSED & sent[check_entry] = 0);
 
 cover "wait on an entry not written since reset"
-  !WAIT_ON_ENTRY | (wait_state = CLEARED & !written[wait_entry()]);
+  !WAIT_ON_ENTRY | (wait_state = CLEARED & !written[check_entry]);
+
+cover "wait read between the requests of the exchange ahead"
+  !WAIT_ON_ENTRY | (phase = SECOND & wait_state = READ);
+
+cover "wait cleared before the waiting exchange is written"
+  !WAIT_ON_ENTRY | (phase = FIRST & wait_state = CLEARED & store_state[next_entry] = FREE);
 
 cover "older exchange recovered across the wrap"
   stage.valid & stage.origin = ENTRIES - 1 & newest_entry = 0;
