@@ -47,7 +47,7 @@ $(KEYS)/floorplan.key: $(KEYS)/synth.key $(sort flow/settings.tcl $(FLOW_SETTING
 $(KEYS)/scan.key: $(KEYS)/floorplan.key flow/scripts/scan.tcl flow/scripts/scan_swap.tcl $(SCAN_DIR)/synchronizers.txt
 $(KEYS)/grid.key: $(KEYS)/scan.key flow/scripts/pdn.tcl
 $(KEYS)/place.key: $(KEYS)/grid.key flow/scripts/place.tcl $(FUNC_SDC) \
-    flow/scripts/scan_stitch.tcl
+    flow/scripts/spares.tcl flow/scripts/scan_stitch.tcl
 $(KEYS)/cts.key: $(KEYS)/place.key flow/scripts/cts.tcl $(FUNC_SDC) $(SHIFT_SDC)
 $(KEYS)/route.key: $(KEYS)/cts.key flow/scripts/route.tcl
 $(KEYS)/final.key: $(KEYS)/route.key flow/scripts/final.tcl
@@ -101,12 +101,18 @@ include flow/views.mk
 
 # PICTURE
 # Written into the documents and committed, in 32 colours to keep it small.
+# Spare groups and revision pairs, where a level has them, are outlined.
 PICTURE ?= doc/layout.png
 picture: $(PICTURE)
 $(PICTURE): $(RESULTS)/final.gds flow/scripts/picture.tcl
 	DEF=$(RESULTS)/final.def IMAGE=$(REPORTS)/final.png IMAGE_WIDTH=1000 QT_QPA_PLATFORM=offscreen \
 	    openroad -exit flow/scripts/picture.tcl > $(LOGS)/picture.log 2>&1
-	convert $(REPORTS)/final.png -colors 32 PNG8:$@
+	if [ -s $(REPORTS)/final.png.draw ]; then \
+	    convert $(REPORTS)/final.png -fill none -stroke '#ff2020' -strokewidth 2 \
+	        -draw "$$(cat $(REPORTS)/final.png.draw)" -colors 32 PNG8:$@; \
+	else \
+	    convert $(REPORTS)/final.png -colors 32 PNG8:$@; \
+	fi
 
 # SIGN-OFF FEED POINTS
 # Written into the sign-off configuration's folder and committed, once the

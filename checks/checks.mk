@@ -144,6 +144,14 @@ checks-negative: $(addprefix $(cases)/,scan_crossed_chains.odb scan_mixed_clocks
 	    checks/new_failures.sh /dev/null $(cases)/$$case.out || status=1; done; \
 	exit $$status
 
+# Bad input for the spare and revision checks, on a level that has spares
+.PHONY: checks-negative-spares
+checks-negative-spares: $(cases)/floorplan_spare_untied.odb
+	-CHECK_DATABASE=$(CHECK_PLACED_DATABASE) CHECK_SETTINGS=$(FLOW_SETTINGS) $(floorplan_check) > $(cases)/good_spares.out 2>&1
+	-CHECK_DATABASE=$(cases)/floorplan_spare_untied.odb CHECK_SETTINGS=$(FLOW_SETTINGS) $(floorplan_check) \
+	    > $(cases)/floorplan_spare_untied.out 2>&1
+	checks/new_failures.sh $(cases)/good_spares.out $(cases)/floorplan_spare_untied.out
+
 # Bad inputs for the clock check, on the routed layout
 $(CHECK_DIR)/cases/%.routed.odb: tests/cases/%.tcl $(CHECK_ROUTED_DATABASE)
 	@mkdir -p $(dir $@)

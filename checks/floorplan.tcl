@@ -209,6 +209,192 @@ foreach {name value} [list signal_layers $signal_layers clock_layers $clock_laye
     judge [expr {[llength $outside] == 0}] "$name $value within M1 to M7"
 }
 
+# SPARE GROUPS
+# Every group holds the settings' mix and its scan flop, stands on the rows
+# clear of the macro halos, and ties each input of an unused cell to its
+# own tie cell with the output open. A cell that a metal change has taken
+# is counted as used.
+if {[info exists spare_mix]} {
+    set wanted_mix [dict create]
+    foreach {kind master count} $spare_mix {
+        dict incr wanted_mix $master $count
+    }
+    dict incr wanted_mix $spare_flop_master
+    dict incr wanted_mix TIELOx1_ASAP7_75t_L
+
+    set halos {}
+    foreach macro $macros {
+        set box [$macro getBBox]
+        set halo [expr {round($macro_halo * $dbu)}]
+        lappend halos [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+            [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    }
+
+    set groups [dict create]
+    foreach inst [$block getInsts] {
+        if {[regexp {^spare_(\d+)_} [$inst getName] match group]} {
+            dict lappend groups $group $inst
+        }
+    }
+    set logic_cells 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getType] eq "CORE"} {
+            incr logic_cells
+        }
+    }
+
+    set bad_mix {}
+    set bad_place {}
+    set bad_tie {}
+    set bad_flop {}
+    set used {}
+    set spare_cells 0
+    set centres {}
+    dict for {group cells} $groups {
+        set mix [dict create]
+        set tie_net NULL
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach inst $cells {
+            dict incr mix [[$inst getMaster] getName]
+            incr spare_cells
+            set box [$inst getBBox]
+            set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+            set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+            if {[string match TIELO* [[$inst getMaster] getName]]} {
+                set tie_net [[$inst findITerm L] getNet]
+            }
+            if {![$core contains [$box getBox]]} {
+                lappend bad_place [$inst getName]
+            }
+            foreach halo $halos {
+                lassign $halo x0 y0 x1 y1
+                if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+                    lappend bad_place [$inst getName]
+                }
+            }
+        }
+        lappend centres [list [expr {$sum_x / [llength $cells]}] [expr {$sum_y / [llength $cells]}] $group]
+        if {[lsort -stride 2 $mix] ne [lsort -stride 2 $wanted_mix]} {
+            lappend bad_mix "spare_$group"
+        }
+        foreach inst $cells {
+            set master [[$inst getMaster] getName]
+            if {[string match TIELO* $master]} continue
+            set tied 1
+            set open 1
+            foreach iterm [$inst getITerms] {
+                if {[$iterm getSigType] in {POWER GROUND}} continue
+                set pin [[$iterm getMTerm] getName]
+                if {[string match SDFH* $master] && $pin in {SI SE CLK QN}} continue
+                if {[$iterm isInputSignal] && [$iterm getNet] ne $tie_net} {
+                    set tied 0
+                }
+                if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"
+                    && [llength [lmap load [[$iterm getNet] getITerms] {expr {[$load isInputSignal] ? 1 : [continue]}}]]} {
+                    set open 0
+                }
+            }
+            if {!$open || ([string match SDFH* $master] && !$tied)} {
+                lappend used [$inst getName]
+            } elseif {!$tied} {
+                lappend bad_tie [$inst getName]
+            }
+            if {[string match SDFH* $master]} {
+                set clock [[$inst findITerm CLK] getNet]
+                set driver [$clock getFirstOutput]
+                while {$driver ne "NULL" && [regexp {^(BUF|INV|CKINV|HB)} [[[$driver getInst] getMaster] getName]]} {
+                    set clock [[[$driver getInst] findITerm A] getNet]
+                    set driver [$clock getFirstOutput]
+                }
+                set clock_port [lmap bterm [$clock getBTerms] {$bterm getName}]
+                set enable_port [lmap bterm [[[$inst findITerm SE] getNet] getBTerms] {$bterm getName}]
+                set enable_driver [[[$inst findITerm SE] getNet] getFirstOutput]
+                if {$clock_port ne "clk_core" || [[$inst findITerm SI] getNet] eq "NULL"
+                    || ($enable_port ne "scan_en" && $enable_driver eq "NULL")} {
+                    lappend bad_flop [$inst getName]
+                }
+            }
+        }
+    }
+    set share [expr {100.0 * $spare_cells / max(1, $logic_cells)}]
+    judge [expr {[dict size $groups] > 0 && [llength $bad_mix] == 0}] \
+        [format "%d spare groups of the settings' mix, %d cells, %.2f%% of %d placed cells" \
+            [dict size $groups] $spare_cells $share $logic_cells]
+    judge [expr {$share >= 0.7 && $share <= 1.3}] [format "spare share %.2f%%, wanted about 1%%" $share]
+    judge [expr {[llength $bad_place] == 0}] \
+        "spare cells inside the core and clear of the macro halos, [llength $bad_place] not"
+    judge [expr {[llength $bad_tie] == 0}] \
+        "spare inputs on their group's tie cell with outputs open, [llength $bad_tie] not, [llength $used] used by a change"
+    judge [expr {[llength $bad_flop] == 0}] \
+        "spare flops clocked from clk_core without a gate and stitched into a chain, [llength $bad_flop] not"
+    foreach name [lrange [concat $bad_mix $bad_place $bad_tie $bad_flop] 0 9] {
+        puts "      $name"
+    }
+    foreach name $used {
+        puts "info  spare used: [string map {\\ ""} $name]"
+    }
+
+    # Manhattan distance from each control register to its nearest group
+    set farthest 0.0
+    set farthest_name ""
+    foreach inst [$block getInsts] {
+        set name [string map {\\ ""} [$inst getName]]
+        if {![regexp $spare_dense_pattern $name] || ![[$inst getMaster] isSequential]} continue
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+        set nearest 1e12
+        foreach centre $centres {
+            lassign $centre cx cy
+            set nearest [expr {min($nearest, abs($cx - $x) + abs($cy - $y))}]
+        }
+        if {$nearest > $farthest} {
+            set farthest $nearest
+            set farthest_name $name
+        }
+    }
+    judge [expr {[microns $farthest] <= $spare_reach}] \
+        [format "every control register within %.1f um of a spare group (farthest %s), wanted %.1f um" \
+            [microns $farthest] $farthest_name $spare_reach]
+
+    # Revision pairs, each tie cell with a partner of its own
+    set pairs 0
+    set bad_pairs {}
+    set claimed [dict create]
+    foreach inst [$block getInsts] {
+        set name [string map {\\ ""} [$inst getName]]
+        if {![regexp $revision_tie_pattern $name]} continue
+        set box [$inst getBBox]
+        set partner NULL
+        set best [expr {round(5.0 * $dbu)}]
+        foreach other [$block getInsts] {
+            if {![string match spare_revision_* [$other getName]] || [dict exists $claimed $other]} continue
+            set other_box [$other getBBox]
+            set distance [expr {abs([$other_box xMin] - [$box xMin]) + abs([$other_box yMin] - [$box yMin])}]
+            if {$distance <= $best} {
+                set partner $other
+                set best $distance
+            }
+        }
+        if {$partner ne "NULL"} {
+            dict set claimed $partner 1
+        }
+        set values [lsort [list [string range [[$inst getMaster] getName] 0 4] \
+            [expr {$partner eq "NULL" ? "none" : [string range [[$partner getMaster] getName] 0 4]}]]]
+        if {$values eq {TIEHI TIELO}} {
+            incr pairs
+        } else {
+            lappend bad_pairs $name
+        }
+    }
+    judge [expr {$pairs == $revision_bits && [llength $bad_pairs] == 0}] \
+        "$pairs revision tie cells with a tie cell of the other value within 5 um, wanted $revision_bits"
+    foreach name $bad_pairs {
+        puts "      $name"
+    }
+}
+
 # VERDICT
 puts "floorplan: $failures failed"
 if {$failures > 0} {

@@ -62,7 +62,7 @@ five-slot-checks: five-slot
 
 # Floorplan and scan targets on the placed layout, for CI.
 five-slot-placed-checks: $(FIVE_SLOT_SOURCE)/applied
-	$(FIVE_SLOT_FLOW) $(FIVE_SLOT_CHECKS) CHECK_FINAL_NETLIST=$(FIVE_SLOT_BUILD)/checks/placed.v checks
+	$(FIVE_SLOT_FLOW) $(FIVE_SLOT_CHECKS) CHECK_FINAL_NETLIST=$(FIVE_SLOT_BUILD)/checks/placed.v checks checks-negative-spares
 
 five-slot-xcheck: $(FIVE_SLOT_SOURCE)/applied
 	$(FIVE_SLOT_FLOW) $(FIVE_SLOT_BENCH) xcheck

@@ -25,3 +25,28 @@ set sram_clock_pins 31
 # M5 and M7 straps are widened as in the speed grade, M7 to the widest
 # that the kit allows. The M8 and M9 mesh stays as released.
 set strap_widths {M5 0.312 M6 0.288 M7 0.64}
+
+# SPARE CELLS
+# Groups of one mix, about 1% of the placed cells, for a later change in
+# metal alone. A coarse grid covers the core and a fine one the control
+# logic, and each group keeps this far clear of the macro halos.
+set spare_mix {
+    nand NAND2x1_ASAP7_75t_L 2
+    nor NOR2x1_ASAP7_75t_L 2
+    inv INVx1_ASAP7_75t_L 2
+    aoi AOI22x1_ASAP7_75t_L 1
+    oai OAI22x1_ASAP7_75t_L 1
+    ao AO22x1_ASAP7_75t_L 1
+    xor XOR2x1_ASAP7_75t_L 1
+    buf BUFx2_ASAP7_75t_L 1
+}
+set spare_flop_master SDFHx1_ASAP7_75t_L
+set spare_coarse_pitch {36.0 34.0}
+set spare_dense_pitch {20.0 16.0}
+set spare_dense_pattern {^u_(register_interface|batch_engine)\.}
+set spare_clearance 2.0
+set spare_reach 50.0
+
+# METAL REVISION
+set revision_tie_pattern {\.g_revision\[\d\]\.u_bit\.g_(low|high)\.tie$}
+set revision_bits 4

@@ -167,6 +167,13 @@ set register_mean [register_mean]
 set_dont_touch [get_cells sram_clock_buffer_*]
 set_dont_touch [get_nets sram_clock_*]
 
+# SPARE FLOPS
+# Held from here on, once the tree builder has clocked them, so that hold
+# repair buffers the chain after a spare flop instead of changing its kind.
+if {[info exists spare_mix]} {
+    set_dont_touch [get_cells spare_*_flop]
+}
+
 # ARRIVALS
 estimate_parasitics -placement
 set file [open $reports/cts_sram_clocks.rpt w]

@@ -13,6 +13,13 @@ buffer_ports
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density
 
+# SPARE CELLS
+# Placed among the logic before the chains are stitched and the clock tree
+# is built, so that both take the spare flops in.
+if {[info exists spare_mix]} {
+    source flow/scripts/spares.tcl
+}
+
 # SCAN CHAINS
 source flow/scripts/scan_stitch.tcl
 set_dont_touch [get_cells {scan_in_buffer_* scan_out_buffer_*}]
