@@ -20,6 +20,7 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 -include eco/eco.mk
 -include fast/fast.mk
 -include five_slot/five_slot.mk
+-include eco/five_slot_metal.mk
 -include tools/tools.mk
 -include tb/tb.mk
 -include model/model.mk
@@ -130,9 +131,10 @@ ci-flow: $(RESULTS)/place.odb
 
 # SIGN-OFF
 # Every level from the sources to GDS: the frozen design, the read-error
-# change on its routed database, the ring change on that one, and the
-# 1.25 GHz speed grade and the five-slot derivative, each from its own
-# synthesis, each with the sign-off command and the project's own checks. Each part runs, and
+# change on its routed database, the ring change on that one, the 1.25 GHz
+# speed grade and the five-slot derivative, each from its own synthesis,
+# and the derivative's metal-only change on its routed base, each with the
+# sign-off command and the project's own checks. Each part runs, and
 # the target fails if any did. Sign-off compares the figures with the
 # committed record and fails on a drift past its bars.
 SIGNOFF_CHECKS := CHECK_DIR=$(BUILD)/checks CHECK_FINAL_NETLIST=$(RESULTS)/final.v \
@@ -147,13 +149,15 @@ signoff: final views
 	$(MAKE) ring-eco-signoff || status=1; \
 	$(MAKE) fast-signoff || status=1; \
 	$(MAKE) five-slot-signoff || status=1; \
+	$(MAKE) five-slot-metal-eco-signoff || status=1; \
 	exit $$status
 
 # RECORD
 # Rewrites the recorded figures of every level, after a change that moves
 # them. The file is then committed with that change.
-SIGNOFF_CONFIGS := jarnsaxa_dma jarnsaxa_dma_eco jarnsaxa_dma_ring_eco jarnsaxa_dma_fast jarnsaxa_dma_five_slot
-record: final views eco eco-views ring-eco ring-eco-views fast-views five-slot-views
+SIGNOFF_CONFIGS := jarnsaxa_dma jarnsaxa_dma_eco jarnsaxa_dma_ring_eco jarnsaxa_dma_fast jarnsaxa_dma_five_slot \
+    jarnsaxa_dma_five_slot_metal_eco
+record: final views eco eco-views ring-eco ring-eco-views fast-views five-slot-views five-slot-metal-eco-views
 	$(MAKE) build/eco/jarnsaxa_dma_eco.frozen.toml
 	$(MAKE) $(RING_ECO) build/ring_eco/jarnsaxa_dma_ring_eco.frozen.toml
 	status=0; \

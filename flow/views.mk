@@ -79,6 +79,10 @@ $(eval $(call hand_off_views,eco-views,build/eco/results,build/eco/views,build/e
     flow/scripts/views.tcl flow/scripts/handoff_timing.tcl flow/constraints/func.sdc flow/constraints/shift.sdc))
 $(eval $(call hand_off_views,ring-eco-views,build/ring_eco/results,build/ring_eco/views,build/ring_eco/logs,\
     flow/scripts/views.tcl flow/scripts/handoff_timing.tcl flow/constraints/func.sdc flow/constraints/shift.sdc))
+ifeq ($(TOP),jarnsaxa_dma_five_slot)
+$(eval $(call hand_off_views,metal-views,$(METAL_RESULTS),$(METAL_BUILD)/views,$(METAL_LOGS),\
+    flow/scripts/views.tcl flow/scripts/handoff_timing.tcl five_slot/func.sdc five_slot/shift.sdc))
+endif
 
 # COMMITTED VIEWS
 # The abstract and timing views that integration reads first are
