@@ -171,10 +171,12 @@ We describe one batch as the ports see it.
 1. Descriptors are accepted in order into the open batch. A batch closes
    after its 64th descriptor, after a descriptor with the last bit set, when
    a descriptor with another tag arrives (that descriptor starts the next
-   batch), or on the idle timeout. A descriptor accepted after at least
-   BATCH_TIMEOUT core cycles in which no descriptor was accepted starts a new
-   batch, and the open batch closes once that many cycles have passed. With
-   BATCH_TIMEOUT at 0 there is no timeout. An empty batch never closes.
+   batch), or on the idle timeout. Idle cycles are core cycles without a
+   descriptor handshake, counted from the cycle after the last accepted
+   descriptor. A descriptor accepted after at least BATCH_TIMEOUT idle cycles
+   starts a new batch, and the open batch closes in idle cycle
+   BATCH_TIMEOUT + 1 (1,025 at the reset value 0x400). With BATCH_TIMEOUT at
+   0 there is no timeout. An empty batch never closes.
 2. As a batch closes, the block sends two invalidation requests for each of
    its exchanges, frame A first and then frame B, both with the exchange's
    tag. Requests go out in descriptor order and batches in the order they
@@ -395,7 +397,7 @@ core reset. Every register is reset by a core reset.
 ======= ==================== ====== ============= ===================================================
 address name                 access reset         content
 ======= ==================== ====== ============= ===================================================
-0x000   ID                   ro     0x4A53_0001   constant
+0x000   ID                   ro     0x4A53_0001   below, constant
 0x004   CONTROL              rw     0             [0] stop
 0x008   STATUS               ro                   below
 0x00C   READ_LEAD            rw     0x0000_2828   [7:0] page A lead, [15:8] page B lead, in core cycles
@@ -418,6 +420,28 @@ address name                 access reset         content
 ======= ==================== ====== ============= ===================================================
 
 Bit i of a mask is exchange i of the batch, counted from 0 in descriptor order.
+
+ID holds the block's code and revision.
+
+======= ======================================================================
+bits    content
+======= ======================================================================
+[7:0]   design level: 0x01 for ``jarnsaxa_dma``, 0x02 for ``jarnsaxa_dma_five_slot``
+[11:8]  metal revision: 0 in every base layout, raised by a change made in metal alone
+[15:12] 0
+[31:16] 0x4A53
+======= ======================================================================
+
+================================== =============== ============== ===========
+level                              ID              metal revision BATCH_TIMEOUT
+                                                                  after reset
+================================== =============== ============== ===========
+frozen design                      0x4A53_0001     0              0x0000_0400
+read-error change, ring change     0x4A53_0001     0              0x0000_0400
+speed grade                        0x4A53_0001     0              0x0000_0400
+five-slot derivative (its base)    0x4A53_0002     0              0x0000_0400
+five-slot metal-only change        0x4A53_0102     1              0x0000_0100
+================================== =============== ============== ===========
 Bits above the batch's exchange count are 0.
 
 ======== ==========================================================================
@@ -516,7 +540,8 @@ invalidation tag [47:40]   the exchange's entry number      the low 8 bits of th
                                                             sent to shootdown since the core reset
 tag reuse                  after the entry's batch has      after both acknowledgments of the exchange
                            committed                        256 earlier in shootdown order
-ID                         0x4A53_0001                      0x4A53_0002
+ID                         0x4A53_0001                      0x4A53_0002, and 0x4A53_0102 after the
+                                                            metal-only change below
 status queue               4 records                        5 records
 STATUS[2]                  full at 4 records                full at 5 records
 STATUS[6:4]                0 to 4                           0 to 5
@@ -549,3 +574,24 @@ reset. With 320 entries it is not, so the derivative numbers the tags itself.
 * The distributor may hold acknowledgments for any time and return them in
   any order. One held back stops the commit of its own batch and the
   requests of the exchange 256 later in shootdown order.
+
+Metal-only change
+~~~~~~~~~~~~~~~~~
+
+The level ``jarnsaxa_dma_five_slot_metal_eco`` is the derivative's cell
+``jarnsaxa_dma_five_slot`` after one change made in metal alone on its base.
+Ports, formats, timing and every other register stay as in the derivative.
+
+============================== ======================= =========================
+item                           derivative (base)       metal-only change
+============================== ======================= =========================
+ID                             0x4A53_0002             0x4A53_0102
+BATCH_TIMEOUT after core reset 0x0000_0400             0x0000_0100
+open batch closed after a      1,025 idle cycles       257 idle cycles
+core reset, register unwritten
+============================== ======================= =========================
+
+The open batch closes in idle cycle BATCH_TIMEOUT + 1 (Normal operation),
+so the reset value 0x100 closes it after 257 idle cycles. A value that
+software writes acts as before. A ring reset alone leaves BATCH_TIMEOUT as
+it is on both levels.

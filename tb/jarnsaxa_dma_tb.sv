@@ -6,6 +6,11 @@
 module jarnsaxa_dma_tb;
   import jarnsaxa_model_pkg::*;
 
+  // The bench keeps its own copy of the timeout's reset value, because this
+  // module's static initializers can run before the package's, and some of
+  // them start from it.
+  logic [31:0] BATCH_TIMEOUT_RESET = batch_timeout_reset();
+
   // CLOCKS AND RESETS
   real core_period = 1.0;
   real ring_period = 10.0;
@@ -747,6 +752,7 @@ module jarnsaxa_dma_tb;
   `include "jarnsaxa_dma_tests.svh"
   `include "core_reset_sweep.svh"
   `include "five_slot_tests.svh"
+  `include "identity_timeout_tests.svh"
 
   initial begin
     real period;

@@ -709,6 +709,9 @@ task automatic test_core_reset();
   u_ring.other_percent = 15;
   settle_after_core_reset();
   check_zero_counters();
+
+  // Timeout at its reset value after a core reset alone
+  test_reset_timeout();
 endtask
 
 // RING RESET ALONE
@@ -1003,6 +1006,7 @@ task automatic test_registers();
   u_ring.other_percent = 40;
   u_ring.ready_percent = 70;
 
+  check_identity("as the first accesses after power-up", 0);
   check_reset_values();
   check_zero_counters();
   reg_expect(STATUS, 32'h1, "STATUS after reset");

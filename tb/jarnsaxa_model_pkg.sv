@@ -3,13 +3,27 @@ package jarnsaxa_model_pkg;
   // SIZES
   // The slot count comes from +slots (4 for jarnsaxa_dma, 5 for the
   // five-slot derivative) and sets the store depth, the status queue and the
-  // ID. These three keep the capitals of the constants they replace.
+  // ID's level code. The metal revision comes from +metal_revision (0 unless
+  // given) and sets the ID's revision field and the timeout's reset value.
+  // These keep the capitals of the constants they replace.
   function automatic int slots_plusarg();
     int slots;
     if (!$value$plusargs("slots=%d", slots)) begin
       slots = 4;
     end
     return slots;
+  endfunction
+
+  function automatic int metal_revision_plusarg();
+    int revision;
+    if (!$value$plusargs("metal_revision=%d", revision)) begin
+      revision = 0;
+    end
+    return revision;
+  endfunction
+
+  function automatic logic [31:0] batch_timeout_reset();
+    return metal_revision_plusarg() == 1 ? 32'h0000_0100 : 32'h0000_0400;
   endfunction
 
   int BATCH_SLOTS = slots_plusarg();
@@ -40,9 +54,14 @@ package jarnsaxa_model_pkg;
   localparam logic [15:0] BSTAT_DATA_MASK_HI = 16'h050;
   localparam logic [15:0] BSTAT_POP = 16'h054;
 
-  logic [31:0] ID_VALUE = slots_plusarg() == 5 ? 32'h4A53_0002 : 32'h4A53_0001;
+  // ID: 0x4A53, four zero bits, the metal revision and the level code
+  localparam logic [15:0] ID_PREFIX = 16'h4A53;
+  logic [7:0] LEVEL_CODE = slots_plusarg() == 5 ? 8'h02 : 8'h01;
+  logic [3:0] METAL_REVISION = 4'(metal_revision_plusarg());
+  logic [31:0] ID_VALUE = {ID_PREFIX, 4'h0, 4'(metal_revision_plusarg()),
+                           slots_plusarg() == 5 ? 8'h02 : 8'h01};
   localparam logic [31:0] READ_LEAD_RESET = 32'h0000_2828;
-  localparam logic [31:0] BATCH_TIMEOUT_RESET = 32'h0000_0400;
+  logic [31:0] BATCH_TIMEOUT_RESET = batch_timeout_reset();
   localparam logic [31:0] AXI_ATTR_RESET = 32'h0000_3003;
 
   // CXL frames have frame bit 39 set, DDR frames have it clear
