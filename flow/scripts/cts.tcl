@@ -32,6 +32,14 @@ foreach inst [$block getInsts] {
 puts "sram clock pins: [llength $sram_clock_pins]"
 
 # CLOCK TREE
+# Spare flops are held in their kind from the stitch on, since repair
+# would change their threshold voltage. They are freed while the tree is
+# built, because the tree builder stops on a flop that it may not touch,
+# and held again once it has clocked them.
+set spare_flops [get_cells -quiet spare_*_flop]
+if {[llength $spare_flops]} {
+    unset_dont_touch $spare_flops
+}
 set_wire_rc -clock -layer M5
 clock_tree_synthesis -buf_list $clock_buffers -root_buf [lindex $clock_buffers 0] \
     -max_sink_slew $clock_sink_slew -max_skew $clock_skew
@@ -167,11 +175,8 @@ set register_mean [register_mean]
 set_dont_touch [get_cells sram_clock_buffer_*]
 set_dont_touch [get_nets sram_clock_*]
 
-# SPARE FLOPS
-# Held from here on, once the tree builder has clocked them, so that hold
-# repair buffers the chain after a spare flop instead of changing its kind.
-if {[info exists spare_mix]} {
-    set_dont_touch [get_cells spare_*_flop]
+if {[llength $spare_flops]} {
+    set_dont_touch $spare_flops
 }
 
 # ARRIVALS

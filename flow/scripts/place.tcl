@@ -23,6 +23,10 @@ if {[info exists spare_mix]} {
 # SCAN CHAINS
 source flow/scripts/scan_stitch.tcl
 set_dont_touch [get_cells {scan_in_buffer_* scan_out_buffer_*}]
+set spare_flops [get_cells -quiet spare_*_flop]
+if {[llength $spare_flops]} {
+    set_dont_touch $spare_flops
+}
 
 # REPAIR
 estimate_parasitics -placement

@@ -192,8 +192,8 @@ if {$pairs != $revision_bits} {
     error "$pairs revision tie cells match '$revision_tie_pattern', wanted $revision_bits"
 }
 
-# The gates and ties keep their form through repair. The flops stay free,
-# since the tree builder stops on a flop that it may not touch.
+# The gates and ties keep their form through repair. The flops are held
+# once they are stitched (see the clock tree step).
 foreach inst [concat $spares $ties] {
     $inst setDoNotTouch 1
 }
