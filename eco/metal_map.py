@@ -244,8 +244,6 @@ def main():
                     cost = (distance(group_point, flop_point) + tap_distance + CELL_COST * (len(wiring) - 1),)
                     if best is None or cost < best[0]:
                         best = (cost, form, wiring, chosen, tap)
-            if best is not None:
-                break
         if best is None:
             raise SystemExit(f"no spare form maps {flop}/{pin}")
         cost, form, wiring, chosen, tap = best
