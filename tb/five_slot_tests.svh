@@ -114,6 +114,187 @@ task automatic send_stale_ack(logic [7:0] tag, string what);
   end
 endtask
 
+// One descriptor of the open batch, after gap idle cycles at the port
+function automatic void send_one(bit last, int gap);
+  u_policy.send(make_descriptor(fresh_frame(1), fresh_frame(0), next_tag, last), gap);
+  if (last) begin
+    next_tag++;
+  end
+endfunction
+
+// A core reset in mid-traffic, with the peers back to their reset state
+task automatic core_reset_in_traffic();
+  pulse_core_reset();
+  expect_after_reset(READ_LEAD, READ_LEAD_RESET);
+  end_excuse();
+  reg_write(BATCH_TIMEOUT, 0);
+  settle_after_core_reset();
+endtask
+
+task automatic wait_acks(int exchange, int count, int limit, string what);
+  int waited;
+  waited = 0;
+  while (model.exchanges[exchange].acks < count && waited < limit) begin
+    @(posedge clk_core);
+    waited++;
+  end
+  if (model.exchanges[exchange].acks < count) begin
+    fail($sformatf("%s: exchange %0d has %0d acknowledgments, expected %0d", what, exchange,
+                   model.exchanges[exchange].acks, count));
+  end
+endtask
+
+task automatic wait_requests_within(int count, int limit, string what);
+  int waited;
+  waited = 0;
+  while (model.next_request < count && waited < limit) begin
+    @(posedge clk_core);
+    waited++;
+  end
+  if (model.next_request < count) begin
+    fail($sformatf("%s: %0d invalidation requests after %0d cycles, expected %0d", what,
+                   model.next_request, limit, count));
+  end
+endtask
+
+// SECOND ACKNOWLEDGMENT HELD PAST THE TAG CHECK
+// Exchange k keeps both acknowledgments until exchange k + 256 has waited
+// for them, and exchange j = k + 10 only its second one. The first is
+// counted long before the tag check of exchange j + 256 reads the entry,
+// so that wait must last until the second comes, which is released only
+// after exchange j + 255 has sent both requests.
+task automatic hold_past_tag_check();
+  int base;
+  int held;
+  int watched;
+  logic [31:0] stale;
+
+  base = model.exchanges.size();
+  held = base + 20;
+  watched = base + 30;
+  stale = model.stale_acks;
+  hold_acks(held, held);
+  u_distributor.hold_request[request_number(watched, 1)] = 1;
+  send_batches(5, 64);
+  expect_tag_wait(held + 256, 500, "both acknowledgments held");
+  release_acks(held, held, 1);
+
+  wait_requests(2 * (watched + 256), "second acknowledgment held");
+  wait_cycles(500);
+  if (model.exchanges[watched].acks != 1) begin
+    fail($sformatf("exchange %0d has %0d acknowledgments with its second one held", watched,
+                   model.exchanges[watched].acks));
+  end
+  if (model.next_request != 2 * (watched + 256)) begin
+    fail($sformatf("exchange %0d sent with the second acknowledgment of exchange %0d held",
+                   watched + 256, watched));
+  end
+  release_acks(watched, watched, 0);
+  wait_quiet(100000, "second acknowledgment held");
+  if (model.stale_acks != stale) begin
+    fail($sformatf("%0d stale acknowledgments while acknowledgments were held",
+                   model.stale_acks - stale));
+  end
+  check_quiet_registers();
+endtask
+
+// WRITTEN TEST AFTER A CORE RESET
+// Each round starts with a core reset that leaves entry 65 with two
+// requests sent and one acknowledgment counted, because the scoreboard
+// files have no reset. After the reset, a full batch and descriptor 64
+// are followed by descriptor 65 after gap idle cycles. Exchange 1 reads
+// entry 65 for its tag wait right after the first request of exchange 0,
+// and a read granted ahead of the entry's clear must find it not written.
+task automatic sweep_append_after_reset(int last_gap);
+  int round;
+  int gap;
+
+  round = 0;
+  while (round <= last_gap + 1) begin
+    gap = round == 0 ? 0 : round - 1;
+    core_reset_in_traffic();
+    u_distributor.hold_request[request_number(65, 1)] = 1;
+    send_batches(1, 64);
+    send_one(0, 0);
+    send_one(1, gap);
+    wait_requests_within(132, 20000, $sformatf("descriptor 65 %0d cycles after descriptor 64", gap));
+    wait_acks(65, 1, 2000, "entry 65 before a core reset");
+
+    // The scoreboard counts the acknowledgment a few cycles after the port
+    wait_cycles(50);
+    round++;
+  end
+
+  release_acks(65, 65, 0);
+  wait_quiet(30000, "descriptor 65 after a core reset");
+  check_quiet_registers();
+  check_memory();
+endtask
+
+// APPEND AROUND THE TAG CHECK OF ENTRY 256
+// Each round starts with a core reset and fills entries 0 to 255 in four
+// batches. Exchange 0 keeps its second acknowledgment, and the copy stops
+// at it. The distributor stalls after the first request of exchange 254,
+// so that the first request of exchange 255 is sent in a known cycle, and
+// descriptor 256 is accepted at an offset from it. The tag check of
+// exchange 256 reads entry 0, in the same file address of the other file
+// as the clear of entry 256, and must wait for that acknowledgment.
+task automatic sweep_append_at_tag_check(int first_offset, int last_offset);
+  int offset;
+  longint stall_end;
+  longint accepted;
+  longint requested;
+  int waited;
+
+  offset = first_offset;
+  while (offset <= last_offset) begin
+    core_reset_in_traffic();
+    u_distributor.hold_request[request_number(0, 1)] = 1;
+    u_distributor.stall_after = request_number(254, 0);
+    u_distributor.stall_cycles = 200;
+    send_batches(4, 64);
+    wait_requests_within(509, 20000, "requests up to exchange 254");
+    stall_end = u_distributor.stall_until;
+    while (u_policy.cycle < stall_end + longint'(offset)) begin
+      @(posedge clk_core);
+    end
+    send_one(1, 0);
+
+    // Acceptance of descriptor 256 and first request of exchange 255
+    accepted = -1;
+    requested = -1;
+    waited = 0;
+    while ((accepted < 0 || requested < 0) && waited < 2000) begin
+      @(posedge clk_core);
+      if (accepted < 0 && model.exchanges.size() > 256) begin
+        accepted = u_policy.cycle;
+      end
+      if (requested < 0 && model.next_request > 510) begin
+        requested = u_policy.cycle;
+      end
+      waited++;
+    end
+    note($sformatf("descriptor 256 accepted %0d cycles after the first request of exchange 255",
+                   accepted - requested));
+    $display("tags: descriptor 256 at %0d cycles from the first request of exchange 255",
+             accepted - requested);
+
+    wait_cycles(300);
+    if (model.next_request != 512) begin
+      fail($sformatf("exchange 256 sent with the second acknowledgment of exchange 0 held (offset %0d)",
+                     accepted - requested));
+    end
+    release_acks(0, 0, 0);
+    wait_requests_within(514, 2000, "exchange 256 after the acknowledgment of exchange 0");
+    offset++;
+  end
+
+  u_distributor.stall_after = -1;
+  wait_quiet(60000, "append around the tag check of entry 256");
+  check_quiet_registers();
+  check_memory();
+endtask
+
 // TAGS
 task automatic test_tags();
   int base;
@@ -237,6 +418,10 @@ task automatic test_tags();
   wait_quiet(200000, "release around the tag check");
   check_quiet_registers();
   check_memory();
+
+  hold_past_tag_check();
+  sweep_append_after_reset(40);
+  sweep_append_at_tag_check(-8, 8);
 endtask
 
 // LONG SHOOTDOWN
