@@ -102,18 +102,26 @@ include flow/views.mk
 
 # PICTURE
 # Written into the documents and committed, in 32 colours to keep it small.
-# Spare groups and revision pairs, where a level has them, are outlined.
+# Spare groups and revision pairs, where a level has them, are outlined in
+# red, and the spare cells that a change has taken in blue.
 PICTURE ?= doc/layout.png
+define draw_picture
+	DEF=$(1) IMAGE=$(2)/final.png IMAGE_WIDTH=1000 QT_QPA_PLATFORM=offscreen \
+	    openroad -exit flow/scripts/picture.tcl > $(3)/picture.log 2>&1
+	if [ -s $(2)/final.png.used ]; then \
+	    convert $(2)/final.png -fill none -stroke '#ff2020' -strokewidth 2 -draw "$$(cat $(2)/final.png.draw)" \
+	        -stroke '#00e0ff' -strokewidth 3 -draw "$$(cat $(2)/final.png.used)" -colors 32 PNG8:$(4); \
+	elif [ -s $(2)/final.png.draw ]; then \
+	    convert $(2)/final.png -fill none -stroke '#ff2020' -strokewidth 2 -draw "$$(cat $(2)/final.png.draw)" \
+	        -colors 32 PNG8:$(4); \
+	else \
+	    convert $(2)/final.png -colors 32 PNG8:$(4); \
+	fi
+endef
+
 picture: $(PICTURE)
 $(PICTURE): $(RESULTS)/final.gds flow/scripts/picture.tcl
-	DEF=$(RESULTS)/final.def IMAGE=$(REPORTS)/final.png IMAGE_WIDTH=1000 QT_QPA_PLATFORM=offscreen \
-	    openroad -exit flow/scripts/picture.tcl > $(LOGS)/picture.log 2>&1
-	if [ -s $(REPORTS)/final.png.draw ]; then \
-	    convert $(REPORTS)/final.png -fill none -stroke '#ff2020' -strokewidth 2 \
-	        -draw "$$(cat $(REPORTS)/final.png.draw)" -colors 32 PNG8:$@; \
-	else \
-	    convert $(REPORTS)/final.png -colors 32 PNG8:$@; \
-	fi
+	$(call draw_picture,$(RESULTS)/final.def,$(REPORTS),$(LOGS),$@)
 
 # SIGN-OFF FEED POINTS
 # Written into the sign-off configuration's folder and committed, once the

@@ -144,6 +144,12 @@ compare-five-slot-metal-eco-abstract: five-slot-metal-eco-views
 	tclsh flow/scripts/compare_abstracts.tcl views/jarnsaxa_dma_five_slot/jarnsaxa_dma_five_slot.lef \
 	    $(METAL_BUILD)/views/jarnsaxa_dma_five_slot.lef
 
+# PICTURE
+.PHONY: five-slot-metal-eco-picture
+five-slot-metal-eco-picture: doc/layout_five_slot_metal_eco.png
+doc/layout_five_slot_metal_eco.png: $(METAL_RESULTS)/final.gds flow/scripts/picture.tcl
+	$(call draw_picture,$(METAL_RESULTS)/final.def,$(METAL_REPORTS),$(METAL_LOGS),$@)
+
 # SIGN-OFF
 # The sign-off command, with the frozen table against the base, then the
 # own checks, both equivalence proofs and the views. Each part runs, and the

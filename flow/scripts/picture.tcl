@@ -11,7 +11,7 @@ read_def $::env(DEF)
 # SPARE GROUPS
 # Where the design has spare cells, the image covers the die exactly and
 # each group's outline, and each revision pair's, is written out in pixels
-# to be drawn over it.
+# to be drawn over it, with the spare cells that drive logic apart.
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set groups [dict create]
@@ -37,6 +37,29 @@ if {[dict size $groups]} {
         puts $file [format "rectangle %d,%d %d,%d" \
             [expr {round(($x0 - [$die xMin]) * $scale) - 3}] [expr {$height - round(($y1 - [$die yMin]) * $scale) - 3}] \
             [expr {round(($x1 - [$die xMin]) * $scale) + 3}] [expr {$height - round(($y0 - [$die yMin]) * $scale) + 3}]]
+    }
+    close $file
+
+    set file [open $::env(IMAGE).used w]
+    foreach inst [$block getInsts] {
+        if {![string match spare_* [$inst getName]] || [string match spare_*_tie [$inst getName]]} continue
+        set used 0
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"
+                && ![string match "*flop" [$inst getName]]} {
+                foreach load [[$iterm getNet] getITerms] {
+                    if {[$load isInputSignal]} {
+                        set used 1
+                    }
+                }
+            }
+        }
+        if {$used} {
+            set box [$inst getBBox]
+            puts $file [format "rectangle %d,%d %d,%d" \
+                [expr {round(([$box xMin] - [$die xMin]) * $scale) - 2}] [expr {$height - round(([$box yMax] - [$die yMin]) * $scale) - 2}] \
+                [expr {round(([$box xMax] - [$die xMin]) * $scale) + 2}] [expr {$height - round(([$box yMin] - [$die yMin]) * $scale) + 2}]]
+        }
     }
     close $file
 }
