@@ -447,3 +447,67 @@ latency, fast     49.7 to 52.5 ps             52.6 to 64.6 ps
 Both modes give the same figures. The skew is within its 30 ps bar, at three
 times the start figure, and the latency rises by up to 16.6 ps, within the
 30 ps allowance. ``clk_core`` meets its start figures exactly.
+
+Metal-only change of the five-slot derivative
+---------------------------------------------
+
+The derivative's base carries spare cells and a metal revision field, so
+that a change after tape-out can reuse its base layers and the masks of M5
+to M9. The first such change is ``eco/five_slot_metal.patch``, applied after
+the derivative's own patch. It builds the level
+``jarnsaxa_dma_five_slot_metal_eco``, still the cell
+``jarnsaxa_dma_five_slot``.
+
+Hardware change
+~~~~~~~~~~~~~~~
+
+* The metal revision, ID[11:8], becomes 1, so ID reads 0x4A53_0102.
+* BATCH_TIMEOUT resets to 0x0000_0100 instead of 0x0000_0400. After a core
+  reset alone, before software has written the register, a trickle of
+  descriptors closes its batch in idle cycle 257 instead of 1,025.
+
+What software sees
+~~~~~~~~~~~~~~~~~~
+
+Software that writes BATCH_TIMEOUT after each core reset, as integration
+programs it, sees no difference but the ID. Software that relies on the
+reset value sees batches close four times sooner on an idle port. A ring
+reset alone leaves the register as it is on both levels.
+
+Method
+~~~~~~
+
+The specification (Five-slot derivative, Metal-only change) gives the
+stage: the changed compare points found by the solver, the new functions
+proved and mapped onto the nearest free spares and the revision pair, the
+new branches routed on M2 to M4 with every other net held, and the splice
+kept only where every old shape survives. No cell is added, removed,
+resized or moved.
+
+Tests
+~~~~~
+
+* The bench reads ID and BATCH_TIMEOUT as the first accesses after every
+  reset and checks each ID field. At the end of the core reset run it times
+  a trickle after a core reset alone, with the register unwritten, to the
+  exact idle cycle (257 here, 1,025 on every other level), and again after a
+  ring reset alone.
+* The metal-only netlist is proved equal to the patched RTL and to the
+  patched synthesis, and the two netlists to each other
+  (``make five-slot-metal-eco-equivalence``).
+* The sign-off's frozen table starts from the base's final DEF and holds
+  ports, clock tree, placement, base layers, pins, pin order and outline,
+  with the wiring and vias of M5 to M9 and V4 to V9. The goals hold cells
+  added, removed, resized and moved at 0.
+* The scan, four-state, clock, read-back and abstract checks run on the
+  metal-only database as on the base.
+
+Result
+~~~~~~
+
+The change takes one spare group, ``spare_20``, beside the timeout
+registers: an AO22 with one pair tied low for bit 10 and an inverter with a
+NAND2 for bit 8, both tapping one active-low core reset leaf, and the
+revision pair of bit 0. Five nets change and three are new, all on M2 to
+M4. The run record of the metal-only change lists every net with its layers
+and length.

@@ -5,11 +5,12 @@ We check the ordering rules of the block with explicit-state models in
 Murphi, written for the Rumur checker. The first follows the messages of one
 page exchange between the batcher, the shootdown unit, the copy engine, the
 memory, the distributor and the core. The second follows the scoreboard's
-read-modify-write pipeline cycle by cycle, as written in the RTL. A third
-checks the shared invalidation tags of the five-slot derivative (see the last
-section). All three are run by ``make model``, which is not part of CI. Rumur
-comes from the Debian package ``rumur``, and its generated C is compiled with
-``-O2 -mcx16``.
+read-modify-write pipeline cycle by cycle, as written in the RTL of the
+five-slot derivative, whose banks hold two register files each and also
+serve the tag wait's read. A third checks the shared invalidation tags of the
+derivative (see the last section). All three are run by ``make model``, which
+is not part of CI. Rumur comes from the Debian package ``rumur``, and its
+generated C is compiled with ``-O2 -mcx16``.
 
 Each model has design switches (Murphi constants), which are all true in the
 design. ``make model-variants`` turns one switch off at a time and passes only
@@ -67,39 +68,88 @@ It checks these properties.
 Scoreboard pipeline model
 -------------------------
 
-``model/scoreboard_pipeline.m`` follows ``rtl/scoreboard_bank.sv`` and the
-batch counts of ``rtl/commit_unit.sv``. Each of the two banks grants one
-request per cycle by fixed priority (clear, invalidation sent, read done,
-write response, acknowledgment, commit read). A granted request reads the
-register file at the end of stage 1, the data is registered at the end of
-stage 2, stage 3 forwards and modifies, and stage 4 writes. Stage 3 takes the
-entry from stage 4, or from the two values written in the last two cycles,
-newest first, or else from the register file. The matches are found a cycle
-early, as in the RTL. A read that meets a write to the same entry on the same
-edge returns undefined data, and using it is an error.
+``model/scoreboard_pipeline.m`` follows the scoreboard bank of the five-slot
+derivative (``rtl/scoreboard_bank.sv`` as the derivative's patch changes it)
+and the batch counts of ``rtl/commit_unit.sv``. Up to release 1.3 it followed
+the released bank, which has one register file and no wait read. From this
+release on it follows the derivative, so ``make model`` no longer checks the
+released bank, and its result up to release 1.3 stands (see Results).
 
-The model has one entry in each bank, one slot, two batches of two exchanges
-(so the second batch reuses both entries and the slot), two write bursts and
-two read-done events per exchange. The register file starts at its largest
-counts with the read error set, since it has no reset. Acknowledgments are
-counted only against invalidations sent, and a discarded acknowledgment is an
-error because the model sends no stale one. The batch count takes the
-write completion and the counted acknowledgment of both banks, so it can fall
-by two in one cycle, and the zero flag is taken from the old count and the
-decrement. The commit unit sees the zero flag as registered and sends one
-commit read at a time.
+Each of the two banks grants one request per cycle by fixed priority (clear,
+invalidation sent, read done, write response, acknowledgment, commit read,
+and last the tag wait's read). A bank keeps rows 0 to 127 in a 128-row file
+and the rows from 128 on in a 64-row file. A granted request reads one file
+at the end of stage 1, the row in stage 2 selects that file's output into the
+stage-3 register, stage 3 forwards and modifies, and stage 4 writes only the
+file that holds the row. Stage 3 takes the entry from stage 4, or from the
+two values written in the last two cycles, newest first, or else from the
+file. The forwarding matches compare the whole row and are found a cycle
+early, as in the RTL. A file that was not read returns undefined data, and so
+does a read that meets a write to the same file address on the same edge.
+Using undefined data is an error.
+
+The model has two entries in each bank. Row 0 is in the bank's first file and
+row 1 in its second, both at file address 0, as rows 0 and 128 are. There is
+one slot and two batches of two exchanges, so the second batch lies in the
+second files and reuses the slot. Each exchange has one write response and
+one read-done event. The files start at their largest counts with the read
+error set and one acknowledgment owed, since they have no reset.
+Acknowledgments are counted only against invalidations sent, and a discarded
+acknowledgment is an error because the model sends no stale one. The batch
+count takes the write completion and the counted acknowledgment of both
+banks, so it can fall by two in one cycle, and the zero flag is taken from the
+old count and the decrement. The commit unit sees the zero flag as registered
+and sends one commit read at a time.
+
+The tag wait's read is a read-only request of entry 0, made once per run at
+any time, so it can meet the clear and the updates of entry 0 and of entry 2,
+the row at the same file address, in any order. Its result is clear if the
+entry was not written since reset or has as many acknowledgments as requests.
+The test for an entry written since reset is the RTL's compare of the entry
+number with the allocation pointer. It is taken when an acknowledgment or the
+wait's read is granted and travels down the pipeline with the request. After
+a result that is not clear, the shootdown unit watches the entry until its
+second acknowledgment is counted.
 
 It checks that every update writes the value that all updates of that entry
-before it give, that a count reaches zero once per batch and only after all
-of the batch's events, that commit starts only after the last event, that
-each commit read sees a complete entry with every read error, and that no
-state is stuck.
+before it give, that the wait's read returns what its entry holds at the
+read's place in the bank's order (an entry whose clear comes later counts as
+not written), that the unit never watches an entry whose second
+acknowledgment has already been counted, that a count reaches zero once per
+batch and only after all of the batch's events, that commit starts only after
+the last event, that each commit read sees a complete entry with every read
+error, and that no state is stuck.
+
+Written test in the derivative's bank
+-------------------------------------
+
+The pipeline model found a hang in the derivative's RTL as first written. The
+bank judged an entry written since reset by comparing its number with
+``alloc_pointer`` as the request moved from stage 2 to stage 3. The pointer
+steps with an append at the edge that registers the append's clear request,
+and the clear is granted one cycle later. A wait read granted in the cycle of
+the append, or in the cycle before it, is therefore ahead of the clear in the
+bank, but it saw the entry as written and judged the file's old contents. If
+these owed an acknowledgment, the unit watched for a second acknowledgment
+that only the exchange just written there could bring. That exchange is sent
+after the waiting one, so shootdown stopped. This can happen only in the
+first pass of the store after a reset, while the files hold power-up contents
+or those from before a core reset, because ``alloc_wrapped`` marks every
+entry written after that.
+
+The bank now takes the test when it grants a request and carries it down the
+pipeline. Because the clear is granted at top priority in the cycle after the
+pointer steps, a request that finds the entry written at its grant is behind
+the clear. The stale test of an acknowledgment uses the same bit. With
+``WRITTEN_AT_GRANT`` off the model goes back to the stage-3 compare and gives
+the counterexample listed below.
 
 Decisions
 ---------
 
-These choices were made in writing the model, and the specification
-carries them (Five-slot derivative, Entries and tags).
+These choices were made in writing the models, and the specification
+carries them (Protocol models, and Five-slot derivative for the derivative's
+bank).
 
 - Reads of the next exchange of a bank are issued only after the exchange
   before it in that bank has received all its beats. The plan times these
@@ -114,11 +164,20 @@ carries them (Five-slot derivative, Entries and tags).
   block takes the acknowledgment, which is the widest case.
 - The memory performs a write when it answers it. A write that lands earlier
   can only hide an early read, which the data check already reports.
+- The derivative's bank selects the file output by the row in stage 2, after
+  the read, writes only the file that holds the row, and compares whole rows
+  for forwarding. Rows 0 and 128 share a file address, so a compare of the
+  address alone forwards one row's value to the other.
+- The tag wait's read is a request kind of its own, at the lowest priority
+  of its bank. It writes nothing, and its result includes every update
+  granted before it.
+- The written test is taken at the grant (see above).
 
 Results
 -------
 
-All runs used four threads on one machine.
+All runs used four threads on one machine. In all, ``make model`` took
+7 min 26 s and ``make model-variants`` 5 min 35 s.
 
 .. list-table::
    :header-rows: 1
@@ -130,37 +189,83 @@ All runs used four threads on one machine.
    * - exchange protocol
      - pass
      - 3,484,683
-     - 151
+     - 135
    * - scoreboard pipeline
      - pass
-     - 16,818,278
-     - 71
+     - 51,762,945
+     - 274
    * - exchange protocol, ``ACKS_BEFORE_READS`` off
      - frame contents wrong at remap update
-     - 3,060,228
-     - 12
+     - 8,912,235
+     - 31
    * - exchange protocol, ``HAZARD_CHECK`` off
      - frame contents wrong at remap update
-     - 1,048,150
+     - 1,124,057
      - 3
    * - exchange protocol, ``READS_AFTER_DRAIN_START`` off
      - deadlock
-     - 547,878
+     - 527,371
      - 1
    * - scoreboard pipeline, ``FORWARD_THIRD_WRITE`` off
      - update used undefined read data
-     - 883
+     - 150
      - 0
    * - scoreboard pipeline, ``READ_DONE_BEFORE_RESPONSES`` off
      - commit before the last event
-     - 52,948,667
-     - 181
+     - 15,024,877
+     - 56
+   * - scoreboard pipeline, ``FORWARD_FULL_ROW`` off
+     - scoreboard update lost
+     - 3,495,173
+     - 14
+   * - scoreboard pipeline, ``WRITE_ONE_FILE`` off
+     - update used undefined read data
+     - 7,634,958
+     - 30
+   * - scoreboard pipeline, ``SELECT_AFTER_READ`` off
+     - update used undefined read data
+     - 9,303,088
+     - 39
+   * - scoreboard pipeline, ``WRITTEN_AT_GRANT`` off
+     - tag wait result differs from the entry
+     - 70
+     - 0
 
 In the exchange model the search takes about 15 seconds and the liveness
 proof the rest.
 
+The released scoreboard bank, with one file and no wait read, was checked by
+the earlier form of the pipeline model up to release 1.3. That form had one
+entry in each bank and two write bursts and two read-done events per
+exchange. Its figures below stand as the result up to release 1.3 and were
+not run again in this release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run (release 1.3, released bank)
+     - result
+     - states
+     - time (s)
+   * - scoreboard pipeline
+     - pass
+     - 16,818,278
+     - 71
+   * - ``FORWARD_THIRD_WRITE`` off
+     - update used undefined read data
+     - 883
+     - 0
+   * - ``READ_DONE_BEFORE_RESPONSES`` off
+     - commit before the last event
+     - 52,948,667
+     - 181
+
 Counterexamples and the tests they ask for
 ------------------------------------------
+
+In the pipeline model, entry 2 stands for entry 256 (row 128 of bank 0, at
+address 0 of its second file), and entry 0 for entry 0, which the wait of the
+exchange in entry 256 reads.
 
 .. list-table::
    :header-rows: 1
@@ -192,30 +297,70 @@ Counterexamples and the tests they ask for
        the read lead set to its largest value. Copying must finish without a
        beat held on the R channel for more than one drain time.
    * - ``FORWARD_THIRD_WRITE``
-     - The clear of an entry is followed three cycles later by the update of
-       its first invalidation. The read meets the clear's write on the same
-       edge.
+     - The clear of entry 0 is followed three cycles later by the tag wait's
+       read of that entry. The read meets the clear's write on the same edge.
      - A single-exchange batch whose invalidation goes out at once, and the
-       same entry updated in every cycle spacing from 1 to 4, with the
-       register file model returning X on a same-edge read.
+       same entry updated, or read by the tag wait, at every spacing from 1 to
+       4 cycles after its clear, with the register file model returning X on
+       a same-edge read.
    * - ``READ_DONE_BEFORE_RESPONSES``
-     - Both write responses of an exchange are counted before its last
+     - The write responses of both exchanges are counted before either
        read-done event arrives. The batch count reaches zero and the commit
-       starts, so a read error in that burst would be missing from the status.
+       starts, so a read error in those reads would be missing from the
+       status.
      - A read error on the last burst of page B of the last exchange of a
        batch, with the scoreboard's read-done port held busy by the other
        bank. The batch status must show the error. A bench assertion checks
        that both read-done events of an entry are taken before its write
        completion.
+   * - ``FORWARD_FULL_ROW``
+     - The forwarding compares the file address alone. After the first batch
+       commits, the clear of entry 2 is followed one cycle later by the wait's
+       read of entry 0, which takes the cleared value of entry 2 from stage 4.
+     - After a first pass of the store, entry 256 is written in each cycle of
+       a window of eight around the first request of the exchange in entry
+       255, while entry 0 holds an exchange with one acknowledgment owed. The
+       first request of the exchange in entry 256 must wait for that
+       acknowledgment, and the block must not stall.
+   * - ``WRITE_ONE_FILE``
+     - Both files are written. After the first batch commits, the clear of
+       entry 2 is followed three cycles later by the wait's read of entry 0.
+       The clear is also written into the first file, on the edge on which
+       the read reads that file at the same address, so the read returns
+       undefined data.
+     - As for ``FORWARD_FULL_ROW``, with the register file model returning X
+       on a same-edge read. Entry 0 must keep its own counts, so that its
+       batch commits with the right status.
+   * - ``SELECT_AFTER_READ``
+     - The file output is selected by the row in stage 1. The first
+       invalidation of entry 2 is counted with no request behind it, so its
+       data come from the first file, which was not read.
+     - A request to an entry from 256 on with the bank otherwise idle, and
+       entry 256 written in the cycle right after the wait's read of entry 0
+       is granted, with the register file model returning X from a file that
+       was not read.
+   * - ``WRITTEN_AT_GRANT``
+     - The written test is taken in stage 3. The wait's read of entry 0 is
+       granted in the first cycle after reset and the descriptor for entry 0
+       is written in the next. The read enters stage 3 after the pointer has
+       passed entry 0, so it finds the entry written and judges the power-up
+       contents, which owe an acknowledgment. Its result is not clear,
+       although the entry's clear is behind the read.
+     - The scoreboard files start with an acknowledgment owed in every row,
+       as power-up contents or as left by a core reset in mid-shootdown.
+       After the reset, descriptors are written back to back so that entry
+       (e + 64) mod 320 is written in the cycle in which the wait's read for
+       exchange e is granted, and in the cycle after it, for several e in the
+       first pass. Shootdown must not stop, and every batch must commit.
 
 What the models leave out
 -------------------------
 
 - Resets of either domain, the register ring and the status register
   accesses. The status queue is only a count that frees at any time.
-- ECC errors and the write issue and ECC events of the scoreboard. They are
-  further writes of the same kind and take the same path as a write
-  response.
+- ECC errors and the write issue, ECC and query requests of the scoreboard.
+  The first three are further writes of the same kind and take the same path
+  as a write response, and the query reads an entry as the commit read does.
 - AW and W as separate channels. A drain read issues its write at once, and
   the W skid buffer and the 5-cycle bound are not modelled.
 - Timing. The read lead, latencies and rates are not in the models, which
@@ -223,9 +368,15 @@ What the models leave out
 - Batches that close on a timeout or a tag change, and more than two batches
   in the exchange model. Slots are reused only in the pipeline model.
 - The port FIFOs in front of the scoreboard, which the pipeline model reduces
-  to one register per source. The entry compare is always a match with one
-  entry per bank, so a false match between two entries is not covered, and
-  neither is the slot number held in each entry.
+  to one register per source. The slot number held in each entry is not
+  covered, since the pipeline model has one slot.
+- Reuse of an entry in the pipeline model. The four descriptors fill the four
+  entries once, so ``alloc_wrapped`` is never set, and the written test is
+  checked only in the first pass, where the hang was.
+- More than one wait read per run, and wait reads of any entry but entry 0.
+  Bank 1 and the second files are reached only by the requests of the
+  exchanges. With these cuts and one write response and one read-done event
+  per exchange, the pipeline model stays under five minutes.
 - A second core store. With two stores the exchange model grew past five
   minutes.
 
@@ -275,17 +426,17 @@ Contents
   tag as the newest sent exchange at the same time. The second request
   carries the same tag.
 - The tag wait of the exchange in entry e reads scoreboard entry
-  (e + 1) mod 3, where the exchange two earlier was written, as the exchange
-  is fetched. In the derivative this is entry (e + 64) mod 320. The result
-  returns later. The wait is over if that entry has not been written since
-  reset or has as many acknowledgments as requests. Otherwise the unit waits
-  for the count of that entry's second acknowledgment, and a count made
-  between the read and the result is not lost. The RTL issues the read one
-  exchange earlier, right after the previous exchange's first request, to
-  save a cycle per exchange. Nothing that the wait depends on can change in
-  between: the entry is taken by a newer exchange only after the older one's
-  second acknowledgment has been counted, which the unit is watching for,
-  and no request for that entry can be sent before the waiting exchange's.
+  (e + 1) mod 3, where the exchange two earlier was written. In the
+  derivative this is entry (e + 64) mod 320. The unit holds that entry in
+  ``check_entry``, a count of its own that is 1 after reset (64 in the
+  derivative) and steps at every first request. The entry is read at reset
+  and again as soon as the exchange ahead has sent its first request, as in
+  the RTL, so the read may come before the waiting exchange is written or its
+  batch is closed, and between the two requests of the exchange ahead. The
+  result returns later. The wait is over if that entry has not been written
+  since reset or has as many acknowledgments as requests. Otherwise the unit
+  waits for the count of that entry's second acknowledgment, and a count made
+  between the read and the result is not lost.
 - A second run checks the other form of the wait, a count of acknowledgments
   owed per tag. It is raised at each request and lowered when the scoreboard
   counts an acknowledgment, and a first request waits while its tag owes any.
@@ -331,6 +482,8 @@ The run also fails unless it reaches each of these cases.
 - A count comes between the wait's read and its result.
 - A wait reads an entry not written since reset, and one that a later
   exchange has taken.
+- A wait's read comes between the two requests of the exchange ahead, and a
+  wait ends before the waiting exchange is written.
 - An acknowledgment of entry 2 is recovered while entry 0 holds the newest
   exchange, and a batch runs from entry 2 to entry 0.
 - A stale acknowledgment is recovered to an entry not written since reset, to
@@ -357,6 +510,12 @@ carries them (Five-slot derivative, Entries and tags).
   later exchange may already have taken the entry, and then it shows no
   requests. A count of the entry made after the wait's read must still end
   the wait.
+- The wait's entry steps with the first request of the exchange ahead, when
+  it takes its tag, and not with the second request as the unit's own entry
+  does. A read made between the two requests would otherwise look at the
+  wait of the exchange ahead.
+- The wait ends only with the count of the entry's second acknowledgment. The
+  first can be counted while the second is still owed.
 - A count of acknowledgments owed per tag is an equally correct form of the
   wait, provided it is lowered only when the scoreboard counts an
   acknowledgment, never when one is accepted.
@@ -375,9 +534,7 @@ carries them (Five-slot derivative, Entries and tags).
 Results
 ~~~~~~~
 
-All runs used four threads. Each of these runs takes about 3 s with its
-compilation. In all, ``make model`` took 3 min 49 s and ``make
-model-variants`` 4 min 37 s.
+All runs used four threads, and the totals are given under Results above.
 
 .. list-table::
    :header-rows: 1
@@ -388,53 +545,63 @@ model-variants`` 4 min 37 s.
      - time (s)
    * - shootdown tags
      - pass
-     - 63,762
+     - 145,444
      - 1
    * - shootdown tags, per-tag wait
      - pass
      - 42,670
-     - 0
+     - 1
    * - ``TAG_WAIT`` off
      - acknowledgment counted for another exchange
-     - 788
+     - 315
      - 0
    * - ``WAIT_IDLE_ENTRY`` off
      - deadlock
-     - 206
+     - 245
      - 0
    * - ``WATCH_FROM_READ`` off
      - deadlock
-     - 33,323
+     - 10,094
      - 0
    * - ``TAG_FROM_COUNT`` off
      - acknowledgment counted for another exchange
-     - 2,055
+     - 19,064
      - 0
    * - ``NEWEST_IS_SENT`` off
      - acknowledgment of an outstanding invalidation discarded
-     - 1,235
+     - 1,126
+     - 0
+   * - ``ENTRY_AT_FIRST_REQUEST`` off
+     - acknowledgment counted for another exchange
+     - 1,759
+     - 0
+   * - ``WATCH_SECOND_ACK`` off
+     - acknowledgment counted for another exchange
+     - 2,913
      - 0
    * - per-tag wait, ``RELEASE_AT_COUNT`` off
      - acknowledgment counted for another exchange
-     - 967
+     - 818
      - 0
 
-We also ran the model once at larger sizes, outside ``make model``. Four
-entries with three tags pass (586,738 states, 6 s, and 409,930 with the
-per-tag wait), and so do five entries with three tags and three slots
-(5,266,470 states, 73 s, and 3,151,906). With four entries and two tags,
-where the tag space divides the store, both forms pass even with
+In release 1.3, when the model still read the wait's entry as the waiting
+exchange was fetched, we also ran it once at larger sizes, outside ``make
+model``. Four entries with three tags passed (586,738 states, 6 s, and
+409,930 with the per-tag wait), and so did five entries with three tags and
+three slots (5,266,470 states, 73 s, and 3,151,906). With four entries and
+two tags, where the tag space divides the store, both forms passed even with
 ``TAG_FROM_COUNT`` off. The entry number is a sound tag only for such a
-store, which is why the derivative counts exchanges.
+store, which is why the derivative counts exchanges. These larger runs have
+not been repeated with the read as it is now.
 
 Counterexamples and the tests they ask for
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The model's exchange n + 2 stands for exchange n + 256 of the block, its
 entry n + 1 for entry (e + 64) mod 320, and entry 0 after entry 2 for the
-store's step from 319 to 0. The traces below are the shortest that a single
-thread finds. Those of the deadlocks first use up the stale acknowledgment
-and the reset, which are left out here.
+store's step from 319 to 0. The traces below are those of the ``make
+model-variants`` run. Several of them first use up the stale acknowledgment
+and the reset, and those steps are left out here.
 
 .. list-table::
    :header-rows: 1
@@ -454,10 +621,10 @@ and the reset, which are left out here.
        whose tag is still owed. Exchange k + 256 is copied only after its own
        acknowledgments, and STALE_ACKS stays at 0.
    * - ``WAIT_IDLE_ENTRY``
-     - After a reset, batches of exchanges 0 and 1 and of exchange 2 are
-       written. The wait of exchange 0 reads entry 1, which holds exchange 1
-       with nothing sent, and waits for both its acknowledgments, which
-       cannot come before exchange 0 is sent.
+     - Right after a core reset, the wait of exchange 0 reads entry 1, not
+       yet written, and waits for its second acknowledgment. Batches of
+       exchanges 0 and 1 and of exchange 2 are then written, and the
+       acknowledgments of entry 1 cannot come before exchange 0 is sent.
      - After a core reset, more than 64 descriptors are written before the
        first exchange is shot down, and in steady state descriptors arrive
        back to back so that entry (e + 64) mod 320 is written again before e
@@ -469,15 +636,15 @@ and the reset, which are left out here.
        returns, and the unit then waits for a count that has already been
        made.
      - The last acknowledgment of exchange k returns at each cycle of a
-       window around the fetch of exchange k + 256, once with the
+       window around the first request of exchange k + 255, once with the
        scoreboard idle and once with it busy. The block must never stall.
    * - ``TAG_FROM_COUNT``
-     - With the tag taken from the entry, batch {0, 1} commits and the batch
-       of exchanges 2 and 3 runs from entry 2 to entry 0. Both get tag 0. The
-       wait of exchange 3 looks at exchange 1, which is complete, so
-       exchange 3 sends while exchange 2 is outstanding, and an
-       acknowledgment of exchange 2 is recovered as entry 0 and counted for
-       exchange 3.
+     - With the tag taken from the entry, exchange 0 commits alone and
+       exchange 3 is written into entry 0, so exchanges 2 and 3 both get
+       tag 0. The wait of exchange 3 watches entry 1 until both
+       acknowledgments of exchange 1 are counted. Exchange 3 then sends while
+       exchange 2 is outstanding, and an acknowledgment of exchange 2 is
+       recovered as entry 0 and counted for exchange 3.
      - An acknowledgment of each of the exchanges at entries 255, 256, 300
        and 319 is held until the exchange 64 entries later in the next pass
        has sent its requests. Each must be counted for its own exchange,
@@ -490,6 +657,26 @@ and the reset, which are left out here.
      - As the ``TAG_WAIT`` test, with one acknowledgment of k returned after
        exchange k + 255 has sent its second request. It must be counted for
        k, STALE_ACKS must stay at 0, and the block must go on.
+   * - ``ENTRY_AT_FIRST_REQUEST``
+     - The wait's entry steps with the second request. The read for
+       exchange 2 is made between the two requests of exchange 1 and still
+       looks at entry 2, the wait entry of exchange 1, which has nothing sent.
+       Exchange 2 then sends tag 0 while both acknowledgments of exchange 0
+       are outstanding, and the first of them is counted for exchange 2.
+     - The distributor holds both acknowledgments of exchange k and holds
+       its ready low for one cycle, and in another run for several cycles,
+       between the two requests of exchange k + 255. The first request of
+       k + 256 must come only after both acknowledgments of k are counted,
+       and STALE_ACKS must stay at 0.
+   * - ``WATCH_SECOND_ACK``
+     - The watch ends at any counted acknowledgment of the entry. The read
+       for exchange 2 finds both acknowledgments of exchange 0 owed, and the
+       first of them ends the wait. Exchange 2 sends tag 0, and the second
+       acknowledgment of exchange 0 is counted for exchange 2.
+     - The distributor answers the first request of exchange k at once and
+       holds the second acknowledgment until exchange k + 255 has sent both
+       requests. The first request of k + 256 must come after that
+       acknowledgment is counted, and k must commit.
    * - ``RELEASE_AT_COUNT`` (per-tag wait)
      - With the tag freed as an acknowledgment is accepted, both
        acknowledgments of exchange 0 are accepted into the queue, exchange 2
@@ -505,11 +692,11 @@ What the tag model leaves out
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - The scoreboard pipeline. A count and the wait's read are single steps
-  here. The pipeline model covers the order of updates to one entry, but not
-  the wait's read as a new request kind, nor the split of each bank into two
-  files. The bench covers those.
+  here. The pipeline model covers the order of the wait's read against the
+  updates of its entry, for one read of one entry in the first pass.
 - The RTL's test for an entry written since reset, which compares with the
-  allocation pointer. The model keeps one flag per entry.
+  allocation pointer. The model keeps one flag per entry, and the pipeline
+  model checks the compare.
 - Frames, data, staging, writes, read errors and the status queue, which the
   exchange model covers. Copying is one step per exchange.
 - Ready signals. A request is seen by the distributor as soon as it is

@@ -1075,11 +1075,13 @@ total                     25                   9,403.3
   per cycle.
 * The scoreboard keeps its two banks split by entry bit 0. A bank's row is
   entry[8:1], rows 0 to 127 in its 128x64 file and 128 to 159 in rows 0 to
-  31 of its 64x64 file. The read-modify-write pipeline, its priorities and
-  its forwarding are unchanged. The read and write enables are split per
-  file and registered, and the read data are selected after the read into
-  the released stage-3 register. The forwarding compares are 8-bit row
-  compares.
+  31 of its 64x64 file. The read-modify-write pipeline and its forwarding
+  are the released ones, and the tag wait's read-only request comes last in
+  priority. The read and write enables are split per file and registered,
+  and the read data are selected after the read into the released stage-3
+  register. The forwarding compares are 8-bit row compares. Whether an
+  entry has been written since the reset is decided at the grant and
+  carried down the pipeline (Protocol models).
 * Each register file has ``rclk`` and ``wclk``, so 31 SRAM clock pins hang on
   the register tree ahead of the registers.
 
@@ -1104,14 +1106,25 @@ unit and the scoreboard apply these rules, which the tag model checks
 * The first request of the exchange in entry e waits until the exchange 256
   earlier in shootdown order has nothing outstanding. That exchange stands
   in entry (e + 64) mod 320, or that entry has been reused by a newer
-  exchange, or it has not been written since the reset. The unit reads that
-  scoreboard entry through the bank pipeline one exchange ahead, and the
-  wait is over if the entry was not written since the reset or holds as many
-  counted acknowledgments as requests. Otherwise the unit waits for the
-  scoreboard to count the entry's second acknowledgment. A test of two
-  counted acknowledgments alone would hang on an unwritten or reused entry
-  (review R1.3-6), and a release when the acknowledgment is accepted at the
-  port would credit it to the newer exchange of the same tag (R1.3-5).
+  exchange, or it has not been written since the reset. The unit holds that
+  entry in a count of its own (``check_entry``), which is 64 after the reset
+  and steps with every first request. The entry's scoreboard read is
+  requested at the reset and again right after each first request, at the
+  lowest priority of its bank, so it may come before exchange e is written
+  and between the two requests of the exchange ahead. The wait is over if
+  the entry was not written since the reset or holds as many counted
+  acknowledgments as requests. Otherwise the unit waits for the scoreboard
+  to count the entry's second acknowledgment. The read and the counts pass
+  through the same bank pipeline, so a count is either in the read's result
+  or seen by the wait. The bank takes the written test of a request at its
+  grant and carries it down the pipeline, so that a read granted before the
+  entry's clear finds the entry not written. A test of two counted
+  acknowledgments alone would hang on an unwritten or reused entry (review
+  R1.3-6), and a release when the acknowledgment is accepted at the port
+  would credit it to the newer exchange of the same tag (R1.3-5). A written
+  test in stage 3 against the allocation pointer, which steps a cycle before
+  the entry's clear is granted, can stop shootdown in the first pass after a
+  reset (Protocol models, Written test in the derivative's bank).
 * A registered stage after the acknowledgment queue takes the newest entry
   and the distance (newest tag - tag) mod 256 as the acknowledgment leaves
   the queue, and the next register holds the entry (newest entry - distance)
@@ -1306,3 +1319,115 @@ The three control mutants that survive are those of the released designs,
 with the reasons given above. The lines not reached are the default item
 of the case in ``shootdown_unit`` and an else branch in ``ring_node``, as in
 the released part.
+
+Spare cells and metal revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative is the part that goes to silicon next, so its base carries
+spare cells and a metal revision field. A late fix can then be made in the
+metal masks alone, reusing the base layers. The released levels have
+neither and stay exactly as released.
+
+The ID register's bits 11:8 are the metal revision, 0 in the base, so the
+base still reads 0x4A53_0002. Each bit is a ``metal_revision_bit`` wrapper
+around a kit tie cell (``TIELOx1_ASAP7_75t_R`` for 0) that synthesis keeps
+because the RTL instantiates it. The layout places a tie cell of the other
+value (``spare_revision_0`` to ``_3``) beside each bit's cell, with its
+output open. A metal change moves the bit's net from one to the other.
+
+Spares come in groups of one mix, all in low Vt.
+
+=============== ======================== =====
+kind            cell                     count
+=============== ======================== =====
+NAND2           ``NAND2x1_ASAP7_75t_L``  2
+NOR2            ``NOR2x1_ASAP7_75t_L``   2
+inverter        ``INVx1_ASAP7_75t_L``    2
+AOI22           ``AOI22x1_ASAP7_75t_L``  1
+OAI22           ``OAI22x1_ASAP7_75t_L``  1
+AO22            ``AO22x1_ASAP7_75t_L``   1
+XOR2            ``XOR2x1_ASAP7_75t_L``   1
+buffer          ``BUFx2_ASAP7_75t_L``    1
+scan flop       ``SDFHx1_ASAP7_75t_L``   1
+tie low         ``TIELOx1_ASAP7_75t_L``  1
+=============== ======================== =====
+
+The kit has no multiplexer cell, so the AO22 stands in for one (review
+R1.4-2). The group's tie cell ties every input, the flop's data too, and
+every output is open. The gates and tie cells are ``dont_touch``.
+
+* The spares are placed by ``flow/scripts/spares.tcl`` after global
+  placement and before the scan chains are stitched, so that the chains and
+  the clock tree take in the spare flops. The flops are clocked from the
+  ungated ``clk_core`` net, enabled by ``scan_en`` and stitched by location
+  like every other flop. They are free while the tree is built and held
+  from then on, since hold repair had otherwise turned them into regular Vt
+  (review R1.4-6).
+* A coarse grid of 36 by 34 um covers the core. A point that falls on a
+  macro or its halo moves up or down within its own row of the grid to the
+  nearest free place, which puts groups in the north strip, the lane
+  channels and the south band. A fine grid of 20 by 16 um covers the
+  control area, the box that holds the middle 80% of the register
+  interface's and batch engine's cells as placed (21.6 to 217.9 um by 11.0
+  to 70.8 um in the base). A fine point on a macro is dropped, and so is one
+  within half a fine pitch of a point already taken. Every group keeps 2 um
+  clear of the macro halos (review R1.4-3).
+* The base has 32 groups, 416 cells, and 4 revision partners. That is 1.08%
+  of the 38,405 placed cells (taps and fill aside) and about 0.2% of the
+  core area.
+* Every register of the register interface and the batch engine lies within
+  47.7 um (Manhattan, to a group's centre) of a group, the farthest being a
+  scoreboard read data register beside the register files. The floorplan
+  check holds this to 50 um, an M2 to M4 route of a few picoseconds at the
+  slow corner.
+
+The floorplan check reads the groups and the revision pairs. It fails on a
+group of another mix, a spare cell in a halo or outside the core, an input
+off its group's tie cell on an unused cell, a spare flop off ``clk_core`` or
+off a chain, a share outside 0.7% to 1.3%, a control register beyond the
+reach, or a revision bit without its partner within 5 um. A cell whose
+output drives logic, or a flop whose data has left the tie net, is counted
+as used and listed.
+
+Metal-only change
+~~~~~~~~~~~~~~~~~
+
+The first change taken on the base is made in metal alone, as the level
+``jarnsaxa_dma_five_slot_metal_eco`` (cell ``jarnsaxa_dma_five_slot``). It
+raises the metal revision to 1, so ID reads 0x4A53_0102, and resets
+BATCH_TIMEOUT to 0x100 instead of 0x400. After a core reset alone, before
+software has written the register, a trickle of descriptors then closes its
+batch after 257 idle cycles (the timeout and one more, as the batcher
+counts) instead of 1,025 (review R1.4-4). The RTL change is
+``eco/five_slot_metal.patch``, applied after the derivative's own patch.
+
+``make five-slot-metal-eco`` takes it on the base's routed database.
+
+1. The patched RTL is synthesized, and its netlist is compared with the
+   base's by random simulation, with every candidate proved by the Z3
+   solver. Three compare points change: the data inputs of
+   ``cfg_batch_timeout[10]``, ``cfg_batch_timeout[8]`` and
+   ``result_data[8]``.
+2. A mapping script writes each changed register's new data as a small
+   function of its old data net d and an existing net r, proves it against
+   the patched netlist, and builds it from the nearest free spares: d AND r
+   or d OR r on an AO22 (or a NAND2 or NOR2 with an inverter), r being the
+   core reset of either polarity. The revision bit's net moves to the tie
+   cell of the other value. Unused inputs stay on their tie cell.
+3. In a scratch layout read from the base's DEF every other net is held as
+   special wiring. The tapped nets keep their own wiring and gain the new
+   pins, the pins that leave a net take with them the metal that served
+   them alone, and the router draws only what is missing, on M2 to M4
+   (review R1.4-1, R1.4-5). A tapped net must be routed at M4 or below, or
+   the router would route it again whole, so the mapping taps only such
+   nets.
+4. The new wiring is spliced into a copy of the base DEF as text. A check
+   keeps the result only if every old shape of every net survives but the
+   cut stubs, nothing on M5 to M9 or V4 to V9 has changed, new metal lies on
+   M2 to M4 and V1 to V3 alone, the text outside the nets is the base's,
+   and the router reports no violation.
+
+No cell is added, removed, resized or moved, so the base layers, the clock
+tree and the scan chains are the base's. A hold fix, had one been needed,
+would also have had to use spares or metal alone. The kit has no antenna
+rules, so no diode is needed.
