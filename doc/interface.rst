@@ -420,6 +420,7 @@ address name                 access reset         content
 ======= ==================== ====== ============= ===================================================
 
 Bit i of a mask is exchange i of the batch, counted from 0 in descriptor order.
+Bits above the batch's exchange count are 0.
 
 ID holds the block's code and revision.
 
@@ -442,7 +443,6 @@ speed grade                        0x4A53_0001     0              0x0000_0400
 five-slot derivative (its base)    0x4A53_0002     0              0x0000_0400
 five-slot metal-only change        0x4A53_0102     1              0x0000_0100
 ================================== =============== ============== ===========
-Bits above the batch's exchange count are 0.
 
 ======== ==========================================================================
 STATUS   field
