@@ -72,6 +72,7 @@ def main():
     cells = metal_def.read_cell_pins()
     net_names = {metal_def.plain_name(name): name for name in definition.order}
     low_nets = set()
+    unwired_nets = set()
     for name in definition.order:
         entry = definition.nets[name]
         header = metal_def.split_entry(entry)[0]
@@ -80,6 +81,8 @@ def main():
         elements = metal_def.net_elements(entry)
         if elements and all(metal_def.is_low(element) for element in elements):
             low_nets.add(metal_def.plain_name(name))
+        elif not elements:
+            unwired_nets.add(metal_def.plain_name(name))
 
     def pin_point(instance, pin):
         def_placed = {def_names[instance]: placed[instance]}
@@ -119,10 +122,17 @@ def main():
 
     # REVISION BITS
     # A bit's tie cell whose value the change turns gives its net to the
-    # nearest free tie cell of the other value.
+    # nearest free tie cell of the other value, whose output net has no load,
+    # and takes that cell's net in turn, so both keep a net.
+    def tie_output(cell):
+        return "H" if cell.startswith("TIEHI") else "L"
+
     free_ties = {}
     for name, (cell, pins) in base_netlist.instances.items():
-        if cell.startswith(("TIEHI", "TIELO")) and not pins and not revision_pattern.search(name):
+        if not cell.startswith(("TIEHI", "TIELO")) or revision_pattern.search(name):
+            continue
+        output_net = pins.get(tie_output(cell), [None])[0]
+        if output_net is None or not base.loads.get(output_net):
             free_ties[name] = cell
     revision_moves = []
     for name, (cell, pins) in sorted(base_netlist.instances.items()):
@@ -141,9 +151,14 @@ def main():
             raise SystemExit(f"no free {wanted} cell for {name}")
         partner = partners[0][1]
         del free_ties[partner]
-        edited.instances[name] = (cell, {})
-        net_edits.setdefault(net, {"add": [], "remove": []})["remove"].append([name, output])
-        connect(partner, "H" if wanted == "TIEHI" else "L", net)
+        partner_pin = tie_output(wanted)
+        partner_net = base_netlist.instances[partner][1].get(partner_pin, [None])[0]
+        connect(partner, partner_pin, net)
+        if partner_net is not None:
+            connect(name, output, partner_net)
+        else:
+            edited.instances[name] = (cell, {})
+            net_edits[net]["remove"].append([name, output])
         revision_moves.append({"bit": name, "net": net, "from": cell, "to": partner,
                                "to_master": base_netlist.instances[partner][0],
                                "distance_um": distance(here, pin_point(partner, "H" if wanted == "TIEHI" else "L")) / 1000})
@@ -304,7 +319,7 @@ def main():
         "proved": len(changed),
     }
     for net, edit in result["nets"].items():
-        if metal_def.plain_name(net) not in low_nets and edit["add"]:
+        if metal_def.plain_name(net) not in low_nets | unwired_nets and edit["add"]:
             raise SystemExit(f"tapped net {net} has wiring above M4")
     with open(arguments.output, "w") as file:
         json.dump(result, file, indent=1)

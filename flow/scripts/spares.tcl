@@ -170,8 +170,9 @@ foreach point $points {
 
 # REVISION PAIRS
 # Each bit of the metal revision field is a tie cell of the RTL. A tie cell
-# of the other value stands beside it, with its output open, so that a
-# metal change can move the bit's net from one to the other.
+# of the other value stands beside it, on a net of its own without a load,
+# so that a metal change can swap the two cells' nets. Each cell of a pair
+# then keeps a net in every netlist, and a netlist comparison finds both.
 set pairs 0
 foreach inst [$block getInsts] {
     if {![regexp $revision_tie_pattern [string map {\\ ""} [$inst getName]]]} continue
@@ -182,6 +183,11 @@ foreach inst [$block getInsts] {
         set other [$db findMaster [string map {TIEHI TIELO} $master]]
     }
     set partner [odb::dbInst_create $block $other "spare_revision_$pairs"]
+    foreach iterm [$partner getITerms] {
+        if {[$iterm isOutputSignal]} {
+            $iterm connect [odb::dbNet_create $block "spare_revision_${pairs}_open"]
+        }
+    }
     set location [$inst getLocation]
     $partner setLocation [expr {[lindex $location 0] + [[$inst getMaster] getWidth]}] [lindex $location 1]
     $partner setPlacementStatus PLACED
