@@ -104,19 +104,52 @@ jarnsaxa_dma_five_slot,bench_read_failure_rate_before,129
 jarnsaxa_dma_five_slot,bench_ring_flits_per_cycle,1
 jarnsaxa_dma_five_slot,bench_steady_end_ns,50385
 jarnsaxa_dma_five_slot,bench_steady_start_ns,9427
-jarnsaxa_dma_five_slot,cell_area_um2,7431.32
+jarnsaxa_dma_five_slot,cell_area_um2,7476.67
 jarnsaxa_dma_five_slot,core_area_um2,26519.5
 jarnsaxa_dma_five_slot,die_area_um2,27303.2
 jarnsaxa_dma_five_slot,excepted_endpoints,324
 jarnsaxa_dma_five_slot,exceptions,14
-jarnsaxa_dma_five_slot,hold_slack_ns,0.0115
+jarnsaxa_dma_five_slot,hold_slack_ns,0.010349
 jarnsaxa_dma_five_slot,max_delays_ns,1
 jarnsaxa_dma_five_slot,period_ns,1
-jarnsaxa_dma_five_slot,power_mw,168.112
-jarnsaxa_dma_five_slot,setup_slack_ns,0.167851
-jarnsaxa_dma_five_slot,synth_cells,34069
-jarnsaxa_dma_five_slot,timed_endpoints,51136
-jarnsaxa_dma_five_slot,wire_length_um,345069
+jarnsaxa_dma_five_slot,power_mw,167.962
+jarnsaxa_dma_five_slot,setup_slack_ns,0.082
+jarnsaxa_dma_five_slot,synth_cells,34118
+jarnsaxa_dma_five_slot,timed_endpoints,51216
+jarnsaxa_dma_five_slot,wire_length_um,344694
+jarnsaxa_dma_five_slot_metal_eco,bench_copy_cycles_per_exchange,128
+jarnsaxa_dma_five_slot_metal_eco,bench_cycles_per_exchange,127.99
+jarnsaxa_dma_five_slot_metal_eco,bench_long_shootdown_copy_cycles_per_exchange,128
+jarnsaxa_dma_five_slot_metal_eco,bench_long_shootdown_cycles_per_exchange,128
+jarnsaxa_dma_five_slot_metal_eco,bench_long_shootdown_first_pass,128
+jarnsaxa_dma_five_slot_metal_eco,bench_rate_jitter_24,133.61
+jarnsaxa_dma_five_slot_metal_eco,bench_rate_latency_200,150.77
+jarnsaxa_dma_five_slot_metal_eco,bench_rate_lead_above,128
+jarnsaxa_dma_five_slot_metal_eco,bench_rate_leads_255,128.03
+jarnsaxa_dma_five_slot_metal_eco,bench_rate_round_trip_2000,128
+jarnsaxa_dma_five_slot_metal_eco,bench_rate_round_trip_24000,128
+jarnsaxa_dma_five_slot_metal_eco,bench_rate_round_trip_24000_all,128
+jarnsaxa_dma_five_slot_metal_eco,bench_rate_single,128
+jarnsaxa_dma_five_slot_metal_eco,bench_rate_w_stalls,136.52
+jarnsaxa_dma_five_slot_metal_eco,bench_read_failure_rate_across,131.5
+jarnsaxa_dma_five_slot_metal_eco,bench_read_failure_rate_after,129.02
+jarnsaxa_dma_five_slot_metal_eco,bench_read_failure_rate_before,129
+jarnsaxa_dma_five_slot_metal_eco,bench_ring_flits_per_cycle,1
+jarnsaxa_dma_five_slot_metal_eco,bench_steady_end_ns,50385
+jarnsaxa_dma_five_slot_metal_eco,bench_steady_start_ns,9427
+jarnsaxa_dma_five_slot_metal_eco,cell_area_um2,7476.67
+jarnsaxa_dma_five_slot_metal_eco,core_area_um2,26519.5
+jarnsaxa_dma_five_slot_metal_eco,die_area_um2,27303.2
+jarnsaxa_dma_five_slot_metal_eco,excepted_endpoints,324
+jarnsaxa_dma_five_slot_metal_eco,exceptions,14
+jarnsaxa_dma_five_slot_metal_eco,hold_slack_ns,0.010349
+jarnsaxa_dma_five_slot_metal_eco,max_delays_ns,1
+jarnsaxa_dma_five_slot_metal_eco,period_ns,1
+jarnsaxa_dma_five_slot_metal_eco,power_mw,167.962
+jarnsaxa_dma_five_slot_metal_eco,setup_slack_ns,0.081865
+jarnsaxa_dma_five_slot_metal_eco,synth_cells,34137
+jarnsaxa_dma_five_slot_metal_eco,timed_endpoints,51216
+jarnsaxa_dma_five_slot_metal_eco,wire_length_um,344731
 jarnsaxa_dma_ring_eco,bench_copy_cycles_per_exchange,128
 jarnsaxa_dma_ring_eco,bench_cycles_per_exchange,127.99
 jarnsaxa_dma_ring_eco,bench_rate_jitter_24,133.77
