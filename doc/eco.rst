@@ -469,8 +469,8 @@ Hardware change
 What software sees
 ~~~~~~~~~~~~~~~~~~
 
-Software that writes BATCH_TIMEOUT after each core reset, as integration
-programs it, sees no difference but the ID. Software that relies on the
+Software that writes BATCH_TIMEOUT after each core reset sees no
+difference but the ID. Software that relies on the
 reset value sees batches close four times sooner on an idle port. A ring
 reset alone leaves the register as it is on both levels.
 

@@ -627,42 +627,57 @@ workload power, IR drop              133.5 mW, VDD 1.41%, VSS 1.67%             
 The speed grade's own chain list gives each flop's chain and position,
 which differ from the released levels' since its layout is new.
 
-Ring ECO and five-slot derivative
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Ring ECO, five-slot derivative and its metal-only change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The derivative (``jarnsaxa_dma_five_slot``) has the function of the ring ECO
 with five batch slots, laid out from synthesis at 1.0 GHz on the same
-outline. Its clock figures come from the project's clock check on its routed
-database with the extracted parasitics (``make five-slot-checks``).
+outline, and its base carries spare cells and a metal revision field. The
+metal-only change is the same cell after a change in metal alone on that
+base. Their clock figures come from the project's clock check on each
+routed database with the extracted parasitics (``make five-slot-checks``,
+``make five-slot-metal-eco-checks``).
 
-==================================== ========================================== ==========================================
-item                                 ring ECO                                   five-slot derivative
-==================================== ========================================== ==========================================
-cell                                 ``jarnsaxa_dma``                           ``jarnsaxa_dma_five_slot``
-outline, pins, layers, positions     as above                                   the same outline, pins and M9 straps
-                                                                                (``make compare-five-slot-abstract``)
-macros                               21                                         25: four 64x64 register files in the
-                                                                                south band, the others where the frozen
-                                                                                design's stand
-ID register                          0x4A53_0001                                0x4A53_0002
-batch slots, status records          4                                          5; STATUS[2] full at 5, STATUS[6:4] 0 to 5
-descriptor store                     256 entries                                320 entries, used in a circle
-invalidation tag                     the entry number                           the count of exchanges sent since the
-                                                                                core reset, modulo 256
-reuse of a tag                       after the batch's commit                   once both acknowledgments of the exchange
-                                                                                256 earlier have been counted
-acknowledgment to scoreboard         as released                                two cycles later, at most one every second
-                                                                                cycle
-full batches keep the rate up to     a round trip of 23,742 cycles, 23.74 us    31,934 cycles, 31.93 us
-``clk_core`` latency and skew, slow  as under Frozen design and late change     280.2 to 304.4 ps, mean 291.3, skew 24.2
-``clk_core`` latency and skew, fast  as under Frozen design and late change     157.9 to 179.8 ps, mean 166.0, skew 22.0
-SRAM clock lead, slow                as the frozen design                       22.9 to 55.9 ps
-``clk_ring`` latency and skew, slow  84.9 to 99.3 ps, skew 14.3 ps              97.1 to 105.0 ps, skew 7.8 ps
-``clk_ring`` latency and skew, fast  49.3 to 59.9 ps, skew 10.6 ps              54.7 to 64.7 ps, skew 10.0 ps
-scan chains                          chains 0 to 15 of 674 or 675 flops,        chains 0 to 15 of 696 or 697 flops,
-                                     chain 16 of 298                            chain 16 of 298, stitched anew
-workload power, IR drop              133.5 mW, VDD 1.41%, VSS 1.67%             168.1 mW, VDD 1.55%, VSS 1.65%
-==================================== ========================================== ==========================================
+============================== ============================ ============================ ============================
+item                           ring ECO                     five-slot derivative (base)  metal-only change
+============================== ============================ ============================ ============================
+cell                           ``jarnsaxa_dma``             ``jarnsaxa_dma_five_slot``   ``jarnsaxa_dma_five_slot``
+outline, pins, layers          as above                     the same outline, pins and   the base's, every cell
+                                                            M9 straps                    and M5 to M9 unchanged
+macros                         21                           25: four 64x64 register      as the base
+                                                            files in the south band
+ID register                    0x4A53_0001                  0x4A53_0002                  0x4A53_0102
+BATCH_TIMEOUT after reset      0x0000_0400                  0x0000_0400                  0x0000_0100
+batch slots, status records    4                            5; STATUS[2] full at 5,      as the base
+                                                            STATUS[6:4] 0 to 5
+descriptor store               256 entries                  320 entries, in a circle     as the base
+invalidation tag               the entry number             the count of exchanges       as the base
+                                                            sent since the core reset,
+                                                            modulo 256
+reuse of a tag                 after the batch's commit     once both acknowledgments    as the base
+                                                            of the exchange 256 earlier
+                                                            are counted
+acknowledgment to scoreboard   as released                  two cycles later, at most    as the base
+                                                            one every second cycle
+full batches keep the rate up  a round trip of 23,742       31,934 cycles, 31.93 us      as the base
+to                             cycles, 23.74 us
+spare cells                    none                         32 groups, 416 cells         three cells of group 20
+                                                                                         and one revision pair used
+``clk_core`` latency and       as under Frozen design and   255.7 to 286.3 ps, mean      as the base (the tree is
+skew, slow                     late change                  271.3, skew 30.6             the base's)
+``clk_core`` latency and       as under Frozen design and   139.8 to 164.7 ps, mean      as the base
+skew, fast                     late change                  152.1, skew 24.9
+SRAM clock lead, slow          as the frozen design         10.8 to 73.2 ps              as the base
+``clk_ring`` latency and       84.9 to 99.3 ps, skew        97.5 to 103.5 ps, skew       as the base
+skew, slow                     14.3 ps                      6.1 ps
+``clk_ring`` latency and       49.3 to 59.9 ps, skew        56.1 to 60.4 ps, skew        as the base
+skew, fast                     10.6 ps                      4.3 ps
+scan chains                    chains 0 to 15 of 674 or     chains 0 to 15 of 698 or     the base's
+                               675 flops, chain 16 of 298   699 flops (spare flops
+                                                            included), chain 16 of 298
+workload power, IR drop        133.5 mW, VDD 1.41%,         168.0 mW, VDD 1.55%,         168.0 mW, VDD 1.55%,
+                               VSS 1.67%                    VSS 1.65%                    VSS 1.65%
+============================== ============================ ============================ ============================
 
 * The distributor's rules after a core reset (The core reset and the
   interface peers) cover the counted tags as they cover the entry numbers.
@@ -674,3 +689,10 @@ workload power, IR drop              133.5 mW, VDD 1.41%, VSS 1.67%             
   binds only past the slot bound, at a round trip of about 32,760 cycles.
 * The derivative's power rises with the four register files' estimates
   (58 mW of SRAM estimates against 46 mW) and with its larger logic.
+* Software that relies on BATCH_TIMEOUT's reset value sees a batch close
+  after 257 idle cycles on the metal-only level and after 1,025 on every
+  other. Software that writes the register after each core reset sees only
+  the ID differ.
+* The spare flops are in chains 0 to 15 like every other core flop, so the
+  chain lists of the derivative name them (``spare_<n>_flop``). They
+  capture 0 in a capture cycle.
