@@ -887,7 +887,14 @@ core_reset                   reset with reads, writes and acknowledgments outsta
                              access until 16 in a row have started after its response
                              (147 cycles on the frozen design, 116 on the ring ECO, 152
                              at 0.8 ns), no error for an access answered before its
-                             reset, and a longer reset during which the ring forwards
+                             reset, and a longer reset during which the ring forwards;
+                             at its end, ID and BATCH_TIMEOUT read as the first
+                             accesses after a core reset alone, and a trickle with the
+                             register unwritten that must close its batch in idle cycle
+                             BATCH_TIMEOUT + 1 exactly (1,025, or 257 on the metal-only
+                             level), again after a ring reset alone, with gaps of the
+                             timeout and one less, and no write to the register since
+                             the reset
 ring_reset                   a ring reset in each ring cycle of a read and of a write
                              across the crossing, the first flit in the first ring cycle
                              after the reset, ring resets in mid-traffic with the status
@@ -902,9 +909,10 @@ stop                         an open batch kept open with the timeout off, stop 
                              around its value, status queue full, pops with a wrong
                              number, the right number and an empty queue, stale
                              acknowledgments counted
-registers                    random node number, reset values, writable fields, error
-                             responses, AXI attributes on the requests, forwarding of
-                             other nodes' flits
+registers                    ID fields and BATCH_TIMEOUT as the first accesses after
+                             power-up, random node number, reset values, writable
+                             fields, error responses, AXI attributes on the requests,
+                             forwarding of other nodes' flits
 registers, ring ECO          200 forwarded flits back to back with ``ring_out_ready``
                              high (prints ``ring_flits_per_cycle``, fails below 0.99),
                              300 mixed flits with it high and 300 with it random, own
@@ -1295,20 +1303,28 @@ ring_reset, first tags       a core reset during a tag wait with five full batch
                              offset from 0 to 24 cycles around the tag check, with the
                              scoreboard busy and idle; stale acknowledgments before any
                              exchange, between an exchange's two requests and after
-                             its first is counted
+                             its first is counted; an acknowledgment held past the tag
+                             check of the exchange 256 later (both held, or the second
+                             alone); a core reset with an exchange half acknowledged and
+                             the next batch's descriptor 65 swept 0 to 40 cycles behind
+                             descriptor 64; descriptor 256 appended at offsets around
+                             the first request of the exchange in entry 255 while entry
+                             0 owes an acknowledgment
 every run                    tags as the count since the core reset, the tag wait, and
                              five status records
 ============================ ==========================================================
 
-The tags test carries every counterexample of the tag model (Protocol
-models). Run on copies of the derivative's RTL with one line broken each, it
+The tags test carries every counterexample of the tag model and the file
+and written-test counterexamples of the pipeline model (Protocol models).
+The swept core reset case fails on the bank before the fix, at 6 cycles,
+with exchange 1's first request never sent. Run on copies of the derivative's RTL with one line broken each, it
 fails without the tag wait, without the "not written since reset" part of
 the wait, and without the wrap at 320 in the recovery.
 
 =========================================== ==========================================
 check                                       result
 =========================================== ==========================================
-bench, 12 runs                              pass, 18.3 s of simulation
+bench, 12 runs                              pass, in the base's recorded sign-off
 mutants                                     30 of 30, control 85% (17 of 20)
 line coverage                               99.85% (1,364 of 1,366)
 branch coverage                             99.68% (624 of 626)
