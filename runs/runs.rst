@@ -50,6 +50,11 @@ Release 1.3, five designs   release         +162.5  0    +10.3   0         0    
                                             +114.1       +10.3                  7,160 um2 (ring)
                                             +48.9        +11.6                  7,246 um2 (fast)
                                             +167.9       +11.5   4 adj.         7,431 um2 (five)
+Five-slot base, trials      detailed route  +134.9  0    +42.1   --        0    --                  flow
+Five-slot base, RTL fix     detailed route  +106.4  0    +38.7   --        0    --                  flow
+Five-slot base, recorded    sign-off        +82.0   0    +10.3   1 adj.    0    7,477 um2 of cells  sign-off
+Metal-only, first stages    wiring check    --      --   --      --        0    --                  stage
+Metal-only, recorded        sign-off        +81.9   0    +10.3   --        0    7,477 um2 of cells  sign-off
 ==========================  ==============  ======  ===  ======  ========  ===  ==================  ===============
 
 In the overflow column, "adj." counts gcell edges over the capacity that
@@ -73,3 +78,5 @@ The records of the runs:
 - ``speed_grade.rst``: the 1.25 GHz speed grade's layouts, the strap widths that recovered its drop below M9 (drop maps ``drop_fast_before.png`` and ``drop_fast_after.png``, made by ``flow/scripts/drop_map.py``), its ports, synchronizers and sign-off
 - ``release_1_3.rst``: ``make signoff`` from a clean checkout of release 1.3, the full disk that stopped it at the derivative, the derivative's part run again, and the release runs of the five designs
 - ``five_slot.rst``: the five-slot derivative's trial layouts, its first layout and sign-off, the drop map ``drop_five_slot.png``, its own checks and the recorded run
+- ``five_slot_spares.rst``: the derivative's base with spare cells: the spare grid's three layouts, the spare flops held in low Vt, the RTL fix from the pipeline model, and the recorded sign-off with its own checks
+- ``five_slot_metal_eco.rst``: the metal-only change: its changed cones, the two results that the wiring check refused, the nets and layers changed, the cell count of the revision pair, and the recorded sign-off with its own checks

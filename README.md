@@ -10,7 +10,9 @@ acknowledgment of a batch has returned. It is one flat block in ASAP7 with a
 1.0 GHz core clock at the slow corner (SS, 0.63 V, 100 C) and 21 SRAM macros.
 A 1.25 GHz speed grade of the same function, and a five-slot derivative
 with a 320-entry descriptor store and 25 SRAM macros, drop in on the same
-outline, pins and supply straps.
+outline, pins and supply straps. The derivative's base carries spare cells
+and a metal revision field, and its first change after tape-out is made in
+metal alone on that base.
 
 ![Routed layout](doc/layout.png)
 
@@ -21,21 +23,26 @@ eighteen staging SRAMs in nine lane columns (bank a over bank b) under the
 AXI pins on the north edge, and the two scoreboard register files on the
 south edge. The registers gather in the lane channels and the south band.
 The speed grade's layout, drawn the same way, is doc/layout_fast.png, and
-the derivative's, with its four new register files in the south band, is
-doc/layout_five_slot.png.
+the derivative's, with its four new register files in the south band and
+its spare groups outlined in red, is doc/layout_five_slot.png. In
+doc/layout_five_slot_metal_eco.png the spare cells that the metal-only
+change took are outlined in blue.
 
 ## Status
 
-All five designs are signed off. The frozen design
+All six designs are signed off. The frozen design
 (`signoff/jarnsaxa_dma.toml`), the late change built as an ECO on the
 frozen design's routed database (`signoff/jarnsaxa_dma_eco.toml`), the
 ring ECO built on the late change's routed database
 (`signoff/jarnsaxa_dma_ring_eco.toml`), the 1.25 GHz speed grade laid
-out from synthesis (`signoff/jarnsaxa_dma_fast.toml`) and the five-slot
-derivative laid out from synthesis (`signoff/jarnsaxa_dma_five_slot.toml`)
-each gave SIGNOFF PASS in a whole run of the sign-off command, and the
-project's own checks passed on each (runs/eco_signoff.rst,
-runs/ring_eco.rst, runs/speed_grade.rst, runs/five_slot.rst).
+out from synthesis (`signoff/jarnsaxa_dma_fast.toml`), the five-slot
+derivative's base with spare cells laid out from synthesis
+(`signoff/jarnsaxa_dma_five_slot.toml`) and its metal-only change on that
+base (`signoff/jarnsaxa_dma_five_slot_metal_eco.toml`) each gave SIGNOFF
+PASS in a whole run of the sign-off command, and the project's own checks
+passed on each (runs/eco_signoff.rst, runs/ring_eco.rst,
+runs/speed_grade.rst, runs/five_slot.rst, runs/five_slot_spares.rst,
+runs/five_slot_metal_eco.rst).
 
 **Release 1.3 is commit 8d01f99.** It adds the five-slot derivative. From a
 clean checkout of it with an empty build folder, `make signoff` rebuilt all
@@ -127,6 +134,23 @@ shared tags were model-checked before its shootdown RTL changed
 exchange for 12 full batches at a 30,000-cycle round trip over the store's
 second pass (runs/five_slot.rst).
 
+The derivative's base now carries 32 spare groups (two NAND2, two NOR2,
+two inverters, an AOI22, an OAI22, an AO22, an XOR2, a buffer and a scan
+flop, in low Vt, with a tie cell that ties every input), 416 cells or 1.08%
+of the placed cells, on a grid over the core and a finer one over the
+control logic, and a metal revision field, ID[11:8], whose bits are kit tie
+cells with a tie cell of the other value beside each. Its first change
+after tape-out, `jarnsaxa_dma_five_slot_metal_eco`, raises the revision to
+1 (ID 0x4A53_0102) and resets BATCH_TIMEOUT to 0x100. `make
+five-slot-metal-eco` maps it onto one spare group and a revision pair of
+the routed base and routes only the new branches, on M2 to M4, with every
+other net held: no cell is added, removed, resized or moved, and M5 to M9
+with their vias are the base's (runs/five_slot_metal_eco.rst). The
+protocol models now follow the derivative's scoreboard bank and its tag
+wait as the RTL issues it, and the pipeline model found a hang in the
+derivative's first pass after a core reset, which the patch fixes
+(doc/protocol_models.rst).
+
 RTL freeze is at commit efe3524. The outline that 52% utilization gave at
 the first synthesis is frozen with it: die 259.956 x 105.030 um, core
 257.796 x 102.870 um (26,519.5 um2). After the freeze an RTL change needs a
@@ -135,45 +159,46 @@ message.
 
 ## Targets and measured results
 
-The figures come from the release runs of commit 8d01f99
-(runs/release_1_3.rst). Those of the four released designs are unchanged
-since release 1.2 (commit cf6f44a), those of the three earlier designs since
-release 1.1 (commit c5056f6), and those of the frozen design and the late
-change since release 1.0. The speed grade is held to its own limits
-where they differ, given in its column (runs/speed_grade.rst). The recorded
-figures of all five designs are in runs/signoff.csv. The derivative's
-figures come from its recorded sign-off (runs/five_slot.rst), and it is
-held to its own limits where they differ. The ring ECO's clock
+The figures of the four released designs come from the release runs of
+commit 8d01f99 (runs/release_1_3.rst) and are unchanged since release 1.2
+(commit cf6f44a), those of the three earlier designs since release 1.1
+(commit c5056f6), and those of the frozen design and the late change since
+release 1.0. The speed grade is held to its own limits where they differ,
+given in its column (runs/speed_grade.rst). The derivative's base with
+spares and its metal-only change are held to the derivative's limits, and
+their figures come from their recorded sign-offs at commit cb940db
+(runs/five_slot_spares.rst, runs/five_slot_metal_eco.rst). The recorded
+figures of all six designs are in runs/signoff.csv. The ring ECO's clock
 latency and skew come from `checks/clock_latency.tcl` and the own clock
 check on its routed database (runs/ring_eco.rst, doc/eco.rst).
 
-| target | limit | frozen design | late change | ring ECO | speed grade | five-slot derivative | from |
-|---|---|---|---|---|---|---|---|
-| core clock, mode func, SS 0.63 V 100 C | 1.0 ns, setup slack at least 0 | +162.5 ps | +114.1 ps | +114.1 ps | 0.8 ns: +48.9 ps | +167.9 ps | sign-off slack |
-| hold at SS and FF, 5% OCV | slack at least 0 | +10.3 ps (FF) | +10.3 ps (FF) | +10.3 ps (FF) | +11.6 ps (FF) | +11.5 ps (FF) | sign-off slack |
-| setup and hold uncertainty | 30 ps and 10 ps | set in both modes | set in both modes | set in both modes | set in both modes | set in both modes | sign-off sdc |
-| port budgets (AXI and remap 380 ps, descriptor 450 ps, shootdown 550 ps, ring 4 ns) | as the limits | met, port register skew 17.2 ps | met, 17.3 ps | met, 17.1 ps | 304, 360 and 440 ps, ring 4 ns: met, port register skew 10.7 ps | met, port register skew 9.9 ps | sign-off sdc, slack, clocks |
-| ring clock 100 MHz, mode shift 100 MHz | slack at least 0 | shift setup +754 ps at SS | +754 ps | +750 ps | +532.9 ps | +767.6 ps | sign-off slack |
-| clock slew at registers, typical | at most 60 ps | 26.1 ps | 26.4 ps | 27.6 ps | 26.8 ps | 25.3 ps | sign-off clocks |
-| clock trees of an ECO | each clock within its own start skew and latency, or the specification's bars for it | | not held to the frozen layout's | met; `clk_ring` skew 16.5 ps against its 30 ps bar (5.6 ps at the start), latency up 16.6 ps against 30 ps, late arrivals at SS | -- | -- | own check-clocks, clock_latency.tcl |
-| super-low Vt cells | at most 25% | 0.0% | 0.0% | 0.0% | 1.7% (744 cells) | 0.0% | own check-slvt |
-| signal routing | M1 to M7, M8 and M9 power only | met | met | met | met | met | sign-off routing |
-| static IR drop per rail | at most 2% | VDD 1.40%, VSS 1.67% | VDD 1.40%, VSS 1.67% | VDD 1.41%, VSS 1.67% | VDD 1.22%, VSS 1.81%, SRAM estimates scaled to 1.25 GHz | VDD 1.55%, VSS 1.65%, with 58 mW of SRAM estimates | sign-off ir |
-| staged line on W | within 5 cycles of its staging read while W is ready | held in every bench run | held | held | held in every bench run at 0.8 ns | held in every bench run | RTL assertion in drain_path |
-| batch outstanding count | decremented and tested for zero in one cycle | held in every bench run | held | held | held | held | RTL assertion zero_flag in commit_unit |
-| sustained rate, workload run | at most 128 cycles per exchange | 127.99 | 127.99 | 127.99 | 127.99 at 0.8 ns | 127.99; 128.00 with full batches at a 30,000-cycle round trip (at most 128) | bench, figure cycles_per_exchange |
-| forwarded ring flits with `ring_out_ready` high | ring ECO: at least 0.99 a ring cycle | 0.5 by design | 0.5 by design | 1.000 | 1.000 | 1.000 | bench, figure ring_flits_per_cycle, sign-off goals |
-| SRAM macros placed | 21, at least 8,467 um2 | 8,467.0 um2 | 8,467.0 um2 | 8,467.0 um2 | 8,467.0 um2 | 25, 9,403.3 um2 (at least 9,403) | sign-off goals |
-| outline | 2.5:1, long edge north, 52% at first synthesis, frozen at 27,300 to 27,306 um2 of die | die 27,303 um2, core 257.8 x 102.9 um (2.51:1), 52.0% at first synthesis, 59.2% routed | unchanged, 59.3% routed | unchanged | the released outline, pins and M9 straps | the released outline, pins and M9 straps; 56.5% at first synthesis, 64.0% routed | floorplan, sign-off placement and goals |
-| outline, pins, macros and cells of the start layout | unchanged by an ECO | | unchanged, 222 cells of the old cones removed | unchanged against the late change, 118 removed | --; its abstract equals the frozen design's, supply pins included | --; its abstract equals the frozen design's, supply pins included | sign-off frozen |
-| ECO instances, added and resized | under 1.5% of the start layout's instances (644 and 647) | | 434 added, 0 resized (1.01%) | 368 added, 0 resized (0.85%); both changes 802 against the frozen 42,962 (1.87%) | -- | -- | sign-off goals, eco_cells.rpt |
-| equivalence | final netlist equal to the synthesis and the RTL | proved against the synthesis; against the RTL, 643 of 35,772 points rest on 20,000 random cycles, the rest proved | the same, 643 of 35,829 points on random cycles; both ECO proofs complete | the same, 642 of 36,033 points on random cycles; both ECO proofs complete | placed netlist proved equal to the RTL; 642 of 36,033 points on random cycles in sign-off, the rest proved | placed netlist proved equal to the RTL; 642 of 37,668 points on random cycles in sign-off, the rest proved | sign-off equiv and rtl, make eco-equivalence, ring-eco-equivalence, equivalence |
-| cells | planned size corrected to the first synthesis | 32,126 at first synthesis, 42,962 placed | 32,339 synthesized, 43,174 placed | 32,598 synthesized, 43,424 placed | 32,810 synthesized, 44,296 placed | 34,069 synthesized (plan 33,600), 45,317 placed | run records |
-| DRC and LVS | no marker beyond a stock block's | 0 | 0 | 0 | 0 | 0 | sign-off drc, lvs |
-| coverage | 90% of lines and branches | 99.84% and 99.47% | 99.84% and 99.48% | 99.85% and 99.66% | 99.85% and 99.66% | 99.85% and 99.68% | sign-off coverage |
-| mutants | 26 of 30, 14 of 20 in control logic | 30 of 30, 17 of 20 | 30 of 30, 17 of 20 | 30 of 30, 17 of 20 | 30 of 30, 18 of 20 | 30 of 30, 17 of 20 | sign-off mutants |
-| scan | full scan, 17 chains | 16 x 673 or 674 and 230 flops | 16 x 674 or 675 and 230 flops | 16 x 674 or 675 and 298 flops | 16 x 674 or 675 and 298 flops | 16 x 696 or 697 and 298 flops | own scan checks and shift run |
-| power, workload run, typical | (no limit) | 133.2 mW, of which SRAM 110.8 mW | 133.3 mW | 133.5 mW | 165.8 mW, of which SRAM 137.8 mW | 168.1 mW | sign-off power |
+| target | limit | frozen design | late change | ring ECO | speed grade | five-slot derivative | metal-only change | from |
+|---|---|---|---|---|---|---|---|---|
+| core clock, mode func, SS 0.63 V 100 C | 1.0 ns, setup slack at least 0 | +162.5 ps | +114.1 ps | +114.1 ps | 0.8 ns: +48.9 ps | +82.0 ps | +81.9 ps | sign-off slack |
+| hold at SS and FF, 5% OCV | slack at least 0 | +10.3 ps (FF) | +10.3 ps (FF) | +10.3 ps (FF) | +11.6 ps (FF) | +10.3 ps (FF) | +10.3 ps (FF) | sign-off slack |
+| setup and hold uncertainty | 30 ps and 10 ps | set in both modes | set in both modes | set in both modes | set in both modes | set in both modes | set in both modes | sign-off sdc |
+| port budgets (AXI and remap 380 ps, descriptor 450 ps, shootdown 550 ps, ring 4 ns) | as the limits | met, port register skew 17.2 ps | met, 17.3 ps | met, 17.1 ps | 304, 360 and 440 ps, ring 4 ns: met, port register skew 10.7 ps | met, port register skew 12.8 ps | met, port register skew 12.8 ps | sign-off sdc, slack, clocks |
+| ring clock 100 MHz, mode shift 100 MHz | slack at least 0 | shift setup +754 ps at SS | +754 ps | +750 ps | +532.9 ps | +768.6 ps | +768.6 ps | sign-off slack |
+| clock slew at registers, typical | at most 60 ps | 26.1 ps | 26.4 ps | 27.6 ps | 26.8 ps | 26.9 ps | 26.9 ps | sign-off clocks |
+| clock trees of an ECO | each clock within its own start skew and latency, or the specification's bars for it |  | not held to the frozen layout's | met; `clk_ring` skew 16.5 ps against its 30 ps bar (5.6 ps at the start), latency up 16.6 ps against 30 ps, late arrivals at SS | -- | -- | the base's tree, 0 changes (sign-off frozen) | own check-clocks, clock_latency.tcl |
+| super-low Vt cells | at most 25% | 0.0% | 0.0% | 0.0% | 1.7% (744 cells) | 0.0% | 0.0% | own check-slvt |
+| signal routing | M1 to M7, M8 and M9 power only | met | met | met | met | met | met; new wiring on M2 to M4 only | sign-off routing |
+| static IR drop per rail | at most 2% | VDD 1.40%, VSS 1.67% | VDD 1.40%, VSS 1.67% | VDD 1.41%, VSS 1.67% | VDD 1.22%, VSS 1.81%, SRAM estimates scaled to 1.25 GHz | VDD 1.55%, VSS 1.65%, with 58 mW of SRAM estimates | VDD 1.55%, VSS 1.65% | sign-off ir |
+| staged line on W | within 5 cycles of its staging read while W is ready | held in every bench run | held | held | held in every bench run at 0.8 ns | held in every bench run | held in every bench run | RTL assertion in drain_path |
+| batch outstanding count | decremented and tested for zero in one cycle | held in every bench run | held | held | held | held | held | RTL assertion zero_flag in commit_unit |
+| sustained rate, workload run | at most 128 cycles per exchange | 127.99 | 127.99 | 127.99 | 127.99 at 0.8 ns | 127.99; 128.00 with full batches at a 30,000-cycle round trip (at most 128) | 127.99; 128.00 at a 30,000-cycle round trip | bench, figure cycles_per_exchange |
+| forwarded ring flits with `ring_out_ready` high | ring ECO: at least 0.99 a ring cycle | 0.5 by design | 0.5 by design | 1.000 | 1.000 | 1.000 | 1.000 | bench, figure ring_flits_per_cycle, sign-off goals |
+| SRAM macros placed | 21, at least 8,467 um2 | 8,467.0 um2 | 8,467.0 um2 | 8,467.0 um2 | 8,467.0 um2 | 25, 9,403.3 um2 (at least 9,403) | 25, as the base | sign-off goals |
+| outline | 2.5:1, long edge north, 52% at first synthesis, frozen at 27,300 to 27,306 um2 of die | die 27,303 um2, core 257.8 x 102.9 um (2.51:1), 52.0% at first synthesis, 59.2% routed | unchanged, 59.3% routed | unchanged | the released outline, pins and M9 straps | the released outline, pins and M9 straps; 56.5% at first synthesis | the base's | floorplan, sign-off placement and goals |
+| outline, pins, macros and cells of the start layout | unchanged by an ECO |  | unchanged, 222 cells of the old cones removed | unchanged against the late change, 118 removed | --; its abstract equals the frozen design's, supply pins included | --; its abstract equals the frozen design's, supply pins included | unchanged against the base: cells, placement, base layers, M5 to M9 and V4 to V9 (sign-off frozen, 0 changes) | sign-off frozen |
+| ECO instances, added and resized | under 1.5% of the start layout's instances (644 and 647) |  | 434 added, 0 resized (1.01%) | 368 added, 0 resized (0.85%); both changes 802 against the frozen 42,962 (1.87%) | -- | -- | 0 added, 0 removed, 0 resized, 0 moved; 3 spare cells and one revision pair used | sign-off goals, eco_cells.rpt |
+| equivalence | final netlist equal to the synthesis and the RTL | proved against the synthesis; against the RTL, 643 of 35,772 points rest on 20,000 random cycles, the rest proved | the same, 643 of 35,829 points on random cycles; both ECO proofs complete | the same, 642 of 36,033 points on random cycles; both ECO proofs complete | placed netlist proved equal to the RTL; 642 of 36,033 points on random cycles in sign-off, the rest proved | placed netlist proved equal to the RTL; 642 of 11,492 registers on random cycles in sign-off, the rest proved | netlist proved equal to the patched RTL and to its synthesis (make five-slot-metal-eco-equivalence); sign-off equiv and rtl pass | sign-off equiv and rtl, make eco-equivalence, ring-eco-equivalence, equivalence |
+| cells | planned size corrected to the first synthesis | 32,126 at first synthesis, 42,962 placed | 32,339 synthesized, 43,174 placed | 32,598 synthesized, 43,424 placed | 32,810 synthesized, 44,296 placed | 34,118 synthesized, 416 of them spares after placement | 34,137 at synthesis of the patched RTL; the base's cells | run records |
+| DRC and LVS | no marker beyond a stock block's | 0 | 0 | 0 | 0 | 0 | 0 | sign-off drc, lvs |
+| coverage | 90% of lines and branches | 99.84% and 99.47% | 99.84% and 99.48% | 99.85% and 99.66% | 99.85% and 99.66% | 99.85% and 99.68% | 99.85% and 99.68% | sign-off coverage |
+| mutants | 26 of 30, 14 of 20 in control logic | 30 of 30, 17 of 20 | 30 of 30, 17 of 20 | 30 of 30, 17 of 20 | 30 of 30, 18 of 20 | 30 of 30, 17 of 20 | 30 of 30, 17 of 20 | sign-off mutants |
+| scan | full scan, 17 chains | 16 x 673 or 674 and 230 flops | 16 x 674 or 675 and 230 flops | 16 x 674 or 675 and 298 flops | 16 x 674 or 675 and 298 flops | 16 x 698 or 699 (32 spare flops among them) and 298 flops | the base's chains | own scan checks and shift run |
+| power, workload run, typical | (no limit) | 133.2 mW, of which SRAM 110.8 mW | 133.3 mW | 133.5 mW | 165.8 mW, of which SRAM 137.8 mW | 168.0 mW | 168.0 mW | sign-off power |
 
 ## Hand-off views
 
@@ -181,24 +206,29 @@ check on its routed database (runs/ring_eco.rst, doc/eco.rst).
 `make eco-views` the late change's in `build/eco/views`,
 `make ring-eco-views` the ring ECO's in `build/ring_eco/views`,
 `make fast-views` the speed grade's in `build/fast/views`, and
-`make five-slot-views` the derivative's in `build/five_slot/views`, named
-after its cell `jarnsaxa_dma_five_slot`: GDS merged
+`make five-slot-views` the derivative's in `build/five_slot/views`, and
+`make five-slot-metal-eco-views` the metal-only change's in
+`build/five_slot_metal_eco/views`, both named
+after their cell `jarnsaxa_dma_five_slot`: GDS merged
 with the kit's cells, the netlist without fill and taps, SPEF, the abstract
 LEF, Liberty at the slow, typical and fast corners, and a self-contained SDC
 for each mode and corner. The abstract and the Liberty files are committed
 under `views/jarnsaxa_dma/`, `views/jarnsaxa_dma_eco/`,
-`views/jarnsaxa_dma_ring_eco/`, `views/jarnsaxa_dma_fast/` and
-`views/jarnsaxa_dma_five_slot/`, and each
+`views/jarnsaxa_dma_ring_eco/`, `views/jarnsaxa_dma_fast/`,
+`views/jarnsaxa_dma_five_slot/` and
+`views/jarnsaxa_dma_five_slot_metal_eco/`, and each
 sign-off proves them equal to the ones just built. `make check-views`,
 `make check-eco-views` and `make check-ring-eco-views` read the constraints
 back in a bare timer and compare every port's slack with the flow's, and
-`make fast-signoff` and `make five-slot-signoff` do so for the speed grade
-and the derivative. `make compare-abstracts`
+`make fast-signoff`, `make five-slot-signoff` and
+`make five-slot-metal-eco-signoff` do so for the speed grade, the
+derivative and its metal-only change. `make compare-abstracts`
 holds the late change's abstract to the outline and pins of the frozen one,
 `make ring-eco-signoff` holds the ring ECO's to the late change's, and
 `make compare-fast-abstract` and `make compare-five-slot-abstract` hold
-the speed grade's and the derivative's to the frozen one, supply pins
-included. The integration notes (doc/integration.rst) give
+the speed grade's and the derivative's to the frozen one, and
+`make compare-five-slot-metal-eco-abstract` the metal-only change's to the
+derivative's, supply pins included. The integration notes (doc/integration.rst) give
 pins, supplies, clocks, budgets, resets, scan chains and what differs
 between the designs.
 
@@ -260,21 +290,33 @@ latencies than on the released part (specification, Rate):
 
 ### The five-slot derivative
 
-The derivative meets every limit of its own at 1.0 GHz. These are its
-weaknesses:
+The derivative's base meets every limit of its own at 1.0 GHz. These are
+its weaknesses:
 
-- Its SRAM clock pins arrive 22.9 to 55.9 ps ahead of the registers at SS,
-  most of them by less than the planned 50 ps, as in the released designs.
-  Hold passes with 11.5 ps at FF.
+- Its SRAM clock pins arrive 10.8 to 73.2 ps ahead of the registers at SS
+  (0.6 to 38.7 ps at FF), most of them by less than the planned 50 ps, as in
+  the released designs. Hold at their inputs passes in sign-off.
 - An acknowledgment reaches the scoreboard two cycles later than in the
   released part, and the recovery stage takes at most one every second
   cycle, against two per 128 cycles at full rate.
-- The tag model checks the wait's scoreboard read as issued when an
-  exchange is fetched. The RTL issues it one exchange earlier, and the
-  argument that this is safe is written down (doc/protocol_models.rst) but
-  not model-checked. The scoreboard pipeline model does not include the
-  wait's read or the split of each bank into two files; the bench covers
-  them.
+- The pipeline model is cut to stay under five minutes (274 s): one tag
+  wait read per run, of entry 0 only, one read-done event and one write
+  response per exchange, no reuse of an entry, and one-register port FIFOs
+  (doc/protocol_models.rst). The bench case for its three file switches
+  runs in the first pass after a core reset, not in the second pass over
+  the store, so the wrapped allocation pointer is not exercised there, and
+  the case's printed offsets are wrong for its last seven rounds (about +1
+  to +7 cycles, printed as 1). Those switches and the second-acknowledgment
+  case were not shown failing on broken RTL.
+- The released scoreboard bank still takes its written test in stage 3
+  against the allocation pointer, which the model showed to be unsafe for
+  the derivative's tag wait. The released part has no tag wait, but its
+  stale acknowledgment test uses the same compare, so a stale
+  acknowledgment that meets the append of its entry in the first pass after
+  a core reset could be counted instead of discarded, and STALE_ACKS would
+  miss it. This is reasoning only; no model or run covers the released
+  bank since the pipeline model moved to the derivative's, and the released
+  RTL stays frozen.
 - The four 64x64 register files are mostly empty: the store's high file
   holds 16 useful bits of 64, and each scoreboard file 32 of 64 rows
   (design review R1.3-8). The specification's macro area fixes them.
@@ -283,6 +325,26 @@ weaknesses:
 - The three control mutants of the released designs survive in it too.
 - Batches of one exchange are still limited by the status service over the
   ring, at about (R + T) / 5 cycles per exchange.
+- The flow's setup slack fell from +106.4 to +74.1 ps when the spare flops
+  were held through repair (runs/five_slot_spares.rst). No spare flop lies
+  on the worst paths, and the cause was not traced.
+
+### The metal-only change
+
+- The mapping taps only nets routed at M4 or below, since the router
+  routes a net with higher metal again whole. A change whose only source
+  of a signal is routed higher would need another spare or a longer branch
+  to a lower copy, and the stage would stop rather than move old metal.
+- The stage keeps a result only where its own shape comparison passes, and
+  it does not try another mapping by itself when the router has moved an
+  old shape: on the rebuilt base, two mappings were refused before the
+  mapping weighed every form (runs/five_slot_metal_eco.rst).
+- The router's own check of the spliced DEF is not run by the stage, since
+  that check is a command of the layout tool alone; the router's count of
+  violations comes from the scratch layout, and the sign-off's drc and lvs
+  read the spliced result.
+- A used spare flop would be clocked and scannable, but no change so far
+  has used one, so that path is untried.
 
 ## Documents
 
@@ -293,9 +355,10 @@ weaknesses:
 | [doc/integration.rst](doc/integration.rst) | what the surroundings must provide |
 | [doc/design_review.rst](doc/design_review.rst) | review findings, their fixes and the tests that cover them |
 | [doc/protocol_models.rst](doc/protocol_models.rst) | the Murphi models of the exchange protocol, the scoreboard pipeline and the derivative's shared tags |
-| [doc/eco.rst](doc/eco.rst) | the late changes: a read error fails its exchange, and the ring node at one flit per ring cycle |
+| [doc/eco.rst](doc/eco.rst) | the late changes: a read error fails its exchange, the ring node at one flit per ring cycle, and the derivative's metal-only change |
 | [doc/layout_fast.png](doc/layout_fast.png) | the speed grade's layout |
-| [doc/layout_five_slot.png](doc/layout_five_slot.png) | the five-slot derivative's layout |
+| [doc/layout_five_slot.png](doc/layout_five_slot.png) | the five-slot derivative's base, with its spare groups |
+| [doc/layout_five_slot_metal_eco.png](doc/layout_five_slot_metal_eco.png) | the metal-only change, with the spare cells it took |
 | [runs/](runs/) | the table of layout runs and a record of each run that decided something |
 | [tools/README.rst](tools/README.rst) | which tool runs each step, with versions |
 
@@ -307,17 +370,22 @@ The test command, which CI runs, is
 
 It runs the sign-off command's function checks (lock, design, the bench's
 runs, mutants and coverage), the same lock, design and bench checks on the
-patched sources of both late changes, of the speed grade and of the
-derivative, the flow through global placement with the equivalence check of
+patched sources of both late changes, of the speed grade, of the
+derivative and of its metal-only change, the flow through global placement with the equivalence check of
 the placed netlist against the RTL and the early sign-off of the placed
 layout for the frozen design, the speed grade and the derivative, and the
-project's floorplan and scan checks on the frozen design and the derivative.
+project's floorplan and scan checks on the frozen design and the derivative,
+with the bad inputs that each check must reject. On a clean clone it passed
+its 16 steps in 21 min 12 s, beside two sign-off runs. CI does not build the
+metal-only layout, which needs the derivative's routed base, so its early
+sign-off is left to `make signoff`.
 
-`make signoff` rebuilds the five designs from a clean checkout: the frozen
+`make signoff` rebuilds the six designs from a clean checkout: the frozen
 design to GDS and its hand-off views, the late change on the frozen routed
 database (`make eco`), the ring ECO on the late change's routed database
-(`make ring-eco`), and the speed grade and the derivative from synthesis
-(`make fast`, `make five-slot`), each with its views. It runs the whole
+(`make ring-eco`), the speed grade and the derivative's base from synthesis
+(`make fast`, `make five-slot`), and the metal-only change on the base's
+routed database (`make five-slot-metal-eco`), each with its views. It runs the whole
 sign-off, the project's own checks and the read-back of the hand-off
 constraints on each, and each ECO's two equivalence proofs, and fails if
 any part fails. The sign-off compares each design's figures with
@@ -330,7 +398,9 @@ The project needs the machine's `signoff` command, which is its sign-off, and
 the synthesis, layout, simulation and equivalence tools named in
 [tools/README.rst](tools/README.rst), with OpenROAD, KLayout, Yosys,
 Verilator and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
-The ECOs' cone matching runs the Z3 solver (`z3` on the path). `make model`
+The ECOs' cone matching and the metal-only mapping run the Z3 solver
+(`z3` on the path), and the metal-only stage's DEF tools need Python's
+networkx. `make model`
 also needs Debian's `rumur`.
 
 ## Repository
@@ -342,13 +412,13 @@ also needs Debian's `rumur`.
 | model/ | Murphi protocol models |
 | flow/ | constraints by mode, flow settings, one script per layout stage, the mesh stop's port order |
 | fast/ | the speed grade's settings, constraints, sources list and make targets |
-| five_slot/ | the derivative's RTL patch, settings, constraints, sources list and make targets |
+| five_slot/ | the derivative's RTL patch, settings (spare plan included), constraints, sources list and make targets |
 | tools/ | tool commands, the synthesis script, equivalence and simulation recipes |
 | checks/ | the project's own checks that the sign-off command does not make |
-| signoff/ | the sign-off configurations of the five designs, the locked limits and the ECOs' frozen tables |
+| signoff/ | the sign-off configurations of the six designs, the locked limits and the ECOs' frozen tables |
 | tests/cases/ | bad inputs that each own check must reject |
-| eco/ | the late changes: their patches on a copy of the sources, the cone matching and the ECO layout stage |
-| views/ | committed abstracts and Liberty of the five designs, generated by make views, eco-views, ring-eco-views, fast-views and five-slot-views |
+| eco/ | the late changes: their patches on a copy of the sources, the cone matching, the ECO layout stage, and the metal-only stage (mapping onto spares, held routing, splice and check) |
+| views/ | committed abstracts and Liberty of the six designs, generated by make views, eco-views, ring-eco-views, fast-views, five-slot-views and five-slot-metal-eco-views |
 | runs/ | run table and records |
 | doc/ | the specification and notes |
 
