@@ -97,6 +97,8 @@ clock slew, typical                 25.3 ps                      26.9 ps
 static IR drop                      VDD 1.55%, VSS 1.65%         VDD 1.55%, VSS 1.65%
 power, workload, typical            168.1 mW                     168.0 mW
 cells at synthesis                  34,069                       34,118
+utilization, synthesized netlist    56.5%                        56.5%
+utilization, routed (flow)          64.0%                        64%
 cell area                           7,431 um2                    7,477 um2
 coverage                            99.85%, 99.68%               99.85%, 99.68%
 mutants                             30 of 30, 17 of 20           30 of 30, 17 of 20
