@@ -44,6 +44,22 @@ passed on each (runs/eco_signoff.rst, runs/ring_eco.rst,
 runs/speed_grade.rst, runs/five_slot.rst, runs/five_slot_spares.rst,
 runs/five_slot_metal_eco.rst).
 
+**Release 1.4 is commit cb940db.** It gives the derivative's base spare
+cells and a metal revision field and adds its metal-only change. From a
+clean checkout of it with an empty build folder, one uninterrupted `make
+signoff` rebuilt all six designs and their views and passed in 192 minutes
+(exit status 0), comparing each design's figures with the committed record,
+and `signoff run --release` then gave
+`SIGNOFF PASS jarnsaxa_dma: 30 passed`,
+`SIGNOFF PASS jarnsaxa_dma_eco: 31 passed`,
+`SIGNOFF PASS jarnsaxa_dma_ring_eco: 31 passed`,
+`SIGNOFF PASS jarnsaxa_dma_fast: 30 passed`,
+`SIGNOFF PASS jarnsaxa_dma_five_slot: 30 passed` and
+`SIGNOFF PASS jarnsaxa_dma_five_slot_metal_eco: 31 passed`
+(runs/release_1_4.rst). The final DEFs of the four released designs are
+byte for byte those of release 1.3. Later commits change only documents and
+run records.
+
 **Release 1.3 is commit 8d01f99.** It adds the five-slot derivative. From a
 clean checkout of it with an empty build folder, `make signoff` rebuilt all
 five designs and their views. The four released designs passed in it, and
@@ -392,7 +408,11 @@ any part fails. The sign-off compares each design's figures with
 runs/signoff.csv and fails on a drift past its bars; `make record` rewrites
 that file after a change that moves the figures, to be committed with it.
 `make model` runs the protocol models (outside CI). Stages restart from the
-first one whose inputs changed in content.
+first one whose inputs changed in content. On this machine `make signoff`
+took 193 minutes at 8 threads, with the release runs beside it, and its
+build folder reached about 17 GB (0.7 to 0.8 GB of layout and 1.8 to 2.2 GB
+of sign-off output a design), 29 GB with the six release runs
+(runs/release_1_4.rst); older build folders must be cleared first.
 
 The project needs the machine's `signoff` command, which is its sign-off, and
 the synthesis, layout, simulation and equivalence tools named in
