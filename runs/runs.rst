@@ -55,6 +55,12 @@ Five-slot base, RTL fix     detailed route  +106.4  0    +38.7   --        0    
 Five-slot base, recorded    sign-off        +82.0   0    +10.3   1 adj.    0    7,477 um2 of cells  sign-off
 Metal-only, first stages    wiring check    --      --   --      --        0    --                  stage
 Metal-only, recorded        sign-off        +81.9   0    +10.3   --        0    7,477 um2 of cells  sign-off
+Release 1.4, six designs    release         +162.5  0    +10.3   0         0    7,090 um2 of cells  sign-off
+                                            +114.1       +10.3                  7,117 um2 (ECO)
+                                            +114.1       +10.3                  7,160 um2 (ring)
+                                            +48.9        +11.6                  7,246 um2 (fast)
+                                            +82.0        +10.3   1 adj.         7,477 um2 (base)
+                                            +81.9        +10.3                  7,477 um2 (metal)
 ==========================  ==============  ======  ===  ======  ========  ===  ==================  ===============
 
 In the overflow column, "adj." counts gcell edges over the capacity that
@@ -79,4 +85,5 @@ The records of the runs:
 - ``release_1_3.rst``: ``make signoff`` from a clean checkout of release 1.3, the full disk that stopped it at the derivative, the derivative's part run again, and the release runs of the five designs
 - ``five_slot.rst``: the five-slot derivative's trial layouts, its first layout and sign-off, the drop map ``drop_five_slot.png``, its own checks and the recorded run
 - ``five_slot_spares.rst``: the derivative's base with spare cells: the spare grid's three layouts, the spare flops held in low Vt, the RTL fix from the pipeline model, and the recorded sign-off with its own checks
+- ``release_1_4.rst``: ``make signoff`` from a clean checkout of release 1.4, uninterrupted for all six designs, with its disk use, and the release runs of the six designs
 - ``five_slot_metal_eco.rst``: the metal-only change: its changed cones, the two results that the wiring check refused, the nets and layers changed, the cell count of the revision pair, and the recorded sign-off with its own checks
