@@ -23,8 +23,8 @@ set core [$block getCoreArea]
 set die_width [microns [$die dx]]
 set die_height [microns [$die dy]]
 set aspect [expr {$die_width / $die_height}]
-judge [expr {abs($aspect - 2.5) <= 0.05}] \
-    [format "outline %.2f x %.2f um, aspect %.3f, wanted 2.5 with the long edge north" $die_width $die_height $aspect]
+judge [expr {abs($aspect - $core_aspect) <= 0.05}] \
+    [format "outline %.2f x %.2f um, aspect %.3f, wanted %.2f with the long edge north" $die_width $die_height $aspect $core_aspect]
 
 # UTILIZATION
 # The outline is sized for the synthesized netlist. The placed design,
@@ -359,39 +359,41 @@ if {[info exists spare_mix]} {
             [microns $farthest] $farthest_name $spare_reach]
 
     # Revision pairs, each tie cell with a partner of its own
-    set pairs 0
-    set bad_pairs {}
-    set claimed [dict create]
-    foreach inst [$block getInsts] {
-        set name [string map {\\ ""} [$inst getName]]
-        if {![regexp $revision_tie_pattern $name]} continue
-        set box [$inst getBBox]
-        set partner NULL
-        set best [expr {round(5.0 * $dbu)}]
-        foreach other [$block getInsts] {
-            if {![string match spare_revision_* [$other getName]] || [dict exists $claimed $other]} continue
-            set other_box [$other getBBox]
-            set distance [expr {abs([$other_box xMin] - [$box xMin]) + abs([$other_box yMin] - [$box yMin])}]
-            if {$distance <= $best} {
-                set partner $other
-                set best $distance
+    if {[info exists revision_tie_pattern]} {
+        set pairs 0
+        set bad_pairs {}
+        set claimed [dict create]
+        foreach inst [$block getInsts] {
+            set name [string map {\\ ""} [$inst getName]]
+            if {![regexp $revision_tie_pattern $name]} continue
+            set box [$inst getBBox]
+            set partner NULL
+            set best [expr {round(5.0 * $dbu)}]
+            foreach other [$block getInsts] {
+                if {![string match spare_revision_* [$other getName]] || [dict exists $claimed $other]} continue
+                set other_box [$other getBBox]
+                set distance [expr {abs([$other_box xMin] - [$box xMin]) + abs([$other_box yMin] - [$box yMin])}]
+                if {$distance <= $best} {
+                    set partner $other
+                    set best $distance
+                }
+            }
+            if {$partner ne "NULL"} {
+                dict set claimed $partner 1
+            }
+            set values [lsort [list [string range [[$inst getMaster] getName] 0 4] \
+                [expr {$partner eq "NULL" ? "none" : [string range [[$partner getMaster] getName] 0 4]}]]]
+            if {$values eq {TIEHI TIELO}} {
+                incr pairs
+            } else {
+                lappend bad_pairs $name
             }
         }
-        if {$partner ne "NULL"} {
-            dict set claimed $partner 1
+        judge [expr {$pairs == $revision_bits && [llength $bad_pairs] == 0}] \
+            "$pairs revision tie cells with a tie cell of the other value within 5 um, wanted $revision_bits"
+        foreach name $bad_pairs {
+            puts "      $name"
         }
-        set values [lsort [list [string range [[$inst getMaster] getName] 0 4] \
-            [expr {$partner eq "NULL" ? "none" : [string range [[$partner getMaster] getName] 0 4]}]]]
-        if {$values eq {TIEHI TIELO}} {
-            incr pairs
-        } else {
-            lappend bad_pairs $name
-        }
-    }
-    judge [expr {$pairs == $revision_bits && [llength $bad_pairs] == 0}] \
-        "$pairs revision tie cells with a tie cell of the other value within 5 um, wanted $revision_bits"
-    foreach name $bad_pairs {
-        puts "      $name"
     }
 }
 

@@ -111,21 +111,33 @@ set band_bottom [expr {$band_top - 2 * $lane_height - $bank_gap}]
 
 # SCOREBOARD
 # Flush with the south edge under lanes 6 and 7, a mirrored pair around a
-# shared channel like the lanes.
+# shared channel like the lanes. Where the settings name a lane, the pair
+# stands back to back under that lane's column instead, pins facing out.
 lassign [macro_size [dict get $scoreboard 0]] file_width file_height
-lassign [dict get $lane_span 6] lane6_west
-set channel_centre [expr {$lane6_west + $lane_width + $lane_channel / 2}]
-set x [expr {round(($channel_centre - $lane_channel / 2 - $file_width) / $site_width) * $site_width}]
-
-# The pair then moves right by under 0.144 um, the common pitch of the M3
-# and M5 tracks, so that its pin edges stand on the tracks as the lanes'
-# do. At the first placement the router could not reach the east file's
-# pins past its supply bars.
 set track_period 0.144
-set phase [expr {fmod([lindex [dict get $lane_span 7] 0] - ($x + $file_width + $lane_channel), $track_period)}]
-set x [expr {$x + ($phase < 0 ? $phase + $track_period : $phase)}]
-place_at [dict get $scoreboard 0] $x $core_y0 MY
-place_at [dict get $scoreboard 1] [expr {$x + $file_width + $lane_channel}] $core_y0 R0
+if {[info exists scoreboard_lane]} {
+    # The west file's pin edge is the lane's own. The east file moves right
+    # by under 0.144 um, so that its pin edge keeps the same track phase.
+    lassign [dict get $lane_span $scoreboard_lane] x
+    set east_x [expr {$x + $file_width}]
+    set phase [expr {fmod($x - ($east_x + $file_width), $track_period)}]
+    set east_x [expr {$east_x + ($phase < 0 ? $phase + $track_period : $phase)}]
+    place_at [dict get $scoreboard 0] $x $core_y0 R0
+    place_at [dict get $scoreboard 1] $east_x $core_y0 MY
+} else {
+    lassign [dict get $lane_span 6] lane6_west
+    set channel_centre [expr {$lane6_west + $lane_width + $lane_channel / 2}]
+    set x [expr {round(($channel_centre - $lane_channel / 2 - $file_width) / $site_width) * $site_width}]
+
+    # The pair then moves right by under 0.144 um, the common pitch of the M3
+    # and M5 tracks, so that its pin edges stand on the tracks as the lanes'
+    # do. At the first placement the router could not reach the east file's
+    # pins past its supply bars.
+    set phase [expr {fmod([lindex [dict get $lane_span 7] 0] - ($x + $file_width + $lane_channel), $track_period)}]
+    set x [expr {$x + ($phase < 0 ? $phase + $track_period : $phase)}]
+    place_at [dict get $scoreboard 0] $x $core_y0 MY
+    place_at [dict get $scoreboard 1] [expr {$x + $file_width + $lane_channel}] $core_y0 R0
+}
 
 # DESCRIPTOR STORE FILES
 # Entries 256 and up of the store, flush with the south edge under lanes 0

@@ -122,14 +122,22 @@ set half [expr {($core_y1 - $core_y0) / 4}]
 place_row $east east $side_pin_layers [expr {$middle - $half}] [expr {$middle + $half}]
 
 # WEST EDGE
-# Ring ports, ring clock and reset below the descriptor store.
+# Ring ports, ring clock and reset below the descriptor store. Where the
+# rows below the store are too few, the settings give a stretch of the
+# store's own side and a layer above its obstructions, and the wires cross
+# over the store to the ring node.
 set west [lsort -dictionary [lmap term [$block getBTerms] {
     set name [$term getName]
     if {![string match ring_* $name]} continue
     set name
 }]]
 set west [concat clk_ring rst_ring_n $west]
-place_row $west west $side_pin_layers $core_y0 [expr {$store_y - $macro_halo}]
+if {[info exists west_pin_stretch]} {
+    set start [expr {$store_y + $macro_halo}]
+    place_row $west west $west_pin_layers $start [expr {$start + $west_pin_stretch}]
+} else {
+    place_row $west west $side_pin_layers $core_y0 [expr {$store_y - $macro_halo}]
+}
 
 # SOUTH EDGE
 # Core clock at the centre with the core reset, scan inputs to the west of

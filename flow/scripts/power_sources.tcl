@@ -1,9 +1,12 @@
+source $::env(FLOW_SETTINGS)
 source flow/scripts/platform.tcl
 read_db $::env(RESULTS)/grid.odb
 
 # Feed points for the static drop analysis stand on a 30 um lattice, the
 # contact pitch assumed for the chip grid above, each moved to the nearest
-# M9 strap of its net.
+# M9 strap of its net. Where the settings give an offset from the north
+# edge, the rows are counted down from that edge, which keeps its place in
+# the chip when the die is shorter.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
@@ -32,7 +35,18 @@ foreach net_name {VDD VSS} {
                 set nearest $strap
             }
         }
-        for {set y [expr {$lattice / 2}]} {$y < $height} {set y [expr {$y + $lattice}]} {
+        if {[info exists feed_north_offset]} {
+            set rows {}
+            for {set y [expr {$height - $feed_north_offset}]} {$y > 0} {set y [expr {$y - $lattice}]} {
+                lappend rows $y
+            }
+        } else {
+            set rows {}
+            for {set y [expr {$lattice / 2}]} {$y < $height} {set y [expr {$y + $lattice}]} {
+                lappend rows $y
+            }
+        }
+        foreach y $rows {
             lappend points [format {["M9", %.3f, %.3f]} $nearest $y]
         }
     }

@@ -174,28 +174,30 @@ foreach point $points {
 # so that a metal change can swap the two cells' nets. Each cell of a pair
 # then keeps a net in every netlist, and a netlist comparison finds both.
 set pairs 0
-foreach inst [$block getInsts] {
-    if {![regexp $revision_tie_pattern [string map {\\ ""} [$inst getName]]]} continue
-    set master [[$inst getMaster] getName]
-    if {[string match TIELO* $master]} {
-        set other [$db findMaster [string map {TIELO TIEHI} $master]]
-    } else {
-        set other [$db findMaster [string map {TIEHI TIELO} $master]]
-    }
-    set partner [odb::dbInst_create $block $other "spare_revision_$pairs"]
-    foreach iterm [$partner getITerms] {
-        if {[$iterm isOutputSignal]} {
-            $iterm connect [odb::dbNet_create $block "spare_revision_${pairs}_open"]
+if {[info exists revision_tie_pattern]} {
+    foreach inst [$block getInsts] {
+        if {![regexp $revision_tie_pattern [string map {\\ ""} [$inst getName]]]} continue
+        set master [[$inst getMaster] getName]
+        if {[string match TIELO* $master]} {
+            set other [$db findMaster [string map {TIELO TIEHI} $master]]
+        } else {
+            set other [$db findMaster [string map {TIEHI TIELO} $master]]
         }
+        set partner [odb::dbInst_create $block $other "spare_revision_$pairs"]
+        foreach iterm [$partner getITerms] {
+            if {[$iterm isOutputSignal]} {
+                $iterm connect [odb::dbNet_create $block "spare_revision_${pairs}_open"]
+            }
+        }
+        set location [$inst getLocation]
+        $partner setLocation [expr {[lindex $location 0] + [[$inst getMaster] getWidth]}] [lindex $location 1]
+        $partner setPlacementStatus PLACED
+        lappend ties $inst $partner
+        incr pairs
     }
-    set location [$inst getLocation]
-    $partner setLocation [expr {[lindex $location 0] + [[$inst getMaster] getWidth]}] [lindex $location 1]
-    $partner setPlacementStatus PLACED
-    lappend ties $inst $partner
-    incr pairs
-}
-if {$pairs != $revision_bits} {
-    error "$pairs revision tie cells match '$revision_tie_pattern', wanted $revision_bits"
+    if {$pairs != $revision_bits} {
+        error "$pairs revision tie cells match '$revision_tie_pattern', wanted $revision_bits"
+    }
 }
 
 # The gates and ties keep their form through repair. The flops are held
