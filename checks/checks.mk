@@ -174,3 +174,22 @@ checks-negative-routed: $(cases)/clocks_sram_on_root.routed.odb
 	for case in clocks_sram_on_root clocks_tight_slew clocks_start_tight clocks_start_core_tight; do \
 	    checks/new_failures.sh $(cases)/good_clocks.out $(cases)/$$case.out || status=1; done; \
 	exit $$status
+
+# NORTH EDGE
+# A level on another outline keeps the frozen design's north pins: each at
+# its x, layer, width, order and distance from the north edge.
+NORTH_REFERENCE ?= views/jarnsaxa_dma/jarnsaxa_dma.lef
+CHECK_NORTH_DATABASE ?= $(CHECK_PLACED_DATABASE)
+north_edge_check = CHECK_REFERENCE_ABSTRACT=$(NORTH_REFERENCE) CHECK_REFERENCE_TOP=jarnsaxa_dma $(LAYOUT) checks/north_edge.tcl
+
+.PHONY: check-north-edge checks-negative-north-edge
+check-north-edge: $(CHECK_NORTH_DATABASE) $(NORTH_REFERENCE)
+	@mkdir -p $(CHECK_DIR)
+	CHECK_DATABASE=$(CHECK_NORTH_DATABASE) $(north_edge_check) > $(CHECK_DIR)/north_edge.log 2>&1 \
+	    || (grep -E '^(ok|FAIL|info|   )' $(CHECK_DIR)/north_edge.log; exit 1)
+	@grep -E '^(ok|FAIL|info|   )' $(CHECK_DIR)/north_edge.log
+
+checks-negative-north-edge: $(cases)/north_pin_moved.odb
+	-CHECK_DATABASE=$(CHECK_PLACED_DATABASE) $(north_edge_check) > $(cases)/good_north_edge.out 2>&1
+	-CHECK_DATABASE=$(cases)/north_pin_moved.odb $(north_edge_check) > $(cases)/north_pin_moved.out 2>&1
+	checks/new_failures.sh $(cases)/good_north_edge.out $(cases)/north_pin_moved.out
