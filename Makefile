@@ -21,6 +21,7 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 -include fast/fast.mk
 -include five_slot/five_slot.mk
 -include eco/five_slot_metal.mk
+-include compact/compact.mk
 -include tools/tools.mk
 -include tb/tb.mk
 -include model/model.mk
@@ -138,34 +139,58 @@ ci-flow: $(RESULTS)/place.odb
 	exit $$status
 
 # SIGN-OFF
-# Every level from the sources to GDS: the frozen design, the read-error
-# change on its routed database, the ring change on that one, the 1.25 GHz
-# speed grade and the five-slot derivative, each from its own synthesis,
-# and the derivative's metal-only change on its routed base, each with the
-# sign-off command and the project's own checks. Each part runs, and
-# the target fails if any did. Sign-off compares the figures with the
-# committed record and fails on a drift past its bars.
+# Every level from the sources to GDS, each with the sign-off command and
+# the project's own checks: the frozen design, the read-error change on its
+# routed database and the ring change on that one, then the 1.25 GHz speed
+# grade, the five-slot derivative with its metal-only change on its routed
+# base, and the compact outline, each of these from its own synthesis.
+# Sign-off compares the figures with the committed record and fails on a
+# drift past its bars. The two chains run side by side, each at its own
+# pinned thread count, and the target fails if any part did.
 SIGNOFF_CHECKS := CHECK_DIR=$(BUILD)/checks CHECK_FINAL_NETLIST=$(RESULTS)/final.v \
     CHECK_ROUTED_DATABASE=$(RESULTS)/route.odb CHECK_SPEF=$(RESULTS)/final.spef
-signoff: final views
+CHAIN_THREADS ?= 7
+
+.PHONY: frozen-signoff signoff-released signoff-derived
+frozen-signoff: final views
 	status=0; \
 	signoff run signoff/jarnsaxa_dma.toml -j $(THREADS) || status=1; \
 	$(MAKE) $(SIGNOFF_CHECKS) checks check-clocks || status=1; \
 	$(MAKE) xcheck || status=1; \
 	$(MAKE) check-views || status=1; \
+	exit $$status
+
+signoff-released:
+	status=0; \
+	$(MAKE) frozen-signoff || status=1; \
 	$(MAKE) eco-signoff || status=1; \
 	$(MAKE) ring-eco-signoff || status=1; \
+	exit $$status
+
+signoff-derived:
+	status=0; \
 	$(MAKE) fast-signoff || status=1; \
 	$(MAKE) five-slot-signoff || status=1; \
 	$(MAKE) five-slot-metal-eco-signoff || status=1; \
+	$(MAKE) compact-signoff || status=1; \
 	exit $$status
+
+signoff:
+	@mkdir -p build
+	$(MAKE) THREADS=$(CHAIN_THREADS) signoff-released > build/signoff_released.log 2>&1 & released=$$!; \
+	$(MAKE) THREADS=$(CHAIN_THREADS) signoff-derived > build/signoff_derived.log 2>&1 & derived=$$!; \
+	wait $$released; released_status=$$?; \
+	wait $$derived; derived_status=$$?; \
+	grep -h -E '^SIGNOFF |: (caught|MISSED)|^FAIL' build/signoff_released.log build/signoff_derived.log; \
+	echo "released chain exit $$released_status, derived chain exit $$derived_status"; \
+	[ $$released_status -eq 0 ] && [ $$derived_status -eq 0 ]
 
 # RECORD
 # Rewrites the recorded figures of every level, after a change that moves
 # them. The file is then committed with that change.
 SIGNOFF_CONFIGS := jarnsaxa_dma jarnsaxa_dma_eco jarnsaxa_dma_ring_eco jarnsaxa_dma_fast jarnsaxa_dma_five_slot \
-    jarnsaxa_dma_five_slot_metal_eco
-record: final views eco eco-views ring-eco ring-eco-views fast-views five-slot-views five-slot-metal-eco-views
+    jarnsaxa_dma_five_slot_metal_eco jarnsaxa_dma_compact
+record: final views eco eco-views ring-eco ring-eco-views fast-views five-slot-views five-slot-metal-eco-views compact-views
 	$(MAKE) build/eco/jarnsaxa_dma_eco.frozen.toml
 	$(MAKE) $(RING_ECO) build/ring_eco/jarnsaxa_dma_ring_eco.frozen.toml
 	status=0; \

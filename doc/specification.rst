@@ -1447,3 +1447,121 @@ No cell is added, removed, resized or moved, so the base layers, the clock
 tree and the scan chains are the base's. A hold fix, had one been needed,
 would also have had to use spares or metal alone. The kit has no antenna
 rules, so no diode is needed.
+
+Compact outline
+---------------
+
+The quadrant floorplan gives the engine's southern neighbour more height,
+so a shorter slot needs a block whose north edge is the released one. The
+level ``jarnsaxa_dma_compact`` is the released function (both released
+changes, four slots, 21 macros, 1.0 GHz) on a compact outline, laid out
+from synthesis. Its only source change is the top's name, in
+``compact/compact.patch`` after the two released patches, so its ID is
+the released one. The frozen design, both changes, the speed grade, the
+derivative and its metal-only change stay exactly as released.
+
+Outline
+~~~~~~~
+
+The released die is 259.956 x 105.03 um (27,303 um2). The slot allows at
+most 24,000 um2 at the same width, which is at most 92.32 um of height. With
+the released 1.08 um margin the core may be 90.16 um high, which holds 333
+whole rows of 0.27 um.
+
+=============================== ==================== ====================
+figure                          released             compact
+=============================== ==================== ====================
+die (um)                        259.956 x 105.030    259.956 x 92.070
+die area (um2)                  27,303               23,934 (12.3% less)
+core (um)                       257.796 x 102.870    257.796 x 89.910
+rows                            381                  333
+aspect, die                     2.48                 2.82
+utilization at synthesis        52% (5,324 um2)      59.7% (5,380 um2)
+=============================== ==================== ====================
+
+A die of the released width and at most 24,000 um2 cannot keep 2.5:1 or a
+52% start, so the compact's settings carry its own targets, an aspect of
+2.82 and a utilization of 0.597 from its first synthesis, and the floorplan
+check reads both from the level's settings (review R1.5-1). The utilization
+counts standard cells and macros in the core, as released. Scan, the clock
+tree, taps and repair will add about 8 points, to about 68% routed.
+
+Bands and macros
+~~~~~~~~~~~~~~~~
+
+From north to south the core holds the north strip, the staging band and
+the south band.
+
+=============== ================================= ========= =========
+band            contents                          released  compact
+=============== ================================= ========= =========
+north strip     port registers                    10.80     10.80
+staging band    bank a, 0.288 um gap, bank b,     44.49     44.49
+                and bank b's 1 um halo
+south band      control logic, scoreboard files   47.58     34.62
+=============== ================================= ========= =========
+
+* The north strip and the staging band keep their distances from the north
+  edge, and the nine lane columns keep their x positions, so every staging
+  macro stands where it did relative to its pins and the 5-cycle drain
+  bound is unchanged.
+* The descriptor store stays flush with the west edge and the north-west
+  corner. Only 4.67 um of rows remain below its halo.
+* The scoreboard files (33.6 um tall, 34.6 um with the top halo) fill the
+  south band's height, 0.02 um below bank b's halo. Two files facing each
+  other would have a pin channel closed on three sides, so they stand back
+  to back against the south edge under lane 7, the west file in R0 with its
+  pins facing west and the east file in MY with its pins facing east into
+  the 17.6 um east column (review R1.5-3). The east file moves 0.128 um
+  east so that its pin edge keeps lane 7's track phase.
+
+Pins
+~~~~
+
+* North: the released abstract's pins, each at its x, layer, width, order
+  and distance from the north edge. A project check compares them with the
+  frozen design's abstract, since in the block's own coordinates every
+  north pin moves down by 12.96 um (review R1.5-4).
+* West: the 140 ring pins no longer fit below the store, which would need
+  about 9 um of edge on M4 and M6. They take M6 alone alongside the store,
+  whose obstructions stop at M4, over 40 um from 1 um above its south
+  edge, 0.29 um a pin (4.5 M6 tracks). Their wires cross over the store to
+  the ring node east of it. The store's macro grid has two M6 straps in
+  every 2.7 um, which leaves about 30 of its 42 M6 tracks free, so every
+  wire finds a free track. The ring's 4 ns budget covers the crossing.
+* East: the 60 shootdown pins over the middle half of the edge on M4 and M6
+  in turn, 0.75 um a pin.
+* South: 37 pins on M5 at 0.96 um, ``clk_core`` at the centre.
+
+Power grid and drop estimate
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grid keeps the released 5.4 um pitch, the M8 and M9 mesh of 1.6 um
+straps, and the speed grade's M5 (0.312 um) and M7 (0.64 um) straps from
+the first layout. The chip grid contacts the block at the released pitch
+measured from the north edge, which stays where it was in the chip. The
+compact's feed points are therefore 30 um apart in rows at 0.03, 30.03,
+60.03 and 90.03 um below the north edge (y = 92.04, 62.04, 32.04 and
+2.04 um), on the M9 strap of each net nearest x = 15, 45, ..., 255 um, 36
+points a net, in ``signoff/jarnsaxa_dma_compact.sources.toml``. Anchored at
+the south-west corner as released, the rows would be three, and the north
+strip and bank a would be fed from one side (review R1.5-2).
+
+We estimated the drop before the first layout from the released records.
+The ring change's level reads 1.41% on VDD and 1.67% on VSS at 133.5 mW
+with the released straps. The speed grade's wider straps took its drop
+from 1.50% to 1.22% on VDD and from 1.98% to 1.81% on VSS. The compact
+draws the same power and has the same feed points at the same places
+relative to the staging band, where the drop peaks. Its south band is
+shorter, so its logic is denser there, but every place in it now lies
+within 15 um of a feed row. We therefore expect about 1.2% on VDD and
+about 1.55% on VSS, with the worst place still in the lane channel rows.
+The sign-off's figures and map are compared with this in the run record.
+
+Spare cells
+~~~~~~~~~~~
+
+This part goes to silicon, so it carries the derivative base's spare cells:
+the same mix, grids and reach (Spare cells and metal revision), about 1% of
+the placed cells, with the spare flops in the chains. It has no metal
+revision field, since its ID is the released one.
