@@ -36,6 +36,16 @@ the held layers, and the bench at the new reset value. It read the
 uncommitted first layout of the base with spares and ran the scan chain and
 floorplan checks on copies of it, but no layout, bench or sign-off.
 
+Rows R1.5-1 to R1.5-4 come from the review of the plan for the compact
+outline, and rows R1.5-5 to R1.5-8 from a second review of the compact
+floorplan, held before its first layout by a reviewer with no part in it.
+It worked cases through the bands and macro positions, the west edge with
+the store and the ring pins, the feed points and the drop, the shorter
+south band and the clock tree from the south edge, on the macro and
+technology abstracts, the flow's scripts and the released databases. It
+ran no layout, so the grid's rule checks, congestion, the tree and the drop
+were left to the first layout.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 38 8 30 18
@@ -655,3 +665,88 @@ floorplan checks on copies of it, but no layout, bench or sign-off.
        revision, reads both before any write, and times a batch after a
        core reset alone without writing the register.
      - bench core reset run on every level
+   * - R1.5-1
+     - At 259.956 x 92.32 um the die is 2.82:1, and 5,400 um2 of cells with
+       8,467 um2 of macros in a 23,178 um2 core is about 59.8% at
+       synthesis. The floorplan check held 2.5 within 0.05 and 52% within 2
+       points, so the compact's first placement would fail two items.
+     - serious
+     - The specification derives the compact's aspect and utilization, its
+       settings carry them as its own targets, and the check reads both
+       from the level's settings.
+     - floorplan check of the compact in CI
+   * - R1.5-2
+     - Feed rows counted from the south-west corner fall at 15, 45 and 75 um
+       on a 92 um die: 27 points a net instead of 36, none above the north
+       strip and bank a, where the drop peaks, and the top M9 segment fed
+       from one side. Scaled from the released records, VSS would reach
+       about 2.2%.
+     - serious
+     - The chip grid keeps its place against the north edge, so the
+       compact's feed rows are 0.03, 30.03, 60.03 and 90.03 um below it, 36
+       points a net, in a sources file of the level's own. The
+       specification estimates the drop before the first layout.
+     - sign-off ir of the compact with its drop map, against the estimate
+   * - R1.5-3
+     - With 333 rows bank b's halo ends 34.62 um above the south edge and
+       the scoreboard files with their halo reach 34.60 um. Two files facing
+       each other under lanes 6 and 7 would have a pin channel closed to
+       the west, east and south, whose only exit below M5 is the lane 6 and
+       7 channel.
+     - minor
+     - The files stand against the south edge, back to back, with their
+       pins facing out into the open south band.
+     - floorplan check (channels, keep-outs), congestion map of the first
+       layout
+   * - R1.5-4
+     - In the block's own coordinates every north pin moves down by 12.96
+       um, so a pin-by-pin comparison with the released abstract fails
+       on all 1,502 north pins.
+     - minor
+     - The check compares each north pin's x, layer, width, order and
+       distance from the north edge.
+     - north-edge check against the frozen abstract, with a moved pin as
+       its bad input
+   * - R1.5-5
+     - Under lane 7 the files' halos and bank b's leave 0.016 um, so macros
+       and halos form a wall from x 223.4 to 242.2 um up to y 81.2 um. The
+       coarse spare column at x 240.5 um falls inside the wall's clearance
+       in its two southern rows and keeps only its northern group. Control
+       registers east of the wall are then up to 60.9 um from a group in
+       an emulation of the spare script, against the 50 um reach.
+     - serious
+     - A coarse point whose column is blocked over its whole row may move
+       sideways within its column to the nearest free place, which the
+       compact's settings allow.
+     - floorplan check of the compact (reach, share), layout picture with
+       the groups
+   * - R1.5-6
+     - 16.72 um is 116 M3/M5 periods of 0.144 um and 0.016 um, so with the
+       backs touching the east file's pin edge would stand 0.016 um off
+       lane 7's phase. A file 0.02 um off phase left 237 M4 violations at
+       the released first route.
+     - minor
+     - The east file stands 0.128 um east of the west file's back, so its
+       pin edge at 241.228 um keeps the phase.
+     - floorplan check's phase line for both files, detailed route of the
+       first layout
+   * - R1.5-7
+     - The floorplan as given to the review counted about 4,000 flops on
+       the tree and 43,000 cells, but the ring change's level has 10,795
+       flops on ``clk_core`` and 298 on ``clk_ring``, and synthesis gives
+       32,619 cells, 11,104 of them registers. 43,424 is the placed count.
+     - minor
+     - The specification and run record take the counts from the
+       compact's own synthesis and layout. The utilization stays 59.7%.
+     - clock tree report, synthesis count in the run record
+   * - R1.5-8
+     - The compact goes to silicon with spares for metal-only fixes, but
+       its only source change is the top's name, so it has no metal
+       revision field and ID reads the released 0x4A53_0001 before and
+       after a metal fix. The derivative's revision settings would stop the
+       spare script, which finds no revision tie cells.
+     - minor
+     - The specification states that the compact has no revision field,
+       and its settings leave the revision pattern unset. A metal fix of
+       the compact would need the field added first.
+     - floorplan check of the compact (no revision line)
