@@ -193,8 +193,12 @@ judge [expr {abs($clock_x - $die_width / 2) <= 0.05 * $die_width}] \
 # ROUTING LAYERS
 # Signals and clocks stay on M1 to M7, leaving M8 and M9 to the grid.
 set allowed {M1 M2 M3 M4 M5 M6 M7}
-foreach {name value} [list signal_layers $signal_layers clock_layers $clock_layers \
-        north_pin_layers $north_pin_layers side_pin_layers $side_pin_layers south_pin_layers $south_pin_layers] {
+set layer_settings [list signal_layers $signal_layers clock_layers $clock_layers \
+    north_pin_layers $north_pin_layers side_pin_layers $side_pin_layers south_pin_layers $south_pin_layers]
+if {[info exists west_pin_layers]} {
+    lappend layer_settings west_pin_layers $west_pin_layers
+}
+foreach {name value} $layer_settings {
     set layers {}
     foreach part $value {
         if {[regexp {^M(\d)-M(\d)$} $part match low high]} {

@@ -49,3 +49,10 @@ set spare_dense_pitch {20.0 16.0}
 set spare_dense_pattern {^u_(register_interface|batch_engine)\.}
 set spare_clearance 2.0
 set spare_reach 50.0
+
+# The scoreboard files and lane 7 form a wall from the south edge to bank
+# a, on which the coarse column at x 240 um has no free place in its two
+# southern rows. Such a point moves sideways within its column, so that
+# the control logic east of the wall keeps a group within reach (review
+# R1.5-5).
+set spare_sideways 1

@@ -98,9 +98,28 @@ foreach {box pitches snap} [list \
             set x [expr {round($x0 + ($column + 0.5) * $step_x)}]
             set y [expr {round($y0 + ($row + 0.5) * $step_y)}]
             if {$snap} {
-                set y [free_in_band $x $y [expr {round($y0 + $row * $step_y) + $margin}] \
-                    [expr {round($y0 + ($row + 1) * $step_y) - $margin}]]
-                if {$y eq ""} continue
+                set low [expr {round($y0 + $row * $step_y) + $margin}]
+                set high [expr {round($y0 + ($row + 1) * $step_y) - $margin}]
+                set free_y [free_in_band $x $y $low $high]
+
+                # Where the settings allow, a point whose column is blocked
+                # over the whole row moves sideways within its own column
+                # to the nearest free place.
+                if {$free_y eq "" && [info exists spare_sideways] && $spare_sideways} {
+                    set step [expr {round(0.5 * $dbu)}]
+                    for {set offset $step} {$offset < $step_x / 2 && $free_y eq ""} {incr offset $step} {
+                        foreach candidate [list [expr {$x + $offset}] [expr {$x - $offset}]] {
+                            if {$candidate <= [$core xMin] + $margin || $candidate >= [$core xMax] - $margin} continue
+                            set free_y [free_in_band $candidate $y $low $high]
+                            if {$free_y ne ""} {
+                                set x $candidate
+                                break
+                            }
+                        }
+                    }
+                }
+                if {$free_y eq ""} continue
+                set y $free_y
             } elseif {![free_point $x $y]} {
                 continue
             }
