@@ -56,3 +56,10 @@ set spare_reach 50.0
 # the control logic east of the wall keeps a group within reach (review
 # R1.5-5).
 set spare_sideways 1
+
+# SPARE FLOPS
+# Held from routing on, so that repair after placement and after the tree
+# works on the counters as it would without spares. The flops then go back
+# to the mix's low Vt before the last repair (run record Compact outline,
+# Spare flops).
+set spare_flops_held_from routing

@@ -55,6 +55,10 @@ set sram_clock_buffer BUFx8_ASAP7_75t_L
 # REPAIR
 set hold_margin 10
 
+# SPARE FLOPS
+# Held in their kind from the scan stitch on, or from routing on.
+set spare_flops_held_from stitch
+
 # ROUTING
 # Each routing layer keeps a quarter of its tracks free in global routing,
 # as the platform does.

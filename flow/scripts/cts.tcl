@@ -35,7 +35,8 @@ puts "sram clock pins: [llength $sram_clock_pins]"
 # Spare flops are held in their kind from the stitch on, since repair
 # would change their threshold voltage. They are freed while the tree is
 # built, because the tree builder stops on a flop that it may not touch,
-# and held again once it has clocked them.
+# and held again once it has clocked them, unless the settings hold them
+# from routing on.
 set spare_flops [get_cells -quiet spare_*_flop]
 if {[llength $spare_flops]} {
     unset_dont_touch $spare_flops
@@ -175,7 +176,7 @@ set register_mean [register_mean]
 set_dont_touch [get_cells sram_clock_buffer_*]
 set_dont_touch [get_nets sram_clock_*]
 
-if {[llength $spare_flops]} {
+if {[llength $spare_flops] && $spare_flops_held_from eq "stitch"} {
     set_dont_touch $spare_flops
 }
 

@@ -24,7 +24,7 @@ if {[info exists spare_mix]} {
 source flow/scripts/scan_stitch.tcl
 set_dont_touch [get_cells {scan_in_buffer_* scan_out_buffer_*}]
 set spare_flops [get_cells -quiet spare_*_flop]
-if {[llength $spare_flops]} {
+if {[llength $spare_flops] && $spare_flops_held_from eq "stitch"} {
     set_dont_touch $spare_flops
 }
 

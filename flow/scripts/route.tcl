@@ -51,6 +51,30 @@ read_spef $spef
 report_worst_slack -max -digits 1 > $reports/route_extracted_slack.rpt
 report_worst_slack -min -digits 1 >> $reports/route_extracted_slack.rpt
 
+# SPARE FLOPS
+# Where the settings hold the spare flops from routing on, repair has been
+# free to change their threshold voltage until now. Each goes back to the
+# mix's flop, of the same footprint, and is held through the last repair,
+# which then buffers any hold path that the faster flop leaves.
+set spare_flops [get_cells -quiet spare_*_flop]
+if {[llength $spare_flops] && $spare_flops_held_from eq "routing"} {
+    set block [ord::get_db_block]
+    set mix_flop [[ord::get_db] findMaster $spare_flop_master]
+    set restored 0
+    foreach cell $spare_flops {
+        set inst [$block findInst [get_full_name $cell]]
+        if {[[$inst getMaster] getName] ne $spare_flop_master} {
+            if {[[$inst getMaster] getWidth] != [$mix_flop getWidth]} {
+                error "spare flop [$inst getName] became [[$inst getMaster] getName], of another width"
+            }
+            $inst swapMaster $mix_flop
+            incr restored
+        }
+    }
+    puts "spare flops: $restored of [llength $spare_flops] back to $spare_flop_master"
+    set_dont_touch $spare_flops
+}
+
 global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 repair_design
