@@ -121,3 +121,92 @@ on them, 0 wrong bits in the shift run; no super-low Vt cell; clocks at SS
 and FF with the routed parasitics, ``clk_core`` skew 30.6 ps at SS; the
 four-state run; 6 of 6 constraint files read back; the abstract equal to
 the frozen design's, 1,741 pins; the placed netlist equal to the RTL.
+
+Setup loss traced
+-----------------
+
+For release 1.5 we traced the fall from +167.9 to +82.0 ps on the two
+committed bases, each rebuilt in a folder of its own and left unchanged:
+release 1.3 (8d01f99) from a clean clone with ``make five-slot`` at 4
+threads, and release 1.4 (cb940db) as the release run built it. Both were
+timed on the sign-off's databases and extraction at SS.
+
+The worst 1.4 endpoint, ``counter[1][31]`` from ``counter[1][8]``, has
++186.2 ps in 1.3. Its cells lie in the same patch of about 7 by 4 um in
+both, with 32.9 um of routed wire in 1.3 and 35.7 um in 1.4, and launch
+minus capture latency is 39.7 ps against 38.3 ps. The counters have no
+clock gate, and their clock leaves drive no spare flop. The whole loss is
+in the cells' threshold voltage.
+
+=============================== ================ ================
+figure                          release 1.3      release 1.4
+=============================== ================ ================
+slack, same endpoint            +186.2 ps        +82.0 ps
+launch latency                  284.0 ps         269.9 ps
+capture latency                 244.3 ps         231.6 ps
+data delay, clock pin to D      754.8 ps         862.4 ps
+path gates, low / regular Vt    15 / 4           7 / 11
+cell-to-cell / routed length    27.5 / 32.9 um   30.7 / 35.7 um
+=============================== ================ ================
+
+Swapping only the Vt of the path's gates in a scratch timing session
+moves the slack by the whole amount: the 11 regular-Vt gates of 1.4 in low
+Vt give +208.2 ps, and the 15 low-Vt gates of 1.3 in regular Vt give +3.3
+ps. In 1.4, 15 of the 18 gates were low Vt after placement repair, nine
+were regular again after the clock tree stage, and routing left seven.
+
+The repair sizes for slack and area together and turns paths that meet
+back to regular Vt, down to about the slack of the worst path that it is
+still working on. Scratch builds of cb940db, each with one change, split
+the loss (flow's final slack, one build each, so the split is indicative):
+
+===================================== =============== ====================
+build                                 flow final      worst path
+===================================== =============== ====================
+release 1.3                           +160.7 ps       ``counter[2][30]``
+1.4 without spares                    +113.2 ps       ``counter[6][30]``
+1.4 with spares, flops never held     +110.1 ps       ``counter[4][31]``
+1.4 as released, flops held           +74.1 ps        ``counter[1][31]``
+===================================== =============== ====================
+
+About 47 ps comes without any spare. There the scoreboard fix's new
+``s1_written`` path is the worst at placement (+63.2 ps, against +123.8
+ps in 1.3) and sets the level to which repair trims the counters. Holding
+the 32 spare flops costs about 36 ps more, since from the tree on the held
+build's repair stalls on ``s1_written`` at +54.5 ps while the free one goes
+on with the counters. Placing the spares costs about 3 ps. Which repair
+call made each swap was not isolated, and the dont_touch state of the
+path's cells could not be read from the DEF. The tie cells and their nets
+were on no counter path.
+
+The 1.4 path, from the release run's setup report at SS (ns)::
+
+    Startpoint: u_register_interface.u_control_registers.counter[1][8]$_DFFE_PP_
+    Endpoint: u_register_interface.u_control_registers.counter[1][31]$_DFFE_PP_
+        23   13.6810    0.0300    0.0473    0.2686 ^ clkbuf_leaf_45_clk_core/Y (BUFx8_ASAP7_75t_L)
+         5    3.0316    0.0570    0.1082    0.3781 v .../counter[1][8]$_DFFE_PP_/QN (SDFHx1_ASAP7_75t_R)
+         4    2.7352    0.0250    0.0552    0.4333 v _38995_/Y (OR2x2_ASAP7_75t_R)
+         3    2.1220    0.0345    0.0573    0.4907 v _38996_/Y (OR3x1_ASAP7_75t_R)
+         3    1.7802    0.0421    0.0292    0.5199 ^ _38997_/Y (NOR2x1_ASAP7_75t_R)
+         ... (14 more stages, 8 of them regular Vt)
+         1    0.6947    0.0124    0.0265    1.1322 v _39281_/Y (AND2x2_ASAP7_75t_L)
+                                            1.1323   data arrival time
+                                            0.0820   slack (MET)
+
+The same endpoint in 1.3, timed on its sign-off database and extraction
+(ps)::
+
+        24   14.1   30.5   43.4  283.2 ^ clkbuf_leaf_52_clk_core/Y (BUFx8_ASAP7_75t_L)
+         4    2.6   52.7  104.5  388.5 v .../counter[1][8]$_DFFE_PP_/QN (SDFHx1_ASAP7_75t_R)
+         4    2.2   45.4   37.6  426.4 ^ _39008_/Y (INVx1_ASAP7_75t_R)
+         3    2.3   34.6   40.7  467.4 ^ remap5586/Y (AND3x1_ASAP7_75t_L)
+         3    2.1   26.2   19.2  486.8 v _39014_/Y (NAND2x1_ASAP7_75t_L)
+         ... (15 more stages, 13 of them low Vt)
+         1    0.6   17.6   46.4 1038.7 v _39101_/Y (AO32x1_ASAP7_75t_R)
+                                1038.8   data arrival time
+                                 186.2   slack (MET)
+
+The base's slack is therefore not lost to a fault. It is margin that
+repair spent on area and leakage, down to the level of an unrelated worst
+path, and part of it is lost to the held spare flops. The compact outline's
+flow takes this in (run record Compact outline, Spare flops).
