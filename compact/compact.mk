@@ -93,3 +93,13 @@ copy-compact-views: compact-views
 
 compact-picture: compact
 	$(COMPACT_FLOW) picture PICTURE=doc/layout_compact.png
+
+# PLACEMENT PICTURE AND CONGESTION MAP
+# Of the placed layout, for the run record: the cells and spare groups, and
+# the heat map of a global route of that placement.
+.PHONY: compact-place-pictures
+compact-place-pictures: compact-place
+	$(call draw_picture,$(COMPACT_BUILD)/results/place.def,$(COMPACT_BUILD)/reports,$(COMPACT_BUILD)/logs,runs/compact_place.png)
+	FLOW_SETTINGS=compact/settings.tcl DEF=$(COMPACT_BUILD)/results/place.def IMAGE=$(COMPACT_BUILD)/reports/congestion.png \
+	    IMAGE_WIDTH=1000 QT_QPA_PLATFORM=offscreen openroad -exit flow/scripts/congestion.tcl > $(COMPACT_BUILD)/logs/congestion.log 2>&1
+	convert $(COMPACT_BUILD)/reports/congestion.png -colors 32 PNG8:runs/compact_congestion.png

@@ -12,18 +12,25 @@ import numpy
 folder, output = sys.argv[1], sys.argv[2]
 supply = 0.7
 limit = 0.02 * supply
-width, height, scale = 260, 105, 4
+scale = 4
+
+# The map covers the cells' extent, read from both reports.
+rows = {}
+for rail in ("VDD", "VSS"):
+    with open(os.path.join(folder, f"{rail}.voltage.csv")) as report:
+        rows[rail] = list(csv.DictReader(report))
+width = int(max(float(row["X location"]) for rail in rows for row in rows[rail])) + 1
+height = int(max(float(row["Y location"]) for rail in rows for row in rows[rail])) + 1
 
 maps = []
 for rail in ("VDD", "VSS"):
     drop = numpy.zeros((height, width))
-    with open(os.path.join(folder, f"{rail}.voltage.csv")) as report:
-        for row in csv.DictReader(report):
-            x = min(int(float(row["X location"])), width - 1)
-            y = min(int(float(row["Y location"])), height - 1)
-            value = float(row["Voltage"])
-            value = supply - value if rail == "VDD" else value
-            drop[y, x] = max(drop[y, x], value)
+    for row in rows[rail]:
+        x = min(int(float(row["X location"])), width - 1)
+        y = min(int(float(row["Y location"])), height - 1)
+        value = float(row["Voltage"])
+        value = supply - value if rail == "VDD" else value
+        drop[y, x] = max(drop[y, x], value)
     print(f"{rail}: worst {1000 * drop.max():.2f} mV, {100 * drop.max() / supply:.2f}%")
     maps.append(numpy.flipud(drop))
 
