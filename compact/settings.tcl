@@ -31,6 +31,13 @@ set west_pin_stretch 40.0
 set strap_widths {M5 0.312 M6 0.288 M7 0.64}
 set feed_north_offset 0.03
 
+# The horizontal M6 and M8 straps keep their released places relative to
+# the north edge, and so to the staging band and the feed rows. The core is
+# 12.96 um, 2.4 pitches, shorter, so their offsets from its south edge grow
+# by 3.24 um. At the released offsets VDD and VSS nearly changed places
+# over the band, and the VDD drop in the rows above bank a rose to 1.64%.
+set strap_offsets {M5 1.0 M6 4.24 M7 1.5 M8 5.24 M9 2.0}
+
 # SPARE CELLS
 # The derivative's mix and grids, about 1% of the placed cells.
 set spare_mix {

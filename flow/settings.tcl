@@ -30,6 +30,7 @@ set south_pin_layers M5
 # between them, which caps their width at this pitch.
 set strap_pitch 5.4
 set strap_widths {M5 0.12 M6 0.288 M7 0.544}
+set strap_offsets {M5 1.0 M6 1.0 M7 1.5 M8 2.0 M9 2.0}
 set mesh_width 1.6
 
 # PLACEMENT

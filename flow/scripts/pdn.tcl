@@ -16,12 +16,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-foreach {layer offset} {M5 1.0 M6 1.0 M7 1.5} {
+foreach layer {M5 M6 M7} {
     set width [dict get $strap_widths $layer]
-    add_pdn_stripe -grid core -layer $layer -width $width -pitch $strap_pitch -spacing [expr {$strap_pitch / 2 - $width}] -offset $offset
+    add_pdn_stripe -grid core -layer $layer -width $width -pitch $strap_pitch -spacing [expr {$strap_pitch / 2 - $width}] \
+        -offset [dict get $strap_offsets $layer]
 }
-add_pdn_stripe -grid core -layer M8 -width $mesh_width -pitch $strap_pitch -spacing [expr {$strap_pitch / 2 - $mesh_width}] -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width $mesh_width -pitch $strap_pitch -spacing [expr {$strap_pitch / 2 - $mesh_width}] -offset 2.0 -extend_to_boundary
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -pitch $strap_pitch -spacing [expr {$strap_pitch / 2 - $mesh_width}] \
+    -offset [dict get $strap_offsets M8]
+add_pdn_stripe -grid core -layer M9 -width $mesh_width -pitch $strap_pitch -spacing [expr {$strap_pitch / 2 - $mesh_width}] \
+    -offset [dict get $strap_offsets M9] -extend_to_boundary
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
