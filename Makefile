@@ -145,11 +145,11 @@ ci-flow: $(RESULTS)/place.odb
 # grade, the five-slot derivative with its metal-only change on its routed
 # base, and the compact outline, each of these from its own synthesis.
 # Sign-off compares the figures with the committed record and fails on a
-# drift past its bars. The two chains run side by side, each at its own
+# drift past its bars. The three chains run side by side, each at its own
 # pinned thread count, and the target fails if any part did.
 SIGNOFF_CHECKS := CHECK_DIR=$(BUILD)/checks CHECK_FINAL_NETLIST=$(RESULTS)/final.v \
     CHECK_ROUTED_DATABASE=$(RESULTS)/route.odb CHECK_SPEF=$(RESULTS)/final.spef
-CHAIN_THREADS ?= 7
+CHAIN_THREADS ?= 5
 
 .PHONY: frozen-signoff signoff-released signoff-derived
 frozen-signoff: final views
@@ -172,18 +172,19 @@ signoff-derived:
 	$(MAKE) fast-signoff || status=1; \
 	$(MAKE) five-slot-signoff || status=1; \
 	$(MAKE) five-slot-metal-eco-signoff || status=1; \
-	$(MAKE) compact-signoff || status=1; \
 	exit $$status
 
 signoff:
 	@mkdir -p build
 	$(MAKE) THREADS=$(CHAIN_THREADS) signoff-released > build/signoff_released.log 2>&1 & released=$$!; \
 	$(MAKE) THREADS=$(CHAIN_THREADS) signoff-derived > build/signoff_derived.log 2>&1 & derived=$$!; \
+	$(MAKE) THREADS=$(CHAIN_THREADS) compact-signoff > build/signoff_compact.log 2>&1 & compact=$$!; \
 	wait $$released; released_status=$$?; \
 	wait $$derived; derived_status=$$?; \
-	grep -h -E '^SIGNOFF |: (caught|MISSED)|^FAIL' build/signoff_released.log build/signoff_derived.log; \
-	echo "released chain exit $$released_status, derived chain exit $$derived_status"; \
-	[ $$released_status -eq 0 ] && [ $$derived_status -eq 0 ]
+	wait $$compact; compact_status=$$?; \
+	grep -h -E '^SIGNOFF |: (caught|MISSED)|^FAIL' build/signoff_released.log build/signoff_derived.log build/signoff_compact.log; \
+	echo "chains exit: released $$released_status, derived $$derived_status, compact $$compact_status"; \
+	[ $$released_status -eq 0 ] && [ $$derived_status -eq 0 ] && [ $$compact_status -eq 0 ]
 
 # RECORD
 # Rewrites the recorded figures of every level, after a change that moves
