@@ -99,7 +99,7 @@ compact-picture: compact
 # the heat map of a global route of that placement.
 .PHONY: compact-place-pictures
 compact-place-pictures: compact-place
-	$(call draw_picture,$(COMPACT_BUILD)/results/place.def,$(COMPACT_BUILD)/reports,$(COMPACT_BUILD)/logs,runs/compact_place.png)
-	FLOW_SETTINGS=compact/settings.tcl DEF=$(COMPACT_BUILD)/results/place.def IMAGE=$(COMPACT_BUILD)/reports/congestion.png \
+	$(call draw_picture,$(COMPACT_BUILD)/results/place.def,$(COMPACT_BUILD)/reports,$(COMPACT_BUILD)/logs,$(COMPACT_BUILD)/reports/place.png)
+	FLOW_SETTINGS=compact/settings.tcl DEF=$(COMPACT_BUILD)/results/place.def IMAGE=$(COMPACT_BUILD)/reports/congestion_full.png \
 	    IMAGE_WIDTH=1000 QT_QPA_PLATFORM=offscreen openroad -exit flow/scripts/congestion.tcl > $(COMPACT_BUILD)/logs/congestion.log 2>&1
-	convert $(COMPACT_BUILD)/reports/congestion.png -colors 32 PNG8:runs/compact_congestion.png
+	convert $(COMPACT_BUILD)/reports/congestion_full.png -colors 32 PNG8:$(COMPACT_BUILD)/reports/congestion.png

@@ -16,7 +16,13 @@ needs differ, each section gives both.
 The five-slot derivative, ``jarnsaxa_dma_five_slot``, runs at 1.0 GHz with
 both changes, five batch slots and a 320-entry descriptor store. It drops in
 the same way. It differs in its ID value, its status queue of five records,
-its invalidation tags and its shootdown window, as the last section gives.
+its invalidation tags and its shootdown window, as its section gives.
+
+The compact outline, ``jarnsaxa_dma_compact``, is the ring ECO's function
+on a die 12.96 um shorter. It does not drop in where the released outline
+stands. Its north edge and every north pin are the released ones, but its
+south, east and west edges, its M9 straps and its feed points differ, as
+the last section gives.
 
 Clocks and resets
 -----------------
@@ -696,3 +702,67 @@ workload power, IR drop        133.5 mW, VDD 1.41%,         168.0 mW, VDD 1.55%,
 * The spare flops are in chains 0 to 15 like every other core flop, so the
   chain lists of the derivative name them (``spare_<n>_flop``). They
   capture 0 in a capture cycle.
+
+Ring ECO and compact outline
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The compact outline (``jarnsaxa_dma_compact``) has the function, ports,
+registers and ID of the ring ECO, laid out from synthesis at 1.0 GHz on a
+die of the released width and 92.07 um height. It fits a slot whose north
+edge abuts the mesh stop where the released one does, and whose southern
+neighbour takes the 12.96 um that it gives up. It is not a drop-in for the
+released outline: the chip floorplan, the chip grid's contacts on the
+south part of the block and the routes to the east, west and south pins
+must be made for it. Its clock figures come from the project's clock check
+on its routed database with the extracted parasitics (``make
+compact-checks``).
+
+============================== ================================ ================================
+item                           ring ECO                         compact outline
+============================== ================================ ================================
+cell                           ``jarnsaxa_dma``                 ``jarnsaxa_dma_compact``
+die                            259.956 x 105.030 um             259.956 x 92.070 um, 12.3% less
+                                                                area
+north edge                     as under Pins by edge            the same pins at the same x,
+                                                                layer, width, order and distance
+                                                                from the north edge
+east pins, M4 and M6           y 27.23 to 77.78                 y 23.92 to 68.11, 0.75 um a pin
+west pins                      M4 and M6, y 1.16 to 18.64,      M6 only, y 7.89 to 47.63, beside
+                               below the store                  the store
+south pins, M5                 x 112.72 to 147.28               the same x, ``clk_core`` at 130.00
+M9 straps                      VDD 47, VSS 48, full height      the same x and width, 92.07 um
+                                                                long
+M8 straps                      VDD y 5.78 to 102.98             VDD y 9.02 to 90.02, the same
+                                                                distances from the north edge
+feed points                    rows at 15, 45, 75, 105 um       rows at 2.04, 32.04, 62.04,
+                                                                92.04 um, the same distances
+                                                                from the north edge
+macros                         21                               21, the scoreboard files back to
+                                                                back under lane 7
+ID register                    0x4A53_0001                      0x4A53_0001
+spare cells                    none                             29 groups, the derivative's mix
+scan chains                    chains 0 to 15 of 674 or 675     chains 0 to 15 of 676 or 677
+                               flops, chain 16 of 298           flops (29 spare flops among
+                                                                them), chain 16 of 298
+``clk_core`` latency and       as under Frozen design and       268.3 to 296.9 ps, mean 281.3,
+skew, slow                     late change                      skew 28.7
+``clk_core`` latency and       as under Frozen design and       151.9 to 173.8 ps, mean 163.5,
+skew, fast                     late change                      skew 21.9
+SRAM clock lead, slow          as the frozen design             33.0 to 60.5 ps (18.5 to 35.6
+                                                                at FF)
+``clk_ring`` latency and       84.9 to 99.3 ps, skew 14.3 ps    93.3 to 100.3 ps, skew 7.0 ps
+skew, slow
+workload power, IR drop        133.5 mW, VDD 1.41%, VSS 1.67%   133.3 mW, VDD 1.20%, VSS 1.48%
+============================== ================================ ================================
+
+* The chip grid contacts the block's M9 straps at 30 um or closer in both
+  directions. The feed rows are the released part's, 0.03, 30.03, 60.03
+  and 90.03 um below the north edge, so one chip grid serves both parts,
+  and the lowest row lies 2.04 um above the compact's south edge. The
+  block's own drop adds to the chip grid's, as on the released part.
+* The ring pins stand on M6 alone, 40 um of the west edge beside the
+  descriptor store, so the ring's routes reach the block higher up its west
+  side than on the released part.
+* The spare flops are in chains 0 to 15 like every other core flop, so the
+  chain list names them (``spare_<n>_flop``). The compact has no metal
+  revision field, so a metal-only change of it would leave ID unchanged.

@@ -1538,7 +1538,9 @@ Power grid and drop estimate
 
 The grid keeps the released 5.4 um pitch, the M8 and M9 mesh of 1.6 um
 straps, and the speed grade's M5 (0.312 um) and M7 (0.64 um) straps from
-the first layout. The chip grid contacts the block at the released pitch
+the first layout. The horizontal M6 and M8 straps keep their released
+distances from the north edge, which takes their offsets from the core's
+south edge 3.24 um up, since the core is 2.4 pitches shorter. The chip grid contacts the block at the released pitch
 measured from the north edge, which stays where it was in the chip. The
 compact's feed points are therefore 30 um apart in rows at 0.03, 30.03,
 60.03 and 90.03 um below the north edge (y = 92.04, 62.04, 32.04 and
@@ -1556,7 +1558,10 @@ relative to the staging band, where the drop peaks. Its south band is
 shorter, so its logic is denser there, but every place in it now lies
 within 15 um of a feed row. We therefore expect about 1.2% on VDD and
 about 1.55% on VSS, with the worst place still in the lane channel rows.
-The sign-off's figures and map are compared with this in the run record.
+The first layout, with the M6 and M8 offsets of the released part, read
+1.64% on VDD, because those straps then stood 2.16 um off their released
+places over the band. The recorded layout reads 1.20% on VDD and 1.48% on
+VSS (run record Compact outline).
 
 Spare cells
 ~~~~~~~~~~~
@@ -1564,4 +1569,17 @@ Spare cells
 This part goes to silicon, so it carries the derivative base's spare cells:
 the same mix, grids and reach (Spare cells and metal revision), about 1% of
 the placed cells, with the spare flops in the chains. It has no metal
-revision field, since its ID is the released one.
+revision field, since its ID is the released one (review R1.5-8).
+
+* Lane 7 and the scoreboard files form a wall from the south edge to bank
+  a, on which the coarse grid's column at x 240 um has no free place in its
+  two southern rows. Such a point moves sideways within its column, so the
+  logic east of the wall keeps a group within reach (review R1.5-5). The
+  layout has 29 groups, 377 cells, 1.03% of the placed cells, and every
+  control register within 30.4 um of a group.
+* The spare flops are held from routing on, not from the stitch. Repair
+  after placement and after the tree may change their Vt, and before the
+  repair on extracted wires each goes back to ``SDFHx1_ASAP7_75t_L`` and is
+  held. Held from the stitch on, they had changed the derivative base's
+  repair runs and cost its counters about 36 ps (run record Five-slot base
+  with spare cells, Setup loss traced).

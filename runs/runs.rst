@@ -61,6 +61,10 @@ Release 1.4, six designs    release         +162.5  0    +10.3   0         0    
                                             +48.9        +11.6                  7,246 um2 (fast)
                                             +82.0        +10.3   1 adj.         7,477 um2 (base)
                                             +81.9        +10.3                  7,477 um2 (metal)
+Compact, first layout       sign-off        +123.6  0    +11.1   0         0    --                  sign-off
+Compact, spare flops later  sign-off slack  +122.5  0    +11.1   0         0    --                  sign-off
+Compact, straps from north  sign-off ir     +111.7  0    +11.0   0         0    --                  flow
+Compact, recorded           sign-off        +112.3  0    +11.1   0         0    7,192 um2 of cells  sign-off
 ==========================  ==============  ======  ===  ======  ========  ===  ==================  ===============
 
 In the overflow column, "adj." counts gcell edges over the capacity that
@@ -84,6 +88,7 @@ The records of the runs:
 - ``speed_grade.rst``: the 1.25 GHz speed grade's layouts, the strap widths that recovered its drop below M9 (drop maps ``drop_fast_before.png`` and ``drop_fast_after.png``, made by ``flow/scripts/drop_map.py``), its ports, synchronizers and sign-off
 - ``release_1_3.rst``: ``make signoff`` from a clean checkout of release 1.3, the full disk that stopped it at the derivative, the derivative's part run again, and the release runs of the five designs
 - ``five_slot.rst``: the five-slot derivative's trial layouts, its first layout and sign-off, the drop map ``drop_five_slot.png``, its own checks and the recorded run
-- ``five_slot_spares.rst``: the derivative's base with spare cells: the spare grid's three layouts, the spare flops held in low Vt, the RTL fix from the pipeline model, and the recorded sign-off with its own checks
+- ``five_slot_spares.rst``: the derivative's base with spare cells: the spare grid's three layouts, the spare flops held in low Vt, the RTL fix from the pipeline model, the recorded sign-off with its own checks, and the trace of its setup loss against release 1.3
 - ``release_1_4.rst``: ``make signoff`` from a clean checkout of release 1.4, uninterrupted for all six designs, with its disk use, and the release runs of the six designs
 - ``five_slot_metal_eco.rst``: the metal-only change: its changed cones, the two results that the wiring check refused, the nets and layers changed, the cell count of the revision pair, and the recorded sign-off with its own checks
+- ``compact.rst``: the compact outline's floorplan, its first placement with the picture and congestion map (``compact_first_place.png``, ``compact_first_congestion.png``), the spare flops held from routing on, the horizontal straps kept against the north edge with the drop maps (``drop_compact_first.png``, ``drop_compact.png``), and the recorded sign-off with its own checks

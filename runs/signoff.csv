@@ -25,6 +25,36 @@ jarnsaxa_dma,setup_slack_ns,0.162545
 jarnsaxa_dma,synth_cells,32119
 jarnsaxa_dma,timed_endpoints,49010
 jarnsaxa_dma,wire_length_um,318910
+jarnsaxa_dma_compact,bench_copy_cycles_per_exchange,128
+jarnsaxa_dma_compact,bench_cycles_per_exchange,127.99
+jarnsaxa_dma_compact,bench_rate_jitter_24,133.77
+jarnsaxa_dma_compact,bench_rate_latency_200,150.77
+jarnsaxa_dma_compact,bench_rate_lead_above,128
+jarnsaxa_dma_compact,bench_rate_leads_255,128.03
+jarnsaxa_dma_compact,bench_rate_round_trip_2000,128
+jarnsaxa_dma_compact,bench_rate_round_trip_24000,129.01
+jarnsaxa_dma_compact,bench_rate_round_trip_24000_all,128.5
+jarnsaxa_dma_compact,bench_rate_single,128
+jarnsaxa_dma_compact,bench_rate_w_stalls,136.52
+jarnsaxa_dma_compact,bench_read_failure_rate_across,131.5
+jarnsaxa_dma_compact,bench_read_failure_rate_after,129.02
+jarnsaxa_dma_compact,bench_read_failure_rate_before,129
+jarnsaxa_dma_compact,bench_ring_flits_per_cycle,1
+jarnsaxa_dma_compact,bench_steady_end_ns,50385
+jarnsaxa_dma_compact,bench_steady_start_ns,9427
+jarnsaxa_dma_compact,cell_area_um2,7191.72
+jarnsaxa_dma_compact,core_area_um2,23178.4
+jarnsaxa_dma_compact,die_area_um2,23934.1
+jarnsaxa_dma_compact,excepted_endpoints,324
+jarnsaxa_dma_compact,exceptions,14
+jarnsaxa_dma_compact,hold_slack_ns,0.011078
+jarnsaxa_dma_compact,max_delays_ns,1
+jarnsaxa_dma_compact,period_ns,1
+jarnsaxa_dma_compact,power_mw,133.329
+jarnsaxa_dma_compact,setup_slack_ns,0.112305
+jarnsaxa_dma_compact,synth_cells,32598
+jarnsaxa_dma_compact,timed_endpoints,49416
+jarnsaxa_dma_compact,wire_length_um,325000
 jarnsaxa_dma_eco,bench_copy_cycles_per_exchange,128
 jarnsaxa_dma_eco,bench_cycles_per_exchange,127.99
 jarnsaxa_dma_eco,bench_rate_jitter_24,133.32

@@ -12,7 +12,9 @@ A 1.25 GHz speed grade of the same function, and a five-slot derivative
 with a 320-entry descriptor store and 25 SRAM macros, drop in on the same
 outline, pins and supply straps. The derivative's base carries spare cells
 and a metal revision field, and its first change after tape-out is made in
-metal alone on that base.
+metal alone on that base. The compact outline carries the released function
+on a die 12.96 um shorter, 12.3% less area, for a shorter slot under the
+same north edge, with every north pin where the released part has it.
 
 ![Routed layout](doc/layout.png)
 
@@ -26,11 +28,13 @@ The speed grade's layout, drawn the same way, is doc/layout_fast.png, and
 the derivative's, with its four new register files in the south band and
 its spare groups outlined in red, is doc/layout_five_slot.png. In
 doc/layout_five_slot_metal_eco.png the spare cells that the metal-only
-change took are outlined in blue.
+change took are outlined in blue. The compact outline's layout, with the
+scoreboard files back to back under lane 7 and its spare groups in red, is
+doc/layout_compact.png.
 
 ## Status
 
-All six designs are signed off. The frozen design
+All seven designs are signed off. The frozen design
 (`signoff/jarnsaxa_dma.toml`), the late change built as an ECO on the
 frozen design's routed database (`signoff/jarnsaxa_dma_eco.toml`), the
 ring ECO built on the late change's routed database
@@ -38,11 +42,12 @@ ring ECO built on the late change's routed database
 out from synthesis (`signoff/jarnsaxa_dma_fast.toml`), the five-slot
 derivative's base with spare cells laid out from synthesis
 (`signoff/jarnsaxa_dma_five_slot.toml`) and its metal-only change on that
-base (`signoff/jarnsaxa_dma_five_slot_metal_eco.toml`) each gave SIGNOFF
-PASS in a whole run of the sign-off command, and the project's own checks
-passed on each (runs/eco_signoff.rst, runs/ring_eco.rst,
+base (`signoff/jarnsaxa_dma_five_slot_metal_eco.toml`) and the compact
+outline laid out from synthesis (`signoff/jarnsaxa_dma_compact.toml`) each
+gave SIGNOFF PASS in a whole run of the sign-off command, and the project's
+own checks passed on each (runs/eco_signoff.rst, runs/ring_eco.rst,
 runs/speed_grade.rst, runs/five_slot.rst, runs/five_slot_spares.rst,
-runs/five_slot_metal_eco.rst).
+runs/five_slot_metal_eco.rst, runs/compact.rst).
 
 **Release 1.4 is commit cb940db.** It gives the derivative's base spare
 cells and a metal revision field and adds its metal-only change. From a
@@ -150,6 +155,18 @@ shared tags were model-checked before its shootdown RTL changed
 exchange for 12 full batches at a 30,000-cycle round trip over the store's
 second pass (runs/five_slot.rst).
 
+The compact outline, `jarnsaxa_dma_compact`, is the ring ECO's function
+laid out from synthesis at 1.0 GHz on a die of 259.956 x 92.07 um (23,934
+um2 against the released 27,303 um2), whose only source change is the top's
+name (`compact/compact.patch`). Its settings (`compact/`) keep the north
+strip, the staging band and every north pin at their released distances
+from the north edge, stand the scoreboard files back to back against the
+south edge, put the 140 ring pins on M6 beside the descriptor store, keep
+the horizontal straps and the feed points where the chip grid has them
+relative to the north edge, and carry the derivative's spare cells. A
+check holds each north pin to the frozen abstract (runs/compact.rst). It
+does not drop in where the released outline stands.
+
 The derivative's base now carries 32 spare groups (two NAND2, two NOR2,
 two inverters, an AOI22, an OAI22, an AO22, an XOR2, a buffer and a scan
 flop, in low Vt, with a tie cell that ties every input), 416 cells or 1.08%
@@ -183,38 +200,40 @@ release 1.0. The speed grade is held to its own limits where they differ,
 given in its column (runs/speed_grade.rst). The derivative's base with
 spares and its metal-only change are held to the derivative's limits, and
 their figures come from their recorded sign-offs at commit cb940db
-(runs/five_slot_spares.rst, runs/five_slot_metal_eco.rst). The recorded
-figures of all six designs are in runs/signoff.csv. The ring ECO's clock
+(runs/five_slot_spares.rst, runs/five_slot_metal_eco.rst). The compact
+outline is held to its own limits (at most 24,000 um2 of die), and its
+figures come from its recorded sign-off (runs/compact.rst). The recorded
+figures of all seven designs are in runs/signoff.csv. The ring ECO's clock
 latency and skew come from `checks/clock_latency.tcl` and the own clock
 check on its routed database (runs/ring_eco.rst, doc/eco.rst).
 
-| target | limit | frozen design | late change | ring ECO | speed grade | five-slot derivative | metal-only change | from |
-|---|---|---|---|---|---|---|---|---|
-| core clock, mode func, SS 0.63 V 100 C | 1.0 ns, setup slack at least 0 | +162.5 ps | +114.1 ps | +114.1 ps | 0.8 ns: +48.9 ps | +82.0 ps | +81.9 ps | sign-off slack |
-| hold at SS and FF, 5% OCV | slack at least 0 | +10.3 ps (FF) | +10.3 ps (FF) | +10.3 ps (FF) | +11.6 ps (FF) | +10.3 ps (FF) | +10.3 ps (FF) | sign-off slack |
-| setup and hold uncertainty | 30 ps and 10 ps | set in both modes | set in both modes | set in both modes | set in both modes | set in both modes | set in both modes | sign-off sdc |
-| port budgets (AXI and remap 380 ps, descriptor 450 ps, shootdown 550 ps, ring 4 ns) | as the limits | met, port register skew 17.2 ps | met, 17.3 ps | met, 17.1 ps | 304, 360 and 440 ps, ring 4 ns: met, port register skew 10.7 ps | met, port register skew 12.8 ps | met, port register skew 12.8 ps | sign-off sdc, slack, clocks |
-| ring clock 100 MHz, mode shift 100 MHz | slack at least 0 | shift setup +754 ps at SS | +754 ps | +750 ps | +532.9 ps | +768.6 ps | +768.6 ps | sign-off slack |
-| clock slew at registers, typical | at most 60 ps | 26.1 ps | 26.4 ps | 27.6 ps | 26.8 ps | 26.9 ps | 26.9 ps | sign-off clocks |
-| clock trees of an ECO | each clock within its own start skew and latency, or the specification's bars for it |  | not held to the frozen layout's | met; `clk_ring` skew 16.5 ps against its 30 ps bar (5.6 ps at the start), latency up 16.6 ps against 30 ps, late arrivals at SS | -- | -- | the base's tree, 0 changes (sign-off frozen) | own check-clocks, clock_latency.tcl |
-| super-low Vt cells | at most 25% | 0.0% | 0.0% | 0.0% | 1.7% (744 cells) | 0.0% | 0.0% | own check-slvt |
-| signal routing | M1 to M7, M8 and M9 power only | met | met | met | met | met | met; new wiring on M2 to M4 only | sign-off routing |
-| static IR drop per rail | at most 2% | VDD 1.40%, VSS 1.67% | VDD 1.40%, VSS 1.67% | VDD 1.41%, VSS 1.67% | VDD 1.22%, VSS 1.81%, SRAM estimates scaled to 1.25 GHz | VDD 1.55%, VSS 1.65%, with 58 mW of SRAM estimates | VDD 1.55%, VSS 1.65% | sign-off ir |
-| staged line on W | within 5 cycles of its staging read while W is ready | held in every bench run | held | held | held in every bench run at 0.8 ns | held in every bench run | held in every bench run | RTL assertion in drain_path |
-| batch outstanding count | decremented and tested for zero in one cycle | held in every bench run | held | held | held | held | held | RTL assertion zero_flag in commit_unit |
-| sustained rate, workload run | at most 128 cycles per exchange | 127.99 | 127.99 | 127.99 | 127.99 at 0.8 ns | 127.99; 128.00 with full batches at a 30,000-cycle round trip (at most 128) | 127.99; 128.00 at a 30,000-cycle round trip | bench, figure cycles_per_exchange |
-| forwarded ring flits with `ring_out_ready` high | ring ECO: at least 0.99 a ring cycle | 0.5 by design | 0.5 by design | 1.000 | 1.000 | 1.000 | 1.000 | bench, figure ring_flits_per_cycle, sign-off goals |
-| SRAM macros placed | 21, at least 8,467 um2 | 8,467.0 um2 | 8,467.0 um2 | 8,467.0 um2 | 8,467.0 um2 | 25, 9,403.3 um2 (at least 9,403) | 25, as the base | sign-off goals |
-| outline | 2.5:1, long edge north, 52% at first synthesis, frozen at 27,300 to 27,306 um2 of die | die 27,303 um2, core 257.8 x 102.9 um (2.51:1), 52.0% at first synthesis, 59.2% routed | unchanged, 59.3% routed | unchanged | the released outline, pins and M9 straps | the released outline, pins and M9 straps; 56.5% at first synthesis | the base's | floorplan, sign-off placement and goals |
-| outline, pins, macros and cells of the start layout | unchanged by an ECO |  | unchanged, 222 cells of the old cones removed | unchanged against the late change, 118 removed | --; its abstract equals the frozen design's, supply pins included | --; its abstract equals the frozen design's, supply pins included | unchanged against the base: cells, placement, base layers, M5 to M9 and V4 to V9 (sign-off frozen, 0 changes) | sign-off frozen |
-| ECO instances, added and resized | under 1.5% of the start layout's instances (644 and 647) |  | 434 added, 0 resized (1.01%) | 368 added, 0 resized (0.85%); both changes 802 against the frozen 42,962 (1.87%) | -- | -- | 0 added, 0 removed, 0 resized, 0 moved; 3 spare cells and one revision pair used | sign-off goals, eco_cells.rpt |
-| equivalence | final netlist equal to the synthesis and the RTL | proved against the synthesis; against the RTL, 643 of 35,772 points rest on 20,000 random cycles, the rest proved | the same, 643 of 35,829 points on random cycles; both ECO proofs complete | the same, 642 of 36,033 points on random cycles; both ECO proofs complete | placed netlist proved equal to the RTL; 642 of 36,033 points on random cycles in sign-off, the rest proved | placed netlist proved equal to the RTL; 642 of 11,492 registers on random cycles in sign-off, the rest proved | netlist proved equal to the patched RTL and to its synthesis (make five-slot-metal-eco-equivalence); sign-off equiv and rtl pass | sign-off equiv and rtl, make eco-equivalence, ring-eco-equivalence, equivalence |
-| cells | planned size corrected to the first synthesis | 32,126 at first synthesis, 42,962 placed | 32,339 synthesized, 43,174 placed | 32,598 synthesized, 43,424 placed | 32,810 synthesized, 44,296 placed | 34,118 synthesized, 416 of them spares after placement | 34,137 at synthesis of the patched RTL; the base's cells | run records |
-| DRC and LVS | no marker beyond a stock block's | 0 | 0 | 0 | 0 | 0 | 0 | sign-off drc, lvs |
-| coverage | 90% of lines and branches | 99.84% and 99.47% | 99.84% and 99.48% | 99.85% and 99.66% | 99.85% and 99.66% | 99.85% and 99.68% | 99.85% and 99.68% | sign-off coverage |
-| mutants | 26 of 30, 14 of 20 in control logic | 30 of 30, 17 of 20 | 30 of 30, 17 of 20 | 30 of 30, 17 of 20 | 30 of 30, 18 of 20 | 30 of 30, 17 of 20 | 30 of 30, 17 of 20 | sign-off mutants |
-| scan | full scan, 17 chains | 16 x 673 or 674 and 230 flops | 16 x 674 or 675 and 230 flops | 16 x 674 or 675 and 298 flops | 16 x 674 or 675 and 298 flops | 16 x 698 or 699 (32 spare flops among them) and 298 flops | the base's chains | own scan checks and shift run |
-| power, workload run, typical | (no limit) | 133.2 mW, of which SRAM 110.8 mW | 133.3 mW | 133.5 mW | 165.8 mW, of which SRAM 137.8 mW | 168.0 mW | 168.0 mW | sign-off power |
+| target | limit | frozen design | late change | ring ECO | speed grade | five-slot derivative | metal-only change | compact outline | from |
+|---|---|---|---|---|---|---|---|---|---|
+| core clock, mode func, SS 0.63 V 100 C | 1.0 ns, setup slack at least 0 | +162.5 ps | +114.1 ps | +114.1 ps | 0.8 ns: +48.9 ps | +82.0 ps | +81.9 ps | +112.3 ps | sign-off slack |
+| hold at SS and FF, 5% OCV | slack at least 0 | +10.3 ps (FF) | +10.3 ps (FF) | +10.3 ps (FF) | +11.6 ps (FF) | +10.3 ps (FF) | +10.3 ps (FF) | +11.1 ps (FF) | sign-off slack |
+| setup and hold uncertainty | 30 ps and 10 ps | set in both modes | set in both modes | set in both modes | set in both modes | set in both modes | set in both modes | set in both modes | sign-off sdc |
+| port budgets (AXI and remap 380 ps, descriptor 450 ps, shootdown 550 ps, ring 4 ns) | as the limits | met, port register skew 17.2 ps | met, 17.3 ps | met, 17.1 ps | 304, 360 and 440 ps, ring 4 ns: met, port register skew 10.7 ps | met, port register skew 12.8 ps | met, port register skew 12.8 ps | met, port register skew 11.3 ps | sign-off sdc, slack, clocks |
+| ring clock 100 MHz, mode shift 100 MHz | slack at least 0 | shift setup +754 ps at SS | +754 ps | +750 ps | +532.9 ps | +768.6 ps | +768.6 ps | +766.5 ps | sign-off slack |
+| clock slew at registers, typical | at most 60 ps | 26.1 ps | 26.4 ps | 27.6 ps | 26.8 ps | 26.9 ps | 26.9 ps | 27.2 ps | sign-off clocks |
+| clock trees of an ECO | each clock within its own start skew and latency, or the specification's bars for it |  | not held to the frozen layout's | met; `clk_ring` skew 16.5 ps against its 30 ps bar (5.6 ps at the start), latency up 16.6 ps against 30 ps, late arrivals at SS | -- | -- | the base's tree, 0 changes (sign-off frozen) | -- | own check-clocks, clock_latency.tcl |
+| super-low Vt cells | at most 25% | 0.0% | 0.0% | 0.0% | 1.7% (744 cells) | 0.0% | 0.0% | 0.0% | own check-slvt |
+| signal routing | M1 to M7, M8 and M9 power only | met | met | met | met | met | met; new wiring on M2 to M4 only | met | sign-off routing |
+| static IR drop per rail | at most 2% | VDD 1.40%, VSS 1.67% | VDD 1.40%, VSS 1.67% | VDD 1.41%, VSS 1.67% | VDD 1.22%, VSS 1.81%, SRAM estimates scaled to 1.25 GHz | VDD 1.55%, VSS 1.65%, with 58 mW of SRAM estimates | VDD 1.55%, VSS 1.65% | VDD 1.20%, VSS 1.48% (estimated 1.2% and 1.55% before the first layout) | sign-off ir |
+| staged line on W | within 5 cycles of its staging read while W is ready | held in every bench run | held | held | held in every bench run at 0.8 ns | held in every bench run | held in every bench run | held in every bench run | RTL assertion in drain_path |
+| batch outstanding count | decremented and tested for zero in one cycle | held in every bench run | held | held | held | held | held | held | RTL assertion zero_flag in commit_unit |
+| sustained rate, workload run | at most 128 cycles per exchange | 127.99 | 127.99 | 127.99 | 127.99 at 0.8 ns | 127.99; 128.00 with full batches at a 30,000-cycle round trip (at most 128) | 127.99; 128.00 at a 30,000-cycle round trip | 127.99 | bench, figure cycles_per_exchange |
+| forwarded ring flits with `ring_out_ready` high | ring ECO: at least 0.99 a ring cycle | 0.5 by design | 0.5 by design | 1.000 | 1.000 | 1.000 | 1.000 | 1.000 | bench, figure ring_flits_per_cycle, sign-off goals |
+| SRAM macros placed | 21, at least 8,467 um2 | 8,467.0 um2 | 8,467.0 um2 | 8,467.0 um2 | 8,467.0 um2 | 25, 9,403.3 um2 (at least 9,403) | 25, as the base | 8,467.0 um2 | sign-off goals |
+| outline | 2.5:1, long edge north, 52% at first synthesis, frozen at 27,300 to 27,306 um2 of die | die 27,303 um2, core 257.8 x 102.9 um (2.51:1), 52.0% at first synthesis, 59.2% routed | unchanged, 59.3% routed | unchanged | the released outline, pins and M9 straps | the released outline, pins and M9 straps; 56.5% at first synthesis | the base's | die 259.956 x 92.07 um, 23,934 um2 (at most 24,000; 3,369 um2 or 12.3% recovered), 2.82:1, 59.7% at first synthesis, 68.0% routed; north pins equal to the frozen abstract's | floorplan, sign-off placement and goals |
+| outline, pins, macros and cells of the start layout | unchanged by an ECO |  | unchanged, 222 cells of the old cones removed | unchanged against the late change, 118 removed | --; its abstract equals the frozen design's, supply pins included | --; its abstract equals the frozen design's, supply pins included | unchanged against the base: cells, placement, base layers, M5 to M9 and V4 to V9 (sign-off frozen, 0 changes) | --; north edge, pins and staging columns at their released distances from it (own north-edge check) | sign-off frozen |
+| ECO instances, added and resized | under 1.5% of the start layout's instances (644 and 647) |  | 434 added, 0 resized (1.01%) | 368 added, 0 resized (0.85%); both changes 802 against the frozen 42,962 (1.87%) | -- | -- | 0 added, 0 removed, 0 resized, 0 moved; 3 spare cells and one revision pair used | -- | sign-off goals, eco_cells.rpt |
+| equivalence | final netlist equal to the synthesis and the RTL | proved against the synthesis; against the RTL, 643 of 35,772 points rest on 20,000 random cycles, the rest proved | the same, 643 of 35,829 points on random cycles; both ECO proofs complete | the same, 642 of 36,033 points on random cycles; both ECO proofs complete | placed netlist proved equal to the RTL; 642 of 36,033 points on random cycles in sign-off, the rest proved | placed netlist proved equal to the RTL; 642 of 11,492 registers on random cycles in sign-off, the rest proved | netlist proved equal to the patched RTL and to its synthesis (make five-slot-metal-eco-equivalence); sign-off equiv and rtl pass | placed netlist proved equal to the RTL, the ring ECO's with the top renamed; 642 of 11,133 registers on random cycles in sign-off, the rest proved | sign-off equiv and rtl, make eco-equivalence, ring-eco-equivalence, equivalence |
+| cells | planned size corrected to the first synthesis | 32,126 at first synthesis, 42,962 placed | 32,339 synthesized, 43,174 placed | 32,598 synthesized, 43,424 placed | 32,810 synthesized, 44,296 placed | 34,118 synthesized, 416 of them spares after placement | 34,137 at synthesis of the patched RTL; the base's cells | 32,598 synthesized, 43,525 placed, 377 of them spares | run records |
+| DRC and LVS | no marker beyond a stock block's | 0 | 0 | 0 | 0 | 0 | 0 | 0 | sign-off drc, lvs |
+| coverage | 90% of lines and branches | 99.84% and 99.47% | 99.84% and 99.48% | 99.85% and 99.66% | 99.85% and 99.66% | 99.85% and 99.68% | 99.85% and 99.68% | 99.85% and 99.66% | sign-off coverage |
+| mutants | 26 of 30, 14 of 20 in control logic | 30 of 30, 17 of 20 | 30 of 30, 17 of 20 | 30 of 30, 17 of 20 | 30 of 30, 18 of 20 | 30 of 30, 17 of 20 | 30 of 30, 17 of 20 | 30 of 30, 17 of 20 | sign-off mutants |
+| scan | full scan, 17 chains | 16 x 673 or 674 and 230 flops | 16 x 674 or 675 and 230 flops | 16 x 674 or 675 and 298 flops | 16 x 674 or 675 and 298 flops | 16 x 698 or 699 (32 spare flops among them) and 298 flops | the base's chains | 16 x 676 or 677 (29 spare flops among them) and 298 flops | own scan checks and shift run |
+| power, workload run, typical | (no limit) | 133.2 mW, of which SRAM 110.8 mW | 133.3 mW | 133.5 mW | 165.8 mW, of which SRAM 137.8 mW | 168.0 mW | 168.0 mW | 133.3 mW | sign-off power |
 
 ## Hand-off views
 
@@ -225,14 +244,15 @@ check on its routed database (runs/ring_eco.rst, doc/eco.rst).
 `make five-slot-views` the derivative's in `build/five_slot/views`, and
 `make five-slot-metal-eco-views` the metal-only change's in
 `build/five_slot_metal_eco/views`, both named
-after their cell `jarnsaxa_dma_five_slot`: GDS merged
+after their cell `jarnsaxa_dma_five_slot`, and `make compact-views` the
+compact outline's in `build/compact/views`: GDS merged
 with the kit's cells, the netlist without fill and taps, SPEF, the abstract
 LEF, Liberty at the slow, typical and fast corners, and a self-contained SDC
 for each mode and corner. The abstract and the Liberty files are committed
 under `views/jarnsaxa_dma/`, `views/jarnsaxa_dma_eco/`,
 `views/jarnsaxa_dma_ring_eco/`, `views/jarnsaxa_dma_fast/`,
-`views/jarnsaxa_dma_five_slot/` and
-`views/jarnsaxa_dma_five_slot_metal_eco/`, and each
+`views/jarnsaxa_dma_five_slot/`,
+`views/jarnsaxa_dma_five_slot_metal_eco/` and `views/jarnsaxa_dma_compact/`, and each
 sign-off proves them equal to the ones just built. `make check-views`,
 `make check-eco-views` and `make check-ring-eco-views` read the constraints
 back in a bare timer and compare every port's slack with the flow's, and
@@ -244,7 +264,8 @@ holds the late change's abstract to the outline and pins of the frozen one,
 `make compare-fast-abstract` and `make compare-five-slot-abstract` hold
 the speed grade's and the derivative's to the frozen one, and
 `make compare-five-slot-metal-eco-abstract` the metal-only change's to the
-derivative's, supply pins included. The integration notes (doc/integration.rst) give
+derivative's, supply pins included. `make compact-checks` holds the
+compact's north pins to the frozen abstract. The integration notes (doc/integration.rst) give
 pins, supplies, clocks, budgets, resets, scan chains and what differs
 between the designs.
 
@@ -341,9 +362,41 @@ its weaknesses:
 - The three control mutants of the released designs survive in it too.
 - Batches of one exchange are still limited by the status service over the
   ring, at about (R + T) / 5 cycles per exchange.
-- The flow's setup slack fell from +106.4 to +74.1 ps when the spare flops
-  were held through repair (runs/five_slot_spares.rst). No spare flop lies
-  on the worst paths, and the cause was not traced.
+- Its setup slack at SS fell from +167.9 ps in release 1.3 to +82.0 ps.
+  The trace found the counters' cells, wires and clock unchanged and the
+  whole loss in their Vt: repair turns paths that meet back to regular Vt
+  down to the slack of the worst path that it still works on, which the
+  scoreboard fix lowered by about 47 ps and the spare flops held from the
+  stitch on by about 36 ps more (runs/five_slot_spares.rst). The released
+  base keeps its flow; the split rests on one scratch build of each kind.
+
+### The compact outline
+
+The compact outline meets every limit of its own. These are its
+weaknesses:
+
+- It is not a drop-in for the released outline. Its north edge and pins are
+  the released ones, but its south, east and west edges, its ring pins on
+  M6 beside the store and its shorter M9 straps need a chip floorplan of
+  their own (doc/integration.rst).
+- It has spare cells but no metal revision field, since its only source
+  change is the top's name, so a metal-only change of it would leave the ID
+  unchanged (design review R1.5-8).
+- Its SRAM clock pins arrive 33.0 to 60.5 ps ahead of the registers at SS
+  and 18.5 to 35.6 ps at FF, around the planned 50 ps, as in the released
+  designs.
+- Its routing is denser than the released part's: a global route of the
+  first placement used 23.0% of the tracks against 18.1%, with M6 doubled
+  by the ring wires over the store, though without overflow.
+- Holding the spare flops from routing on, the fix that the derivative's
+  trace pointed to, moved the compact's counters up by at least 10 ps, but
+  another path became the worst and the worst slack stayed within 1.1 ps
+  (runs/compact.rst). Its worst path is now an AXI input,
+  `m_axi_wready`, at +112.3 ps.
+- Its drop was never measured with the released strap widths, since it
+  took the speed grade's from the first layout.
+- The three control mutants of the released designs survive in it too, and
+  the rate at a 24,000-cycle round trip is 129.01, as in the ring ECO.
 
 ### The metal-only change
 
@@ -375,6 +428,7 @@ its weaknesses:
 | [doc/layout_fast.png](doc/layout_fast.png) | the speed grade's layout |
 | [doc/layout_five_slot.png](doc/layout_five_slot.png) | the five-slot derivative's base, with its spare groups |
 | [doc/layout_five_slot_metal_eco.png](doc/layout_five_slot_metal_eco.png) | the metal-only change, with the spare cells it took |
+| [doc/layout_compact.png](doc/layout_compact.png) | the compact outline's layout, with its spare groups |
 | [runs/](runs/) | the table of layout runs and a record of each run that decided something |
 | [tools/README.rst](tools/README.rst) | which tool runs each step, with versions |
 
@@ -387,24 +441,30 @@ The test command, which CI runs, is
 It runs the sign-off command's function checks (lock, design, the bench's
 runs, mutants and coverage), the same lock, design and bench checks on the
 patched sources of both late changes, of the speed grade, of the
-derivative and of its metal-only change, the flow through global placement with the equivalence check of
-the placed netlist against the RTL and the early sign-off of the placed
-layout for the frozen design, the speed grade and the derivative, and the
-project's floorplan and scan checks on the frozen design and the derivative,
-with the bad inputs that each check must reject. On a clean clone it passed
-its 16 steps in 21 min 12 s, beside two sign-off runs. CI does not build the
-metal-only layout, which needs the derivative's routed base, so its early
-sign-off is left to `make signoff`.
+derivative, of its metal-only change and of the compact outline, the flow
+through global placement with the equivalence check of the placed netlist
+against the RTL and the early sign-off of the placed layout for the frozen
+design, the speed grade, the derivative and the compact outline, and the
+project's floorplan and scan checks on the frozen design, the derivative
+and the compact outline, the compact's north-edge check among them, with
+the bad inputs that each check must reject. Independent steps run side by
+side at 4 threads each. On a clean clone it passed its 20 steps in 16 min
+9 s. CI does not build the metal-only layout, which needs the derivative's
+routed base, so its early sign-off is left to `make signoff`.
 
-`make signoff` rebuilds the six designs from a clean checkout: the frozen
+`make signoff` rebuilds the seven designs from a clean checkout: the frozen
 design to GDS and its hand-off views, the late change on the frozen routed
 database (`make eco`), the ring ECO on the late change's routed database
 (`make ring-eco`), the speed grade and the derivative's base from synthesis
-(`make fast`, `make five-slot`), and the metal-only change on the base's
-routed database (`make five-slot-metal-eco`), each with its views. It runs the whole
+(`make fast`, `make five-slot`), the metal-only change on the base's
+routed database (`make five-slot-metal-eco`) and the compact outline from
+synthesis (`make compact`), each with its views. It runs the whole
 sign-off, the project's own checks and the read-back of the hand-off
 constraints on each, and each ECO's two equivalence proofs, and fails if
-any part fails. The sign-off compares each design's figures with
+any part fails. The three independent chains (the frozen design and its
+two changes; the speed grade, the derivative and its metal-only change;
+the compact outline) run side by side at 5 threads each, with their logs
+in `build/signoff_*.log`. The sign-off compares each design's figures with
 runs/signoff.csv and fails on a drift past its bars; `make record` rewrites
 that file after a change that moves the figures, to be committed with it.
 `make model` runs the protocol models (outside CI). Stages restart from the
@@ -433,12 +493,13 @@ also needs Debian's `rumur`.
 | flow/ | constraints by mode, flow settings, one script per layout stage, the mesh stop's port order |
 | fast/ | the speed grade's settings, constraints, sources list and make targets |
 | five_slot/ | the derivative's RTL patch, settings (spare plan included), constraints, sources list and make targets |
+| compact/ | the compact outline's patch (the top's name), settings, sources list and make targets |
 | tools/ | tool commands, the synthesis script, equivalence and simulation recipes |
 | checks/ | the project's own checks that the sign-off command does not make |
-| signoff/ | the sign-off configurations of the six designs, the locked limits and the ECOs' frozen tables |
+| signoff/ | the sign-off configurations of the seven designs, the locked limits, the feed points and the ECOs' frozen tables |
 | tests/cases/ | bad inputs that each own check must reject |
 | eco/ | the late changes: their patches on a copy of the sources, the cone matching, the ECO layout stage, and the metal-only stage (mapping onto spares, held routing, splice and check) |
-| views/ | committed abstracts and Liberty of the six designs, generated by make views, eco-views, ring-eco-views, fast-views, five-slot-views and five-slot-metal-eco-views |
+| views/ | committed abstracts and Liberty of the seven designs, generated by make views, eco-views, ring-eco-views, fast-views, five-slot-views, five-slot-metal-eco-views and compact-views |
 | runs/ | run table and records |
 | doc/ | the specification and notes |
 
