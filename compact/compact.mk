@@ -77,12 +77,15 @@ compact-xcheck: $(COMPACT_SOURCE)/applied
 	$(COMPACT_FLOW) $(COMPACT_BENCH) xcheck
 
 # SIGN-OFF
+# With the own checks, the read-back of the hand-off constraints and the
+# placed netlist's proof against the RTL.
 compact-signoff: compact-views
 	status=0; \
 	signoff run signoff/jarnsaxa_dma_compact.toml -j $(THREADS) || status=1; \
 	$(MAKE) compact-checks || status=1; \
 	$(MAKE) compact-xcheck || status=1; \
 	$(COMPACT_FLOW) check-views || status=1; \
+	$(COMPACT_FLOW) equivalence || status=1; \
 	exit $$status
 
 # COMMITTED VIEWS AND PICTURE
