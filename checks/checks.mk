@@ -152,6 +152,15 @@ checks-negative-spares: $(cases)/floorplan_spare_untied.odb
 	    > $(cases)/floorplan_spare_untied.out 2>&1
 	checks/new_failures.sh $(cases)/good_spares.out $(cases)/floorplan_spare_untied.out
 
+# Bad input for the outline targets, on a level with targets of its own
+.PHONY: checks-negative-outline
+checks-negative-outline: $(CHECK_PLACED_DATABASE) $(CHECK_SYNTH_NETLIST)
+	@mkdir -p $(cases)
+	-CHECK_DATABASE=$(CHECK_PLACED_DATABASE) CHECK_SETTINGS=$(FLOW_SETTINGS) $(floorplan_check) > $(cases)/good_outline.out 2>&1
+	-CHECK_DATABASE=$(CHECK_PLACED_DATABASE) CHECK_SETTINGS=tests/cases/floorplan_released_targets.tcl $(floorplan_check) \
+	    > $(cases)/floorplan_released_targets.out 2>&1
+	checks/new_failures.sh $(cases)/good_outline.out $(cases)/floorplan_released_targets.out
+
 # Bad inputs for the clock check, on the routed layout
 $(CHECK_DIR)/cases/%.routed.odb: tests/cases/%.tcl $(CHECK_ROUTED_DATABASE)
 	@mkdir -p $(dir $@)

@@ -71,7 +71,7 @@ compact-checks: compact
 # Floorplan, scan and north-edge targets on the placed layout, for CI.
 compact-placed-checks: $(COMPACT_SOURCE)/applied
 	$(COMPACT_FLOW) $(COMPACT_CHECKS) CHECK_FINAL_NETLIST=$(COMPACT_BUILD)/checks/placed.v \
-	    checks checks-negative-spares check-north-edge checks-negative-north-edge
+	    checks checks-negative-spares checks-negative-outline check-north-edge checks-negative-north-edge
 
 compact-xcheck: $(COMPACT_SOURCE)/applied
 	$(COMPACT_FLOW) $(COMPACT_BENCH) xcheck
