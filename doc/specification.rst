@@ -1540,9 +1540,9 @@ The grid keeps the released 5.4 um pitch, the M8 and M9 mesh of 1.6 um
 straps, and the speed grade's M5 (0.312 um) and M7 (0.64 um) straps from
 the first layout. The horizontal M6 and M8 straps keep their released
 distances from the north edge, which takes their offsets from the core's
-south edge 3.24 um up, since the core is 2.4 pitches shorter. The chip grid contacts the block at the released pitch
-measured from the north edge, which stays where it was in the chip. The
-compact's feed points are therefore 30 um apart in rows at 0.03, 30.03,
+south edge 3.24 um up, since the core is 2.4 pitches shorter. The chip
+grid contacts the block at the released pitch measured from the north
+edge, which stays where it was in the chip. The compact's feed points are therefore 30 um apart in rows at 0.03, 30.03,
 60.03 and 90.03 um below the north edge (y = 92.04, 62.04, 32.04 and
 2.04 um), on the M9 strap of each net nearest x = 15, 45, ..., 255 um, 36
 points a net, in ``signoff/jarnsaxa_dma_compact.sources.toml``. Anchored at
