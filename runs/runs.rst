@@ -65,6 +65,13 @@ Compact, first layout       sign-off        +123.6  0    +11.1   0         0    
 Compact, spare flops later  sign-off slack  +122.5  0    +11.1   0         0    --                  sign-off
 Compact, straps from north  sign-off ir     +111.7  0    +11.0   0         0    --                  flow
 Compact, recorded           sign-off        +112.3  0    +11.1   0         0    7,192 um2 of cells  sign-off
+Release 1.5, seven designs  release         +162.5  0    +10.3   0         0    7,090 um2 of cells  sign-off
+                                            +114.1       +10.3                  7,117 um2 (ECO)
+                                            +114.1       +10.3                  7,160 um2 (ring)
+                                            +48.9        +11.6                  7,246 um2 (fast)
+                                            +82.0        +10.3   1 adj.         7,477 um2 (base)
+                                            +81.9        +10.3                  7,477 um2 (metal)
+                                            +112.3       +11.1   0              7,192 um2 (compact)
 ==========================  ==============  ======  ===  ======  ========  ===  ==================  ===============
 
 In the overflow column, "adj." counts gcell edges over the capacity that
@@ -92,3 +99,4 @@ The records of the runs:
 - ``release_1_4.rst``: ``make signoff`` from a clean checkout of release 1.4, uninterrupted for all six designs, with its disk use, and the release runs of the six designs
 - ``five_slot_metal_eco.rst``: the metal-only change: its changed cones, the two results that the wiring check refused, the nets and layers changed, the cell count of the revision pair, and the recorded sign-off with its own checks
 - ``compact.rst``: the compact outline's floorplan, its first placement with the picture and congestion map (``compact_first_place.png``, ``compact_first_congestion.png``), the spare flops held from routing on, the horizontal straps kept against the north edge with the drop maps (``drop_compact_first.png``, ``drop_compact.png``), and the recorded sign-off with its own checks
+- ``release_1_5.rst``: ``make signoff`` from a clean checkout of release 1.5, whose metal-only sign-off the kernel killed for lack of memory beside three release runs, its memory and disk use, and the release runs of the seven designs
