@@ -34,7 +34,9 @@ doc/layout_compact.png.
 
 ## Status
 
-All seven designs are signed off. The frozen design
+Each of the seven designs has given SIGNOFF PASS, but no single `make
+signoff` has yet passed all seven without a break: release 1.5's lost the
+metal-only level's sign-off to a lack of memory (below). The frozen design
 (`signoff/jarnsaxa_dma.toml`), the late change built as an ECO on the
 frozen design's routed database (`signoff/jarnsaxa_dma_eco.toml`), the
 ring ECO built on the late change's routed database
