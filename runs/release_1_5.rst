@@ -155,4 +155,6 @@ and we did not trace the difference.
 
 The checkout was still clean afterwards. CI (``bash .ci/run``) on a clean
 clone of commit dc15eed, which has the release's CI steps but for the
-compact's outline bad input, passed its 20 steps in 16 min 9 s.
+compact's outline bad input, passed its 20 steps in 16 min 9 s beside a
+sign-off run, and on a clean clone of the record's commit 7e76052, with
+nothing else running, in 11 min 57 s.

@@ -474,8 +474,8 @@ design, the speed grade, the derivative and the compact outline, and the
 project's floorplan and scan checks on the frozen design, the derivative
 and the compact outline, the compact's north-edge check among them, with
 the bad inputs that each check must reject. Independent steps run side by
-side at 4 threads each. On a clean clone it passed its 20 steps in 16 min
-9 s. CI does not build the metal-only layout, which needs the derivative's
+side at 4 threads each. On a clean clone of commit 7e76052 it passed its
+20 steps in 11 min 57 s with nothing else running. CI does not build the metal-only layout, which needs the derivative's
 routed base, so its early sign-off is left to `make signoff`.
 
 `make signoff` rebuilds the seven designs from a clean checkout: the frozen
