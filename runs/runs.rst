@@ -5,74 +5,81 @@ Each row is a run of the flow that decided something. Slack is in ps, at
 the slow corner for setup and at the worse corner for hold, timed as the
 last column says. DRC counts the router's markers after detailed routing.
 
-==========================  ==============  ======  ===  ======  ========  ===  ==================  ===============
-Run                         Stage reached   WNS     TNS  Hold    Overflow  DRC  Area                Timed on
-==========================  ==============  ======  ===  ======  ========  ===  ==================  ===============
-Placement                   placement       +124.0  0    --      0         --   15,061 um2, 57%     ideal clocks
-First route                 detailed route  +150.7  0    +10.0   0         237  --                  global routes
-Scoreboard on track         detailed route  +138.3  0    +10.1   0         9    --                  global routes
-Gap between the banks       GDS             +160.5  0    +10.7   0         0    --                  global routes
-First whole sign-off        sign-off        +171.0  0    +10.9   0         0    7,099 um2 of cells  sign-off
-Macro grids up to M8        GDS             +165.9  0    +10.7   0         0    --                  extracted
-Mesh at 5.4 um, 2.0 wide    detailed route  --      --   --      0         131  --                  --
-Mesh at 5.4 um, 1.6 wide    GDS             +153.2  0    +10.2   0         0    --                  extracted
-Second whole sign-off       sign-off        +162.5  0    +10.3   0         0    7,090 um2 of cells  sign-off
-Clean checkout, make        sign-off        +162.5  0    +10.3   0         0    7,090 um2 of cells  sign-off
-Hand-off views              views           +153.2  0    +10.3   --        --   --                  extracted
-ECO, first layout           GDS             +29.2   0    +9.5    0         0    238 cells added     extracted
-ECO, second layout          sign-off        +90.4   0    +10.3   0         0    7,116 um2 of cells  sign-off
-ECO, third layout           sign-off        +114.1  0    +10.3   0         0    7,117 um2 of cells  sign-off
-Release 1.0, both designs   release         +162.5  0    +10.3   0         0    7,090 um2 of cells  sign-off
+==========================  ==============  ======  ===  ======  ========  ===  ====================  ===============
+Run                         Stage reached   WNS     TNS  Hold    Overflow  DRC  Area                  Timed on
+==========================  ==============  ======  ===  ======  ========  ===  ====================  ===============
+Placement                   placement       +124.0  0    --      0         --   15,061 um2, 57%       ideal clocks
+First route                 detailed route  +150.7  0    +10.0   0         237  --                    global routes
+Scoreboard on track         detailed route  +138.3  0    +10.1   0         9    --                    global routes
+Gap between the banks       GDS             +160.5  0    +10.7   0         0    --                    global routes
+First whole sign-off        sign-off        +171.0  0    +10.9   0         0    7,099 um2 of cells    sign-off
+Macro grids up to M8        GDS             +165.9  0    +10.7   0         0    --                    extracted
+Mesh at 5.4 um, 2.0 wide    detailed route  --      --   --      0         131  --                    --
+Mesh at 5.4 um, 1.6 wide    GDS             +153.2  0    +10.2   0         0    --                    extracted
+Second whole sign-off       sign-off        +162.5  0    +10.3   0         0    7,090 um2 of cells    sign-off
+Clean checkout, make        sign-off        +162.5  0    +10.3   0         0    7,090 um2 of cells    sign-off
+Hand-off views              views           +153.2  0    +10.3   --        --   --                    extracted
+ECO, first layout           GDS             +29.2   0    +9.5    0         0    238 cells added       extracted
+ECO, second layout          sign-off        +90.4   0    +10.3   0         0    7,116 um2 of cells    sign-off
+ECO, third layout           sign-off        +114.1  0    +10.3   0         0    7,117 um2 of cells    sign-off
+Release 1.0, both designs   release         +162.5  0    +10.3   0         0    7,090 um2 of cells    sign-off
                                             +114.1       +10.3                  7,117 um2 (ECO)
-Ring ECO, first layout      GDS             +81.7   0    +10.7   0         0    558 cells added     extracted
-Ring ECO, clock copies      GDS             +88.7   0    +10.7   0         0    372 cells added     extracted
-Ring ECO, third layout      sign-off        +114.1  0    +10.3   0         0    409 cells added     sign-off
-Ring ECO, fourth layout     sign-off        +114.1  0    +10.3   0         0    365 cells added     sign-off
-Ring ECO, fifth layout      sign-off        +114.1  0    +10.3   0         0    7,160 um2 of cells  sign-off
-Release 1.1, three designs  release         +162.5  0    +10.3   0         0    7,090 um2 of cells  sign-off
+Ring ECO, first layout      GDS             +81.7   0    +10.7   0         0    558 cells added       extracted
+Ring ECO, clock copies      GDS             +88.7   0    +10.7   0         0    372 cells added       extracted
+Ring ECO, third layout      sign-off        +114.1  0    +10.3   0         0    409 cells added       sign-off
+Ring ECO, fourth layout     sign-off        +114.1  0    +10.3   0         0    365 cells added       sign-off
+Ring ECO, fifth layout      sign-off        +114.1  0    +10.3   0         0    7,160 um2 of cells    sign-off
+Release 1.1, three designs  release         +162.5  0    +10.3   0         0    7,090 um2 of cells    sign-off
                                             +114.1       +10.3                  7,117 um2 (ECO)
                                             +114.1       +10.3                  7,160 um2 (ring)
-Speed grade, first layout   sign-off        +61.8   0    +11.6   0         0    7,241 um2 of cells  sign-off
-Speed grade, wide straps    sign-off        +64.2   0    +12.0   0         0    7,229 um2 of cells  sign-off
-Speed grade, M7 at 0.64     GDS             +82.6   0    --      0         0    83 V6 deck markers  extracted
-Speed grade, M6 released    GDS             +57.3   0    --      0         0    drc and ir only     extracted
-Speed grade, M5 at 0.312    GDS             +44.6   0    --      0         0    drc and ir only     extracted
-Speed grade, kept grid      sign-off        +48.9   0    +11.6   0         0    7,247 um2 of cells  sign-off
-Release 1.2, four designs   release         +162.5  0    +10.3   0         0    7,090 um2 of cells  sign-off
+Speed grade, first layout   sign-off        +61.8   0    +11.6   0         0    7,241 um2 of cells    sign-off
+Speed grade, wide straps    sign-off        +64.2   0    +12.0   0         0    7,229 um2 of cells    sign-off
+Speed grade, M7 at 0.64     GDS             +82.6   0    --      0         0    83 V6 deck markers    extracted
+Speed grade, M6 released    GDS             +57.3   0    --      0         0    drc and ir only       extracted
+Speed grade, M5 at 0.312    GDS             +44.6   0    --      0         0    drc and ir only       extracted
+Speed grade, kept grid      sign-off        +48.9   0    +11.6   0         0    7,247 um2 of cells    sign-off
+Release 1.2, four designs   release         +162.5  0    +10.3   0         0    7,090 um2 of cells    sign-off
                                             +114.1       +10.3                  7,117 um2 (ECO)
                                             +114.1       +10.3                  7,160 um2 (ring)
                                             +48.9        +11.6                  7,246 um2 (fast)
-Five-slot, trial layouts    detailed route  +160.7  0    +11.5   4 adj.    0    --                  extracted
-Five-slot, first layout     sign-off        +167.9  0    +11.5   4 adj.    0    7,431 um2 of cells  sign-off
-Five-slot, recorded         sign-off        +167.9  0    +11.5   4 adj.    0    7,431 um2 of cells  sign-off
-Release 1.3, five designs   release         +162.5  0    +10.3   0         0    7,090 um2 of cells  sign-off
+Five-slot, trial layouts    detailed route  +160.7  0    +11.5   4 adj.    0    --                    extracted
+Five-slot, first layout     sign-off        +167.9  0    +11.5   4 adj.    0    7,431 um2 of cells    sign-off
+Five-slot, recorded         sign-off        +167.9  0    +11.5   4 adj.    0    7,431 um2 of cells    sign-off
+Release 1.3, five designs   release         +162.5  0    +10.3   0         0    7,090 um2 of cells    sign-off
                                             +114.1       +10.3                  7,117 um2 (ECO)
                                             +114.1       +10.3                  7,160 um2 (ring)
                                             +48.9        +11.6                  7,246 um2 (fast)
                                             +167.9       +11.5   4 adj.         7,431 um2 (five)
-Five-slot base, trials      detailed route  +134.9  0    +42.1   --        0    --                  flow
-Five-slot base, RTL fix     detailed route  +106.4  0    +38.7   --        0    --                  flow
-Five-slot base, recorded    sign-off        +82.0   0    +10.3   1 adj.    0    7,477 um2 of cells  sign-off
-Metal-only, first stages    wiring check    --      --   --      --        0    --                  stage
-Metal-only, recorded        sign-off        +81.9   0    +10.3   --        0    7,477 um2 of cells  sign-off
-Release 1.4, six designs    release         +162.5  0    +10.3   0         0    7,090 um2 of cells  sign-off
+Five-slot base, trials      detailed route  +134.9  0    +42.1   --        0    --                    flow
+Five-slot base, RTL fix     detailed route  +106.4  0    +38.7   --        0    --                    flow
+Five-slot base, recorded    sign-off        +82.0   0    +10.3   1 adj.    0    7,477 um2 of cells    sign-off
+Metal-only, first stages    wiring check    --      --   --      --        0    --                    stage
+Metal-only, recorded        sign-off        +81.9   0    +10.3   --        0    7,477 um2 of cells    sign-off
+Release 1.4, six designs    release         +162.5  0    +10.3   0         0    7,090 um2 of cells    sign-off
                                             +114.1       +10.3                  7,117 um2 (ECO)
                                             +114.1       +10.3                  7,160 um2 (ring)
                                             +48.9        +11.6                  7,246 um2 (fast)
                                             +82.0        +10.3   1 adj.         7,477 um2 (base)
                                             +81.9        +10.3                  7,477 um2 (metal)
-Compact, first layout       sign-off        +123.6  0    +11.1   0         0    --                  sign-off
-Compact, spare flops later  sign-off slack  +122.5  0    +11.1   0         0    --                  sign-off
-Compact, straps from north  sign-off ir     +111.7  0    +11.0   0         0    --                  flow
-Compact, recorded           sign-off        +112.3  0    +11.1   0         0    7,192 um2 of cells  sign-off
-Release 1.5, seven designs  release         +162.5  0    +10.3   0         0    7,090 um2 of cells  sign-off
+Compact, first layout       sign-off        +123.6  0    +11.1   0         0    --                    sign-off
+Compact, spare flops later  sign-off slack  +122.5  0    +11.1   0         0    --                    sign-off
+Compact, straps from north  sign-off ir     +111.7  0    +11.0   0         0    --                    flow
+Compact, recorded           sign-off        +112.3  0    +11.1   0         0    7,192 um2 of cells    sign-off
+Release 1.5, seven designs  release         +162.5  0    +10.3   0         0    7,090 um2 of cells    sign-off
                                             +114.1       +10.3                  7,117 um2 (ECO)
                                             +114.1       +10.3                  7,160 um2 (ring)
                                             +48.9        +11.6                  7,246 um2 (fast)
                                             +82.0        +10.3   1 adj.         7,477 um2 (base)
                                             +81.9        +10.3                  7,477 um2 (metal)
                                             +112.3       +11.1   0              7,192 um2 (compact)
-==========================  ==============  ======  ===  ======  ========  ===  ==================  ===============
+Release 1.5, make again     release         +162.5  0    +10.3   0         0    7,090 um2 of cells    sign-off
+                                            +114.1       +10.3                  7,117 um2 (ECO)
+                                            +114.1       +10.3                  7,160 um2 (ring)
+                                            +48.9        +11.6                  7,246 um2 (fast)
+                                            +82.0        +10.3   1 adj.         7,477 um2 (base)
+                                            +81.9        +10.3                  7,477 um2 (metal)
+                                            +112.3       +11.1   0              7,192 um2 (compact)
+==========================  ==============  ======  ===  ======  ========  ===  ====================  ===============
 
 In the overflow column, "adj." counts gcell edges over the capacity that
 the routing adjustment leaves, each of which still had free tracks.
@@ -99,4 +106,4 @@ The records of the runs:
 - ``release_1_4.rst``: ``make signoff`` from a clean checkout of release 1.4, uninterrupted for all six designs, with its disk use, and the release runs of the six designs
 - ``five_slot_metal_eco.rst``: the metal-only change: its changed cones, the two results that the wiring check refused, the nets and layers changed, the cell count of the revision pair, and the recorded sign-off with its own checks
 - ``compact.rst``: the compact outline's floorplan, its first placement with the picture and congestion map (``compact_first_place.png``, ``compact_first_congestion.png``), the spare flops held from routing on, the horizontal straps kept against the north edge with the drop maps (``drop_compact_first.png``, ``drop_compact.png``), and the recorded sign-off with its own checks
-- ``release_1_5.rst``: ``make signoff`` from a clean checkout of release 1.5, whose metal-only sign-off the kernel killed for lack of memory beside three release runs, its memory and disk use, and the release runs of the seven designs
+- ``release_1_5.rst``: two runs of ``make signoff`` from clean checkouts of release 1.5: the second passed uninterrupted for all seven designs, the first lost its metal-only sign-off to the kernel's out-of-memory killer beside three release runs; their memory and disk use, the release runs of the seven designs on each build, and the trace of the speed grade's port register skew

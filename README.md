@@ -34,9 +34,9 @@ doc/layout_compact.png.
 
 ## Status
 
-Each of the seven designs has given SIGNOFF PASS, but no single `make
-signoff` has yet passed all seven without a break: release 1.5's lost the
-metal-only level's sign-off to a lack of memory (below). The frozen design
+Each of the seven designs has given SIGNOFF PASS, and one uninterrupted
+`make signoff` from a clean checkout passed all seven (release 1.5,
+below). The frozen design
 (`signoff/jarnsaxa_dma.toml`), the late change built as an ECO on the
 frozen design's routed database (`signoff/jarnsaxa_dma_eco.toml`), the
 ring ECO built on the late change's routed database
@@ -52,14 +52,13 @@ runs/speed_grade.rst, runs/five_slot.rst, runs/five_slot_spares.rst,
 runs/five_slot_metal_eco.rst, runs/compact.rst).
 
 **Release 1.5 is commit 39cf4d4.** It adds the compact outline. From a
-clean checkout of it with an empty build folder, `make signoff` rebuilt all
-seven designs and their views and ran every check in 152 minutes, but it
-did not pass uninterrupted: it ended with exit status 2, because the
-metal-only level's sign-off was killed by the kernel for lack of memory
-while three release runs ran beside the chains (46.1 of 47 GB used). Every
-other design gave SIGNOFF PASS in it, the killed level's own checks passed,
-and the final DEFs of the six earlier designs are byte for byte those of
-release 1.4. `signoff run --release` on the same build then gave
+clean checkout of its record commit 55147c1 (which changes only README.md,
+runs/ and one rewrapped paragraph of the specification) with an empty
+build folder, one uninterrupted `make signoff` rebuilt all seven designs
+and their views, ran every check and passed in 147 minutes, each design
+giving SIGNOFF PASS with the lock compared. The final DEFs of the six
+earlier designs are byte for byte those of release 1.4. `signoff run
+--release` on the same build then gave
 `SIGNOFF PASS jarnsaxa_dma: 30 passed`,
 `SIGNOFF PASS jarnsaxa_dma_eco: 31 passed`,
 `SIGNOFF PASS jarnsaxa_dma_ring_eco: 31 passed`,
@@ -67,8 +66,11 @@ release 1.4. `signoff run --release` on the same build then gave
 `SIGNOFF PASS jarnsaxa_dma_five_slot: 30 passed`,
 `SIGNOFF PASS jarnsaxa_dma_five_slot_metal_eco: 31 passed` and
 `SIGNOFF PASS jarnsaxa_dma_compact: 30 passed`
-(runs/release_1_5.rst). An uninterrupted `make signoff` of all seven
-designs, with at most one release run beside it, is still to be run.
+(runs/release_1_5.rst). A first `make signoff`, of 39cf4d4, had ended with
+exit status 2: the kernel killed the metal-only level's sign-off for lack
+of memory while three release runs ran beside the chains (46.1 of 47 GB
+used); its other six designs passed, as did all seven release runs on that
+build.
 
 **Release 1.4 is commit cb940db.** It gives the derivative's base spare
 cells and a metal revision field and adds its metal-only change. From a
@@ -233,7 +235,7 @@ check on its routed database (runs/ring_eco.rst, doc/eco.rst).
 | core clock, mode func, SS 0.63 V 100 C | 1.0 ns, setup slack at least 0 | +162.5 ps | +114.1 ps | +114.1 ps | 0.8 ns: +48.9 ps | +82.0 ps | +81.9 ps | +112.3 ps | sign-off slack |
 | hold at SS and FF, 5% OCV | slack at least 0 | +10.3 ps (FF) | +10.3 ps (FF) | +10.3 ps (FF) | +11.6 ps (FF) | +10.3 ps (FF) | +10.3 ps (FF) | +11.1 ps (FF) | sign-off slack |
 | setup and hold uncertainty | 30 ps and 10 ps | set in both modes | set in both modes | set in both modes | set in both modes | set in both modes | set in both modes | set in both modes | sign-off sdc |
-| port budgets (AXI and remap 380 ps, descriptor 450 ps, shootdown 550 ps, ring 4 ns) | as the limits | met, port register skew 17.2 ps | met, 17.3 ps | met, 17.1 ps | 304, 360 and 440 ps, ring 4 ns: met, port register skew 13.4 ps (10.7 ps in release 1.4 on the same DEF, not traced) | met, port register skew 12.8 ps | met, port register skew 12.8 ps | met, port register skew 11.3 ps | sign-off sdc, slack, clocks |
+| port budgets (AXI and remap 380 ps, descriptor 450 ps, shootdown 550 ps, ring 4 ns) | as the limits | met, port register skew at SS 17.2 ps | met, 17.3 ps | met, 17.1 ps | 304, 360 and 440 ps, ring 4 ns: met, port register skew 10.7 ps | met, port register skew 12.8 ps | met, port register skew 12.8 ps | met, port register skew 11.3 ps | sign-off sdc, slack, clocks |
 | ring clock 100 MHz, mode shift 100 MHz | slack at least 0 | shift setup +754 ps at SS | +754 ps | +750 ps | +532.9 ps | +768.6 ps | +768.6 ps | +766.5 ps | sign-off slack |
 | clock slew at registers, typical | at most 60 ps | 26.1 ps | 26.4 ps | 27.6 ps | 26.8 ps | 26.9 ps | 26.9 ps | 27.2 ps | sign-off clocks |
 | clock trees of an ECO | each clock within its own start skew and latency, or the specification's bars for it |  | not held to the frozen layout's | met; `clk_ring` skew 16.5 ps against its 30 ps bar (5.6 ps at the start), latency up 16.6 ps against 30 ps, late arrivals at SS | -- | -- | the base's tree, 0 changes (sign-off frozen) | -- | own check-clocks, clock_latency.tcl |
@@ -323,11 +325,11 @@ between the designs.
   above the 1.5% that the requirements set for one change. Each holds its
   own budget, and the late change's database stays the ECO database of the
   requirements.
-- Release 1.5's `make signoff` did not pass uninterrupted. With three
-  release runs beside its three chains the machine ran out of memory and
-  the kernel killed the metal-only level's sign-off (runs/release_1_5.rst).
-  `make signoff` alone peaks near 32 GB, so it leaves room for one release
-  run beside it. The whole run has not yet been repeated.
+- `make signoff` alone peaks near 35 GB of the machine's 47 GB, and three
+  release runs side by side reached 32.6 GB, so at most one release run
+  fits beside it. With three beside it, release 1.5's first `make signoff`
+  lost a sign-off to the kernel's out-of-memory killer
+  (runs/release_1_5.rst).
 
 ### The speed grade
 
@@ -495,10 +497,11 @@ runs/signoff.csv and fails on a drift past its bars; `make record` rewrites
 that file after a change that moves the figures, to be committed with it.
 `make model` runs the protocol models (outside CI). Stages restart from the
 first one whose inputs changed in content. On this machine `make signoff`
-took 152 minutes with its three chains at 5 threads each, used up to 32 GB
-of memory alone, and its build folder reached about 31 GB with the seven
-release runs (runs/release_1_5.rst); older build folders must be cleared
-first, and at most one release run fits in memory beside it.
+took 147 minutes with its three chains at 5 threads each, used up to
+34.7 GB of memory alone, and its build folder reached 28.7 GB, and 33.1 GB
+with the seven release runs (runs/release_1_5.rst); older build folders
+must be cleared first, and at most one release run fits in memory beside
+it.
 
 The project needs the machine's `signoff` command, which is its sign-off, and
 the synthesis, layout, simulation and equivalence tools named in
