@@ -206,6 +206,39 @@ constraints and the placed netlist's equivalence):
 - the placed netlist proved equal to the compact's RTL, which is the ring
   ECO's patched RTL with the top renamed.
 
-Not checked: the compact's drop with the released strap widths, since it
-took the speed grade's from the first layout, and the compact in a chip
-floorplan, whose grid and neighbours are outside this block.
+Drop with the released strap widths
+-----------------------------------
+
+The compact took the speed grade's wider M5 and M7 straps from its first
+layout. To measure what they give it, a scratch clone of commit 2e8f580
+changed one line of ``compact/settings.tcl``, to the released widths
+(``set strap_widths {M5 0.12 M6 0.288 M7 0.544}``), rebuilt the compact
+from synthesis in a build folder of its own (``make compact THREADS=8``)
+and ran the drop check alone (``signoff run
+signoff/jarnsaxa_dma_compact.toml --only ir -j 8``) on that layout::
+
+    PASS  ir           2 of 2 items passed, 388 s
+    drop/VDD 1.3307 % (at most 2), 9.31 mV at u_copy_engine.fill.line_lanes[4].data[4]$_DFF_P_ (160.569, 81.27)
+    drop/VSS 1.6507 % (at most 2), 11.6 mV at _48339_ (223.02, 58.32)
+
+=================================== ======================= ======================= =======================
+static IR drop                      ring ECO, released      compact, released       compact, recorded
+                                    straps                  straps (scratch)        (speed grade's straps)
+=================================== ======================= ======================= =======================
+VDD                                 1.41%                   1.33%                   1.20%
+VSS                                 1.67%                   1.65%                   1.48%
+=================================== ======================= ======================= =======================
+
+With the released straps the compact would still meet the 2% bar, a little
+below the released outline on the same straps; the speed grade's wider
+straps take about 0.13 points off VDD and 0.17 off VSS. Only the drop was
+checked on the scratch layout, whose placement and routing are its own;
+nothing of it was committed. Its flow read +122.4 ps of setup slack after
+extraction, against the recorded layout's +108.7 ps, and +11.7 ps of hold,
+with one gcell edge over the adjusted capacity but none short of tracks
+and no router violation. That suggests the narrower M5 straps leave the
+router more room, but the sign-off's timing was not run on it, and the
+recorded layout keeps the speed grade's straps.
+
+Not checked: the compact in a chip floorplan, whose grid and neighbours
+are outside this block.

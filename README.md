@@ -421,8 +421,10 @@ weaknesses:
   another path became the worst and the worst slack stayed within 1.1 ps
   (runs/compact.rst). Its worst path is now an AXI input,
   `m_axi_wready`, at +112.3 ps.
-- Its drop was never measured with the released strap widths, since it
-  took the speed grade's from the first layout.
+- It takes the speed grade's wider M5 and M7 straps. A scratch layout with
+  the released widths read 1.33% on VDD and 1.65% on VSS, within the 2%
+  bar, against 1.20% and 1.48% recorded (runs/compact.rst); only its drop
+  was checked.
 - The three control mutants of the released designs survive in it too, and
   the rate at a 24,000-cycle round trip is 129.01, as in the ring ECO.
 
@@ -476,8 +478,8 @@ design, the speed grade, the derivative and the compact outline, and the
 project's floorplan and scan checks on the frozen design, the derivative
 and the compact outline, the compact's north-edge check among them, with
 the bad inputs that each check must reject. Independent steps run side by
-side at 4 threads each. On a clean clone of commit 7e76052 it passed its
-20 steps in 11 min 57 s with nothing else running. CI does not build the metal-only layout, which needs the derivative's
+side at 4 threads each. On a clean clone of commit 2e8f580 it passed its
+20 steps in 11 min 4 s with nothing else running. CI does not build the metal-only layout, which needs the derivative's
 routed base, so its early sign-off is left to `make signoff`.
 
 `make signoff` rebuilds the seven designs from a clean checkout: the frozen
