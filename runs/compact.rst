@@ -214,31 +214,38 @@ layout. To measure what they give it, a scratch clone of commit 2e8f580
 changed one line of ``compact/settings.tcl``, to the released widths
 (``set strap_widths {M5 0.12 M6 0.288 M7 0.544}``), rebuilt the compact
 from synthesis in a build folder of its own (``make compact THREADS=8``)
-and ran the drop check alone (``signoff run
-signoff/jarnsaxa_dma_compact.toml --only ir -j 8``) on that layout::
+and ran the drop and slack checks alone on that layout (``signoff run
+signoff/jarnsaxa_dma_compact.toml --only ir -j 8``, then ``--only slack -j
+6``, each with an output folder of its own)::
 
     PASS  ir           2 of 2 items passed, 388 s
     drop/VDD 1.3307 % (at most 2), 9.31 mV at u_copy_engine.fill.line_lanes[4].data[4]$_DFF_P_ (160.569, 81.27)
     drop/VSS 1.6507 % (at most 2), 11.6 mV at _48339_ (223.02, 58.32)
+    setup/func/SS 0.12607 ns (at least 0), m_axi_wready to u_copy_engine.drain.output_lanes[3].source[2]$_DFF_P_/D
+    hold/func/FF 0.011083 ns (at least 0), spare_21_flop/QN to u_register_interface.u_control_registers.crossing_read_data[15]$_DFFE_PP_/SI
 
 =================================== ======================= ======================= =======================
-static IR drop                      ring ECO, released      compact, released       compact, recorded
+figure                              ring ECO, released      compact, released       compact, recorded
                                     straps                  straps (scratch)        (speed grade's straps)
 =================================== ======================= ======================= =======================
-VDD                                 1.41%                   1.33%                   1.20%
-VSS                                 1.67%                   1.65%                   1.48%
+static IR drop, VDD                 1.41%                   1.33%                   1.20%
+static IR drop, VSS                 1.67%                   1.65%                   1.48%
+setup, func, SS                     +114.1 ps               +126.1 ps               +112.3 ps
+hold, FF                            +10.3 ps                +11.1 ps                +11.1 ps
 =================================== ======================= ======================= =======================
 
 With the released straps the compact would still meet the 2% bar, a little
 below the released outline on the same straps; the speed grade's wider
-straps take about 0.13 points off VDD and 0.17 off VSS. Only the drop was
-checked on the scratch layout, whose placement and routing are its own;
-nothing of it was committed. Its flow read +122.4 ps of setup slack after
-extraction, against the recorded layout's +108.7 ps, and +11.7 ps of hold,
-with one gcell edge over the adjusted capacity but none short of tracks
-and no router violation. That suggests the narrower M5 straps leave the
-router more room, but the sign-off's timing was not run on it, and the
-recorded layout keeps the speed grade's straps.
+straps take about 0.13 points off VDD and 0.17 off VSS. The same worst
+setup path, from ``m_axi_wready``, had 13.8 ps more slack on the scratch
+layout, whose placement and routing are its own; the flow read +122.4 ps
+there after extraction against +108.7 ps, with one gcell edge over the
+adjusted capacity but none short of tracks, and no router violation. That
+points to the wide M5 straps taking routing room from the logic, but it
+rests on one layout of each kind. Only the drop and slack were checked on
+the scratch layout, and nothing of it was committed; the recorded layout
+keeps the speed grade's straps, and a later revision could trade about
+0.15 points of drop for the setup margin.
 
 Not checked: the compact in a chip floorplan, whose grid and neighbours
 are outside this block.

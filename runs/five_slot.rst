@@ -83,9 +83,28 @@ in the south band, VDD 10.9 mV at the west one and VSS 11.5 mV at the east
 one, and the next worst VSS drop in the lane channels as on the speed grade.
 The derivative took the speed grade's M5 and M7 straps from its first
 layout, because the released drop scaled by the SRAM power would have left
-about 0.1 points of margin on VSS. We made no run with the released strap
-widths, so the share of the margin that the wider straps give is not
-measured.
+about 0.1 points of margin on VSS. In release 1.5 a scratch clone of commit
+a6fa793 changed one line of ``five_slot/settings.tcl`` to the released
+widths (``set strap_widths {M5 0.12 M6 0.288 M7 0.544}``), rebuilt the base
+from synthesis in a build folder of its own (``make five-slot THREADS=8``)
+and ran the drop and slack checks alone on it::
+
+    drop/VDD 1.5793 % (at most 2), 11.1 mV at u_copy_engine.drain.lane_registers[3].data[3]$_DFF_P_ (125.577, 94.23)
+    drop/VSS 1.67 % (at most 2), 11.7 mV at u_batch_engine.u_scoreboard.g_bank[1].u_bank.u_regfile_upper.u_macro (237.048, 15.024)
+    setup/func/SS 0.12735 ns (at least 0), u_batch_engine.u_scoreboard.u_write_response.read_pointer$_DFFE_PP_/QN to u_batch_engine.u_scoreboard.g_bank[1].u_bank.s1_written$_DFF_P_/D
+    hold/func/FF 0.010394 ns (at least 0), spare_3_flop/QN to u_copy_engine.control.slot_frame_b[5][3]$_DFFE_PP_/SI
+
+Against the released base's 1.55% and 1.65%, the wider straps take only
+0.03 points off VDD and 0.02 off VSS: the estimate's 1.86% on VSS was
+0.19 points high, and the released widths would have met the 2% bar. The
+scratch layout's setup slack at SS was +127.3 ps against the base's
++82.0 ps (flow, after extraction: +121.6 against +74.1 ps), with two gcell
+edges over the adjusted capacity, none short of tracks, and no router
+violation. One layout of each kind does not separate the straps' share
+from the spread of repair (the setup loss that runs/five_slot_spares.rst
+traces lies in the Vt that repair leaves), but both the derivative and the
+compact gained setup slack with the narrower straps. Nothing of the
+scratch layout was committed, and the released base stays as it is.
 
 Own checks
 ----------

@@ -65,7 +65,8 @@ Compact, first layout       sign-off        +123.6  0    +11.1   0         0    
 Compact, spare flops later  sign-off slack  +122.5  0    +11.1   0         0    --                    sign-off
 Compact, straps from north  sign-off ir     +111.7  0    +11.0   0         0    --                    flow
 Compact, recorded           sign-off        +112.3  0    +11.1   0         0    7,192 um2 of cells    sign-off
-Compact, released straps    sign-off ir     +122.4  0    +11.7   1 adj.    0    --                    flow
+Compact, released straps    ir and slack    +126.1  0    +11.1   1 adj.    0    --                    sign-off
+Five-slot, released straps  ir and slack    +127.3  0    +10.4   2 adj.    0    --                    sign-off
 Release 1.5, seven designs  release         +162.5  0    +10.3   0         0    7,090 um2 of cells    sign-off
                                             +114.1       +10.3                  7,117 um2 (ECO)
                                             +114.1       +10.3                  7,160 um2 (ring)

@@ -385,8 +385,12 @@ its weaknesses:
 - The four 64x64 register files are mostly empty: the store's high file
   holds 16 useful bits of 64, and each scoreboard file 32 of 64 rows
   (design review R1.3-8). The specification's macro area fixes them.
-- It took the speed grade's wider M5 and M7 straps from its first layout,
-  so its drop with the released straps was never measured.
+- It took the speed grade's wider M5 and M7 straps from its first layout.
+  A scratch layout with the released widths read 1.58% on VDD and 1.67%
+  on VSS, against 1.55% and 1.65%, and +127.3 ps of setup slack at SS
+  against +82.0 ps (runs/five_slot.rst). The wider straps buy almost no
+  drop and may cost setup margin; one layout of each kind does not tell
+  how much, and the released base keeps them.
 - The three control mutants of the released designs survive in it too.
 - Batches of one exchange are still limited by the status service over the
   ring, at about (R + T) / 5 cycles per exchange.
@@ -423,8 +427,9 @@ weaknesses:
   `m_axi_wready`, at +112.3 ps.
 - It takes the speed grade's wider M5 and M7 straps. A scratch layout with
   the released widths read 1.33% on VDD and 1.65% on VSS, within the 2%
-  bar, against 1.20% and 1.48% recorded (runs/compact.rst); only its drop
-  was checked.
+  bar, against 1.20% and 1.48% recorded, and +126.1 ps of setup slack at
+  SS on the same worst path against +112.3 ps (runs/compact.rst). Only its
+  drop and slack were checked, on one layout.
 - The three control mutants of the released designs survive in it too, and
   the rate at a 24,000-cycle round trip is 129.01, as in the ring ECO.
 
