@@ -142,6 +142,33 @@ built file, and the committed file is a plain copy. The timing views made
 from the new constraints are equal byte for byte to those made from the old
 copy of the flow's file.
 
+One corner in each view
+-----------------------
+
+A timer with several corners loaded can give a view of the fast corner the
+slow corner's clock-to-output delays, which would hide hold misses at the
+top. Each view here is written in a session that loads the Liberty of its
+own corner only (``flow/scripts/views.tcl``, ``flow/scripts/platform.tcl``
+with ``corners`` set to that one corner). In release 1.5 we read the first
+entry of the rising clock-to-output table of ``desc_ready`` in each
+committed view (ps, fast, typical and slow):
+
+============================================ ========= ========= =========
+view folder                                  fast      typical   slow
+============================================ ========= ========= =========
+``views/jarnsaxa_dma``                       239.89    312.93    442.2
+``views/jarnsaxa_dma_eco``                   241.98    315.8     446.45
+``views/jarnsaxa_dma_ring_eco``              245.64    320.79    453.21
+``views/jarnsaxa_dma_fast``                  253.06    327.11    458.66
+``views/jarnsaxa_dma_five_slot``             264.34    353.45    509.86
+``views/jarnsaxa_dma_five_slot_metal_eco``   264.34    353.45    509.86
+``views/jarnsaxa_dma_compact``               265.47    345.7     488.29
+============================================ ========= ========= =========
+
+Each fast view carries about 55% of the slow view's delay, so no slow delays
+entered it. This is a reading of one arc in each file, not a check that
+the project runs.
+
 Commands and what was not run
 -----------------------------
 
