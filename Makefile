@@ -22,6 +22,7 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 -include five_slot/five_slot.mk
 -include eco/five_slot_metal.mk
 -include compact/compact.mk
+-include low_power/low_power.mk
 -include tools/tools.mk
 -include tb/tb.mk
 -include model/model.mk

@@ -14,9 +14,12 @@ set reports $::env(REPORTS)
 # SRAM CLOCK PINS
 # Known by Liberty's clock attribute. They are taken off the net before the
 # tree is built, because the tree builder would balance them on a macro
-# tree of their own, and are hung on the register tree afterwards.
+# tree of their own, and are hung on the register tree afterwards. Where
+# each pin has a clock gate of its own, the gate's clock input is taken off
+# instead, and the gate is hung in place of the buffer.
 set sram_clock_pins {}
 set sram_clock_nets {}
+set sram_clock_gates {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![$master isBlock]} continue
@@ -24,8 +27,16 @@ foreach inst [$block getInsts] {
         set library_pin [lindex [get_lib_pins -quiet */[$master getName]/[[$iterm getMTerm] getName]] 0]
         if {$library_pin ne "" && [get_property $library_pin is_clock]} {
             lappend sram_clock_pins $iterm
-            lappend sram_clock_nets [$iterm getNet]
-            $iterm disconnect
+            if {[info exists sram_clock_gate]} {
+                set gate [[[$iterm getNet] getFirstOutput] getInst]
+                set gate_clock [$gate findITerm CLK]
+                lappend sram_clock_gates $gate
+                lappend sram_clock_nets [$gate_clock getNet]
+                $gate_clock disconnect
+            } else {
+                lappend sram_clock_nets [$iterm getNet]
+                $iterm disconnect
+            }
         }
     }
 }
@@ -95,6 +106,9 @@ puts "clk_core tree pins: [llength $tree_pins]"
 set buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
 set sram_buffers {}
 set index 0
+if {[info exists sram_clock_gate]} {
+    set sram_clock_pins {}
+}
 foreach iterm $sram_clock_pins {
     set inst [$iterm getInst]
     if {![dict exists $sram_buffers [$inst getName]]} {
@@ -116,6 +130,47 @@ foreach iterm $sram_clock_pins {
         incr index
     }
     $iterm connect [[[dict get $sram_buffers [$inst getName]] findITerm Y] getNet]
+}
+set sram_input A
+
+# SRAM CLOCK GATES
+# Each gate moves beside the macro clock pin that it drives, as a buffer
+# would, and takes the stronger drive. The pin is named by the gate, so
+# that the lead is measured behind each gate.
+if {[info exists sram_clock_gate]} {
+    set gate_master [[ord::get_db] findMaster $sram_clock_gate]
+    set sram_input CLK
+    foreach gate $sram_clock_gates {
+        set output [[$gate findITerm GCLK] getNet]
+        foreach iterm [$output getITerms] {
+            if {[[$iterm getInst] getMaster] ne "NULL" && [[[$iterm getInst] getMaster] isBlock]} {
+                set macro [$iterm getInst]
+                set macro_pin $iterm
+            }
+        }
+        $gate swapMaster $gate_master
+        lassign [$macro_pin getAvgXY] found x y
+        set gap [expr {round(2 * $macro_halo * $dbu)}]
+        set box [$macro getBBox]
+        if {$x > ([$box xMin] + [$box xMax]) / 2} {
+            $gate setLocation [expr {$x + $gap}] $y
+        } else {
+            $gate setLocation [expr {$x - $gap - [$gate_master getWidth]}] $y
+        }
+        $gate setPlacementStatus PLACED
+        lappend sram_clock_pins $macro_pin
+        dict set sram_buffers [$gate getName] $gate
+        dict set sram_clock_pin [$gate getName] "[$macro getName]/[[$macro_pin getMTerm] getName]"
+    }
+}
+
+# The pin behind a buffer is named by its macro and behind a gate in full.
+proc sram_pin_name {name} {
+    set pin [dict get $::sram_clock_pin $name]
+    if {[string first / $pin] < 0} {
+        set pin $name/$pin
+    }
+    return $pin
 }
 
 # All buffer inputs join the tree at one depth, each on the net of that
@@ -140,7 +195,7 @@ proc hang_buffers {level} {
                 set best_distance $distance
             }
         }
-        set input [$buffer findITerm A]
+        set input [$buffer findITerm $::sram_input]
         if {[$input getNet] ne "NULL"} {
             $input disconnect
         }
@@ -150,7 +205,7 @@ proc hang_buffers {level} {
     set mean [register_mean]
     set leads {}
     dict for {name buffer} $sram_buffers {
-        lappend leads [expr {$mean - [get_property [get_pins $name/[dict get $::sram_clock_pin $name]] arrival_max_rise]}]
+        lappend leads [expr {$mean - [get_property [get_pins [sram_pin_name $name]] arrival_max_rise]}]
     }
     return $leads
 }
@@ -173,8 +228,12 @@ if {$best_level eq ""} {
 }
 hang_buffers $best_level
 set register_mean [register_mean]
-set_dont_touch [get_cells sram_clock_buffer_*]
-set_dont_touch [get_nets sram_clock_*]
+set_dont_touch [get_cells -quiet sram_clock_buffer_*]
+set_dont_touch [get_nets -quiet sram_clock_*]
+foreach gate $sram_clock_gates {
+    $gate setDoNotTouch 1
+    [[$gate findITerm GCLK] getNet] setDoNotTouch 1
+}
 
 if {[llength $spare_flops] && $spare_flops_held_from eq "stitch"} {
     set_dont_touch $spare_flops
