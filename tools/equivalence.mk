@@ -99,3 +99,83 @@ eco-equivalence-final: $(ECO_RESULTS)/route.odb eco-equivalence-synth
 	    $(LAYOUT) eco/netlist.tcl > $(ECO_BUILD)/logs/final_functional.log 2>&1
 	echo "$$ECO_EQUIVALENCE_JOB" > $(ECO_EQUIVALENCE_DIR)/final/job.yaml
 	cd $(ECO_EQUIVALENCE_DIR)/final && eqcheck --config job.yaml > $(abspath $(ECO_BUILD))/logs/equivalence_final.log 2>&1
+
+# LOW-POWER PART AGAINST THE RING CHANGE
+# The patched RTL against the ring change's RTL with the SRAM wrappers as
+# black boxes. The checker takes a netlist as its candidate, so a synthesis
+# of the patched RTL that keeps the wrappers as boxes is proved equal to the
+# patched RTL first, and the same netlist to the ring change's RTL second.
+# For the second job the gates' new box pins (clock_enable, test_enable)
+# come off a copy of the netlist, since the released wrappers lack them and
+# the checker refuses a pin that is open in the golden: what drives them is
+# the patched RTL's, as the first job shows, and the wrappers' property
+# proofs and the pulse count cover what they do.
+LOW_POWER_RTL_EQUIVALENCE_DIR = $(shell mkdir -p $(LOW_POWER_BUILD) && realpath $(LOW_POWER_BUILD))/rtl_equivalence
+LOW_POWER_RING_SOURCE := $(LOW_POWER_BUILD)/ring_source
+LOW_POWER_RING_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/ring_design.json"))["files"]))' \
+    | sed 's|build/ring_eco/source/|$(LOW_POWER_RING_SOURCE)/|g')
+LOW_POWER_BOXES := sram_128x64 sram_256x128 regfile_128x64
+LOW_POWER_BOX_PINS := 39
+
+define LOW_POWER_RTL_JOB
+verilog_design2_top: jarnsaxa_dma_low_power
+liberty_files: [$(subst $(space),$(comma) ,$(strip $(SLOW_LIBERTY)))]
+mode: replace
+golden_x: free
+coarse_cells: true
+clock: [clk_core, clk_ring]
+control_rule: off
+constants: {scan_en: 0}
+reset: {rst_core_n: 0, rst_ring_n: 0}
+reset_cycles: 4
+hints: ['inputs/stages']
+budget_wall_s: 480
+threads: $(THREADS)
+report_json: report.json
+endef
+export LOW_POWER_RTL_JOB
+
+.PHONY: low-power-rtl-equivalence
+$(LOW_POWER_RING_SOURCE)/applied: $(KEYS)/low_power_source.key
+	rm -rf $(LOW_POWER_RING_SOURCE)
+	mkdir -p $(LOW_POWER_RING_SOURCE)
+	cp -r rtl tb $(LOW_POWER_RING_SOURCE)/
+	for patch in eco/rresp_failure.patch eco/ring_rate.patch; do \
+	    patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(LOW_POWER_RING_SOURCE) < $$patch || exit 1; \
+	done
+	touch $@
+
+low-power-rtl-equivalence: $(LOW_POWER_SOURCE)/applied $(LOW_POWER_RING_SOURCE)/applied
+	rm -rf $(LOW_POWER_RTL_EQUIVALENCE_DIR)
+	mkdir -p $(LOW_POWER_RTL_EQUIVALENCE_DIR)/patched/inputs $(LOW_POWER_RTL_EQUIVALENCE_DIR)/ring/inputs $(LOW_POWER_BUILD)/logs
+	gatesyn --top jarnsaxa_dma_low_power $(addprefix --lib ,$(SLOW_LIBERTY)) $(addprefix --blackbox ,$(LOW_POWER_BOXES)) \
+	    --threads $(THREADS) --same-polarity --stages $(LOW_POWER_RTL_EQUIVALENCE_DIR)/patched/inputs/stages \
+	    -o $(LOW_POWER_RTL_EQUIVALENCE_DIR)/patched/inputs/netlist.v $(LOW_POWER_RTL_FILES) \
+	    > $(LOW_POWER_BUILD)/logs/rtl_equivalence_synth.log 2>&1
+	gatesyn ref --top jarnsaxa_dma_low_power $(addprefix --lib ,$(SLOW_LIBERTY)) $(addprefix --blackbox ,$(LOW_POWER_BOXES)) \
+	    --findings $(LOW_POWER_RTL_EQUIVALENCE_DIR)/patched/inputs/findings.txt \
+	    -o $(LOW_POWER_RTL_EQUIVALENCE_DIR)/patched/inputs/golden.v $(LOW_POWER_RTL_FILES) \
+	    > $(LOW_POWER_BUILD)/logs/rtl_equivalence_patched.log 2>&1
+	gatesyn ref --top jarnsaxa_dma $(addprefix --lib ,$(SLOW_LIBERTY)) $(addprefix --blackbox ,$(LOW_POWER_BOXES)) \
+	    --findings $(LOW_POWER_RTL_EQUIVALENCE_DIR)/ring/inputs/findings.txt \
+	    -o $(LOW_POWER_RTL_EQUIVALENCE_DIR)/ring/inputs/golden.v $(LOW_POWER_RING_FILES) \
+	    > $(LOW_POWER_BUILD)/logs/rtl_equivalence_ring.log 2>&1
+	sed -E '/^ +\.(clock_enable|test_enable)\(.*\),$$/d' $(LOW_POWER_RTL_EQUIVALENCE_DIR)/patched/inputs/netlist.v \
+	    > $(LOW_POWER_RTL_EQUIVALENCE_DIR)/ring/inputs/netlist.v
+	removed=$$(( $$(wc -l < $(LOW_POWER_RTL_EQUIVALENCE_DIR)/patched/inputs/netlist.v) \
+	    - $$(wc -l < $(LOW_POWER_RTL_EQUIVALENCE_DIR)/ring/inputs/netlist.v) )); \
+	echo "box pins taken off: $$removed"; [ $$removed -eq $(LOW_POWER_BOX_PINS) ]
+	cp -r $(LOW_POWER_RTL_EQUIVALENCE_DIR)/patched/inputs/stages $(LOW_POWER_RTL_EQUIVALENCE_DIR)/ring/inputs/stages
+	(echo "input_paths:"; \
+	 echo "  - ['inputs/golden.v', 'inputs/golden.v.boxes']"; \
+	 echo "  - ['inputs/netlist.v', 'inputs/golden.v.boxes']"; \
+	 echo "verilog_design1_top: jarnsaxa_dma_low_power"; \
+	 echo "$$LOW_POWER_RTL_JOB") > $(LOW_POWER_RTL_EQUIVALENCE_DIR)/patched/job.yaml
+	(echo "input_paths:"; \
+	 echo "  - ['inputs/golden.v', 'inputs/golden.v.boxes']"; \
+	 echo "  - ['inputs/netlist.v', 'inputs/golden.v.boxes']"; \
+	 echo "verilog_design1_top: jarnsaxa_dma"; \
+	 echo "$$LOW_POWER_RTL_JOB") > $(LOW_POWER_RTL_EQUIVALENCE_DIR)/ring/job.yaml
+	cd $(LOW_POWER_RTL_EQUIVALENCE_DIR)/patched && eqcheck --config job.yaml > $(abspath $(LOW_POWER_BUILD))/logs/rtl_equivalence_patched_job.log 2>&1
+	cd $(LOW_POWER_RTL_EQUIVALENCE_DIR)/ring && eqcheck --config job.yaml > $(abspath $(LOW_POWER_BUILD))/logs/rtl_equivalence_ring_job.log 2>&1
+	@grep -h 'Verdict' $(LOW_POWER_BUILD)/logs/rtl_equivalence_patched_job.log $(LOW_POWER_BUILD)/logs/rtl_equivalence_ring_job.log
