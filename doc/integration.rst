@@ -219,6 +219,12 @@ chain, position and parity.
 Hand-off
 --------
 
+RTL freeze is at commit efe3524. The outline that 52% utilization gave at
+the first synthesis is frozen with it: die 259.956 x 105.030 um, core
+257.796 x 102.870 um (26,519.5 um2). After the freeze an RTL change needs a
+reason from a report, a review or a failing test, named in its commit
+message.
+
 We hand over the frozen design, the late change and the ring ECO as three
 sets of views with the same outline, pins and macros. The figures in this
 section come from the frozen database that make rebuilt at commit ea597eb,
@@ -235,8 +241,8 @@ Views
 ``make views`` writes the frozen design's views into ``build/flow/views``,
 ``make eco-views`` writes the same set from the ECO database into
 ``build/eco/views``, and ``make ring-eco-views`` writes it from the ring
-ECO database into ``build/ring_eco/views``. Each set has the following
-views.
+ECO database into ``build/ring_eco/views``. The later levels have targets
+of their own, listed in the table below. Each set has the following views.
 
 * GDS, the routed layout merged with the kit's cell layouts.
 * The netlist, without fill and tap cells, which have no function.
@@ -253,8 +259,92 @@ views.
 
 The abstract and the three Liberty files are small and are read first, so
 they are committed under ``views/``, one folder for each design
-(``views/jarnsaxa_dma/``, ``views/jarnsaxa_dma_eco/`` and
-``views/jarnsaxa_dma_ring_eco/``).
+(``views/jarnsaxa_dma/``, ``views/jarnsaxa_dma_eco/``,
+``views/jarnsaxa_dma_ring_eco/``, ``views/jarnsaxa_dma_fast/``,
+``views/jarnsaxa_dma_five_slot/``,
+``views/jarnsaxa_dma_five_slot_metal_eco/`` and
+``views/jarnsaxa_dma_compact/``), and each sign-off proves them equal to
+the ones just built. The read-back reads the hand-off constraints back in a
+bare timer and compares every port's slack with the flow's. The comparison
+holds a level's abstract to the outline and pins of another.
+
+==================== =================================== ============================================================
+level                views into                          read-back and abstract comparison
+==================== =================================== ============================================================
+frozen design        ``make views``                      ``make check-views``
+                     ``build/flow/views``
+late change          ``make eco-views``                  ``make check-eco-views``, and ``make compare-abstracts``
+                     ``build/eco/views``                 against the frozen design's abstract
+ring ECO             ``make ring-eco-views``             ``make check-ring-eco-views``, and ``make ring-eco-signoff``
+                     ``build/ring_eco/views``            against the late change's abstract
+speed grade          ``make fast-views``                 ``make fast-signoff``, and ``make compare-fast-abstract``
+                     ``build/fast/views``                against the frozen design's, supply pins included
+five-slot derivative ``make five-slot-views``            ``make five-slot-signoff``, and
+                     ``build/five_slot/views``           ``make compare-five-slot-abstract`` against the frozen
+                                                         design's, supply pins included
+metal-only change    ``make five-slot-metal-eco-views``  ``make five-slot-metal-eco-signoff``, and
+                     ``build/five_slot_metal_eco/views`` ``make compare-five-slot-metal-eco-abstract`` against the
+                                                         derivative's, supply pins included
+compact outline      ``make compact-views``              ``make compact-checks`` holds its north pins to the frozen
+                     ``build/compact/views``             abstract
+==================== =================================== ============================================================
+
+The derivative's views and the metal-only change's are both named after
+their cell, ``jarnsaxa_dma_five_slot``.
+
+Repository
+~~~~~~~~~~
+
+The repository that we hand over holds the following folders.
+
+================ =====================================================================================
+folder           contents
+================ =====================================================================================
+``rtl/``         SystemVerilog, one module per file
+``tb/``          reference model, top-level testbench, peer models, macro models
+``model/``       Murphi protocol models
+``flow/``        constraints by mode, flow settings, one script per layout stage, the mesh
+                 stop's port order
+``fast/``        the speed grade's settings, constraints, sources list and make targets
+``five_slot/``   the derivative's RTL patch, settings (spare plan included), constraints,
+                 sources list and make targets
+``compact/``     the compact outline's patch (the top's name), settings, sources list and make targets
+``tools/``       tool commands, the synthesis script, equivalence and simulation recipes
+``checks/``      the project's own checks that the sign-off command does not make
+``signoff/``     the sign-off configurations of the seven designs, the locked limits, the feed
+                 points and the ECOs' frozen tables
+``tests/cases/`` bad inputs that each own check must reject
+``eco/``         the late changes: their patches on a copy of the sources, the cone matching,
+                 the ECO layout stage, and the metal-only stage (mapping onto spares, held
+                 routing, splice and check)
+``views/``       committed abstracts and Liberty of the seven designs, generated by the views
+                 targets above
+``runs/``        the table of layout runs and a record of each run that decided something
+``doc/``         the documents below and the layout pictures
+================ =====================================================================================
+
+It holds these documents.
+
+=========================== ================================================================================
+document                    contents
+=========================== ================================================================================
+``doc/specification.rst``   the specification: function, rate and its conditions, resets, floorplan, clocks,
+                            power, size, test plan
+``doc/interface.rst``       ports, formats, registers, and the outcome wherever requests meet
+``doc/integration.rst``     these notes: what the surroundings must provide, and the hand-off
+``doc/design_review.rst``   review findings, their fixes and the tests that cover them
+``doc/protocol_models.rst`` the Murphi models of the exchange protocol, the scoreboard pipeline and the
+                            derivative's tags
+``doc/eco.rst``             the late changes: a read error fails its exchange, the ring node at one flit per
+                            ring cycle, and the derivative's metal-only change
+``tools/README.rst``        which tool runs each step, with versions
+=========================== ================================================================================
+
+The layout pictures are ``doc/layout.png`` for the frozen design, and
+``doc/layout_fast.png``, ``doc/layout_five_slot.png``,
+``doc/layout_five_slot_metal_eco.png`` and ``doc/layout_compact.png`` for the
+speed grade, the derivative's base, its metal-only change and the compact
+outline, described with the levels below.
 
 Pins by edge
 ~~~~~~~~~~~~
@@ -539,6 +629,12 @@ outline, every pin and every macro where they are, and adds no register to
 the register map. What differs is what the ports and registers show for an
 exchange with a read error.
 
+The change is a patch on a copy of the sources, ``eco/rresp_failure.patch``,
+and a scripted stage that copies the changed cones into the signed-off
+layout. Every cell of the frozen layout stays where it was too, and 434
+cells were added, 1.01% of the frozen design's 42,962 (run record ECO:
+sign-off). This database stays the ECO database of the requirements.
+
 ==================================== ========================================== ==========================================
 item                                 frozen design                              late change
 ==================================== ========================================== ==========================================
@@ -578,6 +674,16 @@ The ring ECO (Late changes, Ring node at one flit per ring cycle) is built on
 the late change's routed database and keeps its function. It differs only
 at the ring port and in scan chain 16.
 
+The change lets the register ring node take one flit in every ring cycle
+instead of every second one. Its patch, ``eco/ring_rate.patch``, goes on the
+copy after the late change's, and the same stage copies its cones in, with
+the late change's routed database, netlist and chain list as its start. The
+outline, every pin and every macro and cell of the late change's layout
+stay where they were. It added 368 cells and resized none, 0.85% of the late
+change's 43,174. With the late change's 434, the two changes add 802 cells
+to the frozen layout, 1.87% of 42,962 (run record Ring ECO: layouts and
+sign-off).
+
 ==================================== ========================================== ==========================================
 item                                 late change                                ring ECO
 ==================================== ========================================== ==========================================
@@ -609,6 +715,17 @@ Ring ECO and speed grade
 The speed grade (``jarnsaxa_dma_fast``) has the function of the ring ECO,
 laid out from synthesis for 1.25 GHz on the same outline. Its clock figures
 come from ``make clock-latency`` on its routed database, measured as above.
+
+The speed grade runs ``clk_core`` at 0.8 ns at the same corner, with the port
+budgets scaled to the period. The same stage scripts lay it out with its own
+settings (``fast/``): the released outline, super-low Vt cells for setup
+repair alone (1.7% of its cells), and wider M5 and M7 straps under the
+released M8 and M9 mesh, which bring its static drop at the faster clock to
+1.81%. Its timing reports called for no RTL change. Its abstract matches the
+frozen design's outline and every pin, the supply straps included, so it
+drops in where the released block stands (run record Speed grade at
+1.25 GHz). Its layout picture, ``doc/layout_fast.png``, is drawn as the
+released one.
 
 ==================================== ========================================== ==========================================
 item                                 ring ECO                                   speed grade
@@ -643,6 +760,42 @@ metal-only change is the same cell after a change in metal alone on that
 base. Their clock figures come from the project's clock check on each
 routed database with the extracted parasitics (``make five-slot-checks``,
 ``make five-slot-metal-eco-checks``).
+
+The derivative has a 320-entry descriptor store and scoreboard, and counts
+its invalidation tags in shootdown order, so that full batches keep one
+exchange per 128 cycles up to a shootdown round trip of 31,934 cycles
+(31.93 us) instead of 23,742. Its own patch, ``five_slot/five_slot.patch``,
+goes on the copy after both released ones. It is laid out with its own
+settings (``five_slot/``): the released outline, pins, M9 straps and feed
+points, the store's two new 64x64 register files under lanes 0 and 1, the
+scoreboard's two behind the released pair, and the speed grade's M5 and M7
+straps. Its tags were model-checked before its shootdown RTL changed
+(Protocol models), and its bench measures 128.00 cycles per exchange for 12
+full batches at a 30,000-cycle round trip over the store's second pass (run
+record Five-slot derivative). The protocol models follow the derivative's
+scoreboard bank and its tag wait as the RTL performs it. The pipeline model
+found a hang in the derivative's first pass after a core reset, which the
+patch fixes.
+
+The base carries 32 spare groups, 416 cells or 1.08% of the placed cells,
+on a grid over the core and a finer one over the control logic. A group
+holds two NAND2, two NOR2, two inverters, an AOI22, an OAI22, an AO22, an
+XOR2, a buffer and a scan flop, in low Vt, with a tie cell that ties every
+input. The metal revision field, ID[11:8], is made of kit tie cells, each
+with a tie cell of the other value beside it.
+
+The metal-only change is the base's first change after tape-out. It raises
+the revision to 1 (ID 0x4A53_0102) and resets BATCH_TIMEOUT to 0x100.
+``make five-slot-metal-eco`` maps it onto one spare group and a revision
+pair of the routed base and routes only the new branches, on M2 to M4, with
+every other net held. No cell is added, removed, resized or moved, and M5
+to M9 with their vias are the base's (run record Metal-only change on the
+five-slot base).
+
+The base's layout picture, ``doc/layout_five_slot.png``, shows its four new
+register files in the south band and its spare groups outlined in red. In
+``doc/layout_five_slot_metal_eco.png`` the spare cells that the metal-only
+change took are outlined in blue.
 
 ============================== ============================ ============================ ============================
 item                           ring ECO                     five-slot derivative (base)  metal-only change
@@ -716,6 +869,18 @@ south part of the block and the routes to the east, west and south pins
 must be made for it. Its clock figures come from the project's clock check
 on its routed database with the extracted parasitics (``make
 compact-checks``).
+
+Its die is 259.956 x 92.07 um, 23,934 um2 against the released 27,303 um2,
+and its only source change is the top's name (``compact/compact.patch``).
+Its settings (``compact/``) keep the north strip, the staging band and every
+north pin at their released distances from the north edge, stand the
+scoreboard files back to back against the south edge, and put the 140 ring
+pins on M6 beside the descriptor store. They keep the horizontal straps and
+the feed points where the chip grid has them relative to the north edge,
+and carry the derivative's spare cells. A check holds each north pin to the
+frozen abstract (run record Compact outline). Its layout picture,
+``doc/layout_compact.png``, shows the scoreboard files back to back under
+lane 7 and the spare groups in red.
 
 ============================== ================================ ================================
 item                           ring ECO                         compact outline

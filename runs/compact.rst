@@ -247,5 +247,37 @@ the scratch layout, and nothing of it was committed; the recorded layout
 keeps the speed grade's straps, and a later revision could trade about
 0.15 points of drop for the setup margin.
 
+Known weaknesses
+----------------
+
+The compact outline meets every limit of its own. These are its weaknesses
+at release 1.5.
+
+* It is not a drop-in for the released outline. Its north edge and pins are
+  the released ones, but its south, east and west edges, its ring pins on
+  M6 beside the store and its shorter M9 straps need a chip floorplan of
+  their own (integration notes, Ring ECO and compact outline).
+* It has spare cells but no metal revision field, since its only source
+  change is the top's name, so a metal-only change of it would leave the ID
+  unchanged (design review R1.5-8).
+* Its SRAM clock pins arrive 33.0 to 60.5 ps ahead of the registers at SS
+  and 18.5 to 35.6 ps at FF, around the planned 50 ps, as in the released
+  designs.
+* Its routing is denser than the released part's. A global route of the
+  first placement used 23.0% of the tracks against 18.1%, with M6 doubled by
+  the ring wires over the store, though without overflow (First placement).
+* Holding the spare flops from routing on, the fix that the derivative's
+  trace pointed to, moved the compact's counters up by at least 10 ps, but
+  another path became the worst and the worst slack stayed within 1.1 ps
+  (Spare flops). Its worst path is now an AXI input, ``m_axi_wready``, at
+  +112.3 ps.
+* It takes the speed grade's wider M5 and M7 straps. A scratch layout with
+  the released widths read 1.33% on VDD and 1.65% on VSS, within the 2% bar,
+  against 1.20% and 1.48% recorded, and +126.1 ps of setup slack at SS on
+  the same worst path against +112.3 ps (Drop with the released strap
+  widths). Only its drop and slack were checked, on one layout.
+* The three control mutants of the released designs survive in it too, and
+  the rate at a 24,000-cycle round trip is 129.01, as in the ring ECO.
+
 Not checked: the compact in a chip floorplan, whose grid and neighbours
 are outside this block.

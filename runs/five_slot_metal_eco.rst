@@ -149,3 +149,21 @@ patched RTL; three equivalence proofs (patched RTL against its synthesis,
 against the metal-only netlist, and the two netlists), each ending with
 exit status 0; the abstract equal to the derivative's, 1,741 pins, supply
 pins included.
+
+Known weaknesses
+----------------
+
+* The mapping taps only nets routed at M4 or below, since the router routes
+  a net with higher metal again whole. A change whose only source of a
+  signal is routed higher would need another spare or a longer branch to a
+  lower copy, and the stage would stop rather than move old metal.
+* The stage keeps a result only where its own shape comparison passes, and
+  it does not try another mapping by itself when the router has moved an
+  old shape. On the rebuilt base, two mappings were refused before the
+  mapping weighed every form (Runs above).
+* The stage does not run the router's own check of the spliced DEF, since
+  that check is a command of the layout tool alone. The router's count of
+  violations comes from the scratch layout, and the sign-off's drc and lvs
+  read the spliced result.
+* A used spare flop would be clocked and scannable, but no change so far
+  has used one, so that path is untried.

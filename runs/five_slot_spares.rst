@@ -210,3 +210,53 @@ The base's slack is therefore not lost to a fault. It is margin that
 repair spent on area and leakage, down to the level of an unrelated worst
 path, and part of it is lost to the held spare flops. The compact outline's
 flow takes this in (run record Compact outline, Spare flops).
+
+Known weaknesses
+----------------
+
+The derivative's base meets every limit of its own at 1.0 GHz. These are
+its weaknesses at release 1.5.
+
+* Its SRAM clock pins arrive 10.8 to 73.2 ps ahead of the registers at SS
+  (0.6 to 38.7 ps at FF), most of them by less than the planned 50 ps, as in
+  the released designs. Hold at their inputs passes in sign-off.
+* An acknowledgment reaches the scoreboard two cycles later than in the
+  released part, and the recovery stage takes at most one every second
+  cycle, against two per 128 cycles at full rate.
+* The pipeline model is cut to stay under five minutes (274 s): one tag
+  wait read per run, of entry 0 only, one read-done event and one write
+  response per exchange, no reuse of an entry, and one-register port FIFOs
+  (Protocol models). The bench case for its three file switches runs in the
+  first pass after a core reset, not in the second pass over the store, so
+  the wrapped allocation pointer is not exercised there. The case's printed
+  offsets are wrong for its last seven rounds (about +1 to +7 cycles,
+  printed as 1). Those switches and the second-acknowledgment case were not
+  shown failing on broken RTL.
+* The released scoreboard bank still takes its written test in stage 3
+  against the allocation pointer, which the model showed to be unsafe for
+  the derivative's tag wait. The released part has no tag wait, but its
+  stale acknowledgment test uses the same compare. A stale acknowledgment
+  that meets the append of its entry in the first pass after a core reset
+  could therefore be counted instead of discarded, and STALE_ACKS would miss
+  it. This is reasoning only. No model or run covers the released bank
+  since the pipeline model moved to the derivative's, and the released RTL
+  stays frozen.
+* The four 64x64 register files are mostly empty. The store's high file
+  holds 16 useful bits of 64, and each scoreboard file 32 of 64 rows (design
+  review R1.3-8). The specification's macro area fixes them.
+* It took the speed grade's wider M5 and M7 straps from its first layout. A
+  scratch layout with the released widths read 1.58% on VDD and 1.67% on
+  VSS, against 1.55% and 1.65%, and +127.3 ps of setup slack at SS against
+  +82.0 ps (run record Five-slot derivative, IR drop). The wider straps buy
+  almost no drop and may cost setup margin. One layout of each kind does not
+  tell how much, and the released base keeps them.
+* The three control mutants of the released designs survive in it too.
+* Batches of one exchange are still limited by the status service over the
+  ring, at about (R + T) / 5 cycles per exchange.
+* Its setup slack at SS fell from +167.9 ps in release 1.3 to +82.0 ps. The
+  trace found the counters' cells, wires and clock unchanged and the whole
+  loss in their Vt (Setup loss traced above). Repair turns paths that meet
+  back to regular Vt down to the slack of the worst path that it still works
+  on, which the scoreboard fix lowered by about 47 ps and the spare flops
+  held from the stitch on by about 36 ps more. The released base keeps its
+  flow, and the split rests on one scratch build of each kind.

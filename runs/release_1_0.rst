@@ -74,4 +74,6 @@ coverage, lines and branches        99.84%, 99.47%    99.84%, 99.48%
 mutants, drawn and control          30 of 30, 17/20   30 of 30, 17/20
 =================================== ================= =================
 
-Commits after 22ed391 change only documents and run records.
+Paths through the SRAM macros rest on their typical-only timing views, so
+their figures are estimates. Commits after 22ed391 change only documents and
+run records.

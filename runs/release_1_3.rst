@@ -123,3 +123,6 @@ coverage, branches                  99.47%     99.48%     99.66%     99.66%     
 mutants, drawn                      30 of 30   30 of 30   30 of 30   30 of 30   30 of 30
 mutants, control                    17 of 20   17 of 20   17 of 20   18 of 20   17 of 20
 =================================== ========== ========== ========== ========== ==========
+
+Commits after 8d01f99 changed only documents and run records until the work
+on release 1.4 began, with commit e039ddf.

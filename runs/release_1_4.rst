@@ -127,4 +127,6 @@ mutants, control                    17 of 20    17 of 20    17 of 20    18 of 20
 
 The checkout was still clean afterwards. CI (``bash .ci/run``) on a clean
 clone of commit 7602522, which has the release's CI steps, passed its 16
-steps in 21 min 12 s, with two sign-off runs beside it.
+steps in 21 min 12 s, with two sign-off runs beside it. Commits after
+cb940db changed only documents and run records until the compact outline's
+limits were added, with commit d3c433a.

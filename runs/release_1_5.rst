@@ -305,4 +305,5 @@ The checkout was still clean afterwards. CI (``bash .ci/run``) on a clean
 clone of commit dc15eed, which has the release's CI steps but for the
 compact's outline bad input, passed its 20 steps in 16 min 9 s beside a
 sign-off run, and on a clean clone of the record's commit 7e76052, with
-nothing else running, in 11 min 57 s.
+nothing else running, in 11 min 57 s. On a clean clone of commit 2e8f580,
+with nothing else running, it passed its 20 steps in 11 min 4 s.

@@ -207,6 +207,12 @@ registers start 5 ps later than before, since their branch now reaches the
 copies 30 to 40 um further on. ``clk_core`` is unchanged. The ring port
 budgets are 4 ns, and the sign-off's port register skew stays 17.1 ps.
 
+The own clock check now holds each clock to its own start figures, and
+``clk_ring`` to the bars that the specification derives for it, 30 ps of
+skew and 30 ps of latency change. The ring ECO meets them with 16.5 ps of
+skew (late arrivals) and 16.6 ps of latency change, three times its start
+skew of 5.6 ps (Late changes, Ring node at one flit per ring cycle).
+
 Instances
 ---------
 

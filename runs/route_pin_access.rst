@@ -19,13 +19,13 @@ on bank b. Abutting banks put the last pin of one and the first pin of the
 other on neighbouring M4 tracks. A gap of 0.288 um (six M4 pitches) between
 the banks cleared them, and the route has ended with no violation since.
 
-=====================  =========  ==========  =========
+=====================  ==========  ==========  =========
 Run                    Violations  Setup WNS   Hold WNS
-=====================  =========  ==========  =========
-First route            237        +150.7 ps   +10.0 ps
-Scoreboard on track    9          +138.3 ps   +10.1 ps
-Gap between the banks  0          +160.5 ps   +10.7 ps
-=====================  =========  ==========  =========
+=====================  ==========  ==========  =========
+First route            237         +150.7 ps   +10.0 ps
+Scoreboard on track    9           +138.3 ps   +10.1 ps
+Gap between the banks  0           +160.5 ps   +10.7 ps
+=====================  ==========  ==========  =========
 
 Slack in this table is on global-route estimates, both corners loaded. The
 antenna check finds nothing, since the kit has no antenna rules.

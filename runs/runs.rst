@@ -101,11 +101,11 @@ The records of the runs:
 - ``release_1_1.rst``: ``make signoff`` from a clean checkout of release 1.1, and the release runs of the three designs
 - ``ring_eco.rst``: the ring ECO's cones, its five layouts (clock and scan enable copies, port buffers), the bench's run count, and its sign-off
 - ``release_1_2.rst``: ``make signoff`` from a clean checkout of release 1.2, and the release runs of the four designs
-- ``speed_grade.rst``: the 1.25 GHz speed grade's layouts, the strap widths that recovered its drop below M9 (drop maps ``drop_fast_before.png`` and ``drop_fast_after.png``, made by ``flow/scripts/drop_map.py``), its ports, synchronizers and sign-off
+- ``speed_grade.rst``: the 1.25 GHz speed grade's layouts, the strap widths that recovered its drop below M9 (drop maps ``drop_fast_before.png`` and ``drop_fast_after.png``, made by ``flow/scripts/drop_map.py``), its ports, synchronizers and sign-off, and its known weaknesses
 - ``release_1_3.rst``: ``make signoff`` from a clean checkout of release 1.3, the full disk that stopped it at the derivative, the derivative's part run again, and the release runs of the five designs
 - ``five_slot.rst``: the five-slot derivative's trial layouts, its first layout and sign-off, the drop map ``drop_five_slot.png``, its own checks and the recorded run
-- ``five_slot_spares.rst``: the derivative's base with spare cells: the spare grid's three layouts, the spare flops held in low Vt, the RTL fix from the pipeline model, the recorded sign-off with its own checks, and the trace of its setup loss against release 1.3
+- ``five_slot_spares.rst``: the derivative's base with spare cells: the spare grid's three layouts, the spare flops held in low Vt, the RTL fix from the pipeline model, the recorded sign-off with its own checks, the trace of its setup loss against release 1.3, and its known weaknesses
 - ``release_1_4.rst``: ``make signoff`` from a clean checkout of release 1.4, uninterrupted for all six designs, with its disk use, and the release runs of the six designs
-- ``five_slot_metal_eco.rst``: the metal-only change: its changed cones, the two results that the wiring check refused, the nets and layers changed, the cell count of the revision pair, and the recorded sign-off with its own checks
-- ``compact.rst``: the compact outline's floorplan, its first placement with the picture and congestion map (``compact_first_place.png``, ``compact_first_congestion.png``), the spare flops held from routing on, the horizontal straps kept against the north edge with the drop maps (``drop_compact_first.png``, ``drop_compact.png``), and the recorded sign-off with its own checks
+- ``five_slot_metal_eco.rst``: the metal-only change: its changed cones, the two results that the wiring check refused, the nets and layers changed, the cell count of the revision pair, the recorded sign-off with its own checks, and the stage's known weaknesses
+- ``compact.rst``: the compact outline's floorplan, its first placement with the picture and congestion map (``compact_first_place.png``, ``compact_first_congestion.png``), the spare flops held from routing on, the horizontal straps kept against the north edge with the drop maps (``drop_compact_first.png``, ``drop_compact.png``), the recorded sign-off with its own checks, and its known weaknesses
 - ``release_1_5.rst``: two runs of ``make signoff`` from clean checkouts of release 1.5: the second passed uninterrupted for all seven designs, the first lost its metal-only sign-off to the kernel's out-of-memory killer beside three release runs; their memory and disk use, the release runs of the seven designs on each build, and the trace of the speed grade's port register skew

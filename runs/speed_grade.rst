@@ -203,6 +203,30 @@ own, and its final DEF is byte for byte that of release 1.1. The release
 run from a clean checkout then rebuilt all three released levels, and their
 final DEFs are byte for byte those of release 1.1 (``release_1_2.rst``).
 
+Known weaknesses
+----------------
+
+The speed grade meets every limit of its own at 0.8 ns, but its rate
+conditions are a fifth shorter in time, and some hold only at shorter
+latencies than on the released part (specification, Rate). These stand at
+release 1.5.
+
+* The rate of 128 cycles per exchange holds for steady read latencies up to
+  about 96 ns, against 120 ns on the released part. A memory target between
+  96 and 120 ns keeps the released part at full rate but not the speed
+  grade.
+* The shootdown round trip must stay under 18.99 us (23,742 cycles), against
+  23.74 us.
+* Batches of one exchange run at 153.67 cycles per exchange at 0.8 ns (rates
+  run), against 128.00 at 1.0 ns, because the status service over the
+  100 MHz ring does not get faster.
+* The VSS drop is 1.81% of the 2% limit, with the SRAMs' power from scaled
+  estimates.
+* No own check judges clock slew at SS, since no constraint sets a limit
+  there. The sign-off holds 60 ps at the typical corner (26.8 ps), and at SS
+  the worst clock pin is a scoreboard register file's at 67.1 ps (67.3 ps in
+  the frozen design), measured and not judged (Project checks above).
+
 Not checked
 -----------
 

@@ -63,4 +63,6 @@ Fast           147.5 to 169.0   21.5 ps       16.0 to 31.0
 The lead is still below the planned 50 ps for every macro but one register
 file (52.8 and 53.4 ps at its two clocks), and every
 pin still arrives ahead of the registers (release 1.0, run record Release
-1.0).
+1.0). The figures of the earlier table were 5 to 14 ps short. Hold passes at
+every corner, with 10.3 ps of slack at FF, the margin that repair aims at
+and no more.
