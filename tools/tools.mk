@@ -10,6 +10,10 @@ LAYOUT_VERSION = $(shell laypnr -version 2>&1 | head -1)
 # GATE_SIM runs a netlist without timing from its cell models: top, files, plusargs.
 SIMULATE = poppy
 GATE_SIM = $(SIMULATE) sim -nospecify --seed 1 --top $(1) $(2) $(3)
+# GATE_BENCH_SIM runs a netlist under a level's bench, with a second top
+# beside it: top, second top, include folders, files, plusargs, threads.
+GATE_BENCH_SIM = $(SIMULATE) sim -nospecify --timescale 1ns/1ps --seed 1 --threads $(6) $(addprefix -I,$(3)) \
+    --top $(1) --top $(2) $(4) $(5)
 EQUIVALENCE = eqcheck
 
 # LIBERTY
