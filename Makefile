@@ -144,7 +144,8 @@ ci-flow: $(RESULTS)/place.odb
 # the project's own checks: the frozen design, the read-error change on its
 # routed database and the ring change on that one, then the 1.25 GHz speed
 # grade, the five-slot derivative with its metal-only change on its routed
-# base, and the compact outline, each of these from its own synthesis.
+# base, and the compact outline and the low-power part, each of these from
+# its own synthesis.
 # Sign-off compares the figures with the committed record and fails on a
 # drift past its bars. The three chains run side by side, each at its own
 # pinned thread count, and the target fails if any part did.
@@ -152,7 +153,7 @@ SIGNOFF_CHECKS := CHECK_DIR=$(BUILD)/checks CHECK_FINAL_NETLIST=$(RESULTS)/final
     CHECK_ROUTED_DATABASE=$(RESULTS)/route.odb CHECK_SPEF=$(RESULTS)/final.spef
 CHAIN_THREADS ?= 5
 
-.PHONY: frozen-signoff signoff-released signoff-derived
+.PHONY: frozen-signoff signoff-released signoff-derived signoff-later
 frozen-signoff: final views
 	status=0; \
 	signoff run signoff/jarnsaxa_dma.toml -j $(THREADS) || status=1; \
@@ -175,24 +176,32 @@ signoff-derived:
 	$(MAKE) five-slot-metal-eco-signoff || status=1; \
 	exit $$status
 
+# The two later levels share the chain that ended first.
+signoff-later:
+	status=0; \
+	$(MAKE) compact-signoff || status=1; \
+	$(MAKE) low-power-signoff || status=1; \
+	exit $$status
+
 signoff:
 	@mkdir -p build
 	$(MAKE) THREADS=$(CHAIN_THREADS) signoff-released > build/signoff_released.log 2>&1 & released=$$!; \
 	$(MAKE) THREADS=$(CHAIN_THREADS) signoff-derived > build/signoff_derived.log 2>&1 & derived=$$!; \
-	$(MAKE) THREADS=$(CHAIN_THREADS) compact-signoff > build/signoff_compact.log 2>&1 & compact=$$!; \
+	$(MAKE) THREADS=$(CHAIN_THREADS) signoff-later > build/signoff_later.log 2>&1 & later=$$!; \
 	wait $$released; released_status=$$?; \
 	wait $$derived; derived_status=$$?; \
-	wait $$compact; compact_status=$$?; \
-	grep -h -E '^SIGNOFF |: (caught|MISSED)|^FAIL' build/signoff_released.log build/signoff_derived.log build/signoff_compact.log; \
-	echo "chains exit: released $$released_status, derived $$derived_status, compact $$compact_status"; \
-	[ $$released_status -eq 0 ] && [ $$derived_status -eq 0 ] && [ $$compact_status -eq 0 ]
+	wait $$later; later_status=$$?; \
+	grep -h -E '^SIGNOFF |: (caught|MISSED)|^FAIL' build/signoff_released.log build/signoff_derived.log build/signoff_later.log; \
+	echo "chains exit: released $$released_status, derived $$derived_status, later $$later_status"; \
+	[ $$released_status -eq 0 ] && [ $$derived_status -eq 0 ] && [ $$later_status -eq 0 ]
 
 # RECORD
 # Rewrites the recorded figures of every level, after a change that moves
 # them. The file is then committed with that change.
 SIGNOFF_CONFIGS := jarnsaxa_dma jarnsaxa_dma_eco jarnsaxa_dma_ring_eco jarnsaxa_dma_fast jarnsaxa_dma_five_slot \
-    jarnsaxa_dma_five_slot_metal_eco jarnsaxa_dma_compact
-record: final views eco eco-views ring-eco ring-eco-views fast-views five-slot-views five-slot-metal-eco-views compact-views
+    jarnsaxa_dma_five_slot_metal_eco jarnsaxa_dma_compact jarnsaxa_dma_low_power
+record: final views eco eco-views ring-eco ring-eco-views fast-views five-slot-views five-slot-metal-eco-views compact-views \
+    low-power-views
 	$(MAKE) build/eco/jarnsaxa_dma_eco.frozen.toml
 	$(MAKE) $(RING_ECO) build/ring_eco/jarnsaxa_dma_ring_eco.frozen.toml
 	status=0; \

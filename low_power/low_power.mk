@@ -98,8 +98,11 @@ copy-low-power-views: low-power-views
 	@mkdir -p views/jarnsaxa_dma_low_power
 	cp $(addprefix $(LOW_POWER_BUILD)/views/,$(VIEW_COMMITTED:jarnsaxa_dma%=jarnsaxa_dma_low_power%)) views/jarnsaxa_dma_low_power/
 
+# The macro clock gates are outlined in green.
 low-power-picture: low-power
 	$(LOW_POWER_FLOW) picture PICTURE=doc/layout_low_power.png
+	convert doc/layout_low_power.png -fill none -stroke '#20d020' -strokewidth 3 \
+	    -draw "$$(cat $(LOW_POWER_BUILD)/reports/final.png.gates)" -colors 32 PNG8:doc/layout_low_power.png
 
 -include low_power/proofs.mk
 -include low_power/pulses.mk

@@ -7,6 +7,11 @@ set core_width 257.796
 set core_height 102.870
 set core_utilization 0.52
 
+# The first row above each staging macro of bank a stays free of cells. Its
+# rail meets the straps only beside the macro, and a tree's root buffer
+# placed there in the first layout read 2.12% of VDD drop against 2%.
+set staging_top_rows 1
+
 # CLOCK TREE
 # Each SRAM clock pin is driven by its own clock gate from the RTL. The tree
 # stage hangs the gates where the released tree hung the macros' clock

@@ -57,6 +57,58 @@ tapcell -distance 20 \
     -halo_width_x $macro_halo \
     -halo_width_y $macro_halo
 
+# ROWS ABOVE THE STAGING MACROS
+# The rail of the first row above a staging macro's halo meets the straps
+# only beside the macro, so the drop peaks there. Where the settings ask,
+# that many rows over each macro stay free of cells, but for their taps.
+if {[info exists staging_top_rows]} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    set core_bottom [[$block getCoreArea] yMin]
+    set halo [expr {round($macro_halo * $dbu)}]
+    set macro_boxes {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend macro_boxes [$inst getBBox]
+        }
+    }
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock] || ![regexp $staging_pattern [string map {\\ ""} [$inst getName]]]} continue
+        set box [$inst getBBox]
+        set rows_below [expr {int(ceil(([$box yMax] + $halo - $core_bottom) / double($row_height)))}]
+        set y0 [expr {$core_bottom + $rows_below * $row_height}]
+        set y1 [expr {$y0 + $staging_top_rows * $row_height}]
+        set covered 0
+        foreach other $macro_boxes {
+            if {[$other xMin] < [$box xMax] && [$other xMax] > [$box xMin] && [$other yMin] - $halo < $y1 && [$other yMax] > $y0} {
+                set covered 1
+            }
+        }
+        if {$covered} continue
+        set x0 [$box xMin]
+        set taps {}
+        foreach tap [$block getInsts] {
+            set tap_box [$tap getBBox]
+            if {[string match TAPCELL* [[$tap getMaster] getName]] && [$tap_box yMin] < $y1 && [$tap_box yMax] > $y0
+                && [$tap_box xMax] > [$box xMin] && [$tap_box xMin] < [$box xMax]} {
+                lappend taps [list [$tap_box xMin] [$tap_box xMax]]
+            }
+        }
+        foreach tap [lsort -integer -index 0 $taps] {
+            if {[lindex $tap 0] > $x0} {
+                odb::dbBlockage_create $block $x0 $y0 [lindex $tap 0] $y1
+            }
+            set x0 [expr {max($x0, [lindex $tap 1])}]
+        }
+        if {$x0 < [$box xMax]} {
+            odb::dbBlockage_create $block $x0 $y0 [$box xMax] $y1
+        }
+        puts [format "rows kept free above %s: %.3f to %.3f um, %d taps left in them" [$inst getName] \
+            [expr {$y0 / double($dbu)}] [expr {$y1 / double($dbu)}] [llength $taps]]
+    }
+}
+
 source flow/scripts/pins.tcl
 
 # DATABASE

@@ -62,6 +62,23 @@ if {[dict size $groups]} {
         }
     }
     close $file
+
+    # SRAM CLOCK GATES
+    set file [open $::env(IMAGE).gates w]
+    foreach inst [$block getInsts] {
+        set output [$inst findITerm GCLK]
+        if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+        foreach load [[$output getNet] getITerms] {
+            if {[[[$load getInst] getMaster] isBlock]} {
+                set box [$inst getBBox]
+                puts $file [format "rectangle %d,%d %d,%d" \
+                    [expr {round(([$box xMin] - [$die xMin]) * $scale) - 4}] [expr {$height - round(([$box yMax] - [$die yMin]) * $scale) - 4}] \
+                    [expr {round(([$box xMax] - [$die xMin]) * $scale) + 4}] [expr {$height - round(([$box yMin] - [$die yMin]) * $scale) + 4}]]
+                break
+            }
+        }
+    }
+    close $file
 }
 
 # Wires, fill, taps and names are left out, so that the macros, the lane
