@@ -46,6 +46,20 @@ technology abstracts, the flow's scripts and the released databases. It
 ran no layout, so the grid's rule checks, congestion, the tree and the drop
 were left to the first layout.
 
+Rows R1.6-1 to R1.6-4 come from the review of the plan for the low-power
+part, and rows R1.6-5 to R1.6-7 from a second review of the macro clock
+gating by a reviewer with no part in it. That review was held while the
+first layout of the level was made, and it read that layout's sign-off
+report. It worked cases through each gate's enable timing, the macro clock
+lead and hold at the macros, scan shift, each clock's reset alone and the
+first access after it, a staging bank going busy and idle, and the power
+arithmetic. It ran the locked bench and its four-state runs on the patched
+RTL, counted every macro clock pulse against its enable in a copy of the
+wrappers, and timed the ring change's routed tree with each macro's clock
+buffer replaced by a gate. It ran no layout, gate proof, pulse count or
+sign-off of its own. The layout that was signed off is the second, made
+after R1.6-6 was fixed.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 38 8 30 18
@@ -750,3 +764,96 @@ were left to the first layout.
        and its settings leave the revision pattern unset. A metal fix of
        the compact would need the field added first.
      - floorplan check of the compact (no revision line)
+   * - R1.6-1
+     - Tie one wrapper's gate enable high and the macro is clocked in every
+       cycle, as in the ring change, so every run of the locked bench still
+       passes. On a staging macro the power does not move either, and on
+       the store (+2.61 mW) or one scoreboard pin (+2.40 mW) only the power
+       goal was left to see it. The bench can never kill such a mutant, so
+       it cannot stand in for a proof of the gated RTL.
+     - serious
+     - The patched RTL is proved equal to the ring change's with the SRAM
+       wrappers as black boxes, and each gated wrapper against the ungated
+       one by a formal property check. A script counts each macro clock
+       pin's pulses in the workload and in idle stretches against the
+       cycles that its enable allows, and fails on any excess.
+     - ``make low-power-rtl-equivalence``, ``low-power-gate-proofs`` and
+       ``low-power-pulses`` in the level's sign-off; the pulse count's bad
+       inputs (store gate held open, scoreboard gate unknown)
+   * - R1.6-2
+     - The compact gives the southern neighbour more height, so the slot of
+       the derivative chip is at most 92.32 um high. A low-power part on the
+       released 105.03 um outline would overlap that neighbour by 12.71 um,
+       and the compact, with its macro clocks ungated, draws about 133.45 mW
+       against 123.0. No one part meets both if one chip asks for both.
+     - minor
+     - The low-power part is for the next stepping of the released chip,
+       with the released slot, and the compact for the derivative chip with
+       the shorter slot and an unchanged budget. The gating patch can go on
+       the compact later as a job of its own.
+     - integration notes, with each part's chip, slot and power
+   * - R1.6-3
+     - The part goes to silicon with the frozen design's scan and the
+       released ID, so it has no spare cells and no metal revision field. A
+       wrong gate enable found in silicon would need new base layers, and
+       the fixed part could not be told apart by its ID.
+     - serious
+     - Spare cells and the revision field ID[11:8] as on the derivative's
+       base: the same mix at about 1% of the placed cells, the spare flops
+       in the chains on the ungated ``clk_core`` tree, and tie cells reading
+       revision 0, so that the ID reads as released. The spare flops' clock
+       load counts in the power goal.
+     - floorplan check (spare grid, reach, revision pairs), scan shift
+       through all 17 chains, the bench's ID read
+   * - R1.6-4
+     - Every staging macro is enabled in 128 of 128 cycles of an exchange,
+       so its gate saves nothing in sustained traffic, yet an enable decoded
+       in the access cycle puts a gating check about 50 ps ahead of the
+       macro (an ICGx4 into the 25 fF clock pin at SS) on the fill and drain
+       enables, which are among the critical paths.
+     - minor
+     - Each lane's gate is enabled by a busy register of its bank that is
+       set before the bank's first fill write and cleared after its last
+       drain read, so the enable changes only at bank boundaries and the
+       clocks stop while the bank is idle.
+     - sign-off setup at SS on the gating checks (worst 423.0 ps); the pulse
+       count's idle stretches
+   * - R1.6-5
+     - The plan counts no saving from the staging gates in the workload,
+       puts the part at about 121.3 mW and expects one gate held open on the
+       store or a scoreboard pin to miss 123.0 mW. But each bank is idle for
+       about 3,450 to 3,560 of the workload's 52,779 cycles, before its
+       first fill and after its last drain, so the staging clocks run in
+       93.3% and 93.5% of cycles. That gives 133.45 - 3.2 - 2.61 - 9.61 =
+       118.0 mW, and with the store's gate held open about 120.8 mW, or one
+       scoreboard pin open about 120.6 mW. Both pass the goal, so the goal
+       catches no single open gate.
+     - minor
+     - The specification and run record give the measured shares and the
+       measured power. The pulse count, with its idle stretches, is the
+       guard against an open gate, and it stays a failing check of the
+       level's sign-off.
+     - pulse count and its bad inputs; sign-off ``power_mw`` with each
+       macro's enabled share in the run record
+   * - R1.6-6
+     - The plan expects the drop to fall with the power. The first layout
+       draws 118.21 mW, yet its VDD drop is 2.12% (14.9 mV at the root
+       buffer of a drain lane's register gate, at 128.898, 94.23 um),
+       against 1.41% on the ring change, and VSS 1.70% against 1.67%. The
+       buffer sits in the row above a bank a macro, whose rail meets the
+       straps only beside the macros, so the peak follows where a buffer
+       lands.
+     - serious
+     - The first row above each bank a macro is kept free of cells but for
+       its taps. The second layout reads 1.11% on VDD and 1.59% on VSS, and
+       its drop map is compared with the ring change's in the run record.
+     - sign-off ``ir`` of the second layout, drop maps in the run record
+   * - R1.6-7
+     - In the patch as first written, the two new bank-busy assertions in
+       ``copy_control.sv`` stood outside the block that synthesis skips. The
+       open reader that lists the synchronizers for the scan swap stops on
+       them, so the place stage ended with an error.
+     - serious
+     - Both assertions moved inside that block, with messages. Elaboration
+       passes, and the bench still checks them.
+     - the flow's place stage; the bench's assertions in every run
