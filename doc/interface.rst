@@ -442,6 +442,8 @@ read-error change, ring change     0x4A53_0001     0              0x0000_0400
 speed grade                        0x4A53_0001     0              0x0000_0400
 five-slot derivative (its base)    0x4A53_0002     0              0x0000_0400
 five-slot metal-only change        0x4A53_0102     1              0x0000_0100
+compact outline                    0x4A53_0001     no field       0x0000_0400
+low-power part                     0x4A53_0001     0              0x0000_0400
 ================================== =============== ============== ===========
 
 ======== ==========================================================================
@@ -595,3 +597,14 @@ The open batch closes in idle cycle BATCH_TIMEOUT + 1 (Normal operation),
 so the reset value 0x100 closes it after 257 idle cycles. A value that
 software writes acts as before. A ring reset alone leaves BATCH_TIMEOUT as
 it is on both levels.
+
+Low-power part
+--------------
+
+The block ``jarnsaxa_dma_low_power`` has the ports, formats, registers,
+timing and ID of the ring change's level, and a user sees no difference in
+function. It clocks each SRAM only in cycles that the macro's enable allows
+(Low-power part in the specification), and the read data that a macro holds
+while its clock is stopped is never visible at a port. Its ID reads
+0x4A53_0001 as released, and a change in metal alone can raise the revision
+in ID[11:8]. In scan shift every macro is clocked as in the released part.

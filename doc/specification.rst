@@ -1583,3 +1583,121 @@ revision field, since its ID is the released one (review R1.5-8).
   held. Held from the stitch on, they had changed the derivative base's
   repair runs and cost its counters about 36 ps (run record Five-slot base
   with spare cells, Setup loss traced).
+
+Low-power part
+--------------
+
+The next stepping of the released chip keeps the released slot and lowers
+the tiered-memory agent's power budget, so the engine must draw at most
+123.0 mW on the workload at the typical corner, at the same period and
+rate, and drop in where the released part stands. The level
+``jarnsaxa_dma_low_power`` is the ring change's function (both released
+patches, four slots, 21 macros, 1.0 GHz) with a clock gate on every SRAM
+clock pin, in ``low_power/low_power.patch`` after the two released patches.
+Its ports, registers and ID are the released ones. The frozen design, both
+changes, the speed grade, the derivative, its metal-only change and the
+compact stay exactly as released.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+The ring change draws 133.45 mW in its release run. The macros' abstract
+views charge 1.345 pJ on every edge of every clock pin, whatever the
+enables, so the 23 clock pins (18 staging, the store, a read and a write
+pin on each scoreboard file) draw 2.69 mW each at 1.0 GHz, 61.9 mW in all,
+however seldom a macro is accessed. The sign-off adds the specification's
+46.0 mW of SRAM estimates on top (Power and threshold voltage), which no
+gate changes.
+
+============================== ============ ============ ============
+group                          ring change  low-power    change
+============================== ============ ============ ============
+staging macros, Liberty        48.61        45.58        -3.04
+descriptor store, Liberty      2.69         0.08         -2.61
+scoreboard files, Liberty      10.77        1.17         -9.60
+SRAM estimates                 46.00        46.00        0
+clock tree                     5.08         5.25         +0.17
+registers                      11.85        11.86        +0.01
+other logic                    5.72         5.64         -0.08
+leakage                        2.72         2.72         0
+total                          133.45       118.30       -15.15
+============================== ============ ============ ============
+
+Figures are in mW, from ``flow/scripts/power_groups.py`` on each level's
+sign-off (run record Low-power part).
+
+Macro clock gates
+~~~~~~~~~~~~~~~~~
+
+Each macro clock pin has its own clock gate (``clock_gate``) inside its
+SRAM wrapper, with ``scan_en`` as the test enable, so every macro clocks in
+every shift cycle as released. Each gate's enable comes from a register, so
+it has the whole cycle.
+
+========================= ===== ================================ ===============
+pin                       count gate enable                      enabled share
+========================= ===== ================================ ===============
+staging ``clk``           18    the lane's ``busy`` register     93.4% (bank a),
+                                                                 93.6% (bank b)
+store ``clk``             1     ``chip_enable``                  2.92%
+scoreboard ``rclk``       2     ``read_enable`` (``s1_read``)    10.93%
+scoreboard ``wclk``       2     ``write_enable`` (``s4_write``)  10.57%
+========================= ===== ================================ ===============
+
+* The shares are of the workload's 52,678 ``clk_core`` edges after reset,
+  as the pulse count reads them on the signed-off netlist. The store takes
+  four accesses an exchange, and each scoreboard file 15 reads and 14.5
+  writes.
+* A staging bank is busy from the first read command of the exchange that
+  fills it until its last drain read command, and stays busy where the
+  next exchange has started reading into it by then (``bank_busy =
+  fill_owner | bank_full`` in the copy control). Each lane's ``busy``
+  register follows that level one cycle late, as the lane's enable register
+  follows its command, so it is high whenever the macro samples an enable,
+  and it changes only at bank boundaries. In sustained traffic the banks
+  never go idle, so their gates save only the cycles before the first fill
+  and after the last drain (review R1.6-4, R1.6-5).
+* While a gate is off the macro's read data holds. Nothing reads it then,
+  since every reader takes it only in the cycle after a read.
+
+The saving is about 2.6 mW on the store, 9.6 mW on the scoreboard files
+and 3.0 mW on the staging macros in this workload, 15.2 mW in all. It rests
+on the abstract views' unconditional clock-pin energy, so it is an
+estimate of the kit's model, not of a real macro. The power goal cannot
+catch one gate held open (about 120.8 mW with the store's open), so a
+count of each pin's pulses against its enable guards the gates (review
+R1.6-1, R1.6-5).
+
+Gate timing and clock tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree stage takes each macro gate's clock input off the tree before it
+is built, moves the gate beside its macro clock pin, gives it the drive of
+``ICGx4_ASAP7_75t_R``, and hangs it at the tree depth that keeps every
+macro clock pin, measured behind its gate, ahead of the mean register
+arrival by the planned 50 ps and within twice that. The gate takes the
+place of the released macro clock buffer, so hold at the macros' inputs is
+repaired as released.
+
+* Gating checks on the 23 gates: at least 423.0 ps of setup at SS and
+  107.8 ps of hold at FF on the signed-off layout.
+* The macro clock pins lead the registers by 45.2 to 80.7 ps at SS and
+  29.0 to 52.3 ps at FF, and each file's read and write clocks arrive
+  within 0.7 ps of each other.
+
+Floorplan and power grid
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The outline, every pin, macro place and orientation, the M5 to M9 straps,
+the feed points and the 17 scan chains are the frozen design's, so the
+part's abstract equals the frozen design's, supply pins included. It
+carries the derivative base's spare cells (Spare cells and metal revision):
+36 groups, 1.26% of the placed cells, with 36 spare flops in chains 0 to
+15, and the revision field ID[11:8] in tie cells reading 0, so that ID
+reads 0x4A53_0001 as released (review R1.6-3).
+
+The rail of the first row above each bank a macro meets the straps only
+beside the macro. In the first layout a tree's root buffer landed in that
+row and read 2.12% of VDD drop, so that row is kept free of cells but for
+its taps (review R1.6-6). The signed-off layout reads 1.11% on VDD and
+1.59% on VSS, against the ring change's 1.41% and 1.67%.

@@ -180,6 +180,36 @@ jarnsaxa_dma_five_slot_metal_eco,setup_slack_ns,0.081865
 jarnsaxa_dma_five_slot_metal_eco,synth_cells,34137
 jarnsaxa_dma_five_slot_metal_eco,timed_endpoints,51216
 jarnsaxa_dma_five_slot_metal_eco,wire_length_um,344731
+jarnsaxa_dma_low_power,bench_copy_cycles_per_exchange,128
+jarnsaxa_dma_low_power,bench_cycles_per_exchange,127.99
+jarnsaxa_dma_low_power,bench_rate_jitter_24,133.77
+jarnsaxa_dma_low_power,bench_rate_latency_200,150.77
+jarnsaxa_dma_low_power,bench_rate_lead_above,128
+jarnsaxa_dma_low_power,bench_rate_leads_255,128.03
+jarnsaxa_dma_low_power,bench_rate_round_trip_2000,128
+jarnsaxa_dma_low_power,bench_rate_round_trip_24000,129.01
+jarnsaxa_dma_low_power,bench_rate_round_trip_24000_all,128.5
+jarnsaxa_dma_low_power,bench_rate_single,128
+jarnsaxa_dma_low_power,bench_rate_w_stalls,136.52
+jarnsaxa_dma_low_power,bench_read_failure_rate_across,131.5
+jarnsaxa_dma_low_power,bench_read_failure_rate_after,129.02
+jarnsaxa_dma_low_power,bench_read_failure_rate_before,129
+jarnsaxa_dma_low_power,bench_ring_flits_per_cycle,1
+jarnsaxa_dma_low_power,bench_steady_end_ns,50385
+jarnsaxa_dma_low_power,bench_steady_start_ns,9427
+jarnsaxa_dma_low_power,cell_area_um2,7229.11
+jarnsaxa_dma_low_power,core_area_um2,26519.5
+jarnsaxa_dma_low_power,die_area_um2,27303.2
+jarnsaxa_dma_low_power,excepted_endpoints,324
+jarnsaxa_dma_low_power,exceptions,14
+jarnsaxa_dma_low_power,hold_slack_ns,0.010554
+jarnsaxa_dma_low_power,max_delays_ns,1
+jarnsaxa_dma_low_power,period_ns,1
+jarnsaxa_dma_low_power,power_mw,118.301
+jarnsaxa_dma_low_power,setup_slack_ns,0.156764
+jarnsaxa_dma_low_power,synth_cells,32660
+jarnsaxa_dma_low_power,timed_endpoints,49548
+jarnsaxa_dma_low_power,wire_length_um,327417
 jarnsaxa_dma_ring_eco,bench_copy_cycles_per_exchange,128
 jarnsaxa_dma_ring_eco,bench_cycles_per_exchange,127.99
 jarnsaxa_dma_ring_eco,bench_rate_jitter_24,133.77
