@@ -24,3 +24,4 @@ SLOW_LIBERTY = $(foreach vt,LVT RVT SLVT,$(foreach group,INVBUF SIMPLE AO OA SEQ
     $(foreach macro,fakeram7_128x64 fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64,$(KIT_LIBERTY)/$(macro).lib)
 
 include tools/equivalence.mk
+include tools/gate_equivalence.mk
