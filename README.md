@@ -6,37 +6,37 @@ engine, groups them into batches of up to 64, has the translations of both
 pages invalidated, copies a hot 4 KB page in CXL-attached memory and a cold
 page in local DDR crosswise through a SEC-DED protected staging buffer over
 one 512-bit AXI4 manager port, and sends remap updates once every write and
-acknowledgment of a batch has returned. It is one flat block in ASAP7 with a
-1.0 GHz core clock at the slow corner (SS, 0.63 V, 100 C) and 21 SRAM
-macros, so flat timing across a hierarchy does not apply to it.
+acknowledgment of a batch has returned. It is one flat block in ASAP7 with
+21 SRAM macros and a 1.0 GHz core clock at the slow corner (SS, 0.63 V,
+100 C).
 
-Seven levels are released, each configured in `signoff/NAME.toml`: the
+Seven levels are released and an eighth is signed off, each configured in
+`signoff/NAME.toml`: the
 frozen design (`jarnsaxa_dma`), the late change, in which a read error fails
 its exchange (`jarnsaxa_dma_eco`), the ring ECO, with a ring flit every cycle
 (`jarnsaxa_dma_ring_eco`), the 1.25 GHz speed grade (`jarnsaxa_dma_fast`),
 the five-slot derivative (`jarnsaxa_dma_five_slot`) with its metal-only
-change (`jarnsaxa_dma_five_slot_metal_eco`), and the compact outline, 12.96
-um shorter (`jarnsaxa_dma_compact`). The speed grade and the derivative drop
-in on the released outline, pins and straps. The integration notes
+change (`jarnsaxa_dma_five_slot_metal_eco`), the compact outline, 12.96 um
+shorter (`jarnsaxa_dma_compact`), and the low-power part, with a clock gate
+on every SRAM clock pin (`jarnsaxa_dma_low_power`). The speed grade, the
+derivative and the low-power part drop in on the released outline, pins and
+straps. The integration notes
 (doc/integration.rst) describe each, with its pictures, views and folders.
 
 ![Routed layout](doc/layout.png)
 
-The picture shows the final layout, north up, without wires, fill, taps and
-combinational cells, so the grey marks the registers. The descriptor store
-is on the west edge, the 18 staging SRAMs in nine lane columns (bank a over
-bank b) under the north AXI pins, and the two scoreboard files on the south
-edge.
+The picture shows the final layout, north up, registers in grey: the
+descriptor store on the west edge, the 18 staging SRAMs in nine lane
+columns under the north AXI pins, and the two scoreboard files in the south.
 
 ## Status
 
 **Release 1.5 is commit 39cf4d4** (runs/release_1_5.rst). It adds the
-compact outline. From a clean checkout of its record commit 55147c1, one
-uninterrupted `make signoff` rebuilt the seven levels and their views and
-passed in 147 minutes, with SIGNOFF PASS on each, the lock compared, and
-every own check passed. `signoff run --release` then passed on all seven. A
-first `make signoff` of 39cf4d4 lost the metal-only level's sign-off to a
-lack of memory.
+compact outline. One uninterrupted `make signoff` from a clean checkout of
+its record commit 55147c1 passed for all seven levels in 147 minutes, and
+`signoff run --release` passed on each. The low-power part passes its own
+sign-off at 118.3 mW (commit aedc6c0, runs/low_power.rst) and is not yet in
+a release.
 
 | release | commit | adds | record |
 |---|---|---|---|
@@ -54,43 +54,44 @@ Hand-off).
 
 The first four levels' figures come from the release runs of commit 39cf4d4
 (runs/release_1_5.rst), unchanged since release 1.2 (cf6f44a), the first
-three's since 1.1 (c5056f6) and the first two's since 1.0. The derivative's
-base and metal-only change (held to the derivative's limits) and the compact
-(held to its own, at most 24,000 um2 of die) have figures from their
+three's since 1.1 and the first two's since 1.0. The derivative's base and
+metal-only change (held to the derivative's limits), the compact (held to
+its own) and the low-power part (held to its own) have figures from their
 recorded sign-offs (runs/five_slot_spares.rst and runs/five_slot_metal_eco.rst
-at cb940db, runs/compact.rst). The speed grade's own limits stand in its column
-(runs/speed_grade.rst). All are in runs/signoff.csv. The ring ECO's clock
+at cb940db, runs/compact.rst, runs/low_power.rst at aedc6c0). The speed
+grade's own limits stand in its column (runs/speed_grade.rst). All are in
+runs/signoff.csv. The ring ECO's clock
 figures come from `checks/clock_latency.tcl` and the own clock check
 (runs/ring_eco.rst, doc/eco.rst). SRAM paths rest on typical-only views and
 are estimates.
 
-| target | limit | frozen design | late change | ring ECO | speed grade | five-slot derivative | metal-only change | compact outline | from |
-|---|---|---|---|---|---|---|---|---|---|
-| core clock, mode func, SS 0.63 V 100 C | 1.0 ns, setup slack at least 0 | +162.5 ps | +114.1 ps | +114.1 ps | 0.8 ns: +48.9 ps | +82.0 ps | +81.9 ps | +112.3 ps | sign-off slack |
-| hold at SS and FF, 5% OCV | slack at least 0 | +10.3 ps (FF) | +10.3 ps (FF) | +10.3 ps (FF) | +11.6 ps (FF) | +10.3 ps (FF) | +10.3 ps (FF) | +11.1 ps (FF) | sign-off slack |
-| setup and hold uncertainty | 30 ps and 10 ps | set in both modes | set in both modes | set in both modes | set in both modes | set in both modes | set in both modes | set in both modes | sign-off sdc |
-| port budgets (AXI and remap 380 ps, descriptor 450 ps, shootdown 550 ps, ring 4 ns) | as the limits | met, port register skew at SS 17.2 ps | met, 17.3 ps | met, 17.1 ps | 304, 360 and 440 ps, ring 4 ns: met, port register skew 10.7 ps | met, port register skew 12.8 ps | met, port register skew 12.8 ps | met, port register skew 11.3 ps | sign-off sdc, slack, clocks |
-| ring clock 100 MHz, mode shift 100 MHz | slack at least 0 | shift setup +754 ps at SS | +754 ps | +750 ps | +532.9 ps | +768.6 ps | +768.6 ps | +766.5 ps | sign-off slack |
-| clock slew at registers, typical | at most 60 ps | 26.1 ps | 26.4 ps | 27.6 ps | 26.8 ps | 26.9 ps | 26.9 ps | 27.2 ps | sign-off clocks |
-| clock trees of an ECO | each clock within its own start skew and latency, or the specification's bars for it |  | not held to the frozen layout's | met; `clk_ring` skew 16.5 ps against its 30 ps bar (5.6 ps at the start), latency up 16.6 ps against 30 ps, late arrivals at SS | -- | -- | the base's tree, 0 changes (sign-off frozen) | -- | own check-clocks, clock_latency.tcl |
-| super-low Vt cells | at most 25% | 0.0% | 0.0% | 0.0% | 1.7% (744 cells) | 0.0% | 0.0% | 0.0% | own check-slvt |
-| signal routing | M1 to M7, M8 and M9 power only | met | met | met | met | met | met; new wiring on M2 to M4 only | met | sign-off routing |
-| static IR drop per rail | at most 2% | VDD 1.40%, VSS 1.67% | VDD 1.40%, VSS 1.67% | VDD 1.41%, VSS 1.67% | VDD 1.22%, VSS 1.81%, SRAM estimates scaled to 1.25 GHz | VDD 1.55%, VSS 1.65%, with 58 mW of SRAM estimates | VDD 1.55%, VSS 1.65% | VDD 1.20%, VSS 1.48% (estimated 1.2% and 1.55% before the first layout) | sign-off ir |
-| staged line on W | within 5 cycles of its staging read while W is ready | held in every bench run | held | held | held in every bench run at 0.8 ns | held in every bench run | held in every bench run | held in every bench run | RTL assertion in drain_path |
-| batch outstanding count | decremented and tested for zero in one cycle | held in every bench run | held | held | held | held | held | held | RTL assertion zero_flag in commit_unit |
-| sustained rate, workload run | at most 128 cycles per exchange | 127.99 | 127.99 | 127.99 | 127.99 at 0.8 ns | 127.99; 128.00 with full batches at a 30,000-cycle round trip (at most 128) | 127.99; 128.00 at a 30,000-cycle round trip | 127.99 | bench, figure cycles_per_exchange |
-| forwarded ring flits with `ring_out_ready` high | ring ECO: at least 0.99 a ring cycle | 0.5 by design | 0.5 by design | 1.000 | 1.000 | 1.000 | 1.000 | 1.000 | bench, figure ring_flits_per_cycle, sign-off goals |
-| SRAM macros placed | 21, at least 8,467 um2 | 8,467.0 um2 | 8,467.0 um2 | 8,467.0 um2 | 8,467.0 um2 | 25, 9,403.3 um2 (at least 9,403) | 25, as the base | 8,467.0 um2 | sign-off goals |
-| outline | 2.5:1, long edge north, 52% at first synthesis, frozen at 27,300 to 27,306 um2 of die | die 27,303 um2, core 257.8 x 102.9 um (2.51:1), 52.0% at first synthesis, 59.2% routed | unchanged, 59.3% routed | unchanged | the released outline, pins and M9 straps | the released outline, pins and M9 straps; 56.5% at first synthesis | the base's | die 259.956 x 92.07 um, 23,934 um2 (at most 24,000; 3,369 um2 or 12.3% recovered), 2.82:1, 59.7% at first synthesis, 68.0% routed; north pins equal to the frozen abstract's | floorplan, sign-off placement and goals |
-| outline, pins, macros and cells of the start layout | unchanged by an ECO |  | unchanged, 222 cells of the old cones removed | unchanged against the late change, 118 removed | --; its abstract equals the frozen design's, supply pins included | --; its abstract equals the frozen design's, supply pins included | unchanged against the base: cells, placement, base layers, M5 to M9 and V4 to V9 (sign-off frozen, 0 changes) | --; north edge, pins and staging columns at their released distances from it (own north-edge check) | sign-off frozen |
-| ECO instances, added and resized | under 1.5% of the start layout's instances (644 and 647) |  | 434 added, 0 resized (1.01%) | 368 added, 0 resized (0.85%); both changes 802 against the frozen 42,962 (1.87%) | -- | -- | 0 added, 0 removed, 0 resized, 0 moved; 3 spare cells and one revision pair used | -- | sign-off goals, eco_cells.rpt |
-| equivalence | final netlist equal to the synthesis and the RTL | proved against the synthesis; against the RTL, 643 of 35,772 points rest on 20,000 random cycles, the rest proved | the same, 643 of 35,829 points on random cycles; both ECO proofs complete | the same, 642 of 36,033 points on random cycles; both ECO proofs complete | placed netlist proved equal to the RTL; 642 of 36,033 points on random cycles in sign-off, the rest proved | placed netlist proved equal to the RTL; 642 of 11,492 registers on random cycles in sign-off, the rest proved | netlist proved equal to the patched RTL and to its synthesis (make five-slot-metal-eco-equivalence); sign-off equiv and rtl pass | placed netlist proved equal to the RTL, the ring ECO's with the top renamed; 642 of 11,133 registers on random cycles in sign-off, the rest proved | sign-off equiv and rtl, make eco-equivalence, ring-eco-equivalence, equivalence |
-| cells | planned size corrected to the first synthesis | 32,126 at first synthesis, 42,962 placed | 32,339 synthesized, 43,174 placed | 32,598 synthesized, 43,424 placed | 32,810 synthesized, 44,296 placed | 34,118 synthesized, 416 of them spares after placement | 34,137 at synthesis of the patched RTL; the base's cells | 32,598 synthesized, 43,525 placed, 377 of them spares | run records |
-| DRC and LVS | no marker beyond a stock block's | 0 | 0 | 0 | 0 | 0 | 0 | 0 | sign-off drc, lvs |
-| coverage | 90% of lines and branches | 99.84% and 99.47% | 99.84% and 99.48% | 99.85% and 99.66% | 99.85% and 99.66% | 99.85% and 99.68% | 99.85% and 99.68% | 99.85% and 99.66% | sign-off coverage |
-| mutants | 26 of 30, 14 of 20 in control logic | 30 of 30, 17 of 20 | 30 of 30, 17 of 20 | 30 of 30, 17 of 20 | 30 of 30, 18 of 20 | 30 of 30, 17 of 20 | 30 of 30, 17 of 20 | 30 of 30, 17 of 20 | sign-off mutants |
-| scan | full scan, 17 chains | 16 x 673 or 674 and 230 flops | 16 x 674 or 675 and 230 flops | 16 x 674 or 675 and 298 flops | 16 x 674 or 675 and 298 flops | 16 x 698 or 699 (32 spare flops among them) and 298 flops | the base's chains | 16 x 676 or 677 (29 spare flops among them) and 298 flops | own scan checks and shift run |
-| power, workload run, typical | (no limit) | 133.2 mW, of which SRAM 110.8 mW | 133.3 mW | 133.5 mW | 165.8 mW, of which SRAM 137.8 mW | 168.0 mW | 168.0 mW | 133.3 mW | sign-off power |
+| target | limit | frozen design | late change | ring ECO | speed grade | five-slot derivative | metal-only change | compact outline | low-power part | from |
+|---|---|---|---|---|---|---|---|---|---|---|
+| core clock, mode func, SS 0.63 V 100 C | 1.0 ns, setup slack at least 0 | +162.5 ps | +114.1 ps | +114.1 ps | 0.8 ns: +48.9 ps | +82.0 ps | +81.9 ps | +112.3 ps | +156.8 ps | sign-off slack |
+| hold at SS and FF, 5% OCV | slack at least 0 | +10.3 ps (FF) | +10.3 ps (FF) | +10.3 ps (FF) | +11.6 ps (FF) | +10.3 ps (FF) | +10.3 ps (FF) | +11.1 ps (FF) | +10.6 ps (FF) | sign-off slack |
+| setup and hold uncertainty | 30 ps and 10 ps | set in both modes | set in both modes | set in both modes | set in both modes | set in both modes | set in both modes | set in both modes | set in both modes | sign-off sdc |
+| port budgets (AXI and remap 380 ps, descriptor 450 ps, shootdown 550 ps, ring 4 ns) | as the limits | met, port register skew at SS 17.2 ps | met, 17.3 ps | met, 17.1 ps | 304, 360 and 440 ps, ring 4 ns: met, port register skew 10.7 ps | met, port register skew 12.8 ps | met, port register skew 12.8 ps | met, port register skew 11.3 ps | met, port register skew 12.0 ps | sign-off sdc, slack, clocks |
+| ring clock 100 MHz, mode shift 100 MHz | slack at least 0 | shift setup +754 ps at SS | +754 ps | +750 ps | +532.9 ps | +768.6 ps | +768.6 ps | +766.5 ps | +773.3 ps | sign-off slack |
+| clock slew at registers, typical | at most 60 ps | 26.1 ps | 26.4 ps | 27.6 ps | 26.8 ps | 26.9 ps | 26.9 ps | 27.2 ps | 25.4 ps | sign-off clocks |
+| clock trees of an ECO | each clock within its own start skew and latency, or the specification's bars for it |  | not held to the frozen layout's | met; `clk_ring` skew 16.5 ps against its 30 ps bar (5.6 ps at the start), latency up 16.6 ps against 30 ps, late arrivals at SS | -- | -- | the base's tree, 0 changes (sign-off frozen) | -- | -- | own check-clocks, clock_latency.tcl |
+| super-low Vt cells | at most 25% | 0.0% | 0.0% | 0.0% | 1.7% (744 cells) | 0.0% | 0.0% | 0.0% | 0.0% | own check-slvt |
+| signal routing | M1 to M7, M8 and M9 power only | met | met | met | met | met | met; new wiring on M2 to M4 only | met | met | sign-off routing |
+| static IR drop per rail | at most 2% | VDD 1.40%, VSS 1.67% | VDD 1.40%, VSS 1.67% | VDD 1.41%, VSS 1.67% | VDD 1.22%, VSS 1.81%, SRAM estimates scaled to 1.25 GHz | VDD 1.55%, VSS 1.65%, with 58 mW of SRAM estimates | VDD 1.55%, VSS 1.65% | VDD 1.20%, VSS 1.48% (estimated 1.2% and 1.55% before the first layout) | VDD 1.11%, VSS 1.59% | sign-off ir |
+| staged line on W | within 5 cycles of its staging read while W is ready | held in every bench run | held | held | held in every bench run at 0.8 ns | held in every bench run | held in every bench run | held in every bench run | held in every bench run | RTL assertion in drain_path |
+| batch outstanding count | decremented and tested for zero in one cycle | held in every bench run | held | held | held | held | held | held | held | RTL assertion zero_flag in commit_unit |
+| sustained rate, workload run | at most 128 cycles per exchange | 127.99 | 127.99 | 127.99 | 127.99 at 0.8 ns | 127.99; 128.00 with full batches at a 30,000-cycle round trip (at most 128) | 127.99; 128.00 at a 30,000-cycle round trip | 127.99 | 127.99 | bench, figure cycles_per_exchange |
+| forwarded ring flits with `ring_out_ready` high | ring ECO: at least 0.99 a ring cycle | 0.5 by design | 0.5 by design | 1.000 | 1.000 | 1.000 | 1.000 | 1.000 | 1.000 | bench, figure ring_flits_per_cycle, sign-off goals |
+| SRAM macros placed | 21, at least 8,467 um2 | 8,467.0 um2 | 8,467.0 um2 | 8,467.0 um2 | 8,467.0 um2 | 25, 9,403.3 um2 (at least 9,403) | 25, as the base | 8,467.0 um2 | 8,467.0 um2 | sign-off goals |
+| outline | 2.5:1, long edge north, 52% at first synthesis, frozen at 27,300 to 27,306 um2 of die | die 27,303 um2, core 257.8 x 102.9 um (2.51:1), 52.0% at first synthesis, 59.2% routed | unchanged, 59.3% routed | unchanged | the released outline, pins and M9 straps | the released outline, pins and M9 straps; 56.5% at first synthesis | the base's | die 259.956 x 92.07 um, 23,934 um2 (at most 24,000), 2.82:1, 59.7% at first synthesis, 68.0% routed; north pins as the frozen abstract's | the released outline, pins and M9 straps; 52.3% at first synthesis | floorplan, sign-off placement and goals |
+| outline, pins, macros and cells of the start layout | unchanged by an ECO |  | unchanged, 222 cells of the old cones removed | unchanged against the late change, 118 removed | --; its abstract equals the frozen design's, supply pins included | --; its abstract equals the frozen design's, supply pins included | unchanged against the base: cells, placement, base layers, M5 to M9 and V4 to V9 (sign-off frozen, 0 changes) | --; north edge, pins and staging columns at their released distances from it (own north-edge check) | --; its abstract equals the frozen design's, supply pins included | sign-off frozen |
+| ECO instances, added and resized | under 1.5% of the start layout's instances (644 and 647) |  | 434 added, 0 resized (1.01%) | 368 added, 0 resized (0.85%); both changes 802 against the frozen 42,962 (1.87%) | -- | -- | 0 added, 0 removed, 0 resized, 0 moved; 3 spare cells and one revision pair used | -- | -- | sign-off goals, eco_cells.rpt |
+| equivalence | final netlist equal to the synthesis and the RTL | proved against the synthesis; against the RTL, 643 of 35,772 points rest on 20,000 random cycles, the rest proved | the same, 643 of 35,829 points on random cycles; both ECO proofs complete | the same, 642 of 36,033 points on random cycles; both ECO proofs complete | placed netlist proved equal to the RTL; 642 of 36,033 points on random cycles in sign-off, the rest proved | placed netlist proved equal to the RTL; 642 of 11,492 registers on random cycles in sign-off, the rest proved | netlist proved equal to the patched RTL and to its synthesis (make five-slot-metal-eco-equivalence); sign-off equiv and rtl pass | placed netlist proved equal to the RTL, the ring ECO's with the top renamed; 642 of 11,133 registers on random cycles in sign-off, the rest proved | placed netlist proved equal to the patched RTL, which is proved equal to the ring ECO's with the SRAM wrappers as boxes; 642 of 11,178 registers on random cycles in sign-off | sign-off equiv and rtl, make eco-equivalence, ring-eco-equivalence, equivalence |
+| cells | planned size corrected to the first synthesis | 32,126 at first synthesis, 42,962 placed | 32,339 synthesized, 43,174 placed | 32,598 synthesized, 43,424 placed | 32,810 synthesized, 44,296 placed | 34,118 synthesized, 416 of them spares after placement | 34,137 at synthesis of the patched RTL; the base's cells | 32,598 synthesized, 43,525 placed, 377 of them spares | 32,660 synthesized, 468 spares added | run records |
+| DRC and LVS | no marker beyond a stock block's | 0 | 0 | 0 | 0 | 0 | 0 | 0 | 0 | sign-off drc, lvs |
+| coverage | 90% of lines and branches | 99.84% and 99.47% | 99.84% and 99.48% | 99.85% and 99.66% | 99.85% and 99.66% | 99.85% and 99.68% | 99.85% and 99.68% | 99.85% and 99.66% | 99.85% and 99.66% | sign-off coverage |
+| mutants | 26 of 30, 14 of 20 in control logic | 30 of 30, 17 of 20 | 30 of 30, 17 of 20 | 30 of 30, 17 of 20 | 30 of 30, 18 of 20 | 30 of 30, 17 of 20 | 30 of 30, 17 of 20 | 30 of 30, 17 of 20 | 30 of 30, 17 of 20 | sign-off mutants |
+| scan | full scan, 17 chains | 16 x 673 or 674 and 230 flops | 16 x 674 or 675 and 230 flops | 16 x 674 or 675 and 298 flops | 16 x 674 or 675 and 298 flops | 16 x 698 or 699 (32 spare flops among them) and 298 flops | the base's chains | 16 x 676 or 677 (29 spare flops among them) and 298 flops | 16 x 678 (36 spare flops among them) and 298 flops | own scan checks and shift run |
+| power, workload run, typical | none; low-power part at most 123.0 mW | 133.2 mW, of which SRAM 110.8 mW | 133.3 mW | 133.5 mW | 165.8 mW, of which SRAM 137.8 mW | 168.0 mW | 168.0 mW | 133.3 mW | 118.3 mW, 15.15 mW (11.4%) below the ring ECO | sign-off power |
 
 ## Known weaknesses
 
@@ -103,30 +104,24 @@ are estimates.
 - Three control mutants survive (two in the speed grade), none changing a
   result that the interface specifies (specification, Verification). The
   errors run's bit flips catch the two ECC mutants that ECC_INJECT cannot.
-- The ring ECO's `clk_ring` skew at SS rose from 4.3 to 14.3 ps, its new
-  flops on two leaf copies 30 to 40 um out. Three hand mutants of its node
-  logic survive (15 of 18 caught) where the specification allows either
-  outcome, by argument and not proof (runs/ring_eco.rst).
+- The ring ECO's `clk_ring` skew at SS rose from 4.3 to 14.3 ps. Three hand
+  mutants of its node logic survive (15 of 18 caught) where the
+  specification allows either outcome (runs/ring_eco.rst).
 - The two ECOs together exceed the 1.5% of one change. Each holds its own
   budget, and the late change's database stays the ECO database
   (runs/ring_eco.rst).
 - `make signoff` alone peaks near 35 GB of 47 GB, so at most one release run
   fits beside it (runs/release_1_5.rst).
+- The low-power part's power goal cannot catch one gate held open, so the
+  pulse count guards the gates. Its saving rests on the kit's clock-pin
+  energy, and no register gate was added (runs/low_power.rst).
 
-The later levels' records list theirs in full, under Known weaknesses:
-
-- speed grade (runs/speed_grade.rst): rate conditions a fifth shorter in
-  time, a VSS drop of 1.81%, and clock slew at SS not judged;
-- derivative (runs/five_slot_spares.rst): SRAM clock arrival, later
-  acknowledgments, a cut model, untested bench cases, the released bank's
-  stale acknowledgment, empty register files, wide straps, the three
-  mutants, batches of one and the setup loss;
-- compact (runs/compact.rst): no drop-in, no revision field, SRAM clock
-  arrival, denser routing, its worst path, wide straps, the three mutants and
-  the rate at a 24,000-cycle round trip;
-- metal-only change (runs/five_slot_metal_eco.rst): taps at M4 or below
-  only, no second mapping, no router check of the spliced DEF, and untried
-  spare flops.
+The later levels' records list theirs in full: the speed grade's shorter
+rate conditions and 1.81% VSS drop (runs/speed_grade.rst), the derivative's
+SRAM clock arrival, cut model, stale acknowledgment and setup loss
+(runs/five_slot_spares.rst), the compact's lack of a drop-in and of a
+revision field (runs/compact.rst), and the metal-only stage's limits
+(runs/five_slot_metal_eco.rst).
 
 ## Building and testing
 
@@ -134,33 +129,29 @@ The test command, which CI runs, is
 
     bash .ci/run
 
-It runs the sign-off command's lock, design and bench checks on every level
+It runs the sign-off's lock, design and bench checks on every level
 (mutants and coverage on the frozen design). On the frozen design, the speed
-grade, the derivative and the compact it runs the flow through global
-placement with the placed netlist's equivalence check and early sign-off,
-and on all but the speed grade the floorplan and scan checks (the compact's
-north-edge check among them) with their bad inputs. The 20 steps run side by
-side at 4 threads each, in 11 to 12 minutes (runs/release_1_5.rst). The
-metal-only level's early sign-off needs the routed base and is left to
-`make signoff`.
+grade, the derivative, the compact and the low-power part it runs the flow
+through global placement with the placed netlist's equivalence check and
+early sign-off, and on all but the speed grade the floorplan and scan checks
+with their bad inputs. The metal-only level is left to `make signoff`.
 
-`make signoff` rebuilds the seven levels from a clean checkout in three
+`make signoff` rebuilds the eight levels from a clean checkout in three
 chains at 5 threads (`build/signoff_*.log`): the frozen design to GDS,
 `make eco` and `make ring-eco` on the routed databases before them,
-`make fast`, `make five-slot` and `make compact` from synthesis, and
-`make five-slot-metal-eco` on the base, each with its views
-(doc/integration.rst, Views). It runs the whole sign-off, the own checks,
-the constraints' read-back and the ECOs' equivalence proofs, and fails on
-any failure or on a figure past its bar from runs/signoff.csv. `make record`
-rewrites that file, to be committed with a change that moves the figures,
-and `make model` runs the protocol models outside CI. Stages restart where
-their inputs changed in content. `make signoff` took 147 minutes, 34.7 GB of
-memory and 28.7 GB of disk, 33.1 GB with the release runs
-(runs/release_1_5.rst), so older build folders must go first.
+`make fast`, `make five-slot`, `make compact` and `make low-power` from
+synthesis, and `make five-slot-metal-eco` on the base, each with its views
+(doc/integration.rst, Views). It runs the whole sign-off and every own
+check and proof, and fails on any failure or on a figure past its bar from
+runs/signoff.csv, which `make record` rewrites. `make model` runs the
+protocol models outside CI. Stages restart where their inputs changed in
+content. For seven levels `make signoff` took 147 minutes, 34.7 GB of
+memory and 28.7 GB of disk (runs/release_1_5.rst).
 
 The project needs the machine's `signoff` command, which is its sign-off,
 and the synthesis, layout, simulation and equivalence tools named in
 [tools/README.rst](tools/README.rst), with OpenROAD, KLayout, Yosys,
 Verilator and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 The ECOs' cone matching and the metal-only mapping need `z3` on the path,
-the metal-only stage Python's networkx, and `make model` Debian's `rumur`.
+the metal-only stage Python's networkx, the gate proofs SymbiYosys with
+Yices, and `make model` Debian's `rumur`.
