@@ -7,8 +7,7 @@ pages invalidated, copies a hot 4 KB page in CXL-attached memory and a cold
 page in local DDR crosswise through a SEC-DED protected staging buffer over
 one 512-bit AXI4 manager port, and sends remap updates once every write and
 acknowledgment of a batch has returned. It is one flat block in ASAP7 with
-21 SRAM macros and a 1.0 GHz core clock at the slow corner (SS, 0.63 V,
-100 C).
+21 SRAM macros and a 1.0 GHz core clock at SS (0.63 V, 100 C).
 
 Seven levels are released and an eighth is signed off, each configured in
 `signoff/NAME.toml`: the
@@ -34,9 +33,8 @@ columns under the north AXI pins, and the two scoreboard files in the south.
 **Release 1.5 is commit 39cf4d4** (runs/release_1_5.rst). It adds the
 compact outline. One uninterrupted `make signoff` from a clean checkout of
 its record commit 55147c1 passed for all seven levels in 147 minutes, and
-`signoff run --release` passed on each. The low-power part passes its own
-sign-off at 118.3 mW (commit aedc6c0, runs/low_power.rst) and is not yet in
-a release.
+`signoff run --release` passed on each. The low-power part passes its
+sign-off at 118.3 mW (aedc6c0, runs/low_power.rst), not yet in a release.
 
 | release | commit | adds | record |
 |---|---|---|---|
