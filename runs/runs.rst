@@ -83,6 +83,14 @@ Release 1.5, make again     release         +162.5  0    +10.3   0         0    
                                             +112.3       +11.1   0              7,192 um2 (compact)
 Low-power, first layout     sign-off        +145.3  0    +11.8   --        0    7,251 um2 of cells    sign-off
 Low-power, recorded         sign-off        +156.8  0    +10.6   1 adj.    0    7,229 um2 of cells    sign-off
+Release 1.6, eight designs  release         +162.5  0    +10.3   0         0    7,090 um2 of cells    sign-off
+                                            +114.1       +10.3                  7,117 um2 (ECO)
+                                            +114.1       +10.3                  7,160 um2 (ring)
+                                            +48.9        +11.6                  7,246 um2 (fast)
+                                            +82.0        +10.3   1 adj.         7,477 um2 (base)
+                                            +81.9        +10.3                  7,477 um2 (metal)
+                                            +112.3       +11.1   0              7,192 um2 (compact)
+                                            +156.8       +10.6   1 adj.         7,229 um2 (gated)
 ==========================  ==============  ======  ===  ======  ========  ===  ====================  ===============
 
 In the overflow column, "adj." counts gcell edges over the capacity that
@@ -112,3 +120,4 @@ The records of the runs:
 - ``compact.rst``: the compact outline's floorplan, its first placement with the picture and congestion map (``compact_first_place.png``, ``compact_first_congestion.png``), the spare flops held from routing on, the horizontal straps kept against the north edge with the drop maps (``drop_compact_first.png``, ``drop_compact.png``), the recorded sign-off with its own checks, and its known weaknesses
 - ``release_1_5.rst``: two runs of ``make signoff`` from clean checkouts of release 1.5: the second passed uninterrupted for all seven designs, the first lost its metal-only sign-off to the kernel's out-of-memory killer beside three release runs; their memory and disk use, the release runs of the seven designs on each build, and the trace of the speed grade's port register skew
 - ``low_power.rst``: the low-power part: where the ring ECO's power goes, by group, macro clock pin and register group, with each lever's estimate; the gated RTL and its proofs; the first layout, whose drop failed in the row above bank a, and the recorded one, with the drop maps (``drop_ring_eco.png``, ``drop_low_power_first.png``, ``drop_low_power.png``); the power after the gates; the pulse counts; and why no register gate was added
+- ``release_1_6.rst``: ``make signoff`` from a clean checkout of release 1.6, uninterrupted for all eight designs, with its memory and disk use, and the release runs of the eight designs

@@ -9,8 +9,7 @@ one 512-bit AXI4 manager port, and sends remap updates once every write and
 acknowledgment of a batch has returned. It is one flat block in ASAP7 with
 21 SRAM macros and a 1.0 GHz core clock at SS (0.63 V, 100 C).
 
-Seven levels are released and an eighth is signed off, each configured in
-`signoff/NAME.toml`: the
+Eight levels are released, each configured in `signoff/NAME.toml`: the
 frozen design (`jarnsaxa_dma`), the late change, in which a read error fails
 its exchange (`jarnsaxa_dma_eco`), the ring ECO, with a ring flit every cycle
 (`jarnsaxa_dma_ring_eco`), the 1.25 GHz speed grade (`jarnsaxa_dma_fast`),
@@ -30,14 +29,14 @@ columns under the north AXI pins, and the two scoreboard files in the south.
 
 ## Status
 
-**Release 1.5 is commit 39cf4d4** (runs/release_1_5.rst). It adds the
-compact outline. One uninterrupted `make signoff` from a clean checkout of
-its record commit 55147c1 passed for all seven levels in 147 minutes, and
-`signoff run --release` passed on each. The low-power part passes its
-sign-off at 118.3 mW (aedc6c0, runs/low_power.rst), not yet in a release.
+**Release 1.6 is commit d19ba7e** (runs/release_1_6.rst). It adds the
+low-power part, at 118.3 mW. One uninterrupted `make signoff` from a clean
+clone of it passed for all eight levels in 143 minutes, and `signoff run
+--release` passed on each.
 
 | release | commit | adds | record |
 |---|---|---|---|
+| 1.5 | 39cf4d4 | the compact outline | runs/release_1_5.rst |
 | 1.4 | cb940db | the derivative's spare cells and revision field, its metal-only change | runs/release_1_4.rst |
 | 1.3 | 8d01f99 | the five-slot derivative | runs/release_1_3.rst |
 | 1.2 | cf6f44a | the speed grade | runs/release_1_2.rst |
@@ -50,8 +49,8 @@ Hand-off).
 
 ## Targets and measured results
 
-The first four levels' figures come from the release runs of commit 39cf4d4
-(runs/release_1_5.rst), unchanged since release 1.2 (cf6f44a), the first
+The first four levels' figures come from the release runs of commit d19ba7e
+(runs/release_1_6.rst), unchanged since release 1.2 (cf6f44a), the first
 three's since 1.1 and the first two's since 1.0. The derivative's base and
 metal-only change (held to the derivative's limits), the compact (held to
 its own) and the low-power part (held to its own) have figures from their
@@ -108,8 +107,8 @@ are estimates.
 - The two ECOs together exceed the 1.5% of one change. Each holds its own
   budget, and the late change's database stays the ECO database
   (runs/ring_eco.rst).
-- `make signoff` alone peaks near 35 GB of 47 GB, so at most one release run
-  fits beside it (runs/release_1_5.rst).
+- `make signoff` alone peaked at 39.1 GB of 47 GB, so a release run fits
+  beside it only once a chain has ended (runs/release_1_6.rst).
 - The low-power part's power goal cannot catch one gate held open, so the
   pulse count guards the gates. Its saving rests on the kit's clock-pin
   energy, and no register gate was added (runs/low_power.rst).
@@ -143,8 +142,8 @@ synthesis, and `make five-slot-metal-eco` on the base, each with its views
 check and proof, and fails on any failure or on a figure past its bar from
 runs/signoff.csv, which `make record` rewrites. `make model` runs the
 protocol models outside CI. Stages restart where their inputs changed in
-content. For seven levels `make signoff` took 147 minutes, 34.7 GB of
-memory and 28.7 GB of disk (runs/release_1_5.rst).
+content. `make signoff` took 143 minutes, 39.1 GB of memory and 27.4 GB
+of disk (runs/release_1_6.rst).
 
 The project needs the machine's `signoff` command, which is its sign-off,
 and the synthesis, layout, simulation and equivalence tools named in
