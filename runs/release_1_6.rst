@@ -168,4 +168,5 @@ CI (``bash .ci/run``) on a clean clone of commit aedc6c0, which has the
 release's CI steps, passed its 23 steps in 14 min 29 s, with two short
 checks of the low-power part running beside it. The release commit adds
 only the gate proofs' make file and tools, which ``make signoff`` ran
-above, and documents.
+above, and documents. On a clean clone of the record's commit 9a47261,
+with nothing else running, CI passed its 23 steps in 11 min 25 s.
