@@ -284,7 +284,8 @@ module copy_control (
   // A page's bursts go out when its bank is free or will be released within
   // the page's read lead, which counts from the AR handshake to the first
   // rvalid. With the AR register, the R port register and near_a and near_b
-  // one cycle old, the first beat then arrives exactly at the release.
+  // one cycle old, a first beat that comes after exactly the lead reaches
+  // the fill path in the cycle after the bank's last drain read.
   logic       bank_ready;
   logic       may_start;
   logic       page_a_ok;
@@ -296,8 +297,8 @@ module copy_control (
   logic [1:0]  ar_burst;
 
   always_ff @(posedge clk) begin
-    lead_a <= 9'(cfg_read_lead_a) + 9'd4;
-    lead_b <= 9'(cfg_read_lead_b) + 9'd4;
+    lead_a <= 9'(cfg_read_lead_a) + 9'd3;
+    lead_b <= 9'(cfg_read_lead_b) + 9'd3;
   end
 
   always_ff @(posedge clk) begin

@@ -78,6 +78,7 @@ module descriptor_batcher #(
     logic        timer_active;
     logic        timer_done;
 
+    logic        stop_owed;
     logic        timer_expired;
     logic        stop_close;
     logic        tag_close;
@@ -96,6 +97,21 @@ module descriptor_batcher #(
         end else begin
             stop <= cfg_stop;
             timeout <= cfg_batch_timeout;
+        end
+    end
+
+    // STOP
+    // A stop is owed to the descriptors accepted before it: the batch that
+    // holds the last of them closes once they are all in it, even if the
+    // bit has been cleared since. The first descriptor accepted after the
+    // clear is marked to start a batch, and that settles the stop. The one
+    // that may transfer in the cycle the bit is written counts as accepted
+    // before it.
+    always_ff @(posedge clk) begin
+        if (!reset_n) begin
+            stop_owed <= 1'b0;
+        end else begin
+            stop_owed <= stop || (stop_owed && !head_accepted);
         end
     end
 
@@ -123,7 +139,7 @@ module descriptor_batcher #(
         .out_valid (head_valid),
         .out_ready (stage_take),
         .out_data  (head_data),
-        .push_mark (timer_active && timer_done),
+        .push_mark ((timer_active && timer_done) || stop_owed),
         .out_mark  (head_after_gap),
         .accepted  (head_accepted),
         .holding   (head_holding),
@@ -133,7 +149,8 @@ module descriptor_batcher #(
     // STAGE
     // The tag is compared with the previous descriptor's here, so the batch
     // decisions below look at one flag. A descriptor that came after a full
-    // timeout also starts a batch, even if it waited for a slot since.
+    // timeout or a stop also starts a batch, even if it waited for a slot
+    // since.
     assign stage_take = !stage_valid || append;
     assign head_pop = head_valid && stage_take;
 
@@ -173,7 +190,7 @@ module descriptor_batcher #(
 
     // BATCH DECISIONS
     assign timer_expired = open && timer_active && timer_done && !stage_valid && !head_holding;
-    assign stop_close = open && stop && !stage_valid && !head_holding;
+    assign stop_close = open && (stop || stop_owed) && !stage_valid && !head_holding;
     assign tag_close = open && stage_valid && stage_starts_batch;
     assign open_batch = !open && stage_valid && slots_used != ALL_SLOTS;
     assign write_valid = open && stage_valid && !stage_starts_batch;
