@@ -1,9 +1,12 @@
 # FLOORPLAN
-# The core is sized for this share of standard cells and macros, from the
-# synthesized netlist, until the outline is frozen.
+# The core was sized for this share of standard cells and macros, from the
+# first synthesis, and the outline is frozen at that size, so that a later
+# RTL change keeps the released outline and pins.
 set core_utilization 0.52
 set core_aspect 2.5
 set core_margin 1.08
+set core_width 257.796
+set core_height 102.870
 
 # MACROS
 set macro_halo 1.0
