@@ -177,10 +177,15 @@ proc sram_pin_name {name} {
 # depth with a pin nearest to it, so that the new loads spread evenly over
 # the tree. Every depth is tried, from the root down, and the one that
 # keeps every macro ahead of the registers, within twice the planned lead,
-# and nearest the lead on average, is kept.
-proc hang_buffers {level} {
+# and nearest the lead on average, is kept. A buffer named in levels joins
+# at its own depth instead.
+proc hang_buffers {level {levels {}}} {
     global sram_buffers tree_pins depth dbu
     dict for {name buffer} $sram_buffers {
+        set buffer_level $level
+        if {[dict exists $levels $name]} {
+            set buffer_level [dict get $levels $name]
+        }
         lassign [$buffer getLocation] x y
         set x [expr {$x / double($dbu)}]
         set y [expr {$y / double($dbu)}]
@@ -188,7 +193,7 @@ proc hang_buffers {level} {
         set best_distance ""
         foreach entry $tree_pins {
             lassign $entry net pin_x pin_y
-            if {[dict get $depth $net] != $level} continue
+            if {[dict get $depth $net] != $buffer_level} continue
             set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
             if {$best_distance eq "" || $distance < $best_distance} {
                 set best $net
@@ -212,8 +217,10 @@ proc hang_buffers {level} {
 
 set best_level ""
 set best_gap ""
+set level_leads {}
 for {set level 0} {$level <= [tcl::mathfunc::max {*}[dict values $depth]]} {incr level} {
-    set leads [lsort -real [hang_buffers $level]]
+    dict set level_leads $level [hang_buffers $level]
+    set leads [lsort -real [dict get $level_leads $level]]
     set average [expr {[tcl::mathop::+ {*}$leads] / [llength $leads]}]
     puts [format "sram clock depth %d: lead %.1f to %.1f ps, mean %.1f" $level [lindex $leads 0] [lindex $leads end] $average]
     if {[lindex $leads 0] <= 0 || [lindex $leads end] > 2 * $sram_clock_lead} continue
@@ -223,10 +230,40 @@ for {set level 0} {$level <= [tcl::mathfunc::max {*}[dict values $depth]]} {incr
         set best_gap $gap
     }
 }
+
+# DEPTH BY MACRO
+# Where no one depth keeps every macro within bounds, each buffer takes the
+# depth at which its own lead came nearest the planned one, and the leads
+# are measured again with all of them hung.
 if {$best_level eq ""} {
-    error "no depth of the tree keeps every SRAM clock within twice the lead ahead of the registers"
+    set buffer_levels {}
+    set index 0
+    dict for {name buffer} $sram_buffers {
+        set best_gap ""
+        dict for {level leads} $level_leads {
+            set lead [lindex $leads $index]
+            if {$lead <= 0 || $lead > 2 * $sram_clock_lead} continue
+            set gap [expr {abs($lead - $sram_clock_lead)}]
+            if {$best_gap eq "" || $gap < $best_gap} {
+                dict set buffer_levels $name $level
+                set best_gap $gap
+            }
+        }
+        if {$best_gap eq ""} {
+            error "no depth of the tree keeps the clock of $name within twice the lead ahead of the registers"
+        }
+        incr index
+    }
+    set leads [lsort -real [hang_buffers 0 $buffer_levels]]
+    set average [expr {[tcl::mathop::+ {*}$leads] / [llength $leads]}]
+    puts [format "sram clock depth by macro (%s): lead %.1f to %.1f ps, mean %.1f" \
+        [lsort -integer [lsort -unique [dict values $buffer_levels]]] [lindex $leads 0] [lindex $leads end] $average]
+    if {[lindex $leads 0] <= 0 || [lindex $leads end] > 2 * $sram_clock_lead} {
+        error "no depth of the tree keeps every SRAM clock within twice the lead ahead of the registers"
+    }
+} else {
+    hang_buffers $best_level
 }
-hang_buffers $best_level
 set register_mean [register_mean]
 set_dont_touch [get_cells -quiet sram_clock_buffer_*]
 set_dont_touch [get_nets -quiet sram_clock_*]
