@@ -53,7 +53,7 @@ five-slot-metal-eco: $(METAL_RESULTS)/final.v $(METAL_RESULTS)/final.gds
 $(KEYS)/five_slot_metal_synth.key: $(METAL_RTL_FILES) tools/synth.tcl five_slot/func.sdc
 $(METAL_RTL_FILES): $(METAL_SOURCE)/applied ;
 $(KEYS)/five_slot_metal_map.key: $(KEYS)/five_slot_metal_synth.key $(METAL_BASE)/final.v $(METAL_BASE)/synth.v \
-    $(METAL_BASE)/final.def five_slot/settings.tcl eco/cones.py eco/metal_cones.py eco/metal_map.py eco/metal_def.py
+    $(METAL_BASE)/final.def five_slot/settings.tcl eco/cones.py eco/metal_cones.py eco/metal_map.py eco/metal_def.py eco/five_slot_metal.mk
 $(KEYS)/five_slot_metal_route.key: $(KEYS)/five_slot_metal_map.key \
     eco/metal_def.py eco/metal_scratch.py eco/metal_route.tcl eco/metal_splice.py eco/metal_check.py
 $(KEYS)/five_slot_metal_final.key: $(KEYS)/five_slot_metal_route.key eco/metal_database.tcl flow/scripts/final.tcl \
@@ -69,6 +69,10 @@ $(METAL_BUILD)/synth/synth.v: $(KEYS)/five_slot_metal_synth.key | $(METAL_SOURCE
 # CHANGED CONES AND MAPPING
 # The compare points that differ, then their new functions on the free
 # spares and the revision pairs, each proved before any edit is written.
+# The router finds no access point on input A2 of spare_1_ao0 in the base
+# layout, between its neighbours and the tie net's wiring, so that cell is
+# left out.
+METAL_EXCLUDED_SPARES := spare_1_ao0
 $(METAL_BUILD)/map/edits.json: $(KEYS)/five_slot_metal_map.key $(METAL_BUILD)/synth/synth.v $(METAL_BASE_FILES)
 	@mkdir -p $(@D)
 	python3 eco/metal_cones.py --base $(METAL_BASE)/final.v --change $(METAL_BUILD)/synth/synth.v \
@@ -76,7 +80,8 @@ $(METAL_BUILD)/map/edits.json: $(KEYS)/five_slot_metal_map.key $(METAL_BUILD)/sy
 	@cat $(@D)/cones.log
 	python3 eco/metal_map.py --base $(METAL_BASE)/final.v --change $(METAL_BUILD)/synth/synth.v \
 	    --def $(METAL_BASE)/final.def --changed $(@D)/changed.json --settings five_slot/settings.tcl \
-	    --liberty $(METAL_LIBERTY) --output $@.new --report $(@D)/report.txt > $(@D)/map.log 2>&1 || (tail $(@D)/map.log; exit 1)
+	    --liberty $(METAL_LIBERTY) --exclude $(METAL_EXCLUDED_SPARES) \
+	    --output $@.new --report $(@D)/report.txt > $(@D)/map.log 2>&1 || (tail $(@D)/map.log; exit 1)
 	mv $@.new $@
 	@cat $(@D)/report.txt
 

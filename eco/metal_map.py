@@ -49,6 +49,7 @@ def main():
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--output", required=True)
     parser.add_argument("--report", required=True)
+    parser.add_argument("--exclude", nargs="*", default=[], help="spare cells not to use")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--timeout-ms", type=int, default=20000)
     arguments = parser.parse_args()
@@ -175,7 +176,7 @@ def main():
     free = []
     for name, (cell, pins) in base_netlist.instances.items():
         kind = kind_of(cell)
-        if kind is None or name not in placed:
+        if kind is None or name not in placed or name in arguments.exclude:
             continue
         inputs = library[cell]["inputs"]
         outputs = library[cell]["outputs"]

@@ -27,8 +27,13 @@ def finish(lines):
     return lines
 
 
+# A line end that the router pulls back to a new via, in database units:
+# half of an M2 to M4 track's width.
+TRIM = 9
+
+
 def split(wire, added):
-    """True where pieces on the same track cover the old wire exactly."""
+    """True where pieces on the same track cover the old wire, but for an end pulled back by TRIM at most."""
     if wire[0] != "W":
         return False
     _, layer, x1, y1, x2, y2, _ = wire
@@ -42,10 +47,10 @@ def split(wire, added):
         start, end = y1, y2
     reach = start
     for low, high in pieces:
-        if low > reach:
+        if low > reach and not (reach == start and low - start <= TRIM):
             return False
         reach = max(reach, high)
-    return reach >= end
+    return reach >= end - TRIM
 
 
 def main():
@@ -102,7 +107,8 @@ def main():
         # branches
         # The router's own copy of the net holds the old wires and the branch.
         # Every old wire and via must come back unchanged, or a wire split in
-        # pieces where the branch joins it. The router also
+        # pieces where the branch joins it, and the old wire is kept whole. A
+        # line end may come back pulled to a new via by TRIM. The router also
         # redraws minimum-area patches of old metal: the old patches are kept,
         # and a new patch is taken only where it touches the branch. What lies
         # inside old metal is dropped.
