@@ -243,8 +243,8 @@ after R1.6-6 was fixed.
      - serious
      - Reads of a bank's next exchange wait until its previous exchange has
        all its beats, and ``m_axi_rready`` looks at the next beat of both IDs.
-     - make model-variants, rates (rate_leads_255, no beat held over 150
-       cycles), every run (reads within the read lead of the bank's release),
+     - make model-variants, rates (rate_leads_255 with the bench memory in
+       its default order, no beat held over 150 cycles), every run (reads within the read lead of the bank's release),
        staging bank assertions in copy_control
    * - PM-4
      - Without forwarding from the third-last write, the clear of an entry
@@ -427,7 +427,8 @@ after R1.6-6 was fixed.
      - Derived once at both clocks with the copy latency that the fast
        level's workload measures (383 cycles): 24,193 cycles, 24.19 us
        released and 19.35 us fast. R1.3-7 later added the commit time,
-       which gives 23,742 cycles, 23.74 and 18.99 us.
+       and the specification gives the bound with it (Shootdown round trip
+       and batch slots).
      - specification (Rate), workload run at 0.8 ns
    * - R1.2-5
      - The plan's +162.5 ps and its list of critical paths came from the
@@ -557,10 +558,10 @@ after R1.6-6 was fixed.
        batch after it)
    * - R1.3-7
      - The slot bound left out the commit time. The commit unit serves one
-       exchange every 8 cycles, so a batch of 64 stays about 515 cycles in
-       commit. The bound for five slots is about 31,934 cycles rather than
-       32,390, and the released one about 23,740 rather than 24,193, which
-       explains the released part's 129.0 cycles per exchange at 24,000.
+       exchange every 8 cycles at best, so a batch of 64 stays over 515
+       cycles in commit. The bounds for five and four slots fall by that
+       much, which explains the released part's 129.0 cycles per exchange
+       at 24,000.
      - minor
      - The specification and the integration notes state the bounds with
        the commit term. No RTL change, since 30,000 cycles keeps about 1,900

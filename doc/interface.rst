@@ -161,7 +161,8 @@ write page B's data          AW 2   frame A, bursts 0 to 3
 
 Line n of frame A is written to line n of frame B and the other way round.
 RRESP or BRESP other than OKAY (2'b00) is an error, EXOKAY included. The W
-beats follow the order of the AW requests, as AXI4 requires.
+beats follow the order of the AW requests, as AXI4 requires. The order of an
+exchange's eight write bursts is free.
 
 Normal operation
 ----------------
@@ -173,10 +174,11 @@ We describe one batch as the ports see it.
    a descriptor with another tag arrives (that descriptor starts the next
    batch), or on the idle timeout. Idle cycles are core cycles without a
    descriptor handshake, counted from the cycle after the last accepted
-   descriptor. A descriptor accepted after at least BATCH_TIMEOUT idle cycles
-   starts a new batch, and the open batch closes in idle cycle
-   BATCH_TIMEOUT + 1 (1,025 at the reset value 0x400). With BATCH_TIMEOUT at
-   0 there is no timeout. An empty batch never closes.
+   descriptor, and BATCH_TIMEOUT here is the value in force when that
+   descriptor was accepted. A descriptor accepted after at least
+   BATCH_TIMEOUT idle cycles starts a new batch, and the open batch closes in
+   idle cycle BATCH_TIMEOUT + 1 (1,025 at the reset value 0x400). With
+   BATCH_TIMEOUT at 0 there is no timeout. An empty batch never closes.
 2. As a batch closes, the block sends two invalidation requests for each of
    its exchanges, frame A first and then frame B, both with the exchange's
    tag. Requests go out in descriptor order and batches in the order they
@@ -201,9 +203,11 @@ the staging data uncorrected) and its remap update is still sent, and the
 batch status reports it.
 
 ``desc_ready`` is low while CONTROL.stop is set, while the core domain is in
-reset, and while no store entry or slot is free for the next descriptor. It
-may also fall for a few cycles while earlier descriptors are written to the
-store.
+reset, while no store entry is free for the next descriptor, and while every
+slot is held and no batch is open. While every slot is held, up to five
+accepted descriptors can wait in the port, and the first of them opens its
+batch when a slot frees. ``desc_ready`` may also fall for a few cycles while
+earlier descriptors are written to the store.
 
 Where requests meet
 -------------------
@@ -298,12 +302,13 @@ effect. Each register read returns one core-cycle snapshot of the register.
 * The mask registers describe the head record until it is popped. Software
   reads them after a BSTAT_HEAD read with the valid bit set.
 * A pop and a push in the same cycle both take effect.
-* A repeated pop with the old sequence number, or a pop with the queue empty,
-  does nothing, so a ring access that lost its response can be repeated.
-  The queue assumes that one agent pops.
-* A write to CONTROL, READ_LEAD, BATCH_TIMEOUT or AXI_ATTR takes effect from
-  the core cycle in which it is performed. Bursts already issued keep their
-  attributes.
+* A pop whose sequence number is not the head record's does nothing, and
+  neither does a pop with the queue empty. A ring access that lost its
+  response can therefore be repeated. The queue assumes that one agent pops.
+* A write to CONTROL, READ_LEAD or AXI_ATTR takes effect from the core cycle
+  in which it is performed. Bursts already issued keep their attributes.
+* A BATCH_TIMEOUT write acts from the next accepted descriptor. The open
+  batch keeps the value in force when its last descriptor was accepted.
 * An armed ECC_INJECT applies to the first line written into a staging bank
   after the write is performed. Which line that is during a fill is free.
 
@@ -315,6 +320,9 @@ Register access during a reset
 * An access outstanding when the core reset starts is answered with an error
   and never performed afterwards. After the reset every register holds its
   reset value, whatever accesses overlapped it.
+* An access stays outstanding until the ring side has seen the core side's
+  acknowledge. A response that then waits for ``ring_out_ready`` keeps its
+  result.
 * While the ring domain is in reset, ``ring_in_ready`` and ``ring_out_valid``
   are low and any flit the node held is lost. A read cut off this way had no
   effect. A write cut off this way may or may not have been performed, and
@@ -346,9 +354,10 @@ node number, write bit and address, sets bit 63, and sets the error bit when
 the access failed. Its data is the read data of a read, the write data of a
 write, and 0 in an error response. Every other flit (requests to other nodes
 and all responses) is forwarded unchanged. Flits leave in the order they
-arrived, and a response leaves in the place of its request. A flit that finds
-the node empty leaves one ring cycle after it was accepted, or later when
-``ring_out_ready`` is low.
+arrived, and a response leaves in the place of its request. A flit accepted
+at a ring edge that finds the node empty is driven on ``ring_out_valid`` and
+``ring_out_data`` from the next edge, so it transfers one edge after that at
+the earliest.
 
 How many flits the node holds, and so its rate, depends on the design. The
 frozen design and the read-error ECO have one input register. The ring ECO
@@ -489,10 +498,12 @@ Control and status behaviour
 
 * CONTROL.stop holds ``desc_ready`` low from the core cycle after the write
   is performed. Descriptors accepted before that still join the open batch,
-  or open one, and the stop bit then closes it, so a non-empty open batch
-  never waits for a descriptor or the timeout. Batches already closed are
-  copied and committed as usual, and STATUS.idle rises when the last of them
-  has committed. Clearing the bit lets descriptors in again.
+  or open one. The batch that holds the last of them closes once they are
+  all in it, even if the bit has been cleared since, so it never waits for a
+  descriptor or the timeout. Batches already closed are copied and committed
+  as usual, and STATUS.idle rises when the last of them has committed.
+  Clearing the bit lets descriptors in again, and the first descriptor
+  accepted after the clear starts a new batch.
 * The status queue holds ``BATCH_SLOTS`` records. A batch waits for a free
   record before it sends its first remap update, so a record is never
   dropped. If software stops popping records, commit stops and in time
@@ -503,7 +514,7 @@ Control and status behaviour
   the rate, never the data.
 * Exchanges alternate between the two banks, so exchange e in copy order
   fills the bank that exchange e - 2 drains. The first read of a page of
-  exchange e is issued only once exchange e - 2 has at most lead + 4 of its
+  exchange e is issued only once exchange e - 2 has at most lead + 3 of its
   128 lines left to read from the bank, where lead is that page's READ_LEAD
   field.
 

@@ -231,7 +231,7 @@ b      exchanges per batch
 T      latency of an exchange from its first read issue to its last write
        response, about L + p + 256 + the write latency, near 450 cycles with
        latencies near 100 cycles
-C      commit time of a batch, 8 b + 3 cycles
+C      commit time of a batch, at least 8 b + 3 cycles
 ====== ==========================================================================
 
 Read latency
@@ -239,9 +239,10 @@ Read latency
 
 The release time of a bank is known once its drain has started, 128 cycles
 ahead, so the reads of its next exchange can be issued at most 128 cycles
-before the release. With L + p up to 128 and the lead set to the latency, the
-first beat reaches the bank as it is released and the rate is 128 cycles per
-exchange. The target's latency may therefore be up to about 120 cycles.
+before the release, and the target's latency may be up to about 120 cycles.
+With L + p up to 128 and the lead set to the latency, the first beat reaches
+the fill path in the cycle after the bank's last drain read, and no R beat is
+held, whatever the order in which the beats of the two read IDs merge on R.
 
 Above that the reads go out as the drain starts. With both targets at latency
 L, the fill ends L + p + 128 cycles after the reads, and each bank takes that
@@ -260,9 +261,9 @@ With the lead set to the minimum latency, a burst that returns J cycles late
 delays its bank's fill, and so its drain, by up to J cycles. Each bank period
 covers two exchanges, so jitter costs up to about J / 2 cycles per exchange.
 
-A lead set above the latency makes ``m_axi_rready`` fall instead. It never
-costs data, and it costs rate only where held beats delay those of the
-filling bank.
+A lead above the latency never costs data, but the rate is then not
+specified. Beats of the next exchange that arrive while its bank drains hold
+``m_axi_rready`` low, and with it the filling bank's beats.
 
 Shootdown round trip and batch slots
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -272,17 +273,31 @@ finishes every 128 cycles, so the S slots must turn over within 128 S b
 cycles. A batch's shortest stay is the time F to receive its descriptors, the
 round trip R before its first read, 128 (b - 1) cycles for its other
 exchanges, the latency T of its last exchange, and the commit time C. The
-commit unit reads an exchange's descriptor and scoreboard entry before each
-remap update and serves one exchange every 8 cycles, so C = 8 b + 3. The rate
-therefore holds while
+rate therefore holds while
 
     R  <  128 (S - 1) b  -  (T - 128)  -  F  -  C
 
-For full batches (b = 64, F about 64 cycles, C = 515 cycles) R must stay
-under the copy time of S - 1 batches, 3 x 8,192 = 24,576 cycles at four
-slots, less T - 128, F and C. With T = 383 that is 23,742 cycles. This is
-the condition that the requirements state, with the copy latency and the
-commit time taken off.
+The commit unit reads an exchange's descriptor and its scoreboard entry
+before each remap update. When neither read waits and ``remap_ready`` is
+high, this takes 8 cycles per exchange, so C is at least 8 b + 3. The store
+read can lose one cycle to the copy engine's read, which the longer
+scoreboard read hides. The scoreboard read has the lowest priority in its
+bank, and it waits one cycle more for every other request granted there
+first. The block sets no limit on these cycles. Acknowledgments can take a
+bank in every second cycle and descriptor clears in the cycles between while
+descriptors stream in, and a drain with staging errors takes its bank in
+every cycle. The pace under traffic therefore has no fixed bound.
+
+In the bench's full batches (the workload and rates runs with ``+trace``)
+the remap updates of a batch come at most 13 cycles apart, and they span at
+most 521 cycles from the first to the last, 17 cycles more than at 8 cycles
+each. For full batches (b = 64, F about 64 cycles) we take
+C = 8 b + 3 + 17 = 532 cycles, an estimate for such traffic.
+R must then stay under the copy time of S - 1 batches, 3 x 8,192 = 24,576
+cycles at four slots, less T - 128, F and C. With T = 383 that is 23,725
+cycles. This is the condition that the requirements state, with the copy
+latency and the commit time taken off. Every further cycle that the commit
+reads lose comes off this bound.
 
 Short batches
 ~~~~~~~~~~~~~
@@ -325,7 +340,7 @@ steady latency, L + p up to 128, lead = L      128
 L + p above 128                                (max(L_min + 128, L_max + 64) + p) / 2
 jitter J                                       up to about 128 + J / 2
 W ready in a fraction w of the cycles          128 / w
-full batches, R under 23,742 at S = 4          128
+full batches, R under 23,725 at S = 4          128
 short batches                                  max(128, (R + T) / S), and the status service
 ============================================== ====================================
 
@@ -346,7 +361,7 @@ condition                                           cycles     1.0 GHz   1.25 GH
 =================================================== ========== ========= ==========
 one exchange at full rate                           128        128 ns    102.4 ns
 steady read latency of a target, L + p up to 128    about 120  120 ns    96 ns
-full batches, shootdown round trip, S = 4           23,742     23.74 us  18.99 us
+full batches, shootdown round trip, S = 4           23,725     23.73 us  18.98 us
 status service, one record per batch of b           128 b      128 b ns  102.4 b ns
 =================================================== ========== ========= ==========
 
@@ -384,7 +399,7 @@ workload, full batches                           128               127.99   127.
 latencies 200 and 170                            149 + p / 2       150.77   150.77
 latencies 60 and 40, jitter 24                   at most 140       133.32   133.16
 latencies 40 and 30, leads of 120                128               128.00   128.00
-latencies 120 and 20, leads of 255               128               128.03   128.03
+latencies 120 and 20, leads of 255               not specified     128.03   128.03
 single-exchange batches, round trip 20 to 30     128               128.00   153.67
 batches of 8, round trips 1,000 to 3,000         128 once steady   138.09   128.00
 full batches, round trip 24,000, batches 5 to 8  128               129.01   129.01
@@ -402,10 +417,13 @@ latencies 60 and 40, W low 4 of every 64 cycles  136.5             136.52   136.
   slowest early acknowledgments, which is why a bad draw lifts it above 128.
   The steady condition of about 2,800 cycles for batches of 8 is not measured
   on its own.
-* The case of leads of 255 also fails if any R beat waits more than 150
-  cycles at the port, and it passes.
-* The case of full batches at a round trip of 24,000 cycles lies about 260
-  cycles past the bound of 23,742, and comes within 1% of the rate.
+* The case of leads of 255 runs with the bench's memory in its default
+  order. The memory returns one whole burst at a time, the earliest issued of
+  the bursts whose latency has passed. The figure holds for that order alone.
+  In that order the case also fails if any R beat waits more than 150 cycles
+  at the port, and it passes.
+* The case of full batches at a round trip of 24,000 cycles lies about 275
+  cycles past the bound of 23,725, and comes within 1% of the rate.
 * The speed grade's sources at 1.0 ns give the figures of the 0.8 ns column,
   except 133.77 for jitter and 128.00 for single-exchange batches.
 * The single-exchange case runs 16 batches, and the slots and the status
@@ -1099,10 +1117,10 @@ Entries and tags
 The store is used as a circle of 320 entries. The batcher takes the next
 entry after 319 to be 0, so a batch's range may wrap, and the shootdown
 unit, the copy feeder and commit walk their entries the same way. A
-descriptor is taken while fewer than 320 entries are in use and a slot is
-free. Because 320 is even and a multiple of 64, the scoreboard banks still
-alternate across the wrap, and exchange i of a batch is still bit i of the
-masks.
+descriptor is taken while fewer than 320 entries are in use and a batch is
+open or a slot is free. Because 320 is even and a multiple of 64, the
+scoreboard banks still alternate across the wrap, and exchange i of a batch
+is still bit i of the masks.
 
 The invalidation tag is the count of exchanges sent to shootdown since the
 core reset, modulo 256 (interface document, Shootdown tags). The shootdown
@@ -1148,15 +1166,16 @@ Rate
 
 With S = 5 the slot bound under Rate gives, for full batches,
 
-    R  <  128 x 4 x 64  -  (T - 128)  -  F  -  C  =  32,768 - 255 - 64 - 515  =  31,934 cycles
+    R  <  128 x 4 x 64  -  (T - 128)  -  F  -  C  =  32,768 - 255 - 64 - 532  =  31,917 cycles
 
 at the copy latency T = 383 cycles, which the workload run with ``+trace``
-measures on the derivative as on the released part. The tag wait binds later: the
-exchange 256 after a given one is sent four batch periods, 32,768 cycles,
-after it at full rate, less the few cycles that an acknowledgment takes to
-be counted. A sixth slot would raise the slot bound to about 40,100 cycles,
-of which only the part up to the tag wait, about 800 cycles, could be used
-with full batches.
+measures on the derivative as on the released part, and with the estimate of
+C for full batches under Shootdown round trip and batch slots. The tag wait
+binds later: the exchange 256 after a given one is sent four batch periods,
+32,768 cycles, after it at full rate, less the few cycles that an
+acknowledgment takes to be counted. A sixth slot would raise the slot bound
+to about 40,100 cycles, of which only the part up to the tag wait, about 800
+cycles, could be used with full batches.
 
 Short batches run at about (R + T) / 5 cycles per exchange, and the status
 service over the ring limits them as in the released part.
@@ -1166,7 +1185,7 @@ condition                                           cycles     1.0 GHz
 =================================================== ========== =========
 one exchange at full rate                           128        128 ns
 steady read latency of a target, L + p up to 128    about 120  120 ns
-full batches, shootdown round trip, S = 5           31,934     31.93 us
+full batches, shootdown round trip, S = 5           31,917     31.92 us
 tag wait, full batches                              32,760     32.76 us
 status service, one record per batch of b           128 b      128 b ns
 =================================================== ========== =========
@@ -1187,7 +1206,7 @@ full batches, round trip 24,000, batches 5 to 8  128               129.01     12
 full batches, round trip 24,000, all eight       128               128.50     128.00
 latencies 200 and 170                            149 + p / 2       150.77     150.77
 latencies 60 and 40, jitter 24                   at most 140       133.32     133.61
-latencies 120 and 20, leads of 255               128               128.03     128.03
+latencies 120 and 20, leads of 255               not specified     128.03     128.03
 single-exchange batches, round trip 20 to 30     128               128.00     128.00
 batches of 8, round trips 1,000 to 3,000         128 once steady   138.09     128.00
 latencies 60 and 40, W low 4 of every 64 cycles  136.5             136.52     136.52
@@ -1197,6 +1216,8 @@ latencies 60 and 40, W low 4 of every 64 cycles  136.5             136.52     13
   bound, runs at the full rate on the derivative.
 * The jitter and round-trip cases draw at random, so their figures follow the
   draws as in the released part.
+* The case of leads of 255 runs in the memory order given under Measured for
+  the released part.
 
 Resets
 ~~~~~~
