@@ -9,7 +9,7 @@ THREADS ?= 8
 # A level's top, settings and constraints. The speed grade and the
 # derivative pass their own.
 TOP ?= jarnsaxa_dma
-FLOW_SETTINGS ?= flow/settings.tcl
+FLOW_SETTINGS ?= flow/frozen.tcl
 FUNC_SDC ?= flow/constraints/func.sdc
 SHIFT_SDC ?= flow/constraints/shift.sdc
 export THREADS RESULTS REPORTS TOP FLOW_SETTINGS FUNC_SDC SHIFT_SDC
