@@ -104,8 +104,12 @@ task automatic test_workload();
   power_up();
   reg_write(BATCH_TIMEOUT, 0);
 
-  // The DDR target answers first
+  // The DDR target answers first. The memory's first beat transfers one
+  // cycle after its latency setting, so each target answers exactly at its
+  // lead, counted from the AR transfer to the first R beat.
   set_reads(100, 60);
+  u_memory.latency_cxl = 99;
+  u_memory.latency_ddr = 59;
   u_distributor.round_trip = 40;
   u_distributor.jitter = 20;
   u_ring.other_percent = 5;
@@ -529,7 +533,9 @@ endtask
 
 // RATE LIMITS
 // A limit of 0 leaves the rate unchecked. Where the lead is at most the
-// latency and W is always ready, no R beat may be held at the port.
+// latency and W is always ready, no R beat may be held at the port. A
+// latency counts from the AR transfer to the first R beat, as the lead does,
+// and the memory's first beat transfers one cycle after its setting.
 localparam int ANY_HELD_BEATS = 0;
 localparam int NO_HELD_BEATS = 1;
 
@@ -541,8 +547,8 @@ task automatic measure_rate(string name, int latency_cxl, int latency_ddr, int j
   real rate;
   first = model.exchanges.size();
   held = u_memory.held_beats;
-  u_memory.latency_cxl = latency_cxl;
-  u_memory.latency_ddr = latency_ddr;
+  u_memory.latency_cxl = latency_cxl - 1;
+  u_memory.latency_ddr = latency_ddr - 1;
   u_memory.jitter = jitter;
   reg_write(READ_LEAD, {16'h0, 8'(lead_ddr), 8'(lead_cxl)});
   for (int batch = 0; batch < batches; batch++) begin
@@ -564,6 +570,7 @@ endtask
 
 task automatic test_rates();
   int first;
+  real rate;
   configure_default();
   power_up();
   reg_write(BATCH_TIMEOUT, 0);
@@ -609,6 +616,34 @@ task automatic test_rates();
   u_memory.wready_gap_length = 4;
   measure_rate("rate_w_stalls", 60, 40, 0, 60, 40, 2, 16, 128.0 * 64.0 / 60.0 + 1.0);
   u_memory.wready_gap_every = 0;
+
+  // R beats of IDs 0 and 1 merged at random, with each lead equal to its
+  // target's latency
+  u_memory.interleave = 1;
+  u_distributor.round_trip = 10;
+  u_distributor.jitter = 0;
+  first = model.exchanges.size();
+  measure_rate("rate_interleave_all", 100, 60, 0, 100, 60, 6, 64, 0.0, NO_HELD_BEATS);
+  rate = model.copy_rate(first + 64 - 1, first + 6 * 64 - 1);
+  $display("FIGURE rate_interleave %0.2f", rate);
+  if (rate > 128.0) begin
+    fail($sformatf("interleaved reads run at %0.2f cycles per exchange over batches 2 to 6, above 128",
+                   rate));
+  end
+
+  // Full batches again at a round trip of 24,000 cycles
+  u_distributor.round_trip = 24000;
+  first = model.exchanges.size();
+  measure_rate("rate_interleave_round_trip_24000_all", 60, 40, 0, 60, 40, 8, 64, 0.0, NO_HELD_BEATS);
+  rate = model.copy_rate(first + 4 * 64 - 1, first + 8 * 64 - 1);
+  $display("FIGURE rate_interleave_round_trip_24000 %0.2f", rate);
+  if (rate > 128.0 * 1.01) begin
+    fail($sformatf("round trip 24,000: %0.2f cycles per exchange over batches 5 to 8, over 1%% above 128",
+                   rate));
+  end
+  u_memory.interleave = 0;
+  u_distributor.round_trip = 20;
+  u_distributor.jitter = 10;
 
   check_quiet_registers();
   check_memory();
@@ -990,6 +1025,93 @@ task automatic test_stop();
   wait_cycles(200);
   send_batch(2);
   wait_quiet(20000, "after stale acknowledgments");
+
+  // Stop set and cleared while descriptors wait for a slot. The
+  // acknowledgments of the first of BATCH_SLOTS single-exchange batches are
+  // held, so three descriptors of tag 0x99 wait in the port until that batch
+  // commits. They must still make a batch of their own, closed by the stop,
+  // both when two more of the tag follow the clear and when none do.
+  stop_polling();
+  for (int later = 1; later >= 0; later--) begin
+    int exchange;
+    int batch;
+    int waited;
+    logic [31:0] expected;
+
+    exchange = model.exchanges.size();
+    batch = model.batches.size();
+    sent = u_policy.sent;
+    hold_acks(exchange, exchange);
+    for (int slot = 0; slot < BATCH_SLOTS; slot++) begin
+      u_policy.send(make_descriptor(fresh_frame(1), fresh_frame(0), 16'h0010 + 16'(slot), 1));
+    end
+    for (int i = 0; i < 3; i++) begin
+      u_policy.send(make_descriptor(fresh_frame(1), fresh_frame(0), 16'h0099, 0));
+    end
+    waited = 0;
+    while (u_policy.sent < sent + BATCH_SLOTS + 3 && waited < 2000) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    wait_cycles(200);
+    if (u_policy.sent != sent + BATCH_SLOTS + 3 || model.next_request != 2 * (exchange + BATCH_SLOTS)) begin
+      fail($sformatf("every slot held: %0d descriptors taken, %0d invalidations sent, expected %0d and %0d",
+                     u_policy.sent - sent, model.next_request - 2 * exchange, BATCH_SLOTS + 3,
+                     2 * BATCH_SLOTS));
+    end
+
+    // The model closes the batch of three on the stop
+    reg_write(CONTROL, 32'h1);
+    model.batches[batch + BATCH_SLOTS].closed = 1;
+    wait_cycles(500);
+    reg_write(CONTROL, 32'h0);
+    if (later) begin
+      u_policy.send(make_descriptor(fresh_frame(1), fresh_frame(0), 16'h0099, 0));
+      u_policy.send(make_descriptor(fresh_frame(1), fresh_frame(0), 16'h0099, 1));
+    end
+    release_acks(exchange, exchange, 0);
+
+    // With the queue full of the single batches' records, the batches of tag
+    // 0x99 hold their slots until a pop
+    waited = 0;
+    while (!(model.next_remap == exchange + BATCH_SLOTS
+             && model.exchanges.size() == exchange + BATCH_SLOTS + 3 + 2 * later
+             && model.batch_complete(batch + BATCH_SLOTS)
+             && (!later || model.batch_complete(batch + BATCH_SLOTS + 1))) && waited < 20000) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (waited >= 20000) begin
+      fail($sformatf("the %0d exchanges of tag 0x99 never completed after the stop was cleared",
+                     model.exchanges.size() - exchange - BATCH_SLOTS));
+    end
+    wait_cycles(100);
+    reg_expect(STATUS, {25'h0, 3'(1 + later), 4'b0110},
+               "STATUS with the batches of tag 0x99 waiting for a record");
+
+    // Records of the single batches, then those of tag 0x99
+    for (int record = 0; record < BATCH_SLOTS + 1 + later; record++) begin
+      expected = model.record_head(next_record);
+      if (record >= BATCH_SLOTS) begin
+        expected = {1'b1, 1'b0, 4'(next_record), 3'b000, record == BATCH_SLOTS ? 7'd3 : 7'd2, 16'h0099};
+      end
+      head = 0;
+      waited = 0;
+      while (head[31] !== 1'b1 && waited < 100) begin
+        reg_read(BSTAT_HEAD, head);
+        waited++;
+      end
+      if (head !== expected) begin
+        fail($sformatf("BSTAT_HEAD reads %h after a stop cleared before a slot freed, expected %h", head,
+                       expected));
+      end
+      model.pops_possible = next_record + 1;
+      reg_write(BSTAT_POP, {28'h0, head[29:26]});
+      next_record++;
+    end
+    wait_quiet(20000, "batches after a stop cleared before a slot freed");
+  end
+  polling = 1;
   check_quiet_registers();
   check_memory();
 endtask
