@@ -153,10 +153,17 @@ SIGNOFF_CHECKS := CHECK_DIR=$(BUILD)/checks CHECK_FINAL_NETLIST=$(RESULTS)/final
     CHECK_ROUTED_DATABASE=$(RESULTS)/route.odb CHECK_SPEF=$(RESULTS)/final.spef
 CHAIN_THREADS ?= 5
 
-.PHONY: frozen-signoff signoff-released signoff-derived signoff-later
+.PHONY: frozen-signoff frozen-own-checks signoff-released signoff-derived signoff-later
 frozen-signoff: final views
 	status=0; \
 	signoff run signoff/jarnsaxa_dma.toml -j $(THREADS) || status=1; \
+	$(MAKE) frozen-own-checks || status=1; \
+	exit $$status
+
+# The project's own checks of a level, which its sign-off target runs after
+# the sign-off command, each on its own.
+frozen-own-checks: final views
+	status=0; \
 	$(MAKE) $(SIGNOFF_CHECKS) checks check-clocks || status=1; \
 	$(MAKE) xcheck || status=1; \
 	$(MAKE) check-views || status=1; \

@@ -82,6 +82,12 @@ compact-xcheck: $(COMPACT_SOURCE)/applied
 compact-signoff: compact-views
 	status=0; \
 	signoff run signoff/jarnsaxa_dma_compact.toml -j $(THREADS) || status=1; \
+	$(MAKE) compact-own-checks || status=1; \
+	exit $$status
+
+.PHONY: compact-own-checks
+compact-own-checks: compact-views
+	status=0; \
 	$(MAKE) compact-checks || status=1; \
 	$(MAKE) compact-xcheck || status=1; \
 	$(COMPACT_FLOW) check-views || status=1; \

@@ -72,6 +72,12 @@ compare-fast-abstract: fast-views
 fast-signoff: fast-views
 	status=0; \
 	signoff run signoff/jarnsaxa_dma_fast.toml -j $(THREADS) || status=1; \
+	$(MAKE) fast-own-checks || status=1; \
+	exit $$status
+
+.PHONY: fast-own-checks
+fast-own-checks: fast-views
+	status=0; \
 	$(MAKE) fast-checks || status=1; \
 	$(MAKE) fast-xcheck || status=1; \
 	$(FAST_FLOW) check-views || status=1; \

@@ -76,6 +76,12 @@ compare-five-slot-abstract: five-slot-views
 five-slot-signoff: five-slot-views
 	status=0; \
 	signoff run signoff/jarnsaxa_dma_five_slot.toml -j $(THREADS) || status=1; \
+	$(MAKE) five-slot-own-checks || status=1; \
+	exit $$status
+
+.PHONY: five-slot-own-checks
+five-slot-own-checks: five-slot-views
+	status=0; \
 	$(MAKE) five-slot-checks || status=1; \
 	$(MAKE) five-slot-xcheck || status=1; \
 	$(FIVE_SLOT_FLOW) check-views || status=1; \

@@ -82,6 +82,12 @@ compare-low-power-abstract: low-power-views
 low-power-signoff: low-power-views
 	status=0; \
 	signoff run signoff/jarnsaxa_dma_low_power.toml -j $(THREADS) || status=1; \
+	$(MAKE) low-power-own-checks || status=1; \
+	exit $$status
+
+.PHONY: low-power-own-checks
+low-power-own-checks: low-power-views
+	status=0; \
 	$(MAKE) low-power-checks || status=1; \
 	$(MAKE) low-power-xcheck || status=1; \
 	$(LOW_POWER_FLOW) check-views || status=1; \
