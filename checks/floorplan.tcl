@@ -260,7 +260,15 @@ if {[info exists spare_mix]} {
         set sum_x 0.0
         set sum_y 0.0
         foreach inst $cells {
-            dict incr mix [[$inst getMaster] getName]
+            set master [[$inst getMaster] getName]
+
+            # Flops held only from routing on may stand in another Vt
+            # until the route stage puts them back to the mix's.
+            if {[info exists spare_flops_held_from] && $spare_flops_held_from eq "routing"
+                && [regsub {_(L|R|SL)$} $master ""] eq [regsub {_(L|R|SL)$} $spare_flop_master ""]} {
+                set master $spare_flop_master
+            }
+            dict incr mix $master
             incr spare_cells
             set box [$inst getBBox]
             set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
