@@ -133,7 +133,7 @@ condition                                       cycles       1.0 GHz   1.25 GHz
 =============================================== ============ ========= ==========
 one exchange (descriptor in, remap update out)  128          128 ns    102.4 ns
 steady read latency of each memory target       about 120    120 ns    96 ns
-shootdown round trip, exchange of a full batch  under 23,725 23.73 us  18.98 us
+shootdown round trip, exchange of a full batch  under 23,726 23.73 us  18.98 us
 status service, one record per batch of b       128 b        128 b ns  102.4 b ns
 =============================================== ============ ========= ==========
 
@@ -142,7 +142,7 @@ status service, one record per batch of b       128 b        128 b ns  102.4 b n
   bound, jitter, short batches and longer round trips lower the rate.
 * The round-trip window is 24,576 cycles less the copy latency beyond one
   exchange, the time to receive a batch and its commit time (specification,
-  Rate). The workload measures the copy latency at 383 cycles with read
+  Rate). The workload measures the copy latency at 382 cycles with read
   latencies of 100 and 60 cycles. A slower memory lengthens the copy latency
   and shortens the window.
 * The status service runs over the 100 MHz ring, which is no faster on the
@@ -768,8 +768,8 @@ routed database with the extracted parasitics (``make five-slot-checks``,
 
 The derivative has a 320-entry descriptor store and scoreboard, and counts
 its invalidation tags in shootdown order, so that full batches keep one
-exchange per 128 cycles up to a shootdown round trip of 31,917 cycles
-(31.92 us) instead of 23,725. Its own patch, ``five_slot/five_slot.patch``,
+exchange per 128 cycles up to a shootdown round trip of 31,918 cycles
+(31.92 us) instead of 23,726. Its own patch, ``five_slot/five_slot.patch``,
 goes on the copy after both released ones. It is laid out with its own
 settings (``five_slot/``): the released outline, pins, M9 straps and feed
 points, the store's two new 64x64 register files under lanes 0 and 1, the
@@ -823,7 +823,7 @@ reuse of a tag                 after the batch's commit     once both acknowledg
                                                             are counted
 acknowledgment to scoreboard   as released                  two cycles later, at most    as the base
                                                             one every second cycle
-full batches keep the rate up  a round trip of 23,725       31,917 cycles, 31.92 us      as the base
+full batches keep the rate up  a round trip of 23,726       31,918 cycles, 31.92 us      as the base
 to                             cycles, 23.73 us
 spare cells                    none                         32 groups, 416 cells         three cells of group 20
                                                                                          and one revision pair used

@@ -294,7 +294,7 @@ most 521 cycles from the first to the last, 17 cycles more than at 8 cycles
 each. For full batches (b = 64, F about 64 cycles) we take
 C = 8 b + 3 + 17 = 532 cycles, an estimate for such traffic.
 R must then stay under the copy time of S - 1 batches, 3 x 8,192 = 24,576
-cycles at four slots, less T - 128, F and C. With T = 383 that is 23,725
+cycles at four slots, less T - 128, F and C. With T = 382 that is 23,726
 cycles. This is the condition that the requirements state, with the copy
 latency and the commit time taken off. Every further cycle that the commit
 reads lose comes off this bound.
@@ -340,7 +340,7 @@ steady latency, L + p up to 128, lead = L      128
 L + p above 128                                (max(L_min + 128, L_max + 64) + p) / 2
 jitter J                                       up to about 128 + J / 2
 W ready in a fraction w of the cycles          128 / w
-full batches, R under 23,725 at S = 4          128
+full batches, R under 23,726 at S = 4          128
 short batches                                  max(128, (R + T) / S), and the status service
 ============================================== ====================================
 
@@ -361,7 +361,7 @@ condition                                           cycles     1.0 GHz   1.25 GH
 =================================================== ========== ========= ==========
 one exchange at full rate                           128        128 ns    102.4 ns
 steady read latency of a target, L + p up to 128    about 120  120 ns    96 ns
-full batches, shootdown round trip, S = 4           23,725     23.73 us  18.98 us
+full batches, shootdown round trip, S = 4           23,726     23.73 us  18.98 us
 status service, one record per batch of b           128 b      128 b ns  102.4 b ns
 =================================================== ========== ========= ==========
 
@@ -372,8 +372,8 @@ status service, one record per batch of b           128 b      128 b ns  102.4 b
 * T in the round-trip row is measured in the workload run, with read
   latencies of 100 and 60 cycles and a write latency of 20 cycles. With
   ``+trace`` the run prints every AR and B transfer, and every exchange of
-  batches 2 to 6 takes 383 cycles from its first AR to its last B response,
-  with the core clock at 0.8 ns and at 1.0 ns alike.
+  batches 2 to 6 takes 382 cycles from its first AR to its last B response,
+  with the core clock at 1.0 ns.
 * The bench sets the memory's latencies in cycles, so its runs at 0.8 ns give
   the cycle figures and say nothing of a target's latency in time. A real
   memory answers in time, and at 0.8 ns its read and write latencies take
@@ -384,9 +384,10 @@ Measured
 
 The figures below come from the bench in the two-state simulator
 (Verilator). The 1.0 ns column is the run that sign-off makes on the frozen
-RTL. The 0.8 ns column is the same bench on the speed grade's sources
-(``make fast-source``) with ``+period_ns=0.8``, where all 12 runs pass. The
-speed grade's sign-off makes the same runs and gave the same figures. The rates run uses a write latency of 20 cycles, which
+RTL. The 0.8 ns column is the speed grade's sign-off run of the same bench
+on its sources with ``+period_ns=0.8``, where all 12 runs pass. A latency
+counts from the AR transfer to the first R beat, as the lead does. The rates
+run uses a write latency of 20 cycles, which
 makes T about 340 cycles, and a status service of one BSTAT_HEAD read and
 one pop per record. It measures each case by the write completions of its
 exchanges. The workload run measures by remap updates over the last five of
@@ -396,22 +397,27 @@ its six full batches, with latencies of 100 and 60 cycles.
 case                                             predicted         1.0 ns   0.8 ns
 ================================================ ================= ======== ========
 workload, full batches                           128               127.99   127.99
-latencies 200 and 170                            149 + p / 2       150.77   150.77
-latencies 60 and 40, jitter 24                   at most 140       133.32   133.16
+latencies 200 and 170                            149 + p / 2       150.29   150.29
+latencies 60 and 40, jitter 24                   at most 140       133.65   131.77
 latencies 40 and 30, leads of 120                128               128.00   128.00
 latencies 120 and 20, leads of 255               not specified     128.03   128.03
-single-exchange batches, round trip 20 to 30     128               128.00   153.67
-batches of 8, round trips 1,000 to 3,000         128 once steady   138.09   128.00
-full batches, round trip 24,000, batches 5 to 8  128               129.01   129.01
+single-exchange batches, round trip 20 to 30     128               128.00   154.07
+batches of 8, round trips 1,000 to 3,000         128 once steady   132.09   128.00
+full batches, round trip 24,000, batches 5 to 8  128               129.00   129.00
 full batches, round trip 24,000, all eight       128               128.50   128.50
 latencies 60 and 40, W low 4 of every 64 cycles  136.5             136.52   136.52
+R merged at random, full batches 2 to 6          128               128.00   128.00
+R merged at random, round trip 24,000, 5 to 8    128               129.05   129.02
 ================================================ ================= ======== ========
 
 * Two figures depend on random draws. The jitter case draws each burst's
   delay, and the round-trip case draws each exchange's round trip between
-  1,000 and 3,000 cycles. A run of the same bench in the four-state simulator
-  on the frozen RTL makes other draws and gives 132.87 and 128.00 for them,
-  and the 1.0 ns figures for every other case.
+  1,000 and 3,000 cycles.
+* The two cases with R merged at random take the beats of the two read IDs
+  in a random order among those ready, with acknowledgments 10 cycles after
+  each request and latencies of 100 and 60 cycles, then 60 and 40. The first
+  fails above 128 and the second more than 1% above it, and both fail on any
+  R beat held at the port.
 * The round-trip case measures only three batches, sent together. Its window
   starts at the first write completion and so still holds the wait for the
   slowest early acknowledgments, which is why a bad draw lifts it above 128.
@@ -422,10 +428,8 @@ latencies 60 and 40, W low 4 of every 64 cycles  136.5             136.52   136.
   the bursts whose latency has passed. The figure holds for that order alone.
   In that order the case also fails if any R beat waits more than 150 cycles
   at the port, and it passes.
-* The case of full batches at a round trip of 24,000 cycles lies about 275
-  cycles past the bound of 23,725, and comes within 1% of the rate.
-* The speed grade's sources at 1.0 ns give the figures of the 0.8 ns column,
-  except 133.77 for jitter and 128.00 for single-exchange batches.
+* The case of full batches at a round trip of 24,000 cycles lies about 274
+  cycles past the bound of 23,726, and comes within 1% of the rate.
 * The single-exchange case runs 16 batches, and the slots and the status
   queue take up the first of them. After that the remap updates follow the
   bench's status service (Short batches). At 1.0 ns the case ends before
@@ -1166,10 +1170,10 @@ Rate
 
 With S = 5 the slot bound under Rate gives, for full batches,
 
-    R  <  128 x 4 x 64  -  (T - 128)  -  F  -  C  =  32,768 - 255 - 64 - 532  =  31,917 cycles
+    R  <  128 x 4 x 64  -  (T - 128)  -  F  -  C  =  32,768 - 254 - 64 - 532  =  31,918 cycles
 
-at the copy latency T = 383 cycles, which the workload run with ``+trace``
-measures on the derivative as on the released part, and with the estimate of
+at the copy latency T = 382 cycles, which the workload run with ``+trace``
+measures on the released part, and with the estimate of
 C for full batches under Shootdown round trip and batch slots. The tag wait
 binds later: the exchange 256 after a given one is sent four batch periods,
 32,768 cycles, after it at full rate, less the few cycles that an
@@ -1185,7 +1189,7 @@ condition                                           cycles     1.0 GHz
 =================================================== ========== =========
 one exchange at full rate                           128        128 ns
 steady read latency of a target, L + p up to 128    about 120  120 ns
-full batches, shootdown round trip, S = 5           31,917     31.92 us
+full batches, shootdown round trip, S = 5           31,918     31.92 us
 tag wait, full batches                              32,760     32.76 us
 status service, one record per batch of b           128 b      128 b ns
 =================================================== ========== =========
@@ -1201,16 +1205,25 @@ remap updates, so that every tag has been used at least twice by then.
 case                                             predicted         released   derivative
 ================================================ ================= ========== ==========
 workload, full batches                           128               127.99     127.99
-full batches, round trip 30,000, second pass     128               not run    128.00
-full batches, round trip 24,000, batches 5 to 8  128               129.01     128.00
+full batches, round trip 30,000, second pass     128               not run    128.50
+full batches, round trip 24,000, batches 5 to 8  128               129.00     128.00
 full batches, round trip 24,000, all eight       128               128.50     128.00
-latencies 200 and 170                            149 + p / 2       150.77     150.77
-latencies 60 and 40, jitter 24                   at most 140       133.32     133.61
+latencies 200 and 170                            149 + p / 2       150.29     150.29
+latencies 60 and 40, jitter 24                   at most 140       133.65     131.74
 latencies 120 and 20, leads of 255               not specified     128.03     128.03
 single-exchange batches, round trip 20 to 30     128               128.00     128.00
-batches of 8, round trips 1,000 to 3,000         128 once steady   138.09     128.00
+batches of 8, round trips 1,000 to 3,000         128 once steady   132.09     148.61
 latencies 60 and 40, W low 4 of every 64 cycles  136.5             136.52     136.52
+R merged at random, full batches 2 to 6          128               128.00     128.00
+R merged at random, round trip 24,000, 5 to 8    128               129.05     128.00
 ================================================ ================= ========== ==========
+
+* The case at a round trip of 30,000 cycles is the derivative's own test,
+  which sets each lead to the bench memory's latency setting. The memory's
+  first beat comes one cycle after that setting, so the lead is one cycle
+  short of the latency, and each bank period loses that cycle. The case
+  therefore reads 128.50 against its prediction of 128 for a lead equal to
+  the latency, and its goal stands open (``signoff/pending``).
 
 * The case at a round trip of 24,000 cycles, which lies past the released
   bound, runs at the full rate on the derivative.
