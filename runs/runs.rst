@@ -91,6 +91,18 @@ Release 1.6, eight designs  release         +162.5  0    +10.3   0         0    
                                             +81.9        +10.3                  7,477 um2 (metal)
                                             +112.3       +11.1   0              7,192 um2 (compact)
                                             +156.8       +10.6   1 adj.         7,229 um2 (gated)
+Changed RTL, frozen core    floorplan       --      --   --      --        --   259.362 x 105.3 die   --
+Changed RTL, gated tree     tree            --      --   --      --        --   no one SRAM depth     flow
+Changed RTL, metal-only     detailed route  --      --   --      --        --   A2 without access     stage
+Changed RTL, frozen drop    sign-off ir     --      --   --      --        0    VDD 2.023%            sign-off
+Changed RTL, all levels     sign-off        +144.2  0    +11.4   0         0    7,123 um2 of cells    sign-off
+                                            +80.3        +11.4                  7,148 um2 (ECO)
+                                            +80.3        +12.3                  7,189 um2 (ring)
+                                            +69.2        +11.4                  7,150 um2 (fast)
+                                            +159.0       +9.9                   7,509 um2 (base)
+                                            +158.9       +9.9                   7,509 um2 (metal)
+                                            +147.6       +10.0                  7,192 um2 (compact)
+                                            +166.1       +10.7                  7,255 um2 (gated)
 ==========================  ==============  ======  ===  ======  ========  ===  ====================  ===============
 
 In the overflow column, "adj." counts gcell edges over the capacity that
@@ -121,3 +133,4 @@ The records of the runs:
 - ``release_1_5.rst``: two runs of ``make signoff`` from clean checkouts of release 1.5: the second passed uninterrupted for all seven designs, the first lost its metal-only sign-off to the kernel's out-of-memory killer beside three release runs; their memory and disk use, the release runs of the seven designs on each build, and the trace of the speed grade's port register skew
 - ``low_power.rst``: the low-power part: where the ring ECO's power goes, by group, macro clock pin and register group, with each lever's estimate; the gated RTL and its proofs; the first layout, whose drop failed in the row above bank a, and the recorded one, with the drop maps (``drop_ring_eco.png``, ``drop_low_power_first.png``, ``drop_low_power.png``); the power after the gates; the pulse counts; and why no register gate was added
 - ``release_1_6.rst``: ``make signoff`` from a clean checkout of release 1.6, uninterrupted for all eight designs, with its memory and disk use, and the release runs of the eight designs
+- ``read_issue_and_stop.rst``: the read issue one cycle early and the stop cleared before a slot frees, in every level: causes, the bench memory's latency count, the new tests before and after, the four flow changes that the new layouts needed, the derivative's long-shootdown goal left open, and the sign-off of all eight levels

@@ -23,21 +23,26 @@ straps. The integration notes
 
 ![Routed layout](doc/layout.png)
 
-The picture shows the final layout, north up, registers in grey: the
+The picture shows the frozen design's final layout, north up: the
 descriptor store on the west edge, the 18 staging SRAMs in nine lane
 columns under the north AXI pins, and the two scoreboard files in the south.
 
 ## Status
 
-**Release 1.6 is commit d19ba7e** (runs/release_1_6.rst). It adds the
-low-power part, at 118.3 mW. One uninterrupted `make signoff` from a clean
-clone of it passed for all eight levels in 143 minutes, and `signoff run
---release` passed on each.
+Every level now carries two RTL mends (runs/read_issue_and_stop.rst): reads
+go out one cycle later, so that no R beat is held when a target's latency
+equals its lead, and a stop closes its batch even when cleared before a
+slot frees. All eight levels were laid out again and signed off with
+`--record` (commit 84c6b4b). Six pass. The derivative and its metal-only
+change are open on one goal (`signoff/pending`).
+
+**Release 1.6 is commit d19ba7e** (runs/release_1_6.rst), the last release.
+It added the low-power part.
 
 | release | commit | adds | record |
 |---|---|---|---|
 | 1.5 | 39cf4d4 | the compact outline | runs/release_1_5.rst |
-| 1.4 | cb940db | the derivative's spare cells and revision field, its metal-only change | runs/release_1_4.rst |
+| 1.4 | cb940db | the derivative's spares and its metal-only change | runs/release_1_4.rst |
 | 1.3 | 8d01f99 | the five-slot derivative | runs/release_1_3.rst |
 | 1.2 | cf6f44a | the speed grade | runs/release_1_2.rst |
 | 1.1 | c5056f6 | the ring ECO | runs/release_1_1.rst |
@@ -49,73 +54,74 @@ Hand-off).
 
 ## Targets and measured results
 
-The first four levels' figures come from the release runs of commit d19ba7e
-(runs/release_1_6.rst), unchanged since release 1.2 (cf6f44a), the first
-three's since 1.1 and the first two's since 1.0. The derivative's base and
-metal-only change (held to the derivative's limits), the compact (held to
-its own) and the low-power part (held to its own) have figures from their
-recorded sign-offs (runs/five_slot_spares.rst and runs/five_slot_metal_eco.rst
-at cb940db, runs/compact.rst, runs/low_power.rst at aedc6c0). The speed
-grade's own limits stand in its column (runs/speed_grade.rst). All are in
-runs/signoff.csv. The ring ECO's clock
-figures come from `checks/clock_latency.tcl` and the own clock check
-(runs/ring_eco.rst, doc/eco.rst). SRAM paths rest on typical-only views and
-are estimates.
+Every figure comes from the layouts of the changed RTL: each level's
+sign-off with `--record`, whose figures commit 84c6b4b holds in
+runs/signoff.csv, and the level's own checks run after it
+(runs/read_issue_and_stop.rst). The derivative and its metal-only change
+are held to the derivative's limits, and the compact and the low-power part
+to their own. The speed grade's own limits stand in its column
+(runs/speed_grade.rst). The ring ECO's clock figures come from the own
+clock check. SRAM paths rest on typical-only views and are estimates.
 
 | target | limit | frozen design | late change | ring ECO | speed grade | five-slot derivative | metal-only change | compact outline | low-power part | from |
 |---|---|---|---|---|---|---|---|---|---|---|
-| core clock, mode func, SS 0.63 V 100 C | 1.0 ns, setup slack at least 0 | +162.5 ps | +114.1 ps | +114.1 ps | 0.8 ns: +48.9 ps | +82.0 ps | +81.9 ps | +112.3 ps | +156.8 ps | sign-off slack |
-| hold at SS and FF, 5% OCV | slack at least 0 | +10.3 ps (FF) | +10.3 ps (FF) | +10.3 ps (FF) | +11.6 ps (FF) | +10.3 ps (FF) | +10.3 ps (FF) | +11.1 ps (FF) | +10.6 ps (FF) | sign-off slack |
+| core clock, mode func, SS 0.63 V 100 C | 1.0 ns, setup slack at least 0 | +144.2 ps | +80.3 ps | +80.3 ps | 0.8 ns: +69.2 ps | +159.0 ps | +158.9 ps | +147.6 ps | +166.1 ps | sign-off slack |
+| hold at SS and FF, 5% OCV | slack at least 0 | +11.4 ps (FF) | +11.4 ps (FF) | +12.3 ps (FF) | +11.4 ps (FF) | +9.9 ps (FF) | +9.9 ps (FF) | +10.0 ps (FF) | +10.7 ps (FF) | sign-off slack |
 | setup and hold uncertainty | 30 ps and 10 ps | set in both modes | set in both modes | set in both modes | set in both modes | set in both modes | set in both modes | set in both modes | set in both modes | sign-off sdc |
-| port budgets (AXI and remap 380 ps, descriptor 450 ps, shootdown 550 ps, ring 4 ns) | as the limits | met, port register skew at SS 17.2 ps | met, 17.3 ps | met, 17.1 ps | 304, 360 and 440 ps, ring 4 ns: met, port register skew 10.7 ps | met, port register skew 12.8 ps | met, port register skew 12.8 ps | met, port register skew 11.3 ps | met, port register skew 12.0 ps | sign-off sdc, slack, clocks |
-| ring clock 100 MHz, mode shift 100 MHz | slack at least 0 | shift setup +754 ps at SS | +754 ps | +750 ps | +532.9 ps | +768.6 ps | +768.6 ps | +766.5 ps | +773.3 ps | sign-off slack |
-| clock slew at registers, typical | at most 60 ps | 26.1 ps | 26.4 ps | 27.6 ps | 26.8 ps | 26.9 ps | 26.9 ps | 27.2 ps | 25.4 ps | sign-off clocks |
-| clock trees of an ECO | each clock within its own start skew and latency, or the specification's bars for it |  | not held to the frozen layout's | met; `clk_ring` skew 16.5 ps against its 30 ps bar (5.6 ps at the start), latency up 16.6 ps against 30 ps, late arrivals at SS | -- | -- | the base's tree, 0 changes (sign-off frozen) | -- | -- | own check-clocks, clock_latency.tcl |
-| super-low Vt cells | at most 25% | 0.0% | 0.0% | 0.0% | 1.7% (744 cells) | 0.0% | 0.0% | 0.0% | 0.0% | own check-slvt |
+| port budgets (AXI and remap 380 ps, descriptor 450 ps, shootdown 550 ps, ring 4 ns) | as the limits | met, port register skew at SS 12.3 ps | met, 12.0 ps | met, 11.9 ps | 304, 360 and 440 ps, ring 4 ns: met, port register skew 9.7 ps | met, port register skew 17.0 ps | met, port register skew 17.0 ps | met, port register skew 13.3 ps | met, port register skew 22.5 ps | sign-off sdc, slack, clocks |
+| ring clock 100 MHz, mode shift 100 MHz | slack at least 0 | shift setup +752.6 ps at SS | +752.6 ps | +737.1 ps | +573.0 ps | +752.6 ps | +752.6 ps | +768.8 ps | +764.9 ps | sign-off slack |
+| clock slew at registers, typical | at most 60 ps | 25.3 ps | 27.2 ps | 28.0 ps | 27.0 ps | 27.1 ps | 27.1 ps | 25.8 ps | 25.3 ps | sign-off clocks |
+| clock trees of an ECO | each clock within its own start skew and latency, or the specification's bars for it |  | not held to the frozen layout's | met; `clk_ring` skew 13.4 ps at SS against its 30 ps bar (3.5 ps at the start), `clk_core` within its start skew | -- | -- | the base's tree, 0 changes (sign-off frozen) | -- | -- | own check-clocks, clock_latency.tcl |
+| super-low Vt cells | at most 25% | 0.0% | 0.0% | 0.0% | 1.1% (469 cells) | 0.0% | 0.0% | 0.0% | 0.0% | own check-slvt |
 | signal routing | M1 to M7, M8 and M9 power only | met | met | met | met | met | met; new wiring on M2 to M4 only | met | met | sign-off routing |
-| static IR drop per rail | at most 2% | VDD 1.40%, VSS 1.67% | VDD 1.40%, VSS 1.67% | VDD 1.41%, VSS 1.67% | VDD 1.22%, VSS 1.81%, SRAM estimates scaled to 1.25 GHz | VDD 1.55%, VSS 1.65%, with 58 mW of SRAM estimates | VDD 1.55%, VSS 1.65% | VDD 1.20%, VSS 1.48% (estimated 1.2% and 1.55% before the first layout) | VDD 1.11%, VSS 1.59% | sign-off ir |
+| static IR drop per rail | at most 2% | VDD 1.03%, VSS 1.61% | VDD 1.03%, VSS 1.61% | VDD 1.03%, VSS 1.62% | VDD 1.40%, VSS 1.77%, SRAM estimates scaled to 1.25 GHz | VDD 1.55%, VSS 1.65%, with 58 mW of SRAM estimates | VDD 1.55%, VSS 1.65% | VDD 1.74%, VSS 1.48% | VDD 1.29%, VSS 1.95% | sign-off ir |
 | staged line on W | within 5 cycles of its staging read while W is ready | held in every bench run | held | held | held in every bench run at 0.8 ns | held in every bench run | held in every bench run | held in every bench run | held in every bench run | RTL assertion in drain_path |
 | batch outstanding count | decremented and tested for zero in one cycle | held in every bench run | held | held | held | held | held | held | held | RTL assertion zero_flag in commit_unit |
-| sustained rate, workload run | at most 128 cycles per exchange | 127.99 | 127.99 | 127.99 | 127.99 at 0.8 ns | 127.99; 128.00 with full batches at a 30,000-cycle round trip (at most 128) | 127.99; 128.00 at a 30,000-cycle round trip | 127.99 | 127.99 | bench, figure cycles_per_exchange |
+| sustained rate, workload run | at most 128 cycles per exchange | 127.99 | 127.99 | 127.99 | 127.99 at 0.8 ns | 127.99; 128.50 at a 30,000-cycle round trip (open) | 127.99; 128.50 at 30,000 (open) | 127.99 | 127.99 | bench, figure cycles_per_exchange |
 | forwarded ring flits with `ring_out_ready` high | ring ECO: at least 0.99 a ring cycle | 0.5 by design | 0.5 by design | 1.000 | 1.000 | 1.000 | 1.000 | 1.000 | 1.000 | bench, figure ring_flits_per_cycle, sign-off goals |
 | SRAM macros placed | 21, at least 8,467 um2 | 8,467.0 um2 | 8,467.0 um2 | 8,467.0 um2 | 8,467.0 um2 | 25, 9,403.3 um2 (at least 9,403) | 25, as the base | 8,467.0 um2 | 8,467.0 um2 | sign-off goals |
-| outline | 2.5:1, long edge north, 52% at first synthesis, frozen at 27,300 to 27,306 um2 of die | die 27,303 um2, core 257.8 x 102.9 um (2.51:1), 52.0% at first synthesis, 59.2% routed | unchanged, 59.3% routed | unchanged | the released outline, pins and M9 straps | the released outline, pins and M9 straps; 56.5% at first synthesis | the base's | die 259.956 x 92.07 um, 23,934 um2 (at most 24,000), 2.82:1, 59.7% at first synthesis, 68.0% routed; north pins as the frozen abstract's | the released outline, pins and M9 straps; 52.3% at first synthesis | floorplan, sign-off placement and goals |
-| outline, pins, macros and cells of the start layout | unchanged by an ECO |  | unchanged, 222 cells of the old cones removed | unchanged against the late change, 118 removed | --; its abstract equals the frozen design's, supply pins included | --; its abstract equals the frozen design's, supply pins included | unchanged against the base: cells, placement, base layers, M5 to M9 and V4 to V9 (sign-off frozen, 0 changes) | --; north edge, pins and staging columns at their released distances from it (own north-edge check) | --; its abstract equals the frozen design's, supply pins included | sign-off frozen |
-| ECO instances, added and resized | under 1.5% of the start layout's instances (644 and 647) |  | 434 added, 0 resized (1.01%) | 368 added, 0 resized (0.85%); both changes 802 against the frozen 42,962 (1.87%) | -- | -- | 0 added, 0 removed, 0 resized, 0 moved; 3 spare cells and one revision pair used | -- | -- | sign-off goals, eco_cells.rpt |
-| equivalence | final netlist equal to the synthesis and the RTL | proved against the synthesis; against the RTL, 643 of 35,772 points rest on 20,000 random cycles, the rest proved | the same, 643 of 35,829 points on random cycles; both ECO proofs complete | the same, 642 of 36,033 points on random cycles; both ECO proofs complete | placed netlist proved equal to the RTL; 642 of 36,033 points on random cycles in sign-off, the rest proved | placed netlist proved equal to the RTL; 642 of 11,492 registers on random cycles in sign-off, the rest proved | netlist proved equal to the patched RTL and to its synthesis (make five-slot-metal-eco-equivalence); sign-off equiv and rtl pass | placed netlist proved equal to the RTL, the ring ECO's with the top renamed; 642 of 11,133 registers on random cycles in sign-off, the rest proved | placed netlist proved equal to the patched RTL, which is proved equal to the ring ECO's with the SRAM wrappers as boxes; 642 of 11,178 registers on random cycles in sign-off | sign-off equiv and rtl, make eco-equivalence, ring-eco-equivalence, equivalence |
-| cells | planned size corrected to the first synthesis | 32,126 at first synthesis, 42,962 placed | 32,339 synthesized, 43,174 placed | 32,598 synthesized, 43,424 placed | 32,810 synthesized, 44,296 placed | 34,118 synthesized, 416 of them spares after placement | 34,137 at synthesis of the patched RTL; the base's cells | 32,598 synthesized, 43,525 placed, 377 of them spares | 32,660 synthesized, 468 spares added | run records |
+| outline | 2.5:1, long edge north, 52% at first synthesis, frozen at 27,300 to 27,306 um2 of die | die 27,303 um2, core 257.8 x 102.9 um (2.51:1), frozen in the settings; 52.0% at synthesis, 59.3% routed | unchanged, 59.4% routed | unchanged | the released outline, pins and M9 straps | the released outline, pins and M9 straps; 56.5% at first synthesis | the base's | die 259.956 x 92.07 um, 23,934 um2 (at most 24,000), 2.82:1, 59.7% at first synthesis, 68.0% routed; north pins as the frozen abstract's | the released outline, pins and M9 straps; 52.3% at first synthesis | floorplan, sign-off placement and goals |
+| outline, pins, macros and cells of the start layout | unchanged by an ECO |  | unchanged, 224 cells of the old cones removed | unchanged against the late change, 141 removed | --; its abstract equals the frozen design's, supply pins included | --; its abstract equals the frozen design's, supply pins included | unchanged against the base: cells, placement, base layers, M5 to M9 and V4 to V9 (sign-off frozen, 0 changes) | --; north edge, pins and staging columns at their released distances from it (own north-edge check) | --; its abstract equals the frozen design's, supply pins included | sign-off frozen |
+| ECO instances, added and resized | under 1.5% of the start layout's instances (644 and 647) |  | 426 added, 0 resized (0.99%) | 367 added, 0 resized (0.85%); both changes 793 against the frozen 43,155 (1.84%) | -- | -- | 0 added, 0 removed, 0 resized, 0 moved; 4 spare cells and one revision pair used | -- | -- | sign-off goals, eco_cells.rpt |
+| equivalence | final netlist equal to the synthesis and the RTL | proved against the synthesis; against the RTL, 642 of 11,018 registers rest on random cycles in sign-off, the rest proved | the same, 642 of 11,037 registers on random cycles; both ECO proofs complete | the same, 642 of 11,105 registers on random cycles; both ECO proofs complete | placed netlist proved equal to the RTL; 642 of 11,105 registers on random cycles in sign-off, the rest proved | placed netlist proved equal to the RTL; 642 of 11,491 registers on random cycles in sign-off, the rest proved | netlist proved equal to the patched RTL and to its synthesis (make five-slot-metal-eco-equivalence); sign-off equiv and rtl pass | placed netlist proved equal to the RTL, the ring ECO's with the top renamed; 642 of 11,134 registers on random cycles in sign-off, the rest proved | placed netlist proved equal to the patched RTL, which is proved equal to the ring ECO's with the SRAM wrappers as boxes; 642 of 11,179 registers on random cycles in sign-off | sign-off equiv and rtl, make eco-equivalence, ring-eco-equivalence, equivalence |
+| cells | planned size corrected to the first synthesis | 32,261 at synthesis, 43,155 placed | 32,347 synthesized, 43,357 placed | 32,554 synthesized, 43,583 placed | 32,662 synthesized, 43,173 placed | 34,196 synthesized, 46,144 placed | 34,136 at synthesis of the patched RTL; the base's cells | 32,554 synthesized, 43,452 placed | 32,730 synthesized, 43,980 placed | run records |
 | DRC and LVS | no marker beyond a stock block's | 0 | 0 | 0 | 0 | 0 | 0 | 0 | 0 | sign-off drc, lvs |
 | coverage | 90% of lines and branches | 99.84% and 99.47% | 99.84% and 99.48% | 99.85% and 99.66% | 99.85% and 99.66% | 99.85% and 99.68% | 99.85% and 99.68% | 99.85% and 99.66% | 99.85% and 99.66% | sign-off coverage |
-| mutants | 26 of 30, 14 of 20 in control logic | 30 of 30, 17 of 20 | 30 of 30, 17 of 20 | 30 of 30, 17 of 20 | 30 of 30, 18 of 20 | 30 of 30, 17 of 20 | 30 of 30, 17 of 20 | 30 of 30, 17 of 20 | 30 of 30, 17 of 20 | sign-off mutants |
-| scan | full scan, 17 chains | 16 x 673 or 674 and 230 flops | 16 x 674 or 675 and 230 flops | 16 x 674 or 675 and 298 flops | 16 x 674 or 675 and 298 flops | 16 x 698 or 699 (32 spare flops among them) and 298 flops | the base's chains | 16 x 676 or 677 (29 spare flops among them) and 298 flops | 16 x 678 (36 spare flops among them) and 298 flops | own scan checks and shift run |
-| power, workload run, typical | none; low-power part at most 123.0 mW | 133.2 mW, of which SRAM 110.8 mW | 133.3 mW | 133.5 mW | 165.8 mW, of which SRAM 137.8 mW | 168.0 mW | 168.0 mW | 133.3 mW | 118.3 mW, 15.15 mW (11.4%) below the ring ECO | sign-off power |
+| mutants | 26 of 30, 14 of 20 in control logic | 30 of 30, 17 of 20 | 30 of 30, 17 of 20 | 30 of 30, 17 of 20 | 30 of 30, 17 of 20 | 30 of 30, 17 of 20 | 30 of 30, 17 of 20 | 30 of 30, 17 of 20 | 30 of 30, 17 of 20 | sign-off mutants |
+| scan | full scan, 17 chains | 16 x 673 or 674 and 230 flops | 16 x 674 or 675 and 230 flops | 16 x 674 or 675 and 298 flops | 16 x 674 or 675 and 298 flops | 16 x 698 or 699 (32 spare flops among them) and 298 flops | the base's chains | 16 x 676 or 677 (29 spare flops among them) and 298 flops | 16 x 678 or 679 (36 spare flops among them) and 298 flops | own scan checks and shift run |
+| power, workload run, typical | none; low-power part at most 123.0 mW | 133.5 mW, of which SRAM 110.8 mW | 133.6 mW | 133.8 mW | 166.0 mW, of which SRAM 137.8 mW | 168.1 mW | 168.1 mW | 133.4 mW | 118.0 mW, 15.73 mW (11.8%) below the ring ECO | sign-off power |
 
 ## Known weaknesses
 
-- The SRAM clock pins arrive 27.6 to 53.4 ps ahead of the registers at SS,
-  most by less than the planned 50 ps. Hold passes with 10.3 ps at FF
-  (runs/sram_clocks.rst).
-- Full batches at a 24,000-cycle round trip take 129.0 cycles per exchange
-  (rates run), since the rate condition with the commit time (R1.3-7) holds
-  only to 23,742. The derivative takes 128.00.
-- Three control mutants survive (two in the speed grade), none changing a
-  result that the interface specifies (specification, Verification). The
-  errors run's bit flips catch the two ECC mutants that ECC_INJECT cannot.
-- The ring ECO's `clk_ring` skew at SS rose from 4.3 to 14.3 ps. Three hand
-  mutants of its node logic survive (15 of 18 caught) where the
-  specification allows either outcome (runs/ring_eco.rst).
-- The two ECOs together exceed the 1.5% of one change. Each holds its own
-  budget, and the late change's database stays the ECO database
-  (runs/ring_eco.rst).
-- `make signoff` alone peaked at 39.1 GB of 47 GB, so a release run fits
-  beside it only once a chain has ended (runs/release_1_6.rst).
-- The low-power part's power goal cannot catch one gate held open, so the
-  pulse count guards the gates. Its saving rests on the kit's clock-pin
-  energy, and no register gate was added (runs/low_power.rst).
+- The frozen design's SRAM clock pins lead the registers by 9.6 to 85.1 ps
+  at SS, around the planned 50 ps (runs/sram_clocks.rst).
+- Full batches at a 24,000-cycle round trip take 129.00 cycles per exchange,
+  129.05 with R merged at random, since the rate holds only to about 23,726
+  cycles. That bound rests on the commit's pace seen in the bench, which
+  the block does not bound (specification, Shootdown round trip and batch
+  slots). The derivative takes 128.00.
+- The derivative's long-shootdown test sets its leads one cycle short of
+  the bench memory's latency and reads 128.50 cycles per exchange against
+  its goal of 128.0, open in `signoff/pending`.
+- The metal-only change leaves out spare_1_ao0, whose input A2 the router
+  cannot reach.
+- Three control mutants survive, none changing a result that the interface
+  specifies (specification, Verification).
+- The ring ECO's `clk_ring` skew at SS rose from 3.5 to 13.4 ps, and three
+  hand mutants of its node survive (runs/ring_eco.rst).
+- The two ECOs together exceed the 1.5% of one change (1.84%), each within
+  its own budget (runs/ring_eco.rst).
+- `make signoff` alone peaked at 39.1 GB of 47 GB (runs/release_1_6.rst),
+  and four sign-off runs side by side ran out of memory.
+- The copy control's comment counts the lead to the first rvalid, the
+  interface (and the logic) to the first R beat.
+- No clean-clone `make signoff` or release run was made yet.
+- The low-power part's power goal cannot catch one gate held open, which
+  the pulse count guards, and no register gate was added
+  (runs/low_power.rst).
 
 The later levels' records list theirs in full: the speed grade's shorter
-rate conditions and 1.81% VSS drop (runs/speed_grade.rst), the derivative's
-SRAM clock arrival, cut model, stale acknowledgment and setup loss
+rate conditions (runs/speed_grade.rst), the derivative's
 (runs/five_slot_spares.rst), the compact's lack of a drop-in and of a
 revision field (runs/compact.rst), and the metal-only stage's limits
 (runs/five_slot_metal_eco.rst).
