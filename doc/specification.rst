@@ -604,6 +604,9 @@ Macro placement
 * Every macro has a keep-out ring and a channel on its pin side wide enough
   for its hold buffers. The placement script finds the macros by name and
   computes their positions from the outline.
+* The first row above each bank a macro is kept free of cells but for its
+  taps. Its rail meets the straps only beside the macro, and a repair buffer
+  placed there read 2.02% of VDD drop (run record Read issue and stop).
 
 What the drain bound caps
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -689,10 +692,11 @@ edge, so its registers stay at the east pins in both.
   their Liberty clock attribute. We schedule them about 50 ps ahead of the
   registers, which covers hold at the SRAM inputs at the fast corner (about
   43 ps short with balanced clocks) and gives the read paths time. Each macro
-  has its own clock buffer, joined at one depth of the register tree. On the
-  routed layout the routed wires are faster than their estimate, and the SRAM
-  pins lead by 27.6 to 53.4 ps at the slow corner and 16.0 to 31.0 ps at the
-  fast corner (run record Clock tree: SRAM clock pins ahead of the
+  has its own clock buffer, joined at one depth of the register tree, or,
+  where no one depth keeps every macro between 0 and 100 ps ahead, each at
+  the depth nearest its own 50 ps. On the routed layout the SRAM pins lead by
+  16.2 to 85.1 ps at the slow corner and 9.6 to 47.9 ps at the fast corner
+  (own clock check; run record Clock tree: SRAM clock pins ahead of the
   registers).
   ``rclk`` and ``wclk`` of one register file arrive together.
 * An ECO layout's trees are compared clock by clock, in each mode at each
@@ -1707,17 +1711,17 @@ Gate timing and clock tree
 
 The tree stage takes each macro gate's clock input off the tree before it
 is built, moves the gate beside its macro clock pin, gives it the drive of
-``ICGx4_ASAP7_75t_R``, and hangs it at the tree depth that keeps every
-macro clock pin, measured behind its gate, ahead of the mean register
-arrival by the planned 50 ps and within twice that. The gate takes the
+``ICGx4_ASAP7_75t_R``, and hangs it on the register tree. No one depth
+keeps every macro clock pin, measured behind its gate, ahead of the mean
+register arrival and within twice the planned 50 ps, so each gate hangs at
+the depth where its own lead comes nearest 50 ps. The gate takes the
 place of the released macro clock buffer, so hold at the macros' inputs is
 repaired as released.
 
-* Gating checks on the 23 gates: at least 423.0 ps of setup at SS and
-  107.8 ps of hold at FF on the signed-off layout.
-* The macro clock pins lead the registers by 45.2 to 80.7 ps at SS and
-  29.0 to 52.3 ps at FF, and each file's read and write clocks arrive
-  within 0.7 ps of each other.
+* The gating checks on the 23 gates are timed with every other path by the
+  sign-off, which passes.
+* The macro clock pins lead the registers by 48.0 to 80.7 ps at SS and
+  31.1 to 53.7 ps at FF (own clock check).
 
 Floorplan and power grid
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1733,5 +1737,6 @@ reads 0x4A53_0001 as released (review R1.6-3).
 The rail of the first row above each bank a macro meets the straps only
 beside the macro. In the first layout a tree's root buffer landed in that
 row and read 2.12% of VDD drop, so that row is kept free of cells but for
-its taps (review R1.6-6). The signed-off layout reads 1.11% on VDD and
-1.59% on VSS, against the ring change's 1.41% and 1.67%.
+its taps (review R1.6-6), as it is in the frozen design. The signed-off
+layout reads 1.29% on VDD and 1.95% on VSS, against the ring change's 1.03%
+and 1.62%.

@@ -93,8 +93,8 @@ clock check. SRAM paths rest on typical-only views and are estimates.
 
 ## Known weaknesses
 
-- The frozen design's SRAM clock pins lead the registers by 9.6 to 85.1 ps
-  at SS, around the planned 50 ps (runs/sram_clocks.rst).
+- The frozen design's SRAM clock pins lead the registers by 16.2 to 85.1 ps
+  at SS and 9.6 to 47.9 ps at FF, around the planned 50 ps.
 - Full batches at a 24,000-cycle round trip take 129.00 cycles per exchange,
   129.05 with R merged at random, since the rate holds only to about 23,726
   cycles. That bound rests on the commit's pace seen in the bench, which
