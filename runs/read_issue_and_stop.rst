@@ -203,3 +203,9 @@ What was not run
 * The derivative's long-shootdown goal is open, as above.
 * The 0.8 ns copy latency T was not measured again; the specification gives
   T at 1.0 ns alone.
+* After its sign-off, the derivative's build folder was overwritten by a
+  make call without its sources, and the derivative was laid out again from
+  synthesis. Its rebuilt timing views equal the committed ones, and the
+  metal-only change's read-back and abstract checks then passed on it.
+* CI (``bash .ci/run``, 23 steps) passed on commit f1dded3 in 717 s, from a
+  clean clone with an empty HOME.
