@@ -207,5 +207,6 @@ What was not run
   make call without its sources, and the derivative was laid out again from
   synthesis. Its rebuilt timing views equal the committed ones, and the
   metal-only change's read-back and abstract checks then passed on it.
-* CI (``bash .ci/run``, 23 steps) passed on commit f1dded3 in 717 s, from a
-  clean clone with an empty HOME.
+* CI (``bash .ci/run``, 23 steps) passed on commit f1dded3 in 717 s and on
+  commit 6aff3b0, which holds this record, in 726 s, each from a clean clone
+  with an empty HOME.
