@@ -435,7 +435,12 @@ task automatic test_long_shootdown();
   configure_default();
   power_up();
   reg_write(BATCH_TIMEOUT, 0);
+  // The memory's first beat transfers one cycle after its latency setting,
+  // so each target answers exactly at its lead, counted from the AR transfer
+  // to the first R beat.
   set_reads(100, 60);
+  u_memory.latency_cxl = 99;
+  u_memory.latency_ddr = 59;
   u_distributor.round_trip = 30000;
   u_distributor.jitter = 0;
   polling = 1;
