@@ -132,18 +132,18 @@ jarnsaxa_dma_fast,timed_endpoints,49362
 jarnsaxa_dma_fast,wire_length_um,326340
 jarnsaxa_dma_five_slot,bench_copy_cycles_per_exchange,128
 jarnsaxa_dma_five_slot,bench_cycles_per_exchange,127.99
-jarnsaxa_dma_five_slot,bench_long_shootdown_copy_cycles_per_exchange,128.5
-jarnsaxa_dma_five_slot,bench_long_shootdown_cycles_per_exchange,128.5
-jarnsaxa_dma_five_slot,bench_long_shootdown_first_pass,128.5
+jarnsaxa_dma_five_slot,bench_long_shootdown_copy_cycles_per_exchange,128
+jarnsaxa_dma_five_slot,bench_long_shootdown_cycles_per_exchange,128
+jarnsaxa_dma_five_slot,bench_long_shootdown_first_pass,128
 jarnsaxa_dma_five_slot,bench_rate_interleave,128
 jarnsaxa_dma_five_slot,bench_rate_interleave_all,128
 jarnsaxa_dma_five_slot,bench_rate_interleave_round_trip_24000,128
 jarnsaxa_dma_five_slot,bench_rate_interleave_round_trip_24000_all,128
-jarnsaxa_dma_five_slot,bench_rate_jitter_24,131.74
+jarnsaxa_dma_five_slot,bench_rate_jitter_24,134.39
 jarnsaxa_dma_five_slot,bench_rate_latency_200,150.29
 jarnsaxa_dma_five_slot,bench_rate_lead_above,128
 jarnsaxa_dma_five_slot,bench_rate_leads_255,128.03
-jarnsaxa_dma_five_slot,bench_rate_round_trip_2000,148.61
+jarnsaxa_dma_five_slot,bench_rate_round_trip_2000,158.7
 jarnsaxa_dma_five_slot,bench_rate_round_trip_24000,128
 jarnsaxa_dma_five_slot,bench_rate_round_trip_24000_all,128
 jarnsaxa_dma_five_slot,bench_rate_single,128
@@ -169,18 +169,18 @@ jarnsaxa_dma_five_slot,timed_endpoints,51216
 jarnsaxa_dma_five_slot,wire_length_um,351412
 jarnsaxa_dma_five_slot_metal_eco,bench_copy_cycles_per_exchange,128
 jarnsaxa_dma_five_slot_metal_eco,bench_cycles_per_exchange,127.99
-jarnsaxa_dma_five_slot_metal_eco,bench_long_shootdown_copy_cycles_per_exchange,128.5
-jarnsaxa_dma_five_slot_metal_eco,bench_long_shootdown_cycles_per_exchange,128.5
-jarnsaxa_dma_five_slot_metal_eco,bench_long_shootdown_first_pass,128.5
+jarnsaxa_dma_five_slot_metal_eco,bench_long_shootdown_copy_cycles_per_exchange,128
+jarnsaxa_dma_five_slot_metal_eco,bench_long_shootdown_cycles_per_exchange,128
+jarnsaxa_dma_five_slot_metal_eco,bench_long_shootdown_first_pass,128
 jarnsaxa_dma_five_slot_metal_eco,bench_rate_interleave,128
 jarnsaxa_dma_five_slot_metal_eco,bench_rate_interleave_all,128
 jarnsaxa_dma_five_slot_metal_eco,bench_rate_interleave_round_trip_24000,128
 jarnsaxa_dma_five_slot_metal_eco,bench_rate_interleave_round_trip_24000_all,128
-jarnsaxa_dma_five_slot_metal_eco,bench_rate_jitter_24,131.74
+jarnsaxa_dma_five_slot_metal_eco,bench_rate_jitter_24,134.39
 jarnsaxa_dma_five_slot_metal_eco,bench_rate_latency_200,150.29
 jarnsaxa_dma_five_slot_metal_eco,bench_rate_lead_above,128
 jarnsaxa_dma_five_slot_metal_eco,bench_rate_leads_255,128.03
-jarnsaxa_dma_five_slot_metal_eco,bench_rate_round_trip_2000,148.61
+jarnsaxa_dma_five_slot_metal_eco,bench_rate_round_trip_2000,158.7
 jarnsaxa_dma_five_slot_metal_eco,bench_rate_round_trip_24000,128
 jarnsaxa_dma_five_slot_metal_eco,bench_rate_round_trip_24000_all,128
 jarnsaxa_dma_five_slot_metal_eco,bench_rate_single,128
