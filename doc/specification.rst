@@ -1209,30 +1209,30 @@ remap updates, so that every tag has been used at least twice by then.
 case                                             predicted         released   derivative
 ================================================ ================= ========== ==========
 workload, full batches                           128               127.99     127.99
-full batches, round trip 30,000, second pass     128               not run    128.50
+full batches, round trip 30,000, second pass     128               not run    128.00
 full batches, round trip 24,000, batches 5 to 8  128               129.00     128.00
 full batches, round trip 24,000, all eight       128               128.50     128.00
 latencies 200 and 170                            149 + p / 2       150.29     150.29
-latencies 60 and 40, jitter 24                   at most 140       133.65     131.74
+latencies 60 and 40, jitter 24                   at most 140       133.65     134.39
 latencies 120 and 20, leads of 255               not specified     128.03     128.03
 single-exchange batches, round trip 20 to 30     128               128.00     128.00
-batches of 8, round trips 1,000 to 3,000         128 once steady   132.09     148.61
+batches of 8, round trips 1,000 to 3,000         128 once steady   132.09     158.70
 latencies 60 and 40, W low 4 of every 64 cycles  136.5             136.52     136.52
 R merged at random, full batches 2 to 6          128               128.00     128.00
 R merged at random, round trip 24,000, 5 to 8    128               129.05     128.00
 ================================================ ================= ========== ==========
 
-* The case at a round trip of 30,000 cycles is the derivative's own test,
-  which sets each lead to the bench memory's latency setting. The memory's
-  first beat comes one cycle after that setting, so the lead is one cycle
-  short of the latency, and each bank period loses that cycle. The case
-  therefore reads 128.50 against its prediction of 128 for a lead equal to
-  the latency, and its goal stands open (``signoff/pending``).
-
+* The case at a round trip of 30,000 cycles is the derivative's own test.
+  It sets each target's latency equal to its lead, counted from the AR
+  transfer to the first R beat. It runs at the full rate: 30,000 cycles lie
+  past the released part's bound of 23,726 and within the derivative's
+  31,918.
 * The case at a round trip of 24,000 cycles, which lies past the released
   bound, runs at the full rate on the derivative.
-* The jitter and round-trip cases draw at random, so their figures follow the
-  draws as in the released part.
+* The jitter and round-trip cases draw at random, and in the derivative's
+  run they take their draws after the long_shootdown case's, so their
+  figures follow those draws. The same run with seeds 2 to 5 reads 128.00
+  for the batches of 8 and 132.97 to 133.77 for jitter 24.
 * The case of leads of 255 runs in the memory order given under Measured for
   the released part.
 

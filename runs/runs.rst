@@ -134,3 +134,4 @@ The records of the runs:
 - ``low_power.rst``: the low-power part: where the ring ECO's power goes, by group, macro clock pin and register group, with each lever's estimate; the gated RTL and its proofs; the first layout, whose drop failed in the row above bank a, and the recorded one, with the drop maps (``drop_ring_eco.png``, ``drop_low_power_first.png``, ``drop_low_power.png``); the power after the gates; the pulse counts; and why no register gate was added
 - ``release_1_6.rst``: ``make signoff`` from a clean checkout of release 1.6, uninterrupted for all eight designs, with its memory and disk use, and the release runs of the eight designs
 - ``read_issue_and_stop.rst``: the read issue one cycle early and the stop cleared before a slot frees, in every level: causes, the bench memory's latency count, the new tests before and after, the four flow changes that the new layouts needed, the derivative's long-shootdown goal left open, and the sign-off of all eight levels
+- ``long_shootdown_test.rst``: the derivative's long-shootdown test with each target's latency equal to its lead, the sign-offs of the derivative and its metal-only change that it closed, the two random rate cases that moved with it, and the own checks run after them

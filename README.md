@@ -33,8 +33,8 @@ Every level now carries two RTL mends (runs/read_issue_and_stop.rst): reads
 go out one cycle later, so that no R beat is held when a target's latency
 equals its lead, and a stop closes its batch even when cleared before a
 slot frees. All eight levels were laid out again and signed off with
-`--record` (commit 84c6b4b). Six pass. The derivative and its metal-only
-change are open on one goal (`signoff/pending`).
+`--record`, and all eight give SIGNOFF PASS (runs/signoff.csv at commit
+7eb5db7). No item is pending.
 
 **Release 1.6 is commit d19ba7e** (runs/release_1_6.rst), the last release.
 It added the low-power part.
@@ -55,13 +55,14 @@ Hand-off).
 ## Targets and measured results
 
 Every figure comes from the layouts of the changed RTL: each level's
-sign-off with `--record`, whose figures commit 84c6b4b holds in
+sign-off with `--record`, whose figures commit 7eb5db7 holds in
 runs/signoff.csv, and the level's own checks run after it
-(runs/read_issue_and_stop.rst). The derivative and its metal-only change
-are held to the derivative's limits, and the compact and the low-power part
-to their own. The speed grade's own limits stand in its column
-(runs/speed_grade.rst). The ring ECO's clock figures come from the own
-clock check. SRAM paths rest on typical-only views and are estimates.
+(runs/read_issue_and_stop.rst; the derivative's and the metal-only
+change's sign-offs in runs/long_shootdown_test.rst). The derivative and its
+metal-only change are held to the derivative's limits, and the compact and
+the low-power part to their own. The speed grade's own limits stand in its
+column (runs/speed_grade.rst). The ring ECO's clock figures come from the
+own clock check. SRAM paths rest on typical-only views and are estimates.
 
 | target | limit | frozen design | late change | ring ECO | speed grade | five-slot derivative | metal-only change | compact outline | low-power part | from |
 |---|---|---|---|---|---|---|---|---|---|---|
@@ -77,7 +78,7 @@ clock check. SRAM paths rest on typical-only views and are estimates.
 | static IR drop per rail | at most 2% | VDD 1.03%, VSS 1.61% | VDD 1.03%, VSS 1.61% | VDD 1.03%, VSS 1.62% | VDD 1.40%, VSS 1.77%, SRAM estimates scaled to 1.25 GHz | VDD 1.55%, VSS 1.65%, with 58 mW of SRAM estimates | VDD 1.55%, VSS 1.65% | VDD 1.74%, VSS 1.48% | VDD 1.29%, VSS 1.95% | sign-off ir |
 | staged line on W | within 5 cycles of its staging read while W is ready | held in every bench run | held | held | held in every bench run at 0.8 ns | held in every bench run | held in every bench run | held in every bench run | held in every bench run | RTL assertion in drain_path |
 | batch outstanding count | decremented and tested for zero in one cycle | held in every bench run | held | held | held | held | held | held | held | RTL assertion zero_flag in commit_unit |
-| sustained rate, workload run | at most 128 cycles per exchange | 127.99 | 127.99 | 127.99 | 127.99 at 0.8 ns | 127.99; 128.50 at a 30,000-cycle round trip (open) | 127.99; 128.50 at 30,000 (open) | 127.99 | 127.99 | bench, figure cycles_per_exchange |
+| sustained rate, workload run | at most 128 cycles per exchange | 127.99 | 127.99 | 127.99 | 127.99 at 0.8 ns | 127.99; 128.00 at a 30,000-cycle round trip | 127.99; 128.00 at 30,000 | 127.99 | 127.99 | bench, figure cycles_per_exchange |
 | forwarded ring flits with `ring_out_ready` high | ring ECO: at least 0.99 a ring cycle | 0.5 by design | 0.5 by design | 1.000 | 1.000 | 1.000 | 1.000 | 1.000 | 1.000 | bench, figure ring_flits_per_cycle, sign-off goals |
 | SRAM macros placed | 21, at least 8,467 um2 | 8,467.0 um2 | 8,467.0 um2 | 8,467.0 um2 | 8,467.0 um2 | 25, 9,403.3 um2 (at least 9,403) | 25, as the base | 8,467.0 um2 | 8,467.0 um2 | sign-off goals |
 | outline | 2.5:1, long edge north, 52% at first synthesis, frozen at 27,300 to 27,306 um2 of die | die 27,303 um2, core 257.8 x 102.9 um (2.51:1), frozen in the settings; 52.0% at synthesis, 59.3% routed | unchanged, 59.4% routed | unchanged | the released outline, pins and M9 straps | the released outline, pins and M9 straps; 56.5% at first synthesis | the base's | die 259.956 x 92.07 um, 23,934 um2 (at most 24,000), 2.82:1, 59.7% at first synthesis, 68.0% routed; north pins as the frozen abstract's | the released outline, pins and M9 straps; 52.3% at first synthesis | floorplan, sign-off placement and goals |
@@ -100,9 +101,6 @@ clock check. SRAM paths rest on typical-only views and are estimates.
   cycles. That bound rests on the commit's pace seen in the bench, which
   the block does not bound (specification, Shootdown round trip and batch
   slots). The derivative takes 128.00.
-- The derivative's long-shootdown test sets its leads one cycle short of
-  the bench memory's latency and reads 128.50 cycles per exchange against
-  its goal of 128.0, open in `signoff/pending`.
 - The metal-only change leaves out spare_1_ao0, whose input A2 the router
   cannot reach.
 - Three control mutants survive, none changing a result that the interface
