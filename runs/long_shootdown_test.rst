@@ -99,6 +99,12 @@ passed its wiring check (6 nets changed, 4 new, nothing on M5 to M9) with a
 ``final.def`` of the same size as before. The checks above were then run again from the
 start, with the right file list, and no layout stage ran.
 
+Continuous integration
+----------------------
+
+``.ci/run`` from a clean clone of commit bd3ed88, with an empty HOME:
+23 of 23 steps passed in 800 s, the bench check of every level among them.
+
 Not run
 -------
 
