@@ -6,7 +6,8 @@ longer than its read lead, so with the mended read issue
 (``read_issue_and_stop.rst``) it read 128.50 cycles per exchange against the
 derivative's goal of at most 128.0, and the derivative and its metal-only
 change gave SIGNOFF OPEN. This record covers the corrected test, the two
-sign-offs run again on the unchanged layouts, and the checks run with them.
+sign-offs run again on the unchanged layouts, the checks run with them, and
+a ``make signoff`` of all eight levels from a clean clone.
 
 The test's input
 ----------------
@@ -105,12 +106,37 @@ Continuous integration
 ``.ci/run`` from a clean clone of commit bd3ed88, with an empty HOME:
 23 of 23 steps passed in 800 s, the bench check of every level among them.
 
+make signoff from a clean clone
+-------------------------------
+
+We cloned commit bd3ed88 into an empty folder, with the build folder a new
+empty link and the locked limits' copy reachable beside the clone, and ran
+``make signoff`` at 05:06, after the CI run, with nothing else running. Its
+three chains ran side by side at 5 threads each, rebuilt all eight levels
+from synthesis or their start databases, with their views, and ran the
+whole sign-off and every own check and proof on each. It ended after
+8,321 s (138 min 41 s) with exit status 0::
+
+    SIGNOFF PASS jarnsaxa_dma: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS jarnsaxa_dma_eco: 31 passed; not applicable: antenna, levels, faults
+    SIGNOFF PASS jarnsaxa_dma_ring_eco: 31 passed; not applicable: antenna, levels, faults
+    SIGNOFF PASS jarnsaxa_dma_fast: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS jarnsaxa_dma_five_slot: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS jarnsaxa_dma_five_slot_metal_eco: 31 passed; not applicable: antenna, levels, faults
+    SIGNOFF PASS jarnsaxa_dma_compact: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS jarnsaxa_dma_low_power: 30 passed; not applicable: frozen, antenna, levels, faults
+    chains exit: released 0, derived 0, later 0
+
+Each run compared its figures with ``signoff.csv`` at this commit, and the
+record check passed on all eight (32 to 39 items each). This is the first
+such comparison since the layouts of the mended RTL were recorded one by
+one. A sampler outside the project read the used memory and the build
+folder's size once a minute: memory peaked at 32.0 GB (05:17, about 1.0 GB
+before the start), and the build folder ended at 21.8 GB.
+
 Not run
 -------
 
-- The other six levels were not signed off again. The changed task runs
-  only with ``+first=long_shootdown``, which only the derivative's and the
-  metal-only change's configurations pass; CI runs the sign-off's bench
-  check on every level.
-- No clean-clone ``make signoff`` and no release run were made of this
-  state.
+- The other six levels were not signed off again with ``--record``; the
+  clean-clone run above compared them with their recorded figures.
+- No release run (``signoff run --release``) was made of this state.

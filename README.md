@@ -109,11 +109,13 @@ own clock check. SRAM paths rest on typical-only views and are estimates.
   hand mutants of its node survive (runs/ring_eco.rst).
 - The two ECOs together exceed the 1.5% of one change (1.84%), each within
   its own budget (runs/ring_eco.rst).
-- `make signoff` alone peaked at 39.1 GB of 47 GB (runs/release_1_6.rst),
-  and four sign-off runs side by side ran out of memory.
+- `make signoff` alone peaked at 39.1 GB of 47 GB at release 1.6
+  (runs/release_1_6.rst), and four sign-off runs side by side ran out of
+  memory.
 - The copy control's comment counts the lead to the first rvalid, the
   interface (and the logic) to the first R beat.
-- No clean-clone `make signoff` or release run was made yet.
+- No release run (`signoff run --release`) was made of this state; the
+  last is release 1.6's.
 - The low-power part's power goal cannot catch one gate held open, which
   the pulse count guards, and no register gate was added
   (runs/low_power.rst).
@@ -146,8 +148,9 @@ synthesis, and `make five-slot-metal-eco` on the base, each with its views
 check and proof, and fails on any failure or on a figure past its bar from
 runs/signoff.csv, which `make record` rewrites. `make model` runs the
 protocol models outside CI. Stages restart where their inputs changed in
-content. `make signoff` took 143 minutes, 39.1 GB of memory and 27.4 GB
-of disk (runs/release_1_6.rst).
+content. From a clean clone of commit bd3ed88, `make signoff` passed on all
+eight levels in 139 minutes, with 32.0 GB of memory at its peak and 21.8 GB
+of disk (runs/long_shootdown_test.rst).
 
 The project needs the machine's `signoff` command, which is its sign-off,
 and the synthesis, layout, simulation and equivalence tools named in
