@@ -105,6 +105,8 @@ Continuous integration
 
 ``.ci/run`` from a clean clone of commit bd3ed88, with an empty HOME:
 23 of 23 steps passed in 800 s, the bench check of every level among them.
+The same run on commit c07b0f4, which adds only the clean-clone run below to
+this record and the README, passed 23 of 23 steps in 1,024 s.
 
 make signoff from a clean clone
 -------------------------------
