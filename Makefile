@@ -164,7 +164,7 @@ frozen-signoff: final views
 # the sign-off command, each on its own.
 frozen-own-checks: final views
 	status=0; \
-	$(MAKE) $(SIGNOFF_CHECKS) checks check-clocks || status=1; \
+	$(MAKE) $(SIGNOFF_CHECKS) checks check-clocks check-metal-rules || status=1; \
 	$(MAKE) xcheck || status=1; \
 	$(MAKE) check-views || status=1; \
 	exit $$status

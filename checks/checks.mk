@@ -202,3 +202,41 @@ checks-negative-north-edge: $(cases)/north_pin_moved.odb
 	-CHECK_DATABASE=$(CHECK_PLACED_DATABASE) $(north_edge_check) > $(cases)/good_north_edge.out 2>&1
 	-CHECK_DATABASE=$(cases)/north_pin_moved.odb $(north_edge_check) > $(cases)/north_pin_moved.out 2>&1
 	checks/new_failures.sh $(cases)/good_north_edge.out $(cases)/north_pin_moved.out
+
+# METAL RULES
+# The design rule manual's width rules of M4 to M7 and tip spacing rules of
+# M1 to M3, which the flow's deck leaves out, over the whole die of the
+# level's GDS (checks/metal_rules.drc).
+CHECK_GDS ?= $(patsubst %/route.odb,%/final.gds,$(CHECK_ROUTED_DATABASE))
+metal_macro_lefs = $(subst $(space),$(comma),$(foreach macro,fakeram7_128x64 fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64,$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef))
+empty :=
+space := $(empty) $(empty)
+comma := ,
+metal_rules = klayout -b -r checks/metal_rules.drc -rd threads=$(THREADS) -rd macros=$(metal_macro_lefs)
+
+.PHONY: check-metal-rules checks-negative-metal-rules
+check-metal-rules:
+	@mkdir -p $(CHECK_DIR)
+	@test -s $(CHECK_GDS) || (echo "FAIL metal rules: no GDS at $(CHECK_GDS)"; exit 1)
+	$(metal_rules) -rd input=$(CHECK_GDS) -rd report=$(abspath $(CHECK_DIR))/metal_rules.lyrdb > $(CHECK_DIR)/metal_rules.log 2>&1; \
+	grep -E '^(ok|FAIL|info|   )' $(CHECK_DIR)/metal_rules.log; \
+	grep -qx 'metal rules: [0-9]* judged, 0 failed' $(CHECK_DIR)/metal_rules.log
+
+# The good input passes every rule, and the bad one fails where the good
+# one does not.
+checks-negative-metal-rules: tests/cases/metal_rules_cases.py checks/metal_rules.drc
+	@mkdir -p $(cases)
+	$(PYTHON_EXE) tests/cases/metal_rules_cases.py $(cases)/metal_rules_good.gds $(cases)/metal_rules_bad.gds
+	-$(metal_rules) -rd input=$(cases)/metal_rules_good.gds -rd report=$(abspath $(cases))/metal_rules_good.lyrdb \
+	    > $(cases)/good_metal_rules.out 2>&1
+	-$(metal_rules) -rd input=$(cases)/metal_rules_bad.gds -rd report=$(abspath $(cases))/metal_rules_bad.lyrdb \
+	    > $(cases)/metal_rules_bad.out 2>&1
+	@grep -qx 'metal rules: [0-9]* judged, 0 failed' $(cases)/good_metal_rules.out \
+	    || (echo "metal rules: the good input fails"; grep -E '^FAIL' $(cases)/good_metal_rules.out; exit 1)
+	@status=0; \
+	checks/new_failures.sh $(cases)/good_metal_rules.out $(cases)/metal_rules_bad.out || status=1; \
+	for rule in M7.W.3 M5.W.4 M2.S.2 M3.S.4; do \
+	    grep -q "^FAIL $$rule:" $(cases)/metal_rules_bad.out && echo "    $$rule: caught" \
+	        || { echo "    $$rule: MISSED"; status=1; }; \
+	done; \
+	exit $$status

@@ -66,7 +66,7 @@ COMPACT_BENCH := BENCH_DESIGN=$(COMPACT_DESIGN) BENCH_BUILD=$(COMPACT_BUILD)/tb
 .PHONY: compact-checks compact-placed-checks compact-xcheck compact-signoff
 compact-checks: compact
 	$(COMPACT_FLOW) $(COMPACT_CHECKS) CHECK_NORTH_DATABASE=$(COMPACT_BUILD)/results/route.odb \
-	    checks check-clocks check-north-edge
+	    checks check-clocks check-north-edge check-metal-rules
 
 # Floorplan, scan and north-edge targets on the placed layout, for CI.
 compact-placed-checks: $(COMPACT_SOURCE)/applied

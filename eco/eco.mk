@@ -102,7 +102,7 @@ ECO_BENCH := RTL_FILES="$(ECO_RTL_FILES)" BENCH_BUILD=$(ECO_BUILD)/tb BENCH_INCL
 
 .PHONY: eco-checks eco-xcheck
 eco-checks: $(ECO_RESULTS)/final.v $(ECO_SCAN_DIR)/chains.tsv
-	$(MAKE) $(ECO_CHECKS) checks check-clocks
+	$(MAKE) $(ECO_CHECKS) checks check-clocks check-metal-rules
 
 eco-xcheck: | $(ECO_SOURCE)/applied
 	$(MAKE) $(ECO_BENCH) xcheck

@@ -139,7 +139,7 @@ METAL_BENCH := RTL_FILES="$(METAL_RTL_FILES)" BENCH_DESIGN=$(METAL_DESIGN) BENCH
 
 .PHONY: five-slot-metal-eco-checks five-slot-metal-eco-xcheck compare-five-slot-metal-eco-abstract five-slot-metal-eco-signoff
 five-slot-metal-eco-checks: five-slot-metal-eco
-	$(FIVE_SLOT_FLOW) $(METAL_CHECKS) checks check-clocks
+	$(FIVE_SLOT_FLOW) $(METAL_CHECKS) checks check-clocks check-metal-rules
 
 five-slot-metal-eco-xcheck: $(METAL_SOURCE)/applied
 	$(FIVE_SLOT_FLOW) $(METAL_BENCH) xcheck

@@ -58,7 +58,7 @@ FAST_BENCH := BENCH_BUILD=$(FAST_BUILD)/tb BENCH_INCLUDES=$(FAST_SOURCE)/tb \
 
 .PHONY: fast-checks fast-xcheck fast-signoff compare-fast-abstract
 fast-checks: fast
-	$(FAST_FLOW) $(FAST_CHECKS) checks check-clocks
+	$(FAST_FLOW) $(FAST_CHECKS) checks check-clocks check-metal-rules
 
 fast-xcheck: $(FAST_SOURCE)/applied
 	$(FAST_FLOW) $(FAST_BENCH) xcheck

@@ -58,7 +58,7 @@ FIVE_SLOT_BENCH := BENCH_DESIGN=$(FIVE_SLOT_DESIGN) BENCH_BUILD=$(FIVE_SLOT_BUIL
 
 .PHONY: five-slot-checks five-slot-placed-checks five-slot-xcheck five-slot-signoff compare-five-slot-abstract
 five-slot-checks: five-slot
-	$(FIVE_SLOT_FLOW) $(FIVE_SLOT_CHECKS) checks check-clocks
+	$(FIVE_SLOT_FLOW) $(FIVE_SLOT_CHECKS) checks check-clocks check-metal-rules
 
 # Floorplan and scan targets on the placed layout, for CI.
 five-slot-placed-checks: $(FIVE_SLOT_SOURCE)/applied

@@ -60,7 +60,7 @@ LOW_POWER_BENCH := BENCH_DESIGN=$(LOW_POWER_DESIGN) BENCH_BUILD=$(LOW_POWER_BUIL
 
 .PHONY: low-power-checks low-power-placed-checks low-power-xcheck low-power-signoff compare-low-power-abstract
 low-power-checks: low-power
-	$(LOW_POWER_FLOW) $(LOW_POWER_CHECKS) checks check-clocks
+	$(LOW_POWER_FLOW) $(LOW_POWER_CHECKS) checks check-clocks check-metal-rules
 
 # Floorplan and scan targets on the placed layout, for CI.
 low-power-placed-checks: $(LOW_POWER_SOURCE)/applied
