@@ -25,10 +25,11 @@ set west_pin_layers M6
 set west_pin_stretch 40.0
 
 # POWER GRID
-# The speed grade's wider M5 and M7 straps, with the M8 and M9 mesh as
+# The speed grade's wider M5 straps, with the released M7 straps (0.544 um,
+# the widest that the kit's width rules allow) and the M8 and M9 mesh as
 # released. The chip grid's contact rows stay where they are against the
 # north edge.
-set strap_widths {M5 0.312 M6 0.288 M7 0.64}
+set strap_widths {M5 0.312 M6 0.288 M7 0.544}
 set feed_north_offset 0.03
 
 # The horizontal M6 and M8 straps keep their released places relative to

@@ -22,9 +22,10 @@ set sram_clock_pins 31
 # POWER GRID
 # The four new register files stand outside the staging band, and the
 # released drop scaled by the SRAM power reaches about 1.86% on VSS. The
-# M5 and M7 straps are widened as in the speed grade, M7 to the widest
-# that the kit allows. The M8 and M9 mesh stays as released.
-set strap_widths {M5 0.312 M6 0.288 M7 0.64}
+# M5 straps are widened as in the speed grade, and the M7 straps stay at
+# the released 0.544 um, the widest that the kit's width rules allow. The
+# M8 and M9 mesh stays as released.
+set strap_widths {M5 0.312 M6 0.288 M7 0.544}
 
 # SPARE CELLS
 # Groups of one mix, about 1% of the placed cells, for a later change in
