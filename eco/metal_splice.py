@@ -32,8 +32,13 @@ def finish(lines):
 TRIM = 9
 
 
-def split(wire, added):
-    """True where pieces on the same track cover the old wire, but for an end pulled back by TRIM at most."""
+def split(wire, added, freed=()):
+    """True where pieces on the same track cover the old wire, but for an end pulled back by TRIM at most.
+
+    An end at a freed point, where a cut via of the stub stood, may be left
+    uncovered to any length, since nothing joins it there any more; at least
+    one piece must remain.
+    """
     if wire[0] != "W":
         return False
     _, layer, x1, y1, x2, y2, _ = wire
@@ -45,12 +50,14 @@ def split(wire, added):
         pieces = sorted((e[3], e[5]) for e in added if e[0] == "W" and e[1] == layer
                         and e[2] == e[4] == x1 and y1 <= e[3] and e[5] <= y2)
         start, end = y1, y2
+    start_free = bool(pieces) and (x1, y1) in freed
+    end_free = bool(pieces) and (x2, y2) in freed
     reach = start
     for low, high in pieces:
-        if low > reach and not (reach == start and low - start <= TRIM):
+        if low > reach and not (reach == start and (low - start <= TRIM or start_free)):
             return False
         reach = max(reach, high)
-    return reach >= end - TRIM
+    return reach >= end - TRIM or end_free
 
 
 def main():
@@ -108,7 +115,9 @@ def main():
         # The router's own copy of the net holds the old wires and the branch.
         # Every old wire and via must come back unchanged, or a wire split in
         # pieces where the branch joins it, and the old wire is kept whole. A
-        # line end may come back pulled to a new via by TRIM. The router also
+        # line end may come back pulled to a new via by TRIM, and an end where
+        # a cut via of the stub stood may come back shorter by any length: the
+        # old wire is kept whole there too. The router also
         # redraws minimum-area patches of old metal: the old patches are kept,
         # and a new patch is taken only where it touches the branch. What lies
         # inside old metal is dropped.
@@ -116,7 +125,8 @@ def main():
             after = Counter(metal_def.net_elements(routed.nets[name]))
             before = Counter(kept)
             added = list((after - before).elements())
-            moved = [e for e in (before - after).elements() if e[0] != "R" and not split(e, added)]
+            freed = {(e[2], e[3]) for text in cuts[name] for e in metal_def.path_elements(text) if e[0] == "V"}
+            moved = [e for e in (before - after).elements() if e[0] != "R" and not split(e, added, freed)]
             if moved:
                 raise SystemExit(f"{name}: the router moved {len(moved)} old wires or vias, first {moved[0]}")
             old_rects = [r for e in kept if e[0] != "V" for r in metal_def.element_layers(e, vias)]
