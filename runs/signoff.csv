@@ -50,19 +50,19 @@ jarnsaxa_dma_compact,bench_read_failure_rate_before,129.5
 jarnsaxa_dma_compact,bench_ring_flits_per_cycle,1
 jarnsaxa_dma_compact,bench_steady_end_ns,50384
 jarnsaxa_dma_compact,bench_steady_start_ns,9426
-jarnsaxa_dma_compact,cell_area_um2,7192.34
+jarnsaxa_dma_compact,cell_area_um2,7190.65
 jarnsaxa_dma_compact,core_area_um2,23178.4
 jarnsaxa_dma_compact,die_area_um2,23934.1
 jarnsaxa_dma_compact,excepted_endpoints,324
 jarnsaxa_dma_compact,exceptions,14
-jarnsaxa_dma_compact,hold_slack_ns,0.010004
+jarnsaxa_dma_compact,hold_slack_ns,0.01033
 jarnsaxa_dma_compact,max_delays_ns,1
 jarnsaxa_dma_compact,period_ns,1
-jarnsaxa_dma_compact,power_mw,133.448
-jarnsaxa_dma_compact,setup_slack_ns,0.147637
+jarnsaxa_dma_compact,power_mw,133.433
+jarnsaxa_dma_compact,setup_slack_ns,0.147757
 jarnsaxa_dma_compact,synth_cells,32554
 jarnsaxa_dma_compact,timed_endpoints,49420
-jarnsaxa_dma_compact,wire_length_um,326444
+jarnsaxa_dma_compact,wire_length_um,326484
 jarnsaxa_dma_eco,bench_copy_cycles_per_exchange,128
 jarnsaxa_dma_eco,bench_cycles_per_exchange,127.99
 jarnsaxa_dma_eco,bench_rate_interleave,128
@@ -117,19 +117,19 @@ jarnsaxa_dma_fast,bench_read_failure_rate_before,129.5
 jarnsaxa_dma_fast,bench_ring_flits_per_cycle,1
 jarnsaxa_dma_fast,bench_steady_end_ns,40374
 jarnsaxa_dma_fast,bench_steady_start_ns,7608
-jarnsaxa_dma_fast,cell_area_um2,7149.86
+jarnsaxa_dma_fast,cell_area_um2,7139.68
 jarnsaxa_dma_fast,core_area_um2,26519.5
 jarnsaxa_dma_fast,die_area_um2,27303.2
 jarnsaxa_dma_fast,excepted_endpoints,324
 jarnsaxa_dma_fast,exceptions,14
-jarnsaxa_dma_fast,hold_slack_ns,0.01141
+jarnsaxa_dma_fast,hold_slack_ns,0.011512
 jarnsaxa_dma_fast,max_delays_ns,0.8
 jarnsaxa_dma_fast,period_ns,0.8
-jarnsaxa_dma_fast,power_mw,165.997
-jarnsaxa_dma_fast,setup_slack_ns,0.069181
+jarnsaxa_dma_fast,power_mw,165.961
+jarnsaxa_dma_fast,setup_slack_ns,0.037455
 jarnsaxa_dma_fast,synth_cells,32662
 jarnsaxa_dma_fast,timed_endpoints,49362
-jarnsaxa_dma_fast,wire_length_um,326340
+jarnsaxa_dma_fast,wire_length_um,326189
 jarnsaxa_dma_five_slot,bench_copy_cycles_per_exchange,128
 jarnsaxa_dma_five_slot,bench_cycles_per_exchange,127.99
 jarnsaxa_dma_five_slot,bench_long_shootdown_copy_cycles_per_exchange,128
@@ -154,19 +154,19 @@ jarnsaxa_dma_five_slot,bench_read_failure_rate_before,129.5
 jarnsaxa_dma_five_slot,bench_ring_flits_per_cycle,1
 jarnsaxa_dma_five_slot,bench_steady_end_ns,50384
 jarnsaxa_dma_five_slot,bench_steady_start_ns,9426
-jarnsaxa_dma_five_slot,cell_area_um2,7508.99
+jarnsaxa_dma_five_slot,cell_area_um2,7503.8
 jarnsaxa_dma_five_slot,core_area_um2,26519.5
 jarnsaxa_dma_five_slot,die_area_um2,27303.2
 jarnsaxa_dma_five_slot,excepted_endpoints,324
 jarnsaxa_dma_five_slot,exceptions,14
-jarnsaxa_dma_five_slot,hold_slack_ns,0.009911
+jarnsaxa_dma_five_slot,hold_slack_ns,0.009888
 jarnsaxa_dma_five_slot,max_delays_ns,1
 jarnsaxa_dma_five_slot,period_ns,1
-jarnsaxa_dma_five_slot,power_mw,168.077
-jarnsaxa_dma_five_slot,setup_slack_ns,0.158955
+jarnsaxa_dma_five_slot,power_mw,168.045
+jarnsaxa_dma_five_slot,setup_slack_ns,0.160004
 jarnsaxa_dma_five_slot,synth_cells,34196
 jarnsaxa_dma_five_slot,timed_endpoints,51216
-jarnsaxa_dma_five_slot,wire_length_um,351412
+jarnsaxa_dma_five_slot,wire_length_um,351358
 jarnsaxa_dma_five_slot_metal_eco,bench_copy_cycles_per_exchange,128
 jarnsaxa_dma_five_slot_metal_eco,bench_cycles_per_exchange,127.99
 jarnsaxa_dma_five_slot_metal_eco,bench_long_shootdown_copy_cycles_per_exchange,128
@@ -191,19 +191,19 @@ jarnsaxa_dma_five_slot_metal_eco,bench_read_failure_rate_before,129.5
 jarnsaxa_dma_five_slot_metal_eco,bench_ring_flits_per_cycle,1
 jarnsaxa_dma_five_slot_metal_eco,bench_steady_end_ns,50384
 jarnsaxa_dma_five_slot_metal_eco,bench_steady_start_ns,9426
-jarnsaxa_dma_five_slot_metal_eco,cell_area_um2,7508.99
+jarnsaxa_dma_five_slot_metal_eco,cell_area_um2,7503.8
 jarnsaxa_dma_five_slot_metal_eco,core_area_um2,26519.5
 jarnsaxa_dma_five_slot_metal_eco,die_area_um2,27303.2
 jarnsaxa_dma_five_slot_metal_eco,excepted_endpoints,324
 jarnsaxa_dma_five_slot_metal_eco,exceptions,14
-jarnsaxa_dma_five_slot_metal_eco,hold_slack_ns,0.00991
+jarnsaxa_dma_five_slot_metal_eco,hold_slack_ns,0.009888
 jarnsaxa_dma_five_slot_metal_eco,max_delays_ns,1
 jarnsaxa_dma_five_slot_metal_eco,period_ns,1
-jarnsaxa_dma_five_slot_metal_eco,power_mw,168.077
-jarnsaxa_dma_five_slot_metal_eco,setup_slack_ns,0.158916
+jarnsaxa_dma_five_slot_metal_eco,power_mw,168.045
+jarnsaxa_dma_five_slot_metal_eco,setup_slack_ns,0.160004
 jarnsaxa_dma_five_slot_metal_eco,synth_cells,34136
 jarnsaxa_dma_five_slot_metal_eco,timed_endpoints,51216
-jarnsaxa_dma_five_slot_metal_eco,wire_length_um,351448
+jarnsaxa_dma_five_slot_metal_eco,wire_length_um,351394
 jarnsaxa_dma_low_power,bench_copy_cycles_per_exchange,128
 jarnsaxa_dma_low_power,bench_cycles_per_exchange,127.99
 jarnsaxa_dma_low_power,bench_rate_interleave,128
