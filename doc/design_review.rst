@@ -418,7 +418,7 @@ after R1.6-6 was fixed.
        the released straps.
      - serious
      - The M9 straps and the feed points are part of the drop-in, and the
-       drop is recovered below M9 (wider M5 and M7 straps).
+       drop is recovered below M9 (wider M5 straps).
      - compare-fast-abstract (outline and all 1,741 pins, supply pins
        included), sign-off IR at the released feed points
    * - R1.2-4

@@ -724,9 +724,9 @@ come from ``make clock-latency`` on its routed database, measured as above.
 The speed grade runs ``clk_core`` at 0.8 ns at the same corner, with the port
 budgets scaled to the period. The same stage scripts lay it out with its own
 settings (``fast/``): the released outline, super-low Vt cells for setup
-repair alone (1.7% of its cells), and wider M5 and M7 straps under the
-released M8 and M9 mesh, which bring its static drop at the faster clock to
-1.81%. Its timing reports called for no RTL change. Its abstract matches the
+repair alone (0.9% of its cells), and wider M5 straps under the released
+M7 straps and M8 and M9 mesh, which keep its static drop at the faster
+clock under the 2% limit. Its timing reports called for no RTL change. Its abstract matches the
 frozen design's outline and every pin, the supply straps included, so it
 drops in where the released block stands (run record Speed grade at
 1.25 GHz). Its layout picture, ``doc/layout_fast.png``, is drawn as the
@@ -742,14 +742,14 @@ function, registers, ring port       as under Late change and ring ECO          
 ``clk_core``                         1.0 GHz                                    1.25 GHz, with the budgets of Port budgets
 scan chains                          chains 0 to 15 of 674 or 675 flops,        chains 0 to 15 of 674 or 675 flops,
                                      chain 16 of 298                            chain 16 of 298, stitched anew
-``clk_core`` latency and skew, slow  as under Frozen design and late change     255.2 to 278.4 ps, mean 267.2, skew 23.3
-``clk_core`` latency and skew,       as under Frozen design and late change     mean 193.8, skew 21.0
-typical and fast                                                                mean 152.7, skew 21.4
-SRAM clock lead, slow                as the frozen design                       18.8 to 60.0 ps
-``clk_ring`` latency and skew, slow  84.9 to 99.3 ps, skew 14.3 ps              89.9 to 98.3 ps, skew 8.4 ps
-``clk_ring`` latency and skew,       49.3 to 59.9 ps, skew 10.6 ps              50.2 to 60.0 ps, skew 9.8 ps
+``clk_core`` latency and skew, slow  as under Frozen design and late change     261.2 to 282.0 ps, mean 270.8, skew 20.9
+``clk_core`` latency and skew,       as under Frozen design and late change     mean 196.2, skew 18.9
+typical and fast                                                                mean 154.5, skew 19.2
+SRAM clock lead, slow                as the frozen design                       16.5 to 58.1 ps
+``clk_ring`` latency and skew, slow  84.9 to 99.3 ps, skew 14.3 ps              86.4 to 93.7 ps, skew 7.3 ps
+``clk_ring`` latency and skew,       49.3 to 59.9 ps, skew 10.6 ps              47.7 to 57.3 ps, skew 9.5 ps
 fast
-workload power, IR drop              133.5 mW, VDD 1.41%, VSS 1.67%             165.8 mW, VDD 1.22%, VSS 1.81%
+workload power, IR drop              133.5 mW, VDD 1.41%, VSS 1.67%             166.0 mW, VDD 1.49%, VSS 1.82%
 ==================================== ========================================== ==========================================
 
 The speed grade's own chain list gives each flop's chain and position,
@@ -773,7 +773,7 @@ exchange per 128 cycles up to a shootdown round trip of 31,918 cycles
 goes on the copy after both released ones. It is laid out with its own
 settings (``five_slot/``): the released outline, pins, M9 straps and feed
 points, the store's two new 64x64 register files under lanes 0 and 1, the
-scoreboard's two behind the released pair, and the speed grade's M5 and M7
+scoreboard's two behind the released pair, and the speed grade's M5
 straps. Its tags were model-checked before its shootdown RTL changed
 (Protocol models), and its bench measures 128.00 cycles per exchange for 12
 full batches at a 30,000-cycle round trip over the store's second pass (run
@@ -827,15 +827,15 @@ full batches keep the rate up  a round trip of 23,726       31,918 cycles, 31.92
 to                             cycles, 23.73 us
 spare cells                    none                         32 groups, 416 cells         three cells of group 20
                                                                                          and one revision pair used
-``clk_core`` latency and       as under Frozen design and   255.7 to 286.3 ps, mean      as the base (the tree is
-skew, slow                     late change                  271.3, skew 30.6             the base's)
-``clk_core`` latency and       as under Frozen design and   139.8 to 164.7 ps, mean      as the base
-skew, fast                     late change                  152.1, skew 24.9
-SRAM clock lead, slow          as the frozen design         10.8 to 73.2 ps              as the base
-``clk_ring`` latency and       84.9 to 99.3 ps, skew        97.5 to 103.5 ps, skew       as the base
-skew, slow                     14.3 ps                      6.1 ps
-``clk_ring`` latency and       49.3 to 59.9 ps, skew        56.1 to 60.4 ps, skew        as the base
-skew, fast                     10.6 ps                      4.3 ps
+``clk_core`` latency and       as under Frozen design and   263.0 to 304.0 ps, mean      as the base (the tree is
+skew, slow                     late change                  283.6, skew 41.0             the base's)
+``clk_core`` latency and       as under Frozen design and   142.6 to 174.6 ps, mean      as the base
+skew, fast                     late change                  160.1, skew 32.0
+SRAM clock lead, slow          as the frozen design         27.3 to 92.8 ps              as the base
+``clk_ring`` latency and       84.9 to 99.3 ps, skew        96.8 to 105.7 ps, skew       as the base
+skew, slow                     14.3 ps                      8.9 ps
+``clk_ring`` latency and       49.3 to 59.9 ps, skew        53.7 to 64.6 ps, skew        as the base
+skew, fast                     10.6 ps                      11.0 ps
 scan chains                    chains 0 to 15 of 674 or     chains 0 to 15 of 698 or     the base's
                                675 flops, chain 16 of 298   699 flops (spare flops
                                                             included), chain 16 of 298
@@ -936,14 +936,14 @@ spare cells                    none                             29 groups, the d
 scan chains                    chains 0 to 15 of 674 or 675     chains 0 to 15 of 676 or 677     chains 0 to 15 of 678 flops (36
                                flops, chain 16 of 298           flops (29 spare flops among      spare flops among them), chain
                                                                 them), chain 16 of 298           16 of 298
-``clk_core`` tree, slow        as under Frozen design and late  268.3 to 296.9 ps, mean 281.3,   268.9 to 307.5 ps, mean 289.9,
-                               change                           skew 28.7                        skew 38.6
-``clk_core`` tree, fast        as under Frozen design and late  151.9 to 173.8 ps, mean 163.5,   152.2 to 178.4 ps, mean 165.4,
-                               change                           skew 21.9                        skew 26.3
-SRAM clock lead, slow          as the frozen design             33.0 to 60.5 ps (18.5 to 35.6 at 45.2 to 80.7 ps behind the gates
+``clk_core`` tree, slow        as under Frozen design and late  257.2 to 286.9 ps, mean 269.8,   268.9 to 307.5 ps, mean 289.9,
+                               change                           skew 29.7                        skew 38.6
+``clk_core`` tree, fast        as under Frozen design and late  145.8 to 167.1 ps, mean 154.1,   152.2 to 178.4 ps, mean 165.4,
+                               change                           skew 21.3                        skew 26.3
+SRAM clock lead, slow          as the frozen design             30.5 to 71.3 ps (15.5 to 37.5 at 45.2 to 80.7 ps behind the gates
                                                                 FF)                              (29.0 to 52.3 at FF)
-``clk_ring`` tree, slow        84.9 to 99.3 ps, skew 14.3 ps    93.3 to 100.3 ps, skew 7.0 ps    87.7 to 94.6 ps, skew 6.9 ps
-workload power, IR drop        133.5 mW, VDD 1.41%, VSS 1.67%   133.3 mW, VDD 1.20%, VSS 1.48%   118.3 mW, VDD 1.11%, VSS 1.59%
+``clk_ring`` tree, slow        84.9 to 99.3 ps, skew 14.3 ps    93.4 to 97.2 ps, skew 3.8 ps     87.7 to 94.6 ps, skew 6.9 ps
+workload power, IR drop        133.5 mW, VDD 1.41%, VSS 1.67%   133.4 mW, VDD 1.62%, VSS 1.60%   118.3 mW, VDD 1.11%, VSS 1.59%
 ============================== ================================ ================================ ================================
 
 * The chip grid contacts the block's M9 straps at 30 um or closer in both

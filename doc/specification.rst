@@ -759,9 +759,9 @@ the speed grade's sign-off runs at 0.8 ns.
   grid contacts the released straps and they are part of the drop-in. Its
   power rises with the clock, and the released drop scaled by the same
   factor would exceed the limit, so the speed grade recovers its drop below
-  M9. Its M5 straps are 0.312 um wide and its M7 straps 0.64 um, the widest
-  that M7 allows, against 0.12 and 0.544 um released (run record Speed
-  grade).
+  M9. Its M5 straps are 0.312 um wide, against 0.12 um released, and its M7
+  straps keep the released 0.544 um, the widest that the kit's width rules
+  allow for M7 (run records Speed grade and Metal rules).
 * Signals route on M1 to M7. M8 and M9 carry only power.
 * LVT and RVT cells are free. SLVT cells are at most 25% of all cells. In the
   speed grade only setup repair places them, on paths near the period,
@@ -1299,8 +1299,8 @@ The 64x64 files take the scoreboard macro's estimate. The store's two see
 about a fifth of the descriptor traffic, so that is high for them. The
 released drop scaled by the SRAM power reaches about 1.86% on VSS, and the
 four files stand outside the staging band where the drop peaks, so the
-derivative takes the speed grade's M5 and M7 straps (0.312 and 0.64 um)
-from its first layout. The M8 and M9 mesh stays as released.
+derivative takes the speed grade's M5 straps (0.312 um) from its first
+layout. Its M7 straps and the M8 and M9 mesh stay as released.
 
 Size
 ~~~~
@@ -1575,8 +1575,8 @@ Power grid and drop estimate
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The grid keeps the released 5.4 um pitch, the M8 and M9 mesh of 1.6 um
-straps, and the speed grade's M5 (0.312 um) and M7 (0.64 um) straps from
-the first layout. The horizontal M6 and M8 straps keep their released
+straps, the speed grade's M5 straps (0.312 um) from the first layout, and
+the released M7 straps (0.544 um). The horizontal M6 and M8 straps keep their released
 distances from the north edge, which takes their offsets from the core's
 south edge 3.24 um up, since the core is 2.4 pitches shorter. The chip
 grid contacts the block at the released pitch measured from the north

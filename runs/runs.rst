@@ -135,3 +135,4 @@ The records of the runs:
 - ``release_1_6.rst``: ``make signoff`` from a clean checkout of release 1.6, uninterrupted for all eight designs, with its memory and disk use, and the release runs of the eight designs
 - ``read_issue_and_stop.rst``: the read issue one cycle early and the stop cleared before a slot frees, in every level: causes, the bench memory's latency count, the new tests before and after, the four flow changes that the new layouts needed, the derivative's long-shootdown goal left open, and the sign-off of all eight levels
 - ``long_shootdown_test.rst``: the derivative's long-shootdown test with each target's latency equal to its lead, the sign-offs of the derivative and its metal-only change that it closed, the two random rate cases that moved with it, and the own checks run after them
+- ``metal_rules.rst``: the M7 straps of 0.64 um that broke the kit's width rule on the compact, the speed grade and the derivative, the own check of the rules that the flow's deck leaves out, the new layouts with 0.544 um straps, the metal-only splice change they needed, and the sign-offs and checks of the four levels

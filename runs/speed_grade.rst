@@ -61,7 +61,10 @@ M5, M6 and M7 strap widths (um)       VDD drop   VSS drop   drc
 ===================================== ========== ========== ================================
 
 M7 may be at most 0.64 um wide (M7.W.2), and wider M6 straps put the V6
-cuts of the via arrays closer than 45 nm. The M5 width gains most, on VDD
+cuts of the via arrays closer than 45 nm. A width of 0.64 um breaks M7.W.3,
+which the deck tests only on short shapes, so the speed grade's M7 straps
+are now the released 0.544 um (run record Metal rules beyond the flow's
+deck). The M5 width gains most, on VDD
 above all. The kept grid (``drop_fast_after.png``) has its worst VSS drop in
 the same channel rows, 0.17 points below the first layout.
 Global routing of the kept grid had no overflow, with 15.9% of M5 and 14.5%
