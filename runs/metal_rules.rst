@@ -10,8 +10,8 @@ their new layouts, and the sign-offs and checks run on them.
 The fault
 ---------
 
-Rules M4.W.3 to M7.W.4 (design rule manual, sections 3.14 and 3.16) allow
-a line of M4 to M7 to be 1, 5, 9, 13 or 17 times the minimum width across
+Rules W.3 and W.4 of M4 to M7 (design rule manual, sections 3.14 and
+3.16) allow a line to be 1, 5, 9, 13 or 17 times the minimum width across
 its routing direction: not an even multiple (W.3), and not an odd multiple
 that spans an even number of tracks (W.4). The width tables of the kit's
 technology LEF list the same widths. The speed grade's M7 straps were
@@ -19,9 +19,9 @@ technology LEF list the same widths. The speed grade's M7 straps were
 and the derivative and the compact had the same straps. The released
 0.544 um straps are 17 times 32 nm and pass.
 
-The flow's deck tests W.3 only on horizontal edges of a width pair under
-0.641 um, which a long vertical strap has only where it is shorter than
-that. On the compact it flags 4 short pieces of core strap under the
+The flow's deck tests M7.W.3 only on the horizontal edges of width pairs
+under 0.641 um, so it tests a vertical strap only where a piece of it is
+shorter than that. On the compact it flags 4 short pieces of core strap under the
 descriptor store, the first at (2.58, 5.70) um, and passes the 145 long
 ones. Sign-off reads 52 of the compact's 260 windows of 10 um; with
 ``--only drc --seed 9`` they include that place, and the run (before the

@@ -122,8 +122,9 @@ own clock check. SRAM paths rest on typical-only views and are estimates.
   fire its M1 to M3 tip rules on a line end, and reads a fifth of the die;
   `make check-metal-rules` stands in over the whole die. It counts and does
   not judge facing runs under 44 nm on adjacent M4 to M7 tracks (rule S.5),
-  which the router has no rule for: every level has them, the compact 3,212
-  (runs/metal_rules.rst).
+  which the router has no rule for, and M2 and M3 tips on adjacent tracks
+  under 31 nm corner to corner, which we read as the corner rule S.6 (met),
+  not S.4. The compact has 3,212 and 254 (runs/metal_rules.rst).
 - The low-power part's power goal cannot catch one gate held open, which
   the pulse count guards, and no register gate was added
   (runs/low_power.rst).
