@@ -165,6 +165,26 @@ Not run
 -------
 
 * The frozen design, the late change, the ring ECO and the low-power part
-  were not signed off again: none of their inputs changed.
+  were not signed off again with ``--record``, since none of their inputs
+  changed; ``make signoff`` below compared them with their recorded
+  figures.
 * No release run (``signoff run --release``) was made.
-* ``make signoff`` from a clean clone was not run on this state.
+
+Continuous integration
+----------------------
+
+``.ci/run`` from a clean clone of commit 3d0c8c7, with an empty HOME:
+25 of 25 steps passed in 741 s, the metal rules check's and the metal-only
+splice's bad inputs among them.
+
+make signoff from a clean clone
+-------------------------------
+
+We cloned commit 3d0c8c7 into an empty folder, with the build folder a new
+empty link, and ran ``make signoff`` at 16:52 with nothing else running.
+Its three chains rebuilt all eight levels and ran the whole sign-off and
+every own check and proof on each, the metal rules check among them. All
+eight gave SIGNOFF PASS, each comparing its figures with ``signoff.csv``,
+and the chains exited 0. It took 9,179 s (2 h 33 min). The machine's used
+memory, sampled every 30 s, peaked at 34,014 MiB, and the build folder
+holds 22 GB. The later commits change only this record and the README.

@@ -116,8 +116,8 @@ own clock check. SRAM paths rest on typical-only views and are estimates.
   memory.
 - The copy control's comment counts the lead to the first rvalid, the
   interface (and the logic) to the first R beat.
-- No release run (`signoff run --release`) was made of this state, the
-  last being release 1.6's, and no `make signoff` since the M7 change.
+- No release run (`signoff run --release`) was made of this state; the
+  last is release 1.6's.
 - Sign-off's DRC deck tests M4 to M7 widths only on short shapes, cannot
   fire its M1 to M3 tip rules on a line end, and reads a fifth of the die;
   `make check-metal-rules` stands in over the whole die. It counts and does
@@ -152,9 +152,9 @@ whole sign-off and every own check and proof, and fails on any failure or
 on a figure past its bar from runs/signoff.csv, which `make record`
 rewrites. `make model` runs the
 protocol models outside CI. Stages restart where their inputs changed in
-content. From a clean clone of commit bd3ed88, `make signoff` passed on all
-eight levels in 139 minutes, with 32.0 GB of memory at its peak and 21.8 GB
-of disk (runs/long_shootdown_test.rst).
+content. From a clean clone of commit 3d0c8c7, `make signoff` passed on all
+eight levels in 153 minutes, with 34,014 MiB of memory used at its peak and
+22 GB of disk (runs/metal_rules.rst).
 
 The project needs the machine's `signoff` command, which is its sign-off,
 and the synthesis, layout, simulation and equivalence tools named in
